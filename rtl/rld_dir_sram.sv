@@ -1,0 +1,39 @@
+// SRAM wrapper: row directory
+
+module rld_dir_sram (
+  input  logic clk,
+  input  logic test_mode,
+  input  logic read,
+  input  logic write,
+  input  logic [7:0] addr,
+  input  logic [15:0] wdata,
+  output logic [15:0] rdata
+);
+
+  logic enable;
+
+  // test_mode keeps the array disabled while scan shifts random values
+  assign enable = (read | write) & ~test_mode;
+
+  // A_DLY is tied high, as the macro's datasheet asks
+  RM_IHPSG13_1P_256x16_c2_bm_bist u_sram (
+    .A_CLK(clk),
+    .A_MEN(enable),
+    .A_WEN(write),
+    .A_REN(read),
+    .A_ADDR(addr),
+    .A_DIN(wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(rdata),
+    .A_BM({16{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR({8{1'b0}}),
+    .A_BIST_DIN({16{1'b0}}),
+    .A_BIST_BM({16{1'b0}})
+  );
+
+endmodule
