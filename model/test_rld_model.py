@@ -1,0 +1,461 @@
+"""Self-test of the reference model on hand-worked streams."""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import rld_model as m
+
+SEGMENTS = 8
+results = {"passed": 0, "failed": 0}
+
+
+def check(name, got, want):
+    if got == want:
+        results["passed"] += 1
+        return
+    results["failed"] += 1
+    print(f"FAIL {name}")
+    print(f"  got  {got}")
+    print(f"  want {want}")
+
+
+class Stream:
+    def __init__(self, segments_per_row=SEGMENTS):
+        self.model = m.SliceModel(segments_per_row)
+
+    def run(self, row, first, last):
+        self.model.apply(m.STIM_WORD, m.run_word(row, first, last))
+        return self
+
+    def tag(self, value):
+        self.model.apply(m.STIM_WORD, m.config_word(m.ITEM_TAG, value))
+        return self
+
+    def config(self, item, value):
+        self.model.apply(m.STIM_WORD, m.config_word(item, value))
+        return self
+
+    def raw(self, data):
+        self.model.apply(m.STIM_WORD, data)
+        return self
+
+    def reset(self):
+        self.model.apply(m.STIM_RESET, 4)
+        return self
+
+    def take(self):
+        """Readable entries produced since the last call."""
+        entries = [readable(op, data) for op, data in self.model.output]
+        self.model.output.clear()
+        return entries
+
+
+def readable(op, data):
+    fields = m.decode_record(data)
+    if op in (m.EXP_RECORD, m.EXP_CLOSE_RECORD):
+        source = "row" if op == m.EXP_RECORD else "close"
+        return (source, m.CLASS_NAMES[fields["class"]], fields["tag"], fields["row"],
+                fields["first"], fields["last"], fields["count"])
+    if op == m.EXP_END_WORD:
+        return ("end", fields["tag"], fields["dropped"], fields["errors"])
+    return {m.EXP_RESET: ("reset",), m.EXP_MEASURE: ("measure",), m.EXP_END: ("stop",)}[op]
+
+
+def records_of(entries, row):
+    return [(e[1], e[4], e[5], e[6]) for e in entries if e[0] in ("row", "close") and e[3] == row]
+
+
+# formats
+
+def test_engine_fold():
+    check("engine of row 8", m.engine_of(8), 2)
+    check("engine of row 2", m.engine_of(2), 2)
+    check("engine of row 12", m.engine_of(12), 3)
+    check("engine of row 1023", m.engine_of(1023), 3)
+    check("even rows reach every engine", sorted({m.engine_of(o) for o in range(0, 16, 2)}), [0, 1, 2, 3])
+    rebuilt = sorted(m.offset_of(e, i) for e in range(4) for i in range(256))
+    check("offset_of is one to one", rebuilt, list(range(1024)))
+    check("offset_of keeps engine and index",
+          all(m.engine_of(m.offset_of(e, i)) == e and m.offset_of(e, i) >> 2 == i
+              for e in range(4) for i in range(256)), True)
+
+
+def test_word_encoding():
+    check("run word", m.run_word(0x1234, 5, 0x3FFF), 0x0000_1234_3FFF_0005)
+    check("config word", m.config_word(m.ITEM_TAG, 0x7FF), 0x4300_0000_0000_07FF)
+    check("record word", m.record_word(m.HEALED, 0x7FF, 0x0402, 15, 1, 16383),
+          0x27FF_0402_FFFF_C001)
+    check("end word", m.end_word(3, 2, 1), 0x4003_0000_0002_0001)
+
+
+# classification
+
+def test_worked_example_direct():
+    prior = m.Stored((m.Piece(0, 100, 199, 2), m.Piece(0, 300, 309, 15)), False)
+    records, written = m.classify_row([(150, 249), (310, 320)], prior, 8)
+    check("worked example records", [(m.CLASS_NAMES[p.cls], p.first, p.last, p.count) for p in records],
+          [("healed", 100, 149, 2), ("recurring", 150, 199, 3), ("new", 200, 249, 1),
+           ("healed", 300, 309, 15), ("new", 310, 320, 1)])
+    check("worked example new segments", [(p.first, p.last, p.count) for p in written.segments],
+          [(150, 199, 3), (200, 249, 1), (310, 320, 1)])
+    check("worked example not dense", written.dense, False)
+
+
+def test_worked_example_stream():
+    # [100,199] reaches count 2 in two insertions, [300,309] saturates at 15
+    stream = Stream()
+    for tag in range(1, 16):
+        stream.tag(tag)
+        if tag >= 14:
+            stream.run(5, 100, 199)
+        stream.run(5, 300, 309)
+    stream.tag(16)
+    stream.take()
+    stream.run(5, 150, 249).run(5, 310, 320).tag(17)
+    check("worked example through the slice", records_of(stream.take(), 5),
+          [("healed", 100, 149, 2), ("recurring", 150, 199, 3), ("new", 200, 249, 1),
+           ("healed", 300, 309, 15), ("new", 310, 320, 1)])
+
+
+def test_joining():
+    stream = Stream().tag(1).run(4, 10, 19).run(4, 20, 29).run(4, 31, 40).tag(2)
+    check("touching runs joined, gap kept", records_of(stream.take(), 4),
+          [("new", 10, 29, 1), ("new", 31, 40, 1)])
+
+    stream.run(4, 10, 40).tag(3)
+    check("one run over two priors and a gap", records_of(stream.take(), 4),
+          [("recurring", 10, 29, 2), ("new", 30, 30, 1), ("recurring", 31, 40, 2)])
+
+    stream.run(4, 10, 20).run(4, 21, 40).tag(4)
+    check("touching runs over one prior, equal counts joined", records_of(stream.take(), 4),
+          [("recurring", 10, 29, 3), ("recurring", 30, 30, 2), ("recurring", 31, 40, 3)])
+
+
+def test_touching_priors_saturate_and_join():
+    stream = Stream().tag(1).run(6, 100, 149)
+    for tag in range(2, 16):
+        stream.tag(tag).run(6, 100, 199)
+    stream.take()
+    stream.tag(16)
+    check("unequal touching counts 15 and 14 stay apart", records_of(stream.take(), 6),
+          [("recurring", 100, 149, 15), ("recurring", 150, 199, 14)])
+    stream.run(6, 100, 199).tag(17)
+    check("equal touching counts after saturation are joined", records_of(stream.take(), 6),
+          [("recurring", 100, 199, 15)])
+
+
+def test_count_saturation():
+    stream = Stream()
+    counts = []
+    for tag in range(1, 19):
+        stream.tag(tag)
+        counts += [r[3] for r in records_of(stream.take(), 7)]
+        stream.run(7, 500, 500)
+    stream.tag(19)
+    counts += [r[3] for r in records_of(stream.take(), 7)]
+    check("recurrence count climbs and saturates", counts, list(range(1, 16)) + [15, 15, 15])
+
+
+def test_column_limits():
+    stream = Stream().tag(1).run(3, 16380, 16383).tag(2)
+    stream.take()
+    stream.run(3, 0, 3).run(3, 16383, 16383).tag(3)
+    entries = stream.take()
+    check("columns 0 and 16383", records_of(entries, 3),
+          [("new", 0, 3, 1), ("healed", 16380, 16382, 1), ("recurring", 16383, 16383, 2)])
+    stream.run(9, 16383, 16383).run(9, 0, 5).tag(4)
+    entries = stream.take()
+    check("column 0 after 16383 is an order error", records_of(entries, 9), [("new", 16383, 16383, 1)])
+    check("column 0 after 16383 counted", entries[-1], ("end", 3, 0, 1))
+
+
+# dense rows
+
+def test_dense_becomes():
+    stream = Stream().tag(1).run(10, 0, 9).tag(2)
+    stream.take()
+    for k in range(9):
+        stream.run(10, 5 + 20 * k, 6 + 20 * k)
+    stream.tag(3)
+    got = records_of(stream.take(), 10)
+    check("becomes dense: pieces then dense record", got,
+          [("healed", 0, 4, 1), ("recurring", 5, 6, 2), ("healed", 7, 9, 1)]
+          + [("new", 5 + 20 * k, 6 + 20 * k, 1) for k in range(1, 9)]
+          + [("dense", 5, 166, 9)])
+    check("dense row written back dense", stream.model.stored[10], m.Stored((), True))
+
+
+def test_dense_prior():
+    stream = Stream().tag(1)
+    for row in (20, 21):
+        for k in range(9):
+            stream.run(row, 100 * k, 100 * k + 50)
+    stream.tag(2)
+    stream.take()
+    stream.run(20, 10, 19).run(20, 20, 30).run(20, 40, 40).tag(3)
+    entries = stream.take()
+    check("dense prior with runs: one dense record", records_of(entries, 20), [("dense", 10, 40, 3)])
+    check("dense prior no runs: healed whole row at close", records_of(entries, 21),
+          [("healed", 0, 16383, 0)])
+    check("dense prior with runs writes joined runs with count 1", stream.model.stored[20],
+          m.Stored((m.Piece(m.NEW, 10, 30, 1), m.Piece(m.NEW, 40, 40, 1)), False))
+    stream.run(20, 10, 40).tag(4)
+    check("after a dense prior the counts climb again", records_of(stream.take(), 20),
+          [("recurring", 10, 30, 2), ("new", 31, 39, 1), ("recurring", 40, 40, 2)])
+
+
+def test_dense_count_saturates():
+    stream = Stream().tag(1).config(m.ITEM_THRESHOLD, 1)
+    for k in range(20):
+        stream.run(22, 10 * k, 10 * k + 1)
+    stream.tag(2)
+    check("dense record count at most 15", records_of(stream.take(), 22)[-1], ("dense", 0, 191, 15))
+
+
+def test_threshold_clamp():
+    def dense_rows(segments_per_row, value, runs):
+        stream = Stream(segments_per_row).tag(1)
+        if value is not None:
+            stream.config(m.ITEM_THRESHOLD, value)
+        for k in range(runs):
+            stream.run(30, 10 * k, 10 * k + 1)
+        stream.tag(2)
+        return [r for r in records_of(stream.take(), 30) if r[0] == "dense"] != []
+
+    check("threshold 0 clamps to 1: one segment", dense_rows(8, 0, 1), False)
+    check("threshold 0 clamps to 1: two segments", dense_rows(8, 0, 2), True)
+    check("threshold 1, one segment", dense_rows(8, 1, 1), False)
+    check("threshold 1, two segments", dense_rows(8, 1, 2), True)
+    check("threshold 3, three segments", dense_rows(8, 3, 3), False)
+    check("threshold 3, four segments", dense_rows(8, 3, 4), True)
+    check("threshold 0xFFFF clamps to 8", dense_rows(8, 0xFFFF, 8), False)
+    check("threshold 0xFFFF clamps to 8, above", dense_rows(8, 0xFFFF, 9), True)
+    check("threshold 9 clamps to 4", dense_rows(4, 9, 4), False)
+    check("threshold 9 clamps to 4, above", dense_rows(4, 9, 5), True)
+    check("threshold after reset is the row size", dense_rows(6, None, 6), False)
+    check("threshold after reset is the row size, above", dense_rows(6, None, 7), True)
+
+
+def test_class_filter():
+    stream = Stream().tag(1).run(40, 0, 9).tag(2)
+    stream.take()
+    stream.config(m.ITEM_CLASSES, 0b0110)
+    stream.run(40, 5, 14).config(m.ITEM_CLASSES, 0b0111)
+    for k in range(9):
+        stream.run(41, 10 * k, 10 * k + 1)
+    stream.config(m.ITEM_CLASSES, 0b1000)
+    for k in range(9):
+        stream.run(42, 10 * k, 10 * k + 1)
+    stream.tag(3)
+    entries = stream.take()
+    check("only recurring and healed leave", records_of(entries, 40),
+          [("healed", 0, 4, 1), ("recurring", 5, 9, 2)])
+    check("dense disabled", [r[0] for r in records_of(entries, 41)], ["new"] * 9)
+    check("only dense", records_of(entries, 42), [("dense", 0, 81, 9)])
+    check("write-back ignores the enables", stream.model.stored[40].segments,
+          (m.Piece(m.RECURRING, 5, 9, 2), m.Piece(m.NEW, 10, 14, 1)))
+
+
+# dropped words
+
+def test_errors_counted():
+    stream = Stream().tag(1)
+    stream.run(1024 + 5, 10, 20)
+    stream.run(2048, 30, 20)
+    stream.run(50, 30, 20)
+    stream.run(50, 10, 20).run(50, 20, 25).run(50, 15, 16).run(50, 10, 12).run(50, 21, 30)
+    stream.raw(2 << 62 | 5).raw(3 << 62)
+    for item in range(4, 16):
+        stream.config(item, 1)
+    stream.tag(0x0801).tag(1)
+    stream.run(50, 40, 40)
+    stream.tag(2)
+    entries = stream.take()
+    check("errors leave good runs of the row", records_of(entries, 50),
+          [("new", 10, 30, 1), ("new", 40, 40, 1)])
+    check("errors end word", entries[-1], ("end", 1, 2, 1 + 3 + 2 + 12 + 2))
+
+
+def test_before_first_tag():
+    stream = Stream().run(5, 1, 2).run(1030, 1, 2).run(6, 3, 2).raw(2 << 62).tag(3000)
+    stream.tag(7).run(5, 1, 2).tag(8)
+    entries = stream.take()
+    check("no end word for the first tag", [e for e in entries if e[0] == "end"], [("end", 7, 1, 4)])
+    check("runs before the first tag do not stand", records_of(entries, 5), [("new", 1, 2, 1)])
+
+
+def test_returning_row():
+    stream = Stream().tag(1).run(8, 10, 20).run(8, 30, 40).run(12, 5, 6)
+    stream.run(8, 50, 60).run(8, 55, 70).run(8, 80, 90).run(13, 1, 1).tag(2)
+    entries = stream.take()
+    check("first visit of 8 stands", records_of(entries, 8), [("new", 10, 20, 1), ("new", 30, 40, 1)])
+    check("row after the returning visit stands", records_of(entries, 13), [("new", 1, 1, 1)])
+    check("each run of the return is one error", entries[-1], ("end", 1, 0, 3))
+    check("first visit written back", stream.model.stored[8].segments,
+          (m.Piece(m.NEW, 10, 20, 1), m.Piece(m.NEW, 30, 40, 1)))
+
+    stream.run(8, 10, 15).run(2, 0, 0).run(8, 16, 20).run(2, 1, 1).tag(3)
+    entries = stream.take()
+    check("8, 2, 8 on engine 2", records_of(entries, 8),
+          [("recurring", 10, 15, 2), ("healed", 16, 20, 1), ("healed", 30, 40, 1)])
+    check("8, 2, 8 then 2 returns too", entries[-1], ("end", 2, 0, 2))
+
+
+def test_config_between_runs():
+    stream = Stream().tag(1).run(60, 0, 1).config(m.ITEM_THRESHOLD, 1).config(m.ITEM_CLASSES, 0b0001)
+    stream.run(60, 3, 4).run(60, 6, 7).run(61, 0, 1).run(61, 3, 4).tag(2)
+    entries = stream.take()
+    check("config inside a row waits for the next row", records_of(entries, 60),
+          [("new", 0, 1, 1), ("new", 3, 4, 1), ("new", 6, 7, 1)])
+    check("next row takes the new config", records_of(entries, 61), [("new", 0, 1, 1), ("new", 3, 4, 1)])
+    check("next row is dense at threshold 1", stream.model.stored[61].dense, True)
+
+
+def test_tag_errors_do_not_end_row():
+    stream = Stream().tag(1).run(70, 0, 1).tag(1).tag(4000).run(70, 5, 6).tag(2)
+    entries = stream.take()
+    check("bad tags leave the row open", records_of(entries, 70), [("new", 0, 1, 1), ("new", 5, 6, 1)])
+    check("bad tags counted", entries[-1], ("end", 1, 0, 2))
+
+
+def test_counter_saturation():
+    stream = Stream().tag(1)
+    for k in range(70000):
+        stream.run(1024, 1, 1)
+        stream.raw(2 << 62)
+    stream.tag(2)
+    check("both end-word counts saturate", stream.take()[-1], ("end", 1, 65535, 65535))
+
+
+# insertions and the close
+
+def test_close_order():
+    stream = Stream().tag(1)
+    rows = [1023, 0, 517, 4, 3, 2, 1, 64, 300]
+    for row in rows:
+        stream.run(row, 1, 2)
+    stream.tag(2).tag(3)
+    entries = stream.take()
+    closes = [e for e in entries if e[0] == "close"]
+    want = sorted(rows, key=lambda o: (m.engine_of(o), o >> 2))
+    check("close heals every unvisited row", [e[3] for e in closes], want)
+    check("close records carry the closed tag", {e[2] for e in closes}, {2})
+    check("close records then end word", [e[0] for e in entries[-len(closes) - 1:]],
+          ["close"] * len(closes) + ["end"])
+
+
+def test_close_of_last_run():
+    stream = Stream().tag(1).run(77, 10, 20).tag(2)
+    stream.take()
+    stream.run(77, 15, 25).tag(3)
+    entries = stream.take()
+    check("last run before the tag is classified, not healed", records_of(entries, 77),
+          [("healed", 10, 14, 1), ("recurring", 15, 20, 2), ("new", 21, 25, 1)])
+    check("visited row gives no close record", [e for e in entries if e[0] == "close"], [])
+
+
+def test_window_base_change():
+    w1, w2 = 1 << 10, 2 << 10
+    stream = Stream().config(m.ITEM_BASE, w1 | 0x3FF).tag(1)
+    stream.run(w1 + 5, 0, 9).run(w1 + 6, 0, 9).tag(10)
+    stream.take()
+    stream.run(w1 + 5, 0, 9).run(w2 + 5, 0, 9).config(m.ITEM_BASE, w2).run(w1 + 7, 0, 9).tag(11)
+    entries = stream.take()
+    check("A closes under the old base", [e for e in entries if e[0] == "close"],
+          [("close", "healed", 10, w1 + 6, 0, 9, 1)])
+    check("A counts the window-2 run as dropped", entries[-1], ("end", 10, 1, 0))
+    check("A held the base for later runs", records_of(entries, w1 + 7), [("new", 0, 9, 1)])
+
+    stream.run(w2 + 5, 0, 19).run(w1 + 5, 0, 9).tag(12)
+    entries = stream.take()
+    check("B has no prior", records_of(entries, w2 + 5), [("new", 0, 19, 1)])
+    check("B's close sends nothing", [e for e in entries if e[0] == "close"], [])
+    check("B drops window-1 runs", entries[-1], ("end", 11, 1, 0))
+
+    stream.run(w2 + 5, 10, 29).tag(13)
+    entries = stream.take()
+    check("C has a prior", records_of(entries, w2 + 5),
+          [("healed", 0, 9, 1), ("recurring", 10, 19, 2), ("new", 20, 29, 1)])
+
+    stream.config(m.ITEM_BASE, w2 + 17).tag(14)
+    check("D closes C with healed rows", stream.take(),
+          [("close", "healed", 13, w2 + 5, 10, 19, 2), ("close", "healed", 13, w2 + 5, 20, 29, 1),
+           ("end", 13, 0, 0)])
+    check("a base word equal to the base keeps the prior", stream.model.has_prior, True)
+
+
+def test_stale_enables():
+    stream = Stream().tag(1)
+    rows = [0, 1, 2, 3]
+    for row in rows:
+        stream.run(row, 10, 20)
+    stream.config(m.ITEM_CLASSES, 0b0001).tag(2)
+    for row in rows:
+        stream.run(row, 15, 25)
+    stream.tag(3).config(m.ITEM_CLASSES, 0b1111).run(0, 15, 25).tag(4)
+    entries = stream.take()
+    closes = [e[3] for e in entries if e[0] == "close"]
+    check("close uses the enables at the tag word", closes, [1, 1, 2, 2, 3, 3])
+    check("row 0 of insertion 3 against its prior", records_of(entries, 0)[-1], ("recurring", 21, 25, 2))
+
+
+def test_reset():
+    stream = Stream().tag(5).run(1, 0, 0).tag(6).run(2, 0, 0).run(1, 0, 0)
+    stream.reset()
+    entries = stream.take()
+    check("records in flight before the marker", entries[-3:],
+          [("row", "new", 6, 2, 0, 0, 1), ("row", "recurring", 6, 1, 0, 0, 2), ("reset",)])
+    stream.tag(6).run(1, 0, 0).tag(7)
+    entries = stream.take()
+    check("no end word for the insertion open at reset", [e for e in entries if e[0] == "end"],
+          [("end", 6, 0, 0)])
+    check("no prior after reset", records_of(entries, 1), [("new", 0, 0, 1)])
+
+    stream = Stream().reset().tag(0).tag(1)
+    check("tag 0 after reset, then tag 1", stream.take(), [("reset",), ("end", 0, 0, 0)])
+
+    stream = Stream().tag(1).config(m.ITEM_CLASSES, 1).config(m.ITEM_THRESHOLD, 1).config(m.ITEM_BASE, 1024)
+    stream.reset().tag(2)
+    for k in range(8):
+        stream.run(3, 10 * k, 10 * k)
+    stream.tag(3)
+    check("config returns to its reset values", [r[0] for r in records_of(stream.take(), 3)], ["new"] * 8)
+
+
+def test_measure_marker():
+    model = m.SliceModel()
+    stimulus = [(m.STIM_WORD, m.config_word(m.ITEM_TAG, 1)), (m.STIM_WORD, m.run_word(1, 0, 0)),
+                (m.STIM_WORD, m.config_word(m.ITEM_TAG, 2)), (m.STIM_MEASURE_START, 0),
+                (m.STIM_WORD, m.run_word(1, 0, 1)), (m.STIM_MEASURE_STOP, 0),
+                (m.STIM_WORD, m.config_word(m.ITEM_TAG, 3)), (m.STIM_DRAIN, 100), (m.STIM_END, 0)]
+    for op, data in stimulus:
+        model.apply(op, data)
+    check("measure marker after the opening end word", [op for op, _ in model.output],
+          [m.EXP_RECORD, m.EXP_END_WORD, m.EXP_MEASURE, m.EXP_RECORD, m.EXP_RECORD,
+           m.EXP_END_WORD, m.EXP_END])
+
+
+def test_end_inside_row():
+    model = m.SliceModel()
+    model.apply(m.STIM_WORD, m.config_word(m.ITEM_TAG, 1))
+    model.apply(m.STIM_WORD, m.run_word(1, 0, 0))
+    try:
+        model.apply(m.STIM_END, 0)
+        raised = False
+    except ValueError:
+        raised = True
+    check("stimulus may not end inside a row", raised, True)
+
+
+def main():
+    for name, test in sorted(globals().items()):
+        if name.startswith("test_") and callable(test):
+            test()
+    print(f"{results['passed']} passed, {results['failed']} failed")
+    return 1 if results["failed"] else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
