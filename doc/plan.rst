@@ -1,0 +1,528 @@
+Ourinhos-RLD plan
+=================
+
+Ourinhos-RLD is the run-length fail-bitmap differencer slice of a
+memory-tester ASIC, built in IHP SG13G2 at 117.6 MHz (8.5 ns). The ASIC carries
+two slices, one for each device under test. For every test insertion the slice
+compares the fail bitmap with the one stored from the previous insertion and
+reports what changed, as runs classified new, recurring, healed or dense.
+
+Fails arrive from the pin-electronics compare block as runs (row, first column,
+last column) on a 64-bit valid/ready stream, sorted by column within a row. The
+same stream carries configuration words for the window base, the dense-row
+threshold, the class enables and the insertion tag. The top level
+(``rld_slice``) decodes the stream, sends each row to one of four engines,
+connects the engines to eight segment banks through a 4x8 crossbar, and merges
+the classified runs onto a 64-bit result stream to the DMA block. The engine
+(``rld_engine``) is one hardened partition placed four times. Everything runs
+on one clock, ``clk``.
+
+What is seen at the ports, bit by bit and cycle by cycle, is specified in
+*Interface of the slice and the engine*. Where that document and this plan
+differ, the interface is right. This plan explains how the design meets it, and
+derives the sizes and margins of the floorplan, the clocks and the grid.
+
+Rows, segments and banks
+------------------------
+
+A window holds 1,024 rows. Its base is a multiple of 1,024. A row is in the
+window when ``row[15:10]`` equals the base, and its offset is ``o = row[9:0]``.
+Columns are 14 bits wide. The sweep compares them as 15-bit numbers, because
+the touching test adds one to a last column and column 16,383 must not wrap to
+touch column 0.
+
+The stored form of a row is a list of segments. A segment packs a 4-bit
+recurrence count with the first and last column into 32 bits, and one 64-bit
+bank word holds two segments. With ``SEGMENTS_PER_ROW`` at its planned value of
+8, a row needs four words, and the window needs 4,096 words. These are spread
+over eight banks of 512 words, one ``RM_IHPSG13_1P_512x64_c2_bm_bist`` each.
+The row's count, dense flag and tag are kept apart from the segments, in the
+engine's directory.
+
+The engine of a row is the XOR fold of the offset's bit pairs,
+``e = o[1:0] ^ o[3:2] ^ o[5:4] ^ o[7:6] ^ o[9:8]``, and its directory index is
+``o[9:2]``. A plain ``o[1:0]`` would put all even rows on two engines and a
+stride of four on one. With the fold, rows 0, 2, 4 and 6 go to engines 0, 2, 1
+and 3, and so do rows 0, 4, 8 and 12 in some order. The engine learns its own
+number from ``engine_id``, tied at the top, so that it can rebuild ``o`` from a
+directory index during the close.
+
+Word ``w`` of a row is in bank ``{o[2], (w + e) mod 4}`` at address
+``{o[9:3], e}``. The map is one-to-one. Given the bank and the address we know
+``o[2]``, ``o[9:3]`` and ``e``, which give ``o[1:0]`` back through the fold and
+``w`` as the bank's low bits minus ``e``. The four words of a row are in four
+different banks, and each engine reaches all eight. Only the words that hold
+segments are read or written. A row with ``n`` segments thus costs
+``ceil(n/2)`` bank accesses each way.
+
+For example, offset 0x2B5 (693) has bit pairs 01, 01, 11, 10 and 10, which fold
+to engine 3. Its directory index is 173, and its bank address is
+``{86, 3}``, that is 347.
+
+====== ====== =======
+Word   Bank   Address
+====== ====== =======
+0      7      347
+1      4      347
+2      5      347
+3      6      347
+====== ====== =======
+
+The word formats of the streams, the dispatched run, the segment and the
+directory entry are given in *Interface of the slice and the engine*, sections
+Input words, Results and Ports of the engine.
+
+Engine
+------
+
+Each engine keeps the rows of one quarter of the window. It buffers incoming
+runs until the prior segments of their row are fetched, sweeps the two sorted
+lists against each other, and writes the row back.
+
+==================== ================================================================
+Unit                 Function
+==================== ================================================================
+``rld_run_queue``    Run buffer in ``RM_IHPSG13_1P_256x64_c2_bm_bist``, row descriptors,
+                     credit return
+``rld_row_ctrl``     Directory in ``RM_IHPSG13_1P_256x16_c2_bm_bist``, prior-segment
+                     fetch ahead of the sweep, in-flight row check, directory write,
+                     close scan
+``rld_sweep``        The one-cycle sweep loop and the classification
+``rld_pack``         Coalescing, recurrence count, packing into words, dense decision
+``rld_bank_port``    Bank request port register, read and write ordering, read return
+``rld_result_out``   Class-enable filter, result word, output queue
+==================== ================================================================
+
+The sweep is the hardest unit, and its loop is fixed to one cycle. Each cycle
+it compares the remainder of the current run with the remainder of the current
+prior segment (two compares of 14-bit columns), selects one of three cases,
+emits one piece, and muxes the split remainder back for the next cycle. When
+the run starts first, the piece is new up to the prior's start or the run's
+end. When the prior starts first, the piece is healed. When both start
+together, the piece is recurring up to the earlier end, and the interval that
+ends there is retired, or both when they end together. New pieces get count 1,
+recurring pieces the prior count plus one (saturating at 15), and healed pieces
+keep the prior count.
+
+The example of *Interface of the slice and the engine*, section
+Classification, runs like this. The priors are [100,199] with count 2 and
+[300,309] with count 15, and the runs are [150,249] and [310,320].
+
+===== ============== ================ ============ ========== =====
+Cycle Run remainder  Prior remainder  Piece        Class      Count
+===== ============== ================ ============ ========== =====
+1     [150,249]      [100,199]        [100,149]    healed     2
+2     [150,249]      [150,199]        [150,199]    recurring  3
+3     [200,249]      [300,309]        [200,249]    new        1
+4     [310,320]      [300,309]        [300,309]    healed     15
+5     [310,320]      none             [310,320]    new        1
+===== ============== ================ ============ ========== =====
+
+Each cycle retires at least one of the row's interval boundaries. A row of
+``r`` runs and ``p`` prior segments therefore takes at most ``2(r + p)``
+cycles.
+
+The packer joins a piece to the one before it when it touches (its first column
+is one above the other's last) and has the same class and count. Two touching
+runs [10,19] and [20,29] of a new row thus give one new segment [10,29] with
+count 1. The new and recurring records are the row's new segments. When there
+are more than the row's threshold, the row is written back dense, with no
+segments. The packer builds the variable-length write-back from these segments,
+two to a word.
+
+A fetch reads the directory entry, then the row's prior words from the banks.
+With the six-cycle bank read this takes about 9 cycles. To keep the sweep busy
+when short and long rows alternate, the fetch runs up to three rows ahead into
+a prior-word queue, and the sweep moves from one row to the next without a
+bubble. With only one row of lookahead, a row of one run and one prior (4 cycles
+of sweep) would wait 5 cycles for the fetch of the next row.
+
+Both engine memories are single-ported. Run-buffer writes take priority over
+the sweep's reads, and the sweep reads ahead into a short queue. This works
+because a row of two runs needs four run-buffer accesses in its share of eight
+cycles. The directory is read once and written once for each row.
+
+Clock gates (``rld_clock_gate``) sit on the prior-word queue, the packer and the
+result queue, which stand still whenever the engine waits for input or for
+credits.
+
+Insertions
+----------
+
+An insertion starts with a tag word. From then on the dispatcher captures each
+run, tests it against the window and the order rules, and sends it to its
+engine with the row's threshold and class enables attached. Because a row
+cannot be known to have ended until the next word is seen, the dispatcher looks
+one word ahead and marks a run as the last of its row once the next accepted run
+belongs to another row or a tag word arrives. Threshold and class-enable words
+travel with the runs and apply from the next row start. They do not need the
+engines to drain.
+
+The dispatcher holds ``RUN_CREDITS`` credits for each engine, one for every run
+buffer entry, and spends one per run. The engines return them on
+``disp_credit``, so no ready signal crosses a partition edge combinationally.
+Results go the same way, from the engines' output queues to the merger under
+``RESULT_CREDITS`` credits.
+
+A tag word closes the insertion before it. The sequence is as follows.
+
+1. The dispatcher marks the open rows ended and stops the input.
+2. It waits until every run credit of every engine is back and every engine
+   reports ``idle``, and then pulses ``close_req``. The engine itself waits
+   again, after ``close_req``, until its input register, run buffer, fetch,
+   sweep, pack and write-back are empty. Both waits are needed, because a run
+   can still be on its way from the dispatcher to an engine that reports idle.
+3. Each engine scans its 256 directory entries. An entry that still holds the
+   previous tag is a row that failed before and has no fails now. Its
+   segments are read and leave as healed records. Every entry that does not
+   hold the closing tag is rewritten empty with it. The healed records are
+   filtered by ``cfg_classes``, the enables in force when the tag word arrived,
+   because an engine that got no run since a class-enable change holds stale
+   per-row enables.
+4. Each engine ends its scan with a count word of its own protocol errors and
+   pulses ``close_done``.
+5. Once all four engines are done, the merger sends the end-of-insertion word
+   with the dispatcher's counts and the engines' errors added. Every record of
+   the insertion therefore leaves before its end word.
+6. A window base received since the previous tag word takes effect, the new
+   tag becomes current and input resumes.
+
+The scan takes 256 directory reads and up to 256 writes on the single-ported
+directory. A close therefore lasts between 256 and 512 cycles, plus the bank
+reads of the healed rows. The exact order of results and the steps seen at the
+ports are in *Interface of the slice and the engine*, section Insertions.
+
+Throughput
+----------
+
+The slice must sustain one run per cycle when rows average two runs and as many
+prior segments. A row of two runs and two priors takes an engine at most 8
+cycles, and with the rows spread over four engines, four such rows (8 runs)
+finish every 8 cycles. Because the result port carries one word a cycle, the
+rate holds only while the enabled classes give at most one record per run. Runs
+[100,109] and [300,309] against priors [200,209] and [400,409], for instance,
+give four records for two runs and hold the slice at half a run per cycle.
+
+The testbench's workload measures the rate over its second insertion of 1,024
+rows and 2,048 runs, from the first accepted run to the departure of the last
+result record of those rows. A slice that sustains one run a cycle loses only
+its fill and drain latency, about 40 cycles, and prints about 2,048 / 2,088 =
+981 runs per 1,000 cycles. One that sustains 0.98 run per cycle needs 2,090
+cycles plus the same 40 and prints 962. The specification's goal of 970 lies
+between them. The figure ends at the last result because the run buffers would
+hide a slow engine. The four buffers hold 1,024 runs, and an accept-rate figure
+would still print 1,000 for a slice at half the rate.
+
+Special cases
+-------------
+
+After reset the slice has no insertion. Runs that arrive before the first tag
+word are dropped and counted as protocol errors in the first insertion's end
+word. The first tag word is always accepted and sends no end word. Its close
+writes every directory entry empty with the tag inverted in its low bit,
+because the directory holds no valid data after power-up or reset and the
+inverted tag can never match the next one.
+
+A window base word is held until the next tag word, and the insertion before it
+closes under the old base. The stored bitmap then belongs to the old window.
+``cfg_prior_valid`` therefore stays low through the next insertion. Every run
+in it is new, and its close rewrites the entries without output.
+
+No word is ever refused for its content. The dispatcher drops and counts runs
+out of the window, runs with the first column above the last, runs that are not
+after the previous run of their row, runs before the first tag, words of a
+reserved kind or item, tag values above 2,047 and a tag equal to the open one.
+The engine finds a row that returns after another row of the same insertion,
+either by its directory tag or, while the first visit has not yet been written
+back, by comparing the fetched index with the rows in flight. Without the second
+test, a stream of row A, row B, row A on one engine would read A's entry before
+the first visit's write and overwrite it. Both counters saturate at 65,535,
+because the window covers 1,024 of 65,536 rows and a stream over the whole
+device drops far more runs than 16 bits hold. The full list is in
+*Interface of the slice and the engine*, section Dropped words.
+
+A row becomes dense when it has more new segments than its threshold. Its
+pieces leave as usual, followed by one dense record, and it is written back with
+no segments. A row whose prior is dense cannot be swept. Its runs are joined
+and stored with count 1, and one dense record leaves. A dense prior with no runs
+closes as one healed record over the whole row with count 0. The records are
+given in *Interface of the slice and the engine*, section Dense rows.
+
+Back-pressure on ``res_ready`` fills the merger's skid buffer, then the merger
+and engine queues. The engines stop sweeping when their result credits run out,
+the run buffers fill, and the dispatcher stops the input when the run credits
+run out. Nothing is lost.
+
+Bank contention only adds whole cycles. Each bank has its own round-robin
+arbiter. Reads of one engine are granted in order and return in order, without
+an identifier. The crossbar accepts every valid request. Its
+``req_ready`` is an early warning that falls while fewer than ``REQ_RESERVE``
+entries of the engine's queue are free, which covers the two requests that the
+engine can still issue behind the registered copy of ``req_ready``.
+
+Bank read pipeline
+------------------
+
+A read issued from an engine's port register must return to that engine within
+six cycles for every bank without contention, and no cycle may be added. The
+path goes from an engine in a corner, through arbitration, to the farthest bank
+and back through the 8:1 return select.
+
+===== ================================================== ============================= ==============
+Stage Path                                               Where                         Distance
+===== ================================================== ============================= ==============
+1     Engine request port register to crossbar queue     Engine port group to spine    up to 0.9 mm
+2     Round-robin arbitration, 4:1 select, bank request  Spine                         inside the
+      register                                                                         spine
+3     Bank request register to SRAM pins, SRAM captures  Spine to bank pins            up to 1.5 mm
+4     SRAM access to read-data register                  Beside the bank pins          up to 50 um
+5     Read-data register, 8:1 return select, return      Channel to spine              up to 1.5 mm
+      register
+6     Return register to engine response port register   Spine to engine port group    up to 0.9 mm
+===== ================================================== ============================= ==============
+
+The distances of stages 3 and 5 are taken from the middle of the spine to the
+farthest bank pin (see Floorplan). The request and return registers can then
+sit anywhere in the spine.
+
+Each stage starts from the 8.5 ns period less 0.25 ns of setup uncertainty,
+8.25 ns. A scan flip-flop of the kit takes about 0.45 ns from clock to output
+and needs about 0.35 ns of setup at the slow corner, and every delay is 5%
+longer with OCV. A stage from register to register thus has 8.25 / 1.05 - 0.8 =
+7.0 ns of library delay for its logic and wire. We take about 1 ns for 1.5 mm
+of buffered wire at the slow corner, an estimate until placed timing gives the
+figure. Stages 1, 2, 5 and 6 then keep several nanoseconds for their few levels
+of logic, such as the 8:1 select of stage 5.
+
+Stage 4 is the tight one. The SRAM takes 6.6 ns from clock to data at the slow
+corner, 6.93 ns with OCV. Clocked together with the registers, the stage would
+leave 8.25 - 0.35 - 6.93 = 0.97 ns, or 0.92 ns of library delay for the wire
+from the data pins. We therefore take the bank clock pins from an early branch
+of the tree, 1.0 ns ahead of the registers. Stage 4 then has 1.88 ns of library
+delay for the wire and the OCV of the two clock branches past their common
+point (5% of their length, about 0.1 ns). The read-data registers must still
+sit within about 50 um of the data pins, to keep the load on the macro outputs
+low.
+
+The early clock is paid for by stage 3, which now ends 1.0 ns sooner at the SRAM
+inputs. With the worst setup of the SRAM control inputs, about 0.85 ns at the
+slow corner, stage 3 has (8.25 - 1.0 - 0.85) / 1.05 - 0.45 = 5.6 ns for up to
+1.5 mm of wire, and about 4.6 ns remain after it.
+
+The early clock also fixes hold at the SRAM inputs. The SRAM needs 0.9 to
+1.05 ns of hold at the slow corner, depending on the input slew, and the request
+registers of the nearest banks are only tens of microns from the pins. The
+earliest data change comes 0.95 x 0.3 = 0.29 ns after the register clock (the
+fastest clock to output of the flip-flop at a light load, with OCV), which is
+1.29 ns after the early bank clock. Against 1.05 ns of hold and 0.05 ns of
+hold uncertainty this leaves 0.19 ns before clock OCV. With a branch of only
+0.5 ns the same path misses by 0.31 ns. Note that stage 4 and the input hold
+share only the 1.0 ns that the early clock gives both. An earlier estimate
+gave them the same margin, but the margins are about 1.9 ns and 0.2 ns.
+
+At the fast corner the SRAM hold drops to about 0.41 ns, and the early branch
+shrinks with the clock buffers. Hold is therefore checked at both corners. Any
+hold repair goes on stage 3, which has time to give.
+
+Writes use stages 1 to 3 only. A write and a later read of the same word come
+from the one engine that owns it. They are served in issue order, and the read
+returns the written data.
+
+Floorplan
+---------
+
+Engine outline
+~~~~~~~~~~~~~~
+
+The engine outline is chosen so that the routed engine lands at 52%
+utilization, with cells and macros counted over the core. Synthesis gives about
+280,000 um2 for the estimated 16,000 cells. Scan adds 11 to 13% on this kit, and
+the clock tree and repair another 15 to 20%. The macros add
+784.48 x 118.78 um (run buffer) and 236.8 x 118.78 um (directory), together
+121,300 um2.
+
+============================= ============= ================ ================
+Growth by scan, tree, repair  Routed cells  Cells and macros Utilization of
+                                                             1,140 x 820 um
+============================= ============= ================ ================
+Low (1.11 x 1.15)             357,400 um2   478,700 um2      51.2%
+Middle (1.12 x 1.175)         368,500 um2   489,800 um2      52.4%
+High (1.13 x 1.20)            379,700 um2   501,000 um2      53.6%
+============================= ============= ================ ================
+
+At the low end, 52% asks for 920,600 um2, which at aspect 1.39 is
+1,132 by 814 um. We round this up to 1,140 by 820 um (aspect 1.39, within the
+1.5 allowed), which reaches 52% near the middle of the growth range. The width
+is set by the two memories side by side, 1,021 um together, along the edge
+opposite the ports, oriented MX so that their pins face the logic. The first
+outline of 1,060 by 740 um was sized before scan and repair, and would have
+reached 61%. The outline is corrected from the first routed engine.
+
+All engine ports are on the north edge of the master, grouped at its east end.
+The 315 signal pins go on Metal2 and Metal4, alternating, each layer on every
+fourth track, which takes about 265 um of the edge. Signals route on Metal1 to
+Metal5.
+
+Top outline
+~~~~~~~~~~~
+
+The top is a rectangle of 2,360 by 2,830 um (aspect 1.20, within the 1.3
+allowed). The engines sit in the corners with their port edges toward the
+middle, so that every port group ends at the spine.
+
+============== ========== ============== ==========================
+Instance       Corner     Orientation    Port group
+============== ========== ============== ==========================
+``u_engine2``  South-west R0             north edge, east end
+``u_engine3``  South-east MY             north edge, west end
+``u_engine0``  North-west MX             south edge, east end
+``u_engine1``  North-east R180           south edge, west end
+============== ========== ============== ==========================
+
+The middle band holds two columns of four banks, with the spine between them.
+Each bank is 784.48 by 191.34 um.
+
+========================== ========== ===========================================
+Row, south to north        Height     Content
+========================== ========== ===========================================
+S1                         191.34 um  Banks 4 (west) and 5 (east), MX, pins up
+Channel S                  140 um     Read-data registers of S1 and S0
+S0                         191.34 um  Banks 6 and 7, R0, pins down
+Central band               60 um      Input capture at the west edge, output
+                                      registers at the east edge
+N0                         191.34 um  Banks 2 and 3, MX, pins up
+Channel N                  140 um     Read-data registers of N0 and N1
+N1                         191.34 um  Banks 0 and 1, R0, pins down
+========================== ========== ===========================================
+
+The outline follows from these sizes with gaps of 20 um between an engine and a
+bank row, between a bank and the spine and at the die edge, and 40 um between
+the two engines of a row.
+
+The width is that of two engines and their gap, 2 x 1,140 + 40 = 2,320 um,
+plus 20 um at each edge, 2,360 um in all. The spine is what the banks leave of
+the 2,320 um, 2,320 - 2 x 784.48 - 2 x 20 = 711 um. The middle band is
+4 x 191.34 + 2 x 140 + 60 = 1,105.4 um high. With two engine rows of 820 um, two
+gaps and two edges the height is 2,825.4 um, rounded up to 2,830 um.
+
+The spine holds the dispatcher, the crossbar and the merger. About 14,000 cells
+at the engine's ratio are 245,000 um2 synthesized and about 320,000 um2 routed,
+which fills about 40% of the 786,000 um2 spine. The plain gaps of 20 and 40 um
+stay within the 40 um that the specification allows for plain channels. The
+140 um channels are not plain, since they hold the read-data registers.
+
+The farthest bank pins are those at the outer ends of rows S1 and N1. From the
+middle of the spine they are 355 + 20 + 784 = 1,160 um across and
+30 + 191 + 140 = 361 um up or down, about 1.5 mm in all. An earlier estimate
+of 1.4 mm holds for the inner rows S0 and N0 (1.38 mm) only. Stages 3 and 5
+are budgeted for 1.5 mm above. No signal crosses an engine.
+
+Each half channel carries the wires of two banks to the spine. A bank has 9
+address bits, 64 write-data bits, 3 enables and 64 read-data bits (the bit mask
+is tied), and a half channel carries 280 wires. A channel of 140 um has 291
+horizontal tracks on each of Metal3 and Metal5 at their 0.48 um pitch. About
+71% of them are left after the Metal5 supply straps, the register rows' pin
+access and the router's layer adjustment. The 280 wires then fill 68% of the
+414 tracks at the mouth. A 100 um channel would leave 296 tracks and fill 95%.
+Where the mouth still runs short, read data takes Metal5 over the banks,
+between the supply straps.
+
+The run input pins go on the west edge and the result pins on the east edge,
+both within the 60 um central band next to their registers. Each interface has
+66 pins. Alternating between Metal3 and Metal5, each layer on every third track
+(1.44 um), they take about 48 um. Clock, reset and scan pins enter on the south
+edge in the 40 um gap between ``u_engine2`` and ``u_engine3``.
+
+Clock and reset
+---------------
+
+``clk`` is the only clock, 8.5 ns in the functional mode ``func`` and 40 ns
+(25 MHz) in the scan shift mode ``shift``. It enters at the south edge and rises
+through the gap between the south engines to a root in the spine. The top tree
+feeds the top registers, the bank clock pins on their early branch, and the four
+engine clock pins. It is balanced against the insertion delay that the engine's
+timing view reports, so that the engine registers and the top registers see the
+same mean arrival.
+
+The port budgets count from the mean clock arrival at the registers, which is
+the sign-off convention. The insertion delay that all registers share is
+therefore not part of a budget. What counts is the skew of the port register
+against the mean and the path between the register and the pin. The budgets
+are listed in *Ourinhos-RLD integration notes*, section Ports.
+
+The run input is the tight port. Its 5.5 ns input delay leaves 3.0 ns inside the
+block, 2.75 ns after setup uncertainty. The data and valid go straight from the
+pins into a capture register at the west edge of the central band. Even with
+that register 0.5 ns early against the mean, the most that sign-off allows at
+a level with macros, the input buffer and wire have
+(2.75 - 0.5 - 0.35) / 1.05 = 1.8 ns. ``run_ready`` comes straight from a
+register in the same place. With 0.5 ns of late skew and 0.5 ns from clock to
+output with OCV, 1.7 ns remain for the buffer that drives the pin load.
+
+Because ``run_ready`` is a register, the ready decision is made a cycle ahead
+from registered state, and nothing from ``run_valid`` or the dispatch stage
+reaches the pin in the same cycle. The cost is that up to two words can arrive
+after the dispatch stage stalls. A two-entry skid buffer behind the capture
+register holds them, and ``run_ready`` falls while it has fewer than two free
+entries. The dispatch to the four engines happens one stage later, from the
+spine, and its fan-out to the four port groups has a full cycle.
+
+The result port has 3.8 ns outside in each direction, which leaves 4.45 ns
+inside. ``res_valid`` and ``res_data`` come from the merger's registered skid
+buffer at the east edge. ``res_ready`` drives the enables of that buffer, about
+130 flip-flops, and has the 4.45 ns for its buffer tree.
+
+``rst_n`` is asynchronous and active low. ``rld_reset_sync`` asserts reset at
+once and releases it after two clock edges. The synchronized reset goes to the
+top registers and to the engines' ``rst_n`` pins, where it is timed as a
+synchronous input with recovery and removal checks. In test the synchronizer is
+bypassed by ``test_mode``. The behaviour around reset is in *Interface of the
+slice and the engine*, section Reset.
+
+Scan
+----
+
+Scan is full. Every flip-flop except the reset synchronizer's first stage is a
+scan flip-flop, and the clock gates take their test enable from ``scan_en``. In
+``func`` both ``scan_en`` and ``test_mode`` are 0, and in ``shift`` both are 1.
+``test_mode`` also holds the SRAM enables off. The macros then ignore the
+random values that shift through the request registers.
+
+Each engine has four chains and the top has four, 20 in all, on
+``scan_in[19:0]`` and ``scan_out[19:0]``. The chains of an engine stay inside
+it, and they are stitched by placement order after a first global placement.
+
+========= =========== ================ ===========
+Level     Flip-flops  Chains           Length
+========= =========== ================ ===========
+Engine    about 3,000 4 (each engine)  about 750
+Top       about 2,600 4                about 650
+========= =========== ================ ===========
+
+The top's count is an estimate at the engine's ratio of flip-flops to cells.
+The engine chains are the longest and set the shift time. One load takes
+750 x 40 ns = 30 us at 25 MHz.
+
+Power
+-----
+
+The engine grid uses Metal5 and TopMetal1, with its supply pins on TopMetal1.
+Its Metal5 straps cross the Metal4 supply pins of the two memories. The top adds
+TopMetal2, which joins the engine pins and the straps over the banks. The SRAM
+array supply (``VDDARRAY``) is joined to ``VDD`` at both levels.
+
+The specification allows 3% static drop per rail. Since the drop inside an
+engine adds to the drop of the top grid that feeds it, the limit is split 1.5%
+to each level, which is 18 mV of the 1.2 V typical supply at each.
+
+Sizes
+-----
+
+The sizing parameter is ``SEGMENTS_PER_ROW`` in ``rld_pkg`` (planned 8,
+accepted 4 to 8). It moves the engine size most, through the packer, the
+prior-word queue and the write-back, and it clamps the dense threshold. The
+estimates are about 16,000 cells for each engine and 14,000 for the top's own
+logic, about 78,000 as placed. The sign-off limits hold each count to at most
+twice its estimate, because synthesis settings alone move a count by about
+half. Each synthesis run reports its count against the estimate, and
+``SEGMENTS_PER_ROW`` is set to land nearest 16,000 per engine.
