@@ -1,6 +1,7 @@
 """Self-test of the reference model on hand-worked streams."""
 
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -117,6 +118,49 @@ def test_worked_example_stream():
     check("worked example through the slice", records_of(stream.take(), 5),
           [("healed", 100, 149, 2), ("recurring", 150, 199, 3), ("new", 200, 249, 1),
            ("healed", 300, 309, 15), ("new", 310, 320, 1)])
+
+
+def column_classes(runs, prior):
+    pieces = []
+    for column in range(0, 700):
+        covered = any(first <= column <= last for first, last in runs)
+        segment = next((s for s in prior if s.first <= column <= s.last), None)
+        if covered and segment:
+            label = (m.RECURRING, min(segment.count + 1, 15))
+        elif covered:
+            label = (m.NEW, 1)
+        elif segment:
+            label = (m.HEALED, segment.count)
+        else:
+            continue
+        if pieces and pieces[-1][1] == column - 1 and pieces[-1][2] == label:
+            pieces[-1][1] = column
+        else:
+            pieces.append([column, column, label])
+    return [m.Piece(label[0], first, last, label[1]) for first, last, label in pieces]
+
+
+def random_intervals(generator, counts):
+    intervals = []
+    column = generator.randrange(0, 40)
+    for _ in range(generator.randint(1, 6)):
+        last = column + generator.randrange(0, 30)
+        intervals.append((column, last))
+        column = last + generator.choice((1, 1, 2, 3, 20))
+    if counts:
+        return tuple(m.Piece(0, first, last, generator.choice(counts)) for first, last in intervals)
+    return intervals
+
+
+def test_sweep_against_columns():
+    generator = random.Random(5)
+    mismatches = 0
+    for _ in range(400):
+        runs = random_intervals(generator, None)
+        prior = random_intervals(generator, (1, 2, 7, 14, 15))
+        if m.sweep(runs, prior) != column_classes(runs, prior):
+            mismatches += 1
+    check("sweep equals a column-by-column classification", mismatches, 0)
 
 
 def test_joining():
