@@ -18,6 +18,9 @@ package rld_pkg;
   // bank request queue: req_ready falls while fewer than this many entries are free
   parameter int REQ_RESERVE = 3;
 
+  // crossbar request queue, entries per engine
+  parameter int REQ_QUEUE_DEPTH = 4;
+
   // widths
   parameter int COL_W = 14;
   parameter int ROW_W = 16;

@@ -1,0 +1,207 @@
+// Crossbar between the four engines and the eight segment banks
+//
+// Each engine's requests wait in its own queue, in order. Every bank has a
+// round-robin arbiter over the queue heads that target it and a request
+// register that drives the SRAM. Read data is registered at the bank pins and
+// steered back to the engine that asked for it, so an uncontended read leaves
+// the engine port in cycle t and returns on eng_rsp in cycle t+5.
+
+module rld_xbar
+  import rld_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // engine side
+  input  logic [ENGINES-1:0] eng_req_valid,
+  input  logic [ENGINES-1:0] eng_req_write,
+  input  logic [ENGINES-1:0][2:0] eng_req_bank,
+  input  logic [ENGINES-1:0][BANK_AW-1:0] eng_req_addr,
+  input  logic [ENGINES-1:0][63:0] eng_req_wdata,
+  output logic [ENGINES-1:0] eng_req_ready,
+  output logic [ENGINES-1:0] eng_rsp_valid,
+  output logic [ENGINES-1:0][63:0] eng_rsp_data,
+
+  // bank side
+  output logic [BANKS-1:0] bank_read,
+  output logic [BANKS-1:0] bank_write,
+  output logic [BANKS-1:0][BANK_AW-1:0] bank_addr,
+  output logic [BANKS-1:0][63:0] bank_wdata,
+  input  logic [BANKS-1:0][63:0] bank_rdata
+);
+
+  localparam int DEPTH = REQ_QUEUE_DEPTH;
+  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int LEVEL_W = $clog2(DEPTH + 1);
+
+  typedef struct packed {
+    logic write;
+    logic [2:0] bank;
+    logic [BANK_AW-1:0] addr;
+    logic [63:0] wdata;
+  } request_t;
+
+  request_t [ENGINES-1:0] head;
+  logic [ENGINES-1:0] head_valid;
+  logic [ENGINES-1:0] pop;
+  logic [BANKS-1:0][ENGINES-1:0] grant;
+
+  // stage 1: request queues
+  for (genvar e = 0; e < ENGINES; e++) begin : g_queue
+    request_t entry [DEPTH];
+    logic [POINTER_W-1:0] write_ptr;
+    logic [POINTER_W-1:0] read_ptr;
+    logic [LEVEL_W-1:0] level;
+    logic [LEVEL_W-1:0] level_next;
+
+    assign level_next = level + LEVEL_W'(eng_req_valid[e]) - LEVEL_W'(pop[e]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_ptr <= '0;
+        read_ptr <= '0;
+        level <= '0;
+        eng_req_ready[e] <= 1'b0;
+      end else begin
+        if (eng_req_valid[e]) begin
+          write_ptr <= (int'(write_ptr) == DEPTH - 1) ? '0 : write_ptr + 1'b1;
+        end
+        if (pop[e]) begin
+          read_ptr <= (int'(read_ptr) == DEPTH - 1) ? '0 : read_ptr + 1'b1;
+        end
+        level <= level_next;
+        eng_req_ready[e] <= int'(level_next) <= DEPTH - REQ_RESERVE;
+      end
+    end
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry[i] <= '0;
+        end else if (eng_req_valid[e] && int'(write_ptr) == i) begin
+          entry[i] <= {eng_req_write[e], eng_req_bank[e], eng_req_addr[e], eng_req_wdata[e]};
+        end
+      end
+    end
+
+    assign head[e] = entry[read_ptr];
+    assign head_valid[e] = level != '0;
+
+    // an engine may send at most two requests after req_ready falls
+    assert property (@(posedge clk) disable iff (!rst_n)
+        eng_req_valid[e] && !pop[e] |-> int'(level) < DEPTH)
+      else $error("bank request queue %0d overflows", e);
+
+    // a read granted in the cycle after it entered an empty queue returns five cycles after the request
+    assert property (@(posedge clk) disable iff (!rst_n)
+        $past(eng_req_valid[e] && !eng_req_write[e] && level == '0, 5) && $past(pop[e], 4) |-> eng_rsp_valid[e])
+      else $error("read of engine %0d missed the six-cycle bound", e);
+  end
+
+  // each queue head targets one bank, so at most one arbiter grants it
+  always_comb begin
+    pop = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      pop = pop | grant[b];
+    end
+  end
+
+  // stage 2: bank arbitration and request registers
+  logic [BANKS-1:0][1:0] bank_owner;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_arbiter
+    logic [ENGINES-1:0] request;
+    request_t selected;
+    logic [1:0] owner;
+
+    for (genvar e = 0; e < ENGINES; e++) begin : g_request
+      assign request[e] = head_valid[e] && int'(head[e].bank) == b;
+    end
+
+    rld_rr_arbiter #(
+      .N(ENGINES)
+    ) u_arbiter (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request(request),
+      .taken(1'b1),
+      .grant(grant[b])
+    );
+
+    always_comb begin
+      selected = '0;
+      owner = '0;
+      for (int e = 0; e < ENGINES; e++) begin
+        selected = selected | (head[e] & {$bits(request_t){grant[b][e]}});
+        owner = owner | (2'(e) & {2{grant[b][e]}});
+      end
+    end
+
+    // address and data load every cycle and are zero while idle, which saves an enable on 73 bits
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_read[b] <= 1'b0;
+        bank_write[b] <= 1'b0;
+        bank_addr[b] <= '0;
+        bank_wdata[b] <= '0;
+        bank_owner[b] <= '0;
+      end else begin
+        bank_read[b] <= grant[b] != '0 && !selected.write;
+        bank_write[b] <= grant[b] != '0 && selected.write;
+        bank_addr[b] <= selected.addr;
+        bank_wdata[b] <= selected.wdata;
+        bank_owner[b] <= owner;
+      end
+    end
+  end
+
+  // stages 3 and 4: SRAM capture, then read data registered at the bank pins
+  logic [BANKS-1:0] read_pending;
+  logic [BANKS-1:0][1:0] read_owner;
+  logic [BANKS-1:0][63:0] read_data;
+  logic [ENGINES-1:0][BANKS-1:0] return_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= '0;
+      read_owner <= '0;
+      read_data <= '0;
+      return_select <= '0;
+    end else begin
+      read_pending <= bank_read;
+      read_owner <= bank_owner;
+      read_data <= bank_rdata;
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          return_select[e][b] <= read_pending[b] && int'(read_owner[b]) == e;
+        end
+      end
+    end
+  end
+
+  // stage 5: return select into the return registers; stage 6 is the wire to the engine
+  for (genvar e = 0; e < ENGINES; e++) begin : g_return
+    logic [63:0] returned;
+
+    always_comb begin
+      returned = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        returned = returned | (read_data[b] & {64{return_select[e][b]}});
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        eng_rsp_valid[e] <= 1'b0;
+        eng_rsp_data[e] <= '0;
+      end else begin
+        eng_rsp_valid[e] <= return_select[e] != '0;
+        eng_rsp_data[e] <= returned;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(return_select[e]))
+      else $error("two banks return to engine %0d at once", e);
+  end
+
+endmodule
