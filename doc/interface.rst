@@ -276,7 +276,8 @@ Port                       Dir   Width  Function
 ========================== ===== ====== ================================================
 clk, rst_n                 in    1      ``rst_n`` comes synchronized from the top
 scan_en, test_mode         in    1      as at the top
-scan_in, scan_out          in/out 4     the engine's four chains
+scan_in                    in    4      the engine's four chains
+scan_out                   out   4      the engine's four chains
 engine_id                  in    2      the engine's number, tied at the top
 disp_valid, disp_data      in    1, 64  one run for this engine
 disp_credit                out   1      one run buffer entry freed
