@@ -1,0 +1,20 @@
+#!/bin/sh
+# Builds and runs the crossbar's bank-read latency test in Verilator
+set -eu
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+sram=${PDK_ROOT:?PDK_ROOT must name the folder of the process kits}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+build=$root/build/xbar_latency
+mkdir -p "$build"
+
+# The kit's SRAM model needs FUNCTIONAL to leave out its timing checks.
+verilator --binary --timing -Wno-fatal -j "${JOBS:-4}" -DFUNCTIONAL \
+  --top-module rld_xbar_latency_tb -Mdir "$build" -o xbar_latency \
+  -y "$root/rtl" \
+  "$root/rtl/rld_pkg.sv" \
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+  "$root/tests/xbar_latency/rld_xbar_latency_tb.sv" \
+  > "$build/build.log" 2>&1 || { tail -n 30 "$build/build.log"; exit 1; }
+
+"$build/xbar_latency"
