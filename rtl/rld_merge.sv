@@ -1,0 +1,173 @@
+// Result merger: engine result queues onto the result port
+//
+// Each engine has a queue of RESULT_CREDITS words and gets a credit back for
+// every word taken out. A round-robin arbiter moves one word a cycle into the
+// output skid buffer. During a close it takes each engine's count word into the
+// error sum and holds back that engine's later records, and once all four have
+// counted it sends the end-of-insertion word.
+
+module rld_merge
+  import rld_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // engine results
+  input  logic [ENGINES-1:0] eng_out_valid,
+  input  logic [ENGINES-1:0][63:0] eng_out_data,
+  output logic [ENGINES-1:0] eng_out_credit,
+
+  // insertion close, from the dispatcher
+  input  logic close_req,
+  input  logic close_report,
+  input  logic [TAG_W-1:0] close_tag,
+  input  logic [15:0] close_dropped,
+  input  logic [15:0] close_errors,
+  output logic close_busy,
+
+  // result port
+  output logic res_valid,
+  output logic [63:0] res_data,
+  input  logic res_ready
+);
+
+  logic [ENGINES-1:0] head_valid;
+  logic [ENGINES-1:0][63:0] head_data;
+  logic [ENGINES-1:0] head_is_count;
+  logic [ENGINES-1:0] pop;
+
+  // result queues
+  for (genvar e = 0; e < ENGINES; e++) begin : g_queue
+    rld_queue #(
+      .WIDTH(64),
+      .DEPTH(RESULT_CREDITS)
+    ) u_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .push(eng_out_valid[e]),
+      .push_data(eng_out_data[e]),
+      .pop(pop[e]),
+      .head_valid(head_valid[e]),
+      .head_data(head_data[e])
+    );
+
+    assign head_is_count[e] = head_data[e][63:62] == KIND_CONFIG;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eng_out_credit <= '0;
+    end else begin
+      eng_out_credit <= pop;
+    end
+  end
+
+  // close state
+  logic waiting;
+  logic report;
+  logic [TAG_W-1:0] end_tag;
+  logic [15:0] end_dropped;
+  logic [15:0] end_errors;
+  logic [ENGINES-1:0] counted;
+  logic end_due;
+
+  assign close_busy = waiting;
+  assign end_due = waiting && counted == '1;
+
+  // arbitration
+  logic merge_ready;
+  logic [ENGINES-1:0] eligible;
+  logic [ENGINES-1:0] grant;
+  logic [63:0] picked;
+  logic picked_count;
+  logic merge_valid;
+  logic [63:0] merge_data;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_eligible
+    assign eligible[e] = merge_ready && !end_due && head_valid[e]
+        && (head_is_count[e] ? waiting && !counted[e] : !(waiting && counted[e]));
+  end
+
+  rld_rr_arbiter #(
+    .N(ENGINES)
+  ) u_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(eligible),
+    .taken(1'b1),
+    .grant(grant)
+  );
+
+  assign pop = grant;
+
+  always_comb begin
+    picked = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      picked = picked | (head_data[e] & {64{grant[e]}});
+    end
+  end
+
+  assign picked_count = (grant & head_is_count) != '0;
+  assign merge_valid = (grant != '0 && !picked_count) || (end_due && report && merge_ready);
+  assign merge_data = end_due ? {KIND_CONFIG, 3'b000, end_tag, 16'h0000, end_dropped, end_errors} : picked;
+
+  // error sum, saturating
+  logic [16:0] error_sum;
+
+  assign error_sum = {1'b0, end_errors} + {1'b0, picked[15:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      report <= 1'b0;
+      end_tag <= '0;
+      end_dropped <= '0;
+      end_errors <= '0;
+      counted <= '0;
+    end else if (close_req) begin
+      waiting <= 1'b1;
+      report <= close_report;
+      end_tag <= close_tag;
+      end_dropped <= close_dropped;
+      end_errors <= close_errors;
+      counted <= '0;
+    end else if (end_due && (merge_ready || !report)) begin
+      waiting <= 1'b0;
+    end else if (picked_count) begin
+      end_errors <= error_sum[16] ? 16'hffff : error_sum[15:0];
+      counted <= counted | grant;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) close_req |-> !waiting)
+    else $error("close request while the previous end word is pending");
+
+  // output skid buffer
+  logic skid_valid;
+  logic [63:0] skid_data;
+
+  assign merge_ready = !skid_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      res_data <= '0;
+      skid_valid <= 1'b0;
+      skid_data <= '0;
+    end else if (!res_valid || res_ready) begin
+      res_valid <= skid_valid || merge_valid;
+      if (skid_valid) begin
+        res_data <= skid_data;
+      end else if (merge_valid) begin
+        res_data <= merge_data;
+      end
+      skid_valid <= 1'b0;
+    end else if (merge_valid) begin
+      skid_valid <= 1'b1;
+      skid_data <= merge_data;
+    end
+  end
+
+endmodule
