@@ -402,9 +402,9 @@ def case_contention(segments_per_row):
 
 # sustained workload
 
-def workload_rows(generator, offsets):
-    """Runs of both insertions, one to three runs a row averaging two."""
-    counts = [1, 2, 3] * (len(offsets) // 3) + [2] * (len(offsets) % 3)
+def workload_rows(generator, offsets, mix):
+    """Runs of both insertions, with run counts a row drawn evenly from mix."""
+    counts = list(mix) * (len(offsets) // len(mix)) + [mix[len(mix) // 2]] * (len(offsets) % len(mix))
     generator.shuffle(counts)
     first_rows = {}
     second_rows = {}
@@ -423,10 +423,10 @@ def workload_rows(generator, offsets):
     return first_rows, second_rows
 
 
-def workload(offsets, seed):
+def workload(offsets, seed, mix=(1, 2, 3)):
     stimulus = Stimulus()
     generator = random.Random(seed)
-    first_rows, second_rows = workload_rows(generator, offsets)
+    first_rows, second_rows = workload_rows(generator, offsets, mix)
 
     stimulus.tag(1)
     for offset in offsets:
@@ -449,8 +449,10 @@ def case_workload(segments_per_row):
     return workload(list(range(WINDOW)), 81)
 
 
+# Only the 512 even rows fail, so each carries three to five runs to keep the
+# 2,048 runs an insertion of the main workload and the same fill and drain share.
 def case_even_rows(segments_per_row):
-    return workload(list(range(0, WINDOW, 2)), 91)
+    return workload(list(range(0, WINDOW, 2)), 91, (3, 4, 5))
 
 
 # random mix
