@@ -79,7 +79,9 @@ tag           ``value[10:0]``                  at once (see Insertions)
 ============= ================================ ============================================
 
 After reset the window base is 0, the threshold is ``SEGMENTS_PER_ROW`` and
-all four classes are enabled.
+all four classes are enabled. A window base word equal to the base in force
+is no change, so the next insertion keeps its prior. Class enables only
+choose which records leave; they never change what is written back.
 
 The threshold is clamped from the whole 16-bit value: 0 gives 1, and anything
 above ``SEGMENTS_PER_ROW`` gives ``SEGMENTS_PER_ROW``. Config words other than
@@ -129,7 +131,9 @@ insertion's end word.
 
 A returning row is found by the engine. Its second visit, all its runs, is
 dropped, and each of those runs counts one protocol error. The first visit
-stands as if the second had not been sent.
+stands as if the second had not been sent. The returning visit still ends the
+row before it. A tag value above 2,047 is a protocol error even as the first
+tag after reset.
 
 Insertions
 ----------
@@ -199,7 +203,8 @@ Case                                            Records
 =============================================== =====================================================
 A row becomes dense in this insertion           Its pieces leave as above, then one dense record
 A row whose prior is dense has runs             No piece records, one dense record; its new segments
-                                                are its joined runs, all with count 1
+                                                are its joined runs, all with count 1, and the row
+                                                stays dense if they are more than the threshold
 A row whose prior is dense has no runs          At the close, one healed record [0,16383] with count 0
 =============================================== =====================================================
 
