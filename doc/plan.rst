@@ -341,27 +341,37 @@ the clock tree and repair another 15 to 20%. The macros add
 784.48 x 118.78 um (run buffer) and 236.8 x 118.78 um (directory), together
 121,300 um2.
 
-============================= ============= ================ ================
-Growth by scan, tree, repair  Routed cells  Cells and macros Utilization of
-                                                             1,140 x 820 um
-============================= ============= ================ ================
-Low (1.11 x 1.15)             357,400 um2   478,700 um2      51.2%
-Middle (1.12 x 1.175)         368,500 um2   489,800 um2      52.4%
-High (1.13 x 1.20)            379,700 um2   501,000 um2      53.6%
-============================= ============= ================ ================
+============================= ============= ================ =========== ===========
+Growth by scan, tree, repair  Routed cells  Cells and macros Over the    Over the
+                                                             outline     core
+============================= ============= ================ =========== ===========
+Low (1.11 x 1.15)             357,400 um2   478,700 um2      51.2%       53.6%
+Middle (1.12 x 1.175)         368,500 um2   489,800 um2      52.4%       54.8%
+High (1.13 x 1.20)            379,700 um2   501,000 um2      53.6%       56.1%
+============================= ============= ================ =========== ===========
 
-At the low end, 52% asks for 920,600 um2, which at aspect 1.39 is
-1,132 by 814 um. We round this up to 1,140 by 820 um (aspect 1.39, within the
-1.5 allowed), which reaches 52% near the middle of the growth range. The width
-is set by the two memories side by side, 1,021 um together, along the edge
-opposite the ports, oriented MX so that their pins face the logic. The first
-outline of 1,060 by 740 um was sized before scan and repair, and would have
-reached 61%. The outline is corrected from the first routed engine.
+The first outline estimate is 1,140 by 820 um (aspect 1.39, within the 1.5
+allowed). It was found from the low end of both growth ranges, 52% of
+920,600 um2, with the whole outline counted as core. The core is inset by about
+10 um on each side for the rows and the grid, which leaves about 1,120 by 798 um
+(893,000 um2), and over it the routed engine lands at 53.6% to 56.1%, above the
+target. For 52% at the middle of the growth range, the core must hold
+489,800 / 0.52 = 941,900 um2, which is 1,145 by 823 um at aspect 1.39, in an
+outline of about 1,165 by 845 um. We start from 1,140 by 820 um because the
+growth is only known once an engine is routed, and correct the outline from the
+first routed engine. The larger outline would make the top 2,410 by 2,880 um
+(aspect 1.20) with a 761 um spine, and leave the middle band as it is.
+
+The width is set by the two memories side by side, 1,021 um together, along the
+edge opposite the ports, oriented MX so that their pins face the logic. An
+outline of 1,060 by 740 um, sized before scan and repair, would have reached
+61% even counted over its whole area.
 
 All engine ports are on the north edge of the master, grouped at its east end.
-The 315 signal pins go on Metal2 and Metal4, alternating, each layer on every
-fourth track, which takes about 265 um of the edge. Signals route on Metal1 to
-Metal5.
+On every second Metal4 track (0.96 um) the 315 signal pins take about 300 um.
+The group must stay within the 335 um of that edge that faces the spine in the
+top (see below), so that no port wire has to run along the gap in front of a
+bank row. Signals route on Metal1 to Metal5.
 
 Top outline
 ~~~~~~~~~~~
@@ -399,11 +409,13 @@ The outline follows from these sizes with gaps of 20 um between an engine and a
 bank row, between a bank and the spine and at the die edge, and 40 um between
 the two engines of a row.
 
-The width is that of two engines and their gap, 2 x 1,140 + 40 = 2,320 um,
-plus 20 um at each edge, 2,360 um in all. The spine is what the banks leave of
-the 2,320 um, 2,320 - 2 x 784.48 - 2 x 20 = 711 um. The middle band is
-4 x 191.34 + 2 x 140 + 60 = 1,105.4 um high. With two engine rows of 820 um, two
-gaps and two edges the height is 2,825.4 um, rounded up to 2,830 um.
+The width is that of two engines and their gap, 2 x 1,140 + 40 = 2,320 um, plus
+20 um at each edge, 2,360 um in all. The spine is what the banks leave of the
+2,320 um, 2,320 - 2 x 784.48 - 2 x 20 = 711 um. The middle band is 4 x 191.34 +
+2 x 140 + 60 = 1,105.4 um high. With two engine rows of 820 um, two gaps and
+two edges the height is 2,825.4 um, rounded up to 2,830 um. The spine starts 20
++ 784.48 + 20 = 824.5 um from the west edge and the west engines end at 1,160
+um, so each engine's port edge faces the spine over its inner 335 um.
 
 The spine holds the dispatcher, the crossbar and the merger. About 14,000 cells
 at the engine's ratio are 245,000 um2 synthesized and about 320,000 um2 routed,
@@ -419,9 +431,9 @@ are budgeted for 1.5 mm above. No signal crosses an engine.
 
 Each half channel carries the wires of two banks to the spine. A bank has 9
 address bits, 64 write-data bits, 3 enables and 64 read-data bits (the bit mask
-is tied), and a half channel carries 280 wires. A channel of 140 um has 291
-horizontal tracks on each of Metal3 and Metal5 at their 0.48 um pitch. About
-71% of them are left after the Metal5 supply straps, the register rows' pin
+is tied), and a half channel carries 280 wires. A channel of 140 um has 333
+horizontal tracks on each of Metal3 and Metal5 at their 0.42 um pitch. About
+62% of them are left after the Metal5 supply straps, the register rows' pin
 access and the router's layer adjustment. The 280 wires then fill 68% of the
 414 tracks at the mouth. A 100 um channel would leave 296 tracks and fill 95%.
 Where the mouth still runs short, read data takes Metal5 over the banks,
@@ -430,7 +442,7 @@ between the supply straps.
 The run input pins go on the west edge and the result pins on the east edge,
 both within the 60 um central band next to their registers. Each interface has
 66 pins. Alternating between Metal3 and Metal5, each layer on every third track
-(1.44 um), they take about 48 um. Clock, reset and scan pins enter on the south
+(1.26 um), they take about 42 um. Clock, reset and scan pins enter on the south
 edge in the 40 um gap between ``u_engine2`` and ``u_engine3``.
 
 Clock and reset
