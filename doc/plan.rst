@@ -409,13 +409,14 @@ The outline follows from these sizes with gaps of 20 um between an engine and a
 bank row, between a bank and the spine and at the die edge, and 40 um between
 the two engines of a row.
 
-The width is that of two engines and their gap, 2 x 1,140 + 40 = 2,320 um, plus
-20 um at each edge, 2,360 um in all. The spine is what the banks leave of the
-2,320 um, 2,320 - 2 x 784.48 - 2 x 20 = 711 um. The middle band is 4 x 191.34 +
-2 x 140 + 60 = 1,105.4 um high. With two engine rows of 820 um, two gaps and
-two edges the height is 2,825.4 um, rounded up to 2,830 um. The spine starts 20
-+ 784.48 + 20 = 824.5 um from the west edge and the west engines end at 1,160
-um, so each engine's port edge faces the spine over its inner 335 um.
+The width is that of two engines and their gap, 2 x 1,140 + 40 = 2,320 um,
+plus 20 um at each edge, 2,360 um in all. The spine is what the banks leave of
+the 2,320 um, 2,320 - 2 x 784.48 - 2 x 20 = 711 um. The middle band is
+4 x 191.34 + 2 x 140 + 60 = 1,105.4 um high. With two engine rows of 820 um,
+two gaps and two edges the height is 2,825.4 um, rounded up to 2,830 um. The
+spine starts 20 + 784.48 + 20 = 824.5 um from the west edge and the west
+engines end at 1,160 um, so each engine's port edge faces the spine over its
+inner 335 um.
 
 The spine holds the dispatcher, the crossbar and the merger. About 14,000 cells
 at the engine's ratio are 245,000 um2 synthesized and about 320,000 um2 routed,
