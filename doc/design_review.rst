@@ -84,7 +84,9 @@ Review of the plan
        which take it from 51% to 61%.
      - serious
      - The outline is sized for the routed area, 1,140 by 820 um, and the top
-       grows to 2,360 by 2,830 um with a 711 um spine.
+       grows to 2,360 by 2,830 um with a 711 um spine. Counted over the inset
+       core this still lands at 53.6 to 56.1%, so the outline is corrected from
+       the first routed engine (about 1,165 by 845 um for 52%).
      - Utilization of each placed and routed engine run, and the floorplan
        check in CI
    * - 9
