@@ -184,7 +184,7 @@ Second review
    * - 20
      - The clock insertion delay seems to use up the ``run_ready`` output
        budget. Budgets count from the mean clock arrival at the registers, so
-       the shared insertion delay is not part of them. The skew of the
+       the common insertion delay is not part of them. The skew of the
        ``run_ready`` register against the mean and its path to the pin are.
      - minor
      - ``run_ready`` comes straight from a register in the central band at the
