@@ -116,7 +116,7 @@ figure.
 Views
 -----
 
-The Makefile builds every view from a clean checkout. None is committed.
+The views are built from a clean checkout, and none is committed.
 
 ================ ===============================================================
 View             Content
