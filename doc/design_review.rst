@@ -59,8 +59,8 @@ Review of the plan
        began and sends a stray end word.
      - serious
      - A no-insertion state after reset. Runs before the first tag are
-       protocol errors. The first tag is always taken, sends no end word, and
-       its close writes every entry with the tag's low bit inverted.
+       protocol errors. The first valid tag is always taken, sends no end
+       word, and its close writes every entry with the tag's low bit inverted.
      - ``+case=close`` (tag 0 after reset), ``+case=errors`` (runs before the
        first tag), ``+case=reset``
    * - 6

@@ -218,7 +218,7 @@ Special cases
 
 After reset the slice has no insertion. Runs that arrive before the first tag
 word are dropped and counted as protocol errors in the first insertion's end
-word. The first tag word is always accepted and sends no end word. Its close
+word. The first valid tag word is always accepted and sends no end word. Its close
 writes every directory entry empty with the tag inverted in its low bit,
 because the directory holds no valid data after power-up or reset and the
 inverted tag can never match the next one.
@@ -226,7 +226,9 @@ inverted tag can never match the next one.
 A window base word is held until the next tag word, and the insertion before it
 closes under the old base. The stored bitmap then belongs to the old window.
 ``cfg_prior_valid`` therefore stays low through the next insertion. Every run
-in it is new, and its close rewrites the entries without output.
+in it is new, and its close rewrites the entries without output. A base word
+equal to the base in force changes nothing, and the next insertion keeps its
+prior.
 
 No word is ever refused for its content. The dispatcher drops and counts runs
 out of the window, runs with the first column above the last, runs that are not
@@ -244,7 +246,8 @@ device drops far more runs than 16 bits hold. The full list is in
 A row becomes dense when it has more new segments than its threshold. Its
 pieces leave as usual, followed by one dense record, and it is written back with
 no segments. A row whose prior is dense cannot be swept. Its runs are joined
-and stored with count 1, and one dense record leaves. A dense prior with no runs
+and stored with count 1, or the row stays dense when they are more than its
+threshold, and one dense record leaves. A dense prior with no runs
 closes as one healed record over the whole row with count 0. The records are
 given in *Interface of the slice and the engine*, section Dense rows.
 
