@@ -1,0 +1,39 @@
+# Targets that run inside the flow's make, where its variables are set
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# synthesis with gatesyn into the flow's stage files
+.PHONY: do-gatesyn
+do-gatesyn:
+	mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
+	rm -f $(RESULTS_DIR)/1_synth.odb $(RESULTS_DIR)/1_synth.sdc
+	SYNTH_LIBS="$(SLOW_LIB_FILES)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	RTL_FILES="$(VERILOG_FILES)" SYNTH_STAGES=$(RESULTS_DIR)/1_2_stages \
+	  gatesyn $(TOOLS_DIR)/synth.tcl > $(LOG_DIR)/1_2_yosys.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/1_2_yosys.log; exit 1; }
+	grep -h 'FLOW-040\|FLOW-046' $(LOG_DIR)/1_2_yosys.log
+	cp $(SDC_FILE) $(RESULTS_DIR)/1_2_yosys.sdc
+
+# Equivalence of the placed netlist with the RTL. eqcheck refuses paths
+# through links and inputs in its working folder, so it runs in the real
+# folder with its inputs one folder below. The scan outputs leave both
+# designs, and scan_en is held at 0.
+EQCHECK_DIR = $(OBJECTS_DIR)/eqcheck
+comma := ,
+space := $(subst ,, )
+EQCHECK_REFERENCE_LIBS = $(firstword $(SLOW_LIB_FILES)) $(ADDITIONAL_SLOW_LIBS)
+.PHONY: do-eqcheck
+do-eqcheck:
+	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQCHECK_REFERENCE_LIBS)) \
+	  --remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.findings \
+	  -o $(EQCHECK_DIR)/in/ref.v $(VERILOG_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	tclsh $(TOOLS_DIR)/without_ports.tcl $(RESULTS_DIR)/3_place.v $(EQCHECK_DIR)/in/net.v scan_out
+	cp -r $(RESULTS_DIR)/1_2_stages $(EQCHECK_DIR)/in/stages
+	cp $(EQCHECK_REFERENCE_LIBS) $(EQCHECK_DIR)/in/
+	sed -e 's/DESIGN/$(DESIGN_NAME)/' \
+	  -e "s|LIBRARIES|$(subst $(space),$(comma) ,$(foreach lib,$(EQCHECK_REFERENCE_LIBS),'in/$(notdir $(lib))'))|" \
+	  $(TOOLS_DIR)/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; exit $$status

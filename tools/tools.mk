@@ -1,0 +1,20 @@
+# Team tools: gatesyn synthesizes, laypnr places and routes, poppy simulates
+# and eqcheck proves equivalence. The flow itself is OpenROAD-flow-scripts.
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+GATESYN = gatesyn
+LAYPNR = laypnr
+EQCHECK = eqcheck
+
+# laypnr runs every layout stage of the flow in place of openroad.
+export OPENROAD_EXE := $(shell command -v $(LAYPNR))
+
+# The flow's make, with the synthesis and equivalence targets of orfs.mk
+FLOW_HOME ?= /opt/orfs/flow
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(TOOLS_DIR)/orfs.mk -f $(abspath flow/targets.mk) \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath build/$(1)) NUM_CORES=$(2)
+
+# Synthesis writes the stage netlist itself, so the flow's make is told to
+# leave the netlist and its constraints alone.
+synthesized = $(foreach file,1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc,\
+  -o $(abspath build/$(1))/results/ihp-sg13g2/$(1)/base/$(file))
