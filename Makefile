@@ -1,0 +1,97 @@
+# Ourinhos-RLD: the engine partition and the slice, from RTL to layout
+
+include tools/tools.mk
+
+ENGINE_CORES = 8
+SLICE_CORES = 4
+ENGINE_RESULTS = build/rld_engine/results/ihp-sg13g2/rld_engine/base
+SLICE_RESULTS = build/rld_slice/results/ihp-sg13g2/rld_slice/base
+ENGINE_FLOW = $(call orfs,rld_engine,$(ENGINE_CORES)) $(call synthesized,rld_engine)
+SLICE_FLOW = $(call orfs,rld_slice,$(SLICE_CORES)) $(call synthesized,rld_slice)
+
+.PHONY: all engine-synth engine-floorplan engine-place engine-cts engine-route engine-final
+all: engine-place
+
+# engine partition, one target per stage
+$(ENGINE_RESULTS)/1_2_yosys.v: $(wildcard rtl/*.sv) constraints/rld_engine.sdc \
+    flow/rld_engine/config.mk flow/common.mk tools/synth.tcl
+	$(call orfs,rld_engine,$(ENGINE_CORES)) do-gatesyn
+
+engine-synth: $(ENGINE_RESULTS)/1_2_yosys.v
+
+engine-floorplan: engine-synth
+	$(ENGINE_FLOW) floorplan
+
+engine-place: engine-synth
+	$(ENGINE_FLOW) place
+
+engine-cts: engine-synth
+	$(ENGINE_FLOW) cts
+
+engine-route: engine-synth
+	$(ENGINE_FLOW) route
+
+engine-final: engine-synth
+	$(ENGINE_FLOW) finish
+
+# slice top level, with the engine as a hardened block
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final
+$(SLICE_RESULTS)/1_2_yosys.v: $(wildcard rtl/*.sv) $(wildcard constraints/rld_slice*.sdc) \
+    $(wildcard flow/rld_slice/config.mk) flow/common.mk tools/synth.tcl
+	$(call orfs,rld_slice,$(SLICE_CORES)) do-gatesyn
+
+slice-synth: $(SLICE_RESULTS)/1_2_yosys.v
+
+slice-floorplan: slice-synth
+	$(SLICE_FLOW) floorplan
+
+slice-place: slice-synth
+	$(SLICE_FLOW) place
+
+slice-cts: slice-synth
+	$(SLICE_FLOW) cts
+
+slice-route: slice-synth
+	$(SLICE_FLOW) route
+
+slice-final: slice-synth
+	$(SLICE_FLOW) finish
+
+# checks of the placed engine
+.PHONY: engine-check-floorplan engine-eqcheck engine-early engine-picture
+engine-check-floorplan: engine-place
+	$(ENGINE_FLOW) do-check-floorplan
+
+engine-eqcheck: engine-place
+	$(ENGINE_FLOW) do-eqcheck
+
+engine-early: engine-place
+	signoff run signoff/rld_engine.toml --early $(ENGINE_RESULTS)/3_place.def
+
+engine-picture: engine-place
+	$(ENGINE_FLOW) do-picture PICTURE_DEF=$(abspath $(ENGINE_RESULTS)/3_place.def) \
+	  PICTURE_PNG=$(abspath doc/images/engine_placed.png)
+
+# Continuous integration: the benches on RTL, then the engine through
+# placement, which stops on an untimed path, an unmatched constraint, an
+# illegal macro or an open supply, and the checks of its placed database.
+.PHONY: ci ci-bench ci-flow
+ci-bench:
+	signoff run signoff/rld_engine.toml --only lock,design,bench
+	signoff run signoff/rld_slice.toml --only lock,design,bench
+
+ci-flow: engine-place engine-check-floorplan engine-eqcheck engine-early
+
+ci: ci-bench ci-flow
+
+# full sign-off of every level from a clean build
+.PHONY: signoff clean
+signoff:
+	rm -rf build/rld_engine build/rld_slice
+	$(MAKE) engine-final
+	signoff run signoff/rld_engine.toml
+	$(MAKE) slice-final
+	signoff run signoff/rld_slice.toml
+
+clean:
+	rm -rf build/rld_engine build/rld_slice

@@ -1,0 +1,79 @@
+# rld_engine constraints, for the flow and for the sign-off modes func and shift
+
+# The sign-off run names its mode in SIGNOFF_MODE. The flow leaves it unset and
+# times one set of constraints at the functional period with scan_en and
+# test_mode free, so that shift paths are repaired for hold as well.
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+
+# clock
+if {$mode eq "shift"} {
+  create_clock -name clk -period 40.0 [get_ports clk]
+} else {
+  create_clock -name clk -period 8.5 [get_ports clk]
+}
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# test controls
+if {$mode eq "func"} {
+  # Functional mode: scan shift and test mode are off.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  # Shift mode: the chains shift, the clock gates are open and the SRAMs are disabled.
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# drivers and loads at the partition edge
+set data_inputs [get_ports {disp_valid disp_data[*] engine_id[*] cfg_base[*] cfg_tag[*]
+  cfg_prior_valid cfg_classes[*] close_req req_ready rsp_valid rsp_data[*] out_credit}]
+set data_outputs [get_ports {disp_credit close_done idle req_valid req_write req_bank[*]
+  req_addr[*] req_wdata[*] out_valid out_data[*]}]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+set_load 0.02 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Port budgets count from the mean clock arrival at the engine registers. The
+# top registers every signal on its side, so each port path has a register at
+# both ends; the split of the period is derived in the budget notes.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# runs, insertion control, bank requests and returns, results
+set_input_delay {*}$outside -max 5.5 $data_inputs
+set_input_delay {*}$outside -min 0.0 $data_inputs
+set_output_delay {*}$outside -max 5.5 $data_outputs
+set_output_delay {*}$outside -min 0.0 $data_outputs
+
+# reset, synchronized at the top and fanned out to every engine register
+set_input_delay {*}$outside -max 4.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# scan enable and test mode, which reach every scan flop and clock gate
+set_input_delay {*}$outside -max 4.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+
+# scan chains, which pass through the top from its own scan ports
+if {$mode eq "shift"} {
+  set scan_budget 15.0
+} else {
+  set scan_budget 5.5
+}
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
