@@ -10,29 +10,18 @@ module rld_rr_arbiter #(
   output logic [N-1:0] grant
 );
 
-  localparam int INDEX_W = $clog2(N);
+  logic [N-1:0] after_last;
+  logic [N-1:0] upper;
 
-  logic [INDEX_W-1:0] first;
-  logic [INDEX_W-1:0] granted;
-
-  // search from the requester after the last one served
-  always_comb begin
-    grant = '0;
-    granted = first;
-    for (int offset = N - 1; offset >= 0; offset--) begin
-      if (request[(int'(first) + offset) % N]) begin
-        grant = '0;
-        grant[(int'(first) + offset) % N] = 1'b1;
-        granted = INDEX_W'((int'(first) + offset) % N);
-      end
-    end
-  end
+  // lowest request above the last grant, else the lowest of all
+  assign upper = request & after_last;
+  assign grant = upper != '0 ? upper & (~upper + N'(1)) : request & (~request + N'(1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first <= '0;
+      after_last <= '1;
     end else if (taken && request != '0) begin
-      first <= (int'(granted) == N - 1) ? '0 : granted + 1'b1;
+      after_last <= ~((grant << 1) - N'(1));
     end
   end
 

@@ -31,7 +31,8 @@ module rld_xbar
 );
 
   localparam int DEPTH = REQ_QUEUE_DEPTH;
-  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int STORE = DEPTH - 1;
+  localparam int STORE_PTR_W = (STORE > 1) ? $clog2(STORE) : 1;
   localparam int LEVEL_W = $clog2(DEPTH + 1);
 
   typedef struct packed {
@@ -41,51 +42,76 @@ module rld_xbar
     logic [63:0] wdata;
   } request_t;
 
-  request_t [ENGINES-1:0] head;
+  // the head carries its bank decoded, to keep decode out of arbitration
+  typedef struct packed {
+    logic write;
+    logic [BANKS-1:0] bank_select;
+    logic [BANK_AW-1:0] addr;
+    logic [63:0] wdata;
+  } head_t;
+
+  head_t [ENGINES-1:0] head;
   logic [ENGINES-1:0] head_valid;
   logic [ENGINES-1:0] pop;
   logic [BANKS-1:0][ENGINES-1:0] grant;
 
-  // stage 1: request queues
+  // stage 1: request queues, a head register and STORE entries behind it
+  // Every request is written at the write pointer, also when it goes straight
+  // to the head, which keeps the grant out of the store's write enables.
   for (genvar e = 0; e < ENGINES; e++) begin : g_queue
-    request_t entry [DEPTH];
-    logic [POINTER_W-1:0] write_ptr;
-    logic [POINTER_W-1:0] read_ptr;
+    request_t store [STORE];
+    logic [STORE_PTR_W-1:0] write_ptr;
+    logic [STORE_PTR_W-1:0] read_ptr;
+    logic [LEVEL_W-1:0] stored;
     logic [LEVEL_W-1:0] level;
     logic [LEVEL_W-1:0] level_next;
+    request_t incoming;
+    request_t next_head;
+    logic head_free;
+    logic store_push;
+    logic store_pop;
 
+    assign incoming = {eng_req_write[e], eng_req_bank[e], eng_req_addr[e], eng_req_wdata[e]};
+    assign head_free = !head_valid[e] || pop[e];
+    assign store_pop = head_free && stored != '0;
+    assign store_push = eng_req_valid[e] && !(head_free && stored == '0);
+    assign next_head = stored != '0 ? store[read_ptr] : incoming;
+    assign level = stored + LEVEL_W'(head_valid[e]);
     assign level_next = level + LEVEL_W'(eng_req_valid[e]) - LEVEL_W'(pop[e]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_ptr <= '0;
         read_ptr <= '0;
-        level <= '0;
+        stored <= '0;
+        head_valid[e] <= 1'b0;
+        head[e] <= '0;
         eng_req_ready[e] <= 1'b0;
       end else begin
-        if (eng_req_valid[e]) begin
-          write_ptr <= (int'(write_ptr) == DEPTH - 1) ? '0 : write_ptr + 1'b1;
+        if (store_push) begin
+          write_ptr <= (int'(write_ptr) == STORE - 1) ? '0 : write_ptr + 1'b1;
         end
-        if (pop[e]) begin
-          read_ptr <= (int'(read_ptr) == DEPTH - 1) ? '0 : read_ptr + 1'b1;
+        if (store_pop) begin
+          read_ptr <= (int'(read_ptr) == STORE - 1) ? '0 : read_ptr + 1'b1;
         end
-        level <= level_next;
+        stored <= stored + LEVEL_W'(store_push) - LEVEL_W'(store_pop);
+        if (head_free) begin
+          head_valid[e] <= stored != '0 || eng_req_valid[e];
+          head[e] <= {next_head.write, BANKS'(1) << next_head.bank, next_head.addr, next_head.wdata};
+        end
         eng_req_ready[e] <= int'(level_next) <= DEPTH - REQ_RESERVE;
       end
     end
 
-    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    for (genvar i = 0; i < STORE; i++) begin : g_entry
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          entry[i] <= '0;
+          store[i] <= '0;
         end else if (eng_req_valid[e] && int'(write_ptr) == i) begin
-          entry[i] <= {eng_req_write[e], eng_req_bank[e], eng_req_addr[e], eng_req_wdata[e]};
+          store[i] <= incoming;
         end
       end
     end
-
-    assign head[e] = entry[read_ptr];
-    assign head_valid[e] = level != '0;
 
     // an engine may send at most two requests after req_ready falls
     assert property (@(posedge clk) disable iff (!rst_n)
@@ -111,11 +137,11 @@ module rld_xbar
 
   for (genvar b = 0; b < BANKS; b++) begin : g_arbiter
     logic [ENGINES-1:0] request;
-    request_t selected;
+    head_t selected;
     logic [1:0] owner;
 
     for (genvar e = 0; e < ENGINES; e++) begin : g_request
-      assign request[e] = head_valid[e] && int'(head[e].bank) == b;
+      assign request[e] = head_valid[e] && head[e].bank_select[b];
     end
 
     rld_rr_arbiter #(
@@ -132,7 +158,7 @@ module rld_xbar
       selected = '0;
       owner = '0;
       for (int e = 0; e < ENGINES; e++) begin
-        selected = selected | (head[e] & {$bits(request_t){grant[b][e]}});
+        selected = selected | (head[e] & {$bits(head_t){grant[b][e]}});
         owner = owner | (2'(e) & {2{grant[b][e]}});
       end
     end
