@@ -71,22 +71,24 @@ module rld_merge
   logic [15:0] end_dropped;
   logic [15:0] end_errors;
   logic [ENGINES-1:0] counted;
+  logic count_valid;
+  logic [15:0] count_value;
   logic end_due;
 
   assign close_busy = waiting;
-  assign end_due = waiting && counted == '1;
+  assign end_due = waiting && counted == '1 && !count_valid;
 
   // arbitration
-  logic merge_ready;
+  logic pick_ready;
   logic [ENGINES-1:0] eligible;
   logic [ENGINES-1:0] grant;
   logic [63:0] picked;
   logic picked_count;
-  logic merge_valid;
-  logic [63:0] merge_data;
+  logic pick_record;
+  logic send_end;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_eligible
-    assign eligible[e] = merge_ready && !end_due && head_valid[e]
+    assign eligible[e] = pick_ready && !end_due && head_valid[e]
         && (head_is_count[e] ? waiting && !counted[e] : !(waiting && counted[e]));
   end
 
@@ -110,13 +112,13 @@ module rld_merge
   end
 
   assign picked_count = (grant & head_is_count) != '0;
-  assign merge_valid = (grant != '0 && !picked_count) || (end_due && report && merge_ready);
-  assign merge_data = end_due ? {KIND_CONFIG, 3'b000, end_tag, 16'h0000, end_dropped, end_errors} : picked;
+  assign pick_record = grant != '0 && !picked_count;
+  assign send_end = end_due && report && pick_ready;
 
-  // error sum, saturating
+  // error sum, saturating, one cycle after each count word
   logic [16:0] error_sum;
 
-  assign error_sum = {1'b0, end_errors} + {1'b0, picked[15:0]};
+  assign error_sum = {1'b0, end_errors} + {1'b0, count_value};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,6 +128,8 @@ module rld_merge
       end_dropped <= '0;
       end_errors <= '0;
       counted <= '0;
+      count_valid <= 1'b0;
+      count_value <= '0;
     end else if (close_req) begin
       waiting <= 1'b1;
       report <= close_report;
@@ -133,39 +137,111 @@ module rld_merge
       end_dropped <= close_dropped;
       end_errors <= close_errors;
       counted <= '0;
-    end else if (end_due && (merge_ready || !report)) begin
-      waiting <= 1'b0;
-    end else if (picked_count) begin
-      end_errors <= error_sum[16] ? 16'hffff : error_sum[15:0];
-      counted <= counted | grant;
+    end else begin
+      if (count_valid) begin
+        end_errors <= error_sum[16] ? 16'hffff : error_sum[15:0];
+      end
+      count_valid <= picked_count;
+      if (picked_count) begin
+        count_value <= picked[15:0];
+        counted <= counted | grant;
+      end
+      if (end_due && (pick_ready || !report)) begin
+        waiting <= 1'b0;
+      end
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) close_req |-> !waiting)
     else $error("close request while the previous end word is pending");
 
-  // output skid buffer
+  // merge register
+  logic merge_valid;
+  logic [63:0] merge_data;
   logic skid_valid;
   logic [63:0] skid_data;
+  logic merge_taken;
+  logic merge_load;
+  logic merge_clk;
 
-  assign merge_ready = !skid_valid;
+  assign merge_taken = merge_valid && !skid_valid;
+  assign pick_ready = !merge_valid || !skid_valid;
+  assign merge_load = pick_ready && (pick_record || send_end);
+
+  rld_clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(merge_load),
+    .test_enable(scan_en),
+    .gated_clk(merge_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+    end else if (pick_ready) begin
+      merge_valid <= pick_record || send_end;
+    end
+  end
+
+  always_ff @(posedge merge_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_data <= '0;
+    end else begin
+      merge_data <= send_end ? {KIND_CONFIG, 3'b000, end_tag, 16'h0000, end_dropped, end_errors} : picked;
+    end
+  end
+
+  // output skid buffer
+  // The data registers are clock gated, so res_ready drives two gate enables
+  // rather than 128 multiplexers within its 3.8 ns input budget.
+  logic output_free;
+  logic output_load;
+  logic skid_load;
+  logic output_clk;
+  logic skid_clk;
+
+  assign output_free = !res_valid || res_ready;
+  assign output_load = output_free && (skid_valid || merge_valid);
+  assign skid_load = !output_free && merge_taken;
+
+  rld_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(output_load),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  rld_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
-      res_data <= '0;
       skid_valid <= 1'b0;
-      skid_data <= '0;
-    end else if (!res_valid || res_ready) begin
+    end else if (output_free) begin
       res_valid <= skid_valid || merge_valid;
-      if (skid_valid) begin
-        res_data <= skid_data;
-      end else if (merge_valid) begin
-        res_data <= merge_data;
-      end
       skid_valid <= 1'b0;
-    end else if (merge_valid) begin
+    end else if (merge_taken) begin
       skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_data <= '0;
+    end else begin
+      res_data <= skid_valid ? skid_data : merge_data;
+    end
+  end
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+    end else begin
       skid_data <= merge_data;
     end
   end

@@ -1,4 +1,4 @@
-// FIFO with a clock gate on each entry
+// FIFO with a registered head and a clock gate on each entry
 
 module rld_queue #(
   parameter int WIDTH = 64,
@@ -14,38 +14,71 @@ module rld_queue #(
   output logic [WIDTH-1:0] head_data
 );
 
-  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int STORE = DEPTH - 1;
+  localparam int POINTER_W = (STORE > 1) ? $clog2(STORE) : 1;
   localparam int LEVEL_W = $clog2(DEPTH + 1);
 
-  logic [WIDTH-1:0] entry [DEPTH];
+  logic [WIDTH-1:0] entry [STORE];
   logic [POINTER_W-1:0] write_ptr;
   logic [POINTER_W-1:0] read_ptr;
-  logic [LEVEL_W-1:0] level;
+  logic [LEVEL_W-1:0] stored;
+  logic head_free;
+  logic store_push;
+  logic store_pop;
 
-  // pointers
+  // a word goes straight to a free head when nothing is stored behind it
+  assign head_free = !head_valid || pop;
+  assign store_pop = head_free && stored != '0;
+  assign store_push = push && !(head_free && stored == '0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
-      level <= '0;
+      stored <= '0;
+      head_valid <= 1'b0;
     end else begin
-      if (push) begin
-        write_ptr <= (int'(write_ptr) == DEPTH - 1) ? '0 : write_ptr + 1'b1;
+      if (store_push) begin
+        write_ptr <= (int'(write_ptr) == STORE - 1) ? '0 : write_ptr + 1'b1;
       end
-      if (pop) begin
-        read_ptr <= (int'(read_ptr) == DEPTH - 1) ? '0 : read_ptr + 1'b1;
+      if (store_pop) begin
+        read_ptr <= (int'(read_ptr) == STORE - 1) ? '0 : read_ptr + 1'b1;
       end
-      level <= level + LEVEL_W'(push) - LEVEL_W'(pop);
+      stored <= stored + LEVEL_W'(store_push) - LEVEL_W'(store_pop);
+      if (head_free) begin
+        head_valid <= stored != '0 || push;
+      end
+    end
+  end
+
+  // head register
+  logic head_load;
+  logic head_clk;
+
+  assign head_load = head_free && (stored != '0 || push);
+
+  rld_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_data <= '0;
+    end else begin
+      head_data <= stored != '0 ? entry[read_ptr] : push_data;
     end
   end
 
   // storage
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+  for (genvar i = 0; i < STORE; i++) begin : g_entry
     logic load;
     logic entry_clk;
     logic [WIDTH-1:0] data;
 
-    assign load = push && int'(write_ptr) == i;
+    assign load = store_push && int'(write_ptr) == i;
 
     rld_clock_gate u_gate (
       .clk(clk),
@@ -65,10 +98,7 @@ module rld_queue #(
     assign entry[i] = data;
   end
 
-  assign head_valid = level != '0;
-  assign head_data = entry[read_ptr];
-
-  assert property (@(posedge clk) disable iff (!rst_n) push && !pop |-> int'(level) < DEPTH)
+  assert property (@(posedge clk) disable iff (!rst_n) push && !pop |-> int'(stored) < STORE || !head_valid)
     else $error("queue overflows");
 
   assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid)
