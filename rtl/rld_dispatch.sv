@@ -1,11 +1,11 @@
-// Run dispatcher: input capture, decode, row-end lookahead and insertion sequencing
+// Run dispatcher: input capture, word checks, row-end lookahead and insertion sequencing
 //
 // Words are captured at the west edge and wait in a two-entry skid buffer, so
-// run_ready comes from a register. The decode stage checks each word, keeps the
-// config registers and holds the last accepted run back until the next word
-// shows whether it ended its row; the run then goes to its engine against a run
-// credit. A valid tag word stops the input until the engines are empty, closes
-// the old insertion and opens the new one.
+// run_ready comes from a register. Each word is checked as it enters the check
+// register, where it updates the counts and config registers. The last accepted
+// run is held back until the next word shows whether it ended its row, and then
+// goes to its engine against a run credit. A valid tag word stops the input
+// until the engines are empty, closes the old insertion and opens the new one.
 
 module rld_dispatch
   import rld_pkg::*;
@@ -50,34 +50,52 @@ module rld_dispatch
 
   // the fields of an input word that are used; the others are ignored
   typedef struct packed {
-    logic [1:0] kind;
-    logic [3:0] item;
     logic [ROW_W-1:0] row;
     logic [COL_W-1:0] last;
     logic [15:0] value;
+  } fields_t;
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [3:0] item;
+    fields_t fields;
   } word_t;
+
+  typedef struct packed {
+    logic run_accept;
+    logic same_row;
+    logic dropped;
+    logic error;
+    logic tag_word;
+    logic tag_accept;
+    logic set_base;
+    logic set_threshold;
+    logic set_classes;
+  } checks_t;
 
   function automatic logic is_tag_word(input logic [1:0] kind, input logic [3:0] item);
     is_tag_word = kind == KIND_CONFIG && item == ITEM_TAG;
   endfunction
 
   phase_t phase;
+  logic insertion_open;
   logic take;
-  logic decode_valid;
-  word_t decode_data;
-  logic decode_advance;
+  logic check_valid;
+  fields_t check_word;
+  checks_t check;
+  logic check_advance;
 
   // input capture
   logic capture_valid;
-  word_t capture_data;
+  word_t capture_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
-      capture_data <= '0;
+      capture_word <= '0;
     end else begin
       capture_valid <= run_valid && run_ready;
-      capture_data <= {run_data[63:62], run_data[59:56], run_data[47:32], run_data[29:16], run_data[15:0]};
+      capture_word <= {run_data[63:62], run_data[59:56], run_data[47:32], run_data[29:16], run_data[15:0]};
     end
   end
 
@@ -89,10 +107,10 @@ module rld_dispatch
   logic hold_push;
   logic hold_pop;
   logic head_valid;
-  word_t head_data;
+  word_t head;
 
   assign head_valid = capture_valid || hold_level != '0;
-  assign head_data = hold_level != '0 ? hold[hold_read_ptr] : capture_data;
+  assign head = hold_level != '0 ? hold[hold_read_ptr] : capture_word;
   assign hold_push = capture_valid && (hold_level != '0 || !take);
   assign hold_pop = take && hold_level != '0;
 
@@ -105,7 +123,7 @@ module rld_dispatch
       hold_level <= '0;
     end else begin
       if (hold_push) begin
-        hold[hold_write_ptr] <= capture_data;
+        hold[hold_write_ptr] <= capture_word;
         hold_write_ptr <= !hold_write_ptr;
       end
       if (hold_pop) begin
@@ -115,6 +133,9 @@ module rld_dispatch
     end
   end
 
+  assert property (@(posedge clk) disable iff (!rst_n) hold_push && !hold_pop |-> hold_level != 2'd2)
+    else $error("input skid buffer overflows");
+
   // run_ready
   // Ready stays high only while the buffer could still take a word in the
   // next cycle as well, because a word may already be on its way in behind it.
@@ -123,10 +144,10 @@ module rld_dispatch
 
   assign backlog = 3'(hold_level) + 3'(capture_valid) + 3'(run_ready) - 3'(take);
   assign stop = phase != PHASE_OPEN
-      || (capture_valid && is_tag_word(capture_data.kind, capture_data.item))
+      || (capture_valid && is_tag_word(capture_word.kind, capture_word.item))
       || (hold_level != '0 && is_tag_word(hold[hold_read_ptr].kind, hold[hold_read_ptr].item))
       || (hold_level == 2'd2 && is_tag_word(hold[!hold_read_ptr].kind, hold[!hold_read_ptr].item))
-      || (decode_valid && is_tag_word(decode_data.kind, decode_data.item));
+      || (check_valid && check.tag_word);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,39 +156,6 @@ module rld_dispatch
       run_ready <= backlog <= 3'd1 && !stop;
     end
   end
-
-  assert property (@(posedge clk) disable iff (!rst_n) hold_push && !hold_pop |-> hold_level != 2'd2)
-    else $error("input skid buffer overflows");
-
-  // decode register
-  assign take = head_valid && (!decode_valid || decode_advance);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      decode_valid <= 1'b0;
-      decode_data <= '0;
-    end else begin
-      decode_valid <= take || (decode_valid && !decode_advance);
-      if (take) begin
-        decode_data <= head_data;
-      end
-    end
-  end
-
-  // word fields
-  logic [1:0] word_kind;
-  logic [3:0] word_item;
-  logic [15:0] word_value;
-  logic [ROW_W-1:0] word_row;
-  logic [COL_W-1:0] word_last;
-  logic [COL_W-1:0] word_first;
-
-  assign word_kind = decode_data.kind;
-  assign word_item = decode_data.item;
-  assign word_value = decode_data.value;
-  assign word_row = decode_data.row;
-  assign word_last = decode_data.last;
-  assign word_first = decode_data.value[COL_W-1:0];
 
   // held run, the last accepted run of the open row
   logic pending_valid;
@@ -179,46 +167,76 @@ module rld_dispatch
   logic [3:0] pending_threshold;
   logic [1:0] pending_engine;
 
-  // word checks
-  logic insertion_open;
-  logic [3:0] threshold;
-  logic [3:0] classes;
-  logic is_run;
-  logic in_window;
-  logic same_row;
-  logic ordered;
-  logic run_dropped;
-  logic run_accept;
-  logic tag_word;
-  logic tag_accept;
-  logic word_error;
+  // checks of the entering word
+  // An accepted run in the check register becomes the held run at the same
+  // edge, so the entering word is compared with it rather than the held run.
+  logic previous_valid;
+  logic [ROW_W-1:0] previous_row;
+  logic [COL_W-1:0] previous_last;
+  logic entering_run;
+  logic entering_config;
+  logic entering_in_window;
+  logic entering_ordered;
+  checks_t entering;
 
-  assign is_run = word_kind == KIND_RUN;
-  assign in_window = word_row[15:10] == cfg_base;
-  assign same_row = pending_valid && word_row == pending_row;
-  assign ordered = word_first <= word_last && !(same_row && word_first <= pending_last);
-  assign run_dropped = is_run && !in_window;
-  assign run_accept = is_run && in_window && insertion_open && ordered;
-  assign tag_word = word_kind == KIND_CONFIG && word_item == ITEM_TAG;
-  assign tag_accept = tag_word && word_value[15:11] == '0
-      && !(insertion_open && word_value[10:0] == cfg_tag);
-  assign word_error = (is_run && in_window && !run_accept)
-      || word_kind[1]
-      || (word_kind == KIND_CONFIG && word_item > ITEM_TAG)
-      || (tag_word && !tag_accept);
+  assign previous_valid = (check_valid && check.run_accept) || pending_valid;
+  assign previous_row = (check_valid && check.run_accept) ? check_word.row : pending_row;
+  assign previous_last = (check_valid && check.run_accept) ? check_word.last : pending_last;
+
+  assign entering_run = head.kind == KIND_RUN;
+  assign entering_config = head.kind == KIND_CONFIG;
+  assign entering_in_window = head.fields.row[15:10] == cfg_base;
+  assign entering.same_row = previous_valid && head.fields.row == previous_row;
+  assign entering_ordered = head.fields.value[COL_W-1:0] <= head.fields.last
+      && !(entering.same_row && head.fields.value[COL_W-1:0] <= previous_last);
+  assign entering.run_accept = entering_run && entering_in_window && insertion_open && entering_ordered;
+  assign entering.dropped = entering_run && !entering_in_window;
+  assign entering.tag_word = is_tag_word(head.kind, head.item);
+  assign entering.tag_accept = entering.tag_word && head.fields.value[15:TAG_W] == '0
+      && !(insertion_open && head.fields.value[TAG_W-1:0] == cfg_tag);
+  assign entering.error = (entering_run && entering_in_window && !entering.run_accept)
+      || head.kind[1]
+      || (entering_config && head.item > ITEM_TAG)
+      || (entering.tag_word && !entering.tag_accept);
+  assign entering.set_base = entering_config && head.item == ITEM_BASE;
+  assign entering.set_threshold = entering_config && head.item == ITEM_THRESHOLD;
+  assign entering.set_classes = entering_config && head.item == ITEM_CLASSES;
+
+  // check register
+  // A word enters only while the insertion is open and never as a tag word
+  // leaves, because its checks read the tag, the base and the open state.
+  assign take = head_valid && phase == PHASE_OPEN && (!check_valid || (check_advance && !check.tag_word));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+      check_word <= '0;
+      check <= '0;
+    end else begin
+      check_valid <= take || (check_valid && !check_advance);
+      if (take) begin
+        check_word <= head.fields;
+        check <= entering;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) check_valid |-> phase == PHASE_OPEN)
+    else $error("a word waits in the check register during a close");
 
   // sending the held run
   logic [ENGINES-1:0][CREDIT_W-1:0] credit;
   logic flush;
   logic credit_ok;
   logic send;
-  logic send_last;
 
-  assign flush = decode_valid && phase == PHASE_OPEN && pending_valid && (run_accept || tag_accept);
+  assign flush = check_valid && pending_valid && (check.run_accept || check.tag_accept);
   assign credit_ok = credit[pending_engine] != '0;
   assign send = flush && credit_ok;
-  assign send_last = tag_accept || !same_row;
-  assign decode_advance = decode_valid && phase == PHASE_OPEN && !(flush && !credit_ok);
+  assign check_advance = check_valid && !(flush && !credit_ok);
+
+  logic [3:0] threshold;
+  logic [3:0] classes;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -230,18 +248,18 @@ module rld_dispatch
       pending_classes <= '0;
       pending_threshold <= '0;
       pending_engine <= '0;
-    end else if (decode_advance && run_accept) begin
+    end else if (check_advance && check.run_accept) begin
       pending_valid <= 1'b1;
-      pending_row <= word_row;
-      pending_last <= word_last;
-      pending_first <= word_first;
-      pending_row_start <= !same_row;
-      pending_engine <= engine_of(word_row[9:0]);
-      if (!same_row) begin
+      pending_row <= check_word.row;
+      pending_last <= check_word.last;
+      pending_first <= check_word.value[COL_W-1:0];
+      pending_row_start <= !check.same_row;
+      pending_engine <= engine_of(check_word.row[9:0]);
+      if (!check.same_row) begin
         pending_classes <= classes;
         pending_threshold <= threshold;
       end
-    end else if (decode_advance && tag_accept) begin
+    end else if (check_advance && check.tag_accept) begin
       pending_valid <= 1'b0;
     end
   end
@@ -255,8 +273,8 @@ module rld_dispatch
       for (int e = 0; e < ENGINES; e++) begin
         disp_valid[e] <= send && int'(pending_engine) == e;
       end
-      disp_data <= {send_last, pending_row_start, pending_classes, pending_threshold, 6'b0,
-                    pending_row, 2'b0, pending_last, 2'b0, pending_first};
+      disp_data <= {check.tag_accept || !check.same_row, pending_row_start, pending_classes,
+                    pending_threshold, 6'b0, pending_row, 2'b0, pending_last, 2'b0, pending_first};
     end
   end
 
@@ -286,34 +304,31 @@ module rld_dispatch
     if (!rst_n) begin
       dropped <= '0;
       errors <= '0;
-    end else if (decode_advance) begin
-      if (tag_accept && insertion_open) begin
+    end else if (check_advance) begin
+      if (check.tag_accept && insertion_open) begin
         dropped <= '0;
         errors <= '0;
       end else begin
-        if (run_dropped && dropped != 16'hffff) begin
+        if (check.dropped && dropped != 16'hffff) begin
           dropped <= dropped + 1'b1;
         end
-        if (word_error && errors != 16'hffff) begin
+        if (check.error && errors != 16'hffff) begin
           errors <= errors + 1'b1;
         end
       end
     end
   end
 
-  // config words
-  logic [BASE_W-1:0] base_held;
-  logic base_held_valid;
-  logic [TAG_W-1:0] next_tag;
+  // threshold and class enables
   logic [3:0] clamped_threshold;
 
   always_comb begin
-    if (word_value == '0) begin
+    if (check_word.value == '0) begin
       clamped_threshold = 4'd1;
-    end else if (word_value > 16'(SEGMENTS_PER_ROW)) begin
+    end else if (check_word.value > 16'(SEGMENTS_PER_ROW)) begin
       clamped_threshold = 4'(SEGMENTS_PER_ROW);
     end else begin
-      clamped_threshold = word_value[3:0];
+      clamped_threshold = check_word.value[3:0];
     end
   end
 
@@ -321,17 +336,20 @@ module rld_dispatch
     if (!rst_n) begin
       threshold <= THRESHOLD_RESET;
       classes <= CLASSES_RESET;
-    end else if (decode_advance && word_kind == KIND_CONFIG) begin
-      if (word_item == ITEM_THRESHOLD) begin
+    end else if (check_advance) begin
+      if (check.set_threshold) begin
         threshold <= clamped_threshold;
       end
-      if (word_item == ITEM_CLASSES) begin
-        classes <= word_value[3:0];
+      if (check.set_classes) begin
+        classes <= check_word.value[3:0];
       end
     end
   end
 
   // insertion sequencing
+  logic [BASE_W-1:0] base_held;
+  logic base_held_valid;
+  logic [TAG_W-1:0] next_tag;
   logic quiet;
   logic settle_wait;
   logic [ENGINES-1:0] done_seen;
@@ -359,12 +377,12 @@ module rld_dispatch
       close_req <= 1'b0;
       case (phase)
         PHASE_OPEN: begin
-          if (decode_advance && word_kind == KIND_CONFIG && word_item == ITEM_BASE) begin
-            base_held <= word_value[15:10];
+          if (check_advance && check.set_base) begin
+            base_held <= check_word.value[15:10];
             base_held_valid <= 1'b1;
           end
-          if (decode_advance && tag_accept) begin
-            next_tag <= word_value[10:0];
+          if (check_advance && check.tag_accept) begin
+            next_tag <= check_word.value[TAG_W-1:0];
             close_report <= insertion_open;
             close_dropped <= dropped;
             close_errors <= errors;
@@ -393,7 +411,7 @@ module rld_dispatch
           end
         end
 
-        // Input resumes at once: a run needs three cycles from the decode
+        // Input resumes at once: a run needs three cycles from the check
         // register to an engine port, which keeps cfg stable long enough.
         PHASE_CLOSE: begin
           done_seen <= done_seen | close_done;
