@@ -84,4 +84,44 @@ package rld_pkg;
     engine_of = offset[1:0] ^ offset[3:2] ^ offset[5:4] ^ offset[7:6] ^ offset[9:8];
   endfunction
 
+  // engine queues
+  parameter int RUN_QUEUE_DEPTH = 8;
+  parameter int ROW_QUEUE_DEPTH = 4;
+  parameter int PRIOR_QUEUE_DEPTH = 8;
+  parameter int IN_FLIGHT_DEPTH = 8;
+  parameter int WRITE_QUEUE_DEPTH = 8;
+  parameter int OUT_QUEUE_DEPTH = 8;
+
+  // run waiting for the sweep
+  typedef struct packed {
+    logic row_last;
+    logic [COL_W-1:0] last;
+    logic [COL_W-1:0] first;
+  } run_entry_t;
+
+  // row start waiting for the fetch
+  typedef struct packed {
+    logic [INDEX_W-1:0] index;
+    logic [3:0] classes;
+    logic [3:0] threshold;
+  } row_start_t;
+
+  // fetched row waiting for the sweep
+  typedef struct packed {
+    logic [INDEX_W-1:0] index;
+    logic [3:0] classes;
+    logic [3:0] threshold;
+    logic close;
+    logic returning;
+    logic dense_prior;
+    logic dense_close;
+    logic has_prior;
+  } row_desc_t;
+
+  // prior segment for the sweep
+  typedef struct packed {
+    logic row_last;
+    segment_t segment;
+  } prior_entry_t;
+
 endpackage
