@@ -72,6 +72,21 @@ engine-picture: engine-place
 	$(ENGINE_FLOW) do-picture PICTURE_DEF=$(abspath $(ENGINE_RESULTS)/3_place.def) \
 	  PICTURE_PNG=$(abspath doc/images/engine_placed.png)
 
+# Views of the engine for the top: LEF and one timing view per corner, each
+# written in a session of its own, since with several corners loaded the fast
+# view takes the slow clock to output. The placed views serve the top until
+# the engine is routed.
+.PHONY: engine-views engine-views-placed
+engine-views: engine-final
+	$(ENGINE_FLOW) do-view-source VIEW_STAGE=6_final
+	for corner in fast typ slow; do \
+	  $(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_view CORNERS=$$corner || exit 1; done
+
+engine-views-placed: engine-place
+	$(ENGINE_FLOW) do-view-source VIEW_STAGE=3_place
+	for corner in fast typ slow; do \
+	  $(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_view CORNERS=$$corner || exit 1; done
+
 # Continuous integration: the benches on RTL, then the engine through
 # placement, which stops on an untimed path, an unmatched constraint, an
 # illegal macro or an open supply, and the checks of its placed database.

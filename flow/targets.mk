@@ -15,3 +15,13 @@ do-check-floorplan:
 do-picture:
 	klayout -zz -r $(PICTURE_SCRIPT) -rd layout=$(PICTURE_DEF) -rd lefs="$(VIEW_LEFS)" \
 	  -rd map=$(PLATFORM_DIR)/sg13g2.map -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$(PICTURE_PNG)
+
+# Source of the engine's views for the top: a stage's database, and its
+# constraints without the input drivers, which the top's own cells replace.
+# A driver left in would count into every arc of the timing view.
+VIEW_STAGE ?= 6_final
+VIEW_STEM = $(firstword $(subst _, ,$(VIEW_STAGE)))_view
+.PHONY: do-view-source
+do-view-source:
+	cp $(RESULTS_DIR)/$(VIEW_STAGE).odb $(RESULTS_DIR)/$(VIEW_STEM).odb
+	sed '/^set_driving_cell/d' $(RESULTS_DIR)/$(VIEW_STAGE).sdc > $(RESULTS_DIR)/$(VIEW_STEM).sdc
