@@ -3,11 +3,13 @@
   "files": [
     "rtl/rld_pkg.sv",
     "rtl/rld_clock_gate.sv",
+    "rtl/rld_fifo.sv",
     "rtl/rld_run_sram.sv",
     "rtl/rld_dir_sram.sv",
     "rtl/rld_sweep.sv",
     "rtl/rld_pack.sv",
     "rtl/rld_run_queue.sv",
+    "rtl/rld_prior_queue.sv",
     "rtl/rld_row_ctrl.sv",
     "rtl/rld_bank_port.sv",
     "rtl/rld_result_out.sv",
@@ -31,6 +33,8 @@
     "files": [
       "rtl/rld_reset_sync.sv",
       "rtl/rld_bank_sram.sv",
+      "rtl/rld_queue.sv",
+      "rtl/rld_rr_arbiter.sv",
       "rtl/rld_dispatch.sv",
       "rtl/rld_xbar.sv",
       "rtl/rld_merge.sv",
