@@ -99,18 +99,16 @@ module rld_dispatch
     end
   end
 
-  // skid buffer
+  // skid buffer, oldest word in hold[0]
   word_t hold [2];
-  logic hold_write_ptr;
-  logic hold_read_ptr;
   logic [1:0] hold_level;
   logic hold_push;
   logic hold_pop;
   logic head_valid;
-  word_t head;
+  fields_t head_fields;
 
   assign head_valid = capture_valid || hold_level != '0;
-  assign head = hold_level != '0 ? hold[hold_read_ptr] : capture_word;
+  assign head_fields = hold_level != '0 ? hold[0].fields : capture_word.fields;
   assign hold_push = capture_valid && (hold_level != '0 || !take);
   assign hold_pop = take && hold_level != '0;
 
@@ -118,16 +116,15 @@ module rld_dispatch
     if (!rst_n) begin
       hold[0] <= '0;
       hold[1] <= '0;
-      hold_write_ptr <= 1'b0;
-      hold_read_ptr <= 1'b0;
       hold_level <= '0;
     end else begin
-      if (hold_push) begin
-        hold[hold_write_ptr] <= capture_word;
-        hold_write_ptr <= !hold_write_ptr;
-      end
       if (hold_pop) begin
-        hold_read_ptr <= !hold_read_ptr;
+        hold[0] <= hold_level == 2'd2 ? hold[1] : capture_word;
+      end else if (hold_push && hold_level == '0) begin
+        hold[0] <= capture_word;
+      end
+      if (hold_push && hold_level == (hold_pop ? 2'd2 : 2'd1)) begin
+        hold[1] <= capture_word;
       end
       hold_level <= hold_level + 2'(hold_push) - 2'(hold_pop);
     end
@@ -145,8 +142,8 @@ module rld_dispatch
   assign backlog = 3'(hold_level) + 3'(capture_valid) + 3'(run_ready) - 3'(take);
   assign stop = phase != PHASE_OPEN
       || (capture_valid && is_tag_word(capture_word.kind, capture_word.item))
-      || (hold_level != '0 && is_tag_word(hold[hold_read_ptr].kind, hold[hold_read_ptr].item))
-      || (hold_level == 2'd2 && is_tag_word(hold[!hold_read_ptr].kind, hold[!hold_read_ptr].item))
+      || (hold_level != '0 && is_tag_word(hold[0].kind, hold[0].item))
+      || (hold_level == 2'd2 && is_tag_word(hold[1].kind, hold[1].item))
       || (check_valid && check.tag_word);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -170,37 +167,69 @@ module rld_dispatch
   // checks of the entering word
   // An accepted run in the check register becomes the held run at the same
   // edge, so the entering word is compared with it rather than the held run.
-  logic previous_valid;
-  logic [ROW_W-1:0] previous_row;
-  logic [COL_W-1:0] previous_last;
-  logic entering_run;
-  logic entering_config;
-  logic entering_in_window;
-  logic entering_ordered;
+  // Both words that may enter are checked against both previous runs, which
+  // keeps the selects of the skid buffer and the previous run behind the
+  // comparators.
+  function automatic checks_t checks_of(
+    input word_t word,
+    input logic previous_valid,
+    input logic [ROW_W-1:0] previous_row,
+    input logic [COL_W-1:0] previous_last,
+    input logic open,
+    input logic [BASE_W-1:0] base,
+    input logic [TAG_W-1:0] tag
+  );
+    logic run;
+    logic config_word;
+    logic in_window;
+    logic ordered;
+    checks_t checks;
+
+    run = word.kind == KIND_RUN;
+    config_word = word.kind == KIND_CONFIG;
+    in_window = word.fields.row[15:10] == base;
+    checks.same_row = previous_valid && word.fields.row == previous_row;
+    ordered = word.fields.value[COL_W-1:0] <= word.fields.last
+        && !(checks.same_row && word.fields.value[COL_W-1:0] <= previous_last);
+    checks.run_accept = run && in_window && open && ordered;
+    checks.dropped = run && !in_window;
+    checks.tag_word = is_tag_word(word.kind, word.item);
+    checks.tag_accept = checks.tag_word && word.fields.value[15:TAG_W] == '0
+        && !(open && word.fields.value[TAG_W-1:0] == tag);
+    checks.error = (run && in_window && !checks.run_accept)
+        || word.kind[1]
+        || (config_word && word.item > ITEM_TAG)
+        || (checks.tag_word && !checks.tag_accept);
+    checks.set_base = config_word && word.item == ITEM_BASE;
+    checks.set_threshold = config_word && word.item == ITEM_THRESHOLD;
+    checks.set_classes = config_word && word.item == ITEM_CLASSES;
+    checks_of = checks;
+  endfunction
+
+  checks_t capture_after_check;
+  checks_t capture_after_pending;
+  checks_t hold_after_check;
+  checks_t hold_after_pending;
+  logic follows_check;
   checks_t entering;
 
-  assign previous_valid = (check_valid && check.run_accept) || pending_valid;
-  assign previous_row = (check_valid && check.run_accept) ? check_word.row : pending_row;
-  assign previous_last = (check_valid && check.run_accept) ? check_word.last : pending_last;
+  assign capture_after_check = checks_of(capture_word, 1'b1, check_word.row, check_word.last,
+                                         insertion_open, cfg_base, cfg_tag);
+  assign capture_after_pending = checks_of(capture_word, pending_valid, pending_row, pending_last,
+                                           insertion_open, cfg_base, cfg_tag);
+  assign hold_after_check = checks_of(hold[0], 1'b1, check_word.row, check_word.last,
+                                      insertion_open, cfg_base, cfg_tag);
+  assign hold_after_pending = checks_of(hold[0], pending_valid, pending_row, pending_last,
+                                        insertion_open, cfg_base, cfg_tag);
+  assign follows_check = check_valid && check.run_accept;
 
-  assign entering_run = head.kind == KIND_RUN;
-  assign entering_config = head.kind == KIND_CONFIG;
-  assign entering_in_window = head.fields.row[15:10] == cfg_base;
-  assign entering.same_row = previous_valid && head.fields.row == previous_row;
-  assign entering_ordered = head.fields.value[COL_W-1:0] <= head.fields.last
-      && !(entering.same_row && head.fields.value[COL_W-1:0] <= previous_last);
-  assign entering.run_accept = entering_run && entering_in_window && insertion_open && entering_ordered;
-  assign entering.dropped = entering_run && !entering_in_window;
-  assign entering.tag_word = is_tag_word(head.kind, head.item);
-  assign entering.tag_accept = entering.tag_word && head.fields.value[15:TAG_W] == '0
-      && !(insertion_open && head.fields.value[TAG_W-1:0] == cfg_tag);
-  assign entering.error = (entering_run && entering_in_window && !entering.run_accept)
-      || head.kind[1]
-      || (entering_config && head.item > ITEM_TAG)
-      || (entering.tag_word && !entering.tag_accept);
-  assign entering.set_base = entering_config && head.item == ITEM_BASE;
-  assign entering.set_threshold = entering_config && head.item == ITEM_THRESHOLD;
-  assign entering.set_classes = entering_config && head.item == ITEM_CLASSES;
+  always_comb begin
+    if (hold_level != '0) begin
+      entering = follows_check ? hold_after_check : hold_after_pending;
+    end else begin
+      entering = follows_check ? capture_after_check : capture_after_pending;
+    end
+  end
 
   // check register
   // A word enters only while the insertion is open and never as a tag word
@@ -215,7 +244,7 @@ module rld_dispatch
     end else begin
       check_valid <= take || (check_valid && !check_advance);
       if (take) begin
-        check_word <= head.fields;
+        check_word <= head_fields;
         check <= entering;
       end
     end
