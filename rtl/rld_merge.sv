@@ -88,21 +88,22 @@ module rld_merge
   logic send_end;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_eligible
-    assign eligible[e] = pick_ready && !end_due && head_valid[e]
+    assign eligible[e] = !end_due && head_valid[e]
         && (head_is_count[e] ? waiting && !counted[e] : !(waiting && counted[e]));
   end
 
+  // the grant is taken only while the merge register is free, which is known late
   rld_rr_arbiter #(
     .N(ENGINES)
   ) u_arbiter (
     .clk(clk),
     .rst_n(rst_n),
     .request(eligible),
-    .taken(1'b1),
+    .taken(pick_ready),
     .grant(grant)
   );
 
-  assign pop = grant;
+  assign pop = grant & {ENGINES{pick_ready}};
 
   always_comb begin
     picked = '0;
@@ -111,8 +112,8 @@ module rld_merge
     end
   end
 
-  assign picked_count = (grant & head_is_count) != '0;
-  assign pick_record = grant != '0 && !picked_count;
+  assign picked_count = (pop & head_is_count) != '0;
+  assign pick_record = pop != '0 && !picked_count;
   assign send_end = end_due && report && pick_ready;
 
   // error sum, saturating, one cycle after each count word
@@ -144,7 +145,7 @@ module rld_merge
       count_valid <= picked_count;
       if (picked_count) begin
         count_value <= picked[15:0];
-        counted <= counted | grant;
+        counted <= counted | pop;
       end
       if (end_due && (pick_ready || !report)) begin
         waiting <= 1'b0;
