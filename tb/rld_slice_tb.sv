@@ -138,6 +138,8 @@ module rld_slice_tb;
   bit measure_started;
   int measure_start_cycle;
   int measured_runs;
+  int measure_last_run_cycle;
+  int measure_held_cycles;
   bit measured_segment_seen;
   int measured_records;
   bit measure_stopped;
@@ -351,6 +353,7 @@ module rld_slice_tb;
         measure_start_cycle = cycle;
       end
       measured_runs++;
+      measure_last_run_cycle = cycle;
     end
 
     // a tag word that the slice takes as valid starts a close
@@ -475,8 +478,9 @@ module rld_slice_tb;
     end
     runs_per_kcycle = measured_runs * 1000 / (measure_stop_cycle - measure_start_cycle);
     records_per_run = measured_records * 1000 / measured_runs;
-    $display("measured %0d runs from cycle %0d to cycle %0d, %0d records",
-             measured_runs, measure_start_cycle, measure_stop_cycle, measured_records);
+    $display("measured %0d runs from cycle %0d to cycle %0d, %0d records; the last run was taken at cycle %0d after %0d cycles with run_ready low",
+             measured_runs, measure_start_cycle, measure_stop_cycle, measured_records, measure_last_run_cycle,
+             measure_held_cycles);
     $display("FIGURE runs_per_kcycle %0d", runs_per_kcycle);
     $display("FIGURE bench_runs_per_kcycle %0d", runs_per_kcycle);
     $display("FIGURE records_per_run_x1000 %0d", records_per_run);
@@ -566,6 +570,9 @@ module rld_slice_tb;
       else if (cycle >= tag_cycle + TAG_STOP_CYCLES) begin
         fail($sformatf("run_ready did not fall within %0d cycles of the tag word", TAG_STOP_CYCLES));
       end
+    end
+    if (measure_armed && measure_started && rst_n && run_valid && !ready_seen) begin
+      measure_held_cycles++;
     end
     if (rst_n && ready_risen && run_valid && !ready_seen && !close_due) begin
       if (!output_blocked) begin
@@ -688,6 +695,8 @@ module rld_slice_tb;
     measure_started = 1'b0;
     measure_start_cycle = 0;
     measured_runs = 0;
+    measure_last_run_cycle = 0;
+    measure_held_cycles = 0;
     measured_segment_seen = 1'b0;
     measured_records = 0;
     measure_stopped = 1'b0;
@@ -718,6 +727,11 @@ module rld_slice_tb;
     end
     void'($urandom(seed));
     read_cases();
+
+    // Reset falls ahead of the first clock edge, so that every asynchronous reset
+    // sees an edge and no assertion gated by reset judges a random start state.
+    #1ps;
+    rst_n = 1'b0;
 
     // power-on reset, matched by no marker in the expected results
     @(negedge clk);
