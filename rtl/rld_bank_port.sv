@@ -74,8 +74,7 @@ module rld_bank_port
   end
 
   always_ff @(posedge clk) begin
-    if (rsp_valid)
-      return_word <= rsp_data;
+    return_word <= rsp_data;
   end
 
   // read jobs

@@ -65,11 +65,11 @@ module rld_pack
   logic [COUNT_W-1:0] p_count;
   logic [COL_W-1:0] p_first;
   logic [COL_W-1:0] p_last;
+  logic [COL_W:0] p_next;
 
   // row in the packer
   logic r_active;
   logic r_done;
-  logic r_dense;
   logic r_runs_seen;
   row_desc_t r_row;
   logic [COUNT_W-1:0] r_segments;
@@ -103,7 +103,10 @@ module rld_pack
   logic fresh;
   logic consume;
 
-  assign extra = r_row.close ? r_row.dense_close : (!r_row.returning && (r_dense || r_row.dense_prior));
+  logic dense;
+
+  assign dense = !r_row.close && r_segments > r_row.threshold;
+  assign extra = r_row.close ? r_row.dense_close : (!r_row.returning && (dense || r_row.dense_prior));
   assign accept = !(r_done && extra && p_valid);
   assign finish = r_done && !(extra && p_valid);
   assign fresh = !r_active || r_done;
@@ -120,13 +123,14 @@ module rld_pack
 
   assign event_segment = !event_row.close && event_class != CLASS_HEALED;
   assign event_run_piece = event_piece && event_class != CLASS_HEALED;
-  assign touch = {1'b0, event_first} == {1'b0, p_last} + 1'b1;
+  // The column after the held piece has 15 bits, so 16383 never touches 0.
+  assign touch = {1'b0, event_first} == p_next;
   assign joins = consume && !fresh && event_piece && p_valid && event_class == p_class
               && event_count == p_count && touch;
   assign emit_piece = p_valid && (r_done || (consume && event_piece && !joins));
   assign emit_extra = r_done && extra && !p_valid;
 
-  // segment count and density at the row end
+  // segment and run counts of the row
   logic segment_add;
   logic [COUNT_W-1:0] segments_before;
   logic [COUNT_W-1:0] segments_after;
@@ -148,14 +152,15 @@ module rld_pack
   end
 
   always_ff @(posedge pack_clk) begin
-    if (joins) begin
+    if (consume && event_piece) begin
       p_last <= event_last;
-    end else if (consume && event_piece) begin
-      p_segment <= event_segment;
-      p_class <= event_class;
-      p_count <= event_count;
-      p_first <= event_first;
-      p_last <= event_last;
+      p_next <= {1'b0, event_last} + 1'b1;
+      if (!joins) begin
+        p_segment <= event_segment;
+        p_class <= event_class;
+        p_count <= event_count;
+        p_first <= event_first;
+      end
     end
   end
 
@@ -181,8 +186,6 @@ module rld_pack
         r_runs <= runs_before + 1'b1;
       else
         r_runs <= runs_before;
-      if (event_row_end)
-        r_dense <= segments_after > event_row.threshold;
       if (event_run_piece) begin
         r_runs_seen <= 1'b1;
         if (fresh || !r_runs_seen)
@@ -245,8 +248,8 @@ module rld_pack
       retire_write <= !r_row.returning;
       retire_visited <= !r_row.close;
       retire_index <= r_row.index;
-      retire_dense <= !r_row.close && r_dense;
-      retire_count <= (r_row.close || r_dense) ? '0 : r_segments;
+      retire_dense <= dense;
+      retire_count <= (r_row.close || dense) ? '0 : r_segments;
     end
   end
 

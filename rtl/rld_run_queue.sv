@@ -55,16 +55,15 @@ module rld_run_queue
       in_valid <= disp_valid;
   end
 
+  // captured every cycle, so that disp_valid drives one flop only
   always_ff @(posedge clk) begin
-    if (disp_valid) begin
-      in_run.row_first <= disp_data[DISP_FIRST];
-      in_run.start.index <= disp_data[41:34];
-      in_run.start.classes <= disp_data[DISP_CLASSES_HI:DISP_CLASSES_LO];
-      in_run.start.threshold <= disp_data[DISP_THRESHOLD_HI:DISP_THRESHOLD_LO];
-      in_run.run.row_last <= disp_data[DISP_LAST];
-      in_run.run.last <= disp_data[29:16];
-      in_run.run.first <= disp_data[13:0];
-    end
+    in_run.row_first <= disp_data[DISP_FIRST];
+    in_run.start.index <= disp_data[41:34];
+    in_run.start.classes <= disp_data[DISP_CLASSES_HI:DISP_CLASSES_LO];
+    in_run.start.threshold <= disp_data[DISP_THRESHOLD_HI:DISP_THRESHOLD_LO];
+    in_run.run.row_last <= disp_data[DISP_LAST];
+    in_run.run.last <= disp_data[29:16];
+    in_run.run.first <= disp_data[13:0];
   end
 
   // buffer pointers
@@ -75,7 +74,9 @@ module rld_run_queue
   logic [QUEUE_CW-1:0] queued;
   logic buffer_read;
 
-  assign buffer_read = !in_valid && stored != '0 && (queued + read_pending) < QUEUE_CW'(RUN_QUEUE_DEPTH);
+  logic read_valid;
+
+  assign buffer_read = !in_valid && stored != '0 && (queued + read_pending + read_valid) < QUEUE_CW'(RUN_QUEUE_DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,7 +113,19 @@ module rld_run_queue
     .rdata(read_word)
   );
 
-  assign read_run = read_word[$bits(buffered_run_t)-1:0];
+  // The SRAM output is registered before any decode, since the macro's
+  // access time leaves under 3 ns of the cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      read_valid <= 1'b0;
+    else
+      read_valid <= read_pending;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending)
+      read_run <= read_word[$bits(buffered_run_t)-1:0];
+  end
 
   // run queue
   rld_fifo #(
@@ -122,7 +135,7 @@ module rld_run_queue
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .push(read_pending),
+    .push(read_valid),
     .push_data(read_run.run),
     .pop(run_take),
     .head(run),
@@ -140,7 +153,7 @@ module rld_run_queue
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .push(read_pending && read_run.row_first),
+    .push(read_valid && read_run.row_first),
     .push_data(read_run.start),
     .pop(start_take),
     .head(start),
@@ -148,6 +161,6 @@ module rld_run_queue
     .count(starts_queued)
   );
 
-  assign busy = in_valid || stored != '0 || read_pending || run_valid || start_valid;
+  assign busy = in_valid || stored != '0 || read_pending || read_valid || run_valid || start_valid;
 
 endmodule

@@ -56,11 +56,13 @@ module rld_sweep
   logic a_valid;
   logic a_row_last;
   logic [COL_W-1:0] a_first;
+  logic [COL_W-1:0] a_first_minus;
   logic [COL_W-1:0] a_last;
 
   logic b_valid;
   logic b_row_last;
   logic [COL_W-1:0] b_first;
+  logic [COL_W-1:0] b_first_minus;
   logic [COL_W-1:0] b_last;
   logic [COUNT_W-1:0] b_count;
 
@@ -117,13 +119,9 @@ module rld_sweep
   assign prior_take = (load && row.has_prior) || (go && retire_b && !b_row_last);
 
   // split remainders
-  logic [COL_W-1:0] a_first_minus;
-  logic [COL_W-1:0] b_first_minus;
   logic [COL_W-1:0] a_last_plus;
   logic [COL_W-1:0] b_last_plus;
 
-  assign a_first_minus = a_first - 1'b1;
-  assign b_first_minus = b_first - 1'b1;
   assign a_last_plus = a_last + 1'b1;
   assign b_last_plus = b_last + 1'b1;
 
@@ -153,16 +151,20 @@ module rld_sweep
       row_q <= row;
   end
 
-  // run remainder
+  // Each first column is kept with its value minus one, so that the end of
+  // a split piece is a plain select in the loop.
   always_ff @(posedge clk) begin
     if (run_take) begin
       a_first <= run.first;
+      a_first_minus <= run.first - 1'b1;
       a_last <= run.last;
       a_row_last <= run.row_last;
     end else if (go && !retire_a && take_new) begin
       a_first <= b_first;
+      a_first_minus <= b_first_minus;
     end else if (go && !retire_a && take_recurring) begin
       a_first <= b_last_plus;
+      a_first_minus <= b_last;
     end
   end
 
@@ -170,13 +172,16 @@ module rld_sweep
   always_ff @(posedge clk) begin
     if (prior_take) begin
       b_first <= prior.segment.first;
+      b_first_minus <= prior.segment.first - 1'b1;
       b_last <= prior.segment.last;
       b_count <= prior.segment.count;
       b_row_last <= prior.row_last;
     end else if (go && !retire_b && take_healed) begin
       b_first <= a_first;
+      b_first_minus <= a_first_minus;
     end else if (go && !retire_b && take_recurring) begin
       b_first <= a_last_plus;
+      b_first_minus <= a_last;
     end
   end
 
