@@ -227,22 +227,17 @@ module rld_row_ctrl
 
   logic visited;
   logic tag_match;
-  logic returning;
   logic prior_ok;
-  logic skip;
   logic [COUNT_W-1:0] segments;
-  logic [CREDIT_W-1:0] words;
-  logic [ROW_CW-1:0] rows_queued;
-  logic [CREDIT_W-1:0] credit;
-  logic word_free;
-  logic head_ready;
   row_desc_t head_desc;
+
+  // The first close after reset rewrites every entry whatever it holds, since
+  // the directory words are not initialised.
+  logic cleared;
 
   assign visited = !head.row.close;
   assign tag_match = head.entry.tag == cfg_tag;
-  assign returning = visited && (head.in_flight || tag_match);
-  assign prior_ok = cfg_prior_valid && !tag_match && !(visited && head.in_flight);
-  assign skip = !visited && tag_match;
+  assign prior_ok = cfg_prior_valid && cleared && !tag_match && !(visited && head.in_flight);
 
   always_comb begin
     if (!prior_ok || head.entry.dense)
@@ -253,30 +248,58 @@ module rld_row_ctrl
       segments = head.entry.count;
   end
 
-  assign words = CREDIT_W'((segments + 1'b1) >> 1);
-
   assign head_desc.index = head.row.start.index;
   assign head_desc.classes = head.row.start.classes;
   assign head_desc.threshold = head.row.start.threshold;
   assign head_desc.close = head.row.close;
-  assign head_desc.returning = returning;
+  assign head_desc.returning = visited && (head.in_flight || tag_match);
   assign head_desc.dense_prior = visited && prior_ok && head.entry.dense;
   assign head_desc.dense_close = !visited && prior_ok && head.entry.dense;
   assign head_desc.has_prior = segments != '0;
 
-  assign head_ready = skip || (rows_queued < ROW_CW'(ROW_QUEUE_DEPTH)
-                      && (!head_desc.has_prior || (job_room && credit >= words)));
-  assign head_pop = head_valid && head_ready;
-  assign job_push = head_pop && !skip && head_desc.has_prior;
-  assign job_index = head_desc.index;
-  assign job_last_word = 2'(words - 1'b1);
+  // third stage: room for the row and its words
+  logic decoded_valid;
+  logic decoded_skip;
+  row_desc_t decoded_row;
+  logic [COUNT_W-1:0] decoded_segments;
+  logic [CREDIT_W-1:0] decoded_words;
+  logic decoded_go;
+  logic [ROW_CW-1:0] rows_queued;
+  logic [CREDIT_W-1:0] credit;
+  logic word_free;
+
+  assign decoded_go = decoded_valid && (decoded_skip || (rows_queued < ROW_CW'(ROW_QUEUE_DEPTH)
+                      && (!decoded_row.has_prior || (job_room && credit >= decoded_words))));
+  assign head_pop = head_valid && (!decoded_valid || decoded_go);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      decoded_valid <= 1'b0;
+    else if (head_pop)
+      decoded_valid <= 1'b1;
+    else if (decoded_go)
+      decoded_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_pop) begin
+      decoded_skip <= !visited && cleared && tag_match;
+      decoded_row <= head_desc;
+      decoded_segments <= segments;
+      decoded_words <= CREDIT_W'((segments + 1'b1) >> 1);
+    end
+  end
+
+  assign job_push = decoded_go && !decoded_skip && decoded_row.has_prior;
+  assign job_index = decoded_row.index;
+  assign job_last_word = 2'(decoded_words - 1'b1);
 
   // room in the prior-word queue, reserved per row
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       credit <= CREDIT_W'(PRIOR_QUEUE_DEPTH);
     else if (job_push)
-      credit <= credit - words + word_free;
+      credit <= credit - decoded_words + word_free;
     else if (word_free)
       credit <= credit + 1'b1;
   end
@@ -289,8 +312,8 @@ module rld_row_ctrl
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .push(head_pop && !skip),
-    .push_data(head_desc),
+    .push(decoded_go && !decoded_skip),
+    .push_data(decoded_row),
     .pop(row_take),
     .head(row),
     .not_empty(row_valid),
@@ -305,7 +328,7 @@ module rld_row_ctrl
     .rst_n(rst_n),
     .scan_en(scan_en),
     .row_push(job_push),
-    .row_segments(segments),
+    .row_segments(decoded_segments),
     .word_push(return_valid),
     .word(return_word),
     .segment_valid(prior_valid),
@@ -315,7 +338,7 @@ module rld_row_ctrl
     .busy(prior_busy)
   );
 
-  assign busy = f1_valid || head_valid || row_valid || prior_busy || flight_count != '0;
+  assign busy = f1_valid || head_valid || decoded_valid || row_valid || prior_busy || flight_count != '0;
 
   // close scan
   always_ff @(posedge clk or negedge rst_n) begin
@@ -323,8 +346,11 @@ module rld_row_ctrl
       close_state <= CLOSE_IDLE;
       scan_index <= '0;
       close_done <= 1'b0;
+      cleared <= 1'b0;
     end else begin
       close_done <= 1'b0;
+      if (close_done)
+        cleared <= 1'b1;
       case (close_state)
         CLOSE_IDLE: begin
           if (close_req)
