@@ -1,10 +1,10 @@
 // Result merger: engine result queues onto the result port
 //
 // Each engine has a queue of RESULT_CREDITS words and gets a credit back for
-// every word taken out. A round-robin arbiter moves one word a cycle into the
-// output skid buffer. During a close it takes each engine's count word into the
-// error sum and holds back that engine's later records, and once all four have
-// counted it sends the end-of-insertion word.
+// every word taken out. A round-robin arbiter moves one word a cycle through a
+// merge register into the output skid buffer. During a close it takes each
+// engine's count word into the error sum and holds back that engine's later
+// records, and once all four have counted it sends the end-of-insertion word.
 
 module rld_merge
   import rld_pkg::*;

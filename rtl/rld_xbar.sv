@@ -163,7 +163,7 @@ module rld_xbar
       end
     end
 
-    // address and data load every cycle and are zero while idle, which saves an enable on 73 bits
+    // Address and data load in every cycle and are zero while idle, to save an enable on 73 bits.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_read[b] <= 1'b0;
