@@ -54,6 +54,17 @@ module rld_queue #(
   // head register
   logic head_load;
   logic head_clk;
+  logic [WIDTH-1:0] oldest;
+
+  // a decoded select, since the pointer has codes past the last entry
+  always_comb begin
+    oldest = '0;
+    for (int i = 0; i < STORE; i++) begin
+      if (int'(read_ptr) == i) begin
+        oldest = entry[i];
+      end
+    end
+  end
 
   assign head_load = head_free && (stored != '0 || push);
 
@@ -68,7 +79,7 @@ module rld_queue #(
     if (!rst_n) begin
       head_data <= '0;
     end else begin
-      head_data <= stored != '0 ? entry[read_ptr] : push_data;
+      head_data <= stored != '0 ? oldest : push_data;
     end
   end
 

@@ -66,6 +66,7 @@ module rld_xbar
     logic [LEVEL_W-1:0] level;
     logic [LEVEL_W-1:0] level_next;
     request_t incoming;
+    request_t oldest;
     request_t next_head;
     logic head_free;
     logic store_push;
@@ -75,7 +76,17 @@ module rld_xbar
     assign head_free = !head_valid[e] || pop[e];
     assign store_pop = head_free && stored != '0;
     assign store_push = eng_req_valid[e] && !(head_free && stored == '0);
-    assign next_head = stored != '0 ? store[read_ptr] : incoming;
+    // a decoded select, since the pointer has codes past the last entry
+    always_comb begin
+      oldest = '0;
+      for (int i = 0; i < STORE; i++) begin
+        if (int'(read_ptr) == i) begin
+          oldest = store[i];
+        end
+      end
+    end
+
+    assign next_head = stored != '0 ? oldest : incoming;
     assign level = stored + LEVEL_W'(head_valid[e]);
     assign level_next = level + LEVEL_W'(eng_req_valid[e]) - LEVEL_W'(pop[e]);
 
