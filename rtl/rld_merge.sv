@@ -32,6 +32,8 @@ module rld_merge
   input  logic res_ready
 );
 
+  localparam int ERROR_SUM_W = 16 + $clog2(ENGINES + 1);
+
   logic [ENGINES-1:0] head_valid;
   logic [ENGINES-1:0][63:0] head_data;
   logic [ENGINES-1:0] head_is_count;
@@ -69,6 +71,7 @@ module rld_merge
   logic report;
   logic [TAG_W-1:0] end_tag;
   logic [15:0] end_dropped;
+  logic [ERROR_SUM_W-1:0] error_sum;
   logic [15:0] end_errors;
   logic [ENGINES-1:0] counted;
   logic count_valid;
@@ -116,10 +119,9 @@ module rld_merge
   assign pick_record = pop != '0 && !picked_count;
   assign send_end = end_due && report && pick_ready;
 
-  // error sum, saturating, one cycle after each count word
-  logic [16:0] error_sum;
-
-  assign error_sum = {1'b0, end_errors} + {1'b0, count_value};
+  // The protocol errors are summed wide enough for all five counts and
+  // saturated only in the end word, which keeps the clamp out of the adder path.
+  assign end_errors = error_sum[ERROR_SUM_W-1:16] != '0 ? 16'hffff : error_sum[15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,7 +129,7 @@ module rld_merge
       report <= 1'b0;
       end_tag <= '0;
       end_dropped <= '0;
-      end_errors <= '0;
+      error_sum <= '0;
       counted <= '0;
       count_valid <= 1'b0;
       count_value <= '0;
@@ -136,11 +138,11 @@ module rld_merge
       report <= close_report;
       end_tag <= close_tag;
       end_dropped <= close_dropped;
-      end_errors <= close_errors;
+      error_sum <= ERROR_SUM_W'(close_errors);
       counted <= '0;
     end else begin
       if (count_valid) begin
-        end_errors <= error_sum[16] ? 16'hffff : error_sum[15:0];
+        error_sum <= error_sum + ERROR_SUM_W'(count_value);
       end
       count_valid <= picked_count;
       if (picked_count) begin
