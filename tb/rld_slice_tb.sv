@@ -482,7 +482,6 @@ module rld_slice_tb;
              measured_runs, measure_start_cycle, measure_stop_cycle, measured_records, measure_last_run_cycle,
              measure_held_cycles);
     $display("FIGURE runs_per_kcycle %0d", runs_per_kcycle);
-    $display("FIGURE bench_runs_per_kcycle %0d", runs_per_kcycle);
     $display("FIGURE records_per_run_x1000 %0d", records_per_run);
 
     // back-pressure on the result port sets its own rate, so the goal holds only without it

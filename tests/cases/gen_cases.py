@@ -435,8 +435,11 @@ def workload(offsets, seed, mix=(1, 2, 3)):
     # Each run of insertion 2 is shifted by less than its length against its prior,
     # so it gives one new, one recurring and one healed piece. Only new records are
     # enabled, which sends exactly one record per run.
+    # The timer starts with insertion 2's first run, so the bench waits until the
+    # close of insertion 1 has ended and its end word has left.
     stimulus.classes(NEW_ONLY)
     stimulus.tag(2)
+    stimulus.drain()
     stimulus.measure_start()
     for offset in offsets:
         stimulus.runs(offset, second_rows[offset])
