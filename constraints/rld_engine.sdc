@@ -42,8 +42,7 @@ set data_inputs [get_ports {disp_valid disp_data[*] engine_id[*] cfg_base[*] cfg
   cfg_prior_valid cfg_classes[*] close_req req_ready rsp_valid rsp_data[*] out_credit}]
 set data_outputs [get_ports {disp_credit close_done idle req_valid req_write req_bank[*]
   req_addr[*] req_wdata[*] out_valid out_data[*]}]
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 set_max_fanout 8 [current_design]
 

@@ -87,7 +87,7 @@ functional inputs and outputs               all     0 / 5.5 ns    0 / 5.5 ns
 
 The minimum delay of every port is 0. The engine's port registers must then
 hold against data that changes at the mean clock arrival, and the top gives at
-least its register's clock to output and wire on top of that. Inputs are
-driven by ``sg13g2_buf_2`` and the clock by ``sg13g2_buf_8``. Each output
+least its register's clock to output and wire on top of that. Every input,
+the clock too, is driven by ``sg13g2_buf_2``. Each output
 drives 20 fF, a top register's input behind the buffer that the top puts near
 the pin.

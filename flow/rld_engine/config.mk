@@ -5,16 +5,21 @@ export DESIGN_NICKNAME = rld_engine
 SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
-# RTL files as the design description lists them for sign-off
-ENGINE_RTL ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; \
+# RTL files as the design description lists them for sign-off, read once
+ifndef ENGINE_RTL
+ENGINE_RTL := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; \
   print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/rld_engine.json))
+endif
 export VERILOG_FILES = $(ENGINE_RTL)
 export SDC_FILE = $(PROJECT_DIR)/constraints/rld_engine.sdc
 export CONSTRAINTS_FILE = $(SDC_FILE)
 
-# outline, to be sized from the first synthesis for 52 % utilization once routed
-export DIE_AREA = 0 0 1140 820
-export CORE_AREA = 9.6 10.08 1129.44 807.66
+# Outline from the first synthesis (runs/engine_outline.rst): 250,300 um2 of
+# cells, 296,500 um2 with scan flops, and 17.5 % more for the tree and repair
+# give 469,700 um2 with the SRAMs, which is 52 % of a core of 1,119.84 by
+# 808.92 um (214 rows). The width stays that of the plan's outline.
+export DIE_AREA = 0 0 1140 832
+export CORE_AREA = 9.6 11.34 1129.44 820.26
 
 # macros, pins and grid
 # The macro placer's halos match the keep-outs of the cut rows.
