@@ -1,0 +1,92 @@
+# rld_slice constraints, for the flow and for the sign-off modes func and shift
+
+# The sign-off run names its mode in SIGNOFF_MODE. The flow leaves it unset and
+# times the functional period with scan_en and test_mode free, so that shift
+# paths are repaired for hold as well.
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+
+source /opt/signoff/sdc.tcl
+
+# clock
+if {$mode eq "shift"} {
+  set period 40.0
+} else {
+  set period 8.5
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# test controls
+if {$mode eq "func"} {
+  # Functional mode: the flops take their data inputs and the reset comes from the synchronizer.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  # Shift mode: every flop takes its scan input, the clock gates are open and the synchronizer is bypassed.
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+set_load 0.05 [get_ports run_ready]
+set_load 0.02 [get_ports {res_valid res_data[*] scan_out[*]}]
+
+set outside [at_mean_arrival clk]
+
+# run input, from the compare block
+set_input_delay {*}$outside -max 5.5 [get_ports {run_valid run_data[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {run_valid run_data[*]}]
+set_output_delay {*}$outside -max 5.5 [get_ports run_ready]
+set_output_delay {*}$outside -min 0.0 [get_ports run_ready]
+
+# results, to the DMA block
+set_output_delay {*}$outside -max 3.8 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {res_valid res_data[*]}]
+set_input_delay {*}$outside -max 3.8 [get_ports res_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports res_ready]
+
+# The tester drives and samples the chains at a quarter of the period. The
+# functional period keeps that share, so that the paths through the engines'
+# scan ports and the ends of the top chains are timed in every mode.
+set scan_budget [expr {$period / 4.0}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# scan enable and test mode, which the flow leaves free to reach every scan flop
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 4.0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+}
+
+# reset
+if {$mode eq "shift"} {
+  # With the synchronizer bypassed, rst_n reaches every reset pin of the top
+  # and the engines' rst_n. It is held inactive while shifting, so half the
+  # shift period bounds it.
+  set reset_bound 20.0
+} else {
+  # rst_n reaches the two stages of the reset synchronizer, and the bound lets
+  # its assertion arrive within half a cycle.
+  set reset_bound 4.0
+}
+# rst_n is asynchronous to clk: its release is retimed by the synchronizer, so
+# it has a bound in place of a setup check and no hold check.
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
