@@ -4,8 +4,8 @@
 // decide whether the row returns, and whether it has a dense prior or prior
 // segments, whose words are then read from the banks into the prior-word
 // queue. Rows leave for the sweep in order, up to ROW_QUEUE_DEPTH ahead of it.
-// The close scan sends every directory index down the same path, once the
-// engine has emptied, and ends with the count word.
+// Once the engine has emptied, the close scan sends the index of every row not
+// visited in the insertion down the same path, and ends with the count word.
 
 module rld_row_ctrl
   import rld_pkg::*;
@@ -93,8 +93,9 @@ module rld_row_ctrl
   } fetched_t;
 
   close_state_t close_state;
-  logic [INDEX_W-1:0] scan_index;
   logic scanning;
+  logic scan_valid;
+  logic [INDEX_W-1:0] scan_index;
 
   // directory port: a finished row's write goes first
   logic dir_write;
@@ -125,7 +126,7 @@ module rld_row_ctrl
     end
   end
 
-  assign dir_read = (scanning || (start_valid && (flight_count + f1_valid) < FLIGHT_CW'(IN_FLIGHT_DEPTH)))
+  assign dir_read = (scanning ? scan_valid : start_valid && (flight_count + f1_valid) < FLIGHT_CW'(IN_FLIGHT_DEPTH))
                   && !dir_write && (dir_queued + f1_valid) < DIR_CW'(DIR_QUEUE_DEPTH);
   assign start_take = dir_read && !scanning;
   assign dir_addr = dir_write ? retire_index : f0_row.start.index;
@@ -340,11 +341,67 @@ module rld_row_ctrl
 
   assign busy = f1_valid || head_valid || decoded_valid || row_valid || prior_busy || flight_count != '0;
 
+  // Rows visited in the insertion, and indices the close has sent, so that
+  // the scan reads only the entries of rows that were not visited.
+  localparam int GROUP = 16;
+  localparam int GROUPS = DIR_ENTRIES / GROUP;
+  localparam int GROUP_W = $clog2(GROUPS);
+  localparam int BIT_W = $clog2(GROUP);
+
+  logic [DIR_ENTRIES-1:0] marked;
+  logic [GROUPS-1:0] group_full;
+  logic [GROUP-1:0] group_bits;
+  logic [GROUP_W-1:0] pick_group;
+  logic [BIT_W-1:0] pick_bit;
+  logic pick_any;
+  logic pick_load;
+  logic mark;
+  logic [INDEX_W-1:0] mark_index;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++)
+      group_full[g] = &marked[g*GROUP +: GROUP];
+    pick_group = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (!group_full[g])
+        pick_group = GROUP_W'(g);
+    end
+    group_bits = marked[pick_group*GROUP +: GROUP];
+    pick_bit = '0;
+    for (int b = GROUP - 1; b >= 0; b--) begin
+      if (!group_bits[b])
+        pick_bit = BIT_W'(b);
+    end
+  end
+
+  assign pick_any = !(&group_full);
+  assign pick_load = scanning && (!scan_valid || dir_read);
+  assign mark = scanning ? pick_load && pick_any : flight_push;
+  assign mark_index = scanning ? {pick_group, pick_bit} : f1_row.start.index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marked <= '0;
+      scan_valid <= 1'b0;
+    end else begin
+      if (close_done)
+        marked <= '0;
+      else if (mark)
+        marked[mark_index] <= 1'b1;
+      if (pick_load)
+        scan_valid <= pick_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_load)
+      scan_index <= {pick_group, pick_bit};
+  end
+
   // close scan
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_state <= CLOSE_IDLE;
-      scan_index <= '0;
       close_done <= 1'b0;
       cleared <= 1'b0;
     end else begin
@@ -357,16 +414,12 @@ module rld_row_ctrl
             close_state <= CLOSE_WAIT;
         end
         CLOSE_WAIT: begin
-          scan_index <= '0;
           if (!upstream_busy && !busy && !downstream_busy)
             close_state <= CLOSE_SCAN;
         end
         CLOSE_SCAN: begin
-          if (dir_read) begin
-            scan_index <= scan_index + 1'b1;
-            if (scan_index == '1)
-              close_state <= CLOSE_DRAIN;
-          end
+          if (pick_load && !pick_any)
+            close_state <= CLOSE_DRAIN;
         end
         CLOSE_DRAIN: begin
           if (!busy && !downstream_busy)
