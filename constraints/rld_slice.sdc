@@ -41,8 +41,7 @@ if {$mode eq "func"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.05 [get_ports run_ready]
 set_load 0.02 [get_ports {res_valid res_data[*] scan_out[*]}]
 

@@ -1,0 +1,48 @@
+# Slice top level rld_slice: four placements of the engine partition and eight segment banks
+
+export DESIGN_NAME = rld_slice
+export DESIGN_NICKNAME = rld_slice
+SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# The engine comes in as the hardened block of its own flow: its abstract and
+# one timing view per corner.
+ENGINE_VIEWS ?= $(PROJECT_DIR)/build/rld_engine/results/ihp-sg13g2/rld_engine/base
+export ADDITIONAL_LEFS += $(ENGINE_VIEWS)/rld_engine.lef
+export ADDITIONAL_SLOW_LIBS += $(ENGINE_VIEWS)/rld_engine_slow.lib
+export ADDITIONAL_FAST_LIBS += $(ENGINE_VIEWS)/rld_engine_fast.lib
+export ADDITIONAL_GDS += $(ENGINE_VIEWS)/6_final.gds
+
+# synthesis, with rld_engine left to its timing view
+SLICE_RTL ?= $(addprefix $(PROJECT_DIR)/rtl/, rld_pkg.sv rld_clock_gate.sv rld_reset_sync.sv \
+  rld_bank_sram.sv rld_queue.sv rld_rr_arbiter.sv rld_dispatch.sv rld_xbar.sv rld_merge.sv \
+  rld_slice.sv)
+export VERILOG_FILES = $(SLICE_RTL)
+export SDC_FILE = $(PROJECT_DIR)/constraints/rld_slice.sdc
+export CONSTRAINTS_FILE = $(SDC_FILE)
+
+# floorplan: the outline is derived in the floorplan notes
+export DIE_AREA = 0 0 2360 2874
+export CORE_AREA = 20.16 22.68 2340.00 2853.90
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_floorplan.tcl
+
+# The channels beside the bank pins hold the read-data registers and the
+# request wiring, so the placer keeps only 10 um off each macro for pin access
+# in place of the platform's 40 um.
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
+
+# The reset synchronizer's first stage stays a plain flop, so that no chain
+# passes through it.
+export SCAN_KEEP_PLAIN = u_reset_sync.stage1*
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/slice_scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_pins.tcl
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_hold.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_release.tcl
+export PLACE_DENSITY = 0.60
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_bank_stages.tcl
