@@ -1,0 +1,4 @@
+# Setup repair on the global placement, ahead of legalization. Hold waits for
+# the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
