@@ -44,9 +44,9 @@ module rld_engine
   localparam int OUT_CW = $clog2(OUT_QUEUE_DEPTH) + 1;
   localparam int WRITE_CW = $clog2(WRITE_QUEUE_DEPTH) + 1;
 
-  // Records and bank words still on their way into the queues when the
-  // stall takes hold: up to six records (held piece, two sweep events, the
-  // record register and dense records) and five words (one per row).
+  // The stall leaves room for what is already on its way to the queues when
+  // it takes hold. That is up to six records, and up to five bank words, one
+  // for each row between the sweep and the write queue.
   localparam int OUT_STALL_LEVEL = OUT_QUEUE_DEPTH - 6;
   localparam int WRITE_STALL_LEVEL = WRITE_QUEUE_DEPTH - 5;
 

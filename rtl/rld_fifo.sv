@@ -44,6 +44,11 @@ module rld_fifo #(
   assign not_empty = count != '0;
   assign head = entries[read_ptr];
 
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == ($bits(count))'(DEPTH)))
+    else $error("push into a full FIFO");
+  assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0))
+    else $error("pop from an empty FIFO");
+
   // storage
   if (GATED) begin : gen_gate
     rld_clock_gate u_gate (
