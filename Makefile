@@ -7,13 +7,27 @@ SLICE_CORES = 4
 ENGINE_RESULTS = build/rld_engine/results/ihp-sg13g2/rld_engine/base
 SLICE_RESULTS = build/rld_slice/results/ihp-sg13g2/rld_slice/base
 ENGINE_FLOW = $(call orfs,rld_engine,$(ENGINE_CORES)) $(call synthesized,rld_engine)
+
+# RTL files of a level, as its design description lists them
+design_files = $(shell python3 -c 'import json, sys; \
+  print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)/designs/$(2).json)
+
+# A run of committed RTL, such as make engine-place RTL_COMMIT=dd13107, builds
+# from that commit's RTL, exported under build/rtl, whatever the work tree holds.
+ifdef RTL_COMMIT
+RTL_TREE := build/rtl/$(shell git rev-parse --short $(RTL_COMMIT))
+$(shell rm -rf $(RTL_TREE) && mkdir -p $(RTL_TREE) && git archive $(RTL_COMMIT) rtl designs | tar -x -C $(RTL_TREE))
+export ENGINE_RTL := $(addprefix $(abspath $(RTL_TREE))/,$(call design_files,$(RTL_TREE),rld_engine))
+else ifndef ENGINE_RTL
+ENGINE_RTL := $(abspath $(call design_files,.,rld_engine))
+endif
 SLICE_FLOW = $(call orfs,rld_slice,$(SLICE_CORES)) $(call synthesized,rld_slice)
 
 .PHONY: all engine-synth engine-floorplan engine-place engine-cts engine-route engine-final
 all: engine-place
 
 # engine partition, one target per stage
-$(ENGINE_RESULTS)/1_2_yosys.v: $(wildcard rtl/*.sv) constraints/rld_engine.sdc \
+$(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_RTL) constraints/rld_engine.sdc \
     flow/rld_engine/config.mk flow/common.mk tools/synth.tcl
 	$(call orfs,rld_engine,$(ENGINE_CORES)) do-gatesyn
 

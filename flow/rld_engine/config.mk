@@ -14,12 +14,12 @@ export VERILOG_FILES = $(ENGINE_RTL)
 export SDC_FILE = $(PROJECT_DIR)/constraints/rld_engine.sdc
 export CONSTRAINTS_FILE = $(SDC_FILE)
 
-# Outline from the first synthesis (runs/engine_outline.rst): 250,300 um2 of
-# cells, 296,500 um2 with scan flops, and 17.5 % more for the tree and repair
-# give 469,700 um2 with the SRAMs, which is 52 % of a core of 1,119.84 by
-# 808.92 um (214 rows). The width stays that of the plan's outline.
-export DIE_AREA = 0 0 1140 832
-export CORE_AREA = 9.6 11.34 1129.44 820.26
+# Outline from synthesis (runs/engine_outline.rst): at dd13107 the engine has
+# 274,956 um2 of cells, 325,962 um2 with scan flops, and 17.5 % more for the
+# tree and repair give 504,300 um2 with the SRAMs, which is 52 % of a core of
+# 1,119.84 by 869.4 um (230 rows). The width stays that of the plan.
+export DIE_AREA = 0 0 1140 892
+export CORE_AREA = 9.6 11.34 1129.44 880.74
 
 # macros, pins and grid
 # The macro placer's halos match the keep-outs of the cut rows.

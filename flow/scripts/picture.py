@@ -8,6 +8,7 @@ config.lef_files = lefs.split()
 config.map_file = map
 config.read_lef_with_def = False
 config.produce_cell_outlines = True
+config.macro_resolution_mode = 1
 
 view = pya.LayoutView()
 view.load_layout(layout, options, True)
@@ -16,5 +17,6 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("min-inst-label-size", "100000")
 view.zoom_fit()
 view.save_image(png, 1200, 900)
