@@ -1,0 +1,8 @@
+run,level,rtl,stage,setup_slack_ns,tns_ns,hold_slack_ns,overflow,drc,cells,cell_area_um2,utilization_pct,record
+engine_synth_1,rld_engine,a013e40,synthesis,0.00,0.00,,,,13855,250319,,engine_outline
+engine_place_1,rld_engine,a013e40,3_5 detailed placement,1.23,0.00,-0.39,,,,309876,48.5,engine_outline
+engine_synth_2,rld_engine,6c9d9a2,synthesis,0.04,0.00,,,,13781,253927,,engine_outline
+engine_place_2,rld_engine,6c9d9a2,3_5 detailed placement,1.44,0.00,,,,,315150,48.2,engine_outline
+engine_place_3,rld_engine,6c9d9a2,3_5 detailed placement,1.23,0.00,-0.67,,,16092,315272,48.2,engine_ci_checks
+engine_synth_3,rld_engine,dd13107,synthesis,0.06,0.00,,,,15100,274956,,engine_outline
+engine_place_4,rld_engine,dd13107,3_5 detailed placement,1.34,0.00,-0.52,,,17628,341706,47.6,engine_outline
