@@ -10,24 +10,21 @@ an input broken on purpose, on the placed engine of ``engine_place_3`` (RTL
 ``6c9d9a2``), and each failed as it should. The broken inputs were scratch
 copies and none is kept.
 
-============================================ ========================================================= ======
-Broken input                                 What the check printed                                     Exit
-============================================ ========================================================= ======
-``disp_ready``, which is no port, added to   ``placed check: constraint matches nothing: get_ports     error
-the data inputs of the constraints           disp_ready``
-The ``scan_out`` output delays removed       ``placed check: constraints leave paths untimed:``        error
-                                             ``There are 4 unconstrained endpoints.``
-The directory SRAM moved to x = 500.003 um,  ``macro u_row_ctrl.u_directory.u_sram is not fixed``,     error
-unfixed                                      ``... is off the manufacturing grid``, ``... overlaps
-                                             u_run_queue.u_buffer.u_sram``
-``VSS`` of one NAND gate disconnected        ``supply pin _10608_/VSS is not on a GROUND net``         error
-Run buffer placed R0 in the placed DEF       ``floorplan check: macro u_run_queue.u_buffer.u_sram is   1
-                                             R0, not MX``
-Utilization window 40 to 45% and the top     ``utilization 48.2% is outside 40% to 45%``, ``the flow   1
-routing layer TopMetal1                      routes signals up to TopMetal1, not Metal5``
-One ``sg13g2_nand2_1`` of the placed         ``Verdict: NOT-EQUIVALENT (exit 1)``                      1
-netlist replaced by ``sg13g2_nor2_1``
-============================================ ========================================================= ======
+============================================================== =========== ===================================================================================
+Broken input                                                   Check       Printed
+============================================================== =========== ===================================================================================
+``disp_ready``, no port, among the data inputs                 placed      ``constraint matches nothing: get_ports disp_ready``
+the ``scan_out`` output delays removed                         placed      ``There are 4 unconstrained endpoints.``
+directory SRAM unfixed and moved to x = 500.003 um             placed      ``macro ... is not fixed``, ``... is off the manufacturing grid``, ``... overlaps``
+``VSS`` of one NAND gate disconnected                          placed      ``supply pin _10608_/VSS is not on a GROUND net``
+run buffer placed R0 in the placed DEF                         floorplan   ``macro u_run_queue.u_buffer.u_sram is R0, not MX``
+utilization window 40 to 45%                                   floorplan   ``utilization 48.2% is outside 40% to 45%``
+top routing layer TopMetal1                                    floorplan   ``the flow routes signals up to TopMetal1, not Metal5``
+one ``sg13g2_nand2_1`` of the netlist made a ``sg13g2_nor2_1`` equivalence ``Verdict: NOT-EQUIVALENT (exit 1)``
+============================================================== =========== ===================================================================================
+
+The placed check stops the flow's placement step with an error, and the other
+two exit with 1.
 
 The supply check found the open ground pin, while ``check_power_grid`` alone
 did not, since it looks at the grid's shapes and not at each cell's pin. The
