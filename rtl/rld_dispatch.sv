@@ -258,6 +258,7 @@ module rld_dispatch
   logic flush;
   logic credit_ok;
   logic send;
+  logic [ENGINES-1:0] spend;
 
   assign flush = check_valid && pending_valid && (check.run_accept || check.tag_accept);
   assign credit_ok = credit[pending_engine] != '0;
@@ -299,9 +300,7 @@ module rld_dispatch
       disp_valid <= '0;
       disp_data <= '0;
     end else begin
-      for (int e = 0; e < ENGINES; e++) begin
-        disp_valid[e] <= send && int'(pending_engine) == e;
-      end
+      disp_valid <= spend;
       disp_data <= {check.tag_accept || !check.same_row, pending_row_start, pending_classes,
                     pending_threshold, 6'b0, pending_row, 2'b0, pending_last, 2'b0, pending_first};
     end
@@ -310,16 +309,23 @@ module rld_dispatch
   // run credits
   logic [ENGINES-1:0] credits_full;
 
+  // A credit is spent in the cycle the send is decided, not when disp_valid rises a
+  // cycle later, or two sends could share the last credit.
   for (genvar e = 0; e < ENGINES; e++) begin : g_credit
+    assign spend[e] = send && int'(pending_engine) == e;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         credit[e] <= CREDIT_W'(RUN_CREDITS);
       end else begin
-        credit[e] <= credit[e] - CREDIT_W'(disp_valid[e]) + CREDIT_W'(disp_credit[e]);
+        credit[e] <= credit[e] - CREDIT_W'(spend[e]) + CREDIT_W'(disp_credit[e]);
       end
     end
 
     assign credits_full[e] = credit[e] == CREDIT_W'(RUN_CREDITS);
+
+    assert property (@(posedge clk) disable iff (!rst_n) spend[e] |-> credit[e] != '0)
+      else $error("engine %0d is sent a run with no credit left", e);
 
     assert property (@(posedge clk) disable iff (!rst_n) disp_credit[e] |-> !credits_full[e])
       else $error("engine %0d returns a run credit it was never given", e);
