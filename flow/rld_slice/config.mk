@@ -45,4 +45,4 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_release.tcl
 export PLACE_DENSITY = 0.60
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_place_repair.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_bank_stages.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_placed.tcl
