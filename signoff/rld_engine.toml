@@ -27,3 +27,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# port budgets of the engine, derived in Port budgets; named entries first, since
+# the first entry that matches a port binds
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 15.0]
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "sg13g2_buf_2"
+load_ff = 20
