@@ -22,8 +22,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/rld_slice.sdc
 export CONSTRAINTS_FILE = $(SDC_FILE)
 
 # floorplan: the outline is derived in the floorplan notes
-export DIE_AREA = 0 0 2360 2874
-export CORE_AREA = 20.16 22.68 2340.00 2853.90
+export DIE_AREA = 0 0 2360 2991
+export CORE_AREA = 20.16 22.68 2340.00 2971.08
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_floorplan.tcl
 
 # The channels beside the bank pins hold the read-data registers and the
