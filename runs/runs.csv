@@ -6,3 +6,11 @@ engine_place_2,rld_engine,6c9d9a2,3_5 detailed placement,1.44,0.00,,,,,315150,48
 engine_place_3,rld_engine,6c9d9a2,3_5 detailed placement,1.23,0.00,-0.67,,,16092,315272,48.2,engine_ci_checks
 engine_synth_3,rld_engine,dd13107,synthesis,0.06,0.00,,,,15100,274956,,engine_outline
 engine_place_4,rld_engine,dd13107,3_5 detailed placement,1.34,0.00,-0.52,,,17628,341706,47.6,engine_outline
+slice_synth_1,rld_slice,91e1059,synthesis,0.01,,,,,18139,386984,,slice_floorplan
+slice_place_1,rld_slice,91e1059,3_5 detailed placement,-7.95,-253.57,-0.54,,,,535101,84.3,slice_placement
+slice_place_2,rld_slice,91e1059,3_5 detailed placement,-3.06,-203.33,-0.51,,,,508306,83.9,slice_placement
+slice_place_3,rld_slice,91e1059,3_5 detailed placement,-1.59,-67.65,-0.55,,,,525541,84.2,slice_placement
+slice_place_4,rld_slice,91e1059,3_5 detailed placement,-2.80,-108.76,-0.52,,,,517705,84.0,slice_placement
+slice_place_5,rld_slice,91e1059,3_5 detailed placement,0.84,0.00,-0.54,,,,522680,84.1,slice_placement
+slice_synth_2,rld_slice,edc0db8,synthesis,0.33,,,,,18611,398218,,slice_floorplan
+slice_place_6,rld_slice,edc0db8,3_5 detailed placement,1.05,0.00,-0.52,8,,24753,530273,84.9,slice_placement

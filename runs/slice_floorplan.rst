@@ -1,0 +1,74 @@
+Slice floorplan from the first synthesis
+========================================
+
+The first complete top level (RTL at ``91e1059``) synthesized to 18,139 cells
+of its own, 5,499 of them registers, with 386,984 um2 of cell area besides the
+eight banks and the four engines. The estimate is 14,000 cells and the ceiling
+28,000, so the count is 30% over the estimate and well inside the ceiling.
+Registers are most of it: the merger's four result queues hold 2,048 bits, the
+crossbar's request queues about 1,250 and its bank request registers 600, and
+the read-data and return registers 768. About 5,600 ``sg13g2_a22oi_1`` cells form
+the queue read selects and the 8:1 return select. At ``edc0db8`` the top has
+18,611 cells, 5,628 registers and 398,218 um2.
+
+::
+
+   edc0db8: [FLOW-040] 18623 cells, 5628 of them registers, area 5392957.3;
+            the clock of 8.50 ns is met with 0.33 ns to spare
+            (12 of the cells are the banks and the engines)
+
+The engine is placed from a provisional abstract until its own flow writes
+one: the outline of the engine's floorplan with its 315 ports on Metal4 in a
+420 um group at the east end of the north edge, its supply pins as TopMetal1
+straps, and a timing view in which every port is a register pin (1.6 ns from
+clock to output and 0.35 ns of setup at the slow corner, 0.55 and 0.15 ns of
+hold at the fast one).
+
+Outline
+-------
+
+The width follows from two engines side by side and a 40 um gap for the clock,
+reset and test pins: 2 x 1,140 + 40 um is the core width of 2,319.84 um, and
+the bank columns sit flush with the engines' outer edges, which leaves a spine
+of 750.88 um. The height follows from two engine rows and the middle band of
+four bank rows, two 140 um channels and the 60 um central band. Each row starts
+on the first row of sites at or above its planned distance, so the channels
+are 141.30 um and the central band 61.92 um. The band is centred between the
+engine rows.
+
+The engine grew twice while the top was laid out, and the top grew with it.
+
+============================ ================ ================ ================
+Engine outline               1,140 x 820 um   1,140 x 832 um   1,140 x 892 um
+============================ ================ ================ ================
+Top die                      2,360 x 2,850 um 2,360 x 2,874 um 2,360 x 2,991 um
+Aspect                       1.21             1.22             1.27
+Gaps south and north         30.50, 24.12 um  26.06, 27.90 um  26.54, 27.90 um
+Gap between engines          39.84 um         39.84 um         39.84 um
+============================ ================ ================ ================
+
+The aspect limit of 1.3 allows the engine another 40 um of height at most
+before the top must grow in width as well.
+
+Checks
+------
+
+A global route of the placed design (``slice_place_6``, Metal2 to Metal5, 30%
+reserve per layer) used 28.8% of the resources and left 8 overflowed gcell
+edges on Metal4, so the floorplan routes.
+
+::
+
+   Metal4          324627        110962           34.18%             0 /  1 /  8
+   Total          1574476        453510           28.80%             0 /  1 /  8
+
+Sign-off's early run on the placed DEF passes ``exceptions`` and
+``constrained`` in both modes. Its ``sdc`` check fails until the sign-off
+configuration gives a port entry for every port and mode that the locked
+limits leave out: the drivers of ``clk`` and ``rst_n``, the scan ports in
+``func`` and the run and result ports in ``shift``. With those entries added in
+a scratch copy it failed only on the derate of the provisional engine view,
+whose typical file is a copy of the slow one.
+
+Not checked yet: the grid's static drop, which needs the engines' power, the
+real engine views, and everything from the clock tree on.
