@@ -14,3 +14,5 @@ slice_place_4,rld_slice,91e1059,3_5 detailed placement,-2.80,-108.76,-0.52,,,,51
 slice_place_5,rld_slice,91e1059,3_5 detailed placement,0.84,0.00,-0.54,,,,522680,84.1,slice_placement
 slice_synth_2,rld_slice,edc0db8,synthesis,0.33,,,,,18611,398218,,slice_floorplan
 slice_place_6,rld_slice,edc0db8,3_5 detailed placement,1.05,0.00,-0.52,8,,24753,530273,84.9,slice_placement
+slice_synth_3,rld_slice,edc0db8,synthesis,0.39,,,,,18534,397286,,slice_placement
+slice_place_7,rld_slice,edc0db8,3_5 detailed placement,1.09,0.00,-0.47,1,,24954,528330,84.9,slice_placement

@@ -21,8 +21,9 @@ The engine is placed from a provisional abstract until its own flow writes
 one: the outline of the engine's floorplan with its 315 ports on Metal4 in a
 420 um group at the east end of the north edge, its supply pins as TopMetal1
 straps, and a timing view in which every port is a register pin (1.6 ns from
-clock to output and 0.35 ns of setup at the slow corner, 0.55 and 0.15 ns of
-hold at the fast one).
+clock to output and 0.35 ns of setup at the slow corner, 0.55 ns from clock to
+output and 0.15 ns of hold at the fast one). ``slice_place_7`` is the first run
+on the views that the engine's own flow wrote from its routed layout.
 
 Outline
 -------
@@ -53,22 +54,29 @@ before the top must grow in width as well.
 Checks
 ------
 
-A global route of the placed design (``slice_place_6``, Metal2 to Metal5, 30%
-reserve per layer) used 28.8% of the resources and left 8 overflowed gcell
-edges on Metal4, so the floorplan routes.
+A global route of the placed design (Metal2 to Metal5, 30% reserve per layer)
+used 28.8% of the resources and left 8 overflowed gcell edges on Metal4 in
+``slice_place_6``, and 28.1% with one edge in ``slice_place_7``, so the
+floorplan routes.
 
 ::
 
-   Metal4          324627        110962           34.18%             0 /  1 /  8
-   Total          1574476        453510           28.80%             0 /  1 /  8
+   slice_place_7
+   Metal4          321627        109785           34.13%             0 /  0 /  0
+   Total          1566568        440649           28.13%             1 /  0 /  1
+
+The core grid's TopMetal2 lands on every engine's TopMetal1 straps with 209 to
+228 vias a net, no top TopMetal1 strap crosses an engine, and both supply nets
+pass ``check_power_grid``.
 
 Sign-off's early run on the placed DEF passes ``exceptions`` and
 ``constrained`` in both modes. Its ``sdc`` check fails until the sign-off
 configuration gives a port entry for every port and mode that the locked
 limits leave out: the drivers of ``clk`` and ``rst_n``, the scan ports in
-``func`` and the run and result ports in ``shift``. With those entries added in
-a scratch copy it failed only on the derate of the provisional engine view,
-whose typical file is a copy of the slow one.
+``func`` and the run and result ports in ``shift``. With those entries and the
+engine's views added in a scratch copy of the configuration, the early run on
+``slice_place_7`` ends ``SIGNOFF PARTIAL`` with lock, exceptions, constrained
+and sdc passed.
 
-Not checked yet: the grid's static drop, which needs the engines' power, the
-real engine views, and everything from the clock tree on.
+Not checked yet: the grid's static drop, which needs the engines' power, and
+everything from the clock tree on.

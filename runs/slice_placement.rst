@@ -3,8 +3,9 @@ Slice placement: the reset tree, the result registers and setup repair
 
 All figures are at placement, at the slow corner in the functional mode, with
 scan flops, 5% OCV, 0.25 ns of uncertainty, ideal clocks and placement
-parasitics. The engines are the provisional abstract (``slice_floorplan``), so
-every figure that crosses an engine port is an estimate.
+parasitics. Up to ``slice_place_6`` the engines are the provisional abstract
+(``slice_floorplan``); ``slice_place_7`` uses the views that the engine's flow
+wrote from its routed layout.
 
 The reset tree
 --------------
@@ -79,25 +80,35 @@ register:
 
 The shift mode has 16.43 ns to spare.
 
+On the engine's own views (``slice_place_7``, synthesized again against them to
+18,534 cells) the worst functional path is the ``run_ready`` output at
++1.09 ns, and the shift mode has 16.58 ns to spare:
+
+::
+
+   run_ready (output)                      2.75    1.66    1.09 (MET)
+   u_xbar.read_data[248]$_DFF_PP0_/D       7.92    6.76    1.16 (MET)
+   worst slack min -0.47   (u_bank A_DIN, before the tree)
+
 Bank read stages
 ----------------
 
 The read-data registers lie at most 11.0 um from their A_DOUT pins. The stage
-report of ``slice_place_6``, with the bank clock still ideal:
+report of ``slice_place_7``, with the bank clock still ideal:
 
 ======= ===================================== ========= ====================================================
 Stage   Path                                  Slack     Worst path
 ======= ===================================== ========= ====================================================
-1       engine port register to request queue +2.63 ns  ``u_engine1/req_valid`` to a queue store entry
-2       arbitration to bank request register  +2.00 ns  ``u_xbar.head_valid[0]`` to ``bank_wdata[439]``
-3       bank request register to SRAM pins    +5.61 ns  ``u_xbar.bank_read[5]`` to ``u_bank5`` ``A_MEN``
-4       SRAM to read-data register            +1.16 ns  ``u_bank2`` ``A_DOUT[18]`` to ``read_data[146]``
-5       read-data register to return register +3.69 ns  ``u_xbar.read_data[14]`` to ``eng_rsp_data[142]``
-6       return register to engine response    +6.23 ns  ``u_xbar.eng_rsp_data[22]`` to ``u_engine0/rsp_data``
+1       engine port register to request queue +2.14 ns  ``u_engine2/req_valid`` to a queue store entry
+2       arbitration to bank request register  +1.37 ns  ``u_xbar.head_valid[0]`` to ``bank_wdata[414]``
+3       bank request register to SRAM pins    +4.53 ns  ``u_xbar.bank_read[6]`` to ``u_bank6`` ``A_MEN``
+4       SRAM to read-data register            +1.16 ns  ``u_bank3`` ``A_DOUT[56]`` to ``read_data[248]``
+5       read-data register to return register +4.30 ns  ``u_xbar.read_data[266]`` to ``eng_rsp_data[74]``
+6       return register to engine response    +6.20 ns  ``u_xbar.eng_rsp_data[242]`` to ``u_engine3/rsp_data``
 ======= ===================================== ========= ====================================================
 
 An early bank clock of 1.0 ns moves about 1.0 ns from stage 3 to stage 4. Hold
-misses by up to 0.52 ns at the banks' A_DIN pins, which need about 1 ns of hold;
+misses by up to 0.47 ns at the banks' A_DIN pins, which need about 1 ns of hold;
 that early branch and the hold repair after the tree are meant to cover it.
 
 Scan and equivalence
@@ -109,11 +120,13 @@ The engines' chains on bits 15:0 pass straight through. Each top chain is
 about 1.6 times as long as an engine's (3,514 registers in four chains), so
 the top sets the shift time.
 
-The placed netlist was proved equal to the RTL only with ``control_rule: off``
-(scan_en at 0, 12 macros compared at their pins). The flow's own job ends
+The placed netlist of ``slice_place_7`` was proved equal to the RTL only with
+``control_rule: off`` (scan_en at 0, 12 macros compared at their pins). The flow's own job ends
 ``INCONCLUSIVE: control-hazard`` at ``u_dispatch.cfg_classes[0]``: the 49 top
 registers that reset to 1 are built from reset flops that hold the complement,
 since synthesis may not use the one flop with a set.
 
-Not run: the clock tree, hold repair, routing, the grid's static drop and
-every check on real engine views.
+Not run: the clock tree, hold repair, routing and the grid's static drop.
+The engine's fast and slow views both name their library ``rld_engine``, and
+the timer warns when it reads the second (STA-1140); whether each corner then
+times the engine by its own view was not checked.
