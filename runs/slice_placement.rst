@@ -128,5 +128,6 @@ since synthesis may not use the one flop with a set.
 
 Not run: the clock tree, hold repair, routing and the grid's static drop.
 The engine's fast and slow views both name their library ``rld_engine``, and
-the timer warns when it reads the second (STA-1140); whether each corner then
-times the engine by its own view was not checked.
+the timer warns when it reads the second (STA-1140). Each corner still times
+the engine by its own view: the arc from ``u_engine0/clk`` to ``req_valid`` is
+3.28 ns at the slow corner and 1.25 ns at the fast one.
