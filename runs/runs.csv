@@ -16,3 +16,4 @@ slice_synth_2,rld_slice,edc0db8,synthesis,0.33,,,,,18611,398218,,slice_floorplan
 slice_place_6,rld_slice,edc0db8,3_5 detailed placement,1.05,0.00,-0.52,8,,24753,530273,84.9,slice_placement
 slice_synth_3,rld_slice,edc0db8,synthesis,0.39,,,,,18534,397286,,slice_placement
 slice_place_7,rld_slice,edc0db8,3_5 detailed placement,1.09,0.00,-0.47,1,,24954,528330,84.9,slice_placement
+slice_place_8,rld_slice,edc0db8,3_5 detailed placement,0.83,0.00,-0.49,1,,24952,529340,84.5,slice_floorplan

@@ -51,6 +51,14 @@ Gap between engines          39.84 um         39.84 um         39.84 um
 The aspect limit of 1.3 allows the engine another 40 um of height at most
 before the top must grow in width as well.
 
+Since the engine's outline moves with each of its runs, the flow now takes the
+core height from the engine's abstract: two engine rows, the middle band of
+1,109.88 um and two gaps of 27 um, rounded up to whole rows. On the engine's
+views at 1,140 x 836 um (``slice_place_8``, the first run by ``make
+slice-place``) the die is 2,360 x 2,881 um, aspect 1.22, with gaps of 25.84
+and 27.90 um; placed slack is +0.83 ns, +16.26 ns in shift, and the global
+route leaves one overflowed gcell edge.
+
 Checks
 ------
 

@@ -21,9 +21,19 @@ export VERILOG_FILES = $(SLICE_RTL)
 export SDC_FILE = $(PROJECT_DIR)/constraints/rld_slice.sdc
 export CONSTRAINTS_FILE = $(SDC_FILE)
 
-# floorplan: the outline is derived in the floorplan notes
-export DIE_AREA = 0 0 2360 2991
-export CORE_AREA = 20.16 22.68 2340.00 2971.08
+# Floorplan. The core is two engines and a 40 um gap wide. Its height follows
+# the engine's abstract: two engine rows, the middle band of 1,109.88 um (four
+# bank rows, two channels and the central band on the row grid) and two plain
+# gaps of 27 um, rounded up to whole rows of 3.78 um. The die adds about 20 um
+# all round.
+ENGINE_HEIGHT := $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(ENGINE_VIEWS)/rld_engine.lef 2>/dev/null)
+ifeq ($(ENGINE_HEIGHT),)
+$(error no engine abstract in $(ENGINE_VIEWS))
+endif
+CORE_TOP := $(shell awk 'BEGIN { rows = (2 * $(ENGINE_HEIGHT) + 1109.88 + 54) / 3.78; \
+  if (rows > int(rows)) rows = int(rows) + 1; printf "%.2f", 22.68 + rows * 3.78 }')
+export CORE_AREA = 20.16 22.68 2340.00 $(CORE_TOP)
+export DIE_AREA = 0 0 2360 $(shell awk 'BEGIN { printf "%.0f", $(CORE_TOP) + 20 }')
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_floorplan.tcl
 
 # The channels beside the bank pins hold the read-data registers and the
