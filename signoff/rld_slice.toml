@@ -21,8 +21,73 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# the engine partition, hardened at its own level
+[[macro]]
+name = "rld_engine"
+lef = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/rld_engine.lef"
+gds = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/6_final.gds"
+lib = { slow = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/rld_engine_slow.lib", fast = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/rld_engine_fast.lib", typical = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/rld_engine_typ.lib" }
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# drivers of the clock and reset, and the ports in the modes the specification leaves open:
+# scan ports in func at a quarter of the period, functional ports in shift at their func budgets
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.125]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.125]
+load_ff = 20
+
+[[timing.port]]
+name = "run_valid"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "run_data*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "run_ready"
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+load_ff = 50
+
+[[timing.port]]
+name = "res_valid"
+modes = ["shift"]
+output_ns = [0.0, 3.8]
+load_ff = 20
+
+[[timing.port]]
+name = "res_data*"
+modes = ["shift"]
+output_ns = [0.0, 3.8]
+load_ff = 20
+
+[[timing.port]]
+name = "res_ready"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+driver = "sg13g2_buf_2"
