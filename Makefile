@@ -82,9 +82,11 @@ engine-eqcheck: engine-place
 engine-early: engine-place
 	signoff run signoff/rld_engine.toml --early $(ENGINE_RESULTS)/3_place.def
 
-engine-picture: engine-place
+engine-picture: engine-final
 	$(ENGINE_FLOW) do-picture PICTURE_DEF=$(abspath $(ENGINE_RESULTS)/3_place.def) \
 	  PICTURE_PNG=$(abspath doc/images/engine_placed.png)
+	$(ENGINE_FLOW) do-picture PICTURE_DEF=$(abspath $(ENGINE_RESULTS)/6_final.def) \
+	  PICTURE_PNG=$(abspath doc/images/engine_routed.png)
 
 # Views of the engine for the top: LEF and one timing view per corner, each
 # written in a session of its own, since with several corners loaded the fast

@@ -14,12 +14,12 @@ export VERILOG_FILES = $(ENGINE_RTL)
 export SDC_FILE = $(PROJECT_DIR)/constraints/rld_engine.sdc
 export CONSTRAINTS_FILE = $(SDC_FILE)
 
-# Outline from synthesis (runs/engine_outline.rst): at dd13107 the engine has
-# 274,956 um2 of cells, 325,962 um2 with scan flops, and 17.5 % more for the
-# tree and repair give 504,300 um2 with the SRAMs, which is 52 % of a core of
-# 1,119.84 by 869.4 um (230 rows). The width stays that of the plan.
-export DIE_AREA = 0 0 1140 892
-export CORE_AREA = 9.6 11.34 1129.44 880.74
+# Outline from the first routed engine (runs/engine_outline.rst): at dd13107
+# the routed cells take 351,442 um2 and the SRAMs 121,308 um2, which is 52 %
+# of a core of 1,119.84 by 812.7 um (215 rows). The width stays that of the
+# plan.
+export DIE_AREA = 0 0 1140 836
+export CORE_AREA = 9.6 11.34 1129.44 824.04
 
 # macros, pins and grid
 # The macro placer's halos match the keep-outs of the cut rows.
@@ -33,9 +33,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/engine_pins.tcl
 export PLACE_DENSITY = 0.62
 
 # targets of the floorplan check, at placement: the routed engine is to
-# reach 52 %, and the tree and repair add 15 to 20 % to the cells
+# reach 52 %, and the tree and repair still add to the cells
 export CHECK_ASPECT_MAX = 1.5
-export CHECK_UTILIZATION = 40 50
+export CHECK_UTILIZATION = 45 52
 export CHECK_MACROS = 2
 export CHECK_MACRO_ORIENT = MX
 export CHECK_MACRO_EDGE = bottom
