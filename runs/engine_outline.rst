@@ -1,5 +1,5 @@
-Engine outline from the first synthesis
-=======================================
+Engine outline from synthesis and the first routed engine
+=========================================================
 
 The first complete engine (RTL at ``a013e40``, ``SEGMENTS_PER_ROW`` = 8)
 synthesized to 13,855 cells, 3,179 of them registers, with 250,319 um2 of cell
@@ -73,8 +73,56 @@ priority chain back into the marks. The run buffer's read data has 1.9 ns to
 spare after the SRAM's 5.45 ns access. No path of the RTL needs changing at
 this stage.
 
-Hold misses by up to 0.67 ns (0.52 ns in ``engine_place_4``) at the run buffer's data inputs, which need about
-1 ns of hold at the slow corner. Hold is repaired after the clock tree, with a
-margin of 0.1 ns, and that step was not run here. Neither were the tree,
-routing and the grid's drop, so the routed utilization is still an estimate.
-The top grows by 144 um in height, 72 um in each engine row.
+Hold misses by up to 0.67 ns (0.52 ns in ``engine_place_4``) at the run
+buffer's data inputs, which need about 1 ns of hold at the slow corner. The
+repair after the clock tree, with a margin of 0.1 ns, clears it: hold is
++0.10 ns after ``engine_cts_1``.
+
+First routed engine
+-------------------
+
+The engine of ``engine_place_4`` was taken on through the tree, routing and
+fill (``engine_final_1``), and timed by sign-off's timing and layout groups
+from a scratch copy of the configuration that adds the port entries of
+*Port budgets*, the files and the bank SRAM's macro entry (the testbench
+instantiates the whole slice). The tree and repair added only 2.8% to the
+placed cells, not the 15 to 20% that the outline was sized for, because no path
+misses and the flow repairs little. The routed engine reached only 48.6%.
+
+=================================== ===================== =====================
+Run                                 engine_final_1        engine_final_2
+=================================== ===================== =====================
+Outline                             1,140 x 892 um        1,140 x 836 um
+Core                                973,600 um2           910,100 um2
+Routed cells                        18,209, 351,442 um2   18,283, 351,005 um2
+Utilization                         48.6%                 51.9%
+Setup slack, func, slow corner      +1.48 ns              +1.32 ns
+Hold slack, func, fast corner       +0.056 ns             +0.064 ns
+Router violations                   0                     0
+Global route overflow               0                     0
+=================================== ===================== =====================
+
+The outline was therefore corrected from the routed cells. At 52%, 351,442 um2
+of cells and 121,308 um2 of SRAMs need 909,100 um2 of core, which is 215 rows
+over the same width: a core of 1,119.84 by 812.7 um in an outline of 1,140 by
+836 um (aspect 1.36). ``engine_final_2`` is that outline, and sign-off's timing
+and layout groups pass on it:
+
+::
+
+   PASS  placement, grid, macros, antenna, parasitics, corners,
+         electrical, slack, constrained, exceptions, clocks, sdc, routing
+   setup_slack_ns=1.3176  hold_slack_ns=0.0636  utilisation_pct=51.90
+   clock_latency_ns=1.949  clock_skew_ns=0.095  port_skew_ns=0.050
+   router_violations=0
+
+The power and drop groups ran on ``engine_final_1`` only, after the macro
+entry was added: 17.0 mW, and a static drop of 0.25 mV (0.02%) per rail with
+the block fed at its 57 TopMetal1 pin shapes. Fed at its pins the block shows
+little drop, and the top's grid must add its own share. DRC, LVS and the logic
+and function groups were not run. The routed figures rest on the kit's SRAM
+views at each corner. The global router's tightest spot is 96% full, at
+(835, 245) um, above the gap between the two SRAMs, where their pins meet.
+
+With every new register the outline will need correcting again. The top grows
+by 32 um in height, 16 um in each engine row, against the plan's 820 um.

@@ -17,3 +17,7 @@ slice_place_6,rld_slice,edc0db8,3_5 detailed placement,1.05,0.00,-0.52,8,,24753,
 slice_synth_3,rld_slice,edc0db8,synthesis,0.39,,,,,18534,397286,,slice_placement
 slice_place_7,rld_slice,edc0db8,3_5 detailed placement,1.09,0.00,-0.47,1,,24954,528330,84.9,slice_placement
 slice_place_8,rld_slice,edc0db8,3_5 detailed placement,0.83,0.00,-0.49,1,,24952,529340,84.5,slice_floorplan
+engine_cts_1,rld_engine,dd13107,4_1 clock tree and repair,1.36,0.00,0.10,,,,,,engine_outline
+engine_final_1,rld_engine,dd13107,6 routed (sign-off timing),1.48,0.00,0.056,0,0,18209,351442,48.6,engine_outline
+engine_place_5,rld_engine,dd13107,3_5 detailed placement,1.23,0.00,,,,,340862,50.8,engine_outline
+engine_final_2,rld_engine,dd13107,6 routed (sign-off timing),1.32,0.00,0.064,0,0,18283,351005,51.9,engine_outline
