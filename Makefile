@@ -50,8 +50,13 @@ engine-final: engine-synth
 
 # slice top level, with the engine as a hardened block
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final
-$(SLICE_RESULTS)/1_2_yosys.v: $(wildcard rtl/*.sv) $(wildcard constraints/rld_slice*.sdc) \
-    $(wildcard flow/rld_slice/config.mk) flow/common.mk tools/synth.tcl
+# The top reads the engine's views, from the placed engine until it is routed.
+$(ENGINE_RESULTS)/rld_engine.lef:
+	$(MAKE) engine-views-placed
+
+$(SLICE_RESULTS)/1_2_yosys.v: $(abspath $(call design_files,.,rld_slice)) \
+    $(wildcard constraints/rld_slice*.sdc) $(wildcard flow/rld_slice/config.mk) flow/common.mk \
+    tools/synth.tcl $(ENGINE_RESULTS)/rld_engine.lef
 	$(call orfs,rld_slice,$(SLICE_CORES)) do-gatesyn
 
 slice-synth: $(SLICE_RESULTS)/1_2_yosys.v
@@ -105,7 +110,8 @@ engine-views-placed: engine-place
 
 # Continuous integration: the benches on RTL, then the engine through
 # placement, which stops on an untimed path, an unmatched constraint, an
-# illegal macro or an open supply, and the checks of its placed database.
+# illegal macro or an open supply, the checks of its placed database, and the
+# early sign-off run of each level.
 .PHONY: ci ci-bench ci-flow
 ci-bench:
 	signoff run signoff/rld_engine.toml --only lock,design,bench
@@ -113,7 +119,12 @@ ci-bench:
 
 ci-flow: engine-place engine-check-floorplan engine-eqcheck engine-early
 
-ci: ci-bench ci-flow
+# The top is not placed in CI; its early run reads the synthesized netlist.
+.PHONY: slice-early
+slice-early: slice-synth
+	signoff run signoff/rld_slice.toml --early $(SLICE_RESULTS)/1_2_yosys.v
+
+ci: ci-bench ci-flow slice-early
 
 # full sign-off of every level from a clean build
 .PHONY: signoff clean
