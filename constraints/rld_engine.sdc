@@ -48,7 +48,7 @@ set_max_fanout 8 [current_design]
 
 # Port budgets count from the mean clock arrival at the engine registers. The
 # top registers every signal on its side, so each port path has a register at
-# both ends; the split of the period is derived in the budget notes.
+# both ends; the split of the period is derived in Port budgets.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
