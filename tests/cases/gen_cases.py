@@ -234,7 +234,44 @@ def case_errors(segments_per_row):
     stimulus.runs(100, [(20, 22)])
     stimulus.runs(101, [(20, 22)])
 
-    return stimulus.finish(7)
+    # Four returning visits of 16,384 single-column runs, and one run more, take
+    # the engine's error count past 65,535, where it and the end word saturate.
+    stimulus.tag(7)
+    returning = [row_of(0, 90), row_of(0, 91)]
+    for row in returning:
+        stimulus.run(row, 1, 1)
+    for row in returning * 2:
+        stimulus.runs(row, [(column, column) for column in range(m.COLUMN_MAX + 1)])
+    stimulus.run(returning[0], 0, 0)
+    stimulus.tag(8).drain()
+
+    # Rows sent again in the next insertion, in the same order, find their own
+    # stale entries in the in-flight list, and none of them may count as
+    # returning. Four leading rows move them half way round the list, and the
+    # runs per row and the gaps between rows vary the number of rows in flight.
+    tag = 9
+    group = [[row_of(e, 200 + k) for k in range(8)] for e in range(4)]
+    lead = [[row_of(e, 240 + k) for k in range(4)] for e in range(4)]
+    shapes = [(1, 0), (1, 2), (1, 4), (1, 6), (1, 10), (2, 0), (3, 0), (2, 3)]
+    for leading in (0, 4):
+        stimulus.reset()
+        for number, (runs, gap) in enumerate(shapes):
+            stimulus.tag(tag)
+            for e in range(4):
+                rows = group[e] if number else lead[e][:leading] + group[e]
+                for row in rows:
+                    stimulus.runs(row, spaced(runs, start=10 + tag))
+                    if gap:
+                        stimulus.idle(gap)
+            tag += 1
+        for runs in (1, 2, 3):
+            stimulus.tag(tag)
+            for k in range(8):
+                for e in range(4):
+                    stimulus.runs(group[e][k], spaced(runs, start=10 + tag))
+            tag += 1
+
+    return stimulus.finish(tag)
 
 
 # configuration words
