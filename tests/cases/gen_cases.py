@@ -434,7 +434,34 @@ def case_contention(segments_per_row):
             history[row] = columns
             stimulus.runs(row, columns)
 
-    return stimulus.finish(4)
+    # Eight touching priors against one run over all of them give a recurring
+    # piece a cycle, so every sweep takes a prior segment each cycle while the
+    # banks, busy with the other engines' reads and write-backs, return words
+    # more slowly. The sweep then waits for words inside a row. Neighbouring
+    # rows differ in their columns, so a segment taken before its word has
+    # arrived gives a wrong record in the insertion after.
+    touching = [row_of(engine, index) for index in range(112, 240, 2) for engine in range(4)]
+    starts = [k % 7 * 100 for k in range(len(touching))]
+    stimulus.tag(4)
+    for row, start in zip(touching, starts):
+        stimulus.runs(row, spaced(4, start=start, length=10, gap=10))
+    stimulus.tag(5)
+    for row, start in zip(touching, starts):
+        stimulus.runs(row, spaced(4, start=start, length=20, gap=0))
+
+    # With eight records a row the result port would set the pace, so no class
+    # is enabled while the sweeps run at full rate.
+    stimulus.classes(0)
+    for tag in (6, 7):
+        stimulus.tag(tag)
+        for row, start in zip(touching, starts):
+            stimulus.run(row, start, start + 79)
+    stimulus.classes(ALL)
+    stimulus.tag(8)
+    for row, start in zip(touching, starts):
+        stimulus.run(row, start + 5, start + 74)
+
+    return stimulus.finish(9)
 
 
 # sustained workload
