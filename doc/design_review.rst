@@ -125,8 +125,10 @@ Review of the plan
        shows as 63,488.
      - minor
      - Both counts of the end word saturate.
-     - ``+case=errors`` for the counts. No case yet drops more than 65,535
-       words, so saturation itself is not covered.
+     - ``+case=errors``, whose returning visits of 65,536 runs saturate the
+       protocol errors of an engine and of the end word. No case drops more
+       than 65,535 runs out of the window, so the dropped count's saturation
+       is not covered yet.
    * - 14
      - Tag 0x0005 followed by 0x0805 is either a repeat or a new tag that
        matches no stored row.
