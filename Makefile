@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 ENGINE_CORES = 8
-SLICE_CORES = 4
+SLICE_CORES = 8
 ENGINE_RESULTS = build/rld_engine/results/ihp-sg13g2/rld_engine/base
 SLICE_RESULTS = build/rld_slice/results/ihp-sg13g2/rld_slice/base
 ENGINE_FLOW = $(call orfs,rld_engine,$(ENGINE_CORES)) $(call synthesized,rld_engine)
@@ -16,7 +16,7 @@ design_files = $(shell python3 -c 'import json, sys; \
 # from that commit's RTL, exported under build/rtl, whatever the work tree holds.
 ifdef RTL_COMMIT
 RTL_TREE := build/rtl/$(shell git rev-parse --short $(RTL_COMMIT))
-$(shell rm -rf $(RTL_TREE) && mkdir -p $(RTL_TREE) && git archive $(RTL_COMMIT) rtl designs | tar -x -C $(RTL_TREE))
+$(shell test -d $(RTL_TREE) || { mkdir -p $(RTL_TREE) && git archive $(RTL_COMMIT) rtl designs | tar -x -C $(RTL_TREE); })
 export ENGINE_RTL := $(addprefix $(abspath $(RTL_TREE))/,$(call design_files,$(RTL_TREE),rld_engine))
 else ifndef ENGINE_RTL
 ENGINE_RTL := $(abspath $(call design_files,.,rld_engine))
