@@ -28,6 +28,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
+[files]
+synth = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/1_2_yosys.v"
+def = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/6_final.def"
+gds = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/6_final.gds"
+
+[[allow]]
+what = "unread_input"
+names = ["disp_data[14]", "disp_data[15]", "disp_data[30]", "disp_data[31]", "disp_data[32]", "disp_data[33]", "disp_data[42]", "disp_data[43]", "disp_data[44]", "disp_data[45]", "disp_data[46]", "disp_data[47]", "disp_data[48]", "disp_data[49]", "disp_data[50]", "disp_data[51]", "disp_data[52]", "disp_data[53]"]
+reason = "bits of the dispatched run word that its format leaves 0, and the row's window base and engine bits, which the engine takes from cfg_base and engine_id"
+
 # port budgets of the engine, derived in Port budgets; named entries first, since
 # the first entry that matches a port binds
 [[timing.port]]
