@@ -114,8 +114,15 @@ engine-views-placed: engine-place
 # early sign-off run of each level.
 .PHONY: ci ci-bench ci-flow
 ci-bench:
-	signoff run signoff/rld_engine.toml --only lock,design,bench
-	signoff run signoff/rld_slice.toml --only lock,design,bench
+	signoff run signoff/rld_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine_bench
+	signoff run signoff/rld_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_bench
+
+# own tests that the sign-off command does not make
+.PHONY: ci-tests
+ci-tests:
+	python3 model/test_rld_model.py
+	bash tests/xbar_latency/run.sh
+	bash tools/xstate.sh
 
 ci-flow: engine-place engine-check-floorplan engine-eqcheck engine-early
 
@@ -124,7 +131,7 @@ ci-flow: engine-place engine-check-floorplan engine-eqcheck engine-early
 slice-early: slice-synth
 	signoff run signoff/rld_slice.toml --early $(SLICE_RESULTS)/1_2_yosys.v
 
-ci: ci-bench ci-flow slice-early
+ci: ci-tests ci-bench ci-flow slice-early
 
 # full sign-off of every level from a clean build
 .PHONY: signoff clean
