@@ -55,7 +55,7 @@ Reset and test controls
 -----------------------
 
 ``rst_n`` arrives from the top's reset synchronizer and reaches every engine
-register, about 3,100 of them, through a buffer tree. It is timed by recovery
+register, about 3,500 of them, through a buffer tree. It is timed by recovery
 and removal checks. Of the 8.25 ns it gets 4.0 ns outside, for the top's tree
 from the synchronizer to the four engines, and 4.25 ns inside, for a tree of
 four levels at a fan-out of 8 across the engine and the recovery time.
