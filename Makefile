@@ -137,7 +137,7 @@ ci: ci-tests ci-bench ci-flow slice-early
 .PHONY: signoff clean
 signoff:
 	rm -rf build/rld_engine build/rld_slice
-	$(MAKE) engine-final
+	$(MAKE) engine-views
 	signoff run signoff/rld_engine.toml
 	$(MAKE) slice-final
 	signoff run signoff/rld_slice.toml
