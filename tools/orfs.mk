@@ -2,9 +2,9 @@
 
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
-# synthesis with gatesyn into the flow's stage files
-.PHONY: do-gatesyn
-do-gatesyn:
+# synthesis into the flow's stage files, by gatesyn
+.PHONY: do-synthesis
+do-synthesis:
 	mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
 	rm -f $(RESULTS_DIR)/1_synth.odb $(RESULTS_DIR)/1_synth.sdc
 	SYNTH_LIBS="$(SLOW_LIB_FILES)" SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
@@ -22,8 +22,8 @@ EQCHECK_DIR = $(OBJECTS_DIR)/eqcheck
 comma := ,
 space := $(subst ,, )
 EQCHECK_REFERENCE_LIBS = $(firstword $(SLOW_LIB_FILES)) $(ADDITIONAL_SLOW_LIBS)
-.PHONY: do-eqcheck
-do-eqcheck:
+.PHONY: do-equivalence
+do-equivalence:
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQCHECK_REFERENCE_LIBS)) \
 	  --remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.findings \
