@@ -29,7 +29,7 @@ all: engine-place
 # engine partition, one target per stage
 $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_RTL) constraints/rld_engine.sdc \
     flow/rld_engine/config.mk flow/common.mk tools/synth.tcl
-	$(call orfs,rld_engine,$(ENGINE_CORES)) do-gatesyn
+	$(call orfs,rld_engine,$(ENGINE_CORES)) do-synthesis
 
 engine-synth: $(ENGINE_RESULTS)/1_2_yosys.v
 
@@ -57,7 +57,7 @@ $(ENGINE_RESULTS)/rld_engine.lef:
 $(SLICE_RESULTS)/1_2_yosys.v: $(abspath $(call design_files,.,rld_slice)) \
     $(wildcard constraints/rld_slice*.sdc) $(wildcard flow/rld_slice/config.mk) flow/common.mk \
     tools/synth.tcl $(ENGINE_RESULTS)/rld_engine.lef
-	$(call orfs,rld_slice,$(SLICE_CORES)) do-gatesyn
+	$(call orfs,rld_slice,$(SLICE_CORES)) do-synthesis
 
 slice-synth: $(SLICE_RESULTS)/1_2_yosys.v
 
@@ -77,12 +77,12 @@ slice-final: slice-synth
 	$(SLICE_FLOW) finish
 
 # checks of the placed engine
-.PHONY: engine-check-floorplan engine-eqcheck engine-early engine-picture
+.PHONY: engine-check-floorplan engine-equivalence engine-early engine-picture
 engine-check-floorplan: engine-place
 	$(ENGINE_FLOW) do-check-floorplan
 
-engine-eqcheck: engine-place
-	$(ENGINE_FLOW) do-eqcheck
+engine-equivalence: engine-place
+	$(ENGINE_FLOW) do-equivalence
 
 engine-early: engine-place
 	signoff run signoff/rld_engine.toml --early $(ENGINE_RESULTS)/3_place.def
@@ -124,7 +124,7 @@ ci-tests:
 	bash tests/xbar_latency/run.sh
 	bash tools/xstate.sh
 
-ci-flow: engine-place engine-check-floorplan engine-eqcheck engine-early
+ci-flow: engine-place engine-check-floorplan engine-equivalence engine-early
 
 # The top is not placed in CI; its early run reads the synthesized netlist.
 .PHONY: slice-early
