@@ -1,16 +1,15 @@
 # Engine partition: implementation settings
 include = "signoff/rld_engine.limits.toml"
+patience = 2
 design = "designs/rld_engine.json"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/rld_engine.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rld_engine.sdc"]
-vars = { MODE = "shift" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

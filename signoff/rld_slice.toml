@@ -1,16 +1,15 @@
 # Slice top level: implementation settings
 include = "signoff/rld_slice.limits.toml"
+patience = 2
 design = "designs/rld_slice.json"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/rld_slice.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rld_slice.sdc"]
-vars = { MODE = "shift" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
