@@ -133,6 +133,33 @@ slice-early: slice-synth
 
 ci: ci-tests ci-bench ci-flow slice-early
 
+# Flat timing of the slice and its four engines, from each level's sign-off
+# run: the netlist of its layout and the parasitics extracted at each corner.
+FLAT_TOP_SIGNOFF ?= build/signoff/rld_slice
+FLAT_ENGINE_SIGNOFF ?= build/signoff/rld_engine
+FLAT_THREADS = 4
+flat_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
+flat_inputs = $(foreach level,$(FLAT_TOP_SIGNOFF) $(FLAT_ENGINE_SIGNOFF),$(level)/layout/final.v \
+  $(foreach corner,slow fast,$(level)/parasitics/$(call flat_corner,$(corner)).spef))
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=build/flat/$(1)_$(2) FLOW_HOME=$(FLOW_HOME) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_SIGNOFF)/layout/final.v FLAT_TOP_SDC=constraints/rld_slice.sdc \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$(call flat_corner,$(2)).spef \
+  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_SIGNOFF)/layout/final.v FLAT_ENGINE_SDC=constraints/rld_engine.sdc \
+  FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SIGNOFF)/parasitics/$(call flat_corner,$(2)).spef \
+  $(OPENROAD_EXE) -exit -no_splash -threads $(FLAT_THREADS) scripts/flat_timing.tcl > build/flat/$(1)_$(2).log 2>&1 \
+  || { tail -3 build/flat/$(1)_$(2).log; exit 1; }
+
+.PHONY: flat-timing
+flat-timing:
+	rm -rf build/flat/func_* build/flat/shift_* build/flat/flat_timing.rpt
+	mkdir -p build/flat
+	sha256sum $(flat_inputs) > build/flat/inputs.sha256
+	$(call flat_session,func,slow)
+	$(call flat_session,func,fast)
+	$(call flat_session,shift,slow)
+	$(call flat_session,shift,fast)
+	tclsh scripts/flat_report.tcl build/flat
+
 # full sign-off of every level from a clean build
 .PHONY: signoff clean
 signoff:
@@ -141,6 +168,7 @@ signoff:
 	signoff run signoff/rld_engine.toml
 	$(MAKE) slice-final
 	signoff run signoff/rld_slice.toml
+	$(MAKE) flat-timing
 
 clean:
 	rm -rf build/rld_engine build/rld_slice
