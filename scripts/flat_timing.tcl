@@ -21,6 +21,8 @@ proc stop {text} {
   error $text
 }
 
+record session $mode $corner
+
 # inputs
 foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TOP_SDC FLAT_ENGINE_NETLIST FLAT_ENGINE_SPEF FLAT_ENGINE_SDC} {
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
@@ -28,7 +30,6 @@ foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TOP_SDC FLAT_ENGINE_NETLIST FL
   }
   record input $name $::env($name)
 }
-record session $mode $corner
 
 # cells and SRAMs at the session's corner
 switch $corner {
@@ -308,13 +309,18 @@ foreach {group patterns} $groups {
         continue
       }
       set worst_margin ""
+      set unbudgeted {}
       foreach pin $pins {
         lassign [margin $engine $pin] port value result
         if {$value eq ""} {
-          check budget/$name 0 "$port has no maximum delay in the engine constraints"
+          lappend unbudgeted $port
         } elseif {$result ne "" && ($worst_margin eq "" || $result < [lindex $worst_margin 0])} {
           set worst_margin [list $result $value $port]
         }
+      }
+      if {[llength $unbudgeted]} {
+        check budget/$name 0 "[llength $unbudgeted] ports have no maximum delay in the engine constraints: [lrange $unbudgeted 0 9]"
+        continue
       }
       if {$worst_margin eq ""} {
         check budget/$name 0 "no pin of the group has a timed cell beside the edge"
