@@ -67,14 +67,25 @@ slice-floorplan: slice-synth
 slice-place: slice-synth
 	$(SLICE_FLOW) place
 
-slice-cts: slice-synth
+# From the clock tree on, the top is balanced against the routed engine's
+# views, which are written again whenever the engine's final database is newer.
+.PHONY: slice-engine-views
+slice-engine-views: engine-final
+	[ $(ENGINE_RESULTS)/6_view.odb -nt $(ENGINE_RESULTS)/6_final.odb ] || $(MAKE) engine-views
+
+slice-cts: slice-engine-views slice-synth
 	$(SLICE_FLOW) cts
 
-slice-route: slice-synth
+slice-route: slice-engine-views slice-synth
 	$(SLICE_FLOW) route
 
-slice-final: slice-synth
+slice-final: slice-engine-views slice-synth
 	$(SLICE_FLOW) finish
+
+.PHONY: slice-picture
+slice-picture: slice-final
+	$(SLICE_FLOW) do-picture PICTURE_DEF=$(abspath $(SLICE_RESULTS)/6_final.def) \
+	  PICTURE_PNG=$(abspath doc/images/slice_routed.png)
 
 # checks of the placed engine
 .PHONY: engine-check-floorplan engine-equivalence engine-early engine-picture

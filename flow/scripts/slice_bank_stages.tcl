@@ -1,6 +1,4 @@
-# Worst setup slack of each stage of the bank read, after detailed placement
-
-estimate_parasitics -placement
+# Worst setup slack of each stage of the bank read, on the parasitics that the caller has set
 
 set engines [get_cells -filter "ref_name == rld_engine" *]
 set banks [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *]

@@ -1,5 +1,6 @@
 # Placed slice: the bank-read stage report and the placed views
 
+estimate_parasitics -placement
 source [file dirname [info script]]/slice_bank_stages.tcl
 
 # The engine's placed checks take an input without set_input_delay as
