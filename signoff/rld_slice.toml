@@ -90,3 +90,8 @@ name = "res_ready"
 modes = ["shift"]
 input_ns = [0.0, 3.8]
 driver = "sg13g2_buf_2"
+
+[files]
+synth = "build/rld_slice/results/ihp-sg13g2/rld_slice/base/1_2_yosys.v"
+def = "build/rld_slice/results/ihp-sg13g2/rld_slice/base/6_final.def"
+gds = "build/rld_slice/results/ihp-sg13g2/rld_slice/base/6_final.gds"

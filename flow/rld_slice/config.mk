@@ -66,3 +66,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_placed.tcl
 export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 151.2 -max_skew 0.3
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_post.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_grt_pre.tcl
