@@ -22,3 +22,4 @@ engine_final_1,rld_engine,dd13107,6 routed (sign-off timing),1.48,0.00,0.056,0,0
 engine_place_5,rld_engine,dd13107,3_5 detailed placement,1.23,0.00,,,,,340862,50.8,engine_outline
 engine_final_2,rld_engine,dd13107,6 routed (sign-off timing),1.32,0.00,0.064,0,0,18283,351005,51.9,engine_outline
 engine_signoff_1,rld_engine,ca40424,6 routed (whole sign-off run),1.318,0.00,0.064,0,0,18283,351005,51.9,engine_signoff_1
+engine_signoff_2,rld_engine,ca40424,6 routed (whole sign-off run),1.318,0.00,0.064,0,0,18283,351005,51.9,engine_signoff_2
