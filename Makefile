@@ -144,8 +144,9 @@ slice-early: slice-synth
 
 ci: ci-tests ci-bench ci-flow slice-early
 
-# Flat timing of the slice and its four engines, from each level's sign-off
-# run: the netlist of its layout and the parasitics extracted at each corner.
+# Flat timing of the slice and its four engines, and the static drop of both
+# levels together, from each level's sign-off run: the netlist of its layout,
+# the parasitics extracted at each corner, and its report.
 FLAT_TOP_SIGNOFF ?= build/signoff/rld_slice
 FLAT_ENGINE_SIGNOFF ?= build/signoff/rld_engine
 FLAT_THREADS = 4
@@ -160,7 +161,7 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=build/flat/$(1)_$(2) FLO
   $(OPENROAD_EXE) -exit -no_splash -threads $(FLAT_THREADS) scripts/flat_timing.tcl > build/flat/$(1)_$(2).log 2>&1 \
   || { tail -3 build/flat/$(1)_$(2).log; exit 1; }
 
-.PHONY: flat-timing
+.PHONY: flat-timing ir-drop
 flat-timing:
 	rm -rf build/flat/func_* build/flat/shift_* build/flat/flat_timing.rpt
 	mkdir -p build/flat
@@ -171,6 +172,10 @@ flat-timing:
 	$(call flat_session,shift,fast)
 	tclsh scripts/flat_report.tcl build/flat
 
+ir-drop:
+	mkdir -p build/flat
+	tclsh scripts/ir_drop.tcl $(FLAT_ENGINE_SIGNOFF)/report.json $(FLAT_TOP_SIGNOFF)/report.json build/flat/ir_drop.rpt
+
 # full sign-off of every level from a clean build
 .PHONY: signoff clean
 signoff:
@@ -179,7 +184,7 @@ signoff:
 	signoff run signoff/rld_engine.toml
 	$(MAKE) slice-final
 	signoff run signoff/rld_slice.toml
-	$(MAKE) flat-timing
+	$(MAKE) flat-timing ir-drop
 
 clean:
 	rm -rf build/rld_engine build/rld_slice
