@@ -69,3 +69,4 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_post.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_grt_post.tcl

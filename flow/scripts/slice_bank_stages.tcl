@@ -1,4 +1,5 @@
-# Worst setup slack of each stage of the bank read, on the parasitics that the caller has set
+# Worst setup slack of each stage of the bank read, on the parasitics that the
+# caller has set, into the report that ::bank_stages_report names
 
 set engines [get_cells -filter "ref_name == rld_engine" *]
 set banks [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *]
@@ -34,7 +35,7 @@ set stages [list \
   5 "read-data register to return register" [list -from $read_registers -to [data_pins $return_registers]] \
   6 "return register to engine response" [list -from $return_registers -to $engine_returns]]
 
-set report [open $::env(REPORTS_DIR)/bank_stages.rpt w]
+set report [open $::env(REPORTS_DIR)/$::bank_stages_report w]
 puts $report [format "%-6s %-40s %9s  %s" stage path "slack ns" "worst path"]
 foreach {stage what selection} $stages {
   set worst [lindex [find_timing_paths {*}$selection -path_delay max -group_path_count 1] 0]

@@ -184,3 +184,7 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement
+
+estimate_parasitics -placement
+set ::bank_stages_report 4_bank_stages.rpt
+source [file dirname [info script]]/slice_bank_stages.tcl

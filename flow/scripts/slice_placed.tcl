@@ -1,6 +1,7 @@
 # Placed slice: the bank-read stage report and the placed views
 
 estimate_parasitics -placement
+set ::bank_stages_report 3_bank_stages.rpt
 source [file dirname [info script]]/slice_bank_stages.tcl
 
 # The engine's placed checks take an input without set_input_delay as
