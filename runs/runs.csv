@@ -23,3 +23,9 @@ engine_place_5,rld_engine,dd13107,3_5 detailed placement,1.23,0.00,,,,,340862,50
 engine_final_2,rld_engine,dd13107,6 routed (sign-off timing),1.32,0.00,0.064,0,0,18283,351005,51.9,engine_outline
 engine_signoff_1,rld_engine,ca40424,6 routed (whole sign-off run),1.318,0.00,0.064,0,0,18283,351005,51.9,engine_signoff_1
 engine_signoff_2,rld_engine,ca40424,6 routed (whole sign-off run),1.318,0.00,0.064,0,0,18283,351005,51.9,engine_signoff_2
+slice_place_9,rld_slice,edc0db8,3_5 detailed placement (flow),0.69,0.00,,,,25630,532862,84.2,slice_route
+slice_cts_1,rld_slice,edc0db8,4_1 clock tree and repair (flow),-0.52,-2.10,0.10,,,,,,slice_route
+slice_cts_2,rld_slice,edc0db8,4_1 clock tree and repair,0.22,0.00,0.10,,,,,,slice_route
+slice_cts_3,rld_slice,edc0db8,4_1 clock tree and repair,1.14,0.00,0.10,,,27122,554417,84.5,slice_route
+slice_route_1,rld_slice,edc0db8,6 routed (sign-off timing),0.76,0.00,0.079,30,0,,575570,84.9,slice_route
+slice_route_2,rld_slice,edc0db8,6 routed (sign-off timing),1.02,0.00,0.059,41,0,27167,555205,84.6,slice_route
