@@ -91,3 +91,55 @@ least its register's clock to output and wire on top of that. Every input,
 the clock too, is driven by ``sg13g2_buf_2``. Each output
 drives 20 fF, a top register's input behind the buffer that the top puts near
 the pin.
+
+Flat slack against the budgets
+------------------------------
+
+The budgets were checked on the routed slice with its four routed engines by
+flat timing (run ``flat_timing_2``, see *Flat timing of the routed slice*).
+For each group of engine ports and each direction, the run takes the top's
+share of every port path and compares it with the maximum delay that the
+engine constraints give the port. The share runs from the top's register to
+the engine's first or last cell on the port net and counts from the mean
+clock arrival at that engine's registers, as the budget does. It includes the
+short wire inside the engine between the pin and that cell, and takes no
+clock reconvergence credit, so it errs on the large side.
+
+The table is for ``func`` at the slow corner and gives the worst of the four
+engines. The flat slack columns hold the worst path across the edge of any
+engine, for setup at the slow corner and for hold at the fast corner.
+
+============================ === ======= =========== ======== ====== ========== ==========
+Ports                        Dir Budget  Top's share Spare    Engine Flat setup Flat hold
+============================ === ======= =========== ======== ====== ========== ==========
+runs from the dispatcher     in  5.5 ns  4.320 ns    1.180 ns 3      +3.010 ns  +0.326 ns
+run credits                  out 5.5 ns  3.518 ns    1.982 ns 2      +3.117 ns  +0.552 ns
+insertion control            in  5.5 ns  3.944 ns    1.556 ns 3      +3.358 ns  +0.502 ns
+``close_done``, ``idle``     out 5.5 ns  3.851 ns    1.649 ns 3      +2.878 ns  +0.438 ns
+``req_ready``                in  5.5 ns  1.527 ns    3.973 ns 2      +5.729 ns  +0.253 ns
+bank requests                out 5.5 ns  4.741 ns    0.759 ns 0      +1.690 ns  +0.287 ns
+bank returns                 in  5.5 ns  2.520 ns    2.980 ns 1      +4.834 ns  +0.239 ns
+``out_credit``               in  5.5 ns  0.981 ns    4.519 ns 2      +6.370 ns  +0.238 ns
+results                      out 5.5 ns  2.117 ns    3.383 ns 1      +4.760 ns  +0.228 ns
+``rst_n``                    in  4.0 ns  1.967 ns    2.033 ns 3      +3.389 ns  +0.757 ns
+``scan_in``                  in  5.5 ns  4.711 ns    0.789 ns 0      +2.357 ns  +0.235 ns
+``scan_out``                 out 5.5 ns  4.090 ns    1.410 ns 0      +2.165 ns  +0.251 ns
+============================ === ======= =========== ======== ====== ========== ==========
+
+Every share fits its budget, in both modes and at both corners. In ``shift``
+the scan ports use 12.6 ns of their 15 ns in, and 12.0 ns out. The reset is
+not clocked in ``shift``, where the top bounds it by a maximum delay instead.
+
+The bank requests come closest. ``req_valid`` of engine 0 feeds the write
+selects of its whole request queue, and its port buffer drives 170 fF there,
+not the 20 fF of the engine constraints. The buffer then takes 0.93 ns, where
+the engine timed alone gives it 0.57 ns. The share counts the buffer inside
+the engine, as the budget does, so the 0.36 ns that the larger load costs
+shows only in the flat slack. The scan inputs in ``func`` come next, with
+0.79 ns to spare, and then the runs into engine 3, at 4.32 ns, over a long
+wire of the top that small inverters drive (one ``sg13g2_inv_1`` drives
+212 fF).
+
+The minimum delays of 0 ns are not split. With clock reconvergence credit on
+both sides of the edge, the split would move by up to about 0.2 ns. Flat hold
+covers those paths, and its smallest margin across an edge is +0.228 ns.
