@@ -50,12 +50,21 @@ echo "$(sed -n 's/^scan_flops //p' "$out/chains.txt") scan flops, $(sed -n 's/^f
 grep '^plain_flop' "$out/chains.txt" | sed 's/^plain_flop /  without scan: /'
 [ "$off_chain" -eq 0 ] || fail "$off_chain scan flops are on no chain from scan_in to scan_out"
 
+# The kit's flops change Q in the same time step as their clock, so a flop
+# further down the clock tree would take its neighbour's new value. A copy of
+# the models gives Q and Q_N 100 ps, and hold is left to static timing.
+sed -e 's/^\([[:space:]]*\)buf (Q, int_fwire_IQ);/\1buf #0.1 (Q, int_fwire_IQ);/' \
+    -e 's/^\([[:space:]]*\)buf (Q_N, int_fwire_IQN);/\1buf #0.1 (Q_N, int_fwire_IQN);/' \
+    "$cells/sg13g2_stdcell.v" > "$out/sg13g2_stdcell.v"
+delayed=$(grep -c 'buf #0.1 (Q' "$out/sg13g2_stdcell.v" || true)
+[ "$delayed" -gt 0 ] || fail "no flop output found to delay in the cell models"
+
 lengths=$(awk '$1 == "chain" { printf " +length%s=%s", $2, $3; if ($4 == 1) printf " +inverted%s", $2 }' "$out/chains.txt")
 
 # The kit's SRAM models give their functional form with FUNCTIONAL defined.
 iverilog -g2012 -DFUNCTIONAL -DSCAN_TOP="$top" -Prld_scan_shift_tb.CHAINS="$chains" \
   -s rld_scan_shift_tb -o "$out/scan_shift.vvp" \
-  "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" $(cat "$models") \
+  "$cells/sg13g2_udp.v" "$out/sg13g2_stdcell.v" $(cat "$models") \
   "$netlist" "$@" "$root/tests/scan_shift/rld_scan_shift_tb.sv" \
   > "$out/build.log" 2>&1 || { grep -v 'sorry: ifnone' "$out/build.log" | tail -n 30; fail "the bench did not build"; }
 
