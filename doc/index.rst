@@ -30,8 +30,10 @@ Document                                    Content
                                             pins and hand-off views for chip integration
 *Ourinhos-RLD design review*                Faults found in the plan, their fixes and the
                                             tests and runs that cover them
-Port budgets                                The budgets of the engine partition's ports
-                                            against the top
+*Port budgets*                              The budgets of the engine partition's ports
+                                            against the top, with the flat slack of each
+*Floorplan note on the bank read*           The worst path of each bank-read stage, from
+                                            flat timing, with its bank and engine
 =========================================== ===================================================
 
 The README at the top of the repository gives the targets against the measured

@@ -25,6 +25,7 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 name = "rld_engine"
 lef = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/rld_engine.lef"
 gds = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/6_final.gds"
+report = "build/signoff/rld_engine/report.json"
 lib = { slow = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/rld_engine_slow.lib", fast = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/rld_engine_fast.lib", typical = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/rld_engine_typ.lib" }
 
 [[inserted]]
