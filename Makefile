@@ -133,6 +133,7 @@ ci-bench:
 ci-tests:
 	python3 model/test_rld_model.py
 	bash tests/xbar_latency/run.sh
+	bash tests/dispatch_counters/run.sh
 	bash tools/xstate.sh
 
 ci-flow: engine-place engine-check-floorplan engine-equivalence engine-early
@@ -184,7 +185,13 @@ signoff:
 	signoff run signoff/rld_engine.toml
 	$(MAKE) slice-final
 	signoff run signoff/rld_slice.toml
-	$(MAKE) flat-timing ir-drop
+	$(MAKE) flat-timing ir-drop scan-shift
+
+# scan shift simulation through every chain of both routed netlists
+.PHONY: scan-shift
+scan-shift:
+	bash tests/scan_shift/run.sh $(ENGINE_RESULTS)/6_final.v rld_engine 4
+	bash tests/scan_shift/run.sh $(SLICE_RESULTS)/6_final.v rld_slice 20 $(ENGINE_RESULTS)/6_final.v
 
 clean:
 	rm -rf build/rld_engine build/rld_slice

@@ -126,9 +126,9 @@ Review of the plan
      - minor
      - Both counts of the end word saturate.
      - ``+case=errors``, whose returning visits of 65,536 runs saturate the
-       protocol errors of an engine and of the end word. No case drops more
-       than 65,535 runs out of the window, so the dropped count's saturation
-       is not covered yet.
+       protocol errors of an engine and of the end word, and the dispatcher's
+       counter test (``tests/dispatch_counters``), which saturates both of the
+       dispatcher's counts and sees them restart in the next insertion.
    * - 14
      - Tag 0x0005 followed by 0x0805 is either a repeat or a new tag that
        matches no stored row.

@@ -124,6 +124,10 @@ tag word with a value above 2,047                           protocol errors
 tag word equal to the tag of the open insertion             protocol errors
 =========================================================== ===================
 
+A tag word stops the input while it is checked, so a tag word that is then
+dropped holds ``run_ready`` low for at most four cycles. No other dropped word
+stops the input.
+
 The window test is made first: an out-of-window run is counted as dropped
 whatever else is wrong with it. A dropped run does not count as the previous
 run of its row. A run counted while no insertion is open goes into the first
