@@ -29,3 +29,5 @@ slice_cts_2,rld_slice,edc0db8,4_1 clock tree and repair,0.22,0.00,0.10,,,,,,slic
 slice_cts_3,rld_slice,edc0db8,4_1 clock tree and repair,1.14,0.00,0.10,,,27122,554417,84.5,slice_route
 slice_route_1,rld_slice,edc0db8,6 routed (sign-off timing),0.76,0.00,0.079,30,0,,575570,84.9,slice_route
 slice_route_2,rld_slice,edc0db8,6 routed (sign-off timing),1.02,0.00,0.059,41,0,27167,555205,84.6,slice_route
+slice_cts_4,rld_slice,edc0db8,4_1 clock tree and repair,1.19,0.00,0.10,,,27451,555745,84.6,slice_route
+slice_route_3,rld_slice,edc0db8,6 routed (sign-off timing),1.17,0.00,0.048,74,0,28463,568007,84.7,slice_route

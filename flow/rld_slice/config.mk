@@ -57,13 +57,8 @@ export PLACE_DENSITY = 0.60
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_placed.tcl
 
-# Clock tree. CTS_ARGS replaces the cluster size and buffer distance of the
-# common settings, so both are repeated: the liberty fanout limit of 8 binds
-# the tree too, and 151.2 um (40 rows) is the least buffer distance that the
-# tree builder takes. It would also spend skew on timing and move the port
-# registers off the mean clock arrival that the port budgets count from, so
-# the skew is bounded.
-export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 151.2 -max_skew 0.3
+# Clock tree. The common settings keep the leaves to the fanout limit of 8;
+# the hooks hang the banks on an early branch and repair after the tree.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_post.tcl
 
