@@ -13,43 +13,50 @@ hardened engine partition (`rld_engine`), each with a 256x64 run buffer and a
 
 The design is described in `doc/` (start at `doc/index.rst`): the plan, the
 port and behaviour specification (`doc/interface.rst`), the port budgets, the
-integration notes and the design review table.
+floorplan note on the bank read, the integration notes and the design review
+table. Run records are in `runs/`, with the table of runs in `runs/runs.csv`.
 
 ## Targets and results
 
-| Target | Specification | Measured | Where |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner with OCV | 8.5 ns met | engine routed: +1.318 ns setup, +0.064 ns hold at fast | `runs/engine_signoff_1.rst` |
-| Top placed timing | within 5% of 8.5 ns | +0.83 ns at placement, ideal clocks | `runs/slice_placement.rst`, run `slice_place_8` |
-| Sustained rate | 970 runs per 1,000 cycles | 981 (workload), 978 (even rows only) | bench run `+case=workload`, `+case=even_rows` |
+| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `engine_signoff_2` |
+| Sign-off, slice | SIGNOFF PASS | see Open items | |
+| Setup, slow corner with OCV, 8.5 ns | met | engine +1.318 ns, slice +1.172 ns (top alone), flat +1.079 ns | `engine_signoff_2`, `slice_route_3`, `flat_timing_2` |
+| Hold, fast corner | met | engine +0.064 ns, slice +0.048 ns, flat +0.075 ns | same |
+| Scan shift at 25 MHz, 40 ns | met | engine +23.3 ns, slice +17.05 ns setup | same |
 | Bank read, uncontended | 6 cycles at every bank | 6 for all 4 engines x 8 banks | `tests/xbar_latency` |
-| Engine cells | about 16,000 (ceiling 32,000) | 15,098 synthesized | `runs/engine_outline.rst` |
-| Top's own cells | about 14,000 (ceiling 28,000) | 18,534 synthesized | `runs/slice_placement.rst`, run `slice_synth_3` |
-| Engine outline | rectangle, aspect at most 1.5, 52% routed | 1,140 x 836 um, aspect 1.36, 51.9% routed | `runs/engine_outline.rst` |
-| Top outline | aspect at most 1.3, plain channels at most 40 um | 2,360 x 2,881 um, aspect 1.22, gaps 25.8 to 39.8 um | `runs/slice_floorplan.rst` |
-| Static IR drop | 3% per rail, 1.5% a level | engine 0.02% fed at its pins; top not yet measured | `runs/engine_signoff_1.rst` |
-| Sign-off | SIGNOFF PASS at every level | not yet: see Open items | `runs/` |
+| Bank read stages, slow corner | each fits its cycle | worst +1.08 ns (stage 2), stage 4 +1.78 ns | `flat_timing_2`, `slice_route_3` |
+| Sustained rate | 970 runs per 1,000 cycles | 981 (workload), 978 (even rows only) | bench, `+case=workload`, `+case=even_rows` |
+| Static IR drop | 3% per rail, 1.5% a level | 0.119% VDD, 0.123% VSS, both levels together | `runs/ir_drop.rst` |
+| Engine cells | about 16,000 (ceiling 32,000) | 15,098 synthesized | `engine_signoff_2` |
+| Top's own cells | about 14,000 (ceiling 28,000) | 18,597 synthesized | `slice_route_3` |
+| Engine outline | rectangle, aspect at most 1.5, 52% | 1,140 x 836 um, aspect 1.36, 51.9% routed | `engine_final_2` |
+| Top outline | aspect at most 1.3, plain channels at most 40 um | 2,360 x 2,881 um, aspect 1.22, gaps 25.8 to 39.8 um | `slice_route_3` |
+| Mutants, coverage | 85% and 70% caught, 90% lines and branches | engine 86.7%, 90%, 99.1%, 97.8%; slice 96.7%, 95%, 99.5%, 98.2% | `runs/mutants.rst` |
+
+Figures that rest on the SRAM macros use the kit's Liberty views at each
+corner.
 
 ## Using it
 
 The tools that the project needs are on the machine: the `signoff` command
 (sign-off of every level), OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP
-SG13G2 PDK in `$PDK_ROOT`, Verilator, KLayout, Python 3, and the team's
-synthesis, place-and-route, simulation and equivalence tools, which `tools/`
-names and configures (see `tools/README.rst`).
+SG13G2 PDK in `$PDK_ROOT`, Verilator, Icarus Verilog, KLayout, Python 3, and
+the team's synthesis, place-and-route, simulation and equivalence tools, which
+`tools/` names and configures (see `tools/README.rst`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, crossbar latency test, four-state check, both levels' benches with coverage and mutants, the engine through placement with its own checks, equivalence and early sign-off, and the top's early sign-off |
+| `make ci` | The test command. The model's self-test, the crossbar latency test, the dispatcher counter test and the four-state check; both levels' benches with coverage and mutants; the engine through placement, stopping on an untimed endpoint, an unmatched constraint, an illegal macro or an open supply, with its floorplan check, equivalence and early sign-off; and the top's early sign-off on its synthesized netlist |
 | `make engine-place`, `make engine-final` | The engine to placement or to GDS |
 | `make slice-place`, `make slice-final` | The top to placement or to GDS |
-| `make signoff` | Every level from a clean build to GDS, then the sign-off command on each |
+| `make flat-timing`, `make ir-drop`, `make scan-shift` | Flat timing of both levels, the summed static drop, the scan shift simulation of both routed netlists |
+| `make signoff` | Every level from a clean build to GDS, the sign-off command on each, then the three targets above |
 
 Build output goes to `build/`, which is never committed.
 
 ## Open items
 
-- The top level is placed, not yet routed, so it has no sign-off run.
-- The engine's whole sign-off run (`runs/engine_signoff_1.rst`) failed only on
-  configuration and testbench items, which have since been addressed; it has
-  not been run again.
+- The slice's whole sign-off run is on record in `runs/`; its misses, if any,
+  stand in `signoff/pending`.
