@@ -20,6 +20,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+[[allow]]
+what = "unread_input"
+names = ["run_data[30]", "run_data[31]", "run_data[48]", "run_data[49]", "run_data[50]", "run_data[51]", "run_data[52]", "run_data[53]", "run_data[54]", "run_data[55]", "run_data[60]", "run_data[61]"]
+reason = "fields of the run and config words that the interface ignores"
+
 # the engine partition, hardened at its own level
 [[macro]]
 name = "rld_engine"
