@@ -174,8 +174,10 @@ Not checked
 -----------
 
 DRC, LVS and the logic, function and project groups were not run here. The
-stricter antenna deck of the kit's notes was started on the GDS of
-``slice_route_2`` and had not finished when this was written. Timing counts
+kit's antenna deck, made stricter so that a driver joined only through a
+higher metal does not count, found no marker in the GDS of either
+``slice_route_2`` or ``slice_route_3`` (23 minutes each), so the 264 diodes
+and the router's repair cover the engine boundary. Timing counts
 the engines by their views, not flat. Those views were written from the
 routed engine with placement estimates of its wires, since the view source
 carries no parasitics. The engines' power is only what their views state, so
