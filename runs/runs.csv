@@ -31,3 +31,4 @@ slice_route_1,rld_slice,edc0db8,6 routed (sign-off timing),0.76,0.00,0.079,30,0,
 slice_route_2,rld_slice,edc0db8,6 routed (sign-off timing),1.02,0.00,0.059,41,0,27167,555205,84.6,slice_route
 slice_cts_4,rld_slice,edc0db8,4_1 clock tree and repair,1.19,0.00,0.10,,,27451,555745,84.6,slice_route
 slice_route_3,rld_slice,edc0db8,6 routed (sign-off timing),1.17,0.00,0.048,74,0,28463,568007,84.7,slice_route
+slice_signoff_1,rld_slice,edc0db8,6 routed (whole sign-off run),1.172,0.00,0.048,74,5120,28463,568007,84.7,slice_signoff_1

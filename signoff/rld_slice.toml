@@ -25,6 +25,14 @@ what = "unread_input"
 names = ["run_data[30]", "run_data[31]", "run_data[48]", "run_data[49]", "run_data[50]", "run_data[51]", "run_data[52]", "run_data[53]", "run_data[54]", "run_data[55]", "run_data[60]", "run_data[61]"]
 reason = "fields of the run and config words that the interface ignores"
 
+# the functional reset enters through the two-stage synchronizer; scan shift is not searched
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the slice's pin and is released through rld_reset_sync"
+
 # the engine partition, hardened at its own level
 [[macro]]
 name = "rld_engine"
