@@ -21,7 +21,7 @@ table. Run records are in `runs/`, with the table of runs in `runs/runs.csv`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `engine_signoff_2` |
-| Sign-off, slice | SIGNOFF PASS | see Open items | |
+| Sign-off, slice | SIGNOFF PASS | not signed off: 25 checks pass, 6 open (see Open items) | `slice_signoff_1` |
 | Setup, slow corner with OCV, 8.5 ns | met | engine +1.318 ns, slice +1.172 ns (top alone), flat +1.079 ns | `engine_signoff_2`, `slice_route_3`, `flat_timing_2` |
 | Hold, fast corner | met | engine +0.064 ns, slice +0.048 ns, flat +0.075 ns | same |
 | Scan shift at 25 MHz, 40 ns | met | engine +23.3 ns, slice +17.05 ns setup | same |
@@ -56,7 +56,31 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 
 Build output goes to `build/`, which is never committed.
 
+## RTL freeze
+
+The RTL is frozen at `edc0db8`, the last commit that changed `rtl/`. Both
+levels' layouts, sign-off runs, flat timing and drop figures are of that RTL.
+A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
+
 ## Open items
 
-- The slice's whole sign-off run is on record in `runs/`; its misses, if any,
-  stand in `signoff/pending`.
+The slice is not signed off. Its first whole run (`runs/slice_signoff_1.rst`)
+left these, each in `signoff/pending`:
+
+- DRC: 5,120 off-grid Metal1 pin markers in the north-east engine placement
+  (R180); cause not found yet.
+- LVS and levels: the engine's GDS was streamed again after its passing run,
+  with the same DEF, so the engine's whole run must be repeated on the current
+  file before the slice's.
+- record: the slice has no row in `runs/signoff.csv` until a whole run with
+  `--record`.
+- Structure (ignored input fields) and crossings (the reset synchronizer) are
+  listed in the configuration since that run, not yet rerun.
+
+Flat timing and the summed drop were measured on `slice_route_2`, one routing
+run before the layout that was signed off; `make flat-timing` has not been
+repeated on `slice_route_3`. Known weaknesses: eight mutants that the slice's
+ports cannot show (`runs/mutants.rst`), a dropped tag word stops the input for
+up to four cycles, and the top's own scan chains are 1,407 flops long, about
+56 us of shift at 25 MHz.
