@@ -84,3 +84,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_runs_per_kcycle"
 min = 970
+
+# outline fixed at RTL freeze: 2,360 x 2,881 um, two engine rows around the bank and crossbar band
+[[goal]]
+figure = "die_area_um2"
+max = 6799160
