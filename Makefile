@@ -2,10 +2,14 @@
 
 include tools/tools.mk
 
+PYTHON_EXE ?= python3
+
 ENGINE_CORES = 8
 SLICE_CORES = 8
 ENGINE_RESULTS = build/rld_engine/results/ihp-sg13g2/rld_engine/base
 SLICE_RESULTS = build/rld_slice/results/ihp-sg13g2/rld_slice/base
+ENGINE_ECO = build/rld_engine/results/ihp-sg13g2/rld_engine/eco
+SLICE_ECO = build/rld_slice/results/ihp-sg13g2/rld_slice/eco
 ENGINE_FLOW = $(call orfs,rld_engine,$(ENGINE_CORES)) $(call synthesized,rld_engine)
 
 # RTL files of a level, as its design description lists them
@@ -22,6 +26,42 @@ else ifndef ENGINE_RTL
 ENGINE_RTL := $(abspath $(call design_files,.,rld_engine))
 endif
 SLICE_FLOW = $(call orfs,rld_slice,$(SLICE_CORES)) $(call synthesized,rld_slice)
+
+# The GDS merge, which the flow would run again on every call. It is skipped
+# while the content of its inputs and output is what the last merge left, and
+# the stream writer's dates are cleared, so the same layout always gives the
+# same file. Arguments: the flow's make, its results, other GDS merged in.
+define merge_gds
+	cd $(2) && sha256sum 6_final.def $(3) > 6_final.gds.next
+	if [ -f $(2)/6_final.gds ] && [ -f $(2)/6_final.gds.inputs ] && \
+	    (cd $(2) && cat 6_final.gds.next && sha256sum 6_final.gds) | cmp -s - $(2)/6_final.gds.inputs; then \
+	  echo "$(2)/6_final.gds: merge inputs and output unchanged"; rm $(2)/6_final.gds.next; \
+	else \
+	  rm -f $(2)/6_final.gds.inputs && $(1) do-gds && python3 scripts/gds_dates.py $(2)/6_final.gds && \
+	  (cd $(2) && cat 6_final.gds.next && sha256sum 6_final.gds) > $(2)/6_final.gds.inputs && rm $(2)/6_final.gds.next; \
+	fi
+endef
+
+# The flow to its final database, and the merge
+define final_and_merge
+	$(1) $(2)/6_final.def $(2)/6_final.v $(2)/6_final.sdc
+	$(call merge_gds,$(1),$(2),$(3))
+endef
+
+# Post-route ECO of a level, in the flow variant eco: repair from the
+# extracted parasitics, then the final report and the merge. It runs again
+# only when the routed database or the ECO's script has changed.
+define eco_and_merge
+	mkdir -p $(2)/../eco
+	cd $(2) && sha256sum 6_final.odb 6_final.sdc 6_final.spef $(abspath flow/scripts/eco.tcl) > ../eco/6_eco.next
+	if [ -f $(2)/../eco/6_final.def ] && cmp -s $(2)/../eco/6_eco.next $(2)/../eco/6_eco.inputs; then \
+	  echo "$(2)/../eco: ECO inputs unchanged"; rm $(2)/../eco/6_eco.next; \
+	else \
+	  rm -f $(2)/../eco/6_eco.inputs && $(1) FLOW_VARIANT=eco do-eco do-6_report && \
+	  mv $(2)/../eco/6_eco.next $(2)/../eco/6_eco.inputs; \
+	fi
+	$(call merge_gds,$(1) FLOW_VARIANT=eco,$(abspath $(2)/../eco),$(3))
+endef
 
 .PHONY: all engine-synth engine-floorplan engine-place engine-cts engine-route engine-final
 all: engine-place
@@ -46,7 +86,11 @@ engine-route: engine-synth
 	$(ENGINE_FLOW) route
 
 engine-final: engine-synth
-	$(ENGINE_FLOW) finish
+	$(call final_and_merge,$(ENGINE_FLOW),$(abspath $(ENGINE_RESULTS)),)
+
+.PHONY: engine-eco
+engine-eco: engine-final
+	$(call eco_and_merge,$(ENGINE_FLOW),$(abspath $(ENGINE_RESULTS)),)
 
 # slice top level, with the engine as a hardened block
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final
@@ -67,11 +111,11 @@ slice-floorplan: slice-synth
 slice-place: slice-synth
 	$(SLICE_FLOW) place
 
-# From the clock tree on, the top is balanced against the routed engine's
-# views, which are written again whenever the engine's final database is newer.
+# From the clock tree on, the top is balanced against the views of the engine
+# after its ECO, which are written again whenever that database is newer.
 .PHONY: slice-engine-views
-slice-engine-views: engine-final
-	[ $(ENGINE_RESULTS)/6_view.odb -nt $(ENGINE_RESULTS)/6_final.odb ] || $(MAKE) engine-views
+slice-engine-views: engine-eco
+	[ $(ENGINE_RESULTS)/6_view.odb -nt $(ENGINE_ECO)/6_final.odb ] || $(MAKE) engine-views
 
 slice-cts: slice-engine-views slice-synth
 	$(SLICE_FLOW) cts
@@ -80,7 +124,11 @@ slice-route: slice-engine-views slice-synth
 	$(SLICE_FLOW) route
 
 slice-final: slice-engine-views slice-synth
-	$(SLICE_FLOW) finish
+	$(call final_and_merge,$(SLICE_FLOW),$(abspath $(SLICE_RESULTS)),$(abspath $(ENGINE_ECO))/6_final.gds)
+
+.PHONY: slice-eco
+slice-eco: slice-final
+	$(call eco_and_merge,$(SLICE_FLOW),$(abspath $(SLICE_RESULTS)),$(abspath $(ENGINE_ECO))/6_final.gds)
 
 .PHONY: slice-picture
 slice-picture: slice-final
@@ -109,8 +157,8 @@ engine-picture: engine-final
 # view takes the slow clock to output. The placed views serve the top until
 # the engine is routed.
 .PHONY: engine-views engine-views-placed
-engine-views: engine-final
-	$(ENGINE_FLOW) do-view-source VIEW_STAGE=6_final
+engine-views: engine-eco
+	$(ENGINE_FLOW) do-view-source VIEW_STAGE=6_final VIEW_SOURCE=$(abspath $(ENGINE_ECO))
 	for corner in fast typ slow; do \
 	  $(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_view CORNERS=$$corner || exit 1; done
 
@@ -134,7 +182,15 @@ ci-tests:
 	python3 model/test_rld_model.py
 	bash tests/xbar_latency/run.sh
 	bash tests/dispatch_counters/run.sh
+	bash tests/slice_read_bound/run.sh
 	bash tools/xstate.sh
+
+.PHONY: slice-check-floorplan slice-equivalence
+slice-check-floorplan: slice-place
+	$(SLICE_FLOW) do-check-floorplan
+
+slice-equivalence: slice-place
+	$(SLICE_FLOW) do-equivalence
 
 ci-flow: engine-place engine-check-floorplan engine-equivalence engine-early
 
@@ -177,21 +233,41 @@ ir-drop:
 	mkdir -p build/flat
 	tclsh scripts/ir_drop.tcl $(FLAT_ENGINE_SIGNOFF)/report.json $(FLAT_TOP_SIGNOFF)/report.json build/flat/ir_drop.rpt
 
-# full sign-off of every level from a clean build
-.PHONY: signoff clean
+# Full sign-off of every level from a clean build. Each step runs whatever
+# an earlier one gave, and the target fails at the end if any step failed.
+SIGNOFF_STATUS = build/signoff.status
+signoff_step = $(1) || echo "FAIL $(1)" >> $(SIGNOFF_STATUS)
+
+.PHONY: signoff clean grid-check
 signoff:
-	rm -rf build/rld_engine build/rld_slice
-	$(MAKE) engine-views
-	signoff run signoff/rld_engine.toml
-	$(MAKE) slice-final
-	signoff run signoff/rld_slice.toml
-	$(MAKE) flat-timing ir-drop scan-shift
+	rm -rf build/rld_engine build/rld_slice $(SIGNOFF_STATUS)
+	mkdir -p build
+	$(call signoff_step,$(MAKE) engine-views)
+	$(call signoff_step,$(MAKE) engine-check-floorplan engine-equivalence)
+	$(call signoff_step,signoff run signoff/rld_engine.toml --record)
+	$(call signoff_step,$(MAKE) slice-eco)
+	$(call signoff_step,$(MAKE) slice-check-floorplan slice-equivalence)
+	$(call signoff_step,signoff run signoff/rld_slice.toml --record)
+	$(call signoff_step,$(MAKE) flat-timing)
+	$(call signoff_step,$(MAKE) ir-drop)
+	$(call signoff_step,$(MAKE) scan-shift)
+	$(call signoff_step,bash tools/xstate.sh)
+	$(call signoff_step,$(MAKE) grid-check)
+	@if [ -f $(SIGNOFF_STATUS) ]; then cat $(SIGNOFF_STATUS); exit 1; fi
+	@echo "every sign-off step passed"
 
 # scan shift simulation through every chain of both routed netlists
 .PHONY: scan-shift
 scan-shift:
-	bash tests/scan_shift/run.sh $(ENGINE_RESULTS)/6_final.v rld_engine 4
-	bash tests/scan_shift/run.sh $(SLICE_RESULTS)/6_final.v rld_slice 20 $(ENGINE_RESULTS)/6_final.v
+	bash tests/scan_shift/run.sh $(ENGINE_ECO)/6_final.v rld_engine 4
+	bash tests/scan_shift/run.sh $(SLICE_ECO)/6_final.v rld_slice 20 $(ENGINE_ECO)/6_final.v
+
+# Drawing grid of the merged slice, outside the kit's SRAM layout, which
+# sign-off's DRC reads inside the engines
+grid-check:
+	$(PYTHON_EXE) scripts/gds_grid.py $(SLICE_ECO)/6_final.gds
 
 clean:
 	rm -rf build/rld_engine build/rld_slice
+
+# hand-off views of both levels

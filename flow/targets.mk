@@ -4,10 +4,12 @@ PROJECT_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../scripts)
 PICTURE_SCRIPT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/scripts/picture.py
 VIEW_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
+# floorplan check of the placed level, which its config.mk can name
+CHECK_SCRIPT ?= check_floorplan.tcl
 .PHONY: do-check-floorplan
 do-check-floorplan:
 	CHECK_LEFS="$(VIEW_LEFS)" CHECK_DEF=$(RESULTS_DIR)/3_place.def \
-	  openroad -exit -no_splash $(PROJECT_SCRIPTS)/check_floorplan.tcl > $(LOG_DIR)/3_check_floorplan.log 2>&1; \
+	  openroad -exit -no_splash $(PROJECT_SCRIPTS)/$(CHECK_SCRIPT) > $(LOG_DIR)/3_check_floorplan.log 2>&1; \
 	  status=$$?; grep 'floorplan check' $(LOG_DIR)/3_check_floorplan.log || tail -5 $(LOG_DIR)/3_check_floorplan.log; exit $$status
 
 # PNG of a stage's DEF: make ... do-picture PICTURE_DEF=... PICTURE_PNG=...
@@ -20,8 +22,21 @@ do-picture:
 # constraints without the input drivers, which the top's own cells replace.
 # A driver left in would count into every arc of the timing view.
 VIEW_STAGE ?= 6_final
+VIEW_SOURCE ?= $(RESULTS_DIR)
 VIEW_STEM = $(firstword $(subst _, ,$(VIEW_STAGE)))_view
 .PHONY: do-view-source
 do-view-source:
-	cp $(RESULTS_DIR)/$(VIEW_STAGE).odb $(RESULTS_DIR)/$(VIEW_STEM).odb
-	sed '/^set_driving_cell/d' $(RESULTS_DIR)/$(VIEW_STAGE).sdc > $(RESULTS_DIR)/$(VIEW_STEM).sdc
+	cp $(VIEW_SOURCE)/$(VIEW_STAGE).odb $(RESULTS_DIR)/$(VIEW_STEM).odb
+	sed '/^set_driving_cell/d' $(VIEW_SOURCE)/$(VIEW_STAGE).sdc > $(RESULTS_DIR)/$(VIEW_STEM).sdc
+
+# Post-route ECO in the flow variant eco, on the routed database of the
+# variant base. The final report then extracts it again and writes the
+# 6_final files of the variant.
+.PHONY: do-eco
+do-eco:
+	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
+	cp $(RESULTS_DIR)/../base/6_final.sdc $(RESULTS_DIR)/6_1_fill.sdc
+	cp $(RESULTS_DIR)/../base/6_final.sdc $(RESULTS_DIR)/6_final.sdc
+	$(OPENROAD_CMD) $(FLOW_SCRIPTS)/eco.tcl > $(LOG_DIR)/6_0_eco.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/6_0_eco.log; exit 1; }
+	grep 'FLW-019' $(LOG_DIR)/6_0_eco.log

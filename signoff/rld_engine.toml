@@ -29,8 +29,8 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 
 [files]
 synth = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/1_2_yosys.v"
-def = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/6_final.def"
-gds = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/6_final.gds"
+def = "build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.def"
+gds = "build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.gds"
 
 [[allow]]
 what = "unread_input"

@@ -37,7 +37,7 @@ reason = "rst_n is asynchronous at the slice's pin and is released through rld_r
 [[macro]]
 name = "rld_engine"
 lef = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/rld_engine.lef"
-gds = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/6_final.gds"
+gds = "build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.gds"
 report = "build/signoff/rld_engine/report.json"
 lib = { slow = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/rld_engine_slow.lib", fast = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/rld_engine_fast.lib", typical = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/rld_engine_typ.lib" }
 
@@ -107,5 +107,9 @@ driver = "sg13g2_buf_2"
 
 [files]
 synth = "build/rld_slice/results/ihp-sg13g2/rld_slice/base/1_2_yosys.v"
-def = "build/rld_slice/results/ihp-sg13g2/rld_slice/base/6_final.def"
-gds = "build/rld_slice/results/ihp-sg13g2/rld_slice/base/6_final.gds"
+def = "build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.def"
+gds = "build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.gds"
+
+# Over 10,000 cells, the extra rules are left out as at a release.
+[decks]
+extra_rules = false

@@ -11,7 +11,7 @@ ENGINE_VIEWS ?= $(PROJECT_DIR)/build/rld_engine/results/ihp-sg13g2/rld_engine/ba
 export ADDITIONAL_LEFS += $(ENGINE_VIEWS)/rld_engine.lef
 export ADDITIONAL_SLOW_LIBS += $(ENGINE_VIEWS)/rld_engine_slow.lib
 export ADDITIONAL_FAST_LIBS += $(ENGINE_VIEWS)/rld_engine_fast.lib
-export ADDITIONAL_GDS += $(ENGINE_VIEWS)/6_final.gds
+export ADDITIONAL_GDS += $(ENGINE_VIEWS)/../eco/6_final.gds
 
 # synthesis, with rld_engine left to its timing view
 SLICE_RTL ?= $(addprefix $(PROJECT_DIR)/rtl/, rld_pkg.sv rld_clock_gate.sv rld_reset_sync.sv \
@@ -46,7 +46,10 @@ export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
 # passes through it.
 export SCAN_KEEP_PLAIN = u_reset_sync.stage1*
 
-# placement
+# placement. The top's flops are shared out to balance all 20 chains, which
+# takes the engine's count of scan flops, from its latest netlist.
+ENGINE_NETLIST := $(lastword $(wildcard $(ENGINE_VIEWS)/3_place.v $(ENGINE_VIEWS)/6_final.v))
+export ENGINE_SCAN_FLOPS := $(shell grep -c '^ *sg13g2_sdf' $(ENGINE_NETLIST) 2>/dev/null)
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/slice_scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_pins.tcl
 export IO_PLACER_H = Metal3 Metal5
@@ -57,6 +60,18 @@ export PLACE_DENSITY = 0.60
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_placed.tcl
 
+# targets of the floorplan check, at placement. Bank rows run north to
+# south, each as its orientation and its banks from west to east.
+CHECK_SCRIPT = check_slice_floorplan.tcl
+export CHECK_ASPECT_MAX = 1.3
+export CHECK_MACROS = 12
+export CHECK_ENGINE_ORIENT = u_engine0:MX u_engine1:R180 u_engine2:R0 u_engine3:MY
+export CHECK_BANK_MASTER = $(SRAM_MACROS)
+export CHECK_BANK_ROWS = R0:0,1 MX:2,3 R0:6,7 MX:4,5
+export CHECK_CHANNEL_MAX = 40
+export CHECK_PIN_SIDES = run_* left res_* right clk bottom rst_n bottom scan_* bottom test_mode bottom
+export CHECK_TOP_LAYER = Metal5
+
 # Clock tree. The common settings keep the leaves to the fanout limit of 8;
 # the hooks hang the banks on an early branch and repair after the tree.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_pre.tcl
@@ -65,3 +80,12 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_post.tcl
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_grt_post.tcl
+
+# Equivalence in functional mode. The top's chains run through top flops
+# ahead of each engine, so the engines' scan inputs no longer match the RTL's
+# ports. The engine never reads them while scan_en is 0, so they are tied low
+# in both designs. With test_mode at 0 every clear comes from the reset
+# synchronizer alone, which the check needs in order to pair the registers
+# that reset to 1.
+EQCHECK_CONSTANTS = scan_en=0 test_mode=0
+EQCHECK_TIED_PINS = rld_engine/scan_in

@@ -9,15 +9,35 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The engines' chains pass through the top on their own scan ports, so the top
-# chains take only the scan_in bits that the netlist leaves unread.
+# The engines' chains pass through the top on their own scan ports, and the
+# top chains take the scan_in bits that the netlist leaves unread. The top's
+# flops are shared so that all chains come out within one flop of their mean:
+# each engine chain gets a segment of top flops, nearest by location to the
+# engine's scan input, ahead of the engine, and the top chains take the rest.
+# The engine's stitch gives its chain c the flops c*N/4 to (c+1)*N/4-1 of its
+# N, and ENGINE_SCAN_FLOPS is N, counted in the engine's netlist.
+set engine_flops $::env(ENGINE_SCAN_FLOPS)
+set engine_chains 4
 set chains {}
+set engine_inputs {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} continue
   set net [$bterm getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
     lappend chains $bit
+    continue
   }
+  set pins [$net getITerms]
+  if {[llength $pins] != 1} {
+    utl::error FLW 133 "scan_in\[$bit\] reaches [llength $pins] pins"
+  }
+  set pin [lindex $pins 0]
+  if {[[[$pin getInst] getMaster] getName] ne "rld_engine"} {
+    utl::error FLW 134 "scan_in\[$bit\] reaches [[$pin getInst] getName], not an engine"
+  }
+  regexp {\[(\d+)\]} [[$pin getMTerm] getName] -> engine_chain
+  set length [expr {($engine_chain + 1) * $engine_flops / $engine_chains - $engine_chain * $engine_flops / $engine_chains}]
+  dict set engine_inputs $bit [list $pin $length]
 }
 set chains [lsort -integer $chains]
 if {[llength $chains] == 0 || [llength $flops] == 0} {
@@ -44,7 +64,80 @@ proc snake {flops band northward} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
 }
 
-# The flops are split by x into strips of equal count, one a chain. The ports
+# Segment sizes: every chain's length as near the mean as whole flops allow.
+set total [llength $flops]
+dict for {bit entry} $engine_inputs {
+  incr total [lindex $entry 1]
+}
+set all_chains [expr {[llength $chains] + [dict size $engine_inputs]}]
+set segments {}
+set taken 0
+foreach bit [lsort -integer [dict keys $engine_inputs]] {
+  lassign [dict get $engine_inputs $bit] pin length
+  set size [expr {max(0, round(double($total) / $all_chains - $length))}]
+  dict set segments $bit $size
+  incr taken $size
+}
+if {$taken >= [llength $flops]} {
+  utl::error FLW 135 "the engine segments would take all [llength $flops] top flops"
+}
+
+# Nearest by location: pairs of engine input and flop in order of distance,
+# each flop to the first input that still has room.
+set pairs {}
+dict for {bit entry} $engine_inputs {
+  set box [[lindex $entry 0] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict set pin_at $bit [list $px $py]
+  foreach flop $flops {
+    lassign [centre $flop] x y
+    lappend pairs [list [expr {abs($x - $px) + abs($y - $py)}] $bit $flop]
+  }
+}
+set owner [dict create]
+set room $segments
+set members [dict create]
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair distance bit flop
+  if {[dict exists $owner $flop] || [dict get $room $bit] == 0} continue
+  dict set owner $flop $bit
+  dict incr room $bit -1
+  dict lappend members $bit [list $distance $flop]
+}
+
+# Each segment runs from the scan_in port to the engine, farthest flop first.
+dict for {bit entry} $engine_inputs {
+  set pin [lindex $entry 0]
+  set scan_in [$block findBTerm "scan_in\[$bit\]"]
+  set previous [$scan_in getNet]
+  set order {}
+  if {[dict exists $members $bit]} {
+    set order [lmap item [lsort -integer -decreasing -index 0 [dict get $members $bit]] {lindex $item 1}]
+  }
+  foreach flop $order {
+    [$flop findITerm SCD] connect $previous
+    set output [$flop findITerm Q]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+      $output connect $previous
+    }
+  }
+  $pin disconnect
+  $pin connect $previous
+  utl::info FLW 136 [format "scan chain %d has %d top flops ahead of %s (%d flops), %d in all" \
+    $bit [llength $order] [[$pin getInst] getName] [lindex $entry 1] [expr {[llength $order] + [lindex $entry 1]}]]
+}
+set rest {}
+foreach flop $flops {
+  if {![dict exists $owner $flop]} {
+    lappend rest $flop
+  }
+}
+set flops $rest
+
+# The rest are split by x into strips of equal count, one a chain. The ports
 # lie on the south edge, so each chain runs north through the west half of its
 # strip and comes back south through the east half, in bands of four rows.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
