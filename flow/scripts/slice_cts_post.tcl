@@ -1,5 +1,7 @@
 # Early bank clock branch, then the constraints again and repair against them
 
+source [file join [file dirname [info script]] slice_padding.tcl]
+
 set block [ord::get_db_block]
 estimate_parasitics -placement
 

@@ -1,5 +1,7 @@
 # Before the tree: bank clock pins off the clock net, and no soft blockages
 
+source [file join [file dirname [info script]] slice_padding.tcl]
+
 set block [ord::get_db_block]
 
 # The tree builder would put the banks on one macro tree with the engines. The

@@ -1,10 +1,13 @@
 # Before global routing: layer reserves, and antenna diodes at the engine inputs
 
+source [file join [file dirname [info script]] slice_padding.tcl]
+
 # Reserves per layer. Metal2 holds most of the pin access, so it keeps the
 # largest share free, and the upper layers carry the long spine and channel
-# wires.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# wires. Detailed routing of the whole slice takes well under a minute, so
+# the reserves are set by the spine's demand, not by the router's run time.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # The engine's abstract states the antenna areas of its pins. Every output

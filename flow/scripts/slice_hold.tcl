@@ -1,5 +1,7 @@
 # Held through global placement: registers beside their pins, and the synchronized reset
 
+source [file join [file dirname [info script]] slice_padding.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
