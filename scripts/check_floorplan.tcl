@@ -119,13 +119,31 @@ set top_layer [[[ord::get_db_tech] findLayer [setting CHECK_TOP_LAYER]] getRouti
 if {[setting MAX_ROUTING_LAYER] ne [setting CHECK_TOP_LAYER]} {
   fault "the flow routes signals up to [setting MAX_ROUTING_LAYER], not [setting CHECK_TOP_LAYER]"
 }
+
+# Layers that a wire runs on. A dbWire gives no list of its shapes in Tcl,
+# so its encoding is walked with the decoder.
+proc wire_layers {wire} {
+  set opcodes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+    $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
+  set layers {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $opcodes} {
+      lappend layers [$decoder getLayer]
+    }
+  }
+  $decoder -delete
+  return [lsort -unique $layers]
+}
+
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_layer} {
-      fault "net [$net getName] has a wire on [[$shape getTechLayer] getName]"
+  foreach layer [wire_layers $wire] {
+    if {[$layer getRoutingLevel] > $top_layer} {
+      fault "net [$net getName] has a wire on [$layer getName]"
       break
     }
   }
