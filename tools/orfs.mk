@@ -17,11 +17,13 @@ do-synthesis:
 # Equivalence of the placed netlist with the RTL. eqcheck refuses paths
 # through links and inputs in its working folder, so it runs in the real
 # folder with its inputs one folder below. The scan outputs leave both
-# designs, and scan_en is held at 0.
+# designs, and the inputs of EQCHECK_CONSTANTS are held (name=value).
 EQCHECK_DIR = $(OBJECTS_DIR)/eqcheck
 comma := ,
 space := $(subst ,, )
 EQCHECK_REFERENCE_LIBS = $(firstword $(SLOW_LIB_FILES)) $(ADDITIONAL_SLOW_LIBS)
+EQCHECK_CONSTANTS ?= scan_en=0
+
 .PHONY: do-equivalence
 do-equivalence:
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
@@ -32,7 +34,8 @@ do-equivalence:
 	tclsh $(TOOLS_DIR)/without_ports.tcl $(RESULTS_DIR)/3_place.v $(EQCHECK_DIR)/in/net.v scan_out
 	cp -r $(RESULTS_DIR)/1_2_stages $(EQCHECK_DIR)/in/stages
 	cp $(EQCHECK_REFERENCE_LIBS) $(EQCHECK_DIR)/in/
-	sed -e 's/DESIGN/$(DESIGN_NAME)/' \
+	sed -e 's/DESIGN/$(DESIGN_NAME)/' -e 's/THREADS/$(NUM_CORES)/' \
+	  -e 's/CONSTANTS/$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(EQCHECK_CONSTANTS))))/' \
 	  -e "s|LIBRARIES|$(subst $(space),$(comma) ,$(foreach lib,$(EQCHECK_REFERENCE_LIBS),'in/$(notdir $(lib))'))|" \
 	  $(TOOLS_DIR)/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
