@@ -271,3 +271,4 @@ clean:
 	rm -rf build/rld_engine build/rld_slice
 
 # hand-off views of both levels
+include handoff.mk
