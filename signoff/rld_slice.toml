@@ -45,7 +45,7 @@ lib = { slow = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/rld_engine_s
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan"
+reason = "scan flops are swapped in and stitched after the floorplan; a segment of top flops follows each engine chain"
 
 # drivers of the clock and reset, and the ports in the modes the specification leaves open:
 # scan ports in func at a quarter of the period, functional ports in shift at their func budgets

@@ -81,11 +81,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_post.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_grt_post.tcl
 
-# Equivalence in functional mode. The top's chains run through top flops
-# ahead of each engine, so the engines' scan inputs no longer match the RTL's
-# ports. The engine never reads them while scan_en is 0, so they are tied low
-# in both designs. With test_mode at 0 every clear comes from the reset
-# synchronizer alone, which the check needs in order to pair the registers
-# that reset to 1.
+# Equivalence in functional mode. With test_mode at 0 every clear comes from
+# the reset synchronizer alone, which the check needs in order to pair the
+# registers that reset to 1.
 EQCHECK_CONSTANTS = scan_en=0 test_mode=0
-EQCHECK_TIED_PINS = rld_engine/scan_in

@@ -12,8 +12,10 @@ foreach inst [$block getInsts] {
 # The engines' chains pass through the top on their own scan ports, and the
 # top chains take the scan_in bits that the netlist leaves unread. The top's
 # flops are shared so that all chains come out within one flop of their mean:
-# each engine chain gets a segment of top flops, nearest by location to the
-# engine's scan input, ahead of the engine, and the top chains take the rest.
+# each engine chain gets a segment of top flops behind the engine, nearest by
+# location to the engine's scan output, and the top chains take the rest.
+# The segments follow the engines rather than lead them, so that the engines'
+# inputs keep the connections of the synthesized netlist.
 # The engine's stitch gives its chain c the flops c*N/4 to (c+1)*N/4-1 of its
 # N, and ENGINE_SCAN_FLOPS is N, counted in the engine's netlist.
 set engine_flops $::env(ENGINE_SCAN_FLOPS)
@@ -37,7 +39,12 @@ foreach bterm [$block getBTerms] {
   }
   regexp {\[(\d+)\]} [[$pin getMTerm] getName] -> engine_chain
   set length [expr {($engine_chain + 1) * $engine_flops / $engine_chains - $engine_chain * $engine_flops / $engine_chains}]
-  dict set engine_inputs $bit [list $pin $length]
+  set output [[$pin getInst] findITerm "scan_out\[$engine_chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$bit\]"]
+  if {[$output getNet] eq "NULL" || [$output getNet] ne [$scan_out getNet]} {
+    utl::error FLW 137 "scan_out\[$bit\] is not driven by [[$pin getInst] getName] scan_out\[$engine_chain\]"
+  }
+  dict set engine_inputs $bit [list $output $length]
 }
 set chains [lsort -integer $chains]
 if {[llength $chains] == 0 || [llength $flops] == 0} {
@@ -82,8 +89,8 @@ if {$taken >= [llength $flops]} {
   utl::error FLW 135 "the engine segments would take all [llength $flops] top flops"
 }
 
-# Nearest by location: pairs of engine input and flop in order of distance,
-# each flop to the first input that still has room.
+# Nearest by location: pairs of engine output and flop in order of distance,
+# each flop to the first output that still has room.
 set pairs {}
 dict for {bit entry} $engine_inputs {
   set box [[lindex $entry 0] getBBox]
@@ -106,14 +113,23 @@ foreach pair [lsort -integer -index 0 $pairs] {
   dict lappend members $bit [list $distance $flop]
 }
 
-# Each segment runs from the scan_in port to the engine, farthest flop first.
+# Each segment runs from the engine to the scan_out port, nearest flop first.
 dict for {bit entry} $engine_inputs {
   set pin [lindex $entry 0]
-  set scan_in [$block findBTerm "scan_in\[$bit\]"]
-  set previous [$scan_in getNet]
+  set scan_out [$block findBTerm "scan_out\[$bit\]"]
+  set port_net [$scan_out getNet]
   set order {}
   if {[dict exists $members $bit]} {
-    set order [lmap item [lsort -integer -decreasing -index 0 [dict get $members $bit]] {lindex $item 1}]
+    set order [lmap item [lsort -integer -index 0 [dict get $members $bit]] {lindex $item 1}]
+  }
+  # The engine's output leaves the port's net for a net of its own, so that no
+  # net of the port's name keeps the engine as a second driver.
+  set previous $port_net
+  if {[llength $order]} {
+    set name [string map {[ _ ] {}} "[[$pin getInst] getName]_[[$pin getMTerm] getName]"]
+    set previous [odb::dbNet_create $block $name]
+    $pin disconnect
+    $pin connect $previous
   }
   foreach flop $order {
     [$flop findITerm SCD] connect $previous
@@ -124,9 +140,12 @@ dict for {bit entry} $engine_inputs {
       $output connect $previous
     }
   }
-  $pin disconnect
-  $pin connect $previous
-  utl::info FLW 136 [format "scan chain %d has %d top flops ahead of %s (%d flops), %d in all" \
+  if {[llength $order]} {
+    $scan_out disconnect
+    $scan_out connect $previous
+    odb::dbNet_destroy $port_net
+  }
+  utl::info FLW 136 [format "scan chain %d has %d top flops behind %s (%d flops), %d in all" \
     $bit [llength $order] [[$pin getInst] getName] [lindex $entry 1] [expr {[llength $order] + [lindex $entry 1]}]]
 }
 set rest {}
