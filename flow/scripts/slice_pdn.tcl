@@ -12,10 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid. TopMetal2 carries the supply pins of the slice and runs over
 # everything. TopMetal1 runs north to south wherever no engine is, which
-# includes the banks.
+# includes the banks. It stops at the core, since a stripe taken to the die
+# edge in the gap between the engines became a supply pin on TopMetal1.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
