@@ -50,6 +50,10 @@ echo "$(sed -n 's/^scan_flops //p' "$out/chains.txt") scan flops, $(sed -n 's/^f
 grep '^plain_flop' "$out/chains.txt" | sed 's/^plain_flop /  without scan: /'
 [ "$off_chain" -eq 0 ] || fail "$off_chain scan flops are on no chain from scan_in to scan_out"
 
+# Shift time is set by the longest chain, so every chain must lie within 5 %
+# of the mean length.
+awk -f "$root/tests/scan_shift/balance.awk" "$out/chains.txt" || fail "the chains are not balanced"
+
 # The kit's flops change Q in the same time step as their clock, so a flop
 # further down the clock tree would take its neighbour's new value. A copy of
 # the models gives Q and Q_N 100 ps, and hold is left to static timing.
