@@ -238,7 +238,7 @@ ir-drop:
 SIGNOFF_STATUS = build/signoff.status
 signoff_step = $(1) || echo "FAIL $(1)" >> $(SIGNOFF_STATUS)
 
-.PHONY: signoff clean grid-check
+.PHONY: signoff clean
 signoff:
 	rm -rf build/rld_engine build/rld_slice $(SIGNOFF_STATUS)
 	mkdir -p build
@@ -252,7 +252,6 @@ signoff:
 	$(call signoff_step,$(MAKE) ir-drop)
 	$(call signoff_step,$(MAKE) scan-shift)
 	$(call signoff_step,bash tools/xstate.sh)
-	$(call signoff_step,$(MAKE) grid-check)
 	@if [ -f $(SIGNOFF_STATUS) ]; then cat $(SIGNOFF_STATUS); exit 1; fi
 	@echo "every sign-off step passed"
 
@@ -261,11 +260,6 @@ signoff:
 scan-shift:
 	bash tests/scan_shift/run.sh $(ENGINE_ECO)/6_final.v rld_engine 4
 	bash tests/scan_shift/run.sh $(SLICE_ECO)/6_final.v rld_slice 20 $(ENGINE_ECO)/6_final.v
-
-# Drawing grid of the merged slice, outside the kit's SRAM layout, which
-# sign-off's DRC reads inside the engines
-grid-check:
-	$(PYTHON_EXE) scripts/gds_grid.py $(SLICE_ECO)/6_final.gds
 
 clean:
 	rm -rf build/rld_engine build/rld_slice

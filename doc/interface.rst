@@ -352,7 +352,8 @@ segment format is count [31:28], last [27:14], first [13:0].
 Bank returns. Reads of one engine are granted in order and return in order on
 ``rsp_valid`` and ``rsp_data``, with no identifier. A read on the engine's
 request port in cycle ``t`` returns on its response port in cycle ``t + 5``
-when no other engine uses the bank, and is captured in the engine's response
+when the engine's own crossbar queue holds none of its earlier requests and no
+other engine asks for the bank in cycle ``t + 1``, and is captured in the engine's response
 register at the end of that cycle, six edges after the request left the port
 register. Contention only adds whole cycles. The engine never refuses a
 return: it limits its outstanding reads to the room it has for them.

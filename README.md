@@ -25,7 +25,7 @@ table. Run records are in `runs/`, with the table of runs in `runs/runs.csv`.
 | Setup, slow corner with OCV, 8.5 ns | met | engine +1.318 ns, slice +1.172 ns (top alone), flat +1.079 ns | `engine_signoff_2`, `slice_route_3`, `flat_timing_2` |
 | Hold, fast corner | met | engine +0.064 ns, slice +0.048 ns, flat +0.075 ns | same |
 | Scan shift at 25 MHz, 40 ns | met | engine +23.3 ns, slice +17.05 ns setup | same |
-| Bank read, uncontended | 6 cycles at every bank | 6 for all 4 engines x 8 banks | `tests/xbar_latency` |
+| Bank read, uncontended | 6 cycles at every bank | 6 for all 4 engines x 8 banks, 334 reads in the whole slice | `tests/slice_read_bound`, `tests/xbar_latency` |
 | Bank read stages, slow corner | each fits its cycle | worst +1.08 ns (stage 2), stage 4 +1.78 ns | `flat_timing_2`, `slice_route_3` |
 | Sustained rate | 970 runs per 1,000 cycles | 981 (workload), 978 (even rows only) | bench, `+case=workload`, `+case=even_rows` |
 | Static IR drop | 3% per rail, 1.5% a level | 0.119% VDD, 0.123% VSS, both levels together | `runs/ir_drop.rst` |
