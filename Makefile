@@ -130,9 +130,12 @@ slice-final: slice-engine-views slice-synth
 slice-eco: slice-final
 	$(call eco_and_merge,$(SLICE_FLOW),$(abspath $(SLICE_RESULTS)),$(abspath $(ENGINE_ECO))/6_final.gds)
 
+# The pictures are drawn from the routed ECO database and never start the
+# flow, so they fail while a level has no such database.
 .PHONY: slice-picture
-slice-picture: slice-final
-	$(SLICE_FLOW) do-picture PICTURE_DEF=$(abspath $(SLICE_RESULTS)/6_final.def) \
+slice-picture:
+	@test -f $(SLICE_ECO)/6_final.def || { echo "slice-picture: $(SLICE_ECO)/6_final.def is missing, make slice-eco writes it"; exit 1; }
+	$(SLICE_FLOW) do-picture PICTURE_DEF=$(abspath $(SLICE_ECO)/6_final.def) \
 	  PICTURE_PNG=$(abspath doc/images/slice_routed.png)
 
 # checks of the placed engine
@@ -146,10 +149,9 @@ engine-equivalence: engine-place
 engine-early: engine-place
 	signoff run signoff/rld_engine.toml --early $(ENGINE_RESULTS)/3_place.def
 
-engine-picture: engine-final
-	$(ENGINE_FLOW) do-picture PICTURE_DEF=$(abspath $(ENGINE_RESULTS)/3_place.def) \
-	  PICTURE_PNG=$(abspath doc/images/engine_placed.png)
-	$(ENGINE_FLOW) do-picture PICTURE_DEF=$(abspath $(ENGINE_RESULTS)/6_final.def) \
+engine-picture:
+	@test -f $(ENGINE_ECO)/6_final.def || { echo "engine-picture: $(ENGINE_ECO)/6_final.def is missing, make engine-eco writes it"; exit 1; }
+	$(ENGINE_FLOW) do-picture PICTURE_DEF=$(abspath $(ENGINE_ECO)/6_final.def) \
 	  PICTURE_PNG=$(abspath doc/images/engine_routed.png)
 
 # Views of the engine for the top: LEF and one timing view per corner, each

@@ -12,11 +12,10 @@ do-check-floorplan:
 	  openroad -exit -no_splash $(PROJECT_SCRIPTS)/$(CHECK_SCRIPT) > $(LOG_DIR)/3_check_floorplan.log 2>&1; \
 	  status=$$?; grep 'floorplan check' $(LOG_DIR)/3_check_floorplan.log || tail -5 $(LOG_DIR)/3_check_floorplan.log; exit $$status
 
-# PNG of a stage's DEF: make ... do-picture PICTURE_DEF=... PICTURE_PNG=...
+# PNG of a routed DEF: make ... do-picture PICTURE_DEF=... PICTURE_PNG=...
 .PHONY: do-picture
 do-picture:
-	klayout -zz -r $(PICTURE_SCRIPT) -rd layout=$(PICTURE_DEF) -rd lefs="$(VIEW_LEFS)" \
-	  -rd map=$(PLATFORM_DIR)/sg13g2.map -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$(PICTURE_PNG)
+	klayout -zz -r $(PICTURE_SCRIPT) -rd layout=$(PICTURE_DEF) -rd lefs="$(VIEW_LEFS)" -rd png=$(PICTURE_PNG)
 
 # Source of the engine's views for the top: a stage's database, and its
 # constraints without the input drivers, which the top's own cells replace.

@@ -9,7 +9,7 @@ eight 512x64 segment banks and a result merger, around four placements of one
 hardened engine partition (`rld_engine`), each with a 256x64 run buffer and a
 256x16 row directory.
 
-![The slice after placement: four engines in the corners, two columns of four banks, the spine between them](doc/images/slice_placed.png)
+![The routed slice: four engines in the corners, two columns of four banks, the routed spine between them](doc/images/slice_routed.png)
 
 The design is described in `doc/` (start at `doc/index.rst`): the plan, the
 port and behaviour specification (`doc/interface.rst`), the port budgets, the
