@@ -32,3 +32,10 @@ slice_route_2,rld_slice,edc0db8,6 routed (sign-off timing),1.02,0.00,0.059,41,0,
 slice_cts_4,rld_slice,edc0db8,4_1 clock tree and repair,1.19,0.00,0.10,,,27451,555745,84.6,slice_route
 slice_route_3,rld_slice,edc0db8,6 routed (sign-off timing),1.17,0.00,0.048,74,0,28463,568007,84.7,slice_route
 slice_signoff_1,rld_slice,edc0db8,6 routed (whole sign-off run),1.172,0.00,0.048,74,5120,28463,568007,84.7,slice_signoff_1
+slice_route_4,rld_slice,edc0db8,6 routed (flow; scan segments ahead of the engines),0.62,0.00,0.065,59,0,27360,556359,84.6,slice_route
+slice_route_5,rld_slice,edc0db8,6 routed (flow; padding and reserves 0.5 and 0.4),0.84,0.00,0.092,4,0,,,,slice_route
+slice_signoff_2,rld_slice,edc0db8,6 routed (whole sign-off run of slice_route_4),0.911,0.00,0.057,59,0,,556360,84.6,slice_drc_grid
+engine_final_3,rld_engine,edc0db8,6 routed and ECO (unchanged),1.28,0.00,0.077,0,0,18283,351005,51.9,eco
+slice_route_6,rld_slice,edc0db8,6 routed and ECO (unchanged; segments behind the engines),1.24,0.00,0.074,3,0,,557380,84.6,slice_route
+engine_signoff_3,rld_engine,edc0db8,6 routed (whole sign-off run in make signoff),1.318,0.00,0.064,0,0,18283,351005,51.9,signoff_3
+slice_signoff_3,rld_slice,edc0db8,6 routed (whole sign-off run in make signoff),1.164,0.00,0.073,3,0,,557380,84.6,signoff_3

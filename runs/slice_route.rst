@@ -170,6 +170,51 @@ buffers, the repair and hold buffers and the 267 diodes. It is over the
 28,000 that the limits give the top's own logic, which the synthesized netlist
 (18,597 cells) is within.
 
+Global route overflow
+---------------------
+
+``slice_route_3`` reached detailed routing with 74 gcell edges one track over
+the reserved capacity. The congestion report of ``slice_route_4`` (the next
+layout, with the balanced scan stitch and 59 such edges) names the nets on
+each edge: 66 mentions of the bank read-data registers ``u_xbar.read_data``,
+30 of the queue heads ``u_xbar.head``, and the rest bank request, result and
+return select nets. The edges lie in the spine between x = 1,100 and 1,550 um
+and y = 1,200 and 1,650 um. The tightest spot, 100 by 90 um round (1,150,
+1,430) um, holds 247 ``a22oi_1`` and 54 ``nand4_1`` of the 8:1 return
+select and little else. The cell area there is about 60 %, as in the rest of
+the spine, but these gates bring four or five pins in two or three sites, so
+Metal2, with 65 % of it reserved, ran out of room for pin access first.
+
+Trials, judged at global route from the tree of ``slice_route_4`` or from
+placement where padding changes it:
+
+============================================= ============== =============================
+Change                                        Overflow edges Tightest spot
+============================================= ============== =============================
+none (reserves 0.65 and 0.5)                  59             105 %
+reserves 0.55 and 0.45                        10             108 %, return select
+reserves 0.5 and 0.4                          4              109 %, return select
+padding on a22oi_1, nand4_1, reserves 0.5/0.4 2 to 3         108 %, arbitration, east
+the same with 0.45/0.4, or with 0.5/0.35      1, 2           111 %, arbitration, east
+padding on a221oi_1 too, reserves 0.5/0.4     2              bank corners
+============================================= ============== =============================
+
+The layout keeps a site of padding on each side of ``a22oi_1``, ``nand4_1``
+and ``a221oi_1`` (``flow/scripts/slice_padding.tcl``, read by every stage that
+legalizes) and reserves of 0.5 on Metal2 and 0.4 on Metal3. The reserves were
+set for the router's run time on large dies, and detailed routing of the
+whole slice takes well under a minute here. The signed-off layout ``slice_route_6`` ends
+with 3 edges one track over, all with free tracks left, and the router leaves
+no violation::
+
+   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+
+The three edges lie at the spine-side corners of banks 6, 7 and 3, where the
+read-data wires leave the bank's pin row and turn into the spine, on gcells
+that the bank partly covers. Lower reserves moved them rather than cleared
+them. Zero overflow was not reached. Setup at sign-off went from +1.172 ns
+(``slice_route_3``) to +1.164 ns, and hold from +0.048 to +0.073 ns.
+
 Not checked
 -----------
 
