@@ -95,51 +95,90 @@ the pin.
 Flat slack against the budgets
 ------------------------------
 
-The budgets were checked on the routed slice with its four routed engines by
-flat timing (run ``flat_timing_2``, see *Flat timing of the routed slice*).
-For each group of engine ports and each direction, the run takes the top's
-share of every port path and compares it with the maximum delay that the
-engine constraints give the port. The share runs from the top's register to
-the engine's first or last cell on the port net and counts from the mean
-clock arrival at that engine's registers, as the budget does. It includes the
-short wire inside the engine between the pin and that cell, and takes no
-clock reconvergence credit, so it errs on the large side.
+The budgets were checked on the signed-off layouts, the routed slice of
+``slice_route_6`` with its four routed engines of ``engine_final_3``, by flat
+timing (run ``flat_timing_3`` in ``make signoff`` at ``aa73c5a``, see *Flat
+timing of the routed slice*). For each group of engine ports and each
+direction, the run takes the top's share of every port path and compares it
+with the maximum delay that the engine constraints give the port. The share
+runs from the top's register to the engine's first or last cell on the port
+net and counts from the mean clock arrival at that engine's registers, as the
+budget does. It includes the short wire inside the engine between the pin and
+that cell, and takes no clock reconvergence credit, so it errs on the large
+side.
 
-The table is for ``func`` at the slow corner and gives the worst of the four
-engines. The flat slack columns hold the worst path across the edge of any
-engine, for setup at the slow corner and for hold at the fast corner.
+The first table is for ``func`` at the slow corner and gives the worst of the
+four engines, mirrored ones included, and names that engine.
 
-============================ === ======= =========== ======== ====== ========== ==========
-Ports                        Dir Budget  Top's share Spare    Engine Flat setup Flat hold
-============================ === ======= =========== ======== ====== ========== ==========
-runs from the dispatcher     in  5.5 ns  4.320 ns    1.180 ns 3      +3.010 ns  +0.326 ns
-run credits                  out 5.5 ns  3.518 ns    1.982 ns 2      +3.117 ns  +0.552 ns
-insertion control            in  5.5 ns  3.944 ns    1.556 ns 3      +3.358 ns  +0.502 ns
-``close_done``, ``idle``     out 5.5 ns  3.851 ns    1.649 ns 3      +2.878 ns  +0.438 ns
-``req_ready``                in  5.5 ns  1.527 ns    3.973 ns 2      +5.729 ns  +0.253 ns
-bank requests                out 5.5 ns  4.741 ns    0.759 ns 0      +1.690 ns  +0.287 ns
-bank returns                 in  5.5 ns  2.520 ns    2.980 ns 1      +4.834 ns  +0.239 ns
-``out_credit``               in  5.5 ns  0.981 ns    4.519 ns 2      +6.370 ns  +0.238 ns
-results                      out 5.5 ns  2.117 ns    3.383 ns 1      +4.760 ns  +0.228 ns
-``rst_n``                    in  4.0 ns  1.967 ns    2.033 ns 3      +3.389 ns  +0.757 ns
-``scan_in``                  in  5.5 ns  4.711 ns    0.789 ns 0      +2.357 ns  +0.235 ns
-``scan_out``                 out 5.5 ns  4.090 ns    1.410 ns 0      +2.165 ns  +0.251 ns
-============================ === ======= =========== ======== ====== ========== ==========
+============================ === ======= =========== ======== ====== ===================
+Ports                        Dir Budget  Top's share Spare    Engine Port
+============================ === ======= =========== ======== ====== ===================
+runs from the dispatcher     in  5.5 ns  3.827 ns    1.673 ns 3      ``disp_data[38]``
+run credits                  out 5.5 ns  3.533 ns    1.967 ns 1      ``disp_credit``
+insertion control            in  5.5 ns  3.219 ns    2.281 ns 3      ``close_req``
+``close_done``, ``idle``     out 5.5 ns  3.887 ns    1.613 ns 3      ``idle``
+``req_ready``                in  5.5 ns  1.462 ns    4.038 ns 2      ``req_ready``
+bank requests                out 5.5 ns  4.701 ns    0.799 ns 2      ``req_valid``
+bank returns                 in  5.5 ns  3.063 ns    2.437 ns 2      ``rsp_data[34]``
+``out_credit``               in  5.5 ns  1.058 ns    4.442 ns 1      ``out_credit``
+results                      out 5.5 ns  2.402 ns    3.098 ns 3      ``out_valid``
+``rst_n``                    in  4.0 ns  1.627 ns    2.373 ns 2      ``rst_n``
+``scan_in``                  in  5.5 ns  4.577 ns    0.923 ns 1      ``scan_in[2]``
+``scan_out``                 out 5.5 ns  0.552 ns    4.948 ns 0      ``scan_out[3]``
+============================ === ======= =========== ======== ====== ===================
 
-Every share fits its budget, in both modes and at both corners. In ``shift``
-the scan ports use 12.6 ns of their 15 ns in, and 12.0 ns out. The reset is
-not clocked in ``shift``, where the top bounds it by a maximum delay instead.
+The second gives the flat slack of the worst path across the edge of any of
+the four engines in ``func``, for setup and hold at both corners, with the
+engine in parentheses. Engines 0 to 3 are placed MX, R180, R0 and MY.
 
-The bank requests come closest. ``req_valid`` of engine 0 feeds the write
-selects of its whole request queue, and its port buffer drives 170 fF there,
-not the 20 fF of the engine constraints. The buffer then takes 0.93 ns, where
-the engine timed alone gives it 0.57 ns. The share counts the buffer inside
-the engine, as the budget does, so the 0.36 ns that the larger load costs
-shows only in the flat slack. The scan inputs in ``func`` come next, with
-0.79 ns to spare, and then the runs into engine 3, at 4.32 ns, over a long
-wire of the top that small inverters drive (one ``sg13g2_inv_1`` drives
-212 fF).
+============================ === ============= ============= ============= =============
+Ports                        Dir Setup, slow   Setup, fast   Hold, slow    Hold, fast
+============================ === ============= ============= ============= =============
+runs from the dispatcher     in  +3.522 (3)    +6.673 (3)    +1.027 (0)    +0.326 (0)
+run credits                  out +3.117 (3)    +6.289 (3)    +1.459 (0)    +0.547 (0)
+insertion control            in  +4.028 (3)    +6.744 (3)    +1.507 (2)    +0.488 (0)
+``close_done``, ``idle``     out +2.872 (3)    +6.230 (3)    +1.166 (0)    +0.435 (0)
+``req_ready``                in  +5.823 (2)    +7.410 (2)    +0.945 (3)    +0.281 (3)
+bank requests                out +2.193 (2)    +5.930 (2)    +0.831 (1)    +0.320 (1)
+bank returns                 in  +4.295 (2)    +6.942 (2)    +0.955 (3)    +0.287 (0)
+``out_credit``               in  +6.297 (1)    +7.576 (1)    +0.894 (3)    +0.247 (3)
+results                      out +4.692 (3)    +6.921 (3)    +0.577 (1)    +0.226 (3)
+``rst_n``                    in  +3.754 (0)    +6.515 (0)    +2.018 (1)    +0.693 (2)
+``scan_in``                  in  +2.497 (1)    +4.839 (1)    +0.742 (2)    +0.208 (2)
+``scan_out``                 out +6.333 (2)    +7.501 (2)    +0.709 (1)    +0.284 (3)
+============================ === ============= ============= ============= =============
+
+All figures are in ns. The reset's setup and hold are its recovery and
+removal checks. Every share fits its budget, in both modes and at both
+corners. At the fast corner every share is smaller (the bank requests take
+1.796 ns). In ``shift`` the functional ports keep the same shares, and the
+scan ports have 15 ns, of which the scan inputs use 12.452 ns (engine 1) and
+the scan outputs 0.552 ns. The reset is not clocked in ``shift``, where the top
+bounds it by a maximum delay instead, and its flat setup there is
++15.766 ns. The hold figures in ``shift`` are those of ``func``, except for
+the reset, which has none there.
+
+The bank requests come closest. ``req_valid`` leaves each engine through a
+port buffer (``sg13g2_buf_1``) that the engine constraints load with 20 fF.
+In the slice it drives 66 fF in engine 2, where it feeds a single buffer of
+the top that fans the net out to the request queue, and 195 fF in engine 0,
+where it drives eight loads of the top itself. The buffer counts to the
+engine's side, as in the budget, so its larger load shows only in the flat
+slack. Engine 2 keeps the least, 0.799 ns, since its path then runs through a
+long chain of small buffers and inverters to the queue. The scan inputs in ``func`` come next, with 0.923 ns to spare. They
+carry the top's own 2.125 ns of input delay (a quarter of the period) and the
+wire from the south edge to engine 1 in the north-east. The runs into engine 3
+follow at 3.827 ns, over a wire of the top that small inverters drive
+(``sg13g2_inv_2`` drives 257 fF on the way to ``disp_data[38]``).
+
+The scan outputs use only 0.552 ns, because the top's scan segments follow
+the engine chains. Each engine's ``scan_out`` feeds the scan input of a top
+register (a merger queue entry on the worst path) and not one of the slice's
+``scan_out`` pins.
 
 The minimum delays of 0 ns are not split. With clock reconvergence credit on
 both sides of the edge, the split would move by up to about 0.2 ns. Flat hold
-covers those paths, and its smallest margin across an edge is +0.228 ns.
+covers those paths. Its smallest margin across an edge is +0.208 ns at the
+fast corner, from the slice's ``scan_in[11]`` pin into engine 2, and +0.226 ns
+between registers of both levels (result data of engine 3 into a merger
+queue entry).

@@ -9,22 +9,30 @@ once for each of ``u_engine0`` to ``u_engine3`` (the engine's are extracted
 from its master layout, and mirroring changes none of them), reads the top's
 constraints in the session's mode with 5% OCV, and propagates the clocks. The
 engine's internal paths are then timed by the top's clock. The four sessions
-take 26 s together on 4 threads.
+take about 30 s together on 4 threads.
 
-The run that the documents cite is ``flat_timing_2``, with the scripts of
-``729cc71`` and the committed constraints (``2f8a376`` for the top,
-``d92998e`` for the engine). Its inputs were copied from two sign-off runs,
-and the netlist and parasitics of each level come from the same extraction:
+The run that the documents cite is ``flat_timing_3``. It ran inside
+``make signoff`` at ``aa73c5a`` (run ``signoff_3``, from a clean build), right
+after both levels had given SIGNOFF PASS, and read the netlist and parasitics
+that those two sign-off runs had written. The scripts are those of ``729cc71``
+(``flat_timing.tcl``) and ``d1f720b`` (``flat_report.tcl`` and
+``flat_bank_stages.tcl``), and the constraints those of ``2f8a376`` for the top
+and ``d92998e`` for the engine. Both layouts come from the RTL of ``edc0db8``,
+which ``aa73c5a`` leaves unchanged.
 
-========= ======================================================= ============================== ==========================
-Level     Layout                                                  Netlist and parasitics         DEF, sha256
-========= ======================================================= ============================== ==========================
-Top       ``slice_route_2`` (RTL ``edc0db8``)                     sign-off's timing run of it    ``f42c241a0045...``
-Engine    ``engine_final_2`` (RTL ``ca40424``)                    ``engine_signoff_2``, PASS     ``2387f70203b3...``
-========= ======================================================= ============================== ==========================
+========= ================================= ====================== ==================== ==================== ==================== ====================
+Level     Layout                            Sign-off run           Netlist, sha256      SPEF slow, sha256    SPEF fast, sha256    DEF, sha256
+========= ================================= ====================== ==================== ==================== ==================== ====================
+Top       ``slice_route_6``                 ``slice_signoff_3``,   ``d4c41cf3c933...``  ``b43cde4b2fe2...``  ``49b1f7709bd1...``  ``cb12fff07133...``
+                                            PASS
+Engine    ``engine_final_3``, the same      ``engine_signoff_3``,  ``c431dcdfa4de...``  ``25d4020b43fe...``  ``c4b7594d7596...``  ``2387f70203b3...``
+          layout as ``engine_final_2``      PASS
+========= ================================= ====================== ==================== ==================== ==================== ====================
 
-``ca40424`` and ``edc0db8`` hold the same RTL. No loaded net of either level
-lacked parasitics.
+The netlist and parasitic checksums are those that the run wrote to
+``build/flat/inputs.sha256``. The DEF checksums are of each level's
+``eco/6_final.def``, and each sign-off report lists the same figure for the
+DEF it read. No loaded net of either level lacked parasitics.
 
 Results
 -------
@@ -33,65 +41,137 @@ Results
 Mode,       Setup      Worst setup path                                      Hold       Worst hold path
 corner
 =========== ========== ===================================================== ========== =========================================================
-func, slow  +1.079 ns  ``res_ready`` to the merger's skid buffer clock gate  +0.217 ns  ``scan_in[18]`` to a merger queue entry (scan input)
-func, fast  +2.080 ns  ``run_data[42]`` to ``capture_word[40]``              +0.075 ns  the same as at the slow corner
-shift, slow +15.260 ns ``rst_n`` to a reset pin in ``u_engine0``             +0.217 ns  the same as in ``func``
-shift, fast +18.086 ns the same                                              +0.075 ns  the same as in ``func``
+func, slow  +1.214 ns  ``run_ready`` from its register in the dispatcher     +0.175 ns  ``bank_wdata[449]`` to ``A_DIN[1]`` of bank 7
+func, fast  +2.085 ns  ``run_data[15]`` to ``capture_word[15]``              +0.074 ns  the same as at the slow corner
+shift, slow +15.766 ns ``rst_n`` to a reset pin in ``u_engine2`` and         +0.324 ns  ``bank_wdata[340]`` to the scan input of ``bank_addr[49]``
+                       ``u_engine3``
+shift, fast +18.299 ns ``rst_n`` to a reset pin in ``u_engine0``             +0.098 ns  within request queue 2 of the crossbar, on its scan path
 =========== ========== ===================================================== ========== =========================================================
 
-No endpoint fails. The worst path across an engine edge has +1.690 ns of
-setup (``req_valid`` of engine 0 into its request queue) and +0.228 ns of hold
-(result data of engine 0 into a merger queue entry). Every group of engine
-ports keeps the top's share within its budget, as *Port budgets*, section Flat
-slack against the budgets, shows in full. All six bank read stages meet
-setup with 1.08 ns or more, at every bank and for every engine (*Floorplan
-note on the bank read*).
+No endpoint fails in any session. The smallest margin is the hold of bank 7's
+``A_DIN[1]`` at the fast corner. This is the SRAM input hold that the early
+bank clock and the hold repair were meant for.
 
 ::
 
-   func   slow  setup      1.079         0     0.000  res_ready -> u_merge.u_skid_gate.u_gate/GATE
-   func   fast  hold       0.075         0     0.000  scan_in[18] -> u_merge.g_queue[3].u_queue.g_entry[6].data[44]$_DFF_PP0_/SCD
-   func   slow  bank_request       output        5.5     4.741     0.759 u_engine0  req_valid
-   2     slow  max      1.084 u_bank4.u_sram   u_engine0  u_xbar.head_valid[0]$_DFFE_PP0P_/Q -> u_xbar.bank_wdata[295]$_DFF_PP0_/D
+   func   slow  setup      1.214         0     0.000  u_dispatch.run_ready$_DFF_PP0_/Q -> run_ready
+   func   fast  hold       0.074         0     0.000  u_xbar.bank_wdata[449]$_DFF_PP0_/Q -> u_bank7.u_sram/A_DIN[1]
+   func   slow  bank_request       output        5.5     4.701     0.799 u_engine2  req_valid
+   2     slow  max      1.596 u_bank6.u_sram   u_engine1  u_xbar.head_valid[1]$_DFFE_PP0P_/Q -> u_xbar.bank_wdata[395]$_DFF_PP0_/D
    flat timing: PASS
+
+Across the engine edges
+-----------------------
+
+Every engine port sits on the edge that faces the spine, so each placement has
+one edge to cross. The table gives the worst path across each engine's edge in
+``func``, whichever port group it takes. The engines are placed as the plan
+gives them: ``u_engine0`` MX in the north-west, ``u_engine1`` R180 in the
+north-east, ``u_engine2`` R0 in the south-west and ``u_engine3`` MY in the
+south-east.
+
+====== ======= =========== =========== =========== =========== ============================================================
+Engine Place   Setup, slow Setup, fast Hold, slow  Hold, fast  Worst setup path (slow) and worst hold path (fast)
+====== ======= =========== =========== =========== =========== ============================================================
+0      MX      +2.693 ns   +4.905 ns   +0.675 ns   +0.235 ns   ``scan_in[1]`` into a write queue entry, result data into a
+                                                               merger queue entry
+1      R180    +2.417 ns   +4.839 ns   +0.577 ns   +0.235 ns   ``req_valid`` into request queue 1, result data into a
+                                                               merger queue entry
+2      R0      +2.193 ns   +5.319 ns   +0.684 ns   +0.208 ns   ``req_valid`` into request queue 2, ``scan_in[11]`` into
+                                                               the scan input of a result register
+3      MY      +2.369 ns   +5.376 ns   +0.592 ns   +0.226 ns   ``req_valid`` into request queue 3, result data into a
+                                                               merger queue entry
+====== ======= =========== =========== =========== =========== ============================================================
+
+The worst setup across any edge is +2.193 ns (``req_valid`` of engine 2 into
+its request queue) and the worst hold +0.208 ns at the fast corner. Between a
+register of one level and a register of the other, the smallest hold is
++0.226 ns (``out_data[21]`` of engine 3 into a merger queue entry). Engine 2,
+placed R0, has the worst setup and the worst hold at the fast corner, and at
+the slow corner the mirrored engines have the smaller hold (+0.577 ns in
+engine 1, R180). In ``shift`` the edges keep the same hold figures, and setup
+across them is +15.766 ns or more, set by the reset. Every group of engine
+ports keeps the top's share within its budget, as *Port budgets*, section Flat
+slack against the budgets, shows group by group. All six bank read stages meet
+setup with 1.59 ns or more, at every bank and for every engine (*Floorplan
+note on the bank read*).
 
 Against the top's own sign-off
 ------------------------------
 
-Sign-off times the top with the engines as their timing views. The flat run
-agrees with it on every path inside the top to a picosecond or two, for
-example the hold of bank 6's ``A_DIN[63]`` at the slow corner (+0.221 ns alone,
-+0.222 ns flat). Paths that start or end at a top port move by up to 0.06 ns.
-The top's port delays count from the mean clock arrival at the registers of
-the design that reads them, and flat that mean takes in the 14,064 engine
-registers, which at the slow corner sit about 0.08 ns before the top's 5,636
-(3.56 against 3.64 ns late) and at the fast corner about 0.02 ns after them.
+Sign-off times the top with the engines as their timing views. The figures of
+``slice_signoff_3`` come from its report and timing reports. Inside the top the
+two agree to a picosecond or two, for example the hold of bank 7's ``A_DIN[1]``
+(+0.174 ns alone, +0.175 ns flat at the slow corner) and the scan hold into
+``bank_addr[49]`` in ``shift`` (+0.324 ns both).
 
-=========================== ============= ============= =================================
+=========================== ============= ============= ==========================================
 Figure                      Top alone     Flat          Path
-=========================== ============= ============= =================================
-Setup, func, slow           +1.022 ns     +1.079 ns     ``res_ready`` to the clock gate
-Setup, func, fast           +2.097 ns     +2.080 ns     ``run_data[42]``
-Hold, func, fast            +0.059 ns     +0.075 ns     ``scan_in[18]``
-Hold, shift, slow           +0.267 ns     +0.217 ns     ``scan_in[18]``
-Setup, shift, slow          +16.836 ns    +15.260 ns    ``rst_n`` into ``u_engine0``
-Bank read stage 1, slow     +1.44 ns      +1.690 ns     ``req_valid`` of engine 0
-=========================== ============= ============= =================================
+=========================== ============= ============= ==========================================
+Setup, func, slow           +1.164 ns     +1.221 ns     ``res_ready`` to the output clock gate
+Setup, func, slow           +1.511 ns     +1.214 ns     ``run_ready`` from its register
+Setup, func, fast           +2.100 ns     +2.085 ns     ``run_data[15]``
+Hold, func, slow            +0.174 ns     +0.175 ns     ``A_DIN[1]`` of bank 7
+Hold, func, fast            +0.073 ns     +0.074 ns     ``A_DIN[1]`` of bank 7
+Hold, shift, fast           +0.093 ns     +0.107 ns     ``scan_in[19]`` into a merger queue entry
+Setup, shift, slow          +17.253 ns    +15.766 ns    ``rst_n``, worst reset path of each
+Setup, shift, fast          +18.834 ns    +18.299 ns    ``rst_n``, worst reset path of each
+=========================== ============= ============= ==========================================
 
-In ``shift`` the top alone ends the reset at the engine's ``rst_n`` pin, and
-flat follows it to the engine's recovery checks. Stage 1 is 0.25 ns better
-flat than through the engine's view.
+The worst path differs at the slow corner in ``func``. Alone it is
+``res_ready`` to the output clock gate, and flat it is ``run_ready``.
 
-The earlier run ``flat_timing_1`` timed the first routed top,
-``slice_route_1``, with the same engine. It gave +0.759 ns of setup and
-+0.079 ns of hold, the worst paths of that layout's own sign-off, with stage 2
-at +1.107 ns and stage 4 at +1.773 ns.
+Port paths move for two reasons. The first is the reference of the port
+delays. The top's constraints count them from the register whose clock arrival
+is nearest the mean of all registers. Alone that is a merger register
+(3.325 ns late at the slow corner), and flat at the slow corner it is a
+register in ``u_engine0``, since the 14,064 engine registers now count too. At
+the slow corner they sit about 0.08 ns before the top's 5,636 (3.246 against
+3.324 ns late), and at the fast corner about 0.02 ns after them. Input paths
+move by this alone, for example +0.057 ns at ``res_ready``.
+
+The second applies to output ports only. With the top alone's reference
+register put back in a scratch flat session, ``run_ready`` gives +1.265 ns of
+setup and +0.754 ns of hold at the slow corner, and the result outputs
++1.398 ns of setup (``res_data[63]``) and +0.606 ns of hold (``res_data[16]``).
+The top alone gives +1.511, +0.999, +1.644 and +0.851 ns, so it is 0.245 to
+0.246 ns higher in both setup and hold. That is the spread between the late
+and the early clock arrival at the reference register (3.325 and 3.008 ns)
+less the 0.071 ns of reconvergence credit that flat gives between it and the
+launching register. The top alone behaves as if the whole clock path of the
+reference register were common with the launching register's. The cause was
+not traced further. Flat is the lower figure here, and it passes.
+
+In ``shift`` the top alone ends the reset at the engine's ``rst_n`` pin (the
+nearest of those paths has +17.332 ns), and flat follows it to the engine's
+recovery checks.
+
+Before and after
+----------------
+
+``flat_timing_2`` timed ``slice_route_2`` (DEF ``f42c241a0045...``) with the
+same engine and the same scripts. ``flat_timing_1`` timed ``slice_route_1``
+and gave +0.759 ns of setup and +0.079 ns of hold.
+
+=========================================== ================== ==================
+Figure                                      ``flat_timing_2``  ``flat_timing_3``
+=========================================== ================== ==================
+Setup, func, slow                           +1.079 ns          +1.214 ns
+Setup, func, fast                           +2.080 ns          +2.085 ns
+Hold, func, slow                            +0.217 ns          +0.175 ns
+Hold, func, fast                            +0.075 ns          +0.074 ns
+Setup, shift, slow                          +15.260 ns         +15.766 ns
+Hold, shift, fast                           +0.075 ns          +0.098 ns
+Worst setup across an engine edge, slow     +1.690 ns          +2.193 ns
+Worst hold across an engine edge, fast      +0.228 ns          +0.208 ns
+Tightest bank read stage, slow              +1.084 ns (2)      +1.596 ns (2)
+=========================================== ================== ==================
 
 Checks on bad inputs
 --------------------
 
 Each check of the scripts was seen failing once, on scratch copies of the
-inputs in ``build/flat/bad``. None is kept.
+inputs in ``build/flat/bad``. None is kept. The scripts have not changed since.
 
 =============================================================== ============ ================================================================================
 Bad input                                                       Check        Printed
@@ -112,7 +192,7 @@ bank read stages timed in ``shift`` (a first version)           stage        ``b
 
 A session stops with an error on a missing input or an unlinked engine, and
 the report fails on any failed check, any error and any missing or unfinished
-session. The bank read stages are now timed in ``func`` only, since ``shift``
+session. The bank read stages are timed in ``func`` only, since ``shift``
 holds the SRAMs disabled.
 
 Not checked
@@ -123,8 +203,10 @@ not split between the levels, because clock reconvergence credit on both sides
 moves the split by about 0.2 ns, and flat hold stands for them. The top's
 share of a budget takes no reconvergence credit and counts the engine's wire
 from its pin to the first cell, both on the safe side. The load on the engine
-outputs is not held to the 20 fF of the engine constraints: ``req_valid``
-drives 170 fF in the slice. The engine's parasitics were extracted without the
-top around it, so coupling to the top's TopMetal2 straps over the engines is
-left out (no signal of the top crosses an engine). Crosstalk delay is not
-timed, as in sign-off. The figures rest on the kit's SRAM timing views.
+outputs is not held to the 20 fF of the engine constraints: the port buffer of
+``req_valid`` drives 195 fF in ``u_engine0``. The engine's parasitics were
+extracted without the top around it, so coupling to the top's TopMetal2 straps
+over the engines is left out (no signal of the top crosses an engine).
+Crosstalk delay is not timed, as in sign-off. The difference at the output
+ports against the top alone is described above and not resolved. The figures
+rest on the kit's SRAM timing views.

@@ -7,49 +7,63 @@ gives each level 1.5% (*Ourinhos-RLD plan*, section Power), and each level's
 sign-off holds it to that. ``make ir-drop`` then adds the worst drop of both
 levels on each rail and holds the sum to 3%.
 
-The engine's figure is from its whole sign-off run, ``engine_signoff_2``, on
-the routed engine of ``engine_final_2``. The top's is from a sign-off run of
-its power and drop checks on the routed top of ``slice_route_2`` (DEF
-``f42c241a0045...``), with a scratch configuration that adds the layout's
-files and gives each engine the 17.009 mW of its own run. Both are at the
-typical corner, 1.20 V, with the activity of the testbench's workload. The sum
-is by ``scripts/ir_drop.tcl`` at ``6ee38e9``.
+The figures are from ``make signoff`` at ``aa73c5a`` (run ``signoff_3``). The
+engine's come from ``engine_signoff_3`` on the routed engine of
+``engine_final_3``, the same layout as ``engine_final_2``, and the top's from
+``slice_signoff_3`` on the routed top of ``slice_route_6`` (DEF
+``cb12fff07133...``). Both levels signed off with PASS. The top's
+configuration names the engine's report, and its power check notes ``each
+rld_engine counts with the 17.01 mW of its own run``, so no scratch
+configuration is needed. Both analyses are at the typical corner, 1.20 V,
+with the activity of the testbench's workload. The sum is by
+``scripts/ir_drop.tcl`` at ``6ee38e9``.
 
 ==== =================== =================== =================== ======
 Rail Engine              Top                 Sum                 Limit
 ==== =================== =================== =================== ======
-VDD  0.0212% (0.254 mV)  0.0978% (1.174 mV)  0.119% (1.43 mV)    3%
-VSS  0.0207% (0.248 mV)  0.1027% (1.232 mV)  0.123% (1.48 mV)    3%
+VDD  0.0212% (0.254 mV)  0.0907% (1.09 mV)   0.112% (1.34 mV)    3%
+VSS  0.0207% (0.248 mV)  0.0918% (1.10 mV)   0.113% (1.35 mV)    3%
 ==== =================== =================== =================== ======
 
 ::
 
    engine  drop/VDD  0.021167 % (at most 1.5), 0.254 mV at clkbuf_leaf_191_clk (538.54, 679.908)
-   top     drop/VDD  0.097833 % (at most 1.5), 1.17 mV at clkbuf_leaf_317_clk (1533.67, 1311.38)
-   top     drop/VSS  0.10267 % (at most 1.5), 1.23 mV at clkbuf_leaf_122_clk (846.604, 1270.46)
+   top     drop/VDD  0.090667 % (at most 1.5), 1.09 mV at clkbuf_leaf_194_clk (1547.96, 1606.05)
+   top     drop/VSS  0.091833 % (at most 1.5), 1.1 mV at clkbuf_17_0_0_clk (808.296, 1527.45)
+   VDD          0.0212       0.0907       0.1118        1.344          3.0
+   VSS          0.0207       0.0918       0.1125        1.348          3.0
    static drop: PASS
 
-Both levels are far inside their 1.5%. The top's worst points are clock
-buffers in the spine, beside banks 6 and 7, and not at the engines. The top's
-analysis gives one voltage for each engine, 0.137 mV from the supply on each
-rail for all four, and none for the engine's separate pins.
+Both levels are far inside their 1.5%, and the sum uses under 4% of the
+specification's 3%. The top's worst points are clock buffers at the two edges
+of the spine beside the N0 row, VDD beside bank 3 and VSS beside bank 2, and
+not at the engines. The top's analysis gives one voltage for each engine,
+0.137 mV from the supply on each rail for all four, and none for the engine's
+separate pins. The top's power is 96.64 mW, of which the four engines bring
+68.04 mW.
 
-Sign-off counts a hardened block's power only where its timing view or the
-configuration states it, and the engine's view gives it none. The top's own
-run of the same layout therefore counted the engines as 0 mW.
+Against ``slice_route_2``
+-------------------------
 
-=============================== ================== ==================
-Top's run                       Engines at 0 mW    Engines at 17.0 mW
-=============================== ================== ==================
-Power                           28.96 mW           96.99 mW
-Worst drop, VDD                 1.174 mV           1.174 mV
-Worst drop, VSS                 1.232 mV           1.232 mV
-Drop at the engines             0                  0.137 mV
-=============================== ================== ==================
+The engine's figures are unchanged, since its layout is. The top's drop fell
+by about 0.08 mV on VDD and 0.13 mV on VSS.
 
-The engines' 68 mW leaves the worst points in the spine unchanged. The sum
-script fails a top whose power is less than its four engines', and it did so
-on the run without them:
+================= ==================== ====================
+Figure            ``slice_route_2``    ``slice_route_6``
+================= ==================== ====================
+Top, VDD          1.174 mV             1.09 mV
+Top, VSS          1.232 mV             1.10 mV
+Sum, VDD          0.119% (1.43 mV)     0.112% (1.34 mV)
+Sum, VSS          0.123% (1.48 mV)     0.113% (1.35 mV)
+Top's power       96.99 mW             96.64 mW
+Drop at engines   0.137 mV             0.137 mV
+================= ==================== ====================
+
+The top's figure for ``slice_route_2`` came from a scratch configuration that
+added the engines' power. Its own run of that layout had counted the engines
+as 0 mW, because sign-off counts a hardened block's power only where its
+timing view or the configuration states it. The sum script fails a top whose
+power is less than its four engines', and it did so on that run:
 
 ::
 
@@ -71,7 +85,8 @@ point in the spine as if it fed the engine's worst cell, which errs on the
 large side by about 1 mV against the 0.137 mV that the engines see.
 
 Not checked: dynamic drop, current density (sign-off writes the currents but
-judges no limit), the package and pads beyond the top's supply pins, which are
-taken as ideal, and each engine's own activity, since all four are given the
-power of the one engine that the engine's run measures. The power figures
-rest on a workload run without cell delays, so glitch power is left out.
+judges no limit), the package and pads beyond the top's supply pins (111 pin
+shapes on VDD and 114 on VSS, all on TopMetal2), which are taken as ideal, and each
+engine's own activity, since all four are given the power of the one engine
+that the engine's run measures. The power figures rest on a workload run
+without cell delays, so glitch power is left out.
