@@ -8,7 +8,7 @@ previous insertion, and reports the difference as runs classified new,
 recurring, healed or dense. Runs enter on a 64-bit stream from the pin-electronics compare block and
 results leave on a 64-bit stream to the DMA block.
 
-The slice is one hard block of 2,360 by 2,830 um. Its top level holds the
+The slice is one hard block of 2,360 by 2,881 um. Its top level holds the
 dispatcher, a 4x8 crossbar, eight 512x64 segment banks and the result merger.
 Four copies of one engine partition do the classification, each with its own
 run buffer and row directory. The whole slice runs on one clock.

@@ -1,122 +1,300 @@
 Ourinhos-RLD integration notes
 ==============================
 
-The slice is delivered as one hard block of 2,360 by 2,830 um in IHP SG13G2,
+The slice is delivered as one hard block of 2,360 by 2,881 um in IHP SG13G2,
 with its four engine partitions and eight segment banks inside. It has one
-clock, one asynchronous reset, a run input stream on the west edge, a result
-stream on the east edge, and its clock, reset and test pins on the south edge.
-The ASIC carries two slices, one for each device under test. They share no
-signal and can be placed and timed apart.
+clock, one asynchronous reset, the run input stream on its west edge, the
+result stream on its east edge, and its clock, reset and test pins on its
+south edge. The ASIC carries two slices, one for each device under test. They
+share no signal, and each is placed, connected and timed on its own.
 
 The behaviour at the ports is specified in *Interface of the slice and the
-engine*. These notes give what the chip needs around the block: the port
-budgets, the clock and reset, the scan hook-up, the supply pins and the views.
+engine*. These notes give what the chip needs around the block.
 
-Ports
------
+Placement
+---------
 
-The budgets are the time outside the slice, counted from the mean clock arrival
-at the slice's registers. They apply in the functional mode ``func`` at 8.5 ns,
-apart from the scan ports, which are timed in ``shift``. The minimum delay of every port is 0 ns. Inputs are assumed to be driven by a cell
-of the strength of ``sg13g2_buf_2``.
+The outline is a rectangle of 2,360 by 2,881 um (aspect 1.22). The plan's
+first height of 2,830 um was for engines of 820 um, and the engine grew to
+836 um after its first routing. The slice's own core is inset from the
+outline by 20.16 um on the west, 20.00 um on the east, 22.68 um on the south
+and 19.54 um on the north. That ring holds only the pins and the ends of the
+TopMetal2 supply stripes.
 
-============== ===== ====== ====== ===================== ============
-Port           Dir   Width  Edge   Budget outside        Load
-============== ===== ====== ====== ===================== ============
-run_valid      in    1      West   5.5 ns input delay
-run_data       in    64     West   5.5 ns input delay
-run_ready      out   1      West   5.5 ns output delay   50 fF
-res_valid      out   1      East   3.8 ns output delay   20 fF
-res_data       out   64     East   3.8 ns output delay   20 fF
-res_ready      in    1      East   3.8 ns input delay
-clk            in    1      South  see Clock
-rst_n          in    1      South  asynchronous
-scan_en        in    1      South  constant in each mode
-test_mode      in    1      South  constant in each mode
-scan_in        in    20     South  10 ns input delay in
-                                   ``shift``
-scan_out       out   20     South  10 ns output delay in  20 fF
-                                   ``shift``
-============== ===== ====== ====== ===================== ============
+The abstract obstructs every layer from Metal1 to TopMetal2 over the whole
+outline, apart from the pins. The outline is thus the keep-out: chip signals
+and chip supply stripes go around the slice, and nothing of the chip is placed
+or routed over it. Inside, the slice keeps a halo of 10 um around each engine
+and bank for its own placement. Any halo that the chip sets around the slice
+is for the chip's wires to reach the pins.
 
-The run and result pins sit within the 60 um central band of their edge, next
-to the registers that capture or drive them. ``run_ready``, ``res_valid`` and
-``res_data`` come straight from registers, and ``run_ready`` does not depend on
-``run_valid`` in the same cycle. ``res_ready`` goes through a buffer tree to the
-enables of the result skid buffer. The margins inside the slice are derived in
-*Ourinhos-RLD plan*, section Clock and reset. The exact pin positions and layers
-are in the LEF view.
+Two slices are placed side by side, at the same height, which takes 4,720 um
+of width plus the channel that the chip leaves between them. R0 and MY keep
+the clock and test pins on the south edge and the supply stripes at the same
+heights, and one set of chip stripes then meets both slices. A copy placed MY
+has its run input on the east edge and its results on the west. Two copies in R0
+and MY thus bring either both result edges or both run edges to the middle.
+MX and R180 would put the clock and test pins on the north edge and move the
+supply stripes to mirrored heights. The slice's own timing does not change
+with orientation, but the chip's wires and budgets must follow the edges.
 
-The slice routes its signals on Metal1 to Metal5 and its supplies on Metal5,
-TopMetal1 and TopMetal2 across the whole outline, so chip wires must go around
-it.
-
-Clock
------
-
-``clk`` is 8.5 ns (117.6 MHz) in ``func`` and 40 ns (25 MHz) in ``shift``. The
-slice is constrained with 0.25 ns of setup and 0.05 ns of hold uncertainty and
-with 5% OCV. Setup is timed at the slow corner (1.08 V, 125 C), and hold at the
-slow and the fast corner.
-
-The slice's own tree runs from the south pin to a root in its middle. Its
-insertion delay is part of the Liberty view's arcs, which are timed from the
-``clk`` pin. Because the budgets count from the mean arrival at the slice's
-registers, the chip's tree should reach the ``clk`` pin earlier than its own
-registers by that delay. The port registers of the slice then line up with the
-registers of the compare block and of the DMA block.
-
-Reset
------
-
-``rst_n`` is asynchronous and active low, and can fall and rise at any time.
-The slice synchronizes its release with two stages and resets everything it
-holds except the SRAM contents. While it is in reset and for two cycles after,
-``run_ready`` and ``res_valid`` are low. The full behaviour, including the
-first cycle after reset, is in *Interface of the slice and the engine*, section
-Reset. In test, ``test_mode`` bypasses the synchronizer, and ``rst_n`` then
-acts directly.
-
-Scan
+Pins
 ----
 
-Scan is full, with mux-D scan flip-flops and clock gates whose test enable is
-``scan_en``. There are 20 chains. In ``shift`` both ``scan_en`` and
-``test_mode`` are 1, and in ``func`` both are 0.
+============================ ====== ====== ================= ========================================
+Pins                         Count  Edge   Layers            Position
+============================ ====== ====== ================= ========================================
+``run_valid``,               66     West   Metal3, Metal5    Within the 62 um central band, between
+``run_data[63:0]``,                                          1,408.5 and 1,470.4 um from the south
+``run_ready``                                                edge
+``res_valid``,               66     East   Metal3, Metal5    The same band
+``res_data[63:0]``,
+``res_ready``
+``clk``, ``rst_n``,          44     South  Metal2, Metal4    Within the 39.84 um gap between the two
+``scan_en``, ``test_mode``,                                  south engines, between 1,160.16 and
+``scan_in[19:0]``,                                           1,200.00 um from the west edge
+``scan_out[19:0]``
+``VDD``, ``VSS``             2      West,  TopMetal2         Stripes across the whole width, see
+                                    east                     Supply
+============================ ====== ====== ================= ========================================
 
-============== ======================= ==============
-Chains         Inside                  Length
-============== ======================= ==============
-``4e`` to      engine ``e`` (0 to 3)   about 750
-``4e + 3``
-16 to 19       top level               about 650
-============== ======================= ==============
-
-The lengths are estimates until the chains are stitched. One load takes about
-30 us at 25 MHz. The chip's test controller can drive the 20 chains in parallel
-or join them into longer ones outside the slice.
-
-``test_mode`` holds the SRAM enables off, so the memories are neither written
-nor tested by scan. Their built-in self-test ports are tied off inside the
-slice and are not brought out.
+The run pins sit next to the capture registers and the ``run_ready`` register,
+since the input budget leaves under 3 ns inside the slice. The result
+registers are placed by timing, as the result budgets leave 4.45 ns inside.
+Each stream brings 66 wires into a 62 um window, and the south edge takes
+44 into 40 um. The chip must leave room outside those edges for the wires to
+fan in. The exact positions are in the LEF view.
 
 Supply
 ------
 
 The slice has one supply, ``VDD``, and one ground, ``VSS``. The SRAM array
-supply is joined to ``VDD`` inside. The supply pins are the TopMetal2 straps of
-the top grid, and the LEF view gives their positions. The chip grid must meet
-these straps on TopMetal2.
+supply (``VDDARRAY``) is joined to ``VDD`` inside. The supply pins are the
+horizontal TopMetal2 stripes of the slice's grid, 2.2 um wide, which run across
+the whole width and reach both the west and the east edge. ``VDD`` and ``VSS``
+take turns 37.8 um apart, each at a pitch of 75.6 um. In the layout of run
+``signoff_3`` (commit ``aa73c5a``) their centres lie at these heights above the
+south edge:
 
-The slice keeps the static drop from its TopMetal2 pins to any cell within 3%
-of the supply on each rail, 1.5% in the top grid and 1.5% in each engine. The
-drop of the chip grid up to those pins is the chip's own and is not part of this
-figure.
+======== ======= ================ ================
+Net      Stripes Lowest           Highest
+======== ======= ================ ================
+``VSS``  38      36.28 um         2,833.48 um
+``VDD``  37      74.08 um         2,795.68 um
+======== ======= ================ ================
+
+The grid below them uses TopMetal1 stripes north to south over the core, and
+Metal5 straps over the banks. Each engine brings its own grid up to TopMetal1,
+where the slice's TopMetal2 meets it. Since commit ``d67df49`` the slice's
+TopMetal1 stripes stop at the core. No supply pin lies on TopMetal1 or on any
+lower layer, and the ring outside the core carries only TopMetal2.
+
+TopMetal2 is the top layer of the kit, and the slice covers it. The chip grid
+can therefore meet the slice only on TopMetal2, at the west and east ends of
+the stripes. The chip's TopMetal2 stripes must run at the same heights as the
+slice's and join them at the edge. The chip's TopMetal1 must stay outside the
+outline.
+
+The specification's 3% static drop per rail is shared out as 1.5% to the
+top grid and 1.5% to each engine grid, counted from the TopMetal2 pins with
+an ideal supply there. The drop of the chip grid up to those pins is the
+chip's own.
+
+Clock
+-----
+
+``clk`` is 8.5 ns (117.6 MHz) in the functional mode ``func`` and 40 ns
+(25 MHz) in the scan shift mode ``shift``. The constraints carry 0.25 ns of
+setup and 0.05 ns of hold uncertainty, and 5% OCV on cells and wires. Setup is
+timed at the slow corner (1.08 V, 125 C), hold at the slow and the fast corner.
+
+The slice's tree runs from the south pin through the gap between the south
+engines to a root in the spine. It feeds the top registers, the four engine
+clock pins and, on a branch about 1.0 ns earlier, the clock pins of the eight
+banks. The top tree is balanced against the engines' own insertion delay, so
+that the engine registers and the top registers see the same mean arrival.
+
+Every port budget counts from the mean clock arrival at the slice's registers,
+which is the insertion delay of its tree. The chip's tree must therefore reach
+the slice's ``clk`` pin earlier than the registers of the compare block and of
+the DMA block, by that delay. The standalone constraints of the hand-off views
+state it as the latency of a virtual clock, ``clk_outside``, which clocks the
+registers outside the ports. Its early and late latencies are the mean arrival
+times 0.95 and 1.05, and the corner is picked by ``SIGNOFF_CORNER``.
+
+======================================== ========= ========= ========= ======================================
+Mean clock arrival at the registers      Slow      Typical   Fast      Run
+======================================== ========= ========= ========= ======================================
+Slice, from its ``clk`` pin              3.167 ns  2.019 ns  1.391 ns  ``signoff_3``, commit ``aa73c5a``
+Engine, from its own ``clk`` pin         1.949 ns  1.235 ns  0.843 ns  ``signoff_3``, commit ``aa73c5a``
+Slice, from its ``clk`` pin              3.165 ns            1.390 ns  ``make handoff`` on ``aa73c5a``
+Engine, from its own ``clk`` pin         1.948 ns            0.843 ns  ``make handoff`` on ``aa73c5a``
+======================================== ========= ========= ========= ======================================
+
+Both runs time the same layout, the one that ``signoff_3`` signed off. The
+hand-off views carry their own figures, which differ from sign-off's by a few
+picoseconds, in the latency of ``clk_outside``. The port registers of the
+slice lie within 0.065 ns of the mean at the slow corner, and the clock skew
+is 0.277 ns (``signoff_3``).
+
+Port timing
+-----------
+
+The delays below are the time outside the slice, counted from the mean clock
+arrival at its registers. The minimum delay of every port is 0 ns. Every
+input, ``clk`` included, is driven by a cell of the strength of
+``sg13g2_buf_2``.
+
+========================================= ===== ============== ============== ========
+Ports                                     Dir   ``func``       ``shift``      Load
+========================================= ===== ============== ============== ========
+``run_valid``, ``run_data``               in    5.5 ns         5.5 ns
+``run_ready``                             out   5.5 ns         5.5 ns         50 fF
+``res_valid``, ``res_data``               out   3.8 ns         3.8 ns         20 fF
+``res_ready``                             in    3.8 ns         3.8 ns
+``scan_in``                               in    2.125 ns       10 ns
+``scan_out``                              out   2.125 ns       10 ns          20 fF
+``rst_n``                                 in    4.0 ns         20 ns
+``scan_en``, ``test_mode``                in    held at 0      held at 1
+========================================= ===== ============== ============== ========
+
+The functional budgets are the specification's. ``run_ready``, ``res_valid``
+and ``res_data`` come straight from registers, and ``run_ready`` does not
+depend on ``run_valid`` in the same cycle. ``res_ready`` drives the clock gate
+enables of the result skid buffer. The scan ports get a quarter of the period
+in each mode, the tester's timing in ``shift``.
+
+The slack of each port group in the layout of ``signoff_3`` (commit
+``aa73c5a``) is below, from sign-off's own timing with extracted parasitics.
+Setup is taken at the slow corner and hold at the fast corner, where each is
+smallest. Every path of a group ends or starts at the port, so its slack is
+what the slice leaves of the budget.
+
+============================ ========= =========== =========== ==========================================
+Ports                        Mode      Setup, slow Hold, fast  Worst setup path
+============================ ========= =========== =========== ==========================================
+``run_valid``, ``run_data``  ``func``  +1.227 ns   +0.199 ns   ``run_data[15]`` to its capture register
+``run_ready``                ``func``  +1.511 ns   +0.311 ns   from the ready register in the dispatcher
+``res_valid``, ``res_data``  ``func``  +1.644 ns   +0.299 ns   from ``res_data[63]`` in the merger
+``res_ready``                ``func``  +1.164 ns               to the enable of the output clock gate
+``scan_in``                  ``shift`` +26.052 ns  +0.093 ns   ``scan_in[6]`` to ``u_engine1``
+``scan_out``                 ``shift`` +27.620 ns  +0.250 ns   from a request queue entry of the crossbar
+``scan_in``                  ``func``  +2.427 ns   +0.093 ns   ``scan_in[6]`` to ``u_engine1``
+``scan_out``                 ``func``  +3.995 ns   +0.250 ns   from a request queue entry of the crossbar
+``rst_n``                    ``func``  +2.836 ns               to the first stage of the synchronizer
+``rst_n``                    ``shift`` +17.253 ns              to a register of a result queue
+============================ ========= =========== =========== ==========================================
+
+The run input and ``res_ready`` have the least to spare. The hold of
+``res_ready`` is not listed, because sign-off's report keeps only the worst
+path at each endpoint, and at every endpoint of ``res_ready`` that is a path
+from a register. The reset has no hold check.
+
+``rst_n`` is not timed against the clock. It has a maximum delay from the pin,
+with no clock latency and no hold check: in ``func`` to the two stages of the
+reset synchronizer, and in ``shift``, where the synchronizer is bypassed, to
+every reset pin of the top and the engines' ``rst_n``. ``scan_en`` and
+``test_mode`` are constants in both sign-off modes. The flow also times them
+free, with 1.0 ns outside, so that a capture cycle (``scan_en`` 0 with
+``test_mode`` 1) at the functional period is built for, but no sign-off mode
+covers that cycle.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low, and may fall at any time. It clears
+every register of the slice at once, but not the SRAM contents. Its release
+is synchronized by ``rld_reset_sync``: two flip-flops that ``rst_n`` clears,
+whose first stage takes a 1 on each clock edge and passes it to the second.
+The second stage gives the synchronized reset to every top register and to
+the ``rst_n`` pin of each engine.
+
+=================================== ============== ============= ====================================
+Clock edges after ``rst_n`` rises   ``run_ready``  ``res_valid`` State
+=================================== ============== ============= ====================================
+before the first                    0              0             In reset
+1                                   0              0             First stage at 1
+2                                   0              0             Reset released everywhere
+3                                   1              0             First word can be offered
+4                                   1              0             A word offered after edge 3 is taken
+=================================== ============== ============= ====================================
+
+When the release comes too close to an edge, the synchronizer takes one edge
+more, so ``run_ready`` is first high at most four edges after ``rst_n`` rises.
+After reset the slice has no insertion. The first word should be a tag word:
+runs before it are dropped and counted as protocol errors in the first
+insertion's end word. The first valid tag word is always accepted and sends no
+end word. Its close rewrites every directory entry, and ``run_ready`` stays
+low while each engine reads and rewrites its 256 entries, one access a cycle on
+its single-ported directory. Words in flight at a reset are lost, and no end
+word is sent for the insertion open at the reset.
+
+In test, ``test_mode`` at 1 bypasses the synchronizer, and ``rst_n`` then
+clears the registers directly. It must be held high while the chains shift.
+
+Scan
+----
+
+Scan is full, with mux-D scan flip-flops and clock gates whose test enable is
+``scan_en``. Every flip-flop but the first stage of the reset synchronizer is
+on a chain.
+There are 20 chains, and every one holds 984 or 985 flip-flops. The top's own
+flip-flops are shared out among them: each engine chain goes on through a
+segment of top flip-flops near the engine's scan output, and the four top
+chains take the rest.
+
+========================= ============================================================= ==========
+Chain                     Path                                                          Length
+========================= ============================================================= ==========
+``scan_in[4e+k]``,        ``u_engine<e>`` chain ``k`` (878 or 879 flip-flops), then     984
+e and k from 0 to 3       105 or 106 top flip-flops, then ``scan_out[4e+k]``
+``scan_in[16]`` to        top flip-flops alone, to ``scan_out`` of the same bit         984 or 985
+``scan_in[19]``
+========================= ============================================================= ==========
+
+One load takes 985 x 40 ns = 39.4 us at 25 MHz. The chip's test controller can
+drive the 20 chains in parallel or join them outside the slice. The order of
+the flip-flops in each chain follows placement, and patterns must be made from
+the netlist of the same layout as the GDS.
+
+================ ============= ============= ============================================
+Mode             ``scan_en``   ``test_mode`` Constraints
+================ ============= ============= ============================================
+``func``         0             0             Both held by case analysis, clock 8.5 ns
+``shift``        1             1             Both held by case analysis, clock 40 ns,
+                                             ``rst_n`` held high
+================ ============= ============= ============================================
+
+``test_mode`` also holds the enable of every SRAM low. The macros then ignore
+the random values that shift through the request registers, and scan tests
+neither the arrays nor the paths through them.
+
+SRAM test pins
+--------------
+
+The 16 SRAM macros (eight 512x64 banks in the top, a 256x64 run buffer and a
+256x16 directory in each engine) sit behind wrappers that tie their test pins.
+None of the built-in self-test pins is brought out. The chip has no test
+access to the arrays other than through the function.
+
+===================================================== ================================================
+Macro pins                                            Tied to
+===================================================== ================================================
+``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``,        0
+``A_BIST_WEN``, ``A_BIST_REN``
+``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``        all 0
+``A_BM``                                              all 1, so every bit of a word is written
+``A_DLY``                                             1, as the macro's datasheet asks
+``A_MEN``                                             the wrapper's read or write, and not
+                                                      ``test_mode``
+===================================================== ================================================
 
 Views
 -----
 
-The views are built from a clean checkout, and none is committed.
+``make handoff`` builds the views from the databases that sign-off judged, the
+post-route ECO stage of each level, and reads every view back. None is
+committed.
 
 ================ ===============================================================
 View             Content
@@ -124,18 +302,14 @@ View             Content
 GDS              Full layout, engines and SRAMs merged
 LEF              Outline, pins and obstructions for the chip's placement and routing
 Liberty          Timing model of the ports, at the slow, typical and fast corners
-Netlist          Verilog of the routed slice, with the engines as their own modules
-SPEF             Parasitics of the top and of each engine, at each corner
-SDC              Constraints of ``func`` and ``shift``
+Netlist          Verilog of the routed slice, with and without supply connections
+SPEF             Parasitics of the top and of each engine, at the slow and fast corners
+SDC              Standalone constraints of ``func`` and ``shift``
+Manifest         Checksums of the views and of the database they came from
 ================ ===============================================================
 
 The Liberty view times the ports only. For chip sign-off the slice should be
-timed flat, from the netlist and the SPEF of each level, as the slice itself is
-signed off. Note that the kit's fast SRAM view is characterized at -55 C, while
-the cell library's fast corner is at -40 C. The fast corner pairs the two as
-they are.
-
-The slice is timed in one orientation, with the run input on the west. Its own
-timing does not change with orientation, but a copy placed MY has its run input
-on the east edge and its results on the west, and the chip's wires and budgets
-must be laid out for that.
+timed flat, from the netlist and the SPEF of each level, as the slice itself
+is signed off. Note that the kit's fast SRAM view is characterized at -55 C,
+while the cell library's fast corner is at -40 C. The fast corner pairs the two
+as they are.

@@ -379,7 +379,7 @@ bank row. Signals route on Metal1 to Metal5.
 Top outline
 ~~~~~~~~~~~
 
-The top is a rectangle of 2,360 by 2,830 um (aspect 1.20, within the 1.3
+The top is a rectangle of 2,360 by 2,881 um (aspect 1.22, within the 1.3
 allowed). The engines sit in the corners with their port edges toward the
 middle, so that every port group ends at the spine.
 
@@ -415,15 +415,21 @@ the two engines of a row.
 The width is that of two engines and their gap, 2 x 1,140 + 40 = 2,320 um,
 plus 20 um at each edge, 2,360 um in all. The spine is what the banks leave of
 the 2,320 um, 2,320 - 2 x 784.48 - 2 x 20 = 711 um. The middle band is
-4 x 191.34 + 2 x 140 + 60 = 1,105.4 um high. With two engine rows of 820 um,
-two gaps and two edges the height is 2,825.4 um, rounded up to 2,830 um. The
+4 x 191.34 + 2 x 140 + 60 = 1,105.4 um high, 1,109.88 um once each row starts
+on the site grid. With two engine rows of 836 um, two gaps of 27 um and the
+edges, rounded up to whole rows of 3.78 um, the height is 2,881 um. The
 spine starts 20 + 784.48 + 20 = 824.5 um from the west edge and the west
 engines end at 1,160 um, so each engine's port edge faces the spine over its
 inner 335 um.
 
-The spine holds the dispatcher, the crossbar and the merger. About 14,000 cells
-at the engine's ratio are 245,000 um2 synthesized and about 320,000 um2 routed,
-which fills about 40% of the 786,000 um2 spine. The plain gaps of 20 and 40 um
+The spine holds the dispatcher, the crossbar and the merger. The first
+estimate, 14,000 cells at the engine's ratio, was 245,000 um2 synthesized and
+would have filled about 40% of the 786,000 um2 spine when routed. The top's own
+logic turned out larger (see Sizes). It synthesizes to about 18,600 cells and
+398,000 um2, and the routed top of ``slice_route_3`` has 568,000 um2 of cells
+with its clock tree and repair, which would fill 72% of the planned spine. Part of it
+sits outside the spine, since the read-data registers are in the channels and
+the run capture registers in the central band. The plain gaps of 20 and 40 um
 stay within the 40 um that the specification allows for plain channels. The
 140 um channels are not plain, since they hold the read-data registers.
 
@@ -506,18 +512,25 @@ random values that shift through the request registers.
 
 Each engine has four chains and the top has four, 20 in all, on
 ``scan_in[19:0]`` and ``scan_out[19:0]``. The chains of an engine stay inside
-it, and they are stitched by placement order after a first global placement.
+it. The top's flip-flops are shared out so that every chain comes as near the
+mean length as whole flops allow. Each engine chain goes on, after the
+engine's ``scan_out`` pin, through a segment of top flip-flops near that pin
+before it reaches the slice's ``scan_out`` port, and the four top chains take
+the rest. All chains are stitched by location after a first global placement.
 
-========= =========== ================ ===========
-Level     Flip-flops  Chains           Length
-========= =========== ================ ===========
-Engine    about 3,000 4 (each engine)  about 750
-Top       about 2,600 4                about 650
-========= =========== ================ ===========
+============= ====== ================================= ===========
+Chain         Count  Flip-flops                        Length
+============= ====== ================================= ===========
+Engine chain  16     878 or 879 of the engine, then    984
+                     105 or 106 of the top
+Top chain     4      984 or 985 of the top             984 or 985
+============= ====== ================================= ===========
 
-The top's count is an estimate at the engine's ratio of flip-flops to cells.
-The engine chains are the longest and set the shift time. One load takes
-750 x 40 ns = 30 us at 25 MHz.
+An engine has 3,514 flip-flops, and the top has 5,627 scan flip-flops besides
+the reset synchronizer's first stage. That makes 19,683 on 20 chains. One load
+takes 985 x 40 ns = 39.4 us at 25 MHz. The first estimate was about 3,000
+flip-flops in an engine and 2,600 in the top, with chains of about 750 and
+30 us of shift. The top's count is corrected in Sizes.
 
 Power
 -----
@@ -537,8 +550,69 @@ Sizes
 The sizing parameter is ``SEGMENTS_PER_ROW`` in ``rld_pkg`` (planned 8,
 accepted 4 to 8). It moves the engine size most, through the packer, the
 prior-word queue and the write-back, and it clamps the dense threshold. The
-estimates are about 16,000 cells for each engine and 14,000 for the top's own
-logic, about 78,000 as placed. The sign-off limits hold each count to at most
-twice its estimate, because synthesis settings alone move a count by about
-half. Each synthesis run reports its count against the estimate, and
+first estimates were about 16,000 cells for each engine and 14,000 for the
+top's own logic, about 78,000 as placed. The sign-off limits hold each count to
+at most twice its estimate, because synthesis settings alone move a count by
+about half. Each synthesis run reports its count against the estimate, and
 ``SEGMENTS_PER_ROW`` is set to land nearest 16,000 per engine.
+
+At 8 segments per row the engine synthesizes to 15,098 cells, under its
+estimate. The top's own logic comes to about 18,600 cells, 4,600 over, so the
+slice comes to about 79,000. The table gives each unit of the top synthesized
+alone at the slow corner, with the flow's synthesis settings and the 8.5 ns
+clock but no port budgets, at commit ``aa73c5a`` (the RTL frozen at
+``edc0db8``). The round-robin arbiter (26 cells alone) and the queue (988 cells
+alone) are counted in the units that use them, and the bank wrappers without
+their macros.
+
+================================== ======= ========== ===========
+Unit                               Cells   Flip-flops Area (um2)
+================================== ======= ========== ===========
+``rld_xbar``                       11,484  2,764      214,123
+``rld_merge``                      4,997   2,364      142,782
+``rld_dispatch``                   1,886   498        37,719
+``rld_reset_sync``                 4       2          123
+``rld_bank_sram``, eight of them   32      0          232
+Sum of the units                   18,403  5,628      394,980
+The top as a whole                 18,608  5,628      398,331
+================================== ======= ========== ===========
+
+The last row is the top synthesized in one piece with the engines and banks
+as boxes. It has 205 cells more than the sum, because a unit synthesized alone
+drives no neighbour and sees none of their loads.
+
+The estimate of 14,000 cells took the engine's share of flip-flops and gave
+the top about 2,600. The top has 5,628, and 5,128 of them sit in the crossbar
+and the merger. They are the storage that the bank read pipeline and the
+merger of this plan ask for: four request queues of four entries, a request
+register and a read-data register at each bank, a return register for each
+engine, and a result queue of ``RESULT_CREDITS`` (8) words for each engine.
+The estimate left that storage out.
+
+======================================== ======= ========== ==================================
+Part                                     Cells   Flip-flops Storage
+======================================== ======= ========== ==================================
+Crossbar request queues                  5,229   1,288      4 x (82-bit head and 3 entries of
+                                                            77 bits)
+Crossbar arbiters and request registers  3,725   648        8 x 77 bits, 8 arbiters
+Crossbar read-data registers             616     568        8 x 64 bits, owners and selects
+Crossbar return selects and registers    1,914   260        4 x 65 bits
+Merger result queues                     3,960   2,092      4 x 8 x 64 bits
+Merger merge, skid and output registers  587     195        3 x 64 bits
+Merger arbiter, credits and close        450     77         counts, tag and state
+======================================== ======= ========== ==================================
+
+The gates of each part are those that feed its flip-flops, and a gate shared
+by two parts is counted once, so the split of the gates is approximate.
+
+Each stored bit costs more than its flip-flop. The crossbar's queue entries and
+queue heads load through an enable at the flip-flop's input, and each word
+leaves through a select: the 3:1 read of a queue's store, the 4:1 select in
+front of every bank request register, and the 8:1 return select, whose 4 x 64
+outputs each choose among 8 banks. The merger's queues load through
+clock gates and pay only for the 7:1 read select of each queue.
+
+The planned size of the top's own logic is therefore about 18,600 cells,
+with 11,500 in the crossbar, 5,000 in the merger and 1,900 in the dispatcher,
+and the slice is about 79,000 cells as placed. The ceiling of 28,000 on the
+top holds this count. Neither level was changed to meet its estimate.

@@ -1,0 +1,95 @@
+Hand-off views of signoff_3
+===========================
+
+``make handoff HANDOFF_RUN=signoff_3`` builds each level's views from the
+database that sign-off judged, the ECO variant of ``signoff_3``, into
+``build/handoff/rld_engine`` and ``build/handoff/rld_slice``, and reads every
+view back. It builds no layout, and stops if a source file is missing. It took
+1.7 minutes on 4 threads.
+
+============================ ===========================================================
+View                         How it is made
+============================ ===========================================================
+GDS                          copy of the merged GDS that DRC and LVS passed
+LEF                          abstract with pins, obstructions and the supply pins
+Liberty, slow, typ, fast     timing model, one session a corner, from the constraints
+                             without their driving cells
+Netlist                      with and without supply connections, physical cells left out
+SPEF, slow and fast          copies of sign-off's extraction of the same DEF
+SDC, func and shift          the constraints evaluated into numbers, with the clock
+                             latency that the budgets count from, sourcing no file
+============================ ===========================================================
+
+Each folder has ``MANIFEST.csv`` with every file's sha256, size, run and
+source. The first 16 digits of each:
+
+::
+
+   rld_engine.gds                     54223a5323a40b67
+   rld_engine.lef                     a6f2f286c42b5159
+   rld_engine.v                       6d3377abc8fdf07c
+   rld_engine_fast.lib                73d8ce8f18cfbeb0
+   rld_engine_fast.spef               c4b7594d7596b16d
+   rld_engine_func.sdc                5035d4a08097230e
+   rld_engine_pg.v                    85e0e46f7186f920
+   rld_engine_shift.sdc               3c64be021cd0d5bb
+   rld_engine_slow.lib                4d6329ebe6ed7649
+   rld_engine_slow.spef               25d4020b43fe2653
+   rld_engine_typ.lib                 8680c82df201ef5d
+   build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.odb d10d2504b2442772
+   build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.def 2387f70203b3c1d1
+   build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.gds 54223a5323a40b67
+   build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.v 9b8a27167910b21a
+   build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.sdc 387a757b60c13ce3
+
+   rld_slice.gds                      74b147fc29cff77b
+   rld_slice.lef                      a3a6a188d68fd606
+   rld_slice.v                        defa4bd9049ff3ff
+   rld_slice_fast.lib                 c08cf5b1584afe7f
+   rld_slice_fast.spef                49b1f77099bd1068
+   rld_slice_func.sdc                 ec09e59b411e39bb
+   rld_slice_pg.v                     b4d5da7ba09151d0
+   rld_slice_shift.sdc                d68ba3e868059129
+   rld_slice_slow.lib                 58d088bf35c72fb6
+   rld_slice_slow.spef                b43cde4b2fe27e79
+   rld_slice_typ.lib                  b6e68530f943bcd3
+   build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.odb fe2caa3f6f493145
+   build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.def cb12fff0713374a3
+   build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.gds 74b147fc29cff77b
+   build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.v 887eab89459d00c3
+   build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.sdc f4c4e12016ddcb56
+
+The engine's GDS and DEF are the files of the engine's passing whole run, and
+the slice's GDS is the file of the slice's.
+
+Read back
+---------
+
+The engine's LEF and Liberty were read into a timing session of the slice's
+routed netlist with the handed-off SPEF and SDC, all four engines linked to
+the view. The slice's and the engine's LEF and Liberty were read into
+sessions of their own, with their pins compared, and both GDS into KLayout.
+Excerpts of ``build/handoff/readback.txt``:
+
+::
+
+   rld_slice func slow: rld_engine: 4 instances, 4 linked to its timing view, 315 signal pins in its abstract
+   rld_slice func slow: outputs: setup slack 1.193 ns, hold slack 0.382 ns
+   rld_slice shift fast: internal: setup slack 37.126 ns, hold slack 0.098 ns
+   rld_engine abstract: supply pin VDD (POWER): 57 on TopMetal1
+   rld_slice abstract: supply pin VDD (POWER): 111 on TopMetal2
+   rld_slice abstract: supply pin VSS (GROUND): 114 on TopMetal2
+   rld_slice gds: rld_slice.gds: top cell rld_slice, bbox (0.000, 0.000) to (2360.000, 2881.000) um, 339 cells, 40 layers, top places 8 RM_IHPSG13_1P_512x64_c2_bm_bist, 4 rld_engine
+   rld_slice gds: cell rld_engine has the shapes and children of rld_engine.gds
+
+The slice's supply pins are all on TopMetal2, since the TopMetal1 stripes now
+stop at the core. In a small wrapper with its ports at 0 ns from the clock
+pin, the slice's fast view shows -0.087 ns of hold. That wrapper gives the
+inputs no external delay; the hold budgets of the slice's ports are in the
+handed-off SDC, against which the session above reads +0.092 ns at the fast
+corner. The views' slacks against their own SDC differ from sign-off's by the
+virtual clock's lack of clock-reconvergence credit, by up to 0.31 ns on the
+pessimistic side at output ports.
+
+The target failed with a message on a missing source file, and on an engine
+GDS cut to 1 MB (``handoff: a view did not read back``).
