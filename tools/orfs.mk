@@ -17,12 +17,12 @@ do-synthesis:
 # Equivalence of the placed netlist with the RTL. eqcheck refuses paths
 # through links and inputs in its working folder, so it runs in the real
 # folder with its inputs one folder below. The scan outputs leave both
-# designs, and the inputs of EQCHECK_CONSTANTS are held (name=value).
+# designs, and the inputs of EQUIVALENCE_CONSTANTS are held (name=value).
 EQCHECK_DIR = $(OBJECTS_DIR)/eqcheck
 comma := ,
 space := $(subst ,, )
 EQCHECK_REFERENCE_LIBS = $(firstword $(SLOW_LIB_FILES)) $(ADDITIONAL_SLOW_LIBS)
-EQCHECK_CONSTANTS ?= scan_en=0
+EQUIVALENCE_CONSTANTS ?= scan_en=0
 
 .PHONY: do-equivalence
 do-equivalence:
@@ -35,7 +35,7 @@ do-equivalence:
 	cp -r $(RESULTS_DIR)/1_2_stages $(EQCHECK_DIR)/in/stages
 	cp $(EQCHECK_REFERENCE_LIBS) $(EQCHECK_DIR)/in/
 	sed -e 's/DESIGN/$(DESIGN_NAME)/' -e 's/THREADS/$(NUM_CORES)/' \
-	  -e 's/CONSTANTS/$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(EQCHECK_CONSTANTS))))/' \
+	  -e 's/CONSTANTS/$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_CONSTANTS))))/' \
 	  -e "s|LIBRARIES|$(subst $(space),$(comma) ,$(foreach lib,$(EQCHECK_REFERENCE_LIBS),'in/$(notdir $(lib))'))|" \
 	  $(TOOLS_DIR)/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
