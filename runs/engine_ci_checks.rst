@@ -20,7 +20,7 @@ directory SRAM unfixed and moved to x = 500.003 um             placed      ``mac
 run buffer placed R0 in the placed DEF                         floorplan   ``macro u_run_queue.u_buffer.u_sram is R0, not MX``
 utilization window 40 to 45%                                   floorplan   ``utilization 48.2% is outside 40% to 45%``
 top routing layer TopMetal1                                    floorplan   ``the flow routes signals up to TopMetal1, not Metal5``
-one ``sg13g2_nand2_1`` of the netlist made a ``sg13g2_nor2_1`` equivalence ``Verdict: NOT-EQUIVALENT (exit 1)``
+one ``sg13g2_nand2_1`` of the netlist made a ``sg13g2_nor2_1`` equivalence not equivalent, exit 1                                          
 ============================================================== =========== ===================================================================================
 
 The placed check stops the flow's placement step with an error, and the other

@@ -9,11 +9,10 @@ the proof holds the test controls at their functional values.
 Cause of the undecided slice proof
 ----------------------------------
 
-With only ``scan_en`` held, the slice's proof ended undecided::
-
-   Verdict: INCONCLUSIVE (exit 2): control-hazard u_dispatch.cfg_classes[0]$_DFFE_PP1P_
-   has no partner of its own in the golden; control_rule: off in a job file drops
-   this rule, and pulses then go unseen
+With only ``scan_en`` held, the slice's proof ended undecided (exit 2, see
+the log excerpts in ``tools/README.rst``), on a register that resets to 1,
+``u_dispatch.cfg_classes[0]``, for which the proof found no partner of its own
+in the RTL under the control rule.
 
 Every clear of the top passes the reset synchronizer's bypass
 (``rst_sync_n = test_mode ? rst_n : stage2``). The 45 registers that reset to
@@ -26,7 +25,7 @@ Fix
 ---
 
 The slice's proof also holds ``test_mode`` at 0, its functional value
-(``EQCHECK_CONSTANTS`` in ``flow/rld_slice/config.mk``). Every clear then comes
+(``EQUIVALENCE_CONSTANTS`` in ``flow/rld_slice/config.mk``). Every clear then comes
 from the synchronizer alone. The control rule stays on, and every functional
 output (``run_ready``, ``res_valid``, ``res_data``) and every pin of the 12
 macros is compared. Left out are the test-mode paths alone: the reset bypass,
@@ -43,11 +42,9 @@ connections.
 Result
 ------
 
-On the placed slice at ``aa73c5a`` (about 20 s, 4 threads)::
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
-   replace, with registers free (not paired one to one), assuming inputs held at
-   constants: scan_en=0, test_mode=0; ... boxes, compared at their pins alone: 12
+On the placed slice at ``aa73c5a`` the proof ends equivalent (exit 0) in about
+20 s on 4 threads, with ``scan_en`` and ``test_mode`` held at 0 and the 12
+macros compared at their pins. In ``signoff_3`` it passed again at both levels.
 
 The engine's proof is unchanged (``scan_en`` held, ``test_mode`` free, 2 boxes)
 and passes in 13 s. The proof was seen to fail on copies of the slice's netlist

@@ -11,11 +11,8 @@ the read-data and return registers 768. About 5,600 ``sg13g2_a22oi_1`` cells for
 the queue read selects and the 8:1 return select. At ``edc0db8`` the top has
 18,611 cells, 5,628 registers and 398,218 um2.
 
-::
-
-   edc0db8: [FLOW-040] 18623 cells, 5628 of them registers, area 5392957.3;
-            the clock of 8.50 ns is met with 0.33 ns to spare
-            (12 of the cells are the banks and the engines)
+Synthesis at ``edc0db8`` reported 18,623 cells, 12 of them the banks and the
+engines, with 5,628 registers, and estimated 0.33 ns to spare at 8.5 ns.
 
 The engine is placed from a provisional abstract until its own flow writes
 one: the outline of the engine's floorplan with its 315 ports on Metal4 in a

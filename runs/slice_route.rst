@@ -82,10 +82,9 @@ capacity, each with free tracks left, so none is short of tracks. The
 tightest spot is the 8:1 return select in the middle of the spine (219
 ``a22oi_1`` and 52 ``nand4_1`` in 100 by 70 um):
 
-::
-
-   [INFO GRT-9010] 74 gcell edges exceed the adjusted capacity by 74 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (1137.6, 1512.0) (1166.4, 1540.8) um: 107% of what detailed routing can fill
+The router's summary gives 74 edges over by one track each, all with free
+tracks left, and the tightest area at (1137.6, 1512.0) to (1166.4, 1540.8) um
+at 107 % of what detailed routing can fill.
 
 Three tries to clear it were judged at global route on ``slice_route_2`` and
 dropped: a placement density of 0.55 (45 edges against 41, setup 0.17 ns worse
@@ -205,9 +204,7 @@ legalizes) and reserves of 0.5 on Metal2 and 0.4 on Metal3. The reserves were
 set for the router's run time on large dies, and detailed routing of the
 whole slice takes well under a minute here. The signed-off layout ``slice_route_6`` ends
 with 3 edges one track over, all with free tracks left, and the router leaves
-no violation::
-
-   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+no violation.
 
 The three edges lie at the spine-side corners of banks 6, 7 and 3, where the
 read-data wires leave the bank's pin row and turn into the spine, on gcells

@@ -84,4 +84,4 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_grt_post.tcl
 # Equivalence in functional mode. With test_mode at 0 every clear comes from
 # the reset synchronizer alone, which the check needs in order to pair the
 # registers that reset to 1.
-EQCHECK_CONSTANTS = scan_en=0 test_mode=0
+EQUIVALENCE_CONSTANTS = scan_en=0 test_mode=0

@@ -77,8 +77,9 @@ Release 1.0 is the commit that carries this section. Its figures come from
 SIGNOFF PASS for `rld_engine` and for `rld_slice` in 63 minutes. Both
 floorplan checks, both equivalence proofs, flat timing, the summed drop, the
 scan shift of all 24 chains and the four-state check passed in the same run.
-The commits after `aa73c5a` up to the release change documents, records
-and the picture targets only, none of which the layout or sign-off reads.
+The commits after `aa73c5a` up to the release change documents, records,
+the picture targets and the name of the equivalence job's variable of held
+inputs, none of which changes the layout or what sign-off reads.
 `make handoff` then built the hand-off views
 of both levels from the signed-off databases (`runs/handoff.rst`): GDS, LEF,
 Liberty at slow, typical and fast, the netlist with and without supplies,
