@@ -196,6 +196,8 @@ reserves 0.5 and 0.4                          4              109 %, return selec
 padding on a22oi_1, nand4_1, reserves 0.5/0.4 2 to 3         108 %, arbitration, east
 the same with 0.45/0.4, or with 0.5/0.35      1, 2           111 %, arbitration, east
 padding on a221oi_1 too, reserves 0.5/0.4     2              bank corners
+the same, cells kept 14.4 um off each bank's  3              bank corners, slack 0.4 ns
+pin corner on the spine side                                 worse in the flow
 ============================================= ============== =============================
 
 The layout keeps a site of padding on each side of ``a22oi_1``, ``nand4_1``
@@ -209,7 +211,8 @@ no violation.
 The three edges lie at the spine-side corners of banks 6, 7 and 3, where the
 read-data wires leave the bank's pin row and turn into the spine, on gcells
 that the bank partly covers. Lower reserves moved them rather than cleared
-them. Zero overflow was not reached. Setup at sign-off went from +1.172 ns
+them, and keeping cells off those corners left them where they were, since
+the demand there is the banks' own pin escape. That last trial was not kept. Zero overflow was not reached. Setup at sign-off went from +1.172 ns
 (``slice_route_3``) to +1.164 ns, and hold from +0.048 to +0.073 ns.
 
 Not checked
