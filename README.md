@@ -88,8 +88,8 @@ manifest of checksums. The integration notes are `doc/integration.rst`.
 
 ## Open items and known weaknesses
 
-Nothing is open in sign-off, and `signoff/pending` is gone. Still open or
-noticed:
+Nothing is open in sign-off. `signoff/pending` holds one row of the
+project's own, the global route overflow below. Still open or noticed:
 
 - Global route ends with 3 gcell edges one track over the reserve, at the
   spine-side corners of banks 6, 7 and 3, down from 74 (`runs/slice_route.rst`).
