@@ -27,20 +27,37 @@ ENGINE_RTL := $(abspath $(call design_files,.,rld_engine))
 endif
 SLICE_FLOW = $(call orfs,rld_slice,$(SLICE_CORES)) $(call synthesized,rld_slice)
 
-# The GDS merge, which the flow would run again on every call. It is skipped
-# while the content of its inputs and output is what the last merge left, and
-# the stream writer's dates are cleared, so the same layout always gives the
-# same file. Arguments: the flow's make, its results, other GDS merged in.
+# The GDS merge, which the flow would run again on every call. It writes every
+# cell once and no dates, so the same layout always gives the same file, and it
+# is skipped while the content of its inputs, its script and its output is what
+# the last merge left. Arguments: the flow's make, its results, other GDS
+# merged in.
 define merge_gds
-	cd $(2) && sha256sum 6_final.def $(3) > 6_final.gds.next
+	cd $(2) && sha256sum 6_final.def $(3) $(abspath scripts/gds_merge.py) > 6_final.gds.next
 	if [ -f $(2)/6_final.gds ] && [ -f $(2)/6_final.gds.inputs ] && \
 	    (cd $(2) && cat 6_final.gds.next && sha256sum 6_final.gds) | cmp -s - $(2)/6_final.gds.inputs; then \
 	  echo "$(2)/6_final.gds: merge inputs and output unchanged"; rm $(2)/6_final.gds.next; \
 	else \
-	  rm -f $(2)/6_final.gds.inputs && $(1) do-gds && python3 scripts/gds_dates.py $(2)/6_final.gds && \
+	  rm -f $(2)/6_final.gds.inputs && $(1) do-merge && \
 	  (cd $(2) && cat 6_final.gds.next && sha256sum 6_final.gds) > $(2)/6_final.gds.inputs && rm $(2)/6_final.gds.next; \
 	fi
 endef
+
+# Each cell of a level's GDS that the kit's GDS or the engine's also holds
+# must have as many shapes on each layer, and as many instances, as in that
+# file. Both levels are checked, and the target fails if either fails.
+STDCELL_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+sram_gds = $(foreach macro,$(shell sed -n 's/^SRAM_MACROS = //p' flow/$(1)/config.mk),\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+
+.PHONY: gds-check
+gds-check:
+	status=0; \
+	klayout -zz -r scripts/check_gds_cells.py -rd gds=$(ENGINE_ECO)/6_final.gds \
+	  -rd refs="$(STDCELL_GDS) $(strip $(call sram_gds,rld_engine))" || status=1; \
+	klayout -zz -r scripts/check_gds_cells.py -rd gds=$(SLICE_ECO)/6_final.gds \
+	  -rd refs="$(STDCELL_GDS) $(strip $(call sram_gds,rld_slice)) $(ENGINE_ECO)/6_final.gds" || status=1; \
+	exit $$status
 
 # The flow to its final database, and the merge
 define final_and_merge

@@ -39,3 +39,16 @@ do-eco:
 	$(OPENROAD_CMD) $(FLOW_SCRIPTS)/eco.tcl > $(LOG_DIR)/6_0_eco.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/6_0_eco.log; exit 1; }
 	grep 'FLW-019' $(LOG_DIR)/6_0_eco.log
+
+# GDS merge that writes every cell once, in place of the flow's do-gds. The
+# flow's merge adds a cell's drawing again for every file that carries it.
+.PHONY: do-merge
+do-merge:
+	$(UNSET_AND_MAKE) do-klayout_tech do-klayout
+	mkdir -p $(LOG_DIR)
+	$(TIME_CMD) $(KLAYOUT_CMD) -zz -r $(PROJECT_SCRIPTS)/gds_merge.py -rd design=$(DESIGN_NAME) \
+	  -rd def=$(RESULTS_DIR)/6_final.def -rd tech=$(OBJECTS_DIR)/klayout.lyt \
+	  -rd gds="$(GDS_FILES)" -rd layer_map=$(GDS_LAYER_MAP) -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd out=$(RESULTS_DIR)/6_final.gds > $(LOG_DIR)/6_1_merge.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/6_1_merge.log; exit 1; }
+	grep '^gds_merge:\|^Elapsed' $(LOG_DIR)/6_1_merge.log
