@@ -237,6 +237,27 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=build/flat/$(1)_$(2) FLO
   $(OPENROAD_EXE) -exit -no_splash -threads $(FLAT_THREADS) scripts/flat_timing.tcl > build/flat/$(1)_$(2).log 2>&1 \
   || { tail -3 build/flat/$(1)_$(2).log; exit 1; }
 
+# Engine pins in the routed slice against the engine's constraints: the
+# transition at every input and the load on every output of each placement,
+# at both corners, from each level's sign-off run
+PINS_THREADS = 4
+pins_session = PINS_PHASE=$(1) PINS_CORNER=$(2) PINS_TABLE=build/pins/engine_$(2).txt \
+  PINS_SRAMS="$(call handoff_macros,$(3))" FLOW_HOME=$(FLOW_HOME) PINS_DESIGN=$(3) \
+  PINS_NETLIST=$(4)/layout/final.v PINS_SPEF=$(4)/parasitics/$(call flat_corner,$(2)).spef \
+  PINS_SDC=constraints/$(3).sdc PINS_ENGINE_LIB=build/handoff/rld_engine/rld_engine_$(2).lib \
+  PINS_REPORT=build/pins/slice_$(2).rpt $(OPENROAD_EXE) -exit -no_splash -threads $(PINS_THREADS) \
+  scripts/check_engine_pins.tcl > build/pins/$(1)_$(2).log 2>&1
+
+.PHONY: engine-pin-check
+engine-pin-check:
+	rm -rf build/pins
+	mkdir -p build/pins
+	status=0; for corner in slow fast; do \
+	  $(call pins_session,engine,$$corner,rld_engine,$(FLAT_ENGINE_SIGNOFF)) || { tail -3 build/pins/engine_$$corner.log; status=1; continue; }; \
+	  $(call pins_session,slice,$$corner,rld_slice,$(FLAT_TOP_SIGNOFF)); result=$$?; \
+	  grep 'engine pin check' build/pins/slice_$$corner.log | tail -6; [ $$result -eq 0 ] || status=1; \
+	done; exit $$status
+
 .PHONY: flat-timing ir-drop
 flat-timing:
 	rm -rf build/flat/func_* build/flat/shift_* build/flat/flat_timing.rpt

@@ -54,11 +54,11 @@ driver = "sg13g2_buf_2"
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 15.0]
-load_ff = 20
+load_ff = 250
 
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 5.5]
 output_ns = [0.0, 5.5]
 driver = "sg13g2_buf_2"
-load_ff = 20
+load_ff = 250

@@ -1,4 +1,4 @@
-# Held through global placement: registers beside their pins, and the synchronized reset
+# Held through global placement: registers beside their pins, the engine input buffers and the synchronized reset
 
 source [file join [file dirname [info script]] slice_padding.tcl]
 
@@ -121,7 +121,39 @@ utl::info FLW 123 [format "%d port registers beside the run input pins, the fart
 # Timing-driven placement rebuffers it one branch at a time, which strings its
 # buffers into a chain of forty or more, so the net is held until the resizer
 # builds its fan-out tree after global placement.
-set reset_net [[[ord::get_db_block] findInst u_engine0] findITerm rst_n]
-set reset_net [$reset_net getNet]
-set_dont_touch [get_nets [$reset_net getName]]
-utl::info FLW 124 "reset net [$reset_net getName] held, [llength [$reset_net getITerms]] loads"
+set reset_net [[[$block findInst u_engine0] findITerm rst_n] getNet]
+set ::reset_net_name [$reset_net getName]
+
+# Engine inputs. The engine is closed for an sg13g2_buf_2 at each input pin
+# whose own input has the library's slowest transition. An sg13g2_buf_4 beside
+# the pin, fed within that limit, is faster at every load, so every input that
+# switches gets one, on a net of its own. Both stay as built: a resized buffer
+# would give the pin another transition.
+# The buffers are held from the release on, since port buffering skips a port
+# whose loads are held. The clock comes from the tree, and engine_id from tie
+# cells.
+set ::engine_input_buffers {}
+set isolated 0
+set farthest 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rld_engine"} continue
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set name [$mterm getName]
+    if {[$mterm getIoType] ne "INPUT" || $name eq "clk" || [string match engine_id* $name]} continue
+    if {[$iterm getNet] eq "NULL"} continue
+    lassign [centre [$iterm getBBox]] x y
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$inst getName]/$name] \
+      -buffer_name [$inst getName]_in -net_name [$inst getName]_in]
+    set buffer [sta::sta_to_db_inst $buffer]
+    set farthest [expr {max($farthest, [place_beside $buffer $x $y])}]
+    lappend ::engine_input_buffers [$buffer getName]
+    set_dont_touch [get_nets [[$iterm getNet] getName]]
+    incr isolated
+  }
+}
+utl::info FLW 125 [format "%d engine inputs buffered beside their pins, the farthest buffer %.1f um from its pin" \
+  $isolated [expr {$farthest / double($dbu)}]]
+
+set_dont_touch [get_nets $::reset_net_name]
+utl::info FLW 124 "reset net $::reset_net_name held, [llength [[$block findNet $::reset_net_name] getITerms]] loads"

@@ -9,6 +9,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr released
   }
 }
-set reset_net [[[[ord::get_db_block] findInst u_engine0] findITerm rst_n] getNet]
-unset_dont_touch [get_nets [$reset_net getName]]
-utl::info FLW 151 "$released registers and the reset net [$reset_net getName] released after global placement"
+set_dont_touch [get_cells $::engine_input_buffers]
+unset_dont_touch [get_nets $::reset_net_name]
+utl::info FLW 151 "$released registers and the reset net $::reset_net_name released after global placement, [llength $::engine_input_buffers] engine input buffers held"

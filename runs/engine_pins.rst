@@ -1,0 +1,71 @@
+Engine pins in the slice against the engine's constraints
+=========================================================
+
+The engine is timed on its own against a driver at every input and a load on
+every output. Release 1.0 stated both in its constraints (an ``sg13g2_buf_2``
+at each input, 20 fF on each output) and in *Port budgets*, but nothing held
+the top to them. The top's own wires and buffers decided what each engine pin
+saw, and only flat timing covered the difference.
+
+The check
+---------
+
+``make engine-pin-check`` (``scripts/check_engine_pins.tcl``) runs two
+sessions at each of the slow and fast corners. The first reads the engine's
+signed-off netlist, its sign-off parasitics and its constraints in ``func``,
+and writes the constraints' side for every port: the transition at each
+input port, from the constraints' driving cell into the engine's own
+extracted load, and the load that ``set_load`` puts on each output. The
+second reads the slice's signed-off netlist and parasitics with the engine's
+timing views and measures every pin of the four placements: the transition
+that arrives at each input pin, and the top's wire and pin capacitance on each
+output pin (the engine pin's own capacitance left out). It lists every pin
+over its figure and fails on one, on a net without extracted wire, on an
+engine pin missing from the table, or on a count of placements other than four.
+
+Release 1.0
+-----------
+
+Run on the release 1.0 layout (``signoff_3``), with the constraints of that
+release, the check fails at the slow corner on 1,219 of the 1,260 connected
+pins:
+
+::
+
+   engine pin check: over: u_engine0/req_valid output 131.89 20.00 -111.89
+   engine pin check: over: u_engine1/cfg_tag[10] input 1.1404 0.0498 -1.0906
+   engine pin check: slow, 1260 pins of 4 placements, worst input margin -1.0898 ns
+     at u_engine1/cfg_tag[10], worst output margin -142.50 fF at u_engine2/idle, 1219 over
+
+580 outputs drove more than 20 fF (up to 162.5 fF, on ``idle`` of engine 2),
+since the top's registers for them sit in the spine, up to 1 mm away. 639
+inputs arrived slower than a ``buf_2`` would give them, up to 1.14 ns against
+0.05 ns, since the top drove them from far away, often through one net that
+reached two engines.
+
+The fix
+-------
+
+Outputs. The engine's constraints now load every output with 0.25 pF, the
+largest load of the four placements in release 1.0 (209 fF with the engine
+pin's own capacitance) and some room, and the engine is closed against it.
+One set of constraints still serves every placement. The flow sizes the
+engine's output buffers for that load, so the top needs no buffer of its own
+at the outputs.
+
+Inputs. The driving cell of the engine's constraints stays ``sg13g2_buf_2``,
+as its port budgets give it, and now has the library's slowest transition
+(2.5074 ns) at its own input. Below an engine pin, that model gives the
+slowest edge that a ``buf_2`` can give at that load. The top puts an
+``sg13g2_buf_4`` beside every engine input that switches (all but ``clk``,
+which the tree drives, and ``engine_id``, which tie cells hold), 648 in all,
+each on a net of its own and held against resizing
+(``flow/scripts/slice_hold.tcl``). Fed within the library's transition
+limit, which sign-off's electrical check holds, a ``buf_4`` gives a faster
+edge than the model at every load, so the margin does not depend on how the
+top reaches the buffer.
+
+A tighter model was not possible: with an ideal input edge, a ``buf_2``
+driving the few femtofarads behind an unread or buffered engine pin gives
+0.02 to 0.05 ns, which no real edge meets, and the sign-off command accepts
+only a driving cell, named as in the port budgets, at a block's inputs.
