@@ -111,13 +111,24 @@ engine-eco: engine-final
 
 # slice top level, with the engine as a hardened block
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final
-# The top reads the engine's views, from the placed engine until it is routed.
+# The top reads the engine's abstract, from the placed engine until it is
+# routed, and the timing views of the routed engine that its hand-off gives,
+# written from its extracted parasitics one corner a session. CI's early run
+# of the top gives it the placed engine's views instead.
+ENGINE_TIMING ?= $(abspath build/handoff/rld_engine)
+export ENGINE_TIMING
+
 $(ENGINE_RESULTS)/rld_engine.lef:
 	$(MAKE) engine-views-placed
 
+$(ENGINE_RESULTS)/rld_engine_slow.lib: $(ENGINE_RESULTS)/rld_engine.lef
+
+$(abspath build/handoff/rld_engine)/rld_engine_slow.lib:
+	$(MAKE) engine-timing-views
+
 $(SLICE_RESULTS)/1_2_yosys.v: $(abspath $(call design_files,.,rld_slice)) \
     $(wildcard constraints/rld_slice*.sdc) $(wildcard flow/rld_slice/config.mk) flow/common.mk \
-    tools/synth.tcl $(ENGINE_RESULTS)/rld_engine.lef
+    tools/synth.tcl $(ENGINE_RESULTS)/rld_engine.lef $(ENGINE_TIMING)/rld_engine_slow.lib
 	$(call orfs,rld_slice,$(SLICE_CORES)) do-synthesis
 
 slice-synth: $(SLICE_RESULTS)/1_2_yosys.v
@@ -133,6 +144,7 @@ slice-place: slice-synth
 .PHONY: slice-engine-views
 slice-engine-views: engine-eco
 	[ $(ENGINE_RESULTS)/6_view.odb -nt $(ENGINE_ECO)/6_final.odb ] || $(MAKE) engine-views
+	$(MAKE) engine-timing-views
 
 slice-cts: slice-engine-views slice-synth
 	$(SLICE_FLOW) cts
@@ -186,6 +198,19 @@ engine-views-placed: engine-place
 	for corner in fast typ slow; do \
 	  $(ENGINE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_view CORNERS=$$corner || exit 1; done
 
+# Timing views of the routed engine for the top's flow and sign-off: the
+# engine's hand-off views, written again whenever the database after its ECO
+# has changed. Parasitics come from the engine's sign-off run where it judged
+# that very layout, and are extracted otherwise.
+.PHONY: engine-timing-views
+engine-timing-views: engine-eco
+	if [ -f build/handoff/rld_engine/rld_engine_slow.lib ] && sha256sum $(addprefix $(ENGINE_ECO)/6_final.,odb def gds v sdc) \
+	    | cmp -s - build/handoff_scratch/rld_engine/source.sha256; then \
+	  echo "engine timing views: the routed engine is unchanged"; \
+	else \
+	  $(MAKE) handoff-engine; \
+	fi
+
 # Continuous integration: the benches on RTL, then the engine through
 # placement, which stops on an untimed path, an unmatched constraint, an
 # illegal macro or an open supply, the checks of its placed database, and the
@@ -213,9 +238,11 @@ slice-equivalence: slice-place
 
 ci-flow: engine-place engine-check-floorplan engine-equivalence engine-early
 
-# The top is not placed in CI; its early run reads the synthesized netlist.
+# The top is not placed in CI; its early run reads the netlist synthesized
+# against the placed engine's views.
 .PHONY: slice-early
-slice-early: slice-synth
+slice-early:
+	$(MAKE) slice-synth ENGINE_TIMING=$(abspath $(ENGINE_RESULTS))
 	signoff run signoff/rld_slice.toml --early $(SLICE_RESULTS)/1_2_yosys.v
 
 ci: ci-tests ci-bench ci-flow slice-early

@@ -39,7 +39,7 @@ name = "rld_engine"
 lef = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/rld_engine.lef"
 gds = "build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.gds"
 report = "build/signoff/rld_engine/report.json"
-lib = { slow = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/rld_engine_slow.lib", fast = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/rld_engine_fast.lib", typical = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/rld_engine_typ.lib" }
+lib = { slow = "build/handoff/rld_engine/rld_engine_slow.lib", fast = "build/handoff/rld_engine/rld_engine_fast.lib", typical = "build/handoff/rld_engine/rld_engine_typ.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -5,12 +5,14 @@ export DESIGN_NICKNAME = rld_slice
 SRAM_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
-# The engine comes in as the hardened block of its own flow: its abstract and
-# one timing view per corner.
+# The engine comes in as the hardened block of its own flow: its abstract,
+# and one timing view per corner from the routed engine's extracted
+# parasitics, as its hand-off gives them.
 ENGINE_VIEWS ?= $(PROJECT_DIR)/build/rld_engine/results/ihp-sg13g2/rld_engine/base
+ENGINE_TIMING ?= $(PROJECT_DIR)/build/handoff/rld_engine
 export ADDITIONAL_LEFS += $(ENGINE_VIEWS)/rld_engine.lef
-export ADDITIONAL_SLOW_LIBS += $(ENGINE_VIEWS)/rld_engine_slow.lib
-export ADDITIONAL_FAST_LIBS += $(ENGINE_VIEWS)/rld_engine_fast.lib
+export ADDITIONAL_SLOW_LIBS += $(ENGINE_TIMING)/rld_engine_slow.lib
+export ADDITIONAL_FAST_LIBS += $(ENGINE_TIMING)/rld_engine_fast.lib
 export ADDITIONAL_GDS += $(ENGINE_VIEWS)/../eco/6_final.gds
 
 # synthesis, with rld_engine left to its timing view
