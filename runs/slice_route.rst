@@ -148,20 +148,20 @@ Stage  Path                                  Placed    Tree      Global    Route
 Runs
 ----
 
-============================= ============ ============ ============ ============ ============ ============
-Run                           slice_cts_1  slice_cts_2  slice_cts_3  slice_route_1 slice_route_2 slice_route_3
-============================= ============ ============ ============ ============ ============ ============
-Bank clock                    unclocked    early branch early branch early branch early branch early branch
-``scan_en``, flow             4.0 ns       4.0 ns       1.0 ns       1.0 ns       1.0 ns       1.0 ns
-Tree kept, blockages removed  no           no           yes          yes          yes          yes
-Tree skew bound               none         0.3 ns       0.3 ns       0.3 ns       0.3 ns       none
-Diodes before routing                                                4,006        264          264
-Setup slack, slow             -0.52 (flow) +0.22 ns     +1.14 ns     +0.76 ns     +1.02 ns     +1.17 ns
-Hold slack, slow and fast     (flow) +0.10 +0.24, +0.10 +0.20, +0.10 +0.22, +0.08 +0.22, +0.06 +0.26, +0.05
-Stage 4 slack                              +1.01 ns     +1.83 ns     +1.77 ns     +1.80 ns     +1.78 ns
-Global route overflow, edges                                         30           41           74
-Router violations                                                    0            0            0
-============================= ============ ============ ============ ============ ============ ============
+============================ ============ ============ ============ ============= ============= =============
+Run                          slice_cts_1  slice_cts_2  slice_cts_3  slice_route_1 slice_route_2 slice_route_3
+============================ ============ ============ ============ ============= ============= =============
+Bank clock                   unclocked    early branch early branch early branch  early branch  early branch
+``scan_en``, flow            4.0 ns       4.0 ns       1.0 ns       1.0 ns        1.0 ns        1.0 ns
+Tree kept, blockages removed no           no           yes          yes           yes           yes
+Tree skew bound              none         0.3 ns       0.3 ns       0.3 ns        0.3 ns        none
+Diodes before routing                                               4,006         264           264
+Setup slack, slow            -0.52 (flow) +0.22 ns     +1.14 ns     +0.76 ns      +1.02 ns      +1.17 ns
+Hold slack, slow and fast    (flow) +0.10 +0.24, +0.10 +0.20, +0.10 +0.22, +0.08  +0.22, +0.06  +0.26, +0.05
+Stage 4 slack                             +1.01 ns     +1.83 ns     +1.77 ns      +1.80 ns      +1.78 ns
+Global route overflow, edges                                        30            41            74
+Router violations                                                   0             0             0
+============================ ============ ============ ============ ============= ============= =============
 
 The routed slice has 28,463 cells (568,007 um2) besides the macros, 84.7% of
 the core with the macros, and 3.30 m of wire. The count includes 1,821 clock
@@ -228,3 +228,216 @@ routed engine with placement estimates of its wires, since the view source
 carries no parasitics. The engines' power is only what their views state, so
 power and drop are estimates, and the SRAM figures rest on the kit's SRAM
 views at each corner.
+
+Bank pin corners, third attempt
+-------------------------------
+
+The three edges that ``slice_route_6`` leaves over the reserve lie next to
+banks 6, 2 and 3 (the section above names bank 7 where bank 2 is meant). The
+global router's gcells are 7.2 um squares from the die origin, 15 Metal2
+tracks. With the reserves of 0.5 and 0.4, a free horizontal edge holds 10
+Metal3 and 15 Metal5 tracks, and a free vertical edge 7 Metal2 and 12 Metal4
+tracks.
+
+============================= ===== ======== ===== ============================
+Gcell, x and y (um)           Edge  Capacity Usage Wires
+============================= ===== ======== ===== ============================
+748.8-756.0, 1209.6-1216.8    east  21       22    10 on Metal3, 12 on Metal5
+784.8-792.0, 1677.6-1684.8    east  20       21    10 on Metal3, 11 on Metal5
+1526.4-1533.6, 1648.8-1656.0  north 19       20    8 on Metal2, 12 on Metal4
+============================= ===== ======== ===== ============================
+
+None of the three gcells is covered by a bank. The first lies in the channel
+row just below bank 6's pins (1,217.16 um), 49 um short of the bank's spine
+side, the second three rows above bank 2's pins, 13 um short of its spine
+side, and the third in the spine, 22 um west of bank 3, just below the height
+of its pins. Against the grid, the odd banks' spine side (x = 1,555.20 um)
+already falls on a gcell boundary, and the even banks' (804.64 um) leaves
+1.76 um of its column free. The pin edges leave 0.36 um (banks 6 and 7) and
+1.44 um (banks 2 and 3) of their gcell row outside the bank.
+
+What fills these edges is the traffic that turns at each inner bank's corner.
+The read-data registers sit in the cell rows along the pins, and their
+outputs, the write data and the repair buffer chains to the pins all run
+along the channel rows next to the inner bank. Those ten rows carry 9 or 10
+Metal3 and 10 to 15 Metal5 wires on every edge near the spine, about twice
+the load of the rows next to the outer bank. In the spine, the ten columns
+west of banks 3 and 7 carry 7 Metal2 and 12 Metal4 wires on every vertical
+edge near the height of the pins, while the middle of the spine is half full
+there. The first two edges also lie on TopMetal1 stripes (VDD at x = 750.86
+to 753.06 um, VSS at 788.66 to 790.86 um), whose via stacks down to the
+Metal1 rails take 4 and 5 of the 25 horizontal tracks.
+
+Part of that traffic is scan. The stitch orders the top flops where the first
+global placement leaves them, and only afterwards does the hold before global
+placement move the 512 read-data registers beside their A_DOUT pins. Each
+bank's 64 registers were therefore chained in an order that has nothing to do
+with the pin row. The scan hops into them came to 17 to 21 mm a bank, 182 mm
+in all, and 39 to 60 of the 329 to 347 wires through each channel mouth
+served scan alone (the plan counts 280 wires a half channel). Of the wires on
+the three edges, 3, 2 and 1 cross them only to reach a scan input, for
+example ``u_merge.skid_data[14]`` into ``read_data[435]``.
+
+Trials, each from the release's synthesized netlist through global route
+with the release's engine views. The run without a change reproduces the
+release database exactly, and
+a second draw of the global placer (``-random_seed 2``) shows how far the
+figures move from one placement to the next. Setup in func holds
+``scan_en`` and ``test_mode`` at 0 on the flow's constraints. Hold is at the
+fast corner.
+
+===================================== ===== ======= ======== ======== ======== ======== ====== =======
+Change                                Edges At bank Tightest Setup,   Setup,   Hold     Wire   Hold
+                                      over  corners spot     flow     func                     buffers
+===================================== ===== ======= ======== ======== ======== ======== ====== =======
+none                                  3     3       109 %    +1.19 ns +1.22 ns +0.10 ns 4.00 m 444
+inner pin edges on the gcell grid     2     2       107 %    +0.98 ns +1.12 ns +0.10 ns 4.01 m 664
+read-data registers stitched at pins  2     0       111 %    +0.85 ns +1.15 ns +0.10 ns 3.81 m 327
+none, second draw                     7     1       107 %    +0.67 ns +0.79 ns +0.10 ns 4.08 m 423
+stitched at pins, second draw         3     0       105 %    +0.89 ns +0.89 ns +0.10 ns 3.85 m 190
+===================================== ===== ======= ======== ======== ======== ======== ====== =======
+
+Putting the inner pin edges on the gcell grid moved banks 6 and 7 up to
+1,224.00 um and banks 2 and 3 down to a top edge of 1,656.00 um, which widens
+the channels to 148.14 and 147.06 um and narrows the central band to
+49.32 um. Both remaining edges moved with the pins, into the first channel
+row above bank 2 and beside bank 7's corner, so the partly covered gcell rows
+were not the cause. That change was not kept. A routing keep-out at the
+corners was not run, since it can only lower the capacity where the
+overflowed wires pass through, and keeping cells off the corners was tried
+before.
+
+The stitch now orders each read-data register at the A_DOUT pin that feeds
+it (``flow/scripts/slice_scan_stitch.tcl``). The scan hops into the
+read-data registers fall from 182 to 11.5 mm, the channel mouths from 329 to
+347 wires to 286 to 293, and the global route from 4.00 to 3.81 m. In both
+draws no edge is left at a bank corner. The chains keep their lengths, 984
+and 985 flops, traced end to end in the global-routed database. The edges
+that remain lie in the middle of the spine, at the return select and the
+arbitration, and carry no scan wire. In every run the flow's worst setup
+path goes from ``rst_n`` through the reset bypass to the reset pins, which
+only the flow times with ``test_mode`` free, and it moved by 0.5 ns between
+the two draws without the change. Setup in func, hold and the slack of the
+bank read's stage 4 (+1.70 ns against +1.79 ns) stay within that spread, and
+the floorplan check passes with the plain channels unchanged at 25.84 to
+39.84 um. The change was kept.
+
+Zero overflow was still not reached. With the bank corners cleared, the last
+two edges belong to the pin-dense select logic in the spine, the hot spot of
+the first attempts.
+
+Not run: detailed routing, fill and sign-off of a layout with the new stitch,
+the scan shift test on its chain order, and equivalence. The figures above
+are the flow's own at global route.
+
+Spine centre
+------------
+
+With the read-data registers stitched at their pins and a buffer beside every
+engine input, the global route ends with 5 gcell edges one track over the
+reserve, all vertical and all in the middle of the spine. The route guides
+give the wires on each edge:
+
+============================= ======== ===== ====== ======
+Gcell, x and y (um)           Capacity Usage Metal2 Metal4
+============================= ======== ===== ====== ======
+1015.2-1022.4, 1425.6-1432.8  13       14    6      6
+1173.6-1180.8, 1432.8-1440.0  19       20    8      12
+1216.8-1224.0, 1440.0-1447.2  19       20    7      13
+1252.8-1260.0, 1468.8-1476.0  19       20    8      12
+1274.4-1281.6, 1468.8-1476.0  16       17    6      11
+============================= ======== ===== ====== ======
+
+The guides hold 12 wires on the first edge against a usage of 14. Two of them
+are clock nets, which may count for more than one track, but we did not check
+this.
+
+The two low capacities come from the power grid. A TopMetal1 stripe runs
+north to south every 37.8 um, VDD and VSS in turn, and drops a via stack to
+its Metal1 rails every 7.56 um. The stack's pads on Metal2 to Metal4 are
+1.92 um wide (five cuts) and take 5 of the 15 Metal2 and 5 of the 15 Metal4
+tracks in the gcell column that holds them. After the reserves that leaves
+5 + 8 = 13 tracks, against 7 + 12 = 19 in a free column. The first edge lies
+on the VSS stripe at x = 1,015.46 to 1,017.66 um, and the last one on the VDD
+stripe at 1,280.06 um, which covers 1.4 um of the column and takes 3 tracks
+of each layer.
+
+The edges are only the top of a block of full columns at x = 950 to 1,380 um
+and y = 1,360 to 1,560 um, which the central band (y = 1,408.50 to
+1,470.42 um) crosses in the middle. At the row y = 1,440 um its 60 columns
+carry 986 vertical wires against about 1,074 tracks (49 free columns and 11
+under stripes), which is 92 %. The 20 columns to the west, where the dispatch
+sits, carry 8.5 wires each, and the 24 columns to the east, where the merger
+sits, 8.3 each. Three quarters of the nets that cross the block have every
+pin inside it, so the router can't move their vertical runs out to those
+columns.
+
+The block holds the whole 8:1 return select: 1,123 ``a22oi_1`` and 256
+``nand4_1`` among 3,399 cells, at 55 % of the area and 15.6 signal pins per
+100 um2, against 9.8 and 13.1 beside it. The band alone holds 446
+``a22oi_1`` and 115 ``nand4_1``. The select sits where its inputs from the
+north and south channels meet, so its wiring and the crossbar's request
+fan-out cross the band in the same columns. The wires across the row
+y = 1,440 um in the block:
+
+================================================ =====
+Nets                                             Wires
+================================================ =====
+read data to the four selects                    270
+request data to the bank multiplexers            151
+select outputs to the return registers           104
+grants to the bank multiplexers                  71
+broadcasts to the engine input buffers           56
+``a22oi_1`` to ``nand4_1`` inside the select     47
+clock                                            25
+others, mostly request and dispatch logic        262
+================================================ =====
+
+Trials were judged at global route. The first four keep the placement and
+tree of the current layout and change only the grid before global routing.
+The others run from the floorplan on. Edges are given after the first route
+and at the end of the repairs. Setup is the flow's clock slack, and stages 2
+and 4 are the bank-read stages of the table above. Hold ends at +0.100 to
++0.104 ns in every trial.
+
+========================================= ===== ===== ========= ========= ========= =======
+Change                                    Edges Edges Setup,    Stage 2   Stage 4   Hold
+                                          first end   flow                          buffers
+========================================= ===== ===== ========= ========= ========= =======
+none, same placement                      4     5     +0.790 ns +1.350 ns +1.725 ns 421
+stacks two cuts wide, same placement      3     4     +0.831 ns +1.512 ns +1.781 ns 436
+stacks one cut wide, same placement       2     3     +0.823 ns +1.374 ns +1.719 ns 407
+TopMetal1 pitch 151.2 um, same placement  1     1     +0.797 ns +1.342 ns +1.744 ns 362
+band beside the banks opened              4     4     +1.038 ns +1.925 ns +1.711 ns 853
+45 % density limit over the block         84    73    +0.760 ns +1.468 ns +1.758 ns 431
+stacks one cut wide                       1     5     +0.962 ns +1.279 ns +1.774 ns 197
+TopMetal1 pitch 151.2 um                  2     5     +0.455 ns +1.378 ns +1.796 ns 397
+========================================= ===== ===== ========= ========= ========= =======
+
+On the same placement, the capacity that the stacks take back clears edges
+in proportion. A stack of two cuts leaves 16 tracks in a stripe column and
+one cut leaves 17. Half the stripes leave only one edge, at the select. Once
+the grid changes from the floorplan on, however, the placement comes out
+differently and the route ends with 5 edges again in both cases, still in
+the block. The stacks' share is real but smaller than the spread from one
+placement to the next. A grid change would also need its drop checked, so
+none was kept.
+
+The macro placer's soft blockages keep the band beside the banks empty
+through global placement (156 cells there after placement). Opening them let 912 cells in,
+among them 123 of the merger's and 111 of the dispatch's, but the band in the
+spine gained cells too (1,540 to 1,674), and the 4 edges stayed in the block.
+That run also needed twice the hold buffers. A 45 % density limit over the
+block spread the select north and south rather than sideways, which
+lengthened its vertical wiring. That gave 73 edges above and below the block,
+and the tightest spot at 120 % just north of it. Neither was kept.
+
+Nothing was kept, and the flow scripts are unchanged. The layout ends with 5
+edges one track over the reserve, each with free tracks left. The cause is
+the vertical demand of the return select and the crossbar's request fan-out
+in the 430 um middle of the spine, with the stripes' via stacks taking 6 % of
+its tracks. Clearing it would take wires out of the block's columns, not
+capacity alone.
+
+Not run: detailed routing of any trial, the drop and the floorplan check of
+the changed grids, and a second placement draw of the current layout.

@@ -51,7 +51,30 @@ if {[llength $chains] == 0 || [llength $flops] == 0} {
   utl::error FLW 131 "[llength $flops] scan flops and [llength $chains] free scan_in ports"
 }
 
+# A read-data register is ordered at the A_DOUT pin that feeds it, where the
+# hold before the next global placement puts it. Ordered where this placement
+# left them, each bank's registers were chained back and forth along its pin
+# row, about 20 mm of scan wire a bank, which took the last free tracks where
+# the channels meet the spine.
+set ::scan_places [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set box [$iterm getBBox]
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isSequential]} {
+        dict set ::scan_places [[$load getInst] getName] \
+          [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+}
+
 proc centre {inst} {
+  if {[dict exists $::scan_places [$inst getName]]} {
+    return [dict get $::scan_places [$inst getName]]
+  }
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
