@@ -307,14 +307,17 @@ signoff_step = $(1) || echo "FAIL $(1)" >> $(SIGNOFF_STATUS)
 
 .PHONY: signoff clean
 signoff:
-	rm -rf build/rld_engine build/rld_slice $(SIGNOFF_STATUS)
+	rm -rf build/rld_engine build/rld_slice build/handoff build/handoff_scratch $(SIGNOFF_STATUS)
 	mkdir -p build
 	$(call signoff_step,$(MAKE) engine-views)
 	$(call signoff_step,$(MAKE) engine-check-floorplan engine-equivalence)
 	$(call signoff_step,signoff run signoff/rld_engine.toml --record)
+	$(call signoff_step,$(MAKE) handoff-engine)
 	$(call signoff_step,$(MAKE) slice-eco)
 	$(call signoff_step,$(MAKE) slice-check-floorplan slice-equivalence)
+	$(call signoff_step,$(MAKE) gds-check)
 	$(call signoff_step,signoff run signoff/rld_slice.toml --record)
+	$(call signoff_step,$(MAKE) engine-pin-check)
 	$(call signoff_step,$(MAKE) flat-timing)
 	$(call signoff_step,$(MAKE) ir-drop)
 	$(call signoff_step,$(MAKE) scan-shift)
