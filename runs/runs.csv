@@ -39,3 +39,7 @@ engine_final_3,rld_engine,edc0db8,6 routed and ECO (unchanged),1.28,0.00,0.077,0
 slice_route_6,rld_slice,edc0db8,6 routed and ECO (unchanged; segments behind the engines),1.24,0.00,0.074,3,0,,557380,84.6,slice_route
 engine_signoff_3,rld_engine,edc0db8,6 routed (whole sign-off run in make signoff),1.318,0.00,0.064,0,0,18283,351005,51.9,signoff_3
 slice_signoff_3,rld_slice,edc0db8,6 routed (whole sign-off run in make signoff),1.164,0.00,0.073,3,0,,557380,84.6,signoff_3
+engine_final_4,rld_engine,edc0db8,6 routed and ECO (unchanged; 0.25 pF outputs and slow-edge input drivers in the constraints),1.257,0.00,0.088,0,0,18163,351629,52.0,signoff_4
+slice_route_7,rld_slice,edc0db8,6 routed and ECO (unchanged; engine input buffers; read-data stitch at the bank pins; extracted engine views),0.683,0.00,0.079,3,0,27549,563157,84.7,signoff_4
+engine_signoff_4,rld_engine,edc0db8,6 routed (whole sign-off run in make signoff),1.338,0.00,0.081,0,0,18163,351629,52.0,signoff_4
+slice_signoff_4,rld_slice,edc0db8,6 routed (whole sign-off run in make signoff),0.771,0.00,0.082,3,0,27549,563157,84.7,signoff_4

@@ -2,31 +2,31 @@ name,figure,value
 rld_engine,bench_cycles,9226
 rld_engine,bench_records_per_run_x1000,1000
 rld_engine,bench_runs_per_kcycle,981
-rld_engine,cell_area_um2,351005
+rld_engine,cell_area_um2,351629
 rld_engine,core_area_um2,910094
 rld_engine,die_area_um2,953040
 rld_engine,excepted_endpoints,0
 rld_engine,exceptions,4
-rld_engine,hold_slack_ns,0.063564
+rld_engine,hold_slack_ns,0.081248
 rld_engine,period_ns,8.5
-rld_engine,power_mw,17.0089
-rld_engine,setup_slack_ns,1.3176
-rld_engine,synth_cells,15098
+rld_engine,power_mw,16.9799
+rld_engine,setup_slack_ns,1.33848
+rld_engine,synth_cells,15115
 rld_engine,timed_endpoints,15650
-rld_engine,wire_length_um,964732
+rld_engine,wire_length_um,940852
 rld_slice,bench_cycles,9226
 rld_slice,bench_records_per_run_x1000,1000
 rld_slice,bench_runs_per_kcycle,981
-rld_slice,cell_area_um2,557380
+rld_slice,cell_area_um2,563157
 rld_slice,core_area_um2,6.58552e+06
 rld_slice,die_area_um2,6.79916e+06
 rld_slice,excepted_endpoints,11278
 rld_slice,exceptions,6
-rld_slice,hold_slack_ns,0.073491
+rld_slice,hold_slack_ns,0.082119
 rld_slice,max_delays_ns,24
 rld_slice,period_ns,8.5
-rld_slice,power_mw,96.6416
-rld_slice,setup_slack_ns,1.16429
-rld_slice,synth_cells,18585
+rld_slice,power_mw,96.3157
+rld_slice,setup_slack_ns,0.770536
+rld_slice,synth_cells,18593
 rld_slice,timed_endpoints,35735
-rld_slice,wire_length_um,3.31511e+06
+rld_slice,wire_length_um,3.12828e+06

@@ -18,31 +18,34 @@ table. Run records are in `runs/`, with the table of runs in `runs/runs.csv`.
 
 ## Targets and results
 
-Every figure below is from `signoff_3`: `make signoff` at `aa73c5a` from a
-clean build (`runs/signoff_3.rst`), unless its run is named otherwise.
+Every figure below is from `signoff_4`: `make signoff` at `d13e0ea` from a
+clean build (`runs/signoff_4.rst`), unless its run is named otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `engine_signoff_3` |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `slice_signoff_3` |
-| Setup, slow corner with OCV, 8.5 ns | met | engine +1.318 ns, slice +1.164 ns (top alone), flat +1.214 ns | `signoff_3`, `flat_timing_3` |
-| Hold, fast corner | met | engine +0.064 ns, slice +0.073 ns, flat +0.074 ns | same |
-| Scan shift at 25 MHz, 40 ns | met | flat +15.766 ns setup, +0.098 ns hold | `flat_timing_3` |
-| Scan chains | balanced, no new port | 20 chains of 984 or 985 flops, all shift intact | `runs/scan_balance.rst`, `signoff_3` |
+| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `engine_signoff_4` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `slice_signoff_4` |
+| Setup, slow corner with OCV, 8.5 ns | met | engine +1.338 ns, slice +0.771 ns (top alone), flat +0.770 ns | `signoff_4`, `flat_timing_4` |
+| Hold, fast corner | met | engine +0.081 ns, slice +0.082 ns, flat +0.082 ns | same |
+| Scan shift at 25 MHz, 40 ns | met | flat +15.206 ns setup, +0.082 ns hold | `flat_timing_4` |
+| Scan chains | balanced, no new port | 20 chains of 984 or 985 flops, all shift intact | `runs/scan_balance.rst`, `signoff_4` |
+| Engine pins in the slice | within the engine's constraints in every placement | 0 of 1,260 pins over, at both corners; worst margins +0.029 ns of input transition and 71 fF of output load | `make engine-pin-check` in `signoff_4` (`runs/engine_pins.rst`) |
+| GDS | every cell drawn once | 207 engine and 243 slice cells equal to their source GDS | `make gds-check` in `signoff_4` (`runs/gds_merge.rst`) |
 | Bank read, uncontended | 6 cycles at every bank | 6 for all 4 engines x 8 banks, 334 reads in the whole slice | `tests/slice_read_bound`, `tests/xbar_latency` |
-| Bank read stages, slow corner | each fits its cycle | worst +1.596 ns (stage 2), stage 4 +1.839 ns | `flat_timing_3` |
+| Bank read stages, slow corner | each fits its cycle | worst +0.899 ns (stage 2), stage 4 +1.778 ns | `flat_timing_4` |
 | Sustained rate | 970 runs per 1,000 cycles | 981 (workload), 978 (even rows only) | bench, `+case=workload`, `+case=even_rows` |
-| Static IR drop | 3% per rail, 1.5% a level | 0.112% VDD, 0.113% VSS, both levels together | `runs/ir_drop.rst` |
-| Power, typical workload | none given | engine 17.01 mW, slice 96.64 mW with its engines | `signoff_3` |
-| Engine cells | about 16,000 (ceiling 32,000) | 15,098 synthesized | `engine_signoff_3` |
-| Top's own cells | about 14,000 (ceiling 28,000) | 18,585 synthesized (the plan now gives 18,600, section Sizes) | `slice_signoff_3` |
-| Engine outline | rectangle, aspect at most 1.5, 52%, at most 953,040 um2 | 1,140 x 836 um, aspect 1.36, 51.9% routed | `engine_final_3` |
-| Top outline | aspect at most 1.3, plain channels at most 40 um, at most 6,799,160 um2 | 2,360 x 2,881 um, aspect 1.22, channels 25.8 to 39.8 um | `slice_route_6` |
-| Global route | no overflow | 3 gcell edges one track over the reserve, router clean | `slice_route_6` |
-| Mutants, coverage | 85% and 70% caught, 90% lines and branches | engine 86.7%, 90%, 99.1%, 97.8%; slice 96.7%, 95%, 99.5%, 98.2% | `signoff_3` |
+| Static IR drop | 3% per rail, 1.5% a level | 0.101% VDD, 0.120% VSS, both levels together | `runs/ir_drop.rst` |
+| Power, typical workload | none given | engine 16.98 mW, slice 96.32 mW with its engines | `signoff_4` |
+| Engine cells | about 16,000 (ceiling 32,000) | 15,115 in the synthesized netlist, 13,872 of them neither buffers nor ties; 18,163 placed in the routed engine, without fill, decap and taps | `engine_signoff_4`: figures `synth_cells`, `logic_cells`, `placed_cells` |
+| Top's own cells | about 14,000 (ceiling 28,000) | 18,593 in the synthesized netlist, 17,045 neither buffers nor ties (the plan now gives 18,600, section Sizes); 27,549 placed | `slice_signoff_4`: the same figures |
+| Cells at all levels | about 78,000 as placed (an estimate) | 100,201 placed (27,549 of the top and 4 x 18,163); 72,533 synthesized cells that are neither buffers nor ties | `signoff_4`: `placed_cells` of each level, and `all_levels_cells` |
+| Engine outline | rectangle, aspect at most 1.5, 52%, at most 953,040 um2 | 1,140 x 836 um, aspect 1.36, 52.0% routed | `engine_final_4` |
+| Top outline | aspect at most 1.3, plain channels at most 40 um, at most 6,799,160 um2 | 2,360 x 2,881 um, aspect 1.22, channels 25.8 to 39.8 um | `slice_route_7` |
+| Global route | no overflow | 3 gcell edges one track over the reserve, router clean | `slice_route_7` |
+| Mutants, coverage | 85% and 70% caught, 90% lines and branches | engine 86.7%, 90%, 99.1%, 97.8%; slice 96.7%, 95%, 99.5%, 98.2% | `signoff_4` |
 
-Figures that rest on the SRAM macros use the kit's Liberty views at each
-corner.
+The cell figures are sign-off's own, in each level's `report.json`. Figures
+that rest on the SRAM macros use the kit's Liberty views at each corner.
 
 ## Using it
 
@@ -59,6 +62,8 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | `make engine-check-floorplan`, `make slice-check-floorplan` | The floorplan checks of the placed levels |
 | `make engine-equivalence`, `make slice-equivalence` | The placed netlist of a level proved equal to its RTL |
 | `make flat-timing`, `make ir-drop`, `make scan-shift` | Flat timing of both levels, the summed static drop, the scan shift simulation of both routed netlists |
+| `make gds-check`, `make engine-pin-check` | Every cell of both levels' GDS against its source GDS; every engine pin of the routed slice against the engine's constraints, at both corners |
+| `make engine-timing-views` | The routed engine's timing views for the top, from its extracted parasitics (its hand-off views) |
 | `make signoff` | Both levels from a clean build, with every check above and the sign-off command on each with `--record`; fails at the end if any step failed |
 | `make handoff` | The hand-off views of both levels from the signed-off databases, with manifests, read back once |
 | `make engine-picture`, `make slice-picture` | The routed pictures in `doc/images/` |
@@ -70,38 +75,65 @@ Build output goes to `build/`, which is never committed.
 The RTL is frozen at `edc0db8`, the last commit that changed `rtl/`. Both
 levels' layouts and every figure above are of that RTL.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the commit that carries this section. Its figures come from
-`signoff_3`, `make signoff` at `aa73c5a` from a clean build, which gave
-SIGNOFF PASS for `rld_engine` and for `rld_slice` in 63 minutes. Both
-floorplan checks, both equivalence proofs, flat timing, the summed drop, the
-scan shift of all 24 chains and the four-state check passed in the same run.
-The commits after `aa73c5a` up to the release change documents, records,
-the picture targets and the name of the equivalence job's variable of held
-inputs, none of which changes the layout or what sign-off reads.
-`make handoff` then built the hand-off views
-of both levels from the signed-off databases (`runs/handoff.rst`): GDS, LEF,
-Liberty at slow, typical and fast, the netlist with and without supplies,
-SPEF at slow and fast, and the SDC of `func` and `shift`, each folder with a
-manifest of checksums. The integration notes are `doc/integration.rst`.
+Release 1.0.1 is the commit that carries this section. Its figures come from
+`signoff_4`, `make signoff` at `d13e0ea` from a clean build, which gave
+SIGNOFF PASS for `rld_engine` and for `rld_slice` in 49 minutes. Both
+floorplan checks, both equivalence proofs, the GDS cell check, the engine pin
+check, flat timing, the summed drop, the scan shift of all 24 chains and the
+four-state check passed in the same run. The commits after `d13e0ea` up to
+the release change records, documents and pictures only.
+`make handoff HANDOFF_RUN=signoff_4` then built the hand-off views of both
+levels from the signed-off databases and read each back
+(`runs/handoff.rst`): GDS, LEF, Liberty at slow, typical and fast, the
+netlist with and without supplies, SPEF at slow and fast, and the SDC of
+`func` and `shift`, each folder with a manifest of checksums. The
+integration notes are `doc/integration.rst`.
+
+Changed since release 1.0 (the RTL is the same):
+
+- GDS: every cell is drawn once, as in the kit's or the engine's own GDS.
+  The flow's merge had added a shared cell's contents once for every file
+  that carried it. `make gds-check` compares every cell and fails on the
+  release 1.0 GDS (`runs/gds_merge.rst`).
+- Engine pins: the engine is closed for 0.25 pF on every output (release 1.0
+  assumed 20 fF, and its outputs drove up to 209 fF) and for an
+  `sg13g2_buf_2` fed at the library's slowest edge on every input. The top
+  puts an `sg13g2_buf_4` beside each of the 648 engine inputs that switch.
+  `make engine-pin-check` holds every pin of the four placements to the
+  engine's constraints and fails on the release 1.0 layout at 1,219 pins
+  (`runs/engine_pins.rst`, `doc/budgets.rst`).
+- Engine views: the top's flow, its sign-off and its hand-off all time the
+  engines by the engine's hand-off views, written one corner a session from
+  sign-off's extraction of the routed engine. Release 1.0 signed the top off
+  with views from placement estimates.
+- Global route: the read-data registers are stitched into the scan chains at
+  their bank pins, which cleared the overflow at the banks' spine-side
+  corners. 3 edges remain, elsewhere (below).
+- Slice setup slack is +0.771 ns, against +1.164 ns in release 1.0, on a path
+  inside the result merger. Every other target holds its margin.
+- The project's own pending row is named `global_route_overflow`.
+
+Release 1.0 is commit `b3a9f20`. Its files are kept in the history, so
+`make signoff` at that commit rebuilds it; that has not been rerun since
+`signoff_3`.
 
 ## Open items and known weaknesses
 
 Nothing is open in sign-off. `signoff/pending` holds one row of the
 project's own, the global route overflow below. Still open or noticed:
 
-- Global route ends with 3 gcell edges one track over the reserve, at the
-  spine-side corners of banks 6, 7 and 3, down from 74 (`runs/slice_route.rst`).
-  Detailed routing leaves no violation.
-- The merge writes a cell that several GDS files contain once with all their
-  contents: an SRAM subcell three times and the slice's standard cells twice,
-  identical copies (`runs/slice_drc_grid.rst`).
-- At the slice's output ports, sign-off's top-alone timing reads about
-  0.25 ns more slack than flat timing, in setup and hold; flat timing is the
-  lower figure and passes. Not traced further (`runs/flat_timing.rst`).
-- The engine's constraints assume 20 fF on its outputs, while `req_valid`
-  drives 195 fF in the slice; flat timing covers it.
+- Global route ends with 3 gcell edges one track over the reserve, each with
+  free tracks: two in the spine centre, where the 8:1 return select and the
+  crossbar's request fan-out fill the vertical tracks and the grid's via
+  stacks take about 6% of them, and one just below the spine-side pin corner
+  of bank 6. Three attempts moved or cleared edges without reaching zero
+  (`runs/slice_route.rst`). Detailed routing leaves no violation.
+- At the slice's output ports, sign-off's top-alone timing reads more slack
+  than flat timing: `res_data[56]` holds by +0.227 ns top alone and by
+  +0.082 ns flat at the fast corner. Flat timing is the lower figure and
+  passes. Not traced further (`runs/flat_timing.rst`).
 - The slice's equivalence proof holds `test_mode` at 0, so the test-mode
   paths (reset bypass, clock gates' test enable) rest on simulation and
   timing (`runs/equivalence.rst`).
