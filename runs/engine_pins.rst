@@ -69,3 +69,36 @@ A tighter model was not possible: with an ideal input edge, a ``buf_2``
 driving the few femtofarads behind an unread or buffered engine pin gives
 0.02 to 0.05 ns, which no real edge meets, and the sign-off command accepts
 only a driving cell, named as in the port budgets, at a block's inputs.
+
+After the fix
+-------------
+
+In ``signoff_4`` (``make signoff`` at ``d13e0ea``) the check passes at both
+corners, on the signed-off netlists and sign-off's own parasitics of both
+levels:
+
+::
+
+   engine pin check: slow, 1260 pins of 4 placements, worst input margin +0.0287 ns at u_engine2/disp_data[31],
+     worst output margin +72.09 fF at u_engine3/disp_credit, 0 over
+   engine pin check: fast, 1260 pins of 4 placements, worst input margin +0.0289 ns at u_engine2/disp_data[31],
+     worst output margin +71.29 fF at u_engine3/disp_credit, 0 over
+
+=================== ======== ======================== ======================== ========================
+Pins, slow corner   Release  Worst margin             Largest figure           Pins over
+=================== ======== ======================== ======================== ========================
+inputs              1.0      -1.090 ns                1.220 ns                 639 of 660
+inputs              1.0.1    +0.029 ns                0.282 ns                 0 of 660
+outputs             1.0      -142.5 fF                162.5 fF                 580 of 600
+outputs             1.0.1    +72.1 fF                 177.9 fF                 0 of 600
+=================== ======== ======================== ======================== ========================
+
+The smallest input margins are at pins with almost no load inside the engine
+(``disp_data[31]`` is one of the unread bits), where both edges are short:
+0.079 ns from the top's ``buf_4`` against 0.107 ns in the model. The largest
+output load is ``disp_credit`` of engine 3 at 178 fF, whose register in the
+dispatcher sits in the spine. The engine itself met its constraints with them,
+at +1.338 ns of setup and +0.081 ns of hold.
+
+Not checked: the pins in ``shift``. The check reads ``func``, and the
+drivers, loads and nets are the same in both modes.
