@@ -87,17 +87,73 @@ functional inputs and outputs               all     0 / 5.5 ns    0 / 5.5 ns
 
 The minimum delay of every port is 0. The engine's port registers must then
 hold against data that changes at the mean clock arrival, and the top gives at
-least its register's clock to output and wire on top of that. Every input,
-the clock too, is driven by ``sg13g2_buf_2``. Each output
-drives 20 fF, a top register's input behind the buffer that the top puts near
-the pin.
+least its register's clock to output and wire on top of that.
+
+Drivers and loads
+-----------------
+
+The engine is closed for the worst pin that the top can give it. Every input,
+the clock too, is driven by ``sg13g2_buf_2`` whose own input has the library's
+slowest transition, 2.5074 ns, and every output drives 0.25 pF. The top puts
+an ``sg13g2_buf_4`` beside each of the 648 engine input pins that switch (all
+inputs but ``clk`` and ``engine_id``), on a net of its own. That buffer is
+faster than the constraints' one at any load, so its transition at the pin
+stays below theirs. ``clk`` comes from the top's tree and ``engine_id`` from
+tie cells. Behind each output lie the top's own wire and registers, with no
+buffer of the top at the pin, and 0.25 pF covers the largest such load of the
+four placements with room to spare.
+
+``make engine-pin-check`` (``scripts/check_engine_pins.tcl``) holds the
+routed slice to this, and ``make signoff`` runs it. It measures every pin of
+the four engines, 1,260 in all, with the slice's extracted parasitics at the
+slow and the fast corner: the transition that arrives at each input and the
+load on each output. It compares each with the engine's figure for the same
+pin, which is the transition of the constraints' driver into the engine's own
+load, or 250 fF, and fails on any pin over.
+
+The table gives the largest figure of each group in the four placements of
+``signoff_4`` at the slow corner, with the engine's figure for that pin and
+the margin. Input figures are transitions and output figures are loads.
+
+============================ === ======================= ================= =============== ======== ===========
+Ports                        Dir Constraints assume      Top puts at the   Largest         Engine   Margin
+                                                         pin               figure          figure
+============================ === ======================= ================= =============== ======== ===========
+runs from the dispatcher     in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.267 ns (1)    0.394 ns +0.126 ns
+run credits                  out 0.25 pF                 wire, registers   177.9 fF (3)    250 fF   +72.1 fF
+insertion control            in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.187 ns (0)    0.266 ns +0.078 ns
+``close_done``, ``idle``     out 0.25 pF                 wire, registers   166.8 fF (3)    250 fF   +83.2 fF
+``req_ready``                in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.124 ns (1)    0.221 ns +0.097 ns
+bank requests                out 0.25 pF                 wire, registers   130.3 fF (3)    250 fF   +119.7 fF
+bank returns                 in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.282 ns (0)    0.429 ns +0.147 ns
+``out_credit``               in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.140 ns (1)    0.226 ns +0.086 ns
+results                      out 0.25 pF                 wire, registers   102.2 fF (1)    250 fF   +147.9 fF
+``rst_n``                    in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.054 ns (2)    0.129 ns +0.075 ns
+``scan_en``, ``test_mode``   in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.015 ns (2)    0.281 ns +0.266 ns
+``scan_in``                  in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.163 ns (0)    0.226 ns +0.064 ns
+``scan_out``                 out 0.25 pF                 wire, registers   20.0 fF (2)     250 fF   +230.0 fF
+``clk``                      in  ``sg13g2_buf_2``        top's clock tree  0.059 ns (2)    0.131 ns +0.072 ns
+``engine_id``                in  ``sg13g2_buf_2``        tie cells         0.004 ns (1)    0.189 ns +0.185 ns
+============================ === ======================= ================= =============== ======== ===========
+
+The engine is given in parentheses. The smallest margins are not always at
+the largest figure, because the engine's own load, and so its figure, differs
+from pin to pin. The smallest input margin is +0.029 ns at ``disp_data[31]``
+of engine 2 (0.079 against 0.107 ns), and the smallest output margin is
++72.1 fF at ``disp_credit`` of engine 3. At the fast corner the same two pins
+keep +0.029 ns and +71.3 fF. No pin is over at either corner:
+
+::
+
+   engine pin check: slow, 1260 pins of 4 placements, worst input margin +0.0287 ns at u_engine2/disp_data[31], worst output margin +72.09 fF at u_engine3/disp_credit, 0 over
+   engine pin check: fast, 1260 pins of 4 placements, worst input margin +0.0289 ns at u_engine2/disp_data[31], worst output margin +71.29 fF at u_engine3/disp_credit, 0 over
 
 Flat slack against the budgets
 ------------------------------
 
 The budgets were checked on the signed-off layouts, the routed slice of
-``slice_route_6`` with its four routed engines of ``engine_final_3``, by flat
-timing (run ``flat_timing_3`` in ``make signoff`` at ``aa73c5a``, see *Flat
+``slice_route_7`` with its four routed engines of ``engine_final_4``, by flat
+timing (run ``flat_timing_4`` in ``make signoff`` at ``d13e0ea``, see *Flat
 timing of the routed slice*). For each group of engine ports and each
 direction, the run takes the top's share of every port path and compares it
 with the maximum delay that the engine constraints give the port. The share
@@ -113,18 +169,18 @@ four engines, mirrored ones included, and names that engine.
 ============================ === ======= =========== ======== ====== ===================
 Ports                        Dir Budget  Top's share Spare    Engine Port
 ============================ === ======= =========== ======== ====== ===================
-runs from the dispatcher     in  5.5 ns  3.827 ns    1.673 ns 3      ``disp_data[38]``
-run credits                  out 5.5 ns  3.533 ns    1.967 ns 1      ``disp_credit``
-insertion control            in  5.5 ns  3.219 ns    2.281 ns 3      ``close_req``
-``close_done``, ``idle``     out 5.5 ns  3.887 ns    1.613 ns 3      ``idle``
-``req_ready``                in  5.5 ns  1.462 ns    4.038 ns 2      ``req_ready``
-bank requests                out 5.5 ns  4.701 ns    0.799 ns 2      ``req_valid``
-bank returns                 in  5.5 ns  3.063 ns    2.437 ns 2      ``rsp_data[34]``
-``out_credit``               in  5.5 ns  1.058 ns    4.442 ns 1      ``out_credit``
-results                      out 5.5 ns  2.402 ns    3.098 ns 3      ``out_valid``
-``rst_n``                    in  4.0 ns  1.627 ns    2.373 ns 2      ``rst_n``
-``scan_in``                  in  5.5 ns  4.577 ns    0.923 ns 1      ``scan_in[2]``
-``scan_out``                 out 5.5 ns  0.552 ns    4.948 ns 0      ``scan_out[3]``
+runs from the dispatcher     in  5.5 ns  3.075 ns    2.425 ns 2      ``disp_data[41]``
+run credits                  out 5.5 ns  3.094 ns    2.406 ns 2      ``disp_credit``
+insertion control            in  5.5 ns  3.555 ns    1.945 ns 2      ``close_req``
+``close_done``, ``idle``     out 5.5 ns  5.096 ns    0.404 ns 1      ``idle``
+``req_ready``                in  5.5 ns  1.029 ns    4.471 ns 1      ``req_ready``
+bank requests                out 5.5 ns  4.563 ns    0.937 ns 1      ``req_valid``
+bank returns                 in  5.5 ns  1.905 ns    3.595 ns 1      ``rsp_data[10]``
+``out_credit``               in  5.5 ns  0.979 ns    4.521 ns 1      ``out_credit``
+results                      out 5.5 ns  2.940 ns    2.560 ns 1      ``out_valid``
+``rst_n``                    in  4.0 ns  3.276 ns    0.724 ns 1      ``rst_n``
+``scan_in``                  in  5.5 ns  4.651 ns    0.849 ns 0      ``scan_in[2]``
+``scan_out``                 out 5.5 ns  0.597 ns    4.903 ns 0      ``scan_out[2]``
 ============================ === ======= =========== ======== ====== ===================
 
 The second gives the flat slack of the worst path across the edge of any of
@@ -134,51 +190,48 @@ engine in parentheses. Engines 0 to 3 are placed MX, R180, R0 and MY.
 ============================ === ============= ============= ============= =============
 Ports                        Dir Setup, slow   Setup, fast   Hold, slow    Hold, fast
 ============================ === ============= ============= ============= =============
-runs from the dispatcher     in  +3.522 (3)    +6.673 (3)    +1.027 (0)    +0.326 (0)
-run credits                  out +3.117 (3)    +6.289 (3)    +1.459 (0)    +0.547 (0)
-insertion control            in  +4.028 (3)    +6.744 (3)    +1.507 (2)    +0.488 (0)
-``close_done``, ``idle``     out +2.872 (3)    +6.230 (3)    +1.166 (0)    +0.435 (0)
-``req_ready``                in  +5.823 (2)    +7.410 (2)    +0.945 (3)    +0.281 (3)
-bank requests                out +2.193 (2)    +5.930 (2)    +0.831 (1)    +0.320 (1)
-bank returns                 in  +4.295 (2)    +6.942 (2)    +0.955 (3)    +0.287 (0)
-``out_credit``               in  +6.297 (1)    +7.576 (1)    +0.894 (3)    +0.247 (3)
-results                      out +4.692 (3)    +6.921 (3)    +0.577 (1)    +0.226 (3)
-``rst_n``                    in  +3.754 (0)    +6.515 (0)    +2.018 (1)    +0.693 (2)
-``scan_in``                  in  +2.497 (1)    +4.839 (1)    +0.742 (2)    +0.208 (2)
-``scan_out``                 out +6.333 (2)    +7.501 (2)    +0.709 (1)    +0.284 (3)
+runs from the dispatcher     in  +4.427 (2)    +6.978 (2)    +1.096 (2)    +0.327 (0)
+run credits                  out +3.852 (3)    +6.450 (3)    +0.983 (0)    +0.394 (0)
+insertion control            in  +3.946 (2)    +6.786 (2)    +1.429 (0)    +0.415 (0)
+``close_done``, ``idle``     out +2.124 (1)    +5.927 (1)    +0.844 (0)    +0.394 (0)
+``req_ready``                in  +6.551 (1)    +7.647 (1)    +0.620 (0)    +0.182 (0)
+bank requests                out +2.404 (1)    +5.969 (1)    +0.757 (0)    +0.292 (0)
+bank returns                 in  +5.609 (1)    +7.317 (1)    +0.875 (0)    +0.256 (0)
+``out_credit``               in  +6.547 (1)    +7.642 (0)    +0.781 (2)    +0.233 (2)
+results                      out +4.264 (1)    +6.769 (1)    +0.590 (2)    +0.247 (2)
+``rst_n``                    in  +2.283 (1)    +5.897 (1)    +3.096 (0)    +1.142 (2)
+``scan_in``                  in  +2.768 (1)    +4.897 (1)    +0.678 (3)    +0.178 (2)
+``scan_out``                 out +6.725 (0)    +7.605 (3)    +0.629 (2)    +0.279 (1)
 ============================ === ============= ============= ============= =============
 
 All figures are in ns. The reset's setup and hold are its recovery and
 removal checks. Every share fits its budget, in both modes and at both
 corners. At the fast corner every share is smaller (the bank requests take
-1.796 ns). In ``shift`` the functional ports keep the same shares, and the
-scan ports have 15 ns, of which the scan inputs use 12.452 ns (engine 1) and
-the scan outputs 0.552 ns. The reset is not clocked in ``shift``, where the top
+1.790 ns). In ``shift`` the functional ports keep the same shares, and the
+scan ports have 15 ns, of which the scan inputs use 12.526 ns (engine 0) and
+the scan outputs 0.597 ns. The reset is not clocked in ``shift``, where the top
 bounds it by a maximum delay instead, and its flat setup there is
-+15.766 ns. The hold figures in ``shift`` are those of ``func``, except for
-the reset, which has none there.
++15.206 ns. The hold figures in ``shift`` are those of ``func`` within a
+picosecond, except for the reset, which has none there.
 
-The bank requests come closest. ``req_valid`` leaves each engine through a
-port buffer (``sg13g2_buf_1``) that the engine constraints load with 20 fF.
-In the slice it drives 66 fF in engine 2, where it feeds a single buffer of
-the top that fans the net out to the request queue, and 195 fF in engine 0,
-where it drives eight loads of the top itself. The buffer counts to the
-engine's side, as in the budget, so its larger load shows only in the flat
-slack. Engine 2 keeps the least, 0.799 ns, since its path then runs through a
-long chain of small buffers and inverters to the queue. The scan inputs in ``func`` come next, with 0.923 ns to spare. They
-carry the top's own 2.125 ns of input delay (a quarter of the period) and the
-wire from the south edge to engine 1 in the north-east. The runs into engine 3
-follow at 3.827 ns, over a wire of the top that small inverters drive
-(``sg13g2_inv_2`` drives 257 fF on the way to ``disp_data[38]``).
+The insertion control outputs come closest. The top's share of ``idle`` from
+engine 1 is 5.096 ns, on its way to the dispatcher's tag register, and leaves
+0.404 ns of the budget. The reset follows with 0.724 ns of its 4.0 ns, then
+the scan inputs in ``func`` with 0.849 ns and the bank requests with
+0.937 ns. Both the ``idle`` and the reset share grew against the release 1.0
+layout (see *Flat timing of the routed slice*), and the cause was not traced.
+Both still fit their budgets, and flat setup on those paths keeps +2.124 and
++2.283 ns.
 
-The scan outputs use only 0.552 ns, because the top's scan segments follow
-the engine chains. Each engine's ``scan_out`` feeds the scan input of a top
-register (a merger queue entry on the worst path) and not one of the slice's
-``scan_out`` pins.
+The scan inputs carry the top's own 2.125 ns of input delay (a quarter of the
+period) and the wire from the south edge to the engine. The scan outputs use
+only 0.597 ns, because the top's scan segments follow the engine chains. Each
+engine's ``scan_out`` feeds the scan input of a top register and not one of
+the slice's ``scan_out`` pins.
 
 The minimum delays of 0 ns are not split. With clock reconvergence credit on
 both sides of the edge, the split would move by up to about 0.2 ns. Flat hold
-covers those paths. Its smallest margin across an edge is +0.208 ns at the
-fast corner, from the slice's ``scan_in[11]`` pin into engine 2, and +0.226 ns
-between registers of both levels (result data of engine 3 into a merger
-queue entry).
+covers those paths. Its smallest margin across an edge is +0.178 ns at the
+fast corner, from the slice's ``scan_in[10]`` pin into engine 2, and +0.182 ns
+between registers of both levels (the crossbar's ready register for engine 0
+into the engine's ``req_ready`` copy).

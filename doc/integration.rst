@@ -73,7 +73,7 @@ supply (``VDDARRAY``) is joined to ``VDD`` inside. The supply pins are the
 horizontal TopMetal2 stripes of the slice's grid, 2.2 um wide, which run across
 the whole width and reach both the west and the east edge. ``VDD`` and ``VSS``
 take turns 37.8 um apart, each at a pitch of 75.6 um. In the layout of run
-``signoff_3`` (commit ``aa73c5a``) their centres lie at these heights above the
+``signoff_4`` (commit ``d13e0ea``) their centres lie at these heights above the
 south edge:
 
 ======== ======= ================ ================
@@ -125,17 +125,17 @@ times 0.95 and 1.05, and the corner is picked by ``SIGNOFF_CORNER``.
 ======================================== ========= ========= ========= ======================================
 Mean clock arrival at the registers      Slow      Typical   Fast      Run
 ======================================== ========= ========= ========= ======================================
-Slice, from its ``clk`` pin              3.167 ns  2.019 ns  1.391 ns  ``signoff_3``, commit ``aa73c5a``
-Engine, from its own ``clk`` pin         1.949 ns  1.235 ns  0.843 ns  ``signoff_3``, commit ``aa73c5a``
-Slice, from its ``clk`` pin              3.165 ns            1.390 ns  ``make handoff`` on ``aa73c5a``
-Engine, from its own ``clk`` pin         1.948 ns            0.843 ns  ``make handoff`` on ``aa73c5a``
+Slice, from its ``clk`` pin              2.954 ns  1.883 ns  1.299 ns  ``signoff_4``, commit ``d13e0ea``
+Engine, from its own ``clk`` pin         1.968 ns  1.259 ns  0.863 ns  ``signoff_4``, commit ``d13e0ea``
+Slice, from its ``clk`` pin              2.953 ns            1.298 ns  ``make handoff`` on ``d13e0ea``
+Engine, from its own ``clk`` pin         1.968 ns            0.862 ns  ``make handoff`` on ``d13e0ea``
 ======================================== ========= ========= ========= ======================================
 
-Both runs time the same layout, the one that ``signoff_3`` signed off. The
-hand-off views carry their own figures, which differ from sign-off's by a few
-picoseconds, in the latency of ``clk_outside``. The port registers of the
-slice lie within 0.065 ns of the mean at the slow corner, and the clock skew
-is 0.277 ns (``signoff_3``).
+Both runs time the same layout, the one that ``signoff_4`` signed off. The
+hand-off views carry their own figures, which differ from sign-off's by a
+picosecond at most, in the latency of ``clk_outside``. The port registers of
+the slice lie within 0.111 ns of the mean at the slow corner, and the clock
+skew is 0.365 ns (``signoff_4``).
 
 Port timing
 -----------
@@ -164,8 +164,8 @@ depend on ``run_valid`` in the same cycle. ``res_ready`` drives the clock gate
 enables of the result skid buffer. The scan ports get a quarter of the period
 in each mode, the tester's timing in ``shift``.
 
-The slack of each port group in the layout of ``signoff_3`` (commit
-``aa73c5a``) is below, from sign-off's own timing with extracted parasitics.
+The slack of each port group in the layout of ``signoff_4`` (commit
+``d13e0ea``) is below, from sign-off's own timing with extracted parasitics.
 Setup is taken at the slow corner and hold at the fast corner, where each is
 smallest. Every path of a group ends or starts at the port, so its slack is
 what the slice leaves of the budget.
@@ -173,22 +173,22 @@ what the slice leaves of the budget.
 ============================ ========= =========== =========== ==========================================
 Ports                        Mode      Setup, slow Hold, fast  Worst setup path
 ============================ ========= =========== =========== ==========================================
-``run_valid``, ``run_data``  ``func``  +1.227 ns   +0.199 ns   ``run_data[15]`` to its capture register
-``run_ready``                ``func``  +1.511 ns   +0.311 ns   from the ready register in the dispatcher
-``res_valid``, ``res_data``  ``func``  +1.644 ns   +0.299 ns   from ``res_data[63]`` in the merger
-``res_ready``                ``func``  +1.164 ns               to the enable of the output clock gate
-``scan_in``                  ``shift`` +26.052 ns  +0.093 ns   ``scan_in[6]`` to ``u_engine1``
-``scan_out``                 ``shift`` +27.620 ns  +0.250 ns   from a request queue entry of the crossbar
-``scan_in``                  ``func``  +2.427 ns   +0.093 ns   ``scan_in[6]`` to ``u_engine1``
-``scan_out``                 ``func``  +3.995 ns   +0.250 ns   from a request queue entry of the crossbar
-``rst_n``                    ``func``  +2.836 ns               to the first stage of the synchronizer
-``rst_n``                    ``shift`` +17.253 ns              to a register of a result queue
+``run_valid``, ``run_data``  ``func``  +1.282 ns   +0.118 ns   ``run_data[36]`` to its capture register
+``run_ready``                ``func``  +1.381 ns   +0.333 ns   from the ready register in the dispatcher
+``res_valid``, ``res_data``  ``func``  +2.663 ns   +0.227 ns   from ``res_data[21]`` in the merger
+``res_ready``                ``func``  +2.719 ns   +0.113 ns   to the enable of the output clock gate
+``scan_in``                  ``shift`` +26.409 ns  +0.082 ns   ``scan_in[4]`` to ``u_engine1``
+``scan_out``                 ``shift`` +27.191 ns  +0.271 ns   from a queue head register of the crossbar
+``scan_in``                  ``func``  +2.784 ns   +0.082 ns   ``scan_in[4]`` to ``u_engine1``
+``scan_out``                 ``func``  +3.566 ns   +0.271 ns   from a queue head register of the crossbar
+``rst_n``                    ``func``  +2.705 ns               to the first stage of the synchronizer
+``rst_n``                    ``shift`` +16.603 ns              to a register of the run capture
 ============================ ========= =========== =========== ==========================================
 
-The run input and ``res_ready`` have the least to spare. The hold of
-``res_ready`` is not listed, because sign-off's report keeps only the worst
-path at each endpoint, and at every endpoint of ``res_ready`` that is a path
-from a register. The reset has no hold check.
+The run input and ``run_ready`` have the least setup to spare, and the scan
+inputs the least hold (``scan_in[18]`` into a merger queue register). The
+hold of ``res_ready`` is that of its path to the skid buffer's valid register.
+The reset has no hold check.
 
 ``rst_n`` is not timed against the clock. It has a maximum delay from the pin,
 with no clock latency and no hold check: in ``func`` to the two stages of the
@@ -299,7 +299,8 @@ committed.
 ================ ===============================================================
 View             Content
 ================ ===============================================================
-GDS              Full layout, engines and SRAMs merged
+GDS              Full layout, engines and SRAMs merged, every cell drawn once and
+                 as in the kit's or the engine's own GDS (``make gds-check``)
 LEF              Outline, pins and obstructions for the chip's placement and routing
 Liberty          Timing model of the ports, at the slow, typical and fast corners
 Netlist          Verilog of the routed slice, with and without supply connections

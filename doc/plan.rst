@@ -561,9 +561,13 @@ estimate. The top's own logic comes to about 18,600 cells, 4,600 over, so the
 slice comes to about 79,000. The table gives each unit of the top synthesized
 alone at the slow corner, with the flow's synthesis settings and the 8.5 ns
 clock but no port budgets, at commit ``aa73c5a`` (the RTL frozen at
-``edc0db8``). The round-robin arbiter (26 cells alone) and the queue (988 cells
-alone) are counted in the units that use them, and the bank wrappers without
-their macros.
+``edc0db8``). Neither the RTL nor the synthesis settings have changed since,
+and ``make signoff`` does not synthesize the units alone. Its synthesis of the
+whole top in run ``signoff_4`` (commit ``d13e0ea``), with the engines as their
+routed timing views, gave 18,593 cells and the same 5,628 flip-flops. The
+round-robin arbiter (26 cells alone) and the queue (988 cells alone) are
+counted in the units that use them, and the bank wrappers without their
+macros.
 
 ================================== ======= ========== ===========
 Unit                               Cells   Flip-flops Area (um2)

@@ -11,7 +11,122 @@ constraints in the session's mode with 5% OCV, and propagates the clocks. The
 engine's internal paths are then timed by the top's clock. The four sessions
 take about 30 s together on 4 threads.
 
-The run that the documents cite is ``flat_timing_3``. It ran inside
+The documents cite ``flat_timing_4``.
+
+flat_timing_4
+-------------
+
+``flat_timing_4`` ran inside ``make signoff`` at ``d13e0ea`` (run
+``signoff_4``, from a clean build with a clean work tree), after both levels
+had given SIGNOFF PASS, and read the netlist and parasitics that those two
+sign-off runs had written. The scripts are unchanged. The engine constraints
+now load every output with 0.25 pF and drive every input by ``sg13g2_buf_2``
+fed at 2.5074 ns, the top puts an ``sg13g2_buf_4`` beside each of the 648
+switching engine inputs, the top is built against the engine's timing views
+from its routed parasitics, and the top's scan stitch orders the read-data
+registers at their bank pins. The RTL is still that of ``edc0db8``.
+
+========= ================================= ====================== ==================== ==================== ==================== ====================
+Level     Layout                            Sign-off run           Netlist, sha256      SPEF slow, sha256    SPEF fast, sha256    DEF, sha256
+========= ================================= ====================== ==================== ==================== ==================== ====================
+Top       ``slice_route_7``                 ``slice_signoff_4``,   ``e1894fa77dda...``  ``bcbbfb79c571...``  ``160f6990c048...``  ``d01ea62af3de...``
+                                            PASS
+Engine    ``engine_final_4``                ``engine_signoff_4``,  ``4612be8740b1...``  ``2bd0e5af7dc4...``  ``27714a72eb5e...``  ``7aa5bcd3a818...``
+                                            PASS
+========= ================================= ====================== ==================== ==================== ==================== ====================
+
+The first three checksums of each row are those of ``build/flat/inputs.sha256``,
+and the DEF checksums those of ``eco/6_final.def`` as each sign-off report
+lists them.
+
+=========== ========== ===================================================== ========== =========================================================
+Mode,       Setup      Worst setup path                                      Hold       Worst hold path
+corner
+=========== ========== ===================================================== ========== =========================================================
+func, slow  +0.770 ns  merger queue 2 head to ``merge_data[58]``              +0.183 ns  ``bank_wdata[43]`` to ``A_DIN[43]`` of bank 0
+func, fast  +2.069 ns  ``run_data[36]`` to ``capture_word[34]``              +0.082 ns  ``res_data[56]`` from its register to the pin
+shift, slow +15.206 ns ``rst_n`` to a reset pin in ``u_engine1``             +0.297 ns  ``run_data[19]`` to ``capture_word[19]``
+shift, fast +18.014 ns ``rst_n`` to a reset pin in ``u_engine3``             +0.082 ns  the same as in ``func``
+=========== ========== ===================================================== ========== =========================================================
+
+No endpoint fails in any session. The worst setup is now inside the merger,
+and the smallest hold is at the result output ``res_data[56]``.
+
+::
+
+   func   slow  setup      0.770         0     0.000  u_merge.g_queue[2].u_queue.head_data[62]$_DFF_PP0_/Q -> u_merge.merge_data[58]$_DFF_PP0_/D
+   func   fast  hold       0.082         0     0.000  u_merge.res_data[56]$_DFF_PP0_/Q -> res_data[56]
+   func   slow  insertion_control  output        5.5     5.096     0.404 u_engine1  idle
+   2     slow  max      0.899 u_bank5.u_sram   u_engine1  u_xbar.head_valid[1]$_DFFE_PP0P_/Q -> u_xbar.bank_wdata[330]$_DFF_PP0_/D
+   flat timing: PASS
+
+The worst path across each engine's edge in ``func``, whichever port group it
+takes, is below. The reset's figures are its recovery and removal checks.
+
+====== ======= =========== =========== =========== =========== ============================================================
+Engine Place   Setup, slow Setup, fast Hold, slow  Hold, fast  Worst setup path (slow) and worst hold path (fast)
+====== ======= =========== =========== =========== =========== ============================================================
+0      MX      +2.439 ns   +4.915 ns   +0.620 ns   +0.182 ns   synchronized reset into the engine, ``req_ready`` from
+                                                               the crossbar
+1      R180    +2.124 ns   +4.897 ns   +0.687 ns   +0.245 ns   ``idle`` into the dispatcher's tag register,
+                                                               ``req_ready`` from the crossbar
+2      R0      +2.457 ns   +5.382 ns   +0.590 ns   +0.178 ns   synchronized reset into the engine, ``scan_in[10]`` into
+                                                               a write queue entry
+3      MY      +2.339 ns   +5.378 ns   +0.651 ns   +0.182 ns   synchronized reset into the engine, ``scan_in[15]`` into
+                                                               a write queue entry
+====== ======= =========== =========== =========== =========== ============================================================
+
+Every group keeps the top's share within its budget (*Port budgets*, section
+Flat slack against the budgets). The tightest is ``idle`` of engine 1, with
+0.404 ns of 5.5 ns to spare, and the reset follows with 0.724 ns of 4.0 ns.
+Both shares grew against ``flat_timing_3`` (3.887 and 1.627 ns), and the cause
+was not traced in this run. The bank read stages meet setup with 0.899 ns or
+more (stage 2, bank 5, engine 1), which is 0.70 ns less than before
+(*Floorplan note on the bank read*).
+
+Against the top's own sign-off, which now times the engines by their views
+from routed parasitics:
+
+=========================== ============= ============= ==========================================
+Figure                      Top alone     Flat          Path
+=========================== ============= ============= ==========================================
+Setup, func, slow           +0.771 ns     +0.770 ns     merger queue 2 head to ``merge_data[58]``
+Setup, func, fast           +2.118 ns     +2.069 ns     ``run_data[36]``
+Hold, func, slow            +0.183 ns     +0.183 ns     ``A_DIN[43]`` of bank 0
+Hold, func, fast            +0.082 ns     +0.082 ns     alone ``scan_in[18]``, flat ``res_data[56]``
+Setup, shift, slow          +16.603 ns    +15.206 ns    ``rst_n``, worst reset path of each
+Setup, shift, fast          +18.596 ns    +18.014 ns    ``rst_n``, worst reset path of each
+=========================== ============= ============= ==========================================
+
+The flat mean clock arrival of the engine registers is now 0.014 to 0.034 ns
+later than the top's at the slow corner (3.114 to 3.134 against 3.100 ns),
+and 0.054 to 0.087 ns later at the fast corner. The output ports still read
+lower flat than alone (``res_data[56]`` has +0.227 ns of hold alone), for the
+reason given for ``flat_timing_3`` below.
+
+=========================================== ================== ==================
+Figure                                      ``flat_timing_3``  ``flat_timing_4``
+=========================================== ================== ==================
+Setup, func, slow                           +1.214 ns          +0.770 ns
+Setup, func, fast                           +2.085 ns          +2.069 ns
+Hold, func, slow                            +0.175 ns          +0.183 ns
+Hold, func, fast                            +0.074 ns          +0.082 ns
+Setup, shift, slow                          +15.766 ns         +15.206 ns
+Hold, shift, fast                           +0.098 ns          +0.082 ns
+Worst setup across an engine edge, slow     +2.193 ns          +2.124 ns
+Worst hold across an engine edge, fast      +0.208 ns          +0.178 ns
+Tightest bank read stage, slow              +1.596 ns (2)      +0.899 ns (2)
+Least spare of a budget, slow               +0.799 ns          +0.404 ns
+=========================================== ================== ==================
+
+The typical corner was again not timed flat. The load on the engine outputs
+is now held to the engine constraints by the engine pin check, which passed at
+both corners. The rest of *Not checked* below holds for this run as well.
+
+flat_timing_3
+-------------
+
+``flat_timing_3`` ran inside
 ``make signoff`` at ``aa73c5a`` (run ``signoff_3``, from a clean build), right
 after both levels had given SIGNOFF PASS, and read the netlist and parasitics
 that those two sign-off runs had written. The scripts are those of ``729cc71``
@@ -35,7 +150,7 @@ The netlist and parasitic checksums are those that the run wrote to
 DEF it read. No loaded net of either level lacked parasitics.
 
 Results
--------
+~~~~~~~
 
 =========== ========== ===================================================== ========== =========================================================
 Mode,       Setup      Worst setup path                                      Hold       Worst hold path
@@ -61,7 +176,7 @@ bank clock and the hold repair were meant for.
    flat timing: PASS
 
 Across the engine edges
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Every engine port sits on the edge that faces the spine, so each placement has
 one edge to cross. The table gives the worst path across each engine's edge in
@@ -97,7 +212,7 @@ setup with 1.59 ns or more, at every bank and for every engine (*Floorplan
 note on the bank read*).
 
 Against the top's own sign-off
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off times the top with the engines as their timing views. The figures of
 ``slice_signoff_3`` come from its report and timing reports. Inside the top the
@@ -147,7 +262,7 @@ nearest of those paths has +17.332 ns), and flat follows it to the engine's
 recovery checks.
 
 Before and after
-----------------
+~~~~~~~~~~~~~~~~
 
 ``flat_timing_2`` timed ``slice_route_2`` (DEF ``f42c241a0045...``) with the
 same engine and the same scripts. ``flat_timing_1`` timed ``slice_route_1``

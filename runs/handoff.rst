@@ -1,5 +1,83 @@
-Hand-off views of signoff_3
-===========================
+Hand-off views
+==============
+
+The views that the documents cite are those of ``signoff_4``. The record of
+``signoff_3`` follows.
+
+signoff_4
+---------
+
+``make handoff HANDOFF_RUN=signoff_4`` built the views of both levels from
+the ECO variant of ``signoff_4`` (commit ``d13e0ea``) and read every view back,
+in 1.6 minutes. The views are made as for ``signoff_3``, below. The engine's
+views were first written inside ``make signoff`` itself, since the top's flow
+and sign-off now time the engines by them, and its slow and fast SPEF are
+copies of ``engine_signoff_4``'s extraction. The first 16 digits of each
+manifest entry:
+
+::
+
+   rld_engine.gds                     0d507b3e09c89f76
+   rld_engine.lef                     aac4fbd5e1d15b41
+   rld_engine.v                       4ec97af1f752bfce
+   rld_engine_fast.lib                eb09c2313bccd5cc
+   rld_engine_fast.spef               27714a72eb5ec8a5
+   rld_engine_func.sdc                17440da5f1aee583
+   rld_engine_pg.v                    6688c9570cfb7be5
+   rld_engine_shift.sdc               dd1748814c07c533
+   rld_engine_slow.lib                f6fb15ff1de9e9b6
+   rld_engine_slow.spef               2bd0e5af7dc45848
+   rld_engine_typ.lib                 22c88da86dd4915f
+   build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.odb e9ec2b734e340a35
+   build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.def 7aa5bcd3a818c3b0
+   build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.gds 0d507b3e09c89f76
+   build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.v 2d9b09ec695be009
+   build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.sdc 262103d3f41bcd2a
+
+   rld_slice.gds                      130633928ba16a51
+   rld_slice.lef                      fbfbe4920228ee0d
+   rld_slice.v                        d36ff5061e7599d9
+   rld_slice_fast.lib                 afaebd7fd9935f20
+   rld_slice_fast.spef                160f6990c0480553
+   rld_slice_func.sdc                 322b9d0198afd889
+   rld_slice_pg.v                     03f07a59d07050db
+   rld_slice_shift.sdc                04debdfe4612f0c2
+   rld_slice_slow.lib                 9c3d787d83fbf931
+   rld_slice_slow.spef                bcbbfb79c57145f4
+   rld_slice_typ.lib                  bd153cea50c6ce7c
+   build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.odb d3c77a568ab52a47
+   build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.def d01ea62af3de67c9
+   build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.gds 130633928ba16a51
+   build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.v 523f6cf00827df06
+   build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.sdc 38be4e2f95b83f87
+
+Both GDS are the files that the GDS cell check passed and that sign-off's DRC
+and LVS read. The merge now writes every cell once, so the slice's GDS has
+256 cells (339 before) and the engine's 222. Excerpts of
+``build/handoff/readback.txt``:
+
+::
+
+   rld_slice func slow: rld_engine: 4 instances, 4 linked to its timing view, 315 signal pins in its abstract
+   rld_slice func slow: outputs: setup slack 1.084 ns, hold slack 0.362 ns
+   rld_slice shift fast: internal: setup slack 36.927 ns, hold slack 0.099 ns
+   rld_slice shift fast: inputs: setup slack 18.596 ns, hold slack 0.082 ns
+   rld_engine abstract: supply pin VDD (POWER): 57 on TopMetal1
+   rld_slice abstract: supply pin VDD (POWER): 111 on TopMetal2
+   rld_slice abstract: supply pin VSS (GROUND): 114 on TopMetal2
+   rld_slice abstract: wrapper at fast, ports at 0 ns from the clock pin: worst setup slack 7.283 ns, worst hold slack -0.116 ns
+   rld_slice gds: rld_slice.gds: top cell rld_slice, bbox (0.000, 0.000) to (2360.000, 2881.000) um, 256 cells, 40 layers, top places 8 RM_IHPSG13_1P_512x64_c2_bm_bist, 4 rld_engine
+   rld_slice gds: cell rld_engine has the shapes and children of rld_engine.gds
+
+The wrapper's -0.116 ns of hold at the fast corner has the same cause as
+before: its ports have no external delay. Against the handed-off SDC the
+slice's inputs keep +0.082 ns at the fast corner. The timing sessions report
+12 drivers without parasitics in the slice's SPEF and 36 in the engine's. The
+read-back does not name them, and they were not traced here. The bad-input
+checks of the target were not repeated for this run.
+
+signoff_3
+---------
 
 ``make handoff HANDOFF_RUN=signoff_3`` builds each level's views from the
 database that sign-off judged, the ECO variant of ``signoff_3``, into
@@ -63,7 +141,7 @@ The engine's GDS and DEF are the files of the engine's passing whole run, and
 the slice's GDS is the file of the slice's.
 
 Read back
----------
+~~~~~~~~~
 
 The engine's LEF and Liberty were read into a timing session of the slice's
 routed netlist with the handed-off SPEF and SDC, all four engines linked to

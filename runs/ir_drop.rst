@@ -7,6 +7,61 @@ gives each level 1.5% (*Ourinhos-RLD plan*, section Power), and each level's
 sign-off holds it to that. ``make ir-drop`` then adds the worst drop of both
 levels on each rail and holds the sum to 3%.
 
+The documents cite the figures of ``make signoff`` at ``d13e0ea`` (run
+``signoff_4``), given first below. Those of ``signoff_3`` follow as its record.
+
+signoff_4
+---------
+
+The engine's figures come from ``engine_signoff_4`` on the routed engine of
+``engine_final_4`` (DEF ``7aa5bcd3a818...``), and the top's from
+``slice_signoff_4`` on the routed top of ``slice_route_7`` (DEF
+``d01ea62af3de...``). Both levels signed off with PASS. The top's power check
+notes ``each rld_engine counts with the 16.98 mW of its own run``. The
+analyses, the corner and the scripts are as for ``signoff_3``.
+
+==== =================== =================== =================== ======
+Rail Engine              Top                 Sum                 Limit
+==== =================== =================== =================== ======
+VDD  0.0200% (0.240 mV)  0.0808% (0.97 mV)   0.101% (1.21 mV)    3%
+VSS  0.0224% (0.269 mV)  0.0979% (1.18 mV)   0.120% (1.45 mV)    3%
+==== =================== =================== =================== ======
+
+::
+
+   engine  drop/VDD  0.02 % (at most 1.5), 0.24 mV at _23160_ (533.17, 174.211)
+   engine  drop/VSS  0.022417 % (at most 1.5), 0.269 mV at clkbuf_leaf_209_clk (560.044, 775.277)
+   top     drop/VDD  0.080833 % (at most 1.5), 0.97 mV at clkbuf_leaf_122_clk (1262.86, 1333.85)
+   top     drop/VSS  0.097917 % (at most 1.5), 1.18 mV at rebuffer3365 (820.601, 1602.93)
+   VDD          0.0200       0.0808       0.1008        1.210          3.0
+   VSS          0.0224       0.0979       0.1203        1.449          3.0
+   static drop: PASS
+
+Both levels stay far inside their 1.5%, and the sum uses about 4% of the
+specification's 3%. The top's VDD drop fell by 0.12 mV and its VSS drop rose
+by 0.08 mV, where the worst point moved to a buffer of the new layout. The
+engines see 0.136 to 0.137 mV on each rail, as before. The top's power is
+96.32 mW, of which the four engines bring 67.92 mW.
+
+================= ==================== ====================
+Figure            ``signoff_3``        ``signoff_4``
+================= ==================== ====================
+Engine, VDD       0.254 mV             0.240 mV
+Engine, VSS       0.248 mV             0.269 mV
+Top, VDD          1.09 mV              0.97 mV
+Top, VSS          1.10 mV              1.18 mV
+Sum, VDD          0.112% (1.34 mV)     0.101% (1.21 mV)
+Sum, VSS          0.113% (1.35 mV)     0.120% (1.45 mV)
+Top's power       96.64 mW             96.32 mW
+Engine's power    17.01 mW             16.98 mW
+Drop at engines   0.137 mV             0.136 to 0.137 mV
+================= ==================== ====================
+
+What the sum leaves out, listed at the end, holds for this run as well.
+
+signoff_3
+---------
+
 The figures are from ``make signoff`` at ``aa73c5a`` (run ``signoff_3``). The
 engine's come from ``engine_signoff_3`` on the routed engine of
 ``engine_final_3``, the same layout as ``engine_final_2``, and the top's from
@@ -43,7 +98,7 @@ separate pins. The top's power is 96.64 mW, of which the four engines bring
 68.04 mW.
 
 Against ``slice_route_2``
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The engine's figures are unchanged, since its layout is. The top's drop fell
 by about 0.08 mV on VDD and 0.13 mV on VSS.
