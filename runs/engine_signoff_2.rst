@@ -27,18 +27,18 @@ word, and the bench gained the stimulus of ``runs/mutants.rst``.
    PASS  drc          3 of 3 items passed, 1225 s
    SIGNOFF PASS rld_engine: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
-=============================================== =============== ===============
+=============================================== ================ ================
 Figure                                          engine_signoff_1 engine_signoff_2
-=============================================== =============== ===============
-Setup slack, func, slow corner                  +1.318 ns       +1.318 ns
-Hold slack, func, fast corner                   +0.064 ns       +0.064 ns
-Clock latency and skew, slow corner             1.949, 0.095 ns 1.949, 0.095 ns
-Mutants caught, all and control                 80%, 90%        86.7%, 90%
-Lines and branches covered                      99.1%, 97.8%    99.1%, 97.8%
-Power on the workload, static drop              17.0 mW, 0.02%  17.0 mW, 0.02%
-Router and DRC violations                       0, 0            0, 0
-Verdict                                         FAIL            PASS
-=============================================== =============== ===============
+=============================================== ================ ================
+Setup slack, func, slow corner                  +1.318 ns        +1.318 ns
+Hold slack, func, fast corner                   +0.064 ns        +0.064 ns
+Clock latency and skew, slow corner             1.949, 0.095 ns  1.949, 0.095 ns
+Mutants caught, all and control                 80%, 90%         86.7%, 90%
+Lines and branches covered                      99.1%, 97.8%     99.1%, 97.8%
+Power on the workload, static drop              17.0 mW, 0.02%   17.0 mW, 0.02%
+Router and DRC violations                       0, 0             0, 0
+Verdict                                         FAIL             PASS
+=============================================== ================ ================
 
 The drop is the engine's own, with the block fed at all 57 TopMetal1 pin
 shapes of each rail. The top's drop to those pins adds to it (see the top's
