@@ -42,9 +42,10 @@ set data_inputs [get_ports {disp_valid disp_data[*] engine_id[*] cfg_base[*] cfg
   cfg_prior_valid cfg_classes[*] close_req req_ready rsp_valid rsp_data[*] out_credit}]
 set data_outputs [get_ports {disp_credit close_done idle req_valid req_write req_bank[*]
   req_addr[*] req_wdata[*] out_valid out_data[*]}]
-# The top puts an sg13g2_buf_2 beside every input pin that switches, fed by a
-# net within the library's transition limit (2.5074 ns), so the model's
-# buffer has that input transition. Every output drives at most the largest
+# The model's buffer is fed at the library's transition limit (2.5074 ns),
+# the slowest edge that any net of the top may have. The top puts an
+# sg13g2_buf_4, which is faster at every load, beside every input pin that
+# switches. Every output drives at most the largest
 # load of the four placements in the slice (209 fF at release 1.0), which
 # 0.25 pF covers.
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X -input_transition_rise 2.5074 -input_transition_fall 2.5074 [all_inputs]

@@ -83,7 +83,9 @@ SIGNOFF PASS for `rld_engine` and for `rld_slice` in 49 minutes. Both
 floorplan checks, both equivalence proofs, the GDS cell check, the engine pin
 check, flat timing, the summed drop, the scan shift of all 24 chains and the
 four-state check passed in the same run. The commits after `d13e0ea` up to
-the release change records, documents and pictures only.
+the release change records, documents and pictures, and one comment in the
+engine's constraints that named the wrong cell for the top's input buffers;
+none changes the layout or a figure.
 `make handoff HANDOFF_RUN=signoff_4` then built the hand-off views of both
 levels from the signed-off databases and read each back
 (`runs/handoff.rst`): GDS, LEF, Liberty at slow, typical and fast, the
