@@ -14,7 +14,8 @@ do-synthesis:
 	grep -h 'FLOW-040\|FLOW-046' $(LOG_DIR)/1_2_yosys.log
 	cp $(SDC_FILE) $(RESULTS_DIR)/1_2_yosys.sdc
 
-# Equivalence of the placed netlist with the RTL. eqcheck refuses paths
+# Equivalence of the placed netlist, or of EQUIVALENCE_NETLIST, with the RTL
+# of VERILOG_FILES. eqcheck refuses paths
 # through links and inputs in its working folder, so it runs in the real
 # folder with its inputs one folder below. The scan outputs leave both
 # designs, and the inputs of EQUIVALENCE_CONSTANTS are held (name=value).
@@ -23,20 +24,39 @@ comma := ,
 space := $(subst ,, )
 EQCHECK_REFERENCE_LIBS = $(firstword $(SLOW_LIB_FILES)) $(ADDITIONAL_SLOW_LIBS)
 EQUIVALENCE_CONSTANTS ?= scan_en=0
+EQUIVALENCE_NETLIST ?= $(RESULTS_DIR)/3_place.v
+EQUIVALENCE_STAGES ?= $(RESULTS_DIR)/1_2_stages
 
-.PHONY: do-equivalence
-do-equivalence:
+# A job's inputs in EQCHECK_DIR: the reference from VERILOG_FILES, the netlist
+# without its scan outputs, the hints, the libraries and the job file
+define eqcheck_job
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQCHECK_REFERENCE_LIBS)) \
 	  --remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.findings \
 	  -o $(EQCHECK_DIR)/in/ref.v $(VERILOG_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
-	tclsh $(TOOLS_DIR)/without_ports.tcl $(RESULTS_DIR)/3_place.v $(EQCHECK_DIR)/in/net.v scan_out
-	cp -r $(RESULTS_DIR)/1_2_stages $(EQCHECK_DIR)/in/stages
+	tclsh $(TOOLS_DIR)/without_ports.tcl $(EQUIVALENCE_NETLIST) $(EQCHECK_DIR)/in/net.v scan_out
+	cp -r $(EQUIVALENCE_STAGES) $(EQCHECK_DIR)/in/stages
 	cp $(EQCHECK_REFERENCE_LIBS) $(EQCHECK_DIR)/in/
 	sed -e 's/DESIGN/$(DESIGN_NAME)/' -e 's/THREADS/$(NUM_CORES)/' \
 	  -e 's/CONSTANTS/$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_CONSTANTS))))/' \
 	  -e "s|LIBRARIES|$(subst $(space),$(comma) ,$(foreach lib,$(EQCHECK_REFERENCE_LIBS),'in/$(notdir $(lib))'))|" \
 	  $(TOOLS_DIR)/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+endef
+
+.PHONY: do-equivalence
+do-equivalence:
+	$(eqcheck_job)
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
+
+# The netlist must differ from the RTL, at the registers that match the
+# pattern of EQUIVALENCE_DIFFERS alone: the proof must end not equivalent,
+# with no undecided point and every failing point on such a register.
+.PHONY: do-equivalence-differs
+do-equivalence-differs: EQCHECK_DIR = $(OBJECTS_DIR)/eqcheck_differs
+do-equivalence-differs:
+	$(eqcheck_job)
+	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -3 eqcheck.log; [ $$status -eq 1 ] || { echo "differs: the proof ended with exit $$status, not 1"; exit 1; }
+	python3 $(TOOLS_DIR)/eqcheck_differs.py $(EQCHECK_DIR)/eqcheck.json '$(EQUIVALENCE_DIFFERS)'
