@@ -216,9 +216,10 @@ engine-timing-views: engine-eco
 # illegal macro or an open supply, the checks of its placed database, and the
 # early sign-off run of each level.
 .PHONY: ci ci-bench ci-flow
-ci-bench:
+ci-bench: eco-sources
 	signoff run signoff/rld_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine_bench
 	signoff run signoff/rld_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_bench
+	signoff run signoff/rld_slice_eco.toml --only lock,design,bench --out build/signoff/ci_eco_bench
 
 # own tests that the sign-off command does not make
 .PHONY: ci-tests
@@ -228,6 +229,7 @@ ci-tests:
 	bash tests/dispatch_counters/run.sh
 	bash tests/slice_read_bound/run.sh
 	bash tools/xstate.sh
+	$(MAKE) eco-tests
 
 .PHONY: slice-check-floorplan slice-equivalence
 slice-check-floorplan: slice-place
@@ -253,16 +255,17 @@ ci: ci-tests ci-bench ci-flow slice-early
 FLAT_TOP_SIGNOFF ?= build/signoff/rld_slice
 FLAT_ENGINE_SIGNOFF ?= build/signoff/rld_engine
 FLAT_THREADS = 4
+FLAT_DIR ?= build/flat
 flat_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
 flat_inputs = $(foreach level,$(FLAT_TOP_SIGNOFF) $(FLAT_ENGINE_SIGNOFF),$(level)/layout/final.v \
   $(foreach corner,slow fast,$(level)/parasitics/$(call flat_corner,$(corner)).spef))
-flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=build/flat/$(1)_$(2) FLOW_HOME=$(FLOW_HOME) \
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) FLOW_HOME=$(FLOW_HOME) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_SIGNOFF)/layout/final.v FLAT_TOP_SDC=constraints/rld_slice.sdc \
   FLAT_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$(call flat_corner,$(2)).spef \
   FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_SIGNOFF)/layout/final.v FLAT_ENGINE_SDC=constraints/rld_engine.sdc \
   FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SIGNOFF)/parasitics/$(call flat_corner,$(2)).spef \
-  $(OPENROAD_EXE) -exit -no_splash -threads $(FLAT_THREADS) scripts/flat_timing.tcl > build/flat/$(1)_$(2).log 2>&1 \
-  || { tail -3 build/flat/$(1)_$(2).log; exit 1; }
+  $(OPENROAD_EXE) -exit -no_splash -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
+  || { tail -3 $(FLAT_DIR)/$(1)_$(2).log; exit 1; }
 
 # Engine pins in the routed slice against the engine's constraints: the
 # transition at every input and the load on every output of each placement,
@@ -287,18 +290,18 @@ engine-pin-check:
 
 .PHONY: flat-timing ir-drop
 flat-timing:
-	rm -rf build/flat/func_* build/flat/shift_* build/flat/flat_timing.rpt
-	mkdir -p build/flat
-	sha256sum $(flat_inputs) > build/flat/inputs.sha256
+	rm -rf $(FLAT_DIR)/func_* $(FLAT_DIR)/shift_* $(FLAT_DIR)/flat_timing.rpt
+	mkdir -p $(FLAT_DIR)
+	sha256sum $(flat_inputs) > $(FLAT_DIR)/inputs.sha256
 	$(call flat_session,func,slow)
 	$(call flat_session,func,fast)
 	$(call flat_session,shift,slow)
 	$(call flat_session,shift,fast)
-	tclsh scripts/flat_report.tcl build/flat
+	tclsh scripts/flat_report.tcl $(FLAT_DIR)
 
 ir-drop:
-	mkdir -p build/flat
-	tclsh scripts/ir_drop.tcl $(FLAT_ENGINE_SIGNOFF)/report.json $(FLAT_TOP_SIGNOFF)/report.json build/flat/ir_drop.rpt
+	mkdir -p $(FLAT_DIR)
+	tclsh scripts/ir_drop.tcl $(FLAT_ENGINE_SIGNOFF)/report.json $(FLAT_TOP_SIGNOFF)/report.json $(FLAT_DIR)/ir_drop.rpt
 
 # Full sign-off of every level from a clean build. Each step runs whatever
 # an earlier one gave, and the target fails at the end if any step failed.
@@ -307,7 +310,7 @@ signoff_step = $(1) || echo "FAIL $(1)" >> $(SIGNOFF_STATUS)
 
 .PHONY: signoff clean
 signoff:
-	rm -rf build/rld_engine build/rld_slice build/handoff build/handoff_scratch $(SIGNOFF_STATUS)
+	rm -rf build/rld_engine build/rld_slice build/handoff build/handoff_scratch build/eco $(SIGNOFF_STATUS)
 	mkdir -p build
 	$(call signoff_step,$(MAKE) engine-views)
 	$(call signoff_step,$(MAKE) engine-check-floorplan engine-equivalence)
@@ -322,6 +325,10 @@ signoff:
 	$(call signoff_step,$(MAKE) ir-drop)
 	$(call signoff_step,$(MAKE) scan-shift)
 	$(call signoff_step,bash tools/xstate.sh)
+	$(call signoff_step,$(MAKE) eco-tests)
+	$(call signoff_step,$(MAKE) slice-threshold-equivalence)
+	$(call signoff_step,signoff run signoff/rld_slice_eco.toml --record)
+	$(call signoff_step,$(MAKE) threshold-checks)
 	@if [ -f $(SIGNOFF_STATUS) ]; then cat $(SIGNOFF_STATUS); exit 1; fi
 	@echo "every sign-off step passed"
 
@@ -333,6 +340,55 @@ scan-shift:
 
 clean:
 	rm -rf build/rld_engine build/rld_slice
+
+# Release 1.1: a functional ECO on the slice that release 1.0.1 signed off,
+# in the flow variant threshold. The patched top RTL (the files of the top's
+# flow configuration, from the copy that eco/eco.mk patches) is synthesized
+# there for sign-off's equivalence check, the ECO script changes the routed
+# database, and the final report and the merge write its files. It runs
+# again only when the signed-off database, the patched sources or the script
+# have changed.
+SLICE_THRESHOLD = build/rld_slice/results/ihp-sg13g2/rld_slice/threshold
+ECO_SLICE_RTL = $(addprefix $(abspath build/eco/src/rtl)/,rld_pkg.sv rld_clock_gate.sv rld_reset_sync.sv \
+  rld_bank_sram.sv rld_queue.sv rld_rr_arbiter.sv rld_dispatch.sv rld_xbar.sv rld_merge.sv rld_slice.sv)
+THRESHOLD_FLOW = $(SLICE_FLOW) FLOW_VARIANT=threshold
+
+.PHONY: slice-threshold
+slice-threshold: slice-eco eco-sources
+	mkdir -p $(SLICE_THRESHOLD)
+	sha256sum $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.sdc flow/scripts/eco_threshold.tcl build/eco/inputs \
+	  > $(SLICE_THRESHOLD)/6_threshold.next
+	if [ -f $(SLICE_THRESHOLD)/6_final.def ] && cmp -s $(SLICE_THRESHOLD)/6_threshold.next $(SLICE_THRESHOLD)/6_threshold.inputs; then \
+	  echo "$(SLICE_THRESHOLD): ECO inputs unchanged"; rm $(SLICE_THRESHOLD)/6_threshold.next; \
+	else \
+	  rm -f $(SLICE_THRESHOLD)/6_threshold.inputs && \
+	  $(THRESHOLD_FLOW) do-synthesis SLICE_RTL="$(ECO_SLICE_RTL)" && \
+	  $(THRESHOLD_FLOW) do-eco-threshold do-6_report && \
+	  mv $(SLICE_THRESHOLD)/6_threshold.next $(SLICE_THRESHOLD)/6_threshold.inputs; \
+	fi
+	$(call merge_gds,$(THRESHOLD_FLOW),$(abspath $(SLICE_THRESHOLD)),$(abspath $(ENGINE_ECO))/6_final.gds)
+
+# The ECO's netlist is proved equal to the patched RTL, and must differ from
+# the released RTL at the threshold register alone.
+.PHONY: slice-threshold-equivalence
+slice-threshold-equivalence: slice-threshold
+	$(THRESHOLD_FLOW) do-equivalence SLICE_RTL="$(ECO_SLICE_RTL)" \
+	  EQUIVALENCE_NETLIST=$(abspath $(SLICE_THRESHOLD))/6_final.v EQUIVALENCE_STAGES=$(abspath $(SLICE_THRESHOLD))/1_2_stages
+	$(THRESHOLD_FLOW) do-equivalence-differs EQUIVALENCE_NETLIST=$(abspath $(SLICE_THRESHOLD))/6_final.v \
+	  EQUIVALENCE_STAGES=$(abspath $(SLICE_RTL_STAGES)) EQUIVALENCE_DIFFERS='u_dispatch.threshold[[]*'
+
+SLICE_RTL_STAGES = $(SLICE_RESULTS)/1_2_stages
+
+# flat timing, drop, scan shift and GDS cells of the ECO layout
+.PHONY: threshold-checks
+threshold-checks:
+	$(MAKE) flat-timing ir-drop FLAT_DIR=build/flat_threshold FLAT_TOP_SIGNOFF=build/signoff/rld_slice_eco
+	bash tests/scan_shift/run.sh $(SLICE_THRESHOLD)/6_final.v rld_slice 20 $(ENGINE_ECO)/6_final.v
+	klayout -zz -r scripts/check_gds_cells.py -rd gds=$(SLICE_THRESHOLD)/6_final.gds \
+	  -rd refs="$(STDCELL_GDS) $(strip $(call sram_gds,rld_slice)) $(ENGINE_ECO)/6_final.gds"
+
+# release 1.1 sources: the released ones with the patches of eco/
+include eco/eco.mk
 
 # hand-off views of both levels
 include handoff.mk
