@@ -71,8 +71,9 @@ Item          Value used                       Takes effect
 window base   ``value[15:10]`` (a row address  at the next tag word, after the close
               that is a multiple of 1,024;     of the insertion before it
               ``value[9:0]`` is ignored)
-threshold     ``value[15:0]`` clamped to 1     at the next row start
-              to ``SEGMENTS_PER_ROW``
+threshold     ``value[15:0]``, where 0 and     at the next row start
+              values above the row size
+              give ``SEGMENTS_PER_ROW``
 class enables ``value[3:0]``: bit 0 new, 1     at the next row start, and for the close
               recurring, 2 healed, 3 dense     scan that the next tag word starts
 tag           ``value[10:0]``                  at once (see Insertions)
@@ -83,9 +84,14 @@ all four classes are enabled. A window base word equal to the base in force
 is no change, so the next insertion keeps its prior. Class enables only
 choose which records leave; they never change what is written back.
 
-The threshold is clamped from the whole 16-bit value: 0 gives 1, and anything
-above ``SEGMENTS_PER_ROW`` gives ``SEGMENTS_PER_ROW``. Config words other than
-the tag never end a row, and the tag word is the only one that stops the input.
+The threshold is read from the whole 16-bit value. Values 1 to
+``SEGMENTS_PER_ROW`` are used as they are. From release 1.1, a value of 0 asks
+for the default, so it gives ``SEGMENTS_PER_ROW`` as after reset, and so does
+any value above ``SEGMENTS_PER_ROW`` (16 included, although its low bits are
+0). With eight segments a row, threshold 0 writes back a row of up to eight
+new segments, and only a row of nine or more becomes dense. Releases 1.0 and
+1.0.1 read 0 as 1, which made every row of two or more new segments dense. Config words other than the tag
+never end a row, and the tag word is the only one that stops the input.
 
 Rows and the window
 -------------------
@@ -314,7 +320,7 @@ Bits      Field
 [63]      last run of its row
 [62]      first run of its row
 [61:58]   class enables of the row
-[57:54]   threshold of the row, already clamped
+[57:54]   threshold of the row, 1 to ``SEGMENTS_PER_ROW``
 [47:32]   row
 [29:16]   last column
 [13:0]    first column
