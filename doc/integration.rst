@@ -294,7 +294,10 @@ Views
 
 ``make handoff`` builds the views from the databases that sign-off judged, the
 post-route ECO stage of each level, and reads every view back. None is
-committed.
+committed. ``make handoff HANDOFF_LAYOUT=threshold`` takes the slice from the
+functional ECO of release 1.1 instead (a threshold word of 0 selects the row
+size, see *Interface of the slice and the engine*); its engine views are the
+same files, since the ECO changes only the top.
 
 ================ ===============================================================
 View             Content

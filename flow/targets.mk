@@ -60,6 +60,7 @@ do-merge:
 do-eco-threshold:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
 	cp $(RESULTS_DIR)/../eco/6_final.sdc $(RESULTS_DIR)/6_1_fill.sdc
+	cp $(RESULTS_DIR)/../eco/6_final.sdc $(RESULTS_DIR)/6_final.sdc
 	$(OPENROAD_CMD) $(FLOW_SCRIPTS)/eco_threshold.tcl > $(LOG_DIR)/6_0_eco_threshold.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/6_0_eco_threshold.log; exit 1; }
 	grep 'FLW-022' $(LOG_DIR)/6_0_eco_threshold.log

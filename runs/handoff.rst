@@ -171,3 +171,22 @@ pessimistic side at output ports.
 
 The target failed with a message on a missing source file, and on an engine
 GDS cut to 1 MB (``handoff: a view did not read back``).
+
+Hand-off views of the release 1.1 ECO: signoff_5
+------------------------------------------------
+
+``make handoff HANDOFF_LAYOUT=threshold HANDOFF_RUN=signoff_5`` built the
+views of the engine and of the slice's ECO layout (flow variant
+``threshold``), which ``signoff_5`` signed off as ``rld_slice_eco``, in 1.7
+minutes, and every view read back. The engine's views are those of
+``signoff_4``, from the same database. The first run stopped because the ECO
+stage wrote no ``6_final.sdc`` of its own. The ECO target now copies the
+constraints of the database it starts from, as the post-route ECO stage does,
+and the run was repeated with that file in place.
+
+::
+
+   rld_slice.gds   37727485b73b4441  copy of 6_final.gds
+   rld_slice.lef   fbfbe4920228ee0d  write_abstract_lef of 6_final.odb
+   rld_slice.v     7f939a2f1f3749c8  write_verilog of 6_final.odb without physical-only cells
+   rld_slice gds: cell rld_engine has the shapes and children of rld_engine.gds

@@ -43,3 +43,7 @@ engine_final_4,rld_engine,edc0db8,6 routed and ECO (unchanged; 0.25 pF outputs a
 slice_route_7,rld_slice,edc0db8,6 routed and ECO (unchanged; engine input buffers; read-data stitch at the bank pins; extracted engine views),0.683,0.00,0.079,3,0,27549,563157,84.7,signoff_4
 engine_signoff_4,rld_engine,edc0db8,6 routed (whole sign-off run in make signoff),1.338,0.00,0.081,0,0,18163,351629,52.0,signoff_4
 slice_signoff_4,rld_slice,edc0db8,6 routed (whole sign-off run in make signoff),0.771,0.00,0.082,3,0,27549,563157,84.7,signoff_4
+engine_signoff_5,rld_engine,edc0db8,6 routed (whole sign-off run in make signoff; layout of engine_final_4 rebuilt byte for byte),1.338,0.00,0.081,0,0,18163,351629,52.0,signoff_5
+slice_signoff_5,rld_slice,edc0db8,6 routed (whole sign-off run in make signoff; layout of slice_route_7 rebuilt byte for byte),0.771,0.00,0.082,3,0,27549,563157,84.7,signoff_5
+slice_threshold_1,rld_slice,eco/ patches on edc0db8,6 functional ECO on slice_route_7 (three gate inputs moved; 0 cells added or moved; hold not in the flow report),0.68,0.00,,3,0,27549,563157,84.7,eco_threshold
+slice_eco_signoff_5,rld_slice,eco/ patches on edc0db8,6 routed ECO (whole sign-off run of rld_slice_eco in make signoff),0.771,0.00,0.082,3,0,27549,563157,84.7,signoff_5

@@ -30,3 +30,19 @@ rld_slice,setup_slack_ns,0.770536
 rld_slice,synth_cells,18593
 rld_slice,timed_endpoints,35735
 rld_slice,wire_length_um,3.12828e+06
+rld_slice_eco,bench_cycles,9226
+rld_slice_eco,bench_records_per_run_x1000,1000
+rld_slice_eco,bench_runs_per_kcycle,981
+rld_slice_eco,cell_area_um2,563157
+rld_slice_eco,core_area_um2,6.58552e+06
+rld_slice_eco,die_area_um2,6.79916e+06
+rld_slice_eco,excepted_endpoints,11278
+rld_slice_eco,exceptions,6
+rld_slice_eco,hold_slack_ns,0.082119
+rld_slice_eco,max_delays_ns,24
+rld_slice_eco,period_ns,8.5
+rld_slice_eco,power_mw,96.3157
+rld_slice_eco,setup_slack_ns,0.770536
+rld_slice_eco,synth_cells,18595
+rld_slice_eco,timed_endpoints,35735
+rld_slice_eco,wire_length_um,3.12828e+06

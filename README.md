@@ -20,6 +20,9 @@ table. Run records are in `runs/`, with the table of runs in `runs/runs.csv`.
 
 Every figure below is from `signoff_4`: `make signoff` at `d13e0ea` from a
 clean build (`runs/signoff_4.rst`), unless its run is named otherwise.
+`signoff_5`, `make signoff` at `3f8714b` from a clean build
+(`runs/signoff_5.rst`), rebuilt both layouts byte for byte, so every figure
+stands for it too, and signed off the release 1.1 ECO (last rows).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,6 +46,11 @@ clean build (`runs/signoff_4.rst`), unless its run is named otherwise.
 | Top outline | aspect at most 1.3, plain channels at most 40 um, at most 6,799,160 um2 | 2,360 x 2,881 um, aspect 1.22, channels 25.8 to 39.8 um | `slice_route_7` |
 | Global route | no overflow | 3 gcell edges one track over the reserve, router clean | `slice_route_7` |
 | Mutants, coverage | 85% and 70% caught, 90% lines and branches | engine 86.7%, 90%, 99.1%, 97.8%; slice 96.7%, 95%, 99.5%, 98.2% | `signoff_4` |
+| Sign-off, release 1.1 ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `[frozen]` 7 of 7 kept | `slice_eco_signoff_5` |
+| ECO targets | no start cell moved, at most 24 cells added, at most 200 nets rerouted | 0 moved, 0 added, 5 rerouted; made on metal alone | `slice_eco_signoff_5`, `runs/eco_threshold.rst` |
+| ECO equivalence | equal to the patched RTL, different from the released one at the threshold register alone | EQUIVALENT; NOT-EQUIVALENT at `threshold[0]` and `threshold[3]` only | `signoff_5` |
+| ECO timing and drop | every limit of the base | setup +0.771 ns, hold +0.082 ns (flat +0.770, +0.082), drop 0.101% / 0.120%, scan 20 of 20 | `signoff_5` |
+| Threshold 0, 1 and 9 | 0 gives the row size; mid-traffic and after reset | bench cases `threshold`, `threshold_reset` pass on the ECO, fail on the released RTL; workload 981 | `slice_eco_signoff_5` |
 
 The cell figures are sign-off's own, in each level's `report.json`. Figures
 that rest on the SRAM macros use the kit's Liberty views at each corner.
@@ -63,6 +71,8 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | `make engine-equivalence`, `make slice-equivalence` | The placed netlist of a level proved equal to its RTL |
 | `make flat-timing`, `make ir-drop`, `make scan-shift` | Flat timing of both levels, the summed static drop, the scan shift simulation of both routed netlists |
 | `make gds-check`, `make engine-pin-check` | Every cell of both levels' GDS against its source GDS; every engine pin of the routed slice against the engine's constraints, at both corners |
+| `make eco-sources`, `make eco-tests` | The release 1.1 sources: the patches of `eco/` applied to a copy of the committed sources under `build/eco`, and the patched model's and dispatcher's own tests |
+| `make slice-threshold`, `make slice-threshold-equivalence`, `make threshold-checks` | The release 1.1 ECO on the signed-off slice, its two equivalence proofs, and its flat timing, drop, scan shift and GDS cell check |
 | `make engine-timing-views` | The routed engine's timing views for the top, from its extracted parasitics (its hand-off views) |
 | `make signoff` | Both levels from a clean build, with every check above and the sign-off command on each with `--record`; fails at the end if any step failed |
 | `make handoff` | The hand-off views of both levels from the signed-off databases, with manifests, read back once |
@@ -73,11 +83,13 @@ Build output goes to `build/`, which is never committed.
 ## RTL freeze
 
 The RTL is frozen at `edc0db8`, the last commit that changed `rtl/`. Both
-levels' layouts and every figure above are of that RTL.
+levels' layouts of release 1.0.1 are of that RTL. Release 1.1 changes it only
+through the patch in `eco/`, by ECO.
 
 ## Release 1.0.1
 
-Release 1.0.1 is the commit that carries this section. Its figures come from
+Release 1.0.1 is commit `c122c1a` (tag `v1.0.1` where the repository
+carries it). Its figures come from
 `signoff_4`, `make signoff` at `d13e0ea` from a clean build, which gave
 SIGNOFF PASS for `rld_engine` and for `rld_slice` in 49 minutes. Both
 floorplan checks, both equivalence proofs, the GDS cell check, the engine pin
@@ -117,6 +129,38 @@ Changed since release 1.0 (the RTL is the same):
   inside the result merger. Every other target holds its margin.
 - The project's own pending row is named `global_route_overflow`.
 
+## Release 1.1
+
+Release 1.1 is the commit that carries this section. It changes one behaviour:
+a dense-row threshold word of 0 gives `SEGMENTS_PER_ROW`, as after reset,
+where releases 1.0 and 1.0.1 gave 1 (*Interface of the slice and the engine*,
+section on the config words). The change is an ECO on the routed slice of
+release 1.0.1, and the frozen design stays as it is: `make` still rebuilds
+release 1.0.1 from its RTL, bench, model and scripts, and the ECO's RTL,
+model and bench changes are patches in `eco/` that `make eco-sources`
+applies to a copy under `build/eco`.
+
+- `make slice-threshold` runs `flow/scripts/eco_threshold.tcl` on the
+  signed-off database. It finds the threshold register's load logic by query
+  and moves three gate inputs between existing nets: no cell is added, moved
+  or removed, and the base layers are those of release 1.0.1. Only the
+  touched nets are routed again (`runs/eco_threshold.rst`).
+- `signoff/rld_slice_eco.toml` signs the ECO off with the slice's limits, a
+  `[frozen]` table against release 1.0.1 and the ECO's own goals, the
+  patched bench with coverage and mutants, and equivalence against the
+  patched RTL. `make slice-threshold-equivalence` proves the ECO netlist equal
+  to the patched RTL and requires it to differ from the released RTL at the
+  threshold register alone.
+- `make signoff` builds release 1.0.1, signs both levels off, applies the ECO
+  and runs all of the above, with flat timing, the drop, the scan shift and
+  the GDS cell check of the ECO layout (`signoff_5`, 73 minutes, every step
+  passed). `make handoff HANDOFF_LAYOUT=threshold` builds the hand-off views
+  with the ECO layout; the engine's views and GDS are those of release 1.0.1.
+- After `signoff_5` the ECO target also copies the start's constraints as
+  the variant's `6_final.sdc`, which the hand-off reads and which the first
+  hand-off of the ECO layout lacked. The layout and what sign-off reads are
+  unchanged; the other commits since change records and documents.
+
 Release 1.0 is commit `b3a9f20`. Its files are kept in the history, so
 `make signoff` at that commit rebuilds it; that has not been rerun since
 `signoff_3`.
@@ -136,6 +180,15 @@ project's own, the global route overflow below. Still open or noticed:
   than flat timing: `res_data[56]` holds by +0.227 ns top alone and by
   +0.082 ns flat at the fast corner. Flat timing is the lower figure and
   passes. Not traced further (`runs/flat_timing.rst`).
+- CI's early run of the top no longer reads an engine timing view: the
+  slice's sign-off configuration names the routed engine's hand-off views,
+  which CI does not build, so that early run leaves the paths through the
+  engines unjudged (it says so in a note). The whole runs judge them.
+- The slice's hand-off Liberty, in a wrapper with its ports at 0 ns from the
+  clock pin, reads -0.116 ns of hold at the fast corner; timed with the
+  handed-off constraints the slice passes (`runs/handoff.rst`). Not traced.
+- The ECO leaves one inverter (`_19644_`) in place that drives nothing, so
+  that the base layers stay those of release 1.0.1.
 - The slice's equivalence proof holds `test_mode` at 0, so the test-mode
   paths (reset bypass, clock gates' test enable) rest on simulation and
   timing (`runs/equivalence.rst`).
