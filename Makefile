@@ -216,10 +216,9 @@ engine-timing-views: engine-eco
 # illegal macro or an open supply, the checks of its placed database, and the
 # early sign-off run of each level.
 .PHONY: ci ci-bench ci-flow
-ci-bench: eco-sources
+ci-bench:
 	signoff run signoff/rld_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine_bench
 	signoff run signoff/rld_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_bench
-	signoff run signoff/rld_slice_eco.toml --only lock,design,bench --out build/signoff/ci_eco_bench
 
 # own tests that the sign-off command does not make
 .PHONY: ci-tests
@@ -229,7 +228,6 @@ ci-tests:
 	bash tests/dispatch_counters/run.sh
 	bash tests/slice_read_bound/run.sh
 	bash tools/xstate.sh
-	$(MAKE) eco-tests
 
 .PHONY: slice-check-floorplan slice-equivalence
 slice-check-floorplan: slice-place
@@ -324,11 +322,7 @@ signoff:
 	$(call signoff_step,$(MAKE) flat-timing)
 	$(call signoff_step,$(MAKE) ir-drop)
 	$(call signoff_step,$(MAKE) scan-shift)
-	$(call signoff_step,bash tools/xstate.sh)
-	$(call signoff_step,$(MAKE) eco-tests)
-	$(call signoff_step,$(MAKE) slice-threshold-equivalence)
-	$(call signoff_step,signoff run signoff/rld_slice_eco.toml --record)
-	$(call signoff_step,$(MAKE) threshold-checks)
+	$(call signoff_step,$(MAKE) ci-tests)
 	@if [ -f $(SIGNOFF_STATUS) ]; then cat $(SIGNOFF_STATUS); exit 1; fi
 	@echo "every sign-off step passed"
 
@@ -340,55 +334,6 @@ scan-shift:
 
 clean:
 	rm -rf build/rld_engine build/rld_slice
-
-# Release 1.1: a functional ECO on the slice that release 1.0.1 signed off,
-# in the flow variant threshold. The patched top RTL (the files of the top's
-# flow configuration, from the copy that eco/eco.mk patches) is synthesized
-# there for sign-off's equivalence check, the ECO script changes the routed
-# database, and the final report and the merge write its files. It runs
-# again only when the signed-off database, the patched sources or the script
-# have changed.
-SLICE_THRESHOLD = build/rld_slice/results/ihp-sg13g2/rld_slice/threshold
-ECO_SLICE_RTL = $(addprefix $(abspath build/eco/src/rtl)/,rld_pkg.sv rld_clock_gate.sv rld_reset_sync.sv \
-  rld_bank_sram.sv rld_queue.sv rld_rr_arbiter.sv rld_dispatch.sv rld_xbar.sv rld_merge.sv rld_slice.sv)
-THRESHOLD_FLOW = $(SLICE_FLOW) FLOW_VARIANT=threshold
-
-.PHONY: slice-threshold
-slice-threshold: slice-eco eco-sources
-	mkdir -p $(SLICE_THRESHOLD)
-	sha256sum $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.sdc flow/scripts/eco_threshold.tcl build/eco/inputs \
-	  > $(SLICE_THRESHOLD)/6_threshold.next
-	if [ -f $(SLICE_THRESHOLD)/6_final.def ] && cmp -s $(SLICE_THRESHOLD)/6_threshold.next $(SLICE_THRESHOLD)/6_threshold.inputs; then \
-	  echo "$(SLICE_THRESHOLD): ECO inputs unchanged"; rm $(SLICE_THRESHOLD)/6_threshold.next; \
-	else \
-	  rm -f $(SLICE_THRESHOLD)/6_threshold.inputs && \
-	  $(THRESHOLD_FLOW) do-synthesis SLICE_RTL="$(ECO_SLICE_RTL)" && \
-	  $(THRESHOLD_FLOW) do-eco-threshold do-6_report && \
-	  mv $(SLICE_THRESHOLD)/6_threshold.next $(SLICE_THRESHOLD)/6_threshold.inputs; \
-	fi
-	$(call merge_gds,$(THRESHOLD_FLOW),$(abspath $(SLICE_THRESHOLD)),$(abspath $(ENGINE_ECO))/6_final.gds)
-
-# The ECO's netlist is proved equal to the patched RTL, and must differ from
-# the released RTL at the threshold register alone.
-.PHONY: slice-threshold-equivalence
-slice-threshold-equivalence: slice-threshold
-	$(THRESHOLD_FLOW) do-equivalence SLICE_RTL="$(ECO_SLICE_RTL)" \
-	  EQUIVALENCE_NETLIST=$(abspath $(SLICE_THRESHOLD))/6_final.v EQUIVALENCE_STAGES=$(abspath $(SLICE_THRESHOLD))/1_2_stages
-	$(THRESHOLD_FLOW) do-equivalence-differs EQUIVALENCE_NETLIST=$(abspath $(SLICE_THRESHOLD))/6_final.v \
-	  EQUIVALENCE_STAGES=$(abspath $(SLICE_RTL_STAGES)) EQUIVALENCE_DIFFERS='u_dispatch.threshold[[]*'
-
-SLICE_RTL_STAGES = $(SLICE_RESULTS)/1_2_stages
-
-# flat timing, drop, scan shift and GDS cells of the ECO layout
-.PHONY: threshold-checks
-threshold-checks:
-	$(MAKE) flat-timing ir-drop FLAT_DIR=build/flat_threshold FLAT_TOP_SIGNOFF=build/signoff/rld_slice_eco
-	bash tests/scan_shift/run.sh $(SLICE_THRESHOLD)/6_final.v rld_slice 20 $(ENGINE_ECO)/6_final.v
-	klayout -zz -r scripts/check_gds_cells.py -rd gds=$(SLICE_THRESHOLD)/6_final.gds \
-	  -rd refs="$(STDCELL_GDS) $(strip $(call sram_gds,rld_slice)) $(ENGINE_ECO)/6_final.gds"
-
-# release 1.1 sources: the released ones with the patches of eco/
-include eco/eco.mk
 
 # hand-off views of both levels
 include handoff.mk

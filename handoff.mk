@@ -8,14 +8,11 @@ handoff_signed = $(basename $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' signoff/$(
 ifndef HANDOFF_ENGINE_SOURCE
 HANDOFF_ENGINE_SOURCE := $(call handoff_signed,rld_engine)
 endif
-# HANDOFF_LAYOUT=threshold takes the slice from its release 1.1 ECO.
-HANDOFF_LAYOUT ?= base
-handoff_slice_config = $(if $(filter threshold,$(HANDOFF_LAYOUT)),rld_slice_eco,rld_slice)
 ifndef HANDOFF_SLICE_SOURCE
-HANDOFF_SLICE_SOURCE := $(call handoff_signed,$(handoff_slice_config))
+HANDOFF_SLICE_SOURCE := $(call handoff_signed,rld_slice)
 endif
 HANDOFF_ENGINE_SIGNOFF ?= build/signoff/rld_engine
-HANDOFF_SLICE_SIGNOFF ?= build/signoff/$(handoff_slice_config)
+HANDOFF_SLICE_SIGNOFF ?= build/signoff/rld_slice
 ifndef HANDOFF_RUN
 HANDOFF_RUN := $(shell git rev-parse --short HEAD)-unrecorded
 endif

@@ -52,15 +52,3 @@ do-merge:
 	  -rd out=$(RESULTS_DIR)/6_final.gds > $(LOG_DIR)/6_1_merge.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/6_1_merge.log; exit 1; }
 	grep '^gds_merge:\|^Elapsed' $(LOG_DIR)/6_1_merge.log
-
-# Functional ECO of release 1.1 in the flow variant threshold, on the routed
-# database that the variant eco signed off. The final report then extracts it
-# and writes the 6_final files of the variant.
-.PHONY: do-eco-threshold
-do-eco-threshold:
-	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
-	cp $(RESULTS_DIR)/../eco/6_final.sdc $(RESULTS_DIR)/6_1_fill.sdc
-	cp $(RESULTS_DIR)/../eco/6_final.sdc $(RESULTS_DIR)/6_final.sdc
-	$(OPENROAD_CMD) $(FLOW_SCRIPTS)/eco_threshold.tcl > $(LOG_DIR)/6_0_eco_threshold.log 2>&1 \
-	  || { tail -20 $(LOG_DIR)/6_0_eco_threshold.log; exit 1; }
-	grep 'FLW-022' $(LOG_DIR)/6_0_eco_threshold.log

@@ -64,6 +64,13 @@ def config_word(item, value):
     return KIND_CONFIG << 62 | (item & 0xF) << 56 | value & 0xFFFF
 
 
+def threshold_of(value, segments_per_row):
+    """Row threshold that a threshold word sets; 0 selects the row size, as after reset."""
+    if value == 0:
+        return segments_per_row
+    return min(value, segments_per_row)
+
+
 def record_word(cls, tag, row, count, first, last):
     return ((cls & 3) << 60 | (tag & 0x7FF) << 48 | (row & 0xFFFF) << 32
             | (count & 0xF) << 28 | (last & 0x3FFF) << 14 | first & 0x3FFF)
@@ -229,7 +236,7 @@ class SliceModel:
         if item == ITEM_BASE:
             self.pending_base = value >> 10
         elif item == ITEM_THRESHOLD:
-            self.threshold = max(1, min(value, self.segments_per_row))
+            self.threshold = threshold_of(value, self.segments_per_row)
         elif item == ITEM_CLASSES:
             self.classes = value & 0xF
         elif item == ITEM_TAG:

@@ -202,7 +202,7 @@ module rld_dispatch_counters_tb;
       push_word(config_word(item, value & 16'h03ff, noise), 1'b1);
     end
     else if (item == 1) begin
-      threshold_now = value < 1 ? 4'd1 : value > SEGMENTS_PER_ROW ? 4'(SEGMENTS_PER_ROW) : 4'(value);
+      threshold_now = value == 0 || value > SEGMENTS_PER_ROW ? 4'(SEGMENTS_PER_ROW) : 4'(value);
       push_word(config_word(item, value, noise), 1'b1);
     end
     else if (item == 2) begin
