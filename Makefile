@@ -239,11 +239,12 @@ slice-equivalence: slice-place
 ci-flow: engine-place engine-check-floorplan engine-equivalence engine-early
 
 # The top is not placed in CI; its early run reads the netlist synthesized
-# against the placed engine's views.
+# against the placed engine's views, and times the paths through the engines
+# by the same views.
 .PHONY: slice-early
 slice-early:
 	$(MAKE) slice-synth ENGINE_TIMING=$(abspath $(ENGINE_RESULTS))
-	signoff run signoff/rld_slice.toml --early $(SLICE_RESULTS)/1_2_yosys.v
+	signoff run signoff/rld_slice.toml --early $(SLICE_RESULTS)/1_2_yosys.v -D engine_timing=$(ENGINE_RESULTS)
 
 ci: ci-tests ci-bench ci-flow slice-early
 

@@ -3,6 +3,11 @@ include = "signoff/rld_slice.limits.toml"
 patience = 2
 design = "designs/rld_slice.json"
 
+# The engine's timing views: its hand-off views in a whole run. CI's early run
+# has only the placed engine, so it gives that folder's views by -D.
+[vars]
+engine_timing = "build/handoff/rld_engine"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rld_slice.sdc"]
@@ -39,7 +44,7 @@ name = "rld_engine"
 lef = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/rld_engine.lef"
 gds = "build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.gds"
 report = "build/signoff/rld_engine/report.json"
-lib = { slow = "build/handoff/rld_engine/rld_engine_slow.lib", fast = "build/handoff/rld_engine/rld_engine_fast.lib", typical = "build/handoff/rld_engine/rld_engine_typ.lib" }
+lib = { slow = "$engine_timing/rld_engine_slow.lib", fast = "$engine_timing/rld_engine_fast.lib", typical = "$engine_timing/rld_engine_typ.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
