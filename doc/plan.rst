@@ -544,6 +544,117 @@ The specification allows 3% static drop per rail. Since the drop inside an
 engine adds to the drop of the top grid that feeds it, the limit is split 1.5%
 to each level, which is 18 mV of the 1.2 V typical supply at each.
 
+Power recovery in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 takes 96.32 mW on the bench's workload at sign-off's power corner
+(run ``signoff_5``), and the breakdown by register group and unit is in the
+power recovery record. Almost all of it is clock. The slice's 19,683
+flip-flops are scan flops whose clock pin costs 3.8 to 6 uW each at
+117.6 MHz whatever the data does, and the flops behind the few clock gates
+of release 1.1 take 0.03 to 1.3 uW. The engine spends 11.07 of its 16.98 mW
+in its 3,514 flops and 4.81 mW in its 709 tree buffers. The top spends
+17.47 mW in its 5,628 flops and 8.24 mW in its tree. The 24 SRAMs take under
+2 mW together, and the combinational logic under 4 mW.
+
+The goal is 86.7 mW, 10% below release 1.1. Each lever below gates a group
+of registers by its own load condition, through ``rld_clock_gate`` with
+``scan_en`` as the test enable, as the engine's prior-word queue and result
+queue already are. A register keeps its load condition on its input as well,
+so it holds its value when ``scan_en`` opens the gate in test. The estimates
+take 0.5 uW for a gated flop, 2 uW for a gate, and the share of cycles in
+which the group loads during the workload. An engine lever counts four
+times.
+
+=== =========================================== ======== ========= ===========
+No. Lever                                       Flops    Now (mW)  Saving (mW)
+=== =========================================== ======== ========= ===========
+E1  A gate per entry in every engine FIFO       2,268    5.87      4.0 to 4.8
+    (bank writes and jobs, run and row-start
+    queues, fetched rows, prior rows and
+    words, result queue)
+E2  A gate per group of directory marks         256      1.08      0.8
+E3  Wide handshake registers of the engine      about    about 1.9 0.5 to 1.0
+    (return word, write data, result word,      400
+    in-flight rows, run registers)
+E4  Engine tree: gates at the leaves, no        709      4.81      1.0 to 2.0
+    balancing chains, fewer buffers             buffers
+..  Engine, per copy                                     16.98     6.3 to 8.6
+..  Four engines                                         67.92     25 to 34
+T1  A gate per entry of the crossbar request    1,252    5.65      3.5 to 4.5
+    queues, and the queue heads
+T2  Bank request registers, a gate per bank     584      3.14      1.5 to 2.2
+T3  Read-data registers, a gate per bank        512      2.37      1.2 to 1.8
+T4  Return registers, a gate per engine         256      1.37      0.5 to 0.9
+T5  Dispatcher capture and hold registers       about    1.5       0 to 0.4
+    where they idle                             270
+T6  Top tree without the chains that wait for   1,821    8.24      3 to 4.5
+    the engines, at most 700 buffers            buffers
+..  Top                                                  28.40     10 to 14
+..  Slice                                                96.32     35 to 48
+=== =========================================== ======== ========= ===========
+
+The goal needs less than a third of the low end. The engine FIFOs alone
+(E1) should take about 17 mW from the slice. The dispatcher's capture
+registers load in most cycles of the workload, so T5 is taken only where a
+register idles.
+
+Clock tree plan
+~~~~~~~~~~~~~~~
+
+Both trees are rebuilt around the new gates. IHP's Liberty limits every pin,
+the clock's included, to a fanout of 8, so a gate in front of a 64-bit
+register gets a subtree of 8 buffers. The flow therefore splits every clock
+gate with more than 8 sinks after global placement: each copy is the same
+cell on the same enable and test enable, drives at most 8 flops clustered by
+location, and is placed beside them. The gates then drive the leaves, and
+the tree above them has about an eighth as many sinks.
+
+The engine's tree of release 1.1 reaches its registers 1.968 ns after the
+clock pin (slow corner), with 0.09 ns of skew. Release 1.2 aims at 1.40 ns at
+most, with at most 0.15 ns of skew. The tree's own log shows branches from
+0.77 to 2.02 ns before balancing, so the engine tree is balanced up to its
+slowest branch, and the cause of that branch is traced in the engine's clock
+tree record before the settings change. The levers are the root and trunk
+near the clock pin on the upper layers, the gates placed by their registers,
+and buffer and wire settings.
+
+At the top, the tree of release 1.1 has 1,821 buffers and is 37 levels deep,
+because the tree builder balances the top's registers against the 1.94 ns
+that the engine's view reports from its clock pin to its registers, with
+chains at the leaves. Release 1.2 feeds the four engine clock pins from an
+early branch, as the banks already are, so that an engine's registers see
+the clock at the branch's arrival plus the engine's own insertion. The top's
+register tree is built without the engines and the banks. Whatever delay is
+still needed to bring the top's registers to the engines' registers is put
+once on the trunk, shared by every top register, and the engine branch taps
+the tree at the level that lines the two up. The bank branch stays 1.0 ns
+ahead of the top registers' mean. The targets are at most 700 buffers at the
+top and a mean arrival at all the slice's registers, the engines' included,
+of at most 2.60 ns at the slow corner by the flat measure (2.954 ns in
+release 1.1).
+
+Hazards at the mode changes and budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan shift opens every gate through ``scan_en``, so each chain shifts through
+gated flops as through free ones. In capture, with ``scan_en`` low, each gate
+follows its functional enable, which comes from scanned registers, so a
+capture clocks the flops that the loaded state enables. Reset is
+asynchronous at every flop and needs no clock, so a closed gate cannot hold
+a register out of reset, and the first enables after reset come from reset
+state. ``test_mode`` touches only the reset bypass and the SRAM enables, and
+no gate.
+
+A gate's enable must settle before the clock edge at the gate, which sits
+earlier than its flops by the gate's own delay. The enables come from
+registers through the load logic of their unit, within one cycle. Shorter
+trees move every clock arrival, and the port budgets, which count from the
+mean arrival at each level's registers, move with them without a change to
+any budget. What changes is the skew between a top register and an engine
+register on a path across the engine edge, and hold on those paths is
+checked by the flat timing at the fast corner.
+
 Sizes
 -----
 
