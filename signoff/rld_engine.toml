@@ -27,6 +27,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
+# release 1.2 clock tree: insertion delay and skew at the registers, slow corner
+[[goal]]
+figure = "clock_latency_ns"
+max = 1.40
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.15
+
 [files]
 synth = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/1_2_yosys.v"
 def = "build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.def"

@@ -110,6 +110,12 @@ modes = ["shift"]
 input_ns = [0.0, 3.8]
 driver = "sg13g2_buf_2"
 
+# release 1.2 power recovery: the slice with its engines on the bench's
+# workload, 10% below release 1.1's 96.32 mW
+[[goal]]
+figure = "power_mw"
+max = 86.7
+
 [files]
 synth = "build/rld_slice/results/ihp-sg13g2/rld_slice/base/1_2_yosys.v"
 def = "build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.def"
