@@ -302,6 +302,19 @@ ir-drop:
 	mkdir -p $(FLAT_DIR)
 	tclsh scripts/ir_drop.tcl $(FLAT_ENGINE_SIGNOFF)/report.json $(FLAT_TOP_SIGNOFF)/report.json $(FLAT_DIR)/ir_drop.rpt
 
+# Power of each level's sign-off run by unit, with the top's engine copies at
+# the engine run's power. It fails when the units do not add up to the report.
+POWER_TOP_SIGNOFF ?= build/signoff/rld_slice
+POWER_ENGINE_SIGNOFF ?= build/signoff/rld_engine
+
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p build/power
+	python3 scripts/power_breakdown.py $(POWER_ENGINE_SIGNOFF) > build/power/rld_engine.txt; \
+	  status=$$?; cat build/power/rld_engine.txt; \
+	  python3 scripts/power_breakdown.py $(POWER_TOP_SIGNOFF) --block rld_engine=$(POWER_ENGINE_SIGNOFF) \
+	  > build/power/rld_slice.txt || status=1; cat build/power/rld_slice.txt; exit $$status
+
 # Full sign-off of every level from a clean build. Each step runs whatever
 # an earlier one gave, and the target fails at the end if any step failed.
 SIGNOFF_STATUS = build/signoff.status
