@@ -287,6 +287,14 @@ engine-pin-check:
 	  grep 'engine pin check' build/pins/slice_$$corner.log | tail -6; [ $$result -eq 0 ] || status=1; \
 	done; exit $$status
 
+# Clock targets of the top in the flat session at the slow corner: buffers
+# and inverters of the top's tree, mean nominal arrival at every register of
+# both levels, and the longest series of single-sink tree cells below the
+# trunk
+CLOCK_TOP_CELLS_MAX ?= 700
+CLOCK_ARRIVAL_MAX_NS ?= 2.60
+CLOCK_RUN_MAX ?= 2
+
 .PHONY: flat-timing ir-drop
 flat-timing:
 	rm -rf $(FLAT_DIR)/func_* $(FLAT_DIR)/shift_* $(FLAT_DIR)/flat_timing.rpt
@@ -296,7 +304,7 @@ flat-timing:
 	$(call flat_session,func,fast)
 	$(call flat_session,shift,slow)
 	$(call flat_session,shift,fast)
-	tclsh scripts/flat_report.tcl $(FLAT_DIR)
+	tclsh scripts/flat_report.tcl $(FLAT_DIR) $(CLOCK_TOP_CELLS_MAX) $(CLOCK_ARRIVAL_MAX_NS) $(CLOCK_RUN_MAX)
 
 ir-drop:
 	mkdir -p $(FLAT_DIR)

@@ -1,6 +1,13 @@
-# Tables and verdict of the flat timing sessions: tclsh flat_report.tcl FOLDER
+# Tables and verdict of the flat timing sessions:
+# tclsh flat_report.tcl FOLDER TOP_CLOCK_CELLS ARRIVAL_NS CHAIN_CELLS
 
-set folder [lindex $argv 0]
+lassign $argv folder cells_limit arrival_limit chain_limit
+foreach limit {cells_limit arrival_limit chain_limit} {
+  if {![string is double -strict [set $limit]]} {
+    puts "flat timing: FAIL, the clock limits are not given: $argv"
+    exit 1
+  }
+}
 set sessions {func slow func fast shift slow shift fast}
 set failed {}
 
@@ -36,6 +43,34 @@ foreach {mode corner} $sessions {
   }
   if {$mode eq "func" && [llength [lsearch -all -exact -index 0 $lines stage]] != 12} {
     lappend failed "$mode $corner: [llength [lsearch -all -exact -index 0 $lines stage]] of 12 bank stage paths"
+  }
+}
+
+# clock targets of the top, func slow
+set clock_lines {}
+if {[dict exists $summary func,slow]} {
+  foreach kind {clock_all clock_cells clock_depth} {
+    foreach line [lsearch -all -inline -exact -index 0 [dict get $summary func,slow] $kind] {
+      dict set clock_lines $kind [lindex $line 1] [lrange $line 2 end]
+    }
+  }
+}
+if {![dict exists $clock_lines clock_all nominal] || ![dict exists $clock_lines clock_cells top] \
+    || ![dict exists $clock_lines clock_depth top]} {
+  lappend failed "func slow: the clock figures are missing"
+} else {
+  set mean [lindex [dict get $clock_lines clock_all nominal] 1]
+  if {$mean > $arrival_limit} {
+    lappend failed "func slow: mean clock arrival at the registers $mean ns, limit $arrival_limit ns"
+  }
+  set cells [lindex [dict get $clock_lines clock_cells top] 0]
+  if {$cells > $cells_limit} {
+    lappend failed "func slow: $cells clock buffers and inverters at the top, limit $cells_limit"
+  }
+  set run [lindex [dict get $clock_lines clock_depth top] 5]
+  if {$run > $chain_limit} {
+    lappend failed "func slow: a run of $run single-sink clock cells below the trunk at the top\
+      ([lindex [dict get $clock_lines clock_depth top] 6]), limit $chain_limit"
   }
 }
 
@@ -121,6 +156,25 @@ foreach {mode corner} {func slow func fast} {
     puts $report [format "%-5s %-10s %5d registers %7s %7s ns" $corner $level $count $late $early]
   }
 }
+
+puts $report "\nClock arrival at the registers of both levels, func slow"
+puts $report [format "%-8s %9s %8s %8s %8s %8s" timing registers "mean ns" "min ns" "max ns" "skew ns"]
+foreach kind {nominal late} {
+  if {[dict exists $clock_lines clock_all $kind]} {
+    puts $report [format "%-8s %9s %8s %8s %8s %8s" $kind {*}[dict get $clock_lines clock_all $kind]]
+  }
+}
+
+puts $report "\nClock tree by level, func slow"
+puts $report [format "%-10s %6s %8s %9s %9s %6s %6s %6s %6s %6s  %s" level cells buffers inverters \
+  registers "depth" "mean" "max" "leaf" "run" "longest run ends at"]
+if {[dict exists $clock_lines clock_cells]} {
+  dict for {level figures} [dict get $clock_lines clock_cells] {
+    set depth [expr {[dict exists $clock_lines clock_depth $level] ? [dict get $clock_lines clock_depth $level] : {- - - - - - -}}]
+    puts $report [format "%-10s %6s %8s %9s %9s %6s %6s %6s %6s %6s  %s" $level {*}$figures {*}$depth]
+  }
+}
+puts $report "Limits: top clock cells $cells_limit, mean arrival $arrival_limit ns, run $chain_limit cells"
 
 puts $report ""
 foreach item $failed {

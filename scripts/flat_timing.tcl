@@ -339,5 +339,11 @@ if {$mode eq "func"} {
   source [file join [file dirname [info script]] flat_bank_stages.tcl]
 }
 
+# The clock figures are taken at the slow corner alone. The script removes
+# the derates, so it runs last.
+if {$mode eq "func" && $corner eq "slow"} {
+  source [file join [file dirname [info script]] flat_clock.tcl]
+}
+
 record end
 close $summary
