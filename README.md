@@ -167,8 +167,10 @@ Release 1.0 is commit `b3a9f20`. Its files are kept in the history, so
 
 ## Open items and known weaknesses
 
-Nothing is open in sign-off. `signoff/pending` holds one row of the
-project's own, the global route overflow below. Still open or noticed:
+Nothing is open in sign-off. `signoff/pending` holds rows of the project's
+own: the global route overflow below, and the three clock tree targets of
+release 1.2 that flat timing now measures and release 1.1 misses
+(`runs/power_recovery.rst`). Still open or noticed:
 
 - Global route ends with 3 gcell edges one track over the reserve, each with
   free tracks: two in the spine centre, where the 8:1 return select and the
