@@ -6,7 +6,7 @@ proc is_macro {cell} {
   expr {![string match sg13g2_* [get_property $cell ref_name]]}
 }
 
-# Mean, least and greatest late arrival at the register clock pins of both
+# Mean, least and greatest maximum arrival at the register clock pins of both
 # levels, without SRAMs and clock gates
 proc register_arrivals {} {
   set times {}
@@ -28,13 +28,6 @@ proc register_arrivals {} {
     [format %.3f $earliest] [format %.3f $latest] [format %.3f [expr {$latest - $earliest}]]
 }
 
-# walk of the tree from the clock port
-# Buffers, inverters and delay cells pass the clock on, clock gates pass it
-# from CLK to GCLK. A run is a series of tree cells that each have a single
-# sink. The leaf chain is the run that ends at a register or at the leaf
-# buffer above it. Runs on the trunk, above the first cell with two sinks,
-# are left out of the longest run, since the trunk may carry delay shared by
-# every register.
 # Leaf sinks of a net, through engine pins. Antenna diodes are not sinks.
 proc sinks {net} {
   set result {}
@@ -50,11 +43,19 @@ proc sinks {net} {
   return $result
 }
 
+# Level of a cell or pin: the engine it lies in, or the top
 proc level_of {name} {
   set first [lindex [split $name /] 0]
   expr {$first in $::linked ? $first : "top"}
 }
 
+# walk of the tree from the clock port
+# Buffers, inverters and delay cells pass the clock on, clock gates pass it
+# from CLK to GCLK. A run is a series of tree cells that each have a single
+# sink. The leaf chain is the run that ends at a register or at the leaf
+# buffer above it. Runs on the trunk, above the first cell with two sinks,
+# are left out of the longest run, since the trunk may carry delay shared by
+# every register.
 set tree_cells {}
 set leaves {}
 set others {}
