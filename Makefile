@@ -323,6 +323,40 @@ power-breakdown:
 	  python3 scripts/power_breakdown.py $(POWER_TOP_SIGNOFF) --block rld_engine=$(POWER_ENGINE_SIGNOFF) \
 	  > build/power/rld_slice.txt || status=1; cat build/power/rld_slice.txt; exit $$status
 
+# Hold at one result port, traced to the register that its budget counts
+# from: the top alone as its sign-off times it (OpenROAD, engines by their
+# views), the same top and the flat slice in the flow's timer, and the
+# slice's Liberty view in a wrapper read with its own corner alone and with
+# every corner loaded.
+TRACE_PORT ?= res_data[56]
+TRACE_DIR ?= build/trace_port_hold
+TRACE_HANDOFF ?= build/handoff
+TRACE_WRAPPER ?= build/handoff_scratch/readback/rld_slice_wrapper.v
+trace_inputs = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) TRACE_PORT='$(TRACE_PORT)' TRACE_SDC=constraints/rld_slice.sdc \
+  TRACE_TOP_NETLIST=$(FLAT_TOP_SIGNOFF)/layout/final.v \
+  TRACE_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+  TRACE_ENGINE_NETLIST=$(FLAT_ENGINE_SIGNOFF)/layout/final.v \
+  TRACE_ENGINE_SPEF=$(FLAT_ENGINE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+  TRACE_ENGINE_LEF=$(TRACE_HANDOFF)/rld_engine/rld_engine.lef \
+  TRACE_ENGINE_LIB=$(TRACE_HANDOFF)/rld_engine/rld_engine_fast.lib \
+  TRACE_SLICE_LEF=$(TRACE_HANDOFF)/rld_slice/rld_slice.lef TRACE_WRAPPER=$(TRACE_WRAPPER)
+trace_views = $(foreach corner,$(1),$(corner) $(TRACE_HANDOFF)/rld_slice/rld_slice_$(corner).lib)
+trace_session = $(trace_inputs) TRACE_LEVEL=$(1) TRACE_OUT=$(TRACE_DIR)/$(2) $(3) \
+  -exit -no_splash -threads 2 scripts/trace_port_hold.tcl > $(TRACE_DIR)/$(2)_$(1).log 2>&1 \
+  || { tail -3 $(TRACE_DIR)/$(2)_$(1).log; exit 1; }
+
+.PHONY: trace-port-hold
+trace-port-hold:
+	rm -rf $(TRACE_DIR)
+	mkdir -p $(TRACE_DIR)
+	$(call trace_session,top,signoff_timer,openroad)
+	reference="$$(awk -F'\t' '$$1 == "reference" { print $$2 }' $(TRACE_DIR)/signoff_timer/top.txt)"; \
+	$(call trace_session,top,flow_timer,TRACE_REFERENCE="$$reference" $(OPENROAD_EXE)); \
+	$(call trace_session,flat,flow_timer,TRACE_REFERENCE="$$reference" $(OPENROAD_EXE))
+	$(call trace_session,view,fast_view,TRACE_VIEWS="$(call trace_views,fast)" openroad)
+	$(call trace_session,view,every_view,TRACE_VIEWS="$(call trace_views,slow typ fast)" openroad)
+	grep -H . $(TRACE_DIR)/*/*.txt
+
 # Full sign-off of every level from a clean build. Each step runs whatever
 # an earlier one gave, and the target fails at the end if any step failed.
 SIGNOFF_STATUS = build/signoff.status

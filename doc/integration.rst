@@ -317,3 +317,149 @@ timed flat, from the netlist and the SPEF of each level, as the slice itself
 is signed off. Note that the kit's fast SRAM view is characterized at -55 C,
 while the cell library's fast corner is at -40 C. The fast corner pairs the two
 as they are.
+
+Two hold readings traced
+------------------------
+
+Release 1.1 left two hold figures at the fast corner unexplained: the result
+port ``res_data[56]`` reads +0.227 ns in the top's sign-off and +0.082 ns in
+the flat timing, and the slice's Liberty view reads -0.116 ns in the
+read-back wrapper of the hand-off. Both were traced on the layout of
+``signoff_5`` (the release 1.1 ECO, ``rld_slice_eco``) by ``make
+trace-port-hold``, which runs ``scripts/trace_port_hold.tcl`` in five
+sessions at the fast corner and in ``func``. The flat figures are those of
+``flat_threshold``, the flat timing of the same layout, which gives the same
+hold as ``flat_timing_4``. To repeat the trace on a new layout, point
+``FLAT_TOP_SIGNOFF`` and ``FLAT_ENGINE_SIGNOFF`` at its sign-off runs and
+``TRACE_HANDOFF`` at its views. The sessions write their paths and a summary
+under ``build/trace_port_hold``.
+
+Output hold at ``res_data[56]``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The launch side is the same in every session. The output register
+``u_merge.res_data[56]`` gets its clock at 1.228 ns (early, with the 5% OCV
+derate), and the data reaches the pin through ``output3084``
+(``sg13g2_buf_2``) at 1.510 ns. The minimum output delay is 0 ns, counted from
+the register that ``at_mean_arrival`` picks as nearest the mean clock arrival.
+What differs is that register and the time the timer takes at it.
+
+============================ ======================= ======================= =======================
+Session                      Top alone, OpenROAD     Top alone, flow's       Flat, flow's timer
+                             (as sign-off)           timer                   (as the flat timing)
+============================ ======================= ======================= =======================
+Registers in the mean        5,636 of the top        5,636 of the top        19,700, engines too
+Mean arrival                 1.298 ns                1.298 ns                1.346 ns
+Reference register           ``u_merge.g_queue[3].`` ``u_merge.g_queue[3].`` ``u_engine0/``
+                             ``u_queue.g_entry[2].`` ``u_queue.g_entry[2].`` ``u_bank_port.u_writes``
+                             ``data[36]``            ``data[36]`` (given)    ``.entries[0][15]``
+Its early and late arrival   1.234, 1.364 ns         1.234, 1.363 ns         1.278, 1.413 ns
+Capture time taken           1.234 ns (early)        1.363 ns (late)         1.413 ns (late)
+Pessimism removed            0                       0.045 ns                0.035 ns
+Hold uncertainty             0.050 ns                0.050 ns                0.050 ns
+Data arrival                 1.510 ns                1.510 ns                1.510 ns
+Slack                        +0.227 ns               +0.142 ns               +0.082 ns
+============================ ======================= ======================= =======================
+
+Two causes add up to the 0.145 ns between the readings.
+
+The timers read a reference pin differently. OpenROAD, which sign-off runs,
+counts the external hold check from the early arrival at the reference
+register, with no pessimism removed. The timer of the flow, which also runs the
+flat timing (see ``tools/README.rst``), counts from its late arrival and takes
+off the pessimism of the clock path that the reference shares with the
+launching register. With the same reference register and the same top, this
+alone moves the slack from +0.227 to +0.142 ns (0.129 ns between early and
+late, less 0.045 ns of credit). Left to pick for itself, the flow's timer
+chooses ``u_xbar.head[159]``, another register at the same mean, and reads
++0.132 ns.
+
+The flat session counts the engines' registers in the mean. In the top alone
+the engines are blocks with a timing view, and ``at_mean_arrival`` leaves
+blocks out, so only the top's 5,636 registers count. Flat, the engines'
+14,064 registers join them. Their mean arrival at the fast corner is 1.349 to
+1.381 ns, against 1.298 ns for the top, which moves the mean of all registers
+to 1.346 ns and the reference register into ``u_engine0``. That costs another
+0.060 ns (0.050 ns later at the reference and 0.010 ns less credit).
+
+Derates, uncertainty and the data path are the same in all three sessions,
+and the engine view's own clock latency plays no part, since this path does
+not touch an engine.
+
+The flat reading of +0.082 ns is the one to use for integration. The DMA
+block's registers are clocked by the chip's tree, which shares nothing with
+the slice's tree beyond the ``clk`` pin, so their clock has to be taken late
+for a hold check, as the flat session does. The mean that the budget counts
+from is the mean over every register of the slice, engines included, which
+only the flat session sees. Note that even the flat figure takes 0.035 ns of
+credit for a shared clock path that the DMA block does not have. The
+integration should therefore allow for these points:
+
+* The result data changes no earlier than 1.510 ns after the edge at the
+  slice's ``clk`` pin at the fast corner.
+* The mean arrival of all the slice's registers at the fast corner is
+  1.346 ns, which is 0.048 ns later than the top-alone figure of 1.298 ns
+  that the hand-off's ``clk_outside`` latency carries.
+* The DMA block's capture clock, taken late, must reach its registers no
+  later than 1.46 ns after the edge at the slice's ``clk`` pin at the fast
+  corner, less their own hold time (1.510 ns less the 0.05 ns of hold
+  uncertainty), or the hold must be fixed on the chip's side.
+
+Sign-off's +0.227 ns is the figure that the slice's limits are judged by, but
+it is 0.145 ns more than the integration can rely on.
+
+Hold in the read-back of the Liberty view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-back of the hand-off places the slice's view in a wrapper and sets
+every port to 0 ns from an ideal clock at ``clk``. The slow, typical and fast
+views are all read into that one session, one corner each. With an ideal
+clock the timer takes each view's clock tree path off its arcs, so that the
+ports count from the registers' clock. For every corner it took that path from
+the view read first, the slow one (1.651 ns minimum, 3.112 ns maximum). The
+-0.116 ns is the fast view's clock-to-output arc of ``res_data[56]``
+(1.535 ns, falling, at the smallest slew and load) less the slow view's
+1.651 ns.
+
+================================ ====================== ======================
+Reading, fast corner             Every view loaded      Fast view alone
+================================ ====================== ======================
+Clock tree path taken off        1.651 ns (slow view)   0.814 ns (fast view)
+``clk`` to ``res_data[56]``      -0.116 ns              +0.721 ns
+Worst hold, ideal clock          -0.116 ns at           +0.220 ns at
+                                 ``res_data[56]``       ``scan_in[18]``
+Worst hold, propagated clock     -1.151 ns at           -1.151 ns at
+                                 ``scan_in[18]``        ``scan_in[18]``
+================================ ====================== ======================
+
+The reading is an artefact of the wrapper and not a hold miss. The view
+itself is sound. It was written in a session with the fast corner alone,
+from constraints without the input drivers, and read alone it gives +0.220 ns.
+That figure is the input hold of ``scan_in[18]`` into a merger queue register,
+whose hold arc of 1.151 ns lies within the view's latest clock tree path of
+1.372 ns. The typical row of the read-back takes the slow view's path in the
+same way (+0.596 ns). The engine's read-back, which loads its views alike,
+was not traced.
+
+An integrator who reads the view with the chip's clock propagated and the
+ports at 0 ns from the ``clk`` pin will see -1.151 ns at ``scan_in[18]``.
+That is not a miss either, because the budgets count from the mean clock
+arrival at the registers, which is about 1.3 ns after the pin at the fast
+corner. The integration must therefore observe these rules:
+
+* Read each corner's view in a session of its own, or in a session where the
+  clock is propagated.
+* Time the ports against the handed-off SDC, whose ``clk_outside`` latency
+  gives the mean arrival, or clock the neighbouring blocks by a tree that
+  reaches them that much later than the slice's ``clk`` pin.
+* For hold at the result ports, take the flat figure above.
+
+Not traced
+~~~~~~~~~~
+
+Only the fast corner and ``func`` were traced. The flat session was run only
+in the flow's timer, since OpenROAD links the flat netlist only with the
+abstracts read, which dissolves the engine instances that their parasitics
+are read into. It is not settled which timer reads ``-reference_pin`` as its
+authors intend. The trace shows only that the two differ and which of their
+readings is on the safe side.
