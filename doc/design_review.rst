@@ -194,3 +194,94 @@ Second review
        clock check holds port registers near the mean.
      - Placed timing of the top now, and sign-off timing once the top is
        routed (not built yet)
+
+Review of the power recovery
+----------------------------
+
+Release 1.2 recovers power with clock gates and two rebuilt clock trees (*Ourinhos-RLD plan*, section Power). Its plan was
+reviewed in the same way, by a reader who had no part in it, for failures at
+mode changes and against the budgets. Scan shift and capture, reset and
+``test_mode``, the flip-flop count of the chains, the gates' enable setup and
+the savings of T2 and T4 were worked through without a fault. The seven
+findings below were each fixed in the plan before the layout work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 21
+     - Gating the read-data registers breaks three flow scripts that find them
+       by their direct connection to an ``A_DOUT`` pin. With a mux in front,
+       the placement script finds none and the placer pulls 512 registers
+       toward the spine, and the bank clock tap finds no register and stops
+       the tree stage. With the gate alone, the tap search walks up from a
+       gated clock, and a bank hung below a gate copy would get no edge in
+       any cycle without a read.
+     - serious
+     - The read-data registers stay free. The other gated groups are not
+       read by those scripts.
+     - The bank branch report of the tree stage, the bank stage report
+       (``4_bank_stages.rpt``) and the bench on the routed netlist in
+       sign-off's gate-level runs
+   * - 22
+     - A gate copy that drives eight flops directly misses the 150 ps clock
+       slew limit at the typical corner. ``sg13g2_slgcp_1`` reaches it at
+       about 35 fF, eight clock pins take 23.5 fF, and eight read-data bits
+       beside the bank pins span 79 um of wire.
+     - serious
+     - The split bounds each cluster by load: six flops or fewer, or eight
+       within about 40 um.
+     - Sign-off's clock slew figure (``clock_slew_ps``) and its electrical
+       check at both levels
+   * - 23
+     - The 700-buffer target holds only if the tree builder adds no cell
+       below a gate copy. In release 1.1 each of the 35 gates drives one
+       inverter that the tree builder added, with a subtree of 14 to 27
+       cells, and with a cell below each of about 620 copies the top would
+       need about 870.
+     - minor
+     - The plan states that the copies are the tree builder's sinks and get
+       no cell below them.
+     - The flat clock figures (``make flat-timing``), which count the top's
+       tree cells
+   * - 24
+     - The crossbar's queue heads load on ``head_free``, which is high
+       whenever the head is empty or pops, so a gate on it passes almost
+       every edge, and the plan counted 1.5 mW of saving there.
+     - minor
+     - The heads are left free, and T1 counts the queue store alone.
+     - Power by gate in the power recovery record
+   * - 25
+     - E1 claimed 4.0 to 4.8 mW. The plan's own unit costs give at most
+       4.1 mW, and gating the prior-word and result queues per entry, which
+       are already gated on their push, costs about as much as it saves.
+     - minor
+     - E1 covers the 1,244 flops of the FIFOs without a gate, at 3.5 to
+       3.9 mW. The totals were restated.
+     - Power by unit in the power recovery record
+   * - 26
+     - Keeping each register's load condition at its input as well as on its
+       gate adds a mux to 1,352 top flops that have no enable today, lengthens
+       stage 2 of the bank read by about 0.3 to 0.4 ns, and serves no mode:
+       in shift each flop takes its scan input, and in capture the gate
+       follows the enable.
+     - minor
+     - The gate is the only enable of a newly gated register, as in the
+       merger's queues.
+     - The bank stage report and the equivalence proofs
+   * - 27
+     - The slice's insertion delay falls, so the hand-off's clock latency and
+       Liberty view change. A chip that keeps release 1.1's clock offset loses
+       setup on the run input, and the DMA block sees result data earlier at
+       the fast corner. Separately, CI proves the placed netlist, so a split
+       after that netlist would first be proved at sign-off.
+     - minor
+     - The integration notes and the release note give the new arrivals. The
+       split runs inside the placement stage, so CI's equivalence proof of
+       the placed engine covers it.
+     - ``make handoff`` and CI's equivalence job

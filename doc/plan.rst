@@ -554,50 +554,56 @@ flip-flops are scan flops whose clock pin costs 3.8 to 6 uW each at
 117.6 MHz whatever the data does, and the flops behind the few clock gates
 of release 1.1 take 0.03 to 1.3 uW. The engine spends 11.07 of its 16.98 mW
 in its 3,514 flops and 4.81 mW in its 709 tree buffers. The top spends
-17.47 mW in its 5,628 flops and 8.24 mW in its tree. The 24 SRAMs take under
+17.47 mW in its 5,628 flops and 8.24 mW in its tree. The 16 SRAMs take under
 2 mW together, and the combinational logic under 4 mW.
 
 The goal is 86.7 mW, 10% below release 1.1. Each lever below gates a group
 of registers by its own load condition, through ``rld_clock_gate`` with
-``scan_en`` as the test enable, as the engine's prior-word queue and result
-queue already are. A register keeps its load condition on its input as well,
-so it holds its value when ``scan_en`` opens the gate in test. The estimates
-take 0.5 uW for a gated flop, 2 uW for a gate, and the share of cycles in
-which the group loads during the workload. An engine lever counts four
-times.
+``scan_en`` as the test enable, as the merger's queues already are. The gate
+is the only enable: a register that has no enable today gets no mux at its
+input. In shift every flop takes its scan input whatever the gate passes, and
+in capture the gate follows its functional enable, so a mux would only cost
+area and a level of logic. The estimates take 0.5 uW for a gated flop, 2 uW
+for a gate or a copy of one, and the share of cycles in which the group loads
+during the workload. An engine lever counts four times.
 
 === =========================================== ======== ========= ===========
 No. Lever                                       Flops    Now (mW)  Saving (mW)
 === =========================================== ======== ========= ===========
-E1  A gate per entry in every engine FIFO       2,268    5.87      4.0 to 4.8
-    (bank writes and jobs, run and row-start
-    queues, fetched rows, prior rows and
-    words, result queue)
+E1  A gate per entry in the engine FIFOs that   1,244    5.49      3.5 to 3.9
+    have none (bank writes and jobs, run and
+    row-start queues, fetched rows, prior rows)
 E2  A gate per group of directory marks         256      1.08      0.8
 E3  Wide handshake registers of the engine      about    about 1.9 0.5 to 1.0
     (return word, write data, result word,      400
     in-flight rows, run registers)
 E4  Engine tree: gates at the leaves, no        709      4.81      1.0 to 2.0
     balancing chains, fewer buffers             buffers
-..  Engine, per copy                                     16.98     6.3 to 8.6
-..  Four engines                                         67.92     25 to 34
-T1  A gate per entry of the crossbar request    1,252    5.65      3.5 to 4.5
-    queues, and the queue heads
+..  Engine, per copy                                     16.98     5.8 to 7.7
+..  Four engines                                         67.92     23 to 31
+T1  A gate per entry of the crossbar request    924      4.11      2.5 to 3.0
+    queues
 T2  Bank request registers, a gate per bank     584      3.14      1.5 to 2.2
-T3  Read-data registers, a gate per bank        512      2.37      1.2 to 1.8
 T4  Return registers, a gate per engine         256      1.37      0.5 to 0.9
-T5  Dispatcher capture and hold registers       about    1.5       0 to 0.4
-    where they idle                             270
-T6  Top tree without the chains that wait for   1,821    8.24      3 to 4.5
-    the engines, at most 700 buffers            buffers
-..  Top                                                  28.40     10 to 14
-..  Slice                                                96.32     35 to 48
+T5  Dispatcher registers where they idle        about    1.5       0 to 0.4
+                                                270
+T6  Top tree without the chains that wait for   1,370    8.24      3 to 4.5
+    the engines, at most 700 buffers            cells
+..  Top                                                  28.40     7.5 to 11
+..  Slice                                                96.32     30 to 42
 === =========================================== ======== ========= ===========
 
 The goal needs less than a third of the low end. The engine FIFOs alone
-(E1) should take about 17 mW from the slice. The dispatcher's capture
-registers load in most cycles of the workload, so T5 is taken only where a
-register idles.
+(E1) should take about 14 mW from the slice. Three groups are left as they
+are. The prior-word queue and the result queue of the engine are already
+gated on their push, and a gate per entry would cost about as much as it
+saves. The crossbar's queue heads load on ``head_free``, which is high
+whenever the head is empty or leaves, so a gate on that condition passes
+almost every edge. The read-data registers at the banks stay free, because
+stage 4 of the bank read is timed from the bank's early clock to them, the
+flow finds them by their direct connection to the bank's data pins to place
+them, stitch them and tap the bank branch, and a gate in their clock would
+sit on the tree above the tap.
 
 Clock tree plan
 ~~~~~~~~~~~~~~~
@@ -605,10 +611,17 @@ Clock tree plan
 Both trees are rebuilt around the new gates. IHP's Liberty limits every pin,
 the clock's included, to a fanout of 8, so a gate in front of a 64-bit
 register gets a subtree of 8 buffers. The flow therefore splits every clock
-gate with more than 8 sinks after global placement: each copy is the same
-cell on the same enable and test enable, drives at most 8 flops clustered by
-location, and is placed beside them. The gates then drive the leaves, and
-the tree above them has about an eighth as many sinks.
+gate with more sinks than its output can drive within the clock slew limit,
+in the placement stage after global placement: each copy is the same cell on
+the same enable and test enable, drives a cluster of flops picked by
+location, and is placed beside them. The cluster is bounded by load, not
+only by count. ``sg13g2_slgcp_1``, the kit's only gate with a test enable,
+reaches the 150 ps slew limit at about 35 fF at the typical corner, and eight
+clock pins already take 23.5 fF, so a cluster of six flops or fewer, or one
+of eight within about 40 um, is the bound. The tree builder then takes the
+copies as its sinks and adds no cell below them, so the gates drive the
+leaves and the tree above them has several times fewer sinks. The split is
+part of the placed netlist, which the equivalence proof of each level reads.
 
 The engine's tree of release 1.1 reaches its registers 1.968 ns after the
 clock pin (slow corner), with 0.09 ns of skew. Release 1.2 aims at 1.40 ns at
@@ -654,6 +667,13 @@ mean arrival at each level's registers, move with them without a change to
 any budget. What changes is the skew between a top register and an engine
 register on a path across the engine edge, and hold on those paths is
 checked by the flat timing at the fast corner.
+
+The slice's own insertion falls as well, so the hand-off changes. The
+constraints and the Liberty view give a later clock at the slice's ports the
+earlier the tree delivers it: a chip that keeps release 1.1's clock offset
+for the slice loses setup on the run input by about the drop in insertion,
+and the DMA block sees result data earlier at the fast corner. The
+integration notes give the new arrivals, and the hand-off views carry them.
 
 Sizes
 -----
