@@ -44,11 +44,26 @@ define eqcheck_job
 	  $(TOOLS_DIR)/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 endef
 
+# Only exit 0 passes: 1 is a difference and 2 no answer.
+define eqcheck_run
+	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
 .PHONY: do-equivalence
 do-equivalence:
 	$(eqcheck_job)
-	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -5 eqcheck.log; exit $$status
+	$(eqcheck_run)
+
+# The same proof with the inputs of EQUIVALENCE_TEST_CONSTANTS held instead,
+# for a level whose test inputs must be proved at their other value as well
+.PHONY: do-equivalence-test
+do-equivalence-test: EQCHECK_DIR = $(OBJECTS_DIR)/eqcheck_test
+do-equivalence-test: EQUIVALENCE_CONSTANTS = $(EQUIVALENCE_TEST_CONSTANTS)
+do-equivalence-test:
+	@test -n "$(EQUIVALENCE_TEST_CONSTANTS)" || { echo "do-equivalence-test: EQUIVALENCE_TEST_CONSTANTS is empty"; exit 1; }
+	$(eqcheck_job)
+	$(eqcheck_run)
 
 # The netlist must differ from the RTL, at the registers that match the
 # pattern of EQUIVALENCE_DIFFERS alone: the proof must end not equivalent,
