@@ -233,8 +233,11 @@ ci-tests:
 slice-check-floorplan: slice-place
 	$(SLICE_FLOW) do-check-floorplan
 
+# The slice is proved twice, in the functional mode and with test_mode set.
+# The second proof runs even when the first fails.
 slice-equivalence: slice-place
-	$(SLICE_FLOW) do-equivalence
+	status=0; $(SLICE_FLOW) do-equivalence || status=1; \
+	  $(SLICE_FLOW) do-equivalence-test || status=1; exit $$status
 
 ci-flow: engine-place engine-check-floorplan engine-equivalence engine-early
 

@@ -83,7 +83,9 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_post.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_grt_post.tcl
 
-# Equivalence in functional mode. With test_mode at 0 every clear comes from
-# the reset synchronizer alone, which the check needs in order to pair the
-# registers that reset to 1.
+# Equivalence, once in each value of test_mode. With test_mode left free the
+# registers that reset to 1 cannot be paired, because test_mode then switches
+# every clear between the reset synchronizer and rst_n. scan_en stays at 0 in
+# both, since the netlist shifts its chains where the RTL has none.
 EQUIVALENCE_CONSTANTS = scan_en=0 test_mode=0
+EQUIVALENCE_TEST_CONSTANTS = scan_en=0 test_mode=1
