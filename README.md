@@ -68,7 +68,7 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | `make ci` | The test command. The model's self-test, the crossbar latency test, the slice's bank read bound, the dispatcher counter test and the four-state check; both levels' benches with coverage and mutants; the engine through placement, stopping on an untimed endpoint, an unmatched constraint, an illegal macro or an open supply, with its floorplan check, equivalence and early sign-off; and the top's early sign-off on its synthesized netlist |
 | `make engine-eco`, `make slice-eco` | A level to GDS, then its post-route ECO stage, whose files sign-off reads |
 | `make engine-check-floorplan`, `make slice-check-floorplan` | The floorplan checks of the placed levels |
-| `make engine-equivalence`, `make slice-equivalence` | The placed netlist of a level proved equal to its RTL |
+| `make engine-equivalence`, `make slice-equivalence` | The placed netlist of a level proved equal to its RTL, the slice's once with `test_mode` at 0 and once at 1 |
 | `make flat-timing`, `make ir-drop`, `make scan-shift` | Flat timing of both levels, the summed static drop, the scan shift simulation of both routed netlists |
 | `make gds-check`, `make engine-pin-check` | Every cell of both levels' GDS against its source GDS; every engine pin of the routed slice against the engine's constraints, at both corners |
 | `make eco-sources`, `make eco-tests` | The release 1.1 sources: the patches of `eco/` applied to a copy of the committed sources under `build/eco`, and the patched model's and dispatcher's own tests |
@@ -191,9 +191,10 @@ release 1.2 that flat timing now measures and release 1.1 misses
   handed-off constraints the slice passes (`runs/handoff.rst`). Not traced.
 - The ECO leaves one inverter (`_19644_`) in place that drives nothing, so
   that the base layers stay those of release 1.0.1.
-- The slice's equivalence proof holds `test_mode` at 0, so the test-mode
-  paths (reset bypass, clock gates' test enable) rest on simulation and
-  timing (`runs/equivalence.rst`).
+- The slice is proved equal to its RTL with `test_mode` held at 0 and again
+  at 1, never with it changing while the slice runs, and always with
+  `scan_en` at 0. Scan shift, and so the clock gates' test enable when it
+  opens, rests on the scan shift simulation (`runs/equivalence.rst`).
 - Eight mutants that the slice's ports cannot show (`runs/mutants.rst`), and
   a dropped tag word stops the input for up to four cycles (stated in the
   interface).
