@@ -123,10 +123,9 @@ equivalent with every failing point on the threshold register:
 
 ::
 
-   Verdict: EQUIVALENT (exit 0)                                  (patched RTL)
-   Verdict: NOT-EQUIVALENT (exit 1)                              (released RTL)
-   differs: u_dispatch.threshold[0]$_DFFE_PP0P_:data (golden _2446_[0]:data, values [1, 0])
-   differs: u_dispatch.threshold[3]$_DFFE_PP1P_:data (golden _2446_[3]:data, values [0, 0])
+   patched RTL:   equivalent (exit 0)
+   released RTL:  not equivalent (exit 1), failing points at
+                  u_dispatch.threshold[0] and u_dispatch.threshold[3] alone
    differs: 2 failing points, PASS
 
 The failing points are bits 0 and 3 of the threshold register with every

@@ -18,7 +18,7 @@ check on the ECO layout. Every step passed, in 73 minutes::
    XSTATE PASS
    97 passed, 0 failed                       (patched model's self-test)
    13 passed, 0 failed                       (patched dispatcher counter test)
-   Verdict: EQUIVALENT (exit 0)              (ECO netlist against the patched RTL)
+   equivalent (exit 0)                       (ECO netlist against the patched RTL)
    differs: 2 failing points, PASS           (against the released RTL: threshold[0] and [3])
    SIGNOFF PASS rld_slice_eco: 31 passed; not applicable: rebuilt, faults, record
    flat timing: PASS                         (ECO layout)

@@ -122,7 +122,7 @@ the top sets the shift time.
 
 The placed netlist of ``slice_place_7`` was proved equal to the RTL only with
 ``control_rule: off`` (scan_en at 0, 12 macros compared at their pins). The flow's own job ends
-``INCONCLUSIVE: control-hazard`` at ``u_dispatch.cfg_classes[0]``: the 49 top
+undecided, with a control hazard at ``u_dispatch.cfg_classes[0]``: the 49 top
 registers that reset to 1 are built from reset flops that hold the complement,
 since synthesis may not use the one flop with a set.
 
