@@ -1,9 +1,8 @@
-// Register FIFO, storage optionally behind a clock gate
+// Register FIFO with a clock gate on each entry
 
 module rld_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4,
-  parameter bit GATED = 1'b0
+  parameter int DEPTH = 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -21,7 +20,6 @@ module rld_fifo #(
   logic [WIDTH-1:0] entries [DEPTH];
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] read_ptr;
-  logic storage_clk;
 
   // pointers and fill level
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,21 +47,27 @@ module rld_fifo #(
   assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0))
     else $error("pop from an empty FIFO");
 
-  // storage
-  if (GATED) begin : gen_gate
+  // storage, one clock gate per entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic load;
+    logic entry_clk;
+    logic [WIDTH-1:0] data;
+
+    assign load = push && write_ptr == PTR_W'(i);
+
     rld_clock_gate u_gate (
       .clk(clk),
-      .enable(push),
+      .enable(load),
       .test_enable(scan_en),
-      .gated_clk(storage_clk)
+      .gated_clk(entry_clk)
     );
-  end else begin : gen_free
-    assign storage_clk = clk;
-  end
 
-  always_ff @(posedge storage_clk) begin
-    if (push)
-      entries[write_ptr] <= push_data;
+    always_ff @(posedge entry_clk) begin
+      if (load)
+        data <= push_data;
+    end
+
+    assign entries[i] = data;
   end
 
 endmodule

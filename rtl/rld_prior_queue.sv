@@ -38,11 +38,10 @@ module rld_prior_queue
   logic upper;
   logic row_last;
 
-  // words, behind a clock gate
+  // words
   rld_fifo #(
     .WIDTH(64),
-    .DEPTH(PRIOR_QUEUE_DEPTH),
-    .GATED(1'b1)
+    .DEPTH(PRIOR_QUEUE_DEPTH)
   ) u_words (
     .clk(clk),
     .rst_n(rst_n),

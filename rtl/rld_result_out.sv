@@ -89,8 +89,7 @@ module rld_result_out
 
   rld_fifo #(
     .WIDTH(64),
-    .DEPTH(OUT_QUEUE_DEPTH),
-    .GATED(1'b1)
+    .DEPTH(OUT_QUEUE_DEPTH)
   ) u_queue (
     .clk(clk),
     .rst_n(rst_n),
