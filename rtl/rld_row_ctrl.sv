@@ -355,8 +355,9 @@ module rld_row_ctrl
   logic [BIT_W-1:0] pick_bit;
   logic pick_any;
   logic pick_load;
-  logic mark;
-  logic [INDEX_W-1:0] mark_index;
+  logic [BIT_W-1:0] mark_bit;
+  logic [GROUPS-1:0] group_first;
+  logic lower_full;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++)
@@ -376,21 +377,53 @@ module rld_row_ctrl
 
   assign pick_any = !(&group_full);
   assign pick_load = scanning && (!scan_valid || dir_read);
-  assign mark = scanning ? pick_load && pick_any : flight_push;
-  assign mark_index = scanning ? {pick_group, pick_bit} : f1_row.start.index;
+  assign mark_bit = scanning ? pick_bit : f1_row.start.index[BIT_W-1:0];
+
+  // The scan marks in the first group that is not full. The gates decode
+  // that group from group_full directly rather than from pick_group, to keep
+  // their enables short.
+  always_comb begin
+    lower_full = 1'b1;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_first[g] = lower_full && !group_full[g];
+      lower_full = lower_full && group_full[g];
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_marks
+    logic hit;
+    logic load;
+    logic group_clk;
+    logic [GROUP-1:0] bits;
+
+    assign hit = scanning ? pick_load && group_first[g]
+                          : flight_push && f1_row.start.index[INDEX_W-1:BIT_W] == GROUP_W'(g);
+    assign load = close_done || hit;
+
+    rld_clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n)
+        bits <= '0;
+      else if (close_done)
+        bits <= '0;
+      else if (hit)
+        bits[mark_bit] <= 1'b1;
+    end
+
+    assign marked[g*GROUP +: GROUP] = bits;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      marked <= '0;
+    if (!rst_n)
       scan_valid <= 1'b0;
-    end else begin
-      if (close_done)
-        marked <= '0;
-      else if (mark)
-        marked[mark_index] <= 1'b1;
-      if (pick_load)
-        scan_valid <= pick_any;
-    end
+    else if (pick_load)
+      scan_valid <= pick_any;
   end
 
   always_ff @(posedge clk) begin
