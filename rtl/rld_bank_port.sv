@@ -73,7 +73,18 @@ module rld_bank_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The response word was taken in every cycle before. Only a valid one is
+  // read, so its clock now runs with rsp_valid alone.
+  logic return_clk;
+
+  rld_clock_gate u_return_gate (
+    .clk(clk),
+    .enable(rsp_valid),
+    .test_enable(scan_en),
+    .gated_clk(return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
     return_word <= rsp_data;
   end
 
@@ -152,23 +163,47 @@ module rld_bank_port
   end
 
   // port register; word w of a row is in bank {o[2], w + e} at {o[9:3], e}
+  logic request_clk;
+  logic wdata_clk;
+
+  rld_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(issue),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  rld_clock_gate u_wdata_gate (
+    .clk(clk),
+    .enable(write_pop),
+    .test_enable(scan_en),
+    .gated_clk(wdata_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       req_valid <= 1'b0;
+    else
+      req_valid <= issue;
+  end
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       req_write <= 1'b0;
       req_bank <= '0;
       req_addr <= '0;
-      req_wdata <= '0;
-    end else begin
-      req_valid <= issue;
-      if (issue) begin
-        req_write <= choose_write;
-        req_bank <= {issue_index[0], issue_word + engine_id};
-        req_addr <= {issue_index[INDEX_W-1:1], engine_id};
-      end
-      if (write_pop)
-        req_wdata <= write_head.data;
+    end else if (issue) begin
+      req_write <= choose_write;
+      req_bank <= {issue_index[0], issue_word + engine_id};
+      req_addr <= {issue_index[INDEX_W-1:1], engine_id};
     end
+  end
+
+  always_ff @(posedge wdata_clk or negedge rst_n) begin
+    if (!rst_n)
+      req_wdata <= '0;
+    else if (write_pop)
+      req_wdata <= write_head.data;
   end
 
   assign busy = job_valid || write_valid || req_valid;

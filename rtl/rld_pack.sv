@@ -292,8 +292,22 @@ module rld_pack
     end
   end
 
-  always_ff @(posedge pack_clk) begin
-    if (take_segment && !pair_valid)
+  // The held segment has a gate of its own, since it loads in few of the
+  // cycles that the packer's gate lets through.
+  logic pair_load;
+  logic pair_clk;
+
+  assign pair_load = take_segment && !pair_valid;
+
+  rld_clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(pair_load),
+    .test_enable(scan_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    if (pair_load)
       pair <= record_seg;
   end
 

@@ -59,12 +59,26 @@ module rld_result_out
   // protocol errors of the insertion, saturating
   logic [15:0] errors;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic error_count;
+  logic errors_load;
+  logic errors_clk;
+
+  assign error_count = error && errors != '1;
+  assign errors_load = count_word || error_count;
+
+  rld_clock_gate u_errors_gate (
+    .clk(clk),
+    .enable(errors_load),
+    .test_enable(scan_en),
+    .gated_clk(errors_clk)
+  );
+
+  always_ff @(posedge errors_clk or negedge rst_n) begin
     if (!rst_n)
       errors <= '0;
     else if (count_word)
       errors <= '0;
-    else if (error && errors != '1)
+    else if (error_count)
       errors <= errors + 1'b1;
   end
 
@@ -119,15 +133,27 @@ module rld_result_out
   end
 
   // port register
+  logic out_clk;
+
+  rld_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(send),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       out_valid <= 1'b0;
-      out_data <= '0;
-    end else begin
+    else
       out_valid <= send;
-      if (send)
-        out_data <= head;
-    end
+  end
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n)
+      out_data <= '0;
+    else if (send)
+      out_data <= head;
   end
 
 endmodule

@@ -151,7 +151,16 @@ module rld_row_ctrl
       f1_valid <= dir_read;
   end
 
-  always_ff @(posedge clk) begin
+  logic f1_clk;
+
+  rld_clock_gate u_f1_gate (
+    .clk(clk),
+    .enable(dir_read),
+    .test_enable(scan_en),
+    .gated_clk(f1_clk)
+  );
+
+  always_ff @(posedge f1_clk) begin
     if (dir_read)
       f1_row <= f0_row;
   end
@@ -184,9 +193,26 @@ module rld_row_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flight_push)
-      flight_index[flight_write] <= f1_row.start.index;
+  for (genvar i = 0; i < IN_FLIGHT_DEPTH; i++) begin : g_flight
+    logic load;
+    logic entry_clk;
+    logic [INDEX_W-1:0] index;
+
+    assign load = flight_push && flight_write == FLIGHT_PW'(i);
+
+    rld_clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (load)
+        index <= f1_row.start.index;
+    end
+
+    assign flight_index[i] = index;
   end
 
   // in-flight check against every earlier row not yet retired
@@ -282,7 +308,16 @@ module rld_row_ctrl
       decoded_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  logic decoded_clk;
+
+  rld_clock_gate u_decoded_gate (
+    .clk(clk),
+    .enable(head_pop),
+    .test_enable(scan_en),
+    .gated_clk(decoded_clk)
+  );
+
+  always_ff @(posedge decoded_clk) begin
     if (head_pop) begin
       decoded_skip <= !visited && cleared && tag_match;
       decoded_row <= head_desc;
@@ -426,7 +461,16 @@ module rld_row_ctrl
       scan_valid <= pick_any;
   end
 
-  always_ff @(posedge clk) begin
+  logic scan_clk;
+
+  rld_clock_gate u_scan_gate (
+    .clk(clk),
+    .enable(pick_load),
+    .test_enable(scan_en),
+    .gated_clk(scan_clk)
+  );
+
+  always_ff @(posedge scan_clk) begin
     if (pick_load)
       scan_index <= {pick_group, pick_bit};
   end

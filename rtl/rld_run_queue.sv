@@ -55,8 +55,18 @@ module rld_run_queue
       in_valid <= disp_valid;
   end
 
-  // captured every cycle, so that disp_valid drives one flop only
-  always_ff @(posedge clk) begin
+  // The run is taken without a load condition, so that disp_valid drives one
+  // flop and the clock gate only. Its clock runs in the cycles of a valid run.
+  logic in_clk;
+
+  rld_clock_gate u_in_gate (
+    .clk(clk),
+    .enable(disp_valid),
+    .test_enable(scan_en),
+    .gated_clk(in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     in_run.row_first <= disp_data[DISP_FIRST];
     in_run.start.index <= disp_data[41:34];
     in_run.start.classes <= disp_data[DISP_CLASSES_HI:DISP_CLASSES_LO];
@@ -122,7 +132,16 @@ module rld_run_queue
       read_valid <= read_pending;
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  rld_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_pending),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_pending)
       read_run <= read_word[$bits(buffered_run_t)-1:0];
   end
