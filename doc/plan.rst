@@ -142,9 +142,17 @@ the sweep's reads, and the sweep reads ahead into a short queue. This works
 because a row of two runs needs four run-buffer accesses in its share of eight
 cycles. The directory is read once and written once for each row.
 
-Clock gates (``rld_clock_gate``) sit on the prior-word queue, the packer and the
-result queue, which stand still whenever the engine waits for input or for
-credits.
+Most of the engine's flip-flops sit behind clock gates (``rld_clock_gate``), and
+each gate is enabled by the load condition of the registers behind it. Every
+entry of the engine's register FIFOs has its own gate, which opens only in the
+cycle that the entry is written. The directory marks have one gate for each
+group of 16, and the packer, the port registers and the wide registers of the
+fetch and the run buffer have their own. The registers keep their load
+conditions, so they hold their values while ``scan_en`` keeps the gates open.
+The run input register and the bank response word have none, since they are
+read only with their valid bit, and load in every cycle that their gate is open.
+The sweep's registers load in almost every cycle of a row and stay on the free
+clock.
 
 Insertions
 ----------
