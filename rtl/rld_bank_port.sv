@@ -192,7 +192,7 @@ module rld_bank_port
       req_write <= 1'b0;
       req_bank <= '0;
       req_addr <= '0;
-    end else if (issue) begin
+    end else begin
       req_write <= choose_write;
       req_bank <= {issue_index[0], issue_word + engine_id};
       req_addr <= {issue_index[INDEX_W-1:1], engine_id};
@@ -202,7 +202,7 @@ module rld_bank_port
   always_ff @(posedge wdata_clk or negedge rst_n) begin
     if (!rst_n)
       req_wdata <= '0;
-    else if (write_pop)
+    else
       req_wdata <= write_head.data;
   end
 

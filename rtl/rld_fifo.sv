@@ -63,8 +63,7 @@ module rld_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      if (load)
-        data <= push_data;
+      data <= push_data;
     end
 
     assign entries[i] = data;

@@ -307,8 +307,7 @@ module rld_pack
   );
 
   always_ff @(posedge pair_clk) begin
-    if (pair_load)
-      pair <= record_seg;
+    pair <= record_seg;
   end
 
   assign busy = p_valid || r_active || record_valid || record_flush || pair_valid || retire_valid;

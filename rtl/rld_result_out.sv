@@ -78,7 +78,7 @@ module rld_result_out
       errors <= '0;
     else if (count_word)
       errors <= '0;
-    else if (error_count)
+    else
       errors <= errors + 1'b1;
   end
 
@@ -152,7 +152,7 @@ module rld_result_out
   always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n)
       out_data <= '0;
-    else if (send)
+    else
       out_data <= head;
   end
 

@@ -161,8 +161,7 @@ module rld_row_ctrl
   );
 
   always_ff @(posedge f1_clk) begin
-    if (dir_read)
-      f1_row <= f0_row;
+    f1_row <= f0_row;
   end
 
   // rows from the directory read to the packer's retire, in order
@@ -208,8 +207,7 @@ module rld_row_ctrl
     );
 
     always_ff @(posedge entry_clk) begin
-      if (load)
-        index <= f1_row.start.index;
+      index <= f1_row.start.index;
     end
 
     assign flight_index[i] = index;
@@ -318,12 +316,10 @@ module rld_row_ctrl
   );
 
   always_ff @(posedge decoded_clk) begin
-    if (head_pop) begin
-      decoded_skip <= !visited && cleared && tag_match;
-      decoded_row <= head_desc;
-      decoded_segments <= segments;
-      decoded_words <= CREDIT_W'((segments + 1'b1) >> 1);
-    end
+    decoded_skip <= !visited && cleared && tag_match;
+    decoded_row <= head_desc;
+    decoded_segments <= segments;
+    decoded_words <= CREDIT_W'((segments + 1'b1) >> 1);
   end
 
   assign job_push = decoded_go && !decoded_skip && decoded_row.has_prior;
@@ -447,7 +443,7 @@ module rld_row_ctrl
         bits <= '0;
       else if (close_done)
         bits <= '0;
-      else if (hit)
+      else
         bits[mark_bit] <= 1'b1;
     end
 
@@ -471,8 +467,7 @@ module rld_row_ctrl
   );
 
   always_ff @(posedge scan_clk) begin
-    if (pick_load)
-      scan_index <= {pick_group, pick_bit};
+    scan_index <= {pick_group, pick_bit};
   end
 
   // close scan

@@ -142,8 +142,7 @@ module rld_run_queue
   );
 
   always_ff @(posedge read_clk) begin
-    if (read_pending)
-      read_run <= read_word[$bits(buffered_run_t)-1:0];
+    read_run <= read_word[$bits(buffered_run_t)-1:0];
   end
 
   // run queue
