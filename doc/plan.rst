@@ -143,16 +143,24 @@ because a row of two runs needs four run-buffer accesses in its share of eight
 cycles. The directory is read once and written once for each row.
 
 Most of the engine's flip-flops sit behind clock gates (``rld_clock_gate``), and
-each gate is enabled by the load condition of the registers behind it. Every
-entry of the engine's register FIFOs has its own gate, which opens only in the
-cycle that the entry is written. The directory marks have one gate for each
-group of 16, and the packer, the port registers and the wide registers of the
-fetch and the run buffer have their own. The registers keep their load
-conditions, so they hold their values while ``scan_en`` keeps the gates open.
-The run input register and the bank response word have none, since they are
-read only with their valid bit, and load in every cycle that their gate is open.
-The sweep's registers load in almost every cycle of a row and stay on the free
-clock.
+almost every gate is enabled by the load condition of the registers behind it.
+Every entry of the engine's register FIFOs has its own gate, which opens only in
+the cycle that the entry is written. The directory marks have one gate for each
+group of 16, and the port registers and the wide registers of the fetch, the run
+buffer and the result port have their own. For these the gate is the only
+enable, and the registers load in every cycle that it is open. In shift
+``scan_en`` opens every gate and each flop takes its scan input, and in capture
+the gate follows the load condition, so a mux at the input would only add area
+and a level of logic. A register with more than one source keeps its select: the
+marks are cleared at the close or set by a mark, and the error count is cleared
+or counts. The run input register and the bank response word are read only with
+their valid bit, so their gates open on that bit alone.
+
+The packer is different. Its main gate opens whenever the packer has work, and
+the registers behind it keep their own load conditions. The held segment of the
+write-back pairing loads in few of those cycles and has a gate of its own, which
+is its only enable. The sweep's registers load in almost every cycle of a row
+and stay on the free clock.
 
 Insertions
 ----------
