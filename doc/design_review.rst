@@ -261,8 +261,9 @@ findings below were each fixed in the plan before the layout work.
        4.1 mW, and gating the prior-word and result queues per entry, which
        are already gated on their push, costs about as much as it saves.
      - minor
-     - E1 covers the 1,244 flops of the FIFOs without a gate, at 3.5 to
-       3.9 mW. The totals were restated.
+     - E1 was restated at 3.6 to 4.2 mW with the totals that follow. The two
+       queues take a gate per entry all the same, for about 0.3 mW an
+       engine, because the gate then replaces the FIFO's write mux.
      - Power by unit in the power recovery record
    * - 26
      - Keeping each register's load condition at its input as well as on its

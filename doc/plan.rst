@@ -586,17 +586,18 @@ during the workload. An engine lever counts four times.
 === =========================================== ======== ========= ===========
 No. Lever                                       Flops    Now (mW)  Saving (mW)
 === =========================================== ======== ========= ===========
-E1  A gate per entry in the engine FIFOs that   1,244    5.49      3.5 to 3.9
-    have none (bank writes and jobs, run and
-    row-start queues, fetched rows, prior rows)
+E1  A gate per entry in every engine FIFO       2,268    5.87      3.6 to 4.2
+    (bank writes and jobs, run and row-start
+    queues, fetched rows, prior rows and words,
+    result queue)
 E2  A gate per group of directory marks         256      1.08      0.8
 E3  Wide handshake registers of the engine      about    about 1.9 0.5 to 1.0
     (return word, write data, result word,      400
     in-flight rows, run registers)
 E4  Engine tree: gates at the leaves, no        709      4.81      1.0 to 2.0
     balancing chains, fewer buffers             buffers
-..  Engine, per copy                                     16.98     5.8 to 7.7
-..  Four engines                                         67.92     23 to 31
+..  Engine, per copy                                     16.98     5.9 to 8.0
+..  Four engines                                         67.92     24 to 32
 T1  A gate per entry of the crossbar request    924      4.11      2.5 to 3.0
     queues
 T2  Bank request registers, a gate per bank     584      3.14      1.5 to 2.2
@@ -606,14 +607,16 @@ T5  Dispatcher registers where they idle        about    1.5       0 to 0.4
 T6  Top tree without the chains that wait for   1,370    8.24      3 to 4.5
     the engines, at most 700 buffers            cells
 ..  Top                                                  28.40     7.5 to 11
-..  Slice                                                96.32     30 to 42
+..  Slice                                                96.32     31 to 43
 === =========================================== ======== ========= ===========
 
 The goal needs less than a third of the low end. The engine FIFOs alone
-(E1) should take about 14 mW from the slice. Three groups are left as they
-are. The prior-word queue and the result queue of the engine are already
-gated on their push, and a gate per entry would cost about as much as it
-saves. The crossbar's queue heads load on ``head_free``, which is high
+(E1) should take about 15 mW from the slice. The prior-word queue and the
+result queue were gated on their push already, and a gate per entry saves
+only about 0.3 mW an engine there, by the entries' share of the workload's
+pushes. They take it all the same, because a gate per entry is then the
+FIFO's only write enable and its input mux goes away. Two groups are left
+as they are. The crossbar's queue heads load on ``head_free``, which is high
 whenever the head is empty or leaves, so a gate on that condition passes
 almost every edge. The read-data registers at the banks stay free, because
 stage 4 of the bank read is timed from the bank's early clock to them, the
