@@ -220,6 +220,7 @@ module rld_slice
   rld_xbar u_xbar (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .eng_req_valid(req_valid),
     .eng_req_write(req_write),
     .eng_req_bank(req_bank),

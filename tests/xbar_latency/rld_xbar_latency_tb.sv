@@ -50,6 +50,7 @@ module rld_xbar_latency_tb;
   rld_xbar u_xbar (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(1'b0),
     .eng_req_valid(eng_req_valid),
     .eng_req_write(eng_req_write),
     .eng_req_bank(eng_req_bank),
