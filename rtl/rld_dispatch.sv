@@ -12,6 +12,7 @@ module rld_dispatch
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // run input
   input  logic run_valid,
@@ -88,13 +89,33 @@ module rld_dispatch
   // input capture
   logic capture_valid;
   word_t capture_word;
+  logic capture_load;
+  logic capture_clk;
+
+  assign capture_load = run_valid && run_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= capture_load;
+    end
+  end
+
+  // The capture word loads on its gated clock alone. A hold multiplexer would
+  // fan run_valid out to 52 selects inside the 3 ns that the input budget
+  // leaves. With scan_en high the gate is open and scan shift overrides it.
+  rld_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(capture_load),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
       capture_word <= '0;
     end else begin
-      capture_valid <= run_valid && run_ready;
       capture_word <= {run_data[63:62], run_data[59:56], run_data[47:32], run_data[29:16], run_data[15:0]};
     end
   end
@@ -114,19 +135,48 @@ module rld_dispatch
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold[0] <= '0;
-      hold[1] <= '0;
       hold_level <= '0;
     end else begin
-      if (hold_pop) begin
-        hold[0] <= hold_level == 2'd2 ? hold[1] : capture_word;
-      end else if (hold_push && hold_level == '0) begin
-        hold[0] <= capture_word;
-      end
-      if (hold_push && hold_level == (hold_pop ? 2'd2 : 2'd1)) begin
-        hold[1] <= capture_word;
-      end
       hold_level <= hold_level + 2'(hold_push) - 2'(hold_pop);
+    end
+  end
+
+  // hold entries, one clock gate each
+  // Their loads follow take, about eight gates deep through the credit check,
+  // which still leaves most of the cycle inside the dispatcher.
+  logic [1:0] hold_load;
+  logic [1:0] hold_clk;
+
+  assign hold_load[0] = hold_pop || (hold_push && hold_level == '0);
+  assign hold_load[1] = hold_push && hold_level == (hold_pop ? 2'd2 : 2'd1);
+
+  rld_clock_gate u_hold0_gate (
+    .clk(clk),
+    .enable(hold_load[0]),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk[0])
+  );
+
+  rld_clock_gate u_hold1_gate (
+    .clk(clk),
+    .enable(hold_load[1]),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk[1])
+  );
+
+  always_ff @(posedge hold_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      hold[0] <= '0;
+    end else if (hold_load[0]) begin
+      hold[0] <= hold_level == 2'd2 ? hold[1] : capture_word;
+    end
+  end
+
+  always_ff @(posedge hold_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      hold[1] <= '0;
+    end else if (hold_load[1]) begin
+      hold[1] <= capture_word;
     end
   end
 
@@ -236,17 +286,30 @@ module rld_dispatch
   // leaves, because its checks read the tag, the base and the open state.
   assign take = head_valid && phase == PHASE_OPEN && (!check_valid || (check_advance && !check.tag_word));
 
+  logic check_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
-      check_word <= '0;
-      check <= '0;
     end else begin
       check_valid <= take || (check_valid && !check_advance);
-      if (take) begin
-        check_word <= head_fields;
-        check <= entering;
-      end
+    end
+  end
+
+  rld_clock_gate u_check_gate (
+    .clk(clk),
+    .enable(take),
+    .test_enable(scan_en),
+    .gated_clk(check_clk)
+  );
+
+  always_ff @(posedge check_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_word <= '0;
+      check <= '0;
+    end else if (take) begin
+      check_word <= head_fields;
+      check <= entering;
     end
   end
 
@@ -295,12 +358,27 @@ module rld_dispatch
   end
 
   // runs to the engines
+  logic disp_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       disp_valid <= '0;
-      disp_data <= '0;
     end else begin
       disp_valid <= spend;
+    end
+  end
+
+  rld_clock_gate u_disp_gate (
+    .clk(clk),
+    .enable(send),
+    .test_enable(scan_en),
+    .gated_clk(disp_clk)
+  );
+
+  always_ff @(posedge disp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      disp_data <= '0;
+    end else if (send) begin
       disp_data <= {check.tag_accept || !check.same_row, pending_row_start, pending_classes,
                     pending_threshold, 6'b0, pending_row, 2'b0, pending_last, 2'b0, pending_first};
     end
@@ -381,14 +459,19 @@ module rld_dispatch
   end
 
   // insertion sequencing
+  // Registers whose reset value is read before their first load stay on the
+  // free clock. A simulator applies the asynchronous reset only at an edge,
+  // and at power-on a closed gate gives none.
   logic [BASE_W-1:0] base_held;
   logic base_held_valid;
   logic [TAG_W-1:0] next_tag;
   logic quiet;
   logic settle_wait;
   logic [ENGINES-1:0] done_seen;
+  logic tag_taken;
 
   assign quiet = credits_full == '1 && idle == '1 && disp_valid == '0 && !close_busy;
+  assign tag_taken = phase == PHASE_OPEN && check_advance && check.tag_accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -396,10 +479,6 @@ module rld_dispatch
       insertion_open <= 1'b0;
       base_held <= '0;
       base_held_valid <= 1'b0;
-      next_tag <= '0;
-      close_report <= 1'b0;
-      close_dropped <= '0;
-      close_errors <= '0;
       close_req <= 1'b0;
       settle_wait <= 1'b0;
       done_seen <= '0;
@@ -415,11 +494,7 @@ module rld_dispatch
             base_held <= check_word.value[15:10];
             base_held_valid <= 1'b1;
           end
-          if (check_advance && check.tag_accept) begin
-            next_tag <= check_word.value[TAG_W-1:0];
-            close_report <= insertion_open;
-            close_dropped <= dropped;
-            close_errors <= errors;
+          if (tag_taken) begin
             insertion_open <= 1'b1;
             phase <= PHASE_DRAIN;
           end
@@ -461,6 +536,35 @@ module rld_dispatch
           end
         end
       endcase
+    end
+  end
+
+  // counts and tag of the insertion that a tag word closes
+  // The gate opens on the check register alone, leaving the credit check of
+  // check_advance to the registers' own enable.
+  logic closing_enable;
+  logic closing_clk;
+
+  assign closing_enable = check_valid && check.tag_accept;
+
+  rld_clock_gate u_closing_gate (
+    .clk(clk),
+    .enable(closing_enable),
+    .test_enable(scan_en),
+    .gated_clk(closing_clk)
+  );
+
+  always_ff @(posedge closing_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_tag <= '0;
+      close_report <= 1'b0;
+      close_dropped <= '0;
+      close_errors <= '0;
+    end else if (tag_taken) begin
+      next_tag <= check_word.value[TAG_W-1:0];
+      close_report <= insertion_open;
+      close_dropped <= dropped;
+      close_errors <= errors;
     end
   end
 

@@ -51,6 +51,7 @@ module rld_slice
   rld_dispatch u_dispatch (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .run_valid(run_valid),
     .run_data(run_data),
     .run_ready(run_ready),
