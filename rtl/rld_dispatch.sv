@@ -167,7 +167,7 @@ module rld_dispatch
   always_ff @(posedge hold_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       hold[0] <= '0;
-    end else if (hold_load[0]) begin
+    end else begin
       hold[0] <= hold_level == 2'd2 ? hold[1] : capture_word;
     end
   end
@@ -175,7 +175,7 @@ module rld_dispatch
   always_ff @(posedge hold_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       hold[1] <= '0;
-    end else if (hold_load[1]) begin
+    end else begin
       hold[1] <= capture_word;
     end
   end
@@ -307,7 +307,7 @@ module rld_dispatch
     if (!rst_n) begin
       check_word <= '0;
       check <= '0;
-    end else if (take) begin
+    end else begin
       check_word <= head_fields;
       check <= entering;
     end
@@ -378,7 +378,7 @@ module rld_dispatch
   always_ff @(posedge disp_clk or negedge rst_n) begin
     if (!rst_n) begin
       disp_data <= '0;
-    end else if (send) begin
+    end else begin
       disp_data <= {check.tag_accept || !check.same_row, pending_row_start, pending_classes,
                     pending_threshold, 6'b0, pending_row, 2'b0, pending_last, 2'b0, pending_first};
     end
@@ -540,16 +540,11 @@ module rld_dispatch
   end
 
   // counts and tag of the insertion that a tag word closes
-  // The gate opens on the check register alone, leaving the credit check of
-  // check_advance to the registers' own enable.
-  logic closing_enable;
   logic closing_clk;
-
-  assign closing_enable = check_valid && check.tag_accept;
 
   rld_clock_gate u_closing_gate (
     .clk(clk),
-    .enable(closing_enable),
+    .enable(tag_taken),
     .test_enable(scan_en),
     .gated_clk(closing_clk)
   );
@@ -560,7 +555,7 @@ module rld_dispatch
       close_report <= 1'b0;
       close_dropped <= '0;
       close_errors <= '0;
-    end else if (tag_taken) begin
+    end else begin
       next_tag <= check_word.value[TAG_W-1:0];
       close_report <= insertion_open;
       close_dropped <= dropped;

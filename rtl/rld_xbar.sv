@@ -70,16 +70,11 @@ module rld_xbar
     request_t oldest;
     request_t next_head;
     logic head_free;
-    logic head_arriving;
-    logic head_load;
-    logic head_clk;
     logic store_push;
     logic store_pop;
 
     assign incoming = {eng_req_write[e], eng_req_bank[e], eng_req_addr[e], eng_req_wdata[e]};
     assign head_free = !head_valid[e] || pop[e];
-    assign head_arriving = stored != '0 || eng_req_valid[e];
-    assign head_load = head_free && head_arriving;
     assign store_pop = head_free && stored != '0;
     assign store_push = eng_req_valid[e] && !(head_free && stored == '0);
     // a decoded select, since the pointer has codes past the last entry
@@ -102,6 +97,7 @@ module rld_xbar
         read_ptr <= '0;
         stored <= '0;
         head_valid[e] <= 1'b0;
+        head[e] <= '0;
         eng_req_ready[e] <= 1'b0;
       end else begin
         if (store_push) begin
@@ -112,28 +108,10 @@ module rld_xbar
         end
         stored <= stored + LEVEL_W'(store_push) - LEVEL_W'(store_pop);
         if (head_free) begin
-          head_valid[e] <= head_arriving;
+          head_valid[e] <= stored != '0 || eng_req_valid[e];
+          head[e] <= {next_head.write, BANKS'(1) << next_head.bank, next_head.addr, next_head.wdata};
         end
         eng_req_ready[e] <= int'(level_next) <= DEPTH - REQ_RESERVE;
-      end
-    end
-
-    // head register
-    // The gate opens whenever a request waits to enter the head, leaving the
-    // grant out of its enable. The grant is about ten gates deep through the
-    // arbiters, and the register's own enable still holds it while it waits.
-    rld_clock_gate u_head_gate (
-      .clk(clk),
-      .enable(head_arriving),
-      .test_enable(scan_en),
-      .gated_clk(head_clk)
-    );
-
-    always_ff @(posedge head_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        head[e] <= '0;
-      end else if (head_load) begin
-        head[e] <= {next_head.write, BANKS'(1) << next_head.bank, next_head.addr, next_head.wdata};
       end
     end
 
@@ -154,7 +132,7 @@ module rld_xbar
       always_ff @(posedge entry_clk or negedge rst_n) begin
         if (!rst_n) begin
           store[i] <= '0;
-        end else if (load) begin
+        end else begin
           store[i] <= incoming;
         end
       end
@@ -239,7 +217,7 @@ module rld_xbar
         bank_addr[b] <= '0;
         bank_wdata[b] <= '0;
         bank_owner[b] <= '0;
-      end else if (bank_load) begin
+      end else begin
         bank_addr[b] <= selected.addr;
         bank_wdata[b] <= selected.wdata;
         bank_owner[b] <= owner;
@@ -257,37 +235,16 @@ module rld_xbar
     if (!rst_n) begin
       read_pending <= '0;
       read_owner <= '0;
+      read_data <= '0;
       return_select <= '0;
     end else begin
       read_pending <= bank_read;
       read_owner <= bank_owner;
+      read_data <= bank_rdata;
       for (int e = 0; e < ENGINES; e++) begin
         for (int b = 0; b < BANKS; b++) begin
           return_select[e][b] <= read_pending[b] && int'(read_owner[b]) == e;
         end
-      end
-    end
-  end
-
-  // read-data registers, one clock gate per bank
-  // These load on the gated clock alone, with no hold multiplexer, because
-  // stage 4 from the SRAM's A_DOUT has no room for one. With scan_en high the
-  // gate is open and the register follows the bank, which scan shift overrides.
-  for (genvar b = 0; b < BANKS; b++) begin : g_read_data
-    logic read_clk;
-
-    rld_clock_gate u_read_gate (
-      .clk(clk),
-      .enable(read_pending[b]),
-      .test_enable(scan_en),
-      .gated_clk(read_clk)
-    );
-
-    always_ff @(posedge read_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        read_data[b] <= '0;
-      end else begin
-        read_data[b] <= bank_rdata[b];
       end
     end
   end
@@ -325,7 +282,7 @@ module rld_xbar
     always_ff @(posedge return_clk or negedge rst_n) begin
       if (!rst_n) begin
         eng_rsp_data[e] <= '0;
-      end else if (return_load) begin
+      end else begin
         eng_rsp_data[e] <= returned;
       end
     end
