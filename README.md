@@ -71,8 +71,8 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | `make engine-equivalence`, `make slice-equivalence` | The placed netlist of a level proved equal to its RTL, the slice's once with `test_mode` at 0 and once at 1 |
 | `make flat-timing`, `make ir-drop`, `make scan-shift` | Flat timing of both levels, the summed static drop, the scan shift simulation of both routed netlists |
 | `make gds-check`, `make engine-pin-check` | Every cell of both levels' GDS against its source GDS; every engine pin of the routed slice against the engine's constraints, at both corners |
-| `make eco-sources`, `make eco-tests` | The release 1.1 sources: the patches of `eco/` applied to a copy of the committed sources under `build/eco`, and the patched model's and dispatcher's own tests |
-| `make slice-threshold`, `make slice-threshold-equivalence`, `make threshold-checks` | The release 1.1 ECO on the signed-off slice, its two equivalence proofs, and its flat timing, drop, scan shift and GDS cell check |
+| `make power-breakdown` | Power of each level's sign-off run by group and unit, with the slice's engine copies at the engine run's power |
+| `make trace-port-hold` | Hold at one result port traced in the top alone, flat, and in the slice's Liberty view (integration notes) |
 | `make engine-timing-views` | The routed engine's timing views for the top, from its extracted parasitics (its hand-off views) |
 | `make signoff` | Both levels from a clean build, with every check above and the sign-off command on each with `--record`; fails at the end if any step failed |
 | `make handoff` | The hand-off views of both levels from the signed-off databases, with manifests, read back once |
