@@ -9,6 +9,12 @@ EQCHECK = eqcheck
 # laypnr runs every layout stage of the flow in place of openroad.
 export OPENROAD_EXE := $(shell command -v $(LAYPNR))
 
+# laypnr's tree builder spends skew on timing unless a limit bounds it, and by
+# default it aims leaves at 84 ps. The engine's tree is bounded to 80 ps of
+# skew, and its leaves aim at 180 ps at the slow corner, which is within
+# sign-off's 150 ps at the typical one.
+export ENGINE_CTS_TOOL_ARGS = -max_skew 0.08 -max_slew 0.18
+
 # The flow's make, with the synthesis and equivalence targets of orfs.mk
 FLOW_HOME ?= /opt/orfs/flow
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(TOOLS_DIR)/orfs.mk -f $(abspath flow/targets.mk) \
