@@ -32,6 +32,24 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/engine_pins.tcl
 # placement
 export PLACE_DENSITY = 0.62
 
+# Clock gates that drive more than five registers are split by location after
+# global placement. The gate cell, sg13g2_slgcp_1, meets the clock slew limit
+# of 150 ps at the typical corner up to about 25 fF, which is five register
+# clock pins (2.9 fF each) and 60 um of wire.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/clock_gate_split.tcl
+export CLOCK_GATE_SINKS = 5
+export CLOCK_GATE_SPAN = 60
+
+# clock tree
+# The tree is built on the port's net alone, so that the gates drive their
+# registers, and the SRAMs are clocked from a branch of their own. Its trunk
+# routes on the upper layers.
+export CLOCK_TRUNK_LAYERS = Metal4-Metal5
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/engine_cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/engine_cts_post.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -clk_nets clk \
+  $(ENGINE_CTS_TOOL_ARGS)
+
 # targets of the floorplan check, at placement: the routed engine is to
 # reach 52 %, and the tree and repair still add to the cells
 export CHECK_ASPECT_MAX = 1.5
