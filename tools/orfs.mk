@@ -18,12 +18,14 @@ do-synthesis:
 # of VERILOG_FILES. eqcheck refuses paths
 # through links and inputs in its working folder, so it runs in the real
 # folder with its inputs one folder below. The scan outputs leave both
-# designs, and the inputs of EQUIVALENCE_CONSTANTS are held (name=value).
+# designs, and the inputs of EQUIVALENCE_CONSTANTS are held (name=value). With
+# EQUIVALENCE_RESET (name=value) the proof starts from two ticks of that reset.
 EQCHECK_DIR = $(OBJECTS_DIR)/eqcheck
 comma := ,
 space := $(subst ,, )
 EQCHECK_REFERENCE_LIBS = $(firstword $(SLOW_LIB_FILES)) $(ADDITIONAL_SLOW_LIBS)
 EQUIVALENCE_CONSTANTS ?= scan_en=0
+EQUIVALENCE_RESET ?=
 EQUIVALENCE_NETLIST ?= $(RESULTS_DIR)/3_place.v
 EQUIVALENCE_STAGES ?= $(RESULTS_DIR)/1_2_stages
 
@@ -42,6 +44,7 @@ define eqcheck_job
 	  -e 's/CONSTANTS/$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_CONSTANTS))))/' \
 	  -e "s|LIBRARIES|$(subst $(space),$(comma) ,$(foreach lib,$(EQCHECK_REFERENCE_LIBS),'in/$(notdir $(lib))'))|" \
 	  $(TOOLS_DIR)/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	$(if $(EQUIVALENCE_RESET),printf 'reset: {%s}\nreset_cycles: 2\n' '$(subst =,: ,$(EQUIVALENCE_RESET))' >> $(EQCHECK_DIR)/job.yaml)
 endef
 
 # Only exit 0 passes: 1 is a difference and 2 no answer.
