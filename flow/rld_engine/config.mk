@@ -64,3 +64,7 @@ export CHECK_SUPPLY_PIN_LAYER = TopMetal1
 export CHECK_TOP_LAYER = Metal5
 export CHECK_SCAN_CHAINS = 4
 export CHECK_PLAIN_FLOPS = 0
+
+# The copies of a split clock gate have no partner in the RTL and power up
+# free, so the equivalence proof starts from a reset.
+EQUIVALENCE_RESET = rst_n=0
