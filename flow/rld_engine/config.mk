@@ -32,13 +32,17 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/engine_pins.tcl
 # placement
 export PLACE_DENSITY = 0.62
 
-# Clock gates that drive more than five registers are split by location after
-# global placement. The gate cell, sg13g2_slgcp_1, meets the clock slew limit
-# of 150 ps at the typical corner up to about 25 fF, which is five register
-# clock pins (2.9 fF each) and 60 um of wire.
+# Clock gates are split by location after global placement, so that each copy
+# drives its registers directly. The gate cell, sg13g2_slgcp_1, reaches the
+# clock slew limit of 150 ps at the typical corner at about 35 fF. A copy
+# drives at most 8 clock pins and 30 fF, counting 0.2 fF per um of the
+# half-perimeter of its registers' box for the wire (about 1.2 times the
+# half-perimeter at 0.17 fF per um). Eight register clock pins take 23.5 fF,
+# so eight fit within about 30 um, and five within about 75 um.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/clock_gate_split.tcl
-export CLOCK_GATE_SINKS = 5
-export CLOCK_GATE_SPAN = 60
+export CLOCK_GATE_SINKS = 8
+export CLOCK_GATE_LOAD = 30
+export CLOCK_GATE_WIRE_CAP = 0.2
 
 # clock tree
 # The tree is built on the port's net alone, so that the gates drive their
@@ -48,6 +52,7 @@ export CLOCK_TRUNK_LAYERS = Metal4-Metal5
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/engine_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/engine_cts_post.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -clk_nets clk \
+  -root_buf sg13g2_buf_16 \
   $(ENGINE_CTS_TOOL_ARGS)
 
 # targets of the floorplan check, at placement: the routed engine is to

@@ -4,46 +4,77 @@
 # gate that drives 64 registers would get a subtree of buffers below it and
 # sit several levels above its registers. Here, after global placement, each
 # such gate becomes copies of the same cell on the same input nets, one per
-# cluster of at most CLOCK_GATE_SINKS sinks, each placed among its sinks. The
-# tree then ends at the gates. Detailed placement legalizes the copies, and
-# the repair after placement buffers the enable nets that now fan out further.
+# cluster of sinks, each placed among its sinks. The tree then ends at the
+# gates. Detailed placement legalizes the copies, and the repair after
+# placement buffers the enable nets that now fan out further.
+#
+# A cluster holds at most CLOCK_GATE_SINKS pins, and where CLOCK_GATE_LOAD is
+# set (fF), at most that load: the sinks' pin capacitance plus
+# CLOCK_GATE_WIRE_CAP (fF per um) times the half-perimeter of their box.
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set most_sinks [expr {[info exists ::env(CLOCK_GATE_SINKS)] ? $::env(CLOCK_GATE_SINKS) : 8}]
-set widest [expr {[info exists ::env(CLOCK_GATE_SPAN)] ? $::env(CLOCK_GATE_SPAN) : 0}]
-set widest [expr {round($widest * [$block getDbUnitsPerMicron])}]
+set most_load [expr {[info exists ::env(CLOCK_GATE_LOAD)] ? $::env(CLOCK_GATE_LOAD) : 0}]
+set wire_load [expr {[info exists ::env(CLOCK_GATE_WIRE_CAP)] ? $::env(CLOCK_GATE_WIRE_CAP) / double($dbu) : 0}]
+set limits [list $most_sinks $most_load $wire_load]
+
+# pin capacitance in fF, from the first library loaded
+proc pin_load {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set library_pin [get_property [get_pins $name] liberty_port]
+  expr {[get_property $library_pin capacitance] * 1000.0}
+}
 
 proc pin_centre {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Cut a list of {x y iterm} in two along the longer side of its box, with
-# sizes in the ratio of the clusters that each half is to hold, and go on
-# until each part holds one cluster. A cluster whose box is wider and taller
-# together than the span limit is cut again.
-proc cluster_sinks {sinks clusters most widest} {
+# Load of a cluster {x y iterm load}: pins plus wire over its half-perimeter
+proc cluster_load {sinks wire_load} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 3}]] + $wire_load * $span}
+}
+
+# Cut the sinks in two along the longer side of their box, with sizes in the
+# ratio of the clusters that each half is to hold, and go on until each part
+# holds one cluster. Clusters of one gate then differ by one sink at most.
+proc cluster_sinks {sinks clusters} {
+  if {$clusters == 1} {
+    return [list $sinks]
+  }
   set xs [lmap sink $sinks {lindex $sink 0}]
   set ys [lmap sink $sinks {lindex $sink 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set count [llength $sinks]
-  if {$clusters == 1} {
-    if {$widest == 0 || $count == 1 || $width + $height <= $widest} {
-      return [list $sinks]
-    }
-    set clusters 2
-  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -integer -index $axis $sinks]
 
   set lower [expr {$clusters / 2}]
-  set upper [expr {$clusters - $lower}]
-  set cut [expr {round(double($count) * $lower / $clusters)}]
-  set cut [expr {min($cut, $most * $lower)}]
-  set cut [expr {max($cut, $count - $most * $upper)}]
-  concat [cluster_sinks [lrange $sorted 0 [expr {$cut - 1}]] $lower $most $widest] \
-    [cluster_sinks [lrange $sorted $cut end] $upper $most $widest]
+  set cut [expr {round(double([llength $sorted]) * $lower / $clusters)}]
+  concat [cluster_sinks [lrange $sorted 0 [expr {$cut - 1}]] $lower] \
+    [cluster_sinks [lrange $sorted $cut end] [expr {$clusters - $lower}]]
+}
+
+# Fewest clusters of a gate's sinks within the limits. The gate delay grows
+# with its load, and the tree does not make up for that, so a cluster over
+# the load limit takes one more cluster for the whole gate rather than a cut
+# of its own, which keeps the clusters even.
+proc clusters_within {sinks most_sinks most_load wire_load} {
+  set count [llength $sinks]
+  set clusters [expr {($count + $most_sinks - 1) / $most_sinks}]
+  while {1} {
+    set parts [cluster_sinks $sinks $clusters]
+    set heaviest [tcl::mathfunc::max {*}[lmap part $parts {cluster_load $part $wire_load}]]
+    if {$most_load == 0 || $heaviest <= $most_load || $clusters == $count} {
+      return $parts
+    }
+    incr clusters
+  }
 }
 
 # integrated clock gates of the design and their pins
@@ -78,15 +109,15 @@ foreach gate $gates {
   set sinks {}
   foreach iterm [$gated getITerms] {
     if {$iterm ne $output} {
-      lappend sinks [concat [pin_centre $iterm] [list $iterm]]
+      lappend sinks [concat [pin_centre $iterm] [list $iterm [pin_load $iterm]]]
     }
   }
   set count [llength $sinks]
-  if {$count <= $most_sinks} continue
+  set parts [clusters_within $sinks {*}$limits]
+  if {[llength $parts] == 1} continue
 
-  set clusters [expr {($count + $most_sinks - 1) / $most_sinks}]
   set index 0
-  foreach cluster [cluster_sinks $sinks $clusters $most_sinks $widest] {
+  foreach cluster $parts {
     set xs [lmap sink $cluster {lindex $sink 0}]
     set ys [lmap sink $cluster {lindex $sink 1}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
@@ -119,4 +150,4 @@ foreach gate $gates {
 }
 
 global_connect
-utl::info FLW 211 "clock gate split: $split of [llength $gates] gates split into $copies new copies, at most $most_sinks sinks each"
+utl::info FLW 211 "clock gate split: $split of [llength $gates] gates split into $copies new copies, at most $most_sinks sinks and $most_load fF each"
