@@ -67,7 +67,7 @@ foreach pin $::sram_clock_pins {
       set y $pin_y
     }
     set name "[$sram getName]_clock_$index"
-    set inverter [odb::dbInst_create $block [expr {$index == 0 ? $head : $stage}] $name]
+    set inverter [odb::dbInst_create $block [expr {$index == 0 ? $head : $stage}] "${name}_inverter"]
     [$inverter findITerm A] connect $net
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
