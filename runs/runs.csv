@@ -47,3 +47,6 @@ engine_signoff_5,rld_engine,edc0db8,6 routed (whole sign-off run in make signoff
 slice_signoff_5,rld_slice,edc0db8,6 routed (whole sign-off run in make signoff; layout of slice_route_7 rebuilt byte for byte),0.771,0.00,0.082,3,0,27549,563157,84.7,signoff_5
 slice_threshold_1,rld_slice,eco/ patches on edc0db8,6 functional ECO on slice_route_7 (three gate inputs moved; 0 cells added or moved; hold not in the flow report),0.68,0.00,,3,0,27549,563157,84.7,eco_threshold
 slice_eco_signoff_5,rld_slice,eco/ patches on edc0db8,6 routed ECO (whole sign-off run of rld_slice_eco in make signoff),0.771,0.00,0.082,3,0,27549,563157,84.7,signoff_5
+engine_cts_1,rld_engine,7ee5cbb (release 1.1 RTL),6 routed ECO (new tree; signoff --only slack clocks electrical as ec_try),1.328,0.00,0.090,,,,,,engine_clock_tree
+engine_cts_2,rld_engine,e235c88 (release 1.2 RTL),6 routed ECO (five-pin clusters cut one by one; ec_try2),1.198,0.00,0.078,,,,,,engine_clock_tree
+engine_cts_3,rld_engine,3ccd0aa,6 routed ECO (even clusters of 8 pins and 30 fF; ec_try3),1.118,0.00,0.090,7,0,19297,380851,55.2,engine_clock_tree
