@@ -112,7 +112,6 @@ foreach gate $gates {
       lappend sinks [concat [pin_centre $iterm] [list $iterm [pin_load $iterm]]]
     }
   }
-  set count [llength $sinks]
   set parts [clusters_within $sinks {*}$limits]
   if {[llength $parts] == 1} continue
 
