@@ -74,8 +74,13 @@ export CHECK_CHANNEL_MAX = 40
 export CHECK_PIN_SIDES = run_* left res_* right clk bottom rst_n bottom scan_* bottom test_mode bottom
 export CHECK_TOP_LAYER = Metal5
 
-# Clock tree. The common settings keep the leaves to the fanout limit of 8;
-# the hooks hang the banks on an early branch and repair after the tree.
+# Clock tree. The common settings keep the leaves to the fanout limit of 8.
+# The tree builder places the trunk buffers of this die best by itself: a
+# buffer distance makes it repeat the clock every 151 um, which took the tree
+# from 925 to 1,743 buffers and from 10 to 31 levels. The hooks build the
+# tree for the top registers alone and hang the engines and banks on early
+# branches, with a shared delay above the register tree.
+export CTS_BUF_DISTANCE =
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_post.tcl
 

@@ -1,175 +1,153 @@
-# Early bank clock branch, then the constraints again and repair against them
+# Early branches to the engines and banks, a shared delay above the register
+# tree, then the constraints again and repair against them
 
 source [file join [file dirname [info script]] slice_padding.tcl]
+source [file join [file dirname [info script]] slice_clock_common.tcl]
 
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
-# Mean arrival at the top registers. The largest arrival of a pin is that of
-# the slow corner.
-set arrivals {}
-foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_register_clock"] {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {![[$inst getMaster] isBlock]} {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-}
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+# trunk of the register tree
+set source_net [sta::sta_to_db_net [get_nets -of_objects [get_property [all_clocks] sources]]]
+set trunk [clock_trunk $source_net]
+set register_mean [top_register_mean]
+utl::info FLW 175 [format "register tree alone: %d trunk nets, top registers at %.3f ns on average" \
+  [llength $trunk] $register_mean]
 
-# The bank clock pins run 1.0 ns ahead of the top registers. Stage 4, from the
-# SRAM access to the read-data register, gains that time from stage 3, and the
-# SRAM inputs, which need 0.9 to 1.05 ns of hold at the slow corner, gain it as
-# hold margin against the request registers in the spine.
-set ::bank_clock_target [expr {$mean - 1.0}]
-utl::info FLW 171 [format "top registers at %.3f ns on average, bank clock pins aimed at %.3f ns" \
-  $mean $::bank_clock_target]
-
-proc pin_arrival {iterm} {
-  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
+# Engine and bank clock pins, which the pre-tree hook took off the clock net.
+# Bank pins that face one channel within bank_span of each other share a
+# branch, which halves the clock wires through the channel mouths.
+set engines {}
+set bank_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] ne "NULL"} continue
+    if {[view_insertion $iterm 0.0] > 0.0} {
+      lappend engines [list $iterm]
+    } else {
+      lappend bank_pins $iterm
     }
   }
-  return ""
 }
-
-# Tree nets above a register, from its leaf net up to the root, that switch
-# with the register's clock pin: each inverter on the way flips the sense.
-# The walk stops at a clock gate or the clock port, and only nets with room
-# under the fan-out limit of 8 are kept.
-proc tap_candidates {register} {
-  set candidates {}
-  set inverted 0
-  set load [$register findITerm CLK]
-  while {1} {
-    set net [$load getNet]
-    set driver [driver_of $net]
-    if {$driver eq ""} break
-    set master [[$driver getInst] getMaster]
-    if {![regexp {^sg13g2_(buf|inv)_\d+$} [$master getName] -> kind]} break
-    if {!$inverted && [llength [$net getITerms]] <= 8} {
-      lappend candidates [list $net [pin_arrival $driver]]
-    }
-    if {$kind eq "inv"} {
-      set inverted [expr {!$inverted}]
-    }
-    set load [[$driver getInst] findITerm A]
-  }
-  return $candidates
-}
-
-# the candidate whose arrival, plus the branch buffer's delay, is nearest the target
-proc best_tap {candidates delay} {
-  set best ""
-  foreach candidate $candidates {
-    lassign $candidate net arrival
-    set miss [expr {abs($arrival + $delay - $::bank_clock_target)}]
-    if {$best eq "" || $miss < $best_miss} {
-      set best $net
-      set best_miss $miss
+set engines [lsort -command {apply {{a b} {compare_pins [lindex $a 0] [lindex $b 0]}}} $engines]
+set bank_span [expr {200 * [$block getDbUnitsPerMicron]}]
+set banks {}
+foreach iterm [lsort -command compare_pins $bank_pins] {
+  lassign [pin_center [list $iterm]] x y
+  set joined 0
+  for {set i 0} {$i < [llength $banks]} {incr i} {
+    lassign [pin_center [lindex $banks $i 0]] x0 y0
+    if {abs($x - $x0) + abs($y - $y0) <= $bank_span} {
+      lset banks $i [concat [lindex $banks $i] [list $iterm]]
+      set joined 1
+      break
     }
   }
-  return $best
+  if {!$joined} {
+    lappend banks [list $iterm]
+  }
 }
 
-# The read-data register nearest the bank's clock pin
-proc nearest_read_register {bank} {
-  set box [[$bank findITerm A_CLK] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  foreach iterm [$bank getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      set register [$load getInst]
-      if {![[$register getMaster] isSequential] || [[$register getMaster] isBlock]} continue
-      lassign [$register getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$nearest eq "" || $distance < $nearest_distance} {
-        set nearest $register
-        set nearest_distance $distance
+# Each early branch is a run of buffers from a trunk net to its pin, with
+# stages at most branch_spacing apart. Every stage costs about 0.1 ns at the
+# slow corner whatever its length, so the stages are as long as the slew at
+# the engine pins allows (about 0.1 ns at 600 um).
+set ::branch_cell sg13g2_buf_16
+set ::branch_spacing 600.0
+
+# The engines' registers land at the pin's arrival plus the engine's own
+# insertion. Each engine is first hung where it lands earliest.
+set earliest 0.0
+foreach pins $engines {
+  set landing [hang_branch $pins $trunk ""]
+  set earliest [expr {max($earliest, $landing)}]
+}
+utl::info FLW 176 [format "engine registers land at %.3f ns at the earliest" $earliest]
+
+# Shared delay. The top registers must wait for the latest engine, so buffers
+# go in between the trunk and the root buffer of the register tree, or come
+# out again, until the mean is within half a stage of the aim. Delay cells
+# and small buffers would take fewer cells, but the branches tapped from
+# their weak outputs slowed them by up to 0.9 ns. The stages are spread along
+# the trunk wire into the root, since a stack of them beside the root crowded
+# the middle of the spine, where the global route is tightest.
+set ::delay_cell sg13g2_buf_8
+set ::delay_tolerance 0.05
+set ::root_buffer [[driver_of [lindex $trunk end]] getInst]
+set ::line_start [location_of [lindex $trunk end-1]]
+set ::line_end [location_of [lindex $trunk end]]
+set ::line_stages {}
+
+proc place_line {} {
+  lassign $::line_start x0 y0
+  lassign $::line_end x1 y1
+  set count [llength $::line_stages]
+  set position 0
+  foreach stage $::line_stages {
+    incr position
+    set share [expr {double($position) / ($count + 1)}]
+    $stage setLocation [expr {round($x1 + ($x0 - $x1) * $share)}] [expr {round($y1 + ($y0 - $y1) * $share)}]
+  }
+}
+
+proc set_delay_line {aim} {
+  set mean [top_register_mean]
+  while {$mean > $aim + $::delay_tolerance && [llength $::line_stages]} {
+    remove_stage [lindex $::line_stages end]
+    set ::line_stages [lrange $::line_stages 0 end-1]
+    place_line
+    estimate_parasitics -placement
+    set mean [top_register_mean]
+  }
+  while {$mean < $aim - $::delay_tolerance} {
+    set top [lindex [list $::root_buffer {*}$::line_stages] end]
+    set stage [insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins [$top getName]/A] \
+      -buffer_name clock_delay -net_name clock_delay]
+    lappend ::line_stages [sta::sta_to_db_inst $stage]
+    place_line
+    estimate_parasitics -placement
+    set mean [top_register_mean]
+  }
+  return $mean
+}
+
+# Engines then land on the top registers' mean, and the bank clock pins 1.0 ns
+# ahead of it. Stage 4, from the SRAM access to the read-data register, gains
+# that time from stage 3, and the SRAM inputs, which need 0.9 to 1.05 ns of
+# hold at the slow corner, gain it as hold margin against the request
+# registers in the spine. The branches load the trunk, so the delay is set
+# again after each pass, and the branches hung again.
+foreach pass {1 2 3} {
+  set register_mean [set_delay_line $earliest]
+  set trunk [clock_trunk $source_net]
+  utl::info FLW 177 [format "pass %d: %d delay stages above the register tree, top registers at %.3f ns" \
+    $pass [llength $::line_stages] $register_mean]
+  foreach pins $engines {
+    set landing [hang_branch $pins $trunk $register_mean]
+    if {$pass == 3} {
+      utl::info FLW 178 [format "%s registers at %.3f ns, %+.3f ns from the top registers" \
+        [[[lindex $pins 0] getInst] getName] $landing [expr {$landing - $register_mean}]]
+    }
+  }
+  set bank_aim [expr {$register_mean - 1.0}]
+  foreach pins $banks {
+    hang_branch $pins $trunk $bank_aim
+    if {$pass == 3} {
+      foreach iterm $pins {
+        set landing [arrival $iterm]
+        utl::info FLW 173 [format "%s clock at %.3f ns, %+.3f ns from the aim" \
+          [[$iterm getInst] getName] $landing [expr {$landing - $bank_aim}]]
       }
     }
   }
-  return $nearest
 }
 
-# Each bank clock pin gets a buffer of its own, fed from the tree above the
-# nearest read-data register at the level that brings the pin to the target.
-# The buffer sits beside the tree cell that feeds it, since the balancing
-# chains there are weak cells that a long wire would slow, and it drives the
-# wire to the pin itself.
-proc hang_bank {name} {
-  set block [ord::get_db_block]
-  set bank [$block findInst $name]
-  set clock_pin [$bank findITerm A_CLK]
-  set candidates [tap_candidates [nearest_read_register $bank]]
-  if {[llength $candidates] == 0} {
-    utl::error FLW 172 "no tree net can feed the clock of $name"
-  }
-
-  set net [$clock_pin getNet]
-  if {$net eq "NULL"} {
-    set delay 0.2
-    set tap [best_tap $candidates $delay]
-    $clock_pin connect $tap
-    lassign [[[driver_of $tap] getInst] getLocation] x y
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/A_CLK] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${name}_clock -net_name ${name}_clock]
-    set buffer [sta::sta_to_db_inst $buffer]
-  } else {
-    set buffer [[driver_of $net] getInst]
-  }
-  set input [$buffer findITerm A]
-
-  # The buffer's delay is estimated first, then measured, and the buffer
-  # moves to a better level while the pick misses.
-  for {set round 0} {$round < 3} {incr round} {
-    estimate_parasitics -placement
-    set tap [$input getNet]
-    set delay [expr {[pin_arrival $clock_pin] - [pin_arrival [driver_of $tap]]}]
-    set better [best_tap [tap_candidates [nearest_read_register $bank]] $delay]
-    if {$better eq $tap} break
-    $input disconnect
-    $input connect $better
-    $buffer setLocation {*}[[[driver_of $better] getInst] getLocation]
-  }
-  return [pin_arrival $clock_pin]
-}
-
-# Banks that share tree nets shift one another a little, so every bank is
-# hung, and then checked again.
-set banks [lsort [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
-  $inst getName
-}]]
-foreach pass {1 2} {
-  foreach name $banks {
-    set arrival [hang_bank $name]
-    if {$pass == 2} {
-      utl::info FLW 173 [format "%s clock at %.3f ns, %+.3f ns from the aim" $name $arrival \
-        [expr {$arrival - $::bank_clock_target}]]
-    }
-  }
-}
-
-# The tree and the bank branch are kept as built, so that repair cannot trade
-# their skew for slack. The bank pins then stay 1.0 ns early, and the port
+# The tree and its branches are kept as built, so that repair cannot trade
+# their skew for slack. The banks then stay 1.0 ns early, and the port
 # registers stay at the mean arrival that the port budgets count from.
-set clock_nets [lmap net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set net
-}]
-foreach name $banks {
-  lappend clock_nets [[[$block findInst $name] findITerm A_CLK] getNet]
-}
 set kept 0
-foreach net $clock_nets {
+foreach net [dict keys [clock_network $source_net]] {
   set driver [driver_of $net]
   if {$driver eq ""} continue
   $net setDoNotTouch 1
@@ -190,3 +168,5 @@ check_placement
 estimate_parasitics -placement
 set ::bank_stages_report 4_bank_stages.rpt
 source [file dirname [info script]]/slice_bank_stages.tcl
+set ::clock_tree_report 4_clock_tree.rpt
+source [file dirname [info script]]/slice_clock_report.tcl
