@@ -74,7 +74,7 @@ puts $report [format "%-44s %d at %.3f ns, skew %.3f ns" "all registers, engines
   $count $all_mean [expr {$latest - $earliest}]]
 close $report
 
-utl::info FLW 191 [format "%d clock buffers and inverters, %d clock gates, top registers %d to %d cells deep" \
+utl::info FLW 165 [format "%d clock buffers and inverters, %d clock gates, top registers %d to %d cells deep" \
   $buffers $gates [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
-utl::info FLW 192 [format "top registers at %.3f ns on average, all %d registers at %.3f ns, skew %.3f ns" \
+utl::info FLW 166 [format "top registers at %.3f ns on average, all %d registers at %.3f ns, skew %.3f ns" \
   $top_mean $count $all_mean [expr {$latest - $earliest}]]
