@@ -13,8 +13,17 @@ proc sta_pin {iterm} {
   get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-# The largest arrival and slew of a pin are those of the slow corner, late
-# derate included.
+# Sign-off gives the clock latency at nominal delays, and the engine's view
+# gives its insertion so, so the hooks and the report measure the tree with
+# the OCV derates set aside. The caller reads the constraints again after.
+proc set_nominal_delays {} {
+  foreach type {-cell_delay -net_delay} {
+    set_timing_derate -early 1.0 $type
+    set_timing_derate -late 1.0 $type
+  }
+}
+
+# The largest arrival and slew of a pin are those of the slow corner.
 proc arrival {iterm} {
   get_property [sta_pin $iterm] arrival_max_rise
 }

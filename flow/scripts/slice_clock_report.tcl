@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] slice_clock_common.tcl]
 
 set block [ord::get_db_block]
+set_nominal_delays
 set source_net [sta::sta_to_db_net [get_nets -of_objects [get_property [all_clocks] sources]]]
 set levels [clock_network $source_net]
 
@@ -78,3 +79,6 @@ utl::info FLW 165 [format "%d clock buffers and inverters, %d clock gates, top r
   $buffers $gates [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
 utl::info FLW 166 [format "top registers at %.3f ns on average, all %d registers at %.3f ns, skew %.3f ns" \
   $top_mean $count $all_mean [expr {$latest - $earliest}]]
+
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_FILE)

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] slice_padding.tcl]
 source [file join [file dirname [info script]] slice_clock_common.tcl]
 
 set block [ord::get_db_block]
+set_nominal_delays
 estimate_parasitics -placement
 
 # trunk of the register tree
@@ -15,41 +16,43 @@ utl::info FLW 175 [format "register tree alone: %d trunk nets, top registers at 
   [llength $trunk] $register_mean]
 
 # Engine and bank clock pins, which the pre-tree hook took off the clock net.
-# Bank pins that face one channel within bank_span of each other share a
-# branch, which halves the clock wires through the channel mouths.
-set engines {}
-set bank_pins {}
-foreach inst [$block getInsts] {
+# Pins of one master within group_span of each other share a branch: the
+# bank pins that face one channel, and the engines of one row. That halves
+# the clock wires that cross the middle of the spine and the channel mouths.
+set group_span [expr {250 * [$block getDbUnitsPerMicron]}]
+set groups {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] ne "NULL"} continue
-    if {[view_insertion $iterm 0.0] > 0.0} {
-      lappend engines [list $iterm]
-    } else {
-      lappend bank_pins $iterm
+    lassign [pin_center [list $iterm]] x y
+    set joined 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      set first [lindex $groups $i 0]
+      lassign [pin_center [list $first]] x0 y0
+      if {[$first getInst] ne $inst && [[$first getInst] getMaster] eq [$inst getMaster] &&
+          abs($x - $x0) + abs($y - $y0) <= $group_span} {
+        lset groups $i [concat [lindex $groups $i] [list $iterm]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $iterm]
     }
   }
 }
-set engines [lsort -command {apply {{a b} {compare_pins [lindex $a 0] [lindex $b 0]}}} $engines]
-set bank_span [expr {200 * [$block getDbUnitsPerMicron]}]
+set engines {}
 set banks {}
-foreach iterm [lsort -command compare_pins $bank_pins] {
-  lassign [pin_center [list $iterm]] x y
-  set joined 0
-  for {set i 0} {$i < [llength $banks]} {incr i} {
-    lassign [pin_center [lindex $banks $i 0]] x0 y0
-    if {abs($x - $x0) + abs($y - $y0) <= $bank_span} {
-      lset banks $i [concat [lindex $banks $i] [list $iterm]]
-      set joined 1
-      break
-    }
-  }
-  if {!$joined} {
-    lappend banks [list $iterm]
+foreach pins $groups {
+  if {[view_insertion [lindex $pins 0] 0.0] > 0.0} {
+    lappend engines $pins
+  } else {
+    lappend banks $pins
   }
 }
 
-# Each early branch is a run of buffers from a trunk net to its pin, with
+# Each early branch is a run of buffers from a trunk net to its pins, with
 # stages at most branch_spacing apart. Every stage costs about 0.1 ns at the
 # slow corner whatever its length, so the stages are as long as the slew at
 # the engine pins allows (about 0.1 ns at 600 um).
@@ -124,10 +127,13 @@ foreach pass {1 2 3} {
   utl::info FLW 177 [format "pass %d: %d delay stages above the register tree, top registers at %.3f ns" \
     $pass [llength $::line_stages] $register_mean]
   foreach pins $engines {
-    set landing [hang_branch $pins $trunk $register_mean]
+    hang_branch $pins $trunk $register_mean
     if {$pass == 3} {
-      utl::info FLW 178 [format "%s registers at %.3f ns, %+.3f ns from the top registers" \
-        [[[lindex $pins 0] getInst] getName] $landing [expr {$landing - $register_mean}]]
+      foreach iterm $pins {
+        set landing [landing [list $iterm]]
+        utl::info FLW 178 [format "%s registers at %.3f ns, %+.3f ns from the top registers" \
+          [[$iterm getInst] getName] $landing [expr {$landing - $register_mean}]]
+      }
     }
   }
   set bank_aim [expr {$register_mean - 1.0}]
