@@ -58,6 +58,10 @@ export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_release.tcl
+# The top's gates are the engine's cell, sg13g2_slgcp_1, so they are split to
+# the engine's five registers and 60 um for the clock slew limit.
+export CLOCK_GATE_SINKS = 5
+export CLOCK_GATE_SPAN = 60
 export PLACE_DENSITY = 0.60
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_placed.tcl
@@ -81,6 +85,9 @@ export CHECK_TOP_LAYER = Metal5
 # tree for the top registers alone and hang the engines and banks on early
 # branches, with a shared delay above the register tree.
 export CTS_BUF_DISTANCE =
+# The tree is built on the port's net alone, so that the split gates drive
+# their registers with no buffer below them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -clk_nets clk
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_post.tcl
 
@@ -93,4 +100,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_grt_post.tcl
 # every clear between the reset synchronizer and rst_n. scan_en stays at 0 in
 # both, since the netlist shifts its chains where the RTL has none.
 EQUIVALENCE_CONSTANTS = scan_en=0 test_mode=0
+# The copies of a split clock gate have no partner in the RTL and power up
+# free, so the proof starts from a reset.
+EQUIVALENCE_RESET = rst_n=0
 EQUIVALENCE_TEST_CONSTANTS = scan_en=0 test_mode=1

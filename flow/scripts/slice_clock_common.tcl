@@ -129,7 +129,7 @@ proc clock_tree_table {file cell pin} {
 
 # Early branches are runs of buffers named after the first pin's instance. A
 # trunk net takes at most branch_taps of them, so that they slow it little.
-set ::branch_taps 3
+set ::branch_taps 4
 
 proc branch_prefix {pins} {
   return "[[[lindex $pins 0] getInst] getName]_clock"
@@ -140,10 +140,10 @@ proc is_branch_buffer {inst} {
 }
 
 # Nets of the trunk, from the clock source down to the first net that
-# branches, each with the clock's own sense. Early branches and the source's
-# own net are left out.
-proc clock_trunk {source} {
-  set trunk {}
+# branches, each with the cell that drives it and whether it carries the
+# clock inverted. Early branches are left out of the walk.
+proc trunk_walk {source} {
+  set walk {}
   set net $source
   set inverted 0
   while {1} {
@@ -153,9 +153,7 @@ proc clock_trunk {source} {
         lappend loads $iterm
       }
     }
-    if {$net ne $source && !$inverted} {
-      lappend trunk $net
-    }
+    lappend walk [list $net $inverted]
     if {[llength $loads] != 1} break
     set inst [[lindex $loads 0] getInst]
     set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
@@ -164,13 +162,28 @@ proc clock_trunk {source} {
     } elseif {![get_property $cell is_buffer]} {
       break
     }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set net [$iterm getNet]
-      }
+    set net [[driver_of_inst $inst] getNet]
+  }
+  return $walk
+}
+
+# Trunk nets that early branches can tap: those below the source that carry
+# the clock in its own sense
+proc clock_trunk {source} {
+  set trunk {}
+  foreach step [lrange [trunk_walk $source] 1 end] {
+    lassign $step net inverted
+    if {!$inverted} {
+      lappend trunk $net
     }
   }
   return $trunk
+}
+
+# The cell that drives the first net that branches: the root of the register
+# tree
+proc clock_root {source} {
+  [driver_of [lindex [trunk_walk $source] end 0]] getInst
 }
 
 # Every net of the clock network, through buffers, inverters and clock gates,
@@ -328,6 +341,9 @@ proc hang_branch {pins trunk aim} {
       }
       if {$aim eq "" || $landing > $aim} break
     }
+  }
+  if {$best eq ""} {
+    utl::error FLW 179 "no trunk net can take the branch of [[[lindex $pins 0] getInst] getName]"
   }
   build_branch $pins {*}$best
   estimate_parasitics -placement

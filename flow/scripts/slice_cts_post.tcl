@@ -19,7 +19,7 @@ utl::info FLW 175 [format "register tree alone: %d trunk nets, top registers at 
 # Pins of one master within group_span of each other share a branch: the
 # bank pins that face one channel, and the engines of one row. That halves
 # the clock wires that cross the middle of the spine and the channel mouths.
-set group_span [expr {250 * [$block getDbUnitsPerMicron]}]
+set group_span [expr {400 * [$block getDbUnitsPerMicron]}]
 set groups {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![[$inst getMaster] isBlock]} continue
@@ -77,9 +77,9 @@ utl::info FLW 176 [format "engine registers land at %.3f ns at the earliest" $ea
 # the middle of the spine, where the global route is tightest.
 set ::delay_cell sg13g2_buf_8
 set ::delay_tolerance 0.05
-set ::root_buffer [[driver_of [lindex $trunk end]] getInst]
-set ::line_start [location_of [lindex $trunk end-1]]
-set ::line_end [location_of [lindex $trunk end]]
+set ::root_buffer [clock_root $source_net]
+set ::line_start [location_of [[$::root_buffer findITerm A] getNet]]
+set ::line_end [location_of [[driver_of_inst $::root_buffer] getNet]]
 set ::line_stages {}
 
 proc place_line {} {
