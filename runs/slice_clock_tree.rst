@@ -1,0 +1,129 @@
+Slice clock tree for release 1.2
+================================
+
+Release 1.1's top tree had 1,370 buffers and inverters on the clock nets (the
+count of ``4_clock_tree.rpt`` on the release 1.0.1 database; the route record
+quotes 1,821 from an earlier run) and reached the top registers through 31 to
+33 cells. Two causes made it so. The tree builder balanced every top register
+against the engines, whose view reports 1.94 ns from the clock pin to their
+registers, and it did so with chains of weak buffers at the leaves. The
+buffer distance of 100 um (taken as 151 um) made it repeat the clock every
+151 um besides, so a tree for the top registers alone still had 1,743 buffers
+and 28 to 31 levels. Without the distance it has 925 and 8 to 10 levels.
+
+The fix
+-------
+
+The pre-tree hook takes every block clock pin off the clock net, the engines'
+as well as the banks', and the tree is built for the top registers alone. The
+post-tree hook then does the rest by query:
+
+- It walks the trunk from the clock port to the first cell that branches, the
+  root of the register tree.
+- Each engine row (both pins within 400 um) gets a run of ``buf_16`` stages,
+  at most 600 um apart, from the trunk net where its registers land earliest.
+  An engine's registers land at its pin's arrival plus the insertion that its
+  slowest view gives at the pin's slew.
+- ``buf_8`` stages go in above the root, spread along the trunk wire into it,
+  until the top registers' mean is within 50 ps of the latest engine.
+- Each engine row and each pair of banks that face one channel is then hung
+  again, from the trunk or delay net and with the number of stages that land
+  it nearest its aim: the top registers' mean for the engines, 1.0 ns before
+  it for the banks. This is done three times, since the branches load the
+  trunk.
+
+All of this is measured at nominal delays, as sign-off's clock latency and
+the engine's view are. With the derates in, the engines landed 0.09 ns late.
+Delay cells and ``buf_4`` stages were tried for the shared delay first. The
+branches tapped from their weak outputs slowed the trunk by 0.9 and 0.45 ns,
+and a stack of stages beside the root crowded the spine centre, so the stages
+are ``buf_8`` and lie along the trunk.
+
+With release 1.2's RTL, the clock gates are split after global placement by
+the engine's script, at five registers and 60 um each, and the tree is built
+on the port's net alone, so the 1,896 gate copies drive their registers
+directly.
+
+Results
+-------
+
+Arrivals are at the slow corner and nominal. Placement figures come from
+``4_clock_tree.rpt``, routed ones from the same report on sign-off's
+extracted parasitics.
+
+============================== ============== ============= =============
+Figure                         Release 1.0.1  Today's RTL   Release 1.2
+                                              (``slice_clock_1``) RTL, gates split
+============================== ============== ============= =============
+Clock buffers and inverters    1,370          960           592
+Clock gates                    35             35            1,896
+Cells, clock pin to register   31 to 33       18 to 20      15 to 16
+Delay stages on the trunk      none           10            7
+Engine view insertion          1.94 ns        1.94 ns       1.13 to 1.17 ns
+All registers, mean, placed    2.986 ns       2.996 ns      2.099 ns
+All registers, skew, placed    0.280 ns       0.093 ns      0.182 ns
+Top registers, mean, routed    2.954 ns       2.849 ns      2.098 ns
+All registers, mean, routed    3.004 ns       2.852 ns      2.033 ns
+All registers, skew, routed    0.366 ns       0.162 ns      0.268 ns
+Global route overflow          3 edges        2 edges       23 edges
+Setup at global route (flow)   +0.353 ns      +0.374 ns     +0.333 ns
+Hold buffers at global route   308            520           687
+============================== ============== ============= =============
+
+Release 1.2's placed and routed figures are ``slice_clock_3``. The placed
+figure of today's RTL is from the first version of the hooks, which
+balanced with derates (``slice_clock_1``). With the final
+hooks the same RTL gives 958 buffers, 2.906 ns and 0.088 ns at placement, and
+5 overflowed edges at global route (``slice_clock_2``).
+
+Sign-off on ``slice_clock_1`` (today's RTL, routed and past its ECO):
+
+::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       10 of 10 items passed
+   figures: period_ns=8.5 setup_slack_ns=0.69424 hold_slack_ns=0.090813
+   clock_latency_ns 2.849  clock_skew_ns 0.162  port_skew_ns 0.057  clock_slew_ps 60.5
+
+Release 1.0.1 gave 0.771 ns of setup, 0.082 ns of hold, 2.954 ns of latency,
+0.365 ns of skew and 0.111 ns of port skew. The same three groups pass on
+``slice_clock_3`` (release 1.2's RTL), with +1.047 ns of setup, +0.087 ns of
+hold, 2.097 ns of latency, 0.240 ns of skew, 0.109 ns of port skew and
+122 ps of clock slew. Flat timing of ``slice_clock_1`` with
+the release engine passes, with +0.694 ns of setup (slow) and +0.085 ns of
+hold (fast, inside an engine). The tightest path across an engine edge is
+engine result data into a merger queue, +0.185 ns of hold at the fast corner.
+
+With today's engine the mean stays near 2.85 ns, since the north engines'
+pins cannot see the clock before about 0.9 ns, and their registers then sit
+1.94 ns later. A copy of the engine's view with the insertion scaled to 1.40
+ns gave 2.407 ns over all registers at placement, and the
+rebuilt engine gives 2.099 ns. The buffer count falls under 700 only with the
+gates split. The release 1.2 count breaks down as 563 for the register tree,
+7 delay stages and 22 in the early branches.
+
+Open items
+----------
+
+Release 1.2 overflows 23 gcell edges at global route, at the top edge of the
+central band between x 1,044 and 1,195 um, where the crossbar and the
+dispatcher now hold their gate copies and the north branches cross. The same
+placement with release 1.1's tree hooks overflows 10 edges (with 2,692 tree
+cells, a mean of 2.630 ns and -0.223 ns of setup, ``slice_clock_4``). Routing the clock on
+Metal4 and Metal5 gave 20 edges. The hold repair at global route adds 400 to
+700 buffers there, for endpoints that are already 0.05 ns or more above zero
+and under the 0.1 ns margin, because the register tree is 0.23 to 0.26 ns wider
+on global routes than on placement estimates. Both are open.
+
+The balance is set on placement estimates and drifts once the layout is
+extracted. In ``slice_clock_3`` the north engines' registers land 0.135 ns
+before the top registers' mean and the south ones 0.046 ns before it, and
+the banks 1.06 to 1.11 ns before it. Balancing once more on global routes
+would take most of that out.
+
+Not checked for release 1.2: the engine views are the rebuilt engine's flow
+views, not sign-off's (they stood in for the hand-off views in the sign-off
+run above), and neither flat timing, the flat clock figures of ``make
+flat-timing`` nor the slice's equivalence with split gates were run. Only the
+electrical, slack and clocks groups of sign-off were run on either layout.
