@@ -127,9 +127,7 @@ proc clock_tree_table {file cell pin} {
   list $slews $values
 }
 
-# Early branches are runs of buffers named after the first pin's instance. A
-# trunk net takes at most branch_taps of them, so that they slow it little.
-set ::branch_taps 4
+# Early branches are runs of buffers named after the first pin's instance.
 
 proc branch_prefix {pins} {
   return "[[[lindex $pins 0] getInst] getName]_clock"
@@ -168,12 +166,12 @@ proc trunk_walk {source} {
 }
 
 # Trunk nets that early branches can tap: those below the source that carry
-# the clock in its own sense
+# the clock in its own sense, and are not driven by a delay cell
 proc clock_trunk {source} {
   set trunk {}
   foreach step [lrange [trunk_walk $source] 1 end] {
     lassign $step net inverted
-    if {!$inverted} {
+    if {!$inverted && ![string match *dlygate* [[[[driver_of $net] getInst] getMaster] getName]]} {
       lappend trunk $net
     }
   }
@@ -316,14 +314,12 @@ proc hang_branch {pins trunk aim} {
   set best ""
   foreach net $trunk {
     set loads 0
-    set branches 0
     foreach load [$net getITerms] {
       set name [[$load getInst] getName]
       if {![$load isInputSignal] || [lsearch -exact $pins $load] >= 0 || [string match ${own}* $name]} continue
       incr loads
-      incr branches [is_branch_buffer [$load getInst]]
     }
-    if {$loads >= 8 || $branches >= $::branch_taps} continue
+    if {$loads >= 8} continue
     set driver [driver_of $net]
     if {$aim ne "" && [arrival $driver] > $aim} continue
     lassign [location_of $net] x y

@@ -68,14 +68,18 @@ foreach pins $engines {
 }
 utl::info FLW 176 [format "engine registers land at %.3f ns at the earliest" $earliest]
 
-# Shared delay. The top registers must wait for the latest engine, so buffers
-# go in between the trunk and the root buffer of the register tree, or come
-# out again, until the mean is within half a stage of the aim. Delay cells
-# and small buffers would take fewer cells, but the branches tapped from
-# their weak outputs slowed them by up to 0.9 ns. The stages are spread along
-# the trunk wire into the root, since a stack of them beside the root crowded
-# the middle of the spine, where the global route is tightest.
-set ::delay_cell sg13g2_buf_8
+# Shared delay. The top registers must wait for the latest engine, so cells go
+# in between the trunk and the root of the register tree until the mean is
+# within half a stage of the aim. The stage next to the root is a buffer, and
+# above it go delay cells, longest first, then buffers. Delay cells keep the
+# line short, so that no long run of single cells sits below the engines'
+# taps, and they scale between corners about as the engine's own tree does.
+# Their outputs are weak (branches tapped from them slowed the trunk by up to
+# 0.9 ns), so no branch taps them. The stages are spread along the trunk
+# wire into the root, since a stack of them beside the root crowded the
+# middle of the spine, where the global route is tightest.
+set ::delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8}
+set ::line_cell sg13g2_buf_8
 set ::delay_tolerance 0.05
 set ::root_buffer [clock_root $source_net]
 set ::line_start [location_of [[$::root_buffer findITerm A] getNet]]
@@ -94,23 +98,38 @@ proc place_line {} {
   }
 }
 
+proc add_stage {cell} {
+  set top [lindex [list $::root_buffer {*}$::line_stages] end]
+  set stage [insert_buffer -buffer_cell $cell -load_pins [get_pins [$top getName]/A] \
+    -buffer_name clock_delay -net_name clock_delay]
+  lappend ::line_stages [sta::sta_to_db_inst $stage]
+  place_line
+  estimate_parasitics -placement
+  top_register_mean
+}
+
+proc remove_top_stage {} {
+  remove_stage [lindex $::line_stages end]
+  set ::line_stages [lrange $::line_stages 0 end-1]
+  place_line
+  estimate_parasitics -placement
+  top_register_mean
+}
+
+# The line is built anew for each aim, from the root up.
 proc set_delay_line {aim} {
-  set mean [top_register_mean]
-  while {$mean > $aim + $::delay_tolerance && [llength $::line_stages]} {
-    remove_stage [lindex $::line_stages end]
-    set ::line_stages [lrange $::line_stages 0 end-1]
-    place_line
-    estimate_parasitics -placement
-    set mean [top_register_mean]
+  while {[llength $::line_stages]} {
+    remove_top_stage
   }
-  while {$mean < $aim - $::delay_tolerance} {
-    set top [lindex [list $::root_buffer {*}$::line_stages] end]
-    set stage [insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins [$top getName]/A] \
-      -buffer_name clock_delay -net_name clock_delay]
-    lappend ::line_stages [sta::sta_to_db_inst $stage]
-    place_line
-    estimate_parasitics -placement
-    set mean [top_register_mean]
+  set mean [add_stage $::line_cell]
+  foreach cell $::delay_cells {
+    while {$mean < $aim - $::delay_tolerance} {
+      set mean [add_stage $cell]
+      if {$mean > $aim + $::delay_tolerance} {
+        set mean [remove_top_stage]
+        break
+      }
+    }
   }
   return $mean
 }
