@@ -59,9 +59,10 @@ export IO_PLACER_V = Metal2 Metal4
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_release.tcl
 # The top's gates are the engine's cell, sg13g2_slgcp_1, so they are split to
-# the engine's five registers and 60 um for the clock slew limit.
-export CLOCK_GATE_SINKS = 5
-export CLOCK_GATE_SPAN = 60
+# the engine's bounds for the clock slew limit: 8 clock pins and 30 fF.
+export CLOCK_GATE_SINKS = 8
+export CLOCK_GATE_LOAD = 30
+export CLOCK_GATE_WIRE_CAP = 0.2
 export PLACE_DENSITY = 0.60
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_placed.tcl
