@@ -24,8 +24,10 @@ post-tree hook then does the rest by query:
   at most 600 um apart, from the trunk net where its registers land earliest.
   An engine's registers land at its pin's arrival plus the insertion that its
   slowest view gives at the pin's slew.
-- ``buf_8`` stages go in above the root, spread along the trunk wire into it,
-  until the top registers' mean is within 50 ps of the latest engine.
+- Delay stages go in above the root, spread along the trunk wire into it,
+  until the top registers' mean is within 50 ps of the latest engine. The
+  stage next to the root is a ``buf_8``, and above it go delay cells,
+  longest first.
 - Each engine row and each pair of banks that face one channel is then hung
   again, from the trunk or delay net and with the number of stages that land
   it nearest its aim: the top registers' mean for the engines, 1.0 ns before
@@ -34,13 +36,17 @@ post-tree hook then does the rest by query:
 
 All of this is measured at nominal delays, as sign-off's clock latency and
 the engine's view are. With the derates in, the engines landed 0.09 ns late.
-Delay cells and ``buf_4`` stages were tried for the shared delay first. The
-branches tapped from their weak outputs slowed the trunk by 0.9 and 0.45 ns,
-and a stack of stages beside the root crowded the spine centre, so the stages
-are ``buf_8`` and lie along the trunk.
+The first lines were of ``buf_4`` and then ``buf_8`` stages stacked beside
+the root. Branches tapped from ``buf_4`` outputs slowed the trunk by 0.45 ns,
+and the stack crowded the spine centre, so the stages were spread along the
+trunk wire. Delay cells then replaced all but the last stage
+(``slice_clock_5``): the line shrank from 7 stages to 3, the delay cells
+scale between corners about as the engine's own tree does, and no branch
+taps them, because their weak outputs slowed the trunk by 0.9 ns when one
+did.
 
 With release 1.2's RTL, the clock gates are split after global placement by
-the engine's script, at five registers and 60 um each, and the tree is built
+the engine's script, and the tree is built
 on the port's net alone, so the 1,896 gate copies drive their registers
 directly.
 
@@ -51,26 +57,32 @@ Arrivals are at the slow corner and nominal. Placement figures come from
 ``4_clock_tree.rpt``, routed ones from the same report on sign-off's
 extracted parasitics.
 
-============================== ============== ============= =============
+============================== ============== ============= ==============
 Figure                         Release 1.0.1  Today's RTL   Release 1.2
-                                              (``slice_clock_1``) RTL, gates split
-============================== ============== ============= =============
-Clock buffers and inverters    1,370          960           592
+                                              (``slice_     RTL (``slice_
+                                              clock_1``)    clock_5``)
+============================== ============== ============= ==============
+Clock buffers and inverters    1,370          960           591
 Clock gates                    35             35            1,896
-Cells, clock pin to register   31 to 33       18 to 20      15 to 16
-Delay stages on the trunk      none           10            7
-Engine view insertion          1.94 ns        1.94 ns       1.13 to 1.17 ns
-All registers, mean, placed    2.986 ns       2.996 ns      2.099 ns
-All registers, skew, placed    0.280 ns       0.093 ns      0.182 ns
-Top registers, mean, routed    2.954 ns       2.849 ns      2.098 ns
-All registers, mean, routed    3.004 ns       2.852 ns      2.033 ns
-All registers, skew, routed    0.366 ns       0.162 ns      0.268 ns
-Global route overflow          3 edges        2 edges       23 edges
-Setup at global route (flow)   +0.353 ns      +0.374 ns     +0.333 ns
-Hold buffers at global route   308            520           687
-============================== ============== ============= =============
+Cells, clock pin to register   31 to 33       18 to 20      11 to 12
+Delay stages on the trunk      none           10            3
+Engine view insertion          1.94 ns        1.94 ns       1.12 to 1.15 ns
+All registers, mean, placed    2.986 ns       2.996 ns      2.064 ns
+All registers, skew, placed    0.280 ns       0.093 ns      0.172 ns
+Top registers, mean, routed    2.954 ns       2.849 ns      2.028 ns
+All registers, mean, routed    3.004 ns       2.852 ns      1.974 ns
+All registers, skew, routed    0.366 ns       0.162 ns      0.241 ns
+Global route overflow          3 edges        2 edges       17 edges
+Setup at global route (flow)   +0.353 ns      +0.374 ns     +0.195 ns
+Hold buffers at global route   308            520           493
+============================== ============== ============= ==============
 
-Release 1.2's placed and routed figures are ``slice_clock_3``. The placed
+``slice_clock_5`` split the gates at five registers and 60 um each. With the
+split bounded by 8 pins and 30 fF, as it now stands, the same RTL gives 525
+buffers, 1,530 gates and 2.063 ns at placement, and 21 overflowed edges at
+global route (``slice_clock_6``), but the south engines land 0.17 ns early
+there. The line of ``buf_8`` stages gave 592 buffers and 23 edges
+(``slice_clock_3``). The placed
 figure of today's RTL is from the first version of the hooks, which
 balanced with derates (``slice_clock_1``). With the final
 hooks the same RTL gives 958 buffers, 2.906 ns and 0.088 ns at placement, and
@@ -88,9 +100,10 @@ Sign-off on ``slice_clock_1`` (today's RTL, routed and past its ECO):
 
 Release 1.0.1 gave 0.771 ns of setup, 0.082 ns of hold, 2.954 ns of latency,
 0.365 ns of skew and 0.111 ns of port skew. The same three groups pass on
-``slice_clock_3`` (release 1.2's RTL), with +1.047 ns of setup, +0.087 ns of
-hold, 2.097 ns of latency, 0.240 ns of skew, 0.109 ns of port skew and
-122 ps of clock slew. Flat timing of ``slice_clock_1`` with
+``slice_clock_5`` (release 1.2's RTL), with +0.729 ns of setup, +0.084 ns of
+hold, 2.028 ns of latency, 0.215 ns of skew, 0.087 ns of port skew and
+120 ps of clock slew, and on ``slice_clock_3`` with +1.047 ns of setup and
++0.087 ns of hold. Flat timing of ``slice_clock_1`` with
 the release engine passes, with +0.694 ns of setup (slow) and +0.085 ns of
 hold (fast, inside an engine). The tightest path across an engine edge is
 engine result data into a merger queue, +0.185 ns of hold at the fast corner.
@@ -99,27 +112,27 @@ With today's engine the mean stays near 2.85 ns, since the north engines'
 pins cannot see the clock before about 0.9 ns, and their registers then sit
 1.94 ns later. A copy of the engine's view with the insertion scaled to 1.40
 ns gave 2.407 ns over all registers at placement, and the
-rebuilt engine gives 2.099 ns. The buffer count falls under 700 only with the
+rebuilt engine gives 2.064 ns. The buffer count falls under 700 only with the
 gates split. The release 1.2 count breaks down as 563 for the register tree,
-7 delay stages and 22 in the early branches.
+3 delay stages and 25 in the early branches.
 
 Open items
 ----------
 
-Release 1.2 overflows 23 gcell edges at global route, at the top edge of the
+Release 1.2 overflows 17 to 23 gcell edges at global route, at the top edge of the
 central band between x 1,044 and 1,195 um, where the crossbar and the
 dispatcher now hold their gate copies and the north branches cross. The same
 placement with release 1.1's tree hooks overflows 10 edges (with 2,692 tree
 cells, a mean of 2.630 ns and -0.223 ns of setup, ``slice_clock_4``). Routing the clock on
-Metal4 and Metal5 gave 20 edges. The hold repair at global route adds 400 to
+Metal4 and Metal5 gave 20 edges against 23 with the ``buf_8`` line. The hold repair at global route adds 400 to
 700 buffers there, for endpoints that are already 0.05 ns or more above zero
 and under the 0.1 ns margin, because the register tree is 0.23 to 0.26 ns wider
 on global routes than on placement estimates. Both are open.
 
 The balance is set on placement estimates and drifts once the layout is
-extracted. In ``slice_clock_3`` the north engines' registers land 0.135 ns
-before the top registers' mean and the south ones 0.046 ns before it, and
-the banks 1.06 to 1.11 ns before it. Balancing once more on global routes
+extracted. In ``slice_clock_5`` the north engines' registers land 0.128 ns
+before the top registers' mean and the south ones 0.023 ns before it, and
+the banks 1.05 to 1.10 ns before it. Balancing once more on global routes
 would take most of that out.
 
 Not checked for release 1.2: the engine views are the rebuilt engine's flow
