@@ -58,4 +58,4 @@ engine_cts_1,rld_engine,7ee5cbb (release 1.1 RTL),6 routed ECO (new tree; signof
 engine_cts_2,rld_engine,e235c88 (release 1.2 RTL),6 routed ECO (five-pin clusters cut one by one; ec_try2),1.198,0.00,0.078,,,,,,engine_clock_tree
 engine_cts_3,rld_engine,3ccd0aa,6 routed ECO (even clusters of 8 pins and 30 fF; ec_try3),1.118,0.00,0.090,7,0,19297,380851,55.2,engine_clock_tree
 slice_clock_5,rld_slice,a151979,6 routed and ECO (gated RTL; trunk delay of delay cells; sign-off slack electrical clocks),0.729,0.00,0.084,17,0,,,,slice_clock_tree
-slice_clock_6,rld_slice,6b48cdb,5 global route (gated RTL; gates split to 8 pins and 30 fF),0.306,,,21,,,,,slice_clock_tree
+slice_clock_6,rld_slice,e4d117d,5 global route (gated RTL; gates split to 8 pins and 30 fF),0.306,,,21,,,,,slice_clock_tree

@@ -46,9 +46,8 @@ taps them, because their weak outputs slowed the trunk by 0.9 ns when one
 did.
 
 With release 1.2's RTL, the clock gates are split after global placement by
-the engine's script, and the tree is built
-on the port's net alone, so the 1,896 gate copies drive their registers
-directly.
+the engine's script, and the tree is built on the port's net alone, so the
+gate copies drive their registers directly.
 
 Results
 -------
@@ -123,9 +122,10 @@ Release 1.2 overflows 17 to 23 gcell edges at global route, at the top edge of t
 central band between x 1,044 and 1,195 um, where the crossbar and the
 dispatcher now hold their gate copies and the north branches cross. The same
 placement with release 1.1's tree hooks overflows 10 edges (with 2,692 tree
-cells, a mean of 2.630 ns and -0.223 ns of setup, ``slice_clock_4``). Routing the clock on
-Metal4 and Metal5 gave 20 edges against 23 with the ``buf_8`` line. The hold repair at global route adds 400 to
-700 buffers there, for endpoints that are already 0.05 ns or more above zero
+cells, a mean of 2.630 ns and -0.223 ns of setup, ``slice_clock_4``).
+Routing the clock on Metal4 and Metal5 gave 20 edges against 23 with the
+``buf_8`` line. The hold repair at global route adds 400 to 900 buffers
+there, for endpoints that are already 0.05 ns or more above zero
 and under the 0.1 ns margin, because the register tree is 0.23 to 0.26 ns wider
 on global routes than on placement estimates. Both are open.
 
