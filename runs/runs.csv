@@ -54,8 +54,5 @@ slice_clock_1,rld_slice,fab01e1,6 routed and ECO (top registers' own tree with e
 slice_clock_2,rld_slice,fab01e1,5 global route (final hooks: nominal balance and grouped branches),0.403,0.00,,5,,,,,slice_clock_tree
 slice_clock_3,rld_slice,dd2a96a,6 routed and ECO (gated RTL with split gates and the rebuilt engine's flow views; sign-off slack electrical clocks),1.047,0.00,0.087,23,0,,,,slice_clock_tree
 slice_clock_4,rld_slice,dd2a96a,5 global route (gated RTL with release 1.1's tree hooks),-0.223,,,10,,,,,slice_clock_tree
-engine_cts_1,rld_engine,7ee5cbb (release 1.1 RTL),6 routed ECO (new tree; signoff --only slack clocks electrical as ec_try),1.328,0.00,0.090,,,,,,engine_clock_tree
-engine_cts_2,rld_engine,e235c88 (release 1.2 RTL),6 routed ECO (five-pin clusters cut one by one; ec_try2),1.198,0.00,0.078,,,,,,engine_clock_tree
-engine_cts_3,rld_engine,3ccd0aa,6 routed ECO (even clusters of 8 pins and 30 fF; ec_try3),1.118,0.00,0.090,7,0,19297,380851,55.2,engine_clock_tree
 slice_clock_5,rld_slice,a151979,6 routed and ECO (gated RTL; trunk delay of delay cells; sign-off slack electrical clocks),0.729,0.00,0.084,17,0,,,,slice_clock_tree
 slice_clock_6,rld_slice,e4d117d,5 global route (gated RTL; gates split to 8 pins and 30 fF),0.306,,,21,,,,,slice_clock_tree
