@@ -10,10 +10,13 @@ EQCHECK = eqcheck
 export OPENROAD_EXE := $(shell command -v $(LAYPNR))
 
 # laypnr's tree builder spends skew on timing unless a limit bounds it, and by
-# default it aims leaves at 84 ps. The engine's tree is bounded to 80 ps of
-# skew, and its leaves aim at 180 ps at the slow corner, which is within
-# sign-off's 150 ps at the typical one.
-export ENGINE_CTS_TOOL_ARGS = -max_skew 0.08 -max_slew 0.18
+# default it aims leaves at 84 ps. Its leaves aim at 180 ps at the slow
+# corner, which is within sign-off's 150 ps at the typical one. The engine's
+# skew limit is 40 ps: only below about 60 ps does the builder weigh the gate
+# delay behind each tap, and at 80 ps the registers spread 0.162 ns at
+# sign-off against 0.139 ns at 40 ps. The builder reports the gates' pins,
+# not the registers, as within the limit either way (CTS-0912).
+export ENGINE_CTS_TOOL_ARGS = -max_skew 0.04 -max_slew 0.18
 
 # The flow's make, with the synthesis and equivalence targets of orfs.mk
 FLOW_HOME ?= /opt/orfs/flow
