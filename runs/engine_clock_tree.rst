@@ -120,3 +120,69 @@ Open items
   130 um from the pin driving one ``sg13g2_buf_8`` that fed five branches of
   400 to 600 um. A limit on the distance between tree cells made it worse
   (1.84 to 2.53 ns).
+
+Skew at the gate copies
+-----------------------
+
+The first full sign-off of release 1.2's engine passed every check but the
+goal on ``clock_skew_ns``: 0.162 ns at the slow corner, against 0.15. The
+earliest registers (1.107 ns) were ``in_run`` and write entry 4's data, the
+latest (1.269 ns) ``g_marks[0].bits``.
+
+We timed the routed engine and split each register's arrival into the arrival
+at its gate copy's clock pin and the copy's own delay. The copy delay follows
+its load closely (0.184 ns plus 4.8 ps per fF, 6 ps of residue), and the loads
+run from 3 fF for a copy with one register to 29 fF for one with six, so copy
+delays spread over 0.19 to 0.32 ns. The tree spread the clock pins over
+0.87 to 0.96 ns and did not set them against the delay behind them: the
+correlation between a tap's arrival and the mean delay of its copies was
+-0.22. The tails follow from that. ``g_marks[0]``'s heaviest copy (6
+registers, 27.5 fF) sits on a late tap (0.930 ns), while the ``in_run`` and
+write entry 4 copies drive one register each (3 fF, 0.19 ns). Sign-off's
+sinks were 13 ps wider apart than the flow's own extraction showed.
+
+The tree builder keeps back about 0.1 ns of its skew limit for legalizing and
+routing, which used up the whole 80 ps limit, so it balanced only the gates'
+pins. With a limit of 40 ps it weighs the gate delay behind each tap (the
+correlation above becomes -0.62), and the mean register arrival falls as well.
+The clusters, copies and split are unchanged.
+
+Sign-off's figures (``--only slack,clocks,electrical,goals``; the goal on
+``die_area_um2`` has no figure in such a run and reports an error in both):
+
+================================ ============ ============
+Figure                           Skew limit   Skew limit
+                                 80 ps        40 ps
+================================ ============ ============
+``clock_skew_ns`` (slow)         0.162        0.139
+``clock_latency_ns`` (slow)      1.182        1.133
+``clock_slew_ps`` (typical)      126.1        124.6
+Setup slack, slow (ns)           +1.163       +1.114
+Hold slack, fast (ns)            +0.026       +0.020
+``port_skew_ns``                 0.087        0.064
+Tree cells at CTS                232          249
+Clock gate cells                 1,133        1,133
+================================ ============ ============
+
+The floorplan check passes (49.7%), and the placed netlist is still proven
+equal to the RTL from a reset. That proof is on the placed netlist, which the
+tree does not change. Clock power was not measured again. The 17 extra tree
+cells are its only change to the clock network.
+
+Two other fixes were tried at CTS, timed with placement parasitics, and
+dropped:
+
+- Swapping the taps of a late and an early copy within 25 to 60 um of each
+  other, to pair heavy copies with early taps. Most taps already drive 7 or 8
+  pins, so swaps were the only moves, and the partners within reach sat on
+  taps of about the same arrival. Skew went from 0.155 ns to 0.153 ns at
+  25 um and to 0.168 ns at 40 um, as the extra wire made the taps later.
+- Cutting only the clusters over the limits instead of the whole gate. It
+  gave 909 copies against 1,037, but the loads still ran from 3 to 33 fF, and
+  the tree built on that placement came out 0.24 ns later (1.378 ns mean)
+  with 0.141 ns of skew.
+
+The aim of 0.12 ns is not reached. What remains is the spread within a tap,
+up to 0.12 ns, where copies of 3 and 25 fF share one leaf. Copies of even load
+across all gates would close it, but a gate whose registers lie far apart
+still leaves copies with one register.

@@ -56,3 +56,4 @@ slice_clock_3,rld_slice,dd2a96a,6 routed and ECO (gated RTL with split gates and
 slice_clock_4,rld_slice,dd2a96a,5 global route (gated RTL with release 1.1's tree hooks),-0.223,,,10,,,,,slice_clock_tree
 slice_clock_5,rld_slice,a151979,6 routed and ECO (gated RTL; trunk delay of delay cells; sign-off slack electrical clocks),0.729,0.00,0.084,17,0,,,,slice_clock_tree
 slice_clock_6,rld_slice,e4d117d,5 global route (gated RTL; gates split to 8 pins and 30 fF),0.306,,,21,,,,,slice_clock_tree
+engine_cts_4,rld_engine,04fabaf,6 routed ECO (tree skew limit 40 ps; signoff --only slack clocks electrical goals),1.114,0.00,0.020,,,,,,engine_clock_tree
