@@ -377,6 +377,7 @@ signoff:
 	$(call signoff_step,$(MAKE) slice-check-floorplan slice-equivalence)
 	$(call signoff_step,$(MAKE) gds-check)
 	$(call signoff_step,signoff run signoff/rld_slice.toml --record)
+	$(call signoff_step,$(MAKE) power-breakdown)
 	$(call signoff_step,$(MAKE) engine-pin-check)
 	$(call signoff_step,$(MAKE) flat-timing)
 	$(call signoff_step,$(MAKE) ir-drop)
