@@ -145,3 +145,29 @@ failed (the functional one passed). On the real netlist the whole target took
 Not run: ``make signoff`` with the second proof, and the proof on the routed
 netlist, which sign-off's own check covers.
 
+
+Release 1.2: proofs from reset
+------------------------------
+
+Release 1.2 splits every clock gate with more than a few registers into
+copies after global placement (*Ourinhos-RLD plan*, section Power), so the
+placed netlists of both levels hold gate copies that the RTL does not have.
+From a free power-up the proof then found no relation between the registers
+of the two designs, in every mode the job offers. Both levels' jobs now start
+the proof from two clock cycles with ``rst_n`` at 0 (``EQUIVALENCE_RESET``
+in each level's ``config.mk``), and then end equivalent. The claim is
+narrower than before: the two designs are proved equal in every state that
+follows a reset, and states before the first reset are not compared. The
+design defines nothing before reset (*Interface of the slice and the
+engine*, section Reset), so nothing that a user can see is left out.
+
+Both of the slice's proofs (``test_mode`` at 0 and at 1) and the engine's
+take the same start. On the placed netlists of the integration run before
+``signoff_6`` all three ended equivalent, and CI's proof of the placed engine
+passed in the same form.
+
+The proof from reset was seen to fail on a bad input. In a copy of the
+engine's placed netlist of ``signoff_6`` with one ``sg13g2_nand2_1``
+(``_08266_``) changed to ``sg13g2_nor2_1``, the engine's job ended not
+equivalent (exit 1), at ``out_data[13]``, and named the gates next to the
+changed one as suspects.
