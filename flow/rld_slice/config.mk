@@ -79,6 +79,14 @@ export CHECK_CHANNEL_MAX = 40
 export CHECK_PIN_SIDES = run_* left res_* right clk bottom rst_n bottom scan_* bottom test_mode bottom
 export CHECK_TOP_LAYER = Metal5
 
+# The top times the engines by their views, so a path from an engine output
+# through the top's logic reads the slack of the whole cycle, 1.1 to 1.3 ns,
+# while the engine's output budget leaves the top 5.5 ns of it. The setup
+# margin makes the repair size the top's part of those paths as well: the
+# idle path to the tag register used 5.74 ns of its 5.5 without it, 5.55 ns
+# with a margin of 1.5 ns, and 4.16 ns with 2.5 ns.
+export SETUP_SLACK_MARGIN = 2.5
+
 # Clock tree. The common settings keep the leaves to the fanout limit of 8.
 # The tree builder places the trunk buffers of this die best by itself: a
 # buffer distance makes it repeat the clock every 151 um, which took the tree

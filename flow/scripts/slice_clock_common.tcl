@@ -262,9 +262,11 @@ proc pin_center {pins} {
 }
 
 # A branch of the given number of stages from a trunk net to a group of pins,
-# whose last stage drives them all. The stages are spread evenly along the
-# way, up the spine first and then across, since the bank pins face channels
-# that run east to west.
+# whose last stage drives them all. The first stage sits at the tap and the
+# last at the pins' centre, and the others are spread evenly between, up the
+# spine first and then across, since the bank pins face channels that run
+# east to west. A last stage left short of the pins drove the far engines'
+# clock pins past their input transition limit at the fast corner.
 proc build_branch {pins tap stages} {
   remove_branch $pins
   foreach iterm $pins {
@@ -280,7 +282,7 @@ proc build_branch {pins tap stages} {
   set length [expr {abs($dx) + abs($dy)}]
   set loads [lmap iterm $pins {sta_pin $iterm}]
   for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
-    set along [expr {$length * $stage / $stages}]
+    set along [expr {$stages == 1 ? 0 : $length * $stage / ($stages - 1)}]
     if {$along <= abs($dy)} {
       set x $x0
       set y [expr {$y0 + ($dy < 0 ? -$along : $along)}]
@@ -307,8 +309,8 @@ proc landing {pins} {
 
 # The branch from the trunk net, and of the number of stages, that lands
 # nearest the aim, or earliest where the aim is empty. Each tap is tried with
-# the fewest stages that branch_spacing allows and up to three more, since
-# every stage adds about 0.1 ns.
+# the fewest stages that keep them branch_spacing apart and up to three more,
+# since every stage adds about 0.1 ns.
 proc hang_branch {pins trunk aim} {
   set own [branch_prefix $pins]
   set best ""
@@ -325,7 +327,7 @@ proc hang_branch {pins trunk aim} {
     lassign [location_of $net] x y
     lassign [pin_center $pins] x1 y1
     set length [ord::dbu_to_microns [expr {abs($x1 - $x) + abs($y1 - $y)}]]
-    set fewest [expr {max(1, int(ceil($length / $::branch_spacing)))}]
+    set fewest [expr {int(ceil($length / $::branch_spacing)) + 1}]
     for {set stages $fewest} {$stages <= $fewest + 3} {incr stages} {
       build_branch $pins $net $stages
       estimate_parasitics -placement
@@ -344,4 +346,82 @@ proc hang_branch {pins trunk aim} {
   build_branch $pins {*}$best
   estimate_parasitics -placement
   landing $pins
+}
+
+# The load of a cell's output when it has exactly one, else nothing
+proc single_load {inst} {
+  set net [[driver_of_inst $inst] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  [lindex $loads 0] getInst
+}
+
+proc tree_cell_kind {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return ""
+  }
+  set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+  if {[get_property $cell is_buffer]} {
+    return buffer
+  }
+  if {[get_property $cell is_inverter]} {
+    return inverter
+  }
+  if {[get_property $cell is_clock_gate]} {
+    return gate
+  }
+  return ""
+}
+
+# Runs of tree cells that each drive a single load, below a net of the
+# register tree. The tree builder gives a cluster that lies alone in its part
+# of the H-tree a buffer at every level on its way down, a short chain of
+# single cells. Each run is cut to two cells by taking out buffers from its
+# middle, and the branches and the delay line above then balance it again.
+proc cut_single_runs {top} {
+  set runs {}
+  foreach {net level} [clock_network $top] {
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set first [$driver getInst]
+    if {[tree_cell_kind $first] eq "" || [single_load $first] eq ""} continue
+    set input [[$first findITerm [expr {[tree_cell_kind $first] eq "gate" ? "CLK" : "A"}]] getNet]
+    set above [driver_of $input]
+    if {$above ne "" && [tree_cell_kind [$above getInst]] ne "" && [single_load [$above getInst]] ne ""} continue
+    set run [list $first]
+    set next [single_load $first]
+    while {$next ne "" && [tree_cell_kind $next] ne "" && [single_load $next] ne ""} {
+      lappend run $next
+      set next [single_load $next]
+    }
+    if {[llength $run] > 2} {
+      lappend runs $run
+    }
+  }
+
+  # cut once every run is known, since a cut destroys a net of the walk
+  set cut 0
+  foreach run $runs {
+    while {[llength $run] > 2} {
+      set middle [lsearch -all -exact [lmap inst $run {tree_cell_kind $inst}] buffer]
+      set middle [lsearch -all -inline -not -exact $middle 0]
+      set middle [lsearch -all -inline -not -exact $middle [expr {[llength $run] - 1}]]
+      if {[llength $middle] == 0} break
+      set index [lindex $middle [expr {[llength $middle] / 2}]]
+      remove_stage [lindex $run $index]
+      set run [lreplace $run $index $index]
+      incr cut
+    }
+  }
+  return $cut
 }

@@ -10,6 +10,9 @@ estimate_parasitics -placement
 
 # trunk of the register tree
 set source_net [sta::sta_to_db_net [get_nets -of_objects [get_property [all_clocks] sources]]]
+set cut [cut_single_runs [[driver_of_inst [clock_root $source_net]] getNet]]
+estimate_parasitics -placement
+utl::info FLW 180 "$cut buffers taken out of runs of single-load tree cells"
 set trunk [clock_trunk $source_net]
 set register_mean [top_register_mean]
 utl::info FLW 175 [format "register tree alone: %d trunk nets, top registers at %.3f ns on average" \
