@@ -94,6 +94,38 @@ proc snake {flops band northward} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
 }
 
+# The reset synchronizer's second stage drives every clear of the top. In the
+# chain it follows a flop on the free clock: behind a gated flop, the
+# equivalence proof finds a register in the clears' cone that it cannot pair
+# with the RTL and ends undecided.
+proc is_gated {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc reset_stage_placed {order} {
+  set index [lsearch -regexp [lmap flop $order {$flop getName}] {^u_reset_sync\.stage2}]
+  if {$index <= 0 || ![is_gated [lindex $order [expr {$index - 1}]]]} {
+    return $order
+  }
+  set stage [lindex $order $index]
+  set order [lreplace $order $index $index]
+  for {set step 1} {$step <= [llength $order]} {incr step} {
+    foreach candidate [list [expr {$index - $step}] [expr {$index + $step - 1}]] {
+      if {$candidate >= 0 && $candidate < [llength $order] && ![is_gated [lindex $order $candidate]]} {
+        utl::info FLW 138 "u_reset_sync.stage2 moved in its chain behind [[lindex $order $candidate] getName], a flop on the free clock"
+        return [linsert $order [expr {$candidate + 1}] $stage]
+      }
+    }
+  }
+  utl::error FLW 139 "no flop on the free clock in the chain of u_reset_sync.stage2"
+}
+
 # Segment sizes: every chain's length as near the mean as whole flops allow.
 set total [llength $flops]
 dict for {bit entry} $engine_inputs {
@@ -143,7 +175,7 @@ dict for {bit entry} $engine_inputs {
   set port_net [$scan_out getNet]
   set order {}
   if {[dict exists $members $bit]} {
-    set order [lmap item [lsort -integer -index 0 [dict get $members $bit]] {lindex $item 1}]
+    set order [reset_stage_placed [lmap item [lsort -integer -index 0 [dict get $members $bit]] {lindex $item 1}]]
   }
   # The engine's output leaves the port's net for a net of its own, so that no
   # net of the port's name keeps the engine as a second driver.
@@ -196,7 +228,7 @@ foreach bit $chains {
   set half [expr {[llength $strip] / 2}]
   set west [lmap entry [lrange $strip 0 [expr {$half - 1}]] {lindex $entry 1}]
   set east [lmap entry [lrange $strip $half end] {lindex $entry 1}]
-  set order [concat [snake $west $band 1] [snake $east $band 0]]
+  set order [reset_stage_placed [concat [snake $west $band 1] [snake $east $band 0]]]
 
   set scan_in [$block findBTerm "scan_in\[$bit\]"]
   set previous [$scan_in getNet]
