@@ -5,7 +5,7 @@ include tools/tools.mk
 PYTHON_EXE ?= python3
 
 ENGINE_CORES = 8
-SLICE_CORES = 8
+SLICE_CORES = 6
 ENGINE_RESULTS = build/rld_engine/results/ihp-sg13g2/rld_engine/base
 SLICE_RESULTS = build/rld_slice/results/ihp-sg13g2/rld_slice/base
 ENGINE_ECO = build/rld_engine/results/ihp-sg13g2/rld_engine/eco
