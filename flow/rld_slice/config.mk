@@ -113,3 +113,10 @@ EQUIVALENCE_CONSTANTS = scan_en=0 test_mode=0
 # free, so the proof starts from a reset.
 EQUIVALENCE_RESET = rst_n=0
 EQUIVALENCE_TEST_CONSTANTS = scan_en=0 test_mode=1
+
+# post-route ECO. The wiring of _10434_, a net of the top's logic, reads
+# back from the DEF with its driver's segment apart from the rest, and
+# sign-off's extraction of the DEF finds the net open while the database and
+# the flow's own extraction have it whole (runs/signoff_7.rst). Routed again
+# in the ECO stage, its DEF reads back whole.
+export ECO_REROUTE_NETS = _10434_

@@ -25,8 +25,24 @@ set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TA
 set before [eco_figures]
 eco_report "routed" $before
 lassign $before setup hold slew capacitance fanout
+# Nets named in ECO_REROUTE_NETS are routed again. The router's wiring of such
+# a net is whole in the database, but its DEF reads back with the driver's
+# segment cut off, so the extraction that sign-off makes from the DEF finds it
+# open.
+set reroute {}
+if {[info exists ::env(ECO_REROUTE_NETS)]} {
+  foreach name $::env(ECO_REROUTE_NETS) {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      utl::warn FLW 193 "$name is no routed net of this database, so it is not routed again"
+      continue
+    }
+    lappend reroute $net
+  }
+}
+
 set needs_repair [expr {$setup * 1e9 < $setup_target || $hold * 1e9 < $hold_target \
-  || $slew + $capacitance + $fanout > 0}]
+  || $slew + $capacitance + $fanout > 0 || [llength $reroute] > 0}]
 
 if {!$needs_repair} {
   utl::info FLW 191 "nothing to repair, the routed database is passed on unchanged"
@@ -68,6 +84,12 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 192 "[llength $touched] cells new, resized or moved"
+foreach net $reroute {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 194 "[$net getName] routed again"
+}
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
