@@ -18,42 +18,39 @@ table. Run records are in `runs/`, with the table of runs in `runs/runs.csv`.
 
 ## Targets and results
 
-Every figure below is from `signoff_4`: `make signoff` at `d13e0ea` from a
-clean build (`runs/signoff_4.rst`), unless its run is named otherwise.
-`signoff_5`, `make signoff` at `3f8714b` from a clean build
-(`runs/signoff_5.rst`), rebuilt both layouts byte for byte, so every figure
-stands for it too, and signed off the release 1.1 ECO (last rows).
+Every figure below is from `signoff_8`: `make signoff` at `22df981` from a
+clean build (`runs/signoff_8.rst`), unless its run is named otherwise. It gave
+SIGNOFF PASS at both levels, and every own check of the project passed in the
+same run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `engine_signoff_4` |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `slice_signoff_4` |
-| Setup, slow corner with OCV, 8.5 ns | met | engine +1.338 ns, slice +0.771 ns (top alone), flat +0.770 ns | `signoff_4`, `flat_timing_4` |
-| Hold, fast corner | met | engine +0.081 ns, slice +0.082 ns, flat +0.082 ns | same |
-| Scan shift at 25 MHz, 40 ns | met | flat +15.206 ns setup, +0.082 ns hold | `flat_timing_4` |
-| Scan chains | balanced, no new port | 20 chains of 984 or 985 flops, all shift intact | `runs/scan_balance.rst`, `signoff_4` |
-| Engine pins in the slice | within the engine's constraints in every placement | 0 of 1,260 pins over, at both corners; worst margins +0.029 ns of input transition and 71 fF of output load | `make engine-pin-check` in `signoff_4` (`runs/engine_pins.rst`) |
-| GDS | every cell drawn once | 207 engine and 243 slice cells equal to their source GDS | `make gds-check` in `signoff_4` (`runs/gds_merge.rst`) |
+| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `engine_signoff_8` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `slice_signoff_8` |
+| Setup, slow corner with OCV, 8.5 ns | met | engine +1.114 ns, slice +1.307 ns (top alone), flat +1.303 ns | `signoff_8`, `flat_timing_8` |
+| Hold, fast corner | met | engine +0.020 ns, slice +0.090 ns, flat +0.020 ns (inside an engine) | same |
+| Scan shift at 25 MHz, 40 ns | met | flat +15.526 ns setup, +0.078 ns hold | `flat_timing_8` |
+| Scan chains | balanced, no new port | 20 chains of 984 or 985 flops, all shift intact | `signoff_8` |
+| Engine pins in the slice | within the engine's constraints in every placement | 0 of 1,260 pins over, at both corners; worst margins +0.023 ns of input transition and 87 fF of output load | `make engine-pin-check` in `signoff_8` |
+| GDS | every cell drawn once | every cell of both levels equal to its source GDS | `make gds-check` in `signoff_8` |
 | Bank read, uncontended | 6 cycles at every bank | 6 for all 4 engines x 8 banks, 334 reads in the whole slice | `tests/slice_read_bound`, `tests/xbar_latency` |
-| Bank read stages, slow corner | each fits its cycle | worst +0.899 ns (stage 2), stage 4 +1.778 ns | `flat_timing_4` |
 | Sustained rate | 970 runs per 1,000 cycles | 981 (workload), 978 (even rows only) | bench, `+case=workload`, `+case=even_rows` |
-| Static IR drop | 3% per rail, 1.5% a level | 0.101% VDD, 0.120% VSS, both levels together | `runs/ir_drop.rst` |
-| Power, typical workload | none given | engine 16.98 mW, slice 96.32 mW with its engines | `signoff_4` |
-| Engine cells | about 16,000 (ceiling 32,000) | 15,115 in the synthesized netlist, 13,872 of them neither buffers nor ties; 18,163 placed in the routed engine, without fill, decap and taps | `engine_signoff_4`: figures `synth_cells`, `logic_cells`, `placed_cells` |
-| Top's own cells | about 14,000 (ceiling 28,000) | 18,593 in the synthesized netlist, 17,045 neither buffers nor ties (the plan now gives 18,600, section Sizes); 27,549 placed | `slice_signoff_4`: the same figures |
-| Cells at all levels | about 78,000 as placed (an estimate) | 100,201 placed (27,549 of the top and 4 x 18,163); 72,533 synthesized cells that are neither buffers nor ties | `signoff_4`: `placed_cells` of each level, and `all_levels_cells` |
-| Engine outline | rectangle, aspect at most 1.5, 52%, at most 953,040 um2 | 1,140 x 836 um, aspect 1.36, 52.0% routed | `engine_final_4` |
-| Top outline | aspect at most 1.3, plain channels at most 40 um, at most 6,799,160 um2 | 2,360 x 2,881 um, aspect 1.22, channels 25.8 to 39.8 um | `slice_route_7` |
-| Global route | no overflow | 3 gcell edges one track over the reserve, router clean | `slice_route_7` |
-| Mutants, coverage | 85% and 70% caught, 90% lines and branches | engine 86.7%, 90%, 99.1%, 97.8%; slice 96.7%, 95%, 99.5%, 98.2% | `signoff_4` |
-| Sign-off, release 1.1 ECO | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `[frozen]` 7 of 7 kept | `slice_eco_signoff_5` |
-| ECO targets | no start cell moved, at most 24 cells added, at most 200 nets rerouted | 0 moved, 0 added, 5 rerouted; made on metal alone | `slice_eco_signoff_5`, `runs/eco_threshold.rst` |
-| ECO equivalence | equal to the patched RTL, different from the released one at the threshold register alone | EQUIVALENT; NOT-EQUIVALENT at `threshold[0]` and `threshold[3]` only | `signoff_5` |
-| ECO timing and drop | every limit of the base | setup +0.771 ns, hold +0.082 ns (flat +0.770, +0.082), drop 0.101% / 0.120%, scan 20 of 20 | `signoff_5` |
-| Threshold 0, 1 and 9 | 0 gives the row size; mid-traffic and after reset | bench cases `threshold`, `threshold_reset` pass on the ECO, fail on the released RTL; workload 981 | `slice_eco_signoff_5` |
+| Static IR drop | 3% per rail, 1.5% a level | 0.118% VDD, 0.131% VSS, both levels together | `make ir-drop` in `signoff_8` |
+| Power, slice with its engines | at most 86.7 mW (release 1.2) | 59.74 mW, from 96.32 mW | `slice_signoff_8`, goal `power_mw` |
+| Power, engine | reported | 9.19 mW, from 16.98 mW | `engine_signoff_8` |
+| Engine clock insertion, slow | at most 1.40 ns, skew at most 0.15 ns (release 1.2) | 1.133 ns, skew 0.139 ns | `engine_signoff_8`, goals |
+| Top clock tree | at most 700 buffers, no delay chains at the leaves (release 1.2) | 490 buffers and inverters (1,370 in release 1.1), no run of more than 2 single-load cells below the trunk | `flat_timing_8` |
+| Clock arrival at all 19,684 registers, slow | mean at most 2.60 ns (release 1.2) | mean 1.972 ns (2.969 ns in release 1.1), 1.833 to 2.195 ns, skew 0.362 ns | `flat_timing_8` |
+| Engine cells | about 16,000 (ceiling 32,000) | 8,967 synthesized, 8,508 neither buffers nor ties; 13,356 placed | `engine_signoff_8`: `synth_cells`, `logic_cells`, `placed_cells` |
+| Top's own cells | about 14,000 (ceiling 28,000) | 16,078 synthesized, 14,817 neither buffers nor ties; 26,530 placed | `slice_signoff_8`: the same figures |
+| Engine outline | rectangle, aspect at most 1.5, 52%, at most 953,040 um2 | 1,140 x 836 um, aspect 1.36, 50.2% routed | `engine_signoff_8` |
+| Top outline | aspect at most 1.3, plain channels at most 40 um, at most 6,799,160 um2 | 2,360 x 2,881 um, aspect 1.22, channels 25.8 to 39.8 um | `signoff_8` |
+| Global route | no overflow | 3 gcell edges one track over the reserve, router clean | `signoff_8` |
+| Mutants, coverage | 85% and 70% caught, 90% lines and branches | engine 90%, 95%, 99.1%, 97.6%; slice 93.3%, 95%, 99.5%, 98.1% | `signoff_8` |
 
 The cell figures are sign-off's own, in each level's `report.json`. Figures
 that rest on the SRAM macros use the kit's Liberty views at each corner.
+Power is sign-off's, at its typical power corner on the bench's workload.
 
 ## Using it
 
@@ -82,119 +79,101 @@ Build output goes to `build/`, which is never committed.
 
 ## RTL freeze
 
-The RTL is frozen at `edc0db8`, the last commit that changed `rtl/`. Both
-levels' layouts of release 1.0.1 are of that RTL. Release 1.1 changes it only
-through the patch in `eco/`, by ECO.
+The RTL of release 1.2 is frozen at `1124b51`, the last commit that changed
+`rtl/`. Both levels' layouts of `signoff_8` are of that RTL.
 
-## Release 1.0.1
+## Release 1.2
 
-Release 1.0.1 is commit `c122c1a` (tag `v1.0.1` where the repository
-carries it). Its figures come from
-`signoff_4`, `make signoff` at `d13e0ea` from a clean build, which gave
-SIGNOFF PASS for `rld_engine` and for `rld_slice` in 49 minutes. Both
-floorplan checks, both equivalence proofs, the GDS cell check, the engine pin
-check, flat timing, the summed drop, the scan shift of all 24 chains and the
-four-state check passed in the same run. The commits after `d13e0ea` up to
-the release change records, documents and pictures, and one comment in the
-engine's constraints that named the wrong cell for the top's input buffers;
-none changes the layout or a figure.
-`make handoff HANDOFF_RUN=signoff_4` then built the hand-off views of both
-levels from the signed-off databases and read each back
-(`runs/handoff.rst`): GDS, LEF, Liberty at slow, typical and fast, the
-netlist with and without supplies, SPEF at slow and fast, and the SDC of
-`func` and `shift`, each folder with a manifest of checksums. The
-integration notes are `doc/integration.rst`.
+Release 1.2 is the commit that carries this section. Its function is that of
+release 1.1: the locked testbench and case files pass unchanged, and no cycle
+was added or removed. It recovers power with clock gates and rebuilt clock
+trees (*Ourinhos-RLD plan*, section Power; `runs/power_recovery.rst`).
 
-Changed since release 1.0 (the RTL is the same):
+| Target of release 1.2 | Goal | Release 1.1 | Release 1.2 | Judged by |
+|---|---|---|---|---|
+| Slice power with its engines | at most 86.7 mW | 96.32 mW | 59.74 mW | sign-off goal `power_mw` |
+| Engine power | reported | 16.98 mW | 9.19 mW | sign-off |
+| Engine clock insertion, slow | at most 1.40 ns | 1.968 ns | 1.133 ns | sign-off goal `clock_latency_ns` |
+| Engine clock skew, slow | at most 0.15 ns | 0.090 ns | 0.139 ns | sign-off goal `clock_skew_ns` |
+| Top clock buffers and inverters | at most 700 | 1,370 | 490 | `make flat-timing` |
+| Delay chains at the top's leaves | none | runs of up to 12 single-load cells | runs of 2 at most | `make flat-timing` |
+| Mean arrival at all registers, slow | at most 2.60 ns | 2.969 ns | 1.972 ns | `make flat-timing` |
+| Skew over all registers, slow | reported | 0.366 ns | 0.362 ns | `make flat-timing` |
 
-- GDS: every cell is drawn once, as in the kit's or the engine's own GDS.
-  The flow's merge had added a shared cell's contents once for every file
-  that carried it. `make gds-check` compares every cell and fails on the
-  release 1.0 GDS (`runs/gds_merge.rst`).
-- Engine pins: the engine is closed for 0.25 pF on every output (release 1.0
-  assumed 20 fF, and its outputs drove up to 209 fF) and for an
-  `sg13g2_buf_2` fed at the library's slowest edge on every input. The top
-  puts an `sg13g2_buf_4` beside each of the 648 engine inputs that switch.
-  `make engine-pin-check` holds every pin of the four placements to the
-  engine's constraints and fails on the release 1.0 layout at 1,219 pins
-  (`runs/engine_pins.rst`, `doc/budgets.rst`).
-- Engine views: the top's flow, its sign-off and its hand-off all time the
-  engines by the engine's hand-off views, written one corner a session from
-  sign-off's extraction of the routed engine. Release 1.0 signed the top off
-  with views from placement estimates.
-- Global route: the read-data registers are stitched into the scan chains at
-  their bank pins, which cleared the overflow at the banks' spine-side
-  corners. 3 edges remain, elsewhere (below).
-- Slice setup slack is +0.771 ns, against +1.164 ns in release 1.0, on a path
-  inside the result merger. Every other target holds its margin.
-- The project's own pending row is named `global_route_overflow`.
+- RTL: every engine FIFO has a clock gate per entry, the directory marks a
+  gate per group of 16, and the engine's wide handshake registers a gate
+  each (96 gates against 3). At the top, each crossbar request queue entry,
+  bank request register and return register, and the dispatcher's capture,
+  hold, check, dispatch and closing registers have a gate (77 against 35).
+  Each gate's enable is its registers' own load condition, its test enable
+  is `scan_en`, and the gate is the register's only enable. The engine
+  synthesizes to 8,967 cells from 15,115, because a gate per entry replaces
+  each FIFO's write mux.
+- Flow: each gate with more sinks than its output drives within the clock
+  slew limit is split into placed copies of at most 8 pins and 30 fF. The
+  engine's SRAM clock pins hang on a branch of their own, so the tree no
+  longer holds every register 1.2 ns behind them. The top's tree is built for
+  its registers alone, the engines and banks hang on early branches from the
+  trunk, and the delay that the top's registers still need is shared on the
+  trunk. The top's repair works to a setup margin of 2.5 ns, because it sees
+  the engines through their views and not their 5.5 ns output budgets.
+- Equivalence: both levels' proofs start from two cycles of reset, since the
+  gate copies have no partner in the RTL, and the slice is proved in
+  `test_mode` as well (`runs/equivalence.rst`).
+- CI's early run of the top times the paths through the engines again, by
+  the placed engine's views.
+- Slack moved. Slice setup rose from +0.771 to +1.307 ns top alone (+0.770
+  to +1.303 flat), the worst flat setup path is now inside an engine, and the
+  merger path that limited release 1.1 gained from the repair margin. Engine
+  setup fell from +1.338 to +1.114 ns and engine hold from +0.081 to
+  +0.020 ns at the fast corner, on the run buffer's SRAM data inputs, whose
+  clock branch now arrives 0.55 to 0.65 ns before the registers. Slice hold
+  rose from +0.082 to +0.090 ns.
+- The clock groups of sign-off's power rose (engine 4.82 to 5.45 mW, slice
+  8.43 to 12.18 mW) while the sequential groups fell (11.07 to 2.82 mW and
+  17.48 to 8.52 mW): the gate copies count as clock cells, and the top's
+  smaller tree drives them with larger buffers, so the top tree's power did
+  not fall. The saving is in the flip-flops' clock pins.
+- The hand-off's clock arrivals changed with the trees (*Ourinhos-RLD
+  integration notes*).
 
-## Release 1.1
+## Earlier releases
 
-Release 1.1 is the commit that carries this section. It changes one behaviour:
-a dense-row threshold word of 0 gives `SEGMENTS_PER_ROW`, as after reset,
-where releases 1.0 and 1.0.1 gave 1 (*Interface of the slice and the engine*,
-section on the config words). The change is an ECO on the routed slice of
-release 1.0.1, and the frozen design stays as it is: `make` still rebuilds
-release 1.0.1 from its RTL, bench, model and scripts, and the ECO's RTL,
-model and bench changes are patches in `eco/` that `make eco-sources`
-applies to a copy under `build/eco`.
+| Release | Commit | Rebuild |
+|---|---|---|
+| 1.1 | `aebbd50` | `git checkout aebbd50 && make signoff`: release 1.0.1's layouts, then the release 1.1 ECO on the slice, as in `signoff_5` |
+| 1.0.1 | `c122c1a` | `git checkout c122c1a && make signoff`, as in `signoff_4` |
+| 1.0 | `b3a9f20` | `git checkout b3a9f20 && make signoff`, as in `signoff_3` |
 
-- `make slice-threshold` runs `flow/scripts/eco_threshold.tcl` on the
-  signed-off database. It finds the threshold register's load logic by query
-  and moves three gate inputs between existing nets: no cell is added, moved
-  or removed, and the base layers are those of release 1.0.1. Only the
-  touched nets are routed again (`runs/eco_threshold.rst`).
-- `signoff/rld_slice_eco.toml` signs the ECO off with the slice's limits, a
-  `[frozen]` table against release 1.0.1 and the ECO's own goals, the
-  patched bench with coverage and mutants, and equivalence against the
-  patched RTL. `make slice-threshold-equivalence` proves the ECO netlist equal
-  to the patched RTL and requires it to differ from the released RTL at the
-  threshold register alone.
-- `make signoff` builds release 1.0.1, signs both levels off, applies the ECO
-  and runs all of the above, with flat timing, the drop, the scan shift and
-  the GDS cell check of the ECO layout (`signoff_5`, 73 minutes, every step
-  passed). `make handoff HANDOFF_LAYOUT=threshold` builds the hand-off views
-  with the ECO layout; the engine's views and GDS are those of release 1.0.1.
-- After `signoff_5` the ECO target also copies the start's constraints as
-  the variant's `6_final.sdc`, which the hand-off reads and which the first
-  hand-off of the ECO layout lacked. The layout and what sign-off reads are
-  unchanged; the other commits since change records and documents.
-
-Release 1.0 is commit `b3a9f20`. Its files are kept in the history, so
-`make signoff` at that commit rebuilds it; that has not been rerun since
-`signoff_3`.
+Release 1.1 changed one behaviour by an ECO on the routed slice of release
+1.0.1: a dense-row threshold word of 0 gives `SEGMENTS_PER_ROW`, as after
+reset (*Interface of the slice and the engine*, section on the config words).
+Release 1.2 folds that change into the mainline RTL, model, tests and bench
+lists, so the ECO's patches and targets are retired. Release 1.0.1 made every
+GDS cell drawn once, closed the engine for its real pin loads and drivers,
+and timed the top by the routed engine's views. The runs of each release are
+recorded in `runs/`.
 
 ## Open items and known weaknesses
 
-Nothing is open in sign-off. `signoff/pending` holds rows of the project's
-own: the global route overflow below, and the three clock tree targets of
-release 1.2 that flat timing now measures and release 1.1 misses
-(`runs/power_recovery.rst`). Still open or noticed:
+Nothing is open in sign-off. `signoff/pending` holds one row of the
+project's own, the global route overflow below. Still open or noticed:
 
 - Global route ends with 3 gcell edges one track over the reserve, each with
-  free tracks: two in the spine centre, where the 8:1 return select and the
-  crossbar's request fan-out fill the vertical tracks and the grid's via
-  stacks take about 6% of them, and one just below the spine-side pin corner
-  of bank 6. Three attempts moved or cleared edges without reaching zero
-  (`runs/slice_route.rst`). Detailed routing leaves no violation.
-- At the slice's output ports, sign-off's top-alone timing reads more slack
-  than flat timing: `res_data[56]` holds by +0.227 ns top alone and by
-  +0.082 ns flat at the fast corner. Flat timing is the lower figure and
-  passes. Not traced further (`runs/flat_timing.rst`).
-- CI's early run of the top no longer reads an engine timing view: the
-  slice's sign-off configuration names the routed engine's hand-off views,
-  which CI does not build, so that early run leaves the paths through the
-  engines unjudged (it says so in a note). The whole runs judge them.
-- The slice's hand-off Liberty, in a wrapper with its ports at 0 ns from the
-  clock pin, reads -0.116 ns of hold at the fast corner; timed with the
-  handed-off constraints the slice passes (`runs/handoff.rst`). Not traced.
-- The ECO leaves one inverter (`_19644_`) in place that drives nothing, so
-  that the base layers stay those of release 1.0.1.
-- The slice is proved equal to its RTL with `test_mode` held at 0 and again
-  at 1, never with it changing while the slice runs, and always with
-  `scan_en` at 0. Scan shift, and so the clock gates' test enable when it
-  opens, rests on the scan shift simulation (`runs/equivalence.rst`).
-- Eight mutants that the slice's ports cannot show (`runs/mutants.rst`), and
-  a dropped tag word stops the input for up to four cycles (stated in the
+  free tracks; detailed routing leaves no violation
+  (`runs/slice_clock_tree.rst`, `runs/slice_route.rst`).
+- The post-route ECO routes one named net of the top again (`_10434_`): its
+  wiring is whole in the database, the flow's extraction and LVS, but its DEF
+  read back with the driver's segment apart, and sign-off's extraction of the
+  DEF found it open (`runs/signoff_7.rst`). The name holds for this layout
+  only; a new layout can meet the same reading elsewhere.
+- Thin margins: engine hold +0.020 ns at the fast corner, and the slice's
+  clock slew 147 ps against 150 ps at the typical corner.
+- The top's clock tree power did not fall with its buffer count (above).
+- Equivalence starts from reset at both levels, so states before the first
+  reset are not compared; the slice is proved with `test_mode` held at 0 and
+  at 1, never changing, and always with `scan_en` at 0. Scan shift rests on
+  the scan shift simulation (`runs/equivalence.rst`).
+- Mutants that the slice's ports cannot show (`runs/mutants.rst`), and a
+  dropped tag word stops the input for up to four cycles (stated in the
   interface).
