@@ -226,6 +226,7 @@ ci-tests:
 	python3 model/test_rld_model.py
 	bash tests/xbar_latency/run.sh
 	bash tests/dispatch_counters/run.sh
+	bash tests/close_marks/run.sh
 	bash tests/slice_read_bound/run.sh
 	bash tools/xstate.sh
 

@@ -62,7 +62,7 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. The model's self-test, the crossbar latency test, the slice's bank read bound, the dispatcher counter test and the four-state check; both levels' benches with coverage and mutants; the engine through placement, stopping on an untimed endpoint, an unmatched constraint, an illegal macro or an open supply, with its floorplan check, equivalence and early sign-off; and the top's early sign-off on its synthesized netlist |
+| `make ci` | The test command. The model's self-test, the crossbar latency test, the slice's bank read bound, the dispatcher counter test, the row controller's close-mark test and the four-state check; both levels' benches with coverage and mutants; the engine through placement, stopping on an untimed endpoint, an unmatched constraint, an illegal macro or an open supply, with its floorplan check, equivalence and early sign-off; and the top's early sign-off on its synthesized netlist |
 | `make engine-eco`, `make slice-eco` | A level to GDS, then its post-route ECO stage, whose files sign-off reads |
 | `make engine-check-floorplan`, `make slice-check-floorplan` | The floorplan checks of the placed levels |
 | `make engine-equivalence`, `make slice-equivalence` | The placed netlist of a level proved equal to its RTL, the slice's once with `test_mode` at 0 and once at 1 |
