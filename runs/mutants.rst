@@ -144,8 +144,86 @@ engine 103   the split branch of                   After a recurring piece that 
                                                    random case, never followed by a read).
 ============ ===================================== =========================================================
 
+Release 1.2 survivors
+---------------------
+
+Release 1.2 put a clock gate on each group of 16 directory marks in the row
+controller (``g_marks[g].bits``). The marks are cleared at the close and set
+when a row is visited or sent by the close scan. Sign-off's mutant run of
+release 1.2 left seven survivors at the two levels. One of them is now caught
+by a test of our own, and the others are listed in the table after it.
+
+**Mark left set by the close** (slice, ``rld_row_ctrl.sv:445``, bit 6 of the
+constant inverted in ``bits <= '0;``, in ``u_engine3.u_row_ctrl.g_marks[15].bits``).
+A mark that survives the close hides its row from the next close scan. The
+entry then keeps its older tag, and segments stored in it never leave as
+healed. Mark 6 of group 15 is directory index 246, which in engine 3 is row
+offset 984. The cases send offset 984 only in ``even_rows`` and ``workload``,
+and there it has runs in every insertion, so no close ever has to scan it.
+In every other case its entry stays empty, and an empty entry with an older
+tag shows nothing at the ports.
+
+``tests/close_marks`` drives one ``rld_row_ctrl`` with the sweep and packer
+stood in for. The first close after reset sets every mark through the scan.
+We then visit all 256 rows in a shuffled order, which sets every mark through
+the visits, and close with nothing left to scan. Two closes with no visits
+follow, and each must send every index down the row port exactly once and
+end with one count word. The test is in ``make ci-tests``. On a copy of the
+RTL under ``build/`` whose clear loads ``16'h0040`` into group 15 it fails::
+
+    FAIL cycle 1621: close with no visits: index 246 (group 15, mark 6) left as a close row 0 times, expected 1
+    FAIL cycle 2148: second close with no visits: index 246 (group 15, mark 6) left as a close row 0 times, expected 1
+
+On ``rtl/`` it passes. The simulation takes 0.011 s (18 us of simulated
+time), and the whole script about 14 s, nearly all of it the Verilator build
+on two jobs. Note that sign-off's mutant run uses only the slice testbench,
+so this mutant still counts as a survivor there.
+
+============================ ====================================== =================================================
+Mutant                       Worked through                         Why it is not caught
+============================ ====================================== =================================================
+Slice, ``CLK`` inverted at   No                                     The registers behind the gate load at the falling
+a clock gate                                                        edge, half a cycle early, with the value they
+                                                                    would load at the next rising edge. A zero-delay
+                                                                    simulation shows a difference only where such a
+                                                                    register is read in the cycle that it is written
+                                                                    (slice 11 above). Which gate it was, and whether
+                                                                    that can happen there, was not examined.
+Slice, ``ready_q`` of        Yes, by reading the RTL                As slice 105 above. ``req_ready`` comes from a
+``u_engine1.u_bank_port``                                           crossbar register that is reset to 0, and the
+never reset                                                         synchronized reset spans at least two edges, so
+                                                                    ``ready_q`` loads 0 in reset anyway.
+Engine,                      Yes, by reading the RTL                As engine 4 above. The row controller clamps the
+``u_row_ctrl.u_priors``                                             segment count to 8, so ``position`` counts no
+``position[3]`` stuck at 0                                          higher than 7.
+in ``row_last``
+Engine, ``u_bank_port``      Yes, by reading the RTL                ``busy`` then falls in the cycle that the last
+``req_valid`` stuck at 0 in                                         request sits in the port register, one cycle
+``busy``                                                            early. It only lets ``idle`` rise or the close go
+                                                                    on. The request is already ahead of every later
+                                                                    request of the engine, which the crossbar keeps
+                                                                    in order, so no later read sees a different word.
+Engine, ``!downstream_busy`` For the wait, yes. For the drain, no   In ``CLOSE_WAIT`` it is engine 12 above. The
+stuck at 1 in                                                       dispatcher raises ``close_req`` only after every
+``close_state``                                                     engine is idle. In ``CLOSE_DRAIN`` the count word
+                                                                    could pass the healed records of the last
+                                                                    scanned row, which the ``close`` case has (row
+                                                                    offsets 1020 to 1023 are index 255). We therefore
+                                                                    take the survivor to be the wait's, but did not
+                                                                    run the drain's.
+Engine, ``a_first_minus``    Yes, by reading the RTL                As engine 103 above. The register is read only for
+split branch stuck at 0                                             a healed piece that ends below the run's
+                                                                    remainder. After a split the next prior segment
+                                                                    starts at or after the remainder, so the run
+                                                                    register is reloaded before such a read.
+============================ ====================================== =================================================
+
 Not checked
 -----------
 
 Other seeds of the draw were not run. The reasons in the last table rest on
 reading the RTL and on the probes, which were scratch builds and are not kept.
+
+The release 1.2 table was not checked with a mutant build or a probe, except
+for the mark survivor, and sign-off's mutant run was not repeated after the
+new test.
