@@ -9,12 +9,16 @@ path therefore runs from a register of one level to a register of the other,
 and the budget splits one period between the two.
 
 All budgets count from the mean clock arrival at the engine's registers, as
-sign-off counts them. The top balances its tree so that its registers see the
-same mean arrival (see *Ourinhos-RLD plan*, section Clock and reset), so the
-insertion delay is in neither share. One set of budgets serves all four
-placements of the engine, R0, MY, MX and R180, since every port group ends at
-the spine whatever the orientation, and the top's wires are the same length in
-each.
+sign-off counts them. The top feeds each engine's clock pin from an early
+branch and puts the delay that lines its own registers up with the engines'
+on its trunk (see *Ourinhos-RLD plan*, section Clock and reset), so the
+insertion delay is in neither share. Whatever offset is left between the two
+levels falls into the top's share. In release 1.2 the top's registers see the
+clock 0.19 to 0.23 ns after the engines' at the slow corner, which adds to the
+top's share on the inputs and takes from it on the outputs. One set of
+budgets serves all four placements of the engine, R0, MY, MX and R180, since
+every port group ends at the spine whatever the orientation, and the top's
+wires are the same length in each.
 
 Functional ports
 ----------------
@@ -98,140 +102,162 @@ slowest transition, 2.5074 ns, and every output drives 0.25 pF. The top puts
 an ``sg13g2_buf_4`` beside each of the 648 engine input pins that switch (all
 inputs but ``clk`` and ``engine_id``), on a net of its own. That buffer is
 faster than the constraints' one at any load, so its transition at the pin
-stays below theirs. ``clk`` comes from the top's tree and ``engine_id`` from
-tie cells. Behind each output lie the top's own wire and registers, with no
-buffer of the top at the pin, and 0.25 pF covers the largest such load of the
-four placements with room to spare.
+stays below theirs. ``clk`` comes from the end of the engine's early branch of
+the top's tree and ``engine_id`` from tie cells. Behind each output lie the
+top's own wire and registers, with no buffer of the top at the pin, and
+0.25 pF covers the largest such load of the four placements with room to
+spare.
 
 ``make engine-pin-check`` (``scripts/check_engine_pins.tcl``) holds the
 routed slice to this, and ``make signoff`` runs it. It measures every pin of
-the four engines, 1,260 in all, with the slice's extracted parasitics at the
-slow and the fast corner: the transition that arrives at each input and the
-load on each output. It compares each with the engine's figure for the same
-pin, which is the transition of the constraints' driver into the engine's own
-load, or 250 fF, and fails on any pin over.
+the four engines, 1,260 in all, with the slice's extracted parasitics and the
+cell libraries of the slow and the fast corner: the transition that arrives at
+each input and the load on each output. It compares each with the engine's
+figure for the same pin, which is the transition of the constraints' driver
+into the engine's own load, or 250 fF, and fails on any pin over. Note that
+both corners read the fast corner's parasitics of each level, as described in
+*Engine pins in the slice against the engine's constraints*, section
+signoff_8.
 
 The table gives the largest figure of each group in the four placements of
-``signoff_4`` at the slow corner, with the engine's figure for that pin and
-the margin. Input figures are transitions and output figures are loads.
+release 1.2 (run ``signoff_8``) at the slow corner, with the engine's figure
+for that pin and the margin. Input figures are transitions and output figures
+are loads.
 
 ============================ === ======================= ================= =============== ======== ===========
 Ports                        Dir Constraints assume      Top puts at the   Largest         Engine   Margin
                                                          pin               figure          figure
 ============================ === ======================= ================= =============== ======== ===========
-runs from the dispatcher     in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.267 ns (1)    0.394 ns +0.126 ns
-run credits                  out 0.25 pF                 wire, registers   177.9 fF (3)    250 fF   +72.1 fF
-insertion control            in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.187 ns (0)    0.266 ns +0.078 ns
-``close_done``, ``idle``     out 0.25 pF                 wire, registers   166.8 fF (3)    250 fF   +83.2 fF
-``req_ready``                in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.124 ns (1)    0.221 ns +0.097 ns
-bank requests                out 0.25 pF                 wire, registers   130.3 fF (3)    250 fF   +119.7 fF
-bank returns                 in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.282 ns (0)    0.429 ns +0.147 ns
-``out_credit``               in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.140 ns (1)    0.226 ns +0.086 ns
-results                      out 0.25 pF                 wire, registers   102.2 fF (1)    250 fF   +147.9 fF
-``rst_n``                    in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.054 ns (2)    0.129 ns +0.075 ns
-``scan_en``, ``test_mode``   in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.015 ns (2)    0.281 ns +0.266 ns
-``scan_in``                  in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.163 ns (0)    0.226 ns +0.064 ns
-``scan_out``                 out 0.25 pF                 wire, registers   20.0 fF (2)     250 fF   +230.0 fF
-``clk``                      in  ``sg13g2_buf_2``        top's clock tree  0.059 ns (2)    0.131 ns +0.072 ns
-``engine_id``                in  ``sg13g2_buf_2``        tie cells         0.004 ns (1)    0.189 ns +0.185 ns
+runs from the dispatcher     in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.304 ns (3)    0.451 ns +0.147 ns
+run credits                  out 0.25 pF                 wire, registers   158.3 fF (3)    250 fF   +91.7 fF
+insertion control            in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.238 ns (2)    0.355 ns +0.118 ns
+``close_done``, ``idle``     out 0.25 pF                 wire, registers   162.2 fF (3)    250 fF   +87.8 fF
+``req_ready``                in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.104 ns (3)    0.175 ns +0.071 ns
+bank requests                out 0.25 pF                 wire, registers   130.5 fF (3)    250 fF   +119.5 fF
+bank returns                 in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.285 ns (1)    0.435 ns +0.150 ns
+``out_credit``               in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.140 ns (1)    0.217 ns +0.078 ns
+results                      out 0.25 pF                 wire, registers   143.5 fF (1)    250 fF   +106.5 fF
+``rst_n``                    in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.052 ns (0)    0.128 ns +0.076 ns
+``scan_en``, ``test_mode``   in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.010 ns (2)    0.259 ns +0.250 ns
+``scan_in``                  in  ``sg13g2_buf_2``        ``sg13g2_buf_4``  0.208 ns (0)    0.295 ns +0.087 ns
+``scan_out``                 out 0.25 pF                 wire, registers   15.6 fF (1)     250 fF   +234.4 fF
+``clk``                      in  ``sg13g2_buf_2``        early branch      0.056 ns (2)    0.142 ns +0.086 ns
+``engine_id``                in  ``sg13g2_buf_2``        tie cells         0.001 ns (0)    0.119 ns +0.118 ns
 ============================ === ======================= ================= =============== ======== ===========
 
 The engine is given in parentheses. The smallest margins are not always at
 the largest figure, because the engine's own load, and so its figure, differs
-from pin to pin. The smallest input margin is +0.029 ns at ``disp_data[31]``
-of engine 2 (0.079 against 0.107 ns), and the smallest output margin is
-+72.1 fF at ``disp_credit`` of engine 3. At the fast corner the same two pins
-keep +0.029 ns and +71.3 fF. No pin is over at either corner:
+from pin to pin. The smallest input margin is +0.023 ns at ``disp_data[43]``
+of engine 1 (0.084 against 0.107 ns), one of the unread bits, and the
+smallest output margin is +87.8 fF at ``close_done`` of engine 3. At the fast
+corner the smallest margins are +0.031 ns at ``disp_data[50]`` of engine 3
+and +87.4 fF at the same ``close_done``. No pin is over at either corner:
 
 ::
 
-   engine pin check: slow, 1260 pins of 4 placements, worst input margin +0.0287 ns at u_engine2/disp_data[31], worst output margin +72.09 fF at u_engine3/disp_credit, 0 over
-   engine pin check: fast, 1260 pins of 4 placements, worst input margin +0.0289 ns at u_engine2/disp_data[31], worst output margin +71.29 fF at u_engine3/disp_credit, 0 over
+   engine pin check: slow, 1260 pins of 4 placements, worst input margin +0.0228 ns at u_engine1/disp_data[43], worst output margin +87.79 fF at u_engine3/close_done, 0 over
+   engine pin check: fast, 1260 pins of 4 placements, worst input margin +0.0312 ns at u_engine3/disp_data[50], worst output margin +87.40 fF at u_engine3/close_done, 0 over
+
+Against release 1.1, whose engine pins are those of ``signoff_4``, the
+smallest input margin fell from +0.029 to +0.023 ns and the smallest output
+margin rose from +72.1 to +87.8 fF. The largest output load is now
+``close_done`` of engine 3 at 162 fF, against 178 fF on ``disp_credit`` of the
+same engine before.
 
 Flat slack against the budgets
 ------------------------------
 
-The budgets were checked on the signed-off layouts, the routed slice of
-``slice_route_7`` with its four routed engines of ``engine_final_4``, by flat
-timing (run ``flat_timing_4`` in ``make signoff`` at ``d13e0ea``, see *Flat
-timing of the routed slice*). For each group of engine ports and each
-direction, the run takes the top's share of every port path and compares it
-with the maximum delay that the engine constraints give the port. The share
-runs from the top's register to the engine's first or last cell on the port
-net and counts from the mean clock arrival at that engine's registers, as the
-budget does. It includes the short wire inside the engine between the pin and
-that cell, and takes no clock reconvergence credit, so it errs on the large
-side.
+The budgets were checked on the signed-off layouts of release 1.2 by flat
+timing (run ``flat_timing_8`` in ``make signoff`` at ``22df981``, run
+``signoff_8``, see *Flat timing of the routed slice*). For each group of
+engine ports and each direction, the run takes the top's share of every port
+path and compares it with the maximum delay that the engine constraints give
+the port. The share runs from the top's register to the engine's first or
+last cell on the port net and counts from the mean clock arrival at that
+engine's registers, as the budget does. It includes the short wire inside the
+engine between the pin and that cell, and takes no clock reconvergence
+credit, so it errs on the large side.
 
 The first table is for ``func`` at the slow corner and gives the worst of the
-four engines, mirrored ones included, and names that engine.
+four engines, mirrored ones included, and names that engine. The last column
+is the spare of release 1.1 (``flat_timing_4``).
 
-============================ === ======= =========== ======== ====== ===================
-Ports                        Dir Budget  Top's share Spare    Engine Port
-============================ === ======= =========== ======== ====== ===================
-runs from the dispatcher     in  5.5 ns  3.075 ns    2.425 ns 2      ``disp_data[41]``
-run credits                  out 5.5 ns  3.094 ns    2.406 ns 2      ``disp_credit``
-insertion control            in  5.5 ns  3.555 ns    1.945 ns 2      ``close_req``
-``close_done``, ``idle``     out 5.5 ns  5.096 ns    0.404 ns 1      ``idle``
-``req_ready``                in  5.5 ns  1.029 ns    4.471 ns 1      ``req_ready``
-bank requests                out 5.5 ns  4.563 ns    0.937 ns 1      ``req_valid``
-bank returns                 in  5.5 ns  1.905 ns    3.595 ns 1      ``rsp_data[10]``
-``out_credit``               in  5.5 ns  0.979 ns    4.521 ns 1      ``out_credit``
-results                      out 5.5 ns  2.940 ns    2.560 ns 1      ``out_valid``
-``rst_n``                    in  4.0 ns  3.276 ns    0.724 ns 1      ``rst_n``
-``scan_in``                  in  5.5 ns  4.651 ns    0.849 ns 0      ``scan_in[2]``
-``scan_out``                 out 5.5 ns  0.597 ns    4.903 ns 0      ``scan_out[2]``
-============================ === ======= =========== ======== ====== ===================
+============================ === ======= =========== ======== ====== =================== ===========
+Ports                        Dir Budget  Top's share Spare    Engine Port                Spare,
+                                                                                         release 1.1
+============================ === ======= =========== ======== ====== =================== ===========
+runs from the dispatcher     in  5.5 ns  2.981 ns    2.519 ns 3      ``disp_data[24]``   2.425 ns
+run credits                  out 5.5 ns  2.823 ns    2.677 ns 1      ``disp_credit``     2.406 ns
+insertion control            in  5.5 ns  4.389 ns    1.111 ns 2      ``close_req``       1.945 ns
+``close_done``, ``idle``     out 5.5 ns  3.569 ns    1.931 ns 3      ``idle``            0.404 ns
+``req_ready``                in  5.5 ns  1.422 ns    4.078 ns 3      ``req_ready``       4.471 ns
+bank requests                out 5.5 ns  3.190 ns    2.310 ns 3      ``req_valid``       0.937 ns
+bank returns                 in  5.5 ns  2.039 ns    3.461 ns 3      ``rsp_data[40]``    3.595 ns
+``out_credit``               in  5.5 ns  1.376 ns    4.124 ns 1      ``out_credit``      4.521 ns
+results                      out 5.5 ns  2.613 ns    2.887 ns 1      ``out_valid``       2.560 ns
+``rst_n``                    in  4.0 ns  1.835 ns    2.165 ns 3      ``rst_n``           0.724 ns
+``scan_in``                  in  5.5 ns  4.747 ns    0.753 ns 0      ``scan_in[1]``      0.849 ns
+``scan_out``                 out 5.5 ns  0.752 ns    4.748 ns 2      ``scan_out[0]``     4.903 ns
+============================ === ======= =========== ======== ====== =================== ===========
 
 The second gives the flat slack of the worst path across the edge of any of
 the four engines in ``func``, for setup and hold at both corners, with the
-engine in parentheses. Engines 0 to 3 are placed MX, R180, R0 and MY.
+engine in parentheses. Engines 0 to 3 are placed MX, R180, R0 and MY. Where
+a port register of release 1.2 sits behind a clock gate, the worst setup
+path can end at the enable of the gate copy (``disp_valid``, ``req_valid``,
+``rsp_valid`` and ``out_valid``), which is checked against the gate's own
+clock.
 
 ============================ === ============= ============= ============= =============
 Ports                        Dir Setup, slow   Setup, fast   Hold, slow    Hold, fast
 ============================ === ============= ============= ============= =============
-runs from the dispatcher     in  +4.427 (2)    +6.978 (2)    +1.096 (2)    +0.327 (0)
-run credits                  out +3.852 (3)    +6.450 (3)    +0.983 (0)    +0.394 (0)
-insertion control            in  +3.946 (2)    +6.786 (2)    +1.429 (0)    +0.415 (0)
-``close_done``, ``idle``     out +2.124 (1)    +5.927 (1)    +0.844 (0)    +0.394 (0)
-``req_ready``                in  +6.551 (1)    +7.647 (1)    +0.620 (0)    +0.182 (0)
-bank requests                out +2.404 (1)    +5.969 (1)    +0.757 (0)    +0.292 (0)
-bank returns                 in  +5.609 (1)    +7.317 (1)    +0.875 (0)    +0.256 (0)
-``out_credit``               in  +6.547 (1)    +7.642 (0)    +0.781 (2)    +0.233 (2)
-results                      out +4.264 (1)    +6.769 (1)    +0.590 (2)    +0.247 (2)
-``rst_n``                    in  +2.283 (1)    +5.897 (1)    +3.096 (0)    +1.142 (2)
-``scan_in``                  in  +2.768 (1)    +4.897 (1)    +0.678 (3)    +0.178 (2)
-``scan_out``                 out +6.725 (0)    +7.605 (3)    +0.629 (2)    +0.279 (1)
+runs from the dispatcher     in  +4.224 (3)    +6.808 (3)    +1.564 (0)    +0.495 (0)
+run credits                  out +4.204 (1)    +6.602 (1)    +0.800 (0)    +0.333 (0)
+insertion control            in  +2.881 (2)    +6.300 (2)    +1.613 (0)    +0.490 (0)
+``close_done``, ``idle``     out +3.253 (3)    +6.347 (3)    +1.053 (0)    +0.419 (0)
+``req_ready``                in  +6.174 (3)    +7.504 (3)    +1.102 (1)    +0.337 (1)
+bank requests                out +3.717 (3)    +6.576 (3)    +0.411 (0)    +0.193 (0)
+bank returns                 in  +5.466 (3)    +7.210 (3)    +1.171 (0)    +0.348 (0)
+``out_credit``               in  +6.193 (1)    +7.510 (1)    +0.909 (0)    +0.284 (0)
+results                      out +4.557 (1)    +6.810 (1)    +0.345 (0)    +0.174 (0)
+``rst_n``                    in  +3.354 (3)    +6.298 (3)    +1.867 (1)    +0.653 (0)
+``scan_in``                  in  +2.824 (0)    +4.956 (0)    +0.797 (3)    +0.233 (3)
+``scan_out``                 out +6.460 (2)    +7.483 (2)    +0.429 (1)    +0.204 (1)
 ============================ === ============= ============= ============= =============
 
 All figures are in ns. The reset's setup and hold are its recovery and
 removal checks. Every share fits its budget, in both modes and at both
-corners. At the fast corner every share is smaller (the bank requests take
-1.790 ns). In ``shift`` the functional ports keep the same shares, and the
-scan ports have 15 ns, of which the scan inputs use 12.526 ns (engine 0) and
-the scan outputs 0.597 ns. The reset is not clocked in ``shift``, where the top
-bounds it by a maximum delay instead, and its flat setup there is
-+15.206 ns. The hold figures in ``shift`` are those of ``func`` within a
-picosecond, except for the reset, which has none there.
+corners. At the fast corner every share is smaller (the scan inputs take
+3.012 ns and the bank requests 1.187 ns). In ``shift`` the functional ports
+keep the same shares, and the scan ports have 15 ns, of which the scan inputs
+use 12.622 ns (engine 0) and the scan outputs 0.752 ns. The reset is not
+clocked in ``shift``, where the top bounds it by a maximum delay instead, and
+its flat setup there is +15.526 ns. The hold figures in ``shift`` are those of
+``func``, except for the reset, which has none there.
 
-The insertion control outputs come closest. The top's share of ``idle`` from
-engine 1 is 5.096 ns, on its way to the dispatcher's tag register, and leaves
-0.404 ns of the budget. The reset follows with 0.724 ns of its 4.0 ns, then
-the scan inputs in ``func`` with 0.849 ns and the bank requests with
-0.937 ns. Both the ``idle`` and the reset share grew against the release 1.0
-layout (see *Flat timing of the routed slice*), and the cause was not traced.
-Both still fit their budgets, and flat setup on those paths keeps +2.124 and
-+2.283 ns.
+The scan inputs in ``func`` now come closest, with 0.753 ns of spare on
+``scan_in[1]`` into engine 0. They carry the top's own 2.125 ns of input delay
+(a quarter of the period) and the wire from the south edge to the engine.
+``close_req`` follows with 1.111 ns, on its way from the dispatcher to the
+four engines. The outputs that came closest in release 1.1 gained the most:
+``idle`` from 0.404 to 1.931 ns and the bank requests from 0.937 to
+2.310 ns. Two changes act on them. The top's repair now works to a setup
+margin of 2.5 ns, which sizes the top's cells on paths that the engine views
+hide, and the offset between the two levels' clocks (above) takes about
+0.2 ns from every output share and adds it to every input share. Their parts
+were not separated. The reset's share fell from 3.276 to 1.835 ns, and the
+cause was not traced.
 
-The scan inputs carry the top's own 2.125 ns of input delay (a quarter of the
-period) and the wire from the south edge to the engine. The scan outputs use
-only 0.597 ns, because the top's scan segments follow the engine chains. Each
-engine's ``scan_out`` feeds the scan input of a top register and not one of
-the slice's ``scan_out`` pins.
+The scan outputs use only 0.752 ns, because the top's scan segments follow
+the engine chains. Each engine's ``scan_out`` feeds the scan input of a top
+register and not one of the slice's ``scan_out`` pins.
 
 The minimum delays of 0 ns are not split. With clock reconvergence credit on
 both sides of the edge, the split would move by up to about 0.2 ns. Flat hold
-covers those paths. Its smallest margin across an edge is +0.178 ns at the
-fast corner, from the slice's ``scan_in[10]`` pin into engine 2, and +0.182 ns
-between registers of both levels (the crossbar's ready register for engine 0
-into the engine's ``req_ready`` copy).
+covers those paths. Its smallest margin across an edge is +0.174 ns at the
+fast corner, between registers of both levels (``out_data[24]`` of engine 0
+into an entry of the merger's queue 0). The bank requests follow with
++0.193 ns (``req_wdata[39]`` of engine 0 into its request queue), and the
+smallest from a pin of the slice is +0.233 ns (``scan_in[14]`` into engine 3).
+Both of the smallest are outputs of engine 0, which the later clock of the
+top's registers favours on setup and costs on hold.
