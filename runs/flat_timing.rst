@@ -11,7 +11,185 @@ constraints in the session's mode with 5% OCV, and propagates the clocks. The
 engine's internal paths are then timed by the top's clock. The four sessions
 take about 30 s together on 4 threads.
 
-The documents cite ``flat_timing_4``.
+The documents cite ``flat_timing_8`` for release 1.2 and ``flat_timing_4``
+for release 1.1.
+
+flat_timing_8
+-------------
+
+``flat_timing_8`` ran inside ``make signoff`` at ``22df981`` (run
+``signoff_8``, from a clean build), after both levels had given SIGNOFF PASS,
+and read the netlist and parasitics that those two sign-off runs had written.
+It times release 1.2: the clock gates of both levels, split after global
+placement, the rebuilt engine tree, and the top's tree with early branches to
+the engines and banks and its shared delay on the trunk. The session now
+also measures the clock tree at the slow corner in ``func``
+(``scripts/flat_clock.tcl``) and fails above the release 1.2 limits of 700
+top tree cells, a mean arrival of 2.60 ns over all registers and runs of 2
+single-sink cells below the trunk. The flat timing of ``signoff_6``, the first
+whole run of release 1.2, failed on a run of three such cells.
+
+The layout is that of ``signoff_7`` (``make signoff`` at ``5175820``) except
+for one net of the top, ``_10434_``, which the post-route ECO routes again.
+The top's sign-off in ``signoff_7`` failed on that net's parasitics alone.
+The flat timing report of that run is the same as this one line for line, and
+of the per-bank figures behind it only one differs, by 1 ps.
+
+========= ====================== ==================== ==================== ==================== ====================
+Level     Sign-off run           Netlist, sha256      SPEF slow, sha256    SPEF fast, sha256    DEF, sha256
+========= ====================== ==================== ==================== ==================== ====================
+Top       ``slice_signoff_8``,   ``5fb7662d9fca...``  ``fc54c8d5a5cb...``  ``63d3fc973c14...``  ``2d9c31f3d649...``
+          PASS
+Engine    ``engine_signoff_8``,  ``bb3c371e9253...``  ``026c5210c36b...``  ``03d17f1e3e91...``  ``f4950f7c7fa2...``
+          PASS
+========= ====================== ==================== ==================== ==================== ====================
+
+The first three checksums of each row are those of ``build/flat/inputs.sha256``,
+and the DEF checksums those of ``eco/6_final.def`` as each sign-off report
+lists them.
+
+=========== ========== ======================================================= ========== =========================================================
+Mode,       Setup      Worst setup path                                        Hold       Worst hold path
+corner
+=========== ========== ======================================================= ========== =========================================================
+func, slow  +1.303 ns  ``u_sweep.a_last[0]`` to ``u_row_ctrl.credit[3]`` in    +0.168 ns  ``run_data[11]`` to ``capture_word[11]``
+                       ``u_engine1``
+func, fast  +2.180 ns  ``run_data[15]`` to ``capture_word[15]``                +0.020 ns  ``in_run[18]`` to ``A_DIN[18]`` of the run buffer in
+                                                                                          ``u_engine0``
+shift, slow +15.526 ns ``rst_n`` to a reset pin in ``u_engine0``               +0.168 ns  the same as in ``func``
+shift, fast +18.151 ns ``rst_n`` to a reset pin in ``u_engine3``               +0.078 ns  ``run_data[23]`` to ``capture_word[23]``
+=========== ========== ======================================================= ========== =========================================================
+
+No endpoint fails in any session. The worst setup is now inside an engine,
+from the sweep to a credit register of the row control, and the smallest hold is the run buffer's input hold
+inside each engine, +0.020 ns in all four, which is the engine's own sign-off
+figure. In ``shift``, where ``test_mode`` holds the SRAMs disabled, that
+check is not reported, and the run input's capture register is the smallest
+there.
+
+::
+
+   func   slow  setup      1.303         0     0.000  u_engine1/u_sweep.a_last[0]$_DFFE_PP_/Q -> u_engine1/u_row_ctrl.credit[3]$_DFFE_PN1P_/D
+   func   fast  hold       0.020         0     0.000  u_engine0/u_run_queue.in_run[18]$_DFF_P_/Q -> u_engine0/u_run_queue.u_buffer.u_sram/A_DIN[18]
+   func   slow  scan               input         5.5     4.747     0.753 u_engine0  scan_in[1]
+   4     slow  max      2.049 u_bank4.u_sram   -          u_bank4.u_sram/A_DOUT[61] -> u_xbar.read_data[317]$_DFF_PP0_/D
+   flat timing: PASS
+
+The worst path across each engine's edge in ``func``, whichever port group it
+takes, is below. The reset's figures are its recovery and removal checks.
+
+====== ======= =========== =========== =========== =========== ============================================================
+Engine Place   Setup, slow Setup, fast Hold, slow  Hold, fast  Worst setup path (slow) and worst hold path (fast)
+====== ======= =========== =========== =========== =========== ============================================================
+0      MX      +2.824 ns   +4.956 ns   +0.345 ns   +0.174 ns   ``scan_in[1]`` into the sweep, ``out_data[24]`` into a
+                                                               merger queue entry
+1      R180    +3.015 ns   +5.027 ns   +0.429 ns   +0.199 ns   ``scan_in[4]`` into a prior word entry, ``req_wdata[61]``
+                                                               into request queue 1
+2      R0      +2.881 ns   +5.470 ns   +0.609 ns   +0.261 ns   ``close_req`` from the dispatcher, ``scan_in[10]`` into
+                                                               a write data register
+3      MY      +2.932 ns   +5.510 ns   +0.588 ns   +0.233 ns   ``close_req`` from the dispatcher, ``scan_in[14]`` into
+                                                               a write data register
+====== ======= =========== =========== =========== =========== ============================================================
+
+Every group keeps the top's share within its budget (*Port budgets*, section
+Flat slack against the budgets). The tightest is ``scan_in[1]`` into engine
+0, with 0.753 ns of 5.5 ns to spare, and ``close_req`` follows with 1.111 ns.
+``idle`` and the reset, the tightest of ``flat_timing_4``, now keep 1.931
+and 2.165 ns. The bank read stages meet setup with 2.049 ns or more (stage 4,
+bank 4), 1.15 ns more than before (*Floorplan note on the bank read*).
+
+Clock tree
+~~~~~~~~~~
+
+The clock figures are nominal arrivals at the slow corner, over every
+register clock pin of both levels, SRAMs and clock gates left out. A run is a
+series of tree cells that each drive a single sink, counted below the trunk.
+The release 1.1 figures are from the same script on the layout of
+``signoff_5``, as given in *Power recovery of release 1.2*.
+
+========================================= ============ ============ ==========
+Figure, slow corner                       Release 1.1  Release 1.2  Limit
+========================================= ============ ============ ==========
+Top tree buffers and inverters            1,370        490          700
+Mean arrival, all 19,684 registers        2.969 ns     1.972 ns     2.60 ns
+Least and greatest arrival                2.842,       1.833,
+                                          3.208 ns     2.195 ns
+Skew over all registers                   0.366 ns     0.362 ns
+Longest run below the trunk, top          12 cells     2 cells      2 cells
+Depth at the top registers                31 to 33     10 to 12
+Engine tree buffers and inverters, each   709          259
+Depth at the engine registers             38 to 41     12 or 13
+========================================= ============ ============ ==========
+
+::
+
+   nominal      19684    1.972    1.833    2.195    0.362
+   late         19684    2.071    1.924    2.304    0.380
+   top           490      485         5      5628     10  10.87     12      0      2  u_xbar.g_queue[2].store[0][23]$_DFF_PP0_/CLK
+   u_engine2     259       74       185      3514     13  13.00     13      0      4  u_engine2/u_run_queue.read_run[20]$_DFF_P_/CLK
+   Limits: top clock cells 700, mean arrival 2.60 ns, run 2 cells
+
+The mean of the late arrivals at the slow corner is 2.218 ns at the top's
+5,636 registers, 2.029 to 2.031 ns at those of the north engines (0 and 1)
+and 1.992 ns at the south engines (2 and 3). The top's registers therefore
+see the clock 0.19 to 0.23 ns after the engines', where release 1.1 had the
+engines 0.014 to 0.034 ns after the top. At the fast corner the top and the
+engines agree within 0.033 ns (0.945 against 0.912 to 0.938 ns). The skew
+over all registers is the same as in release 1.1, at a third less arrival.
+
+The engines' runs of 3 and 4 cells count the top's cells above each engine
+pin as well, the last cells of the early branch, and the limit holds only for
+the top's own registers. The engines' depth counts those cells too.
+
+Against the top's own sign-off:
+
+=========================== ============= ============= ===============================================
+Figure                      Top alone     Flat          Path
+=========================== ============= ============= ===============================================
+Setup, func, slow           +1.307 ns     +1.303 ns     alone in the top, flat in ``u_engine1``
+Setup, func, fast           +2.165 ns     +2.180 ns     ``run_data[15]``
+Hold, func, slow            +0.304 ns     +0.168 ns     flat ``run_data[11]``
+Hold, func, fast            +0.090 ns     +0.020 ns     flat the run buffer inside ``u_engine0``
+Setup, shift, slow          +16.466 ns    +15.526 ns    ``rst_n``, worst reset path of each
+Setup, shift, fast          +18.578 ns    +18.151 ns    ``rst_n``, worst reset path of each
+=========================== ============= ============= ===============================================
+
+Flat gives the lower figure wherever the engines' own paths come in. The hold
+of the run input falls by 0.136 ns at the slow corner. The port delays count
+from the register whose clock arrival is nearest the mean of all registers,
+and flat that mean includes the 14,064 engine registers, which now see the
+clock earlier than the top's, so the input paths lose hold and gain setup
+(see ``flat_timing_3`` below for the reference). The cause was not traced
+further, and the figure passes.
+
+=========================================== ================== ==================
+Figure                                      ``flat_timing_4``  ``flat_timing_8``
+=========================================== ================== ==================
+Setup, func, slow                           +0.770 ns          +1.303 ns
+Setup, func, fast                           +2.069 ns          +2.180 ns
+Hold, func, slow                            +0.183 ns          +0.168 ns
+Hold, func, fast                            +0.082 ns          +0.020 ns
+Setup, shift, slow                          +15.206 ns         +15.526 ns
+Hold, shift, fast                           +0.082 ns          +0.078 ns
+Worst setup across an engine edge, slow     +2.124 ns          +2.824 ns
+Worst hold across an engine edge, fast      +0.178 ns          +0.174 ns
+Tightest bank read stage, slow              +0.899 ns (2)      +2.049 ns (4)
+Least spare of a budget, slow               +0.404 ns          +0.753 ns
+Top tree buffers and inverters              1,370              490
+Mean arrival, all registers, slow           2.969 ns           1.972 ns
+=========================================== ================== ==================
+
+The hold at the fast corner is the engine's own +0.020 ns, which its
+sign-off reads as well. The ``in_run`` registers launch it, and their gate
+copies drive one register each and are among the earliest of the engine's
+tree (*Engine clock tree for release 1.2*, section Skew at the gate copies).
+The release 1.1 clock figures were measured on the layout of ``signoff_5``,
+which is that of ``signoff_4`` with the threshold ECO.
+
+The typical corner was again not timed flat. The engine pin check passed at
+both corners, and both of its sessions read the fast corner's parasitics
+(*Engine pins in the slice against the engine's constraints*). The rest of
+*Not checked* below holds for this run as well.
 
 flat_timing_4
 -------------
