@@ -102,3 +102,55 @@ at +1.338 ns of setup and +0.081 ns of hold.
 
 Not checked: the pins in ``shift``. The check reads ``func``, and the
 drivers, loads and nets are the same in both modes.
+
+signoff_8
+---------
+
+Release 1.2 changes what the top puts at two kinds of engine pin. Each
+engine's ``clk`` is fed from an early branch of the top's tree, and the
+engine's own clock gates change its loads behind the inputs. The first whole
+run of release 1.2 (``signoff_6``) failed the check on the clock pins of the
+north engines at the fast corner, 0.0858 and 0.0869 ns against 0.0851 ns,
+because the last stage of each branch stopped short of its pins. With each
+branch ending at its pins' centre, ``signoff_8`` (``make signoff`` at
+``22df981``) passes at both corners:
+
+::
+
+   engine pin check: slow, 1260 pins of 4 placements, worst input margin +0.0228 ns at u_engine1/disp_data[43],
+     worst output margin +87.79 fF at u_engine3/close_done, 0 over
+   engine pin check: fast, 1260 pins of 4 placements, worst input margin +0.0312 ns at u_engine3/disp_data[50],
+     worst output margin +87.40 fF at u_engine3/close_done, 0 over
+
+=================== ======== ======================== ======================== ========================
+Pins, slow corner   Release  Worst margin             Largest figure           Pins over
+=================== ======== ======================== ======================== ========================
+inputs              1.1      +0.029 ns                0.282 ns                 0 of 660
+inputs              1.2      +0.023 ns                0.304 ns                 0 of 660
+outputs             1.1      +72.1 fF                 177.9 fF                 0 of 600
+outputs             1.2      +87.8 fF                 162.2 fF                 0 of 600
+=================== ======== ======================== ======================== ========================
+
+Release 1.1 has the engine pins of release 1.0.1, since its ECO moved no
+cell, so its rows are those of ``signoff_4`` above.
+
+The clock pins now see 0.030 to 0.031 ns at the fast corner against the
+engine's 0.0851 ns, which leaves +0.054 ns, and 0.055 to 0.056 ns at the slow
+corner against 0.142 ns. The smallest input margin is again at an unread bit
+of ``disp_data``, 0.084 ns from the top's ``buf_4`` against 0.107 ns in the
+model. The largest output load is ``close_done`` of engine 3, whose register
+in the dispatcher sits in the spine. The per-group figures are in *Port
+budgets*, section Drivers and loads.
+
+Both corners read the fast parasitics. In the make recipe the corner is the
+shell's loop variable, which reaches ``flat_corner`` as the text
+``$corner``. The function never matches it to ``slow``, so every session reads
+the ``fast_1p32V_m40C`` extraction of each level, as the session logs show,
+and has done so since the check was written. The slow figures of this record
+and of release 1.0.1 are therefore slow cells on fast-corner wire. The slice's
+wire capacitance is 605 pF in the slow extraction and 475 pF in the fast one,
+so the true slow loads lie higher. Even if the whole of the largest load,
+162 fF, grew by that ratio of 1.27, it would be 206 fF, within the 250 fF
+that the engine is closed for. The input margins at the slow corner were not
+measured on the slow extraction. Flat timing, which reads each corner's own
+parasitics, passed at both corners on the same layout.

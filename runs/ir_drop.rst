@@ -7,8 +7,65 @@ gives each level 1.5% (*Ourinhos-RLD plan*, section Power), and each level's
 sign-off holds it to that. ``make ir-drop`` then adds the worst drop of both
 levels on each rail and holds the sum to 3%.
 
-The documents cite the figures of ``make signoff`` at ``d13e0ea`` (run
-``signoff_4``), given first below. Those of ``signoff_3`` follow as its record.
+The documents cite the figures of ``make signoff`` at ``22df981`` (run
+``signoff_8``) for release 1.2, given first below, and those of ``signoff_4``
+for release 1.1. Those of ``signoff_3`` follow as its record.
+
+signoff_8
+---------
+
+The engine's figures come from ``engine_signoff_8`` and the top's from
+``slice_signoff_8``, on the routed layouts of release 1.2 (DEF
+``f4950f7c7fa2...`` and ``2d9c31f3d649...``). Both levels signed off with
+PASS. The top's power check notes ``each rld_engine counts with the 9.194 mW
+of its own run``. The analyses, the corner and the scripts are as for
+``signoff_3``.
+
+==== =================== =================== =================== ======
+Rail Engine              Top                 Sum                 Limit
+==== =================== =================== =================== ======
+VDD  0.0249% (0.299 mV)  0.0935% (1.12 mV)   0.118% (1.42 mV)    3%
+VSS  0.0252% (0.302 mV)  0.1053% (1.26 mV)   0.131% (1.56 mV)    3%
+==== =================== =================== =================== ======
+
+::
+
+   engine  drop/VDD  0.024917 % (at most 1.5), 0.299 mV at clkbuf_0_clk (991.44, 823.532)
+   engine  drop/VSS  0.025167 % (at most 1.5), 0.302 mV at clkbuf_2_4_0_clk (1022.64, 457.769)
+   top     drop/VDD  0.0935 % (at most 1.5), 1.12 mV at clkbuf_1_0_0_clk (1193.35, 736.659)
+   top     drop/VSS  0.10533 % (at most 1.5), 1.26 mV at u_bank0.u_sram_clock11754 (1191.6, 741.269)
+   VDD          0.0249       0.0935       0.1184        1.419          3.0
+   VSS          0.0252       0.1053       0.1305        1.562          3.0
+   static drop: PASS
+
+Both levels stay far inside their 1.5%, and the sum uses about 4% of the
+specification's 3%. The power fell by 38%, the top's from 96.32 to 59.74 mW
+and each engine's from 16.98 to 9.19 mW, yet every worst drop rose a little,
+by 0.03 to 0.15 mV. The worst points moved to the clock trees. In the engine
+the worst VDD point is the root buffer of its tree, beside the clock pin at
+the north edge of the master. In the top both rails peak in the 40 um gap
+between the south engines, where the trunk rises from the clock pin, at a
+buffer of the tree and at a cell of bank 0's early branch. In release 1.2
+the trunk's delay stages and the taps of the early branches lie along that
+wire. The cause of the rise was not traced further. The engines see 0.074 mV
+on each rail, about half of release 1.1's 0.137 mV, in step with their
+power. Of the top's 59.74 mW the four engines bring 36.78 mW.
+
+================= ==================== ====================
+Figure            ``signoff_4``        ``signoff_8``
+================= ==================== ====================
+Engine, VDD       0.240 mV             0.299 mV
+Engine, VSS       0.269 mV             0.302 mV
+Top, VDD          0.97 mV              1.12 mV
+Top, VSS          1.18 mV              1.26 mV
+Sum, VDD          0.101% (1.21 mV)     0.118% (1.42 mV)
+Sum, VSS          0.120% (1.45 mV)     0.131% (1.56 mV)
+Top's power       96.32 mW             59.74 mW
+Engine's power    16.98 mW             9.19 mW
+Drop at engines   0.136 to 0.137 mV    0.074 mV
+================= ==================== ====================
+
+What the sum leaves out, listed at the end, holds for this run as well.
 
 signoff_4
 ---------
