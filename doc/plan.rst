@@ -476,11 +476,17 @@ Clock and reset
 
 ``clk`` is the only clock, 8.5 ns in the functional mode ``func`` and 40 ns
 (25 MHz) in the scan shift mode ``shift``. It enters at the south edge and rises
-through the gap between the south engines to a root in the spine. The top tree
-feeds the top registers, the bank clock pins on their early branch, and the four
-engine clock pins. It is balanced against the insertion delay that the engine's
-timing view reports, so that the engine registers and the top registers see the
-same mean arrival.
+through the gap between the south engines to a root in the spine. The top's
+tree is built for its own registers alone. The four engine clock pins and the
+bank clock pins are fed from early branches off the trunk, so an engine's
+registers see the clock at their branch's arrival plus the engine's own
+insertion. The delay that brings the top's registers to about the engines'
+mean arrival is put once on the trunk, where every top register shares it,
+and not in chains at the leaves. Release 1.1 balanced the whole top tree
+against the engine's insertion instead. Section Power, Clock tree plan, gives
+the plan and its targets. In ``flat_timing_8`` the top's tree has 490 buffers
+and inverters, and the mean arrival at all 19,684 registers is 1.97 ns at the
+slow corner, against 1,370 cells and 2.97 ns in release 1.1.
 
 The port budgets count from the mean clock arrival at the registers, which is
 the sign-off convention. The insertion delay that all registers share is
@@ -706,13 +712,27 @@ at most twice its estimate, because synthesis settings alone move a count by
 about half. Each synthesis run reports its count against the estimate, and
 ``SEGMENTS_PER_ROW`` is set to land nearest 16,000 per engine.
 
-At 8 segments per row the engine synthesizes to 15,098 cells, under its
-estimate. The top's own logic comes to about 18,600 cells, 4,600 over, so the
-slice comes to about 79,000. The table gives each unit of the top synthesized
-alone at the slow corner, with the flow's synthesis settings and the 8.5 ns
-clock but no port budgets, at commit ``aa73c5a`` (the RTL frozen at
-``edc0db8``). Neither the RTL nor the synthesis settings have changed since,
-and ``make signoff`` does not synthesize the units alone. Its synthesis of the
+In release 1.2 the engine synthesizes to 8,967 cells at 8 segments per row,
+7,000 under its estimate of 16,000, and the top's own logic to 16,078 cells,
+2,100 over its estimate of 14,000 (run ``signoff_8``, commit ``22df981``). The
+slice then comes to about 52,000 cells synthesized, against the estimate of
+78,000. Routed, with scan, clock trees, split clock gates and repair, an engine
+has 13,356 cells and the top 26,530, about 80,000 in the slice. Both levels
+shrank against release 1.1 because the gate of each FIFO entry now replaces
+its write mux. The gate is the entry's only enable, so the select at the input
+of each of its flops is gone (section Power, Power recovery in release 1.2).
+In the top the same holds for the crossbar's queue entries and its bank
+request and return registers. ``SEGMENTS_PER_ROW`` stays at 8, the largest
+value accepted and still the one nearest the engine's estimate.
+
+The rest of this section is on release 1.1, and its tables were not redone
+for release 1.2. At 8 segments per row the engine of release 1.1 synthesizes
+to 15,098 cells, under its estimate. The top's own logic comes to about
+18,600 cells, 4,600 over, so the slice comes to about 79,000. The table gives
+each unit of the top synthesized alone at the slow corner, with the flow's
+synthesis settings and the 8.5 ns clock but no port budgets, at commit
+``aa73c5a`` (the RTL of release 1.1, frozen at ``edc0db8``). ``make signoff``
+does not synthesize the units alone. Its synthesis of the
 whole top in run ``signoff_4`` (commit ``d13e0ea``), with the engines as their
 routed timing views, gave 18,593 cells and the same 5,628 flip-flops. The
 round-robin arbiter (26 cells alone) and the queue (988 cells alone) are
