@@ -57,3 +57,11 @@ slice_clock_4,rld_slice,dd2a96a,5 global route (gated RTL with release 1.1's tre
 slice_clock_5,rld_slice,a151979,6 routed and ECO (gated RTL; trunk delay of delay cells; sign-off slack electrical clocks),0.729,0.00,0.084,17,0,,,,slice_clock_tree
 slice_clock_6,rld_slice,e4d117d,5 global route (gated RTL; gates split to 8 pins and 30 fF),0.306,,,21,,,,,slice_clock_tree
 engine_cts_4,rld_engine,04fabaf,6 routed ECO (tree skew limit 40 ps; signoff --only slack clocks electrical goals),1.114,0.00,0.020,,,,,,engine_clock_tree
+slice_clock_7,rld_slice,adce6e2,6 routed and ECO (early branches end at their pins; single-load runs cut to two; setup repair margin 2.5 ns; sign-off slack electrical clocks),1.574,0.00,0.027,6,0,,,,signoff_6
+slice_clock_8,rld_slice,e9ac1da,6 routed and ECO (reset synchronizer's second stage behind a flop on the free clock in its chain; sign-off slack electrical clocks),1.307,0.00,0.090,3,0,,,,signoff_6
+engine_signoff_6,rld_engine,1124b51,6 routed (whole sign-off run in make signoff; SIGNOFF PASS; own checks of the slice failed),1.114,0.00,0.020,,0,13356,335524,50.2,signoff_6
+slice_signoff_6,rld_slice,1124b51,6 routed (whole sign-off run; SIGNOFF PASS; equivalence undecided and flat clock run and engine pin check failed),1.036,0.00,0.105,11,0,26242,579877,84.9,signoff_6
+engine_signoff_7,rld_engine,1124b51,6 routed (whole sign-off run in make signoff; SIGNOFF PASS),1.114,0.00,0.020,,0,13356,335524,50.2,signoff_7
+slice_signoff_7,rld_slice,1124b51,6 routed (whole sign-off run; SIGNOFF FAIL on parasitics of one net that the DEF reading cut),1.307,0.00,0.090,3,0,26530,595497,85.2,signoff_7
+engine_signoff_8,rld_engine,1124b51,6 routed (whole sign-off run in make signoff; SIGNOFF PASS; every own check passed),1.114,0.00,0.020,,0,13356,335524,50.2,signoff_8
+slice_signoff_8,rld_slice,1124b51,6 routed (whole sign-off run in make signoff; SIGNOFF PASS; every own check passed),1.307,0.00,0.090,3,0,26530,595497,85.2,signoff_8

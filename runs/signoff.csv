@@ -2,34 +2,34 @@ name,figure,value
 rld_engine,bench_cycles,9226
 rld_engine,bench_records_per_run_x1000,1000
 rld_engine,bench_runs_per_kcycle,981
-rld_engine,cell_area_um2,351629
+rld_engine,cell_area_um2,335524
 rld_engine,core_area_um2,910094
 rld_engine,die_area_um2,953040
 rld_engine,excepted_endpoints,0
 rld_engine,exceptions,4
-rld_engine,hold_slack_ns,0.081248
+rld_engine,hold_slack_ns,0.019759
 rld_engine,period_ns,8.5
-rld_engine,power_mw,16.9799
-rld_engine,setup_slack_ns,1.33848
-rld_engine,synth_cells,15115
-rld_engine,timed_endpoints,15650
-rld_engine,wire_length_um,940852
+rld_engine,power_mw,9.19351
+rld_engine,setup_slack_ns,1.11432
+rld_engine,synth_cells,8967
+rld_engine,timed_endpoints,17876
+rld_engine,wire_length_um,821699
 rld_slice,bench_cycles,9226
 rld_slice,bench_records_per_run_x1000,1000
 rld_slice,bench_runs_per_kcycle,981
-rld_slice,cell_area_um2,563157
+rld_slice,cell_area_um2,595497
 rld_slice,core_area_um2,6.58552e+06
 rld_slice,die_area_um2,6.79916e+06
 rld_slice,excepted_endpoints,11278
 rld_slice,exceptions,6
-rld_slice,hold_slack_ns,0.082119
+rld_slice,hold_slack_ns,0.090494
 rld_slice,max_delays_ns,24
 rld_slice,period_ns,8.5
-rld_slice,power_mw,96.3157
-rld_slice,setup_slack_ns,0.770536
-rld_slice,synth_cells,18593
-rld_slice,timed_endpoints,35735
-rld_slice,wire_length_um,3.12828e+06
+rld_slice,power_mw,59.7436
+rld_slice,setup_slack_ns,1.30659
+rld_slice,synth_cells,16078
+rld_slice,timed_endpoints,38609
+rld_slice,wire_length_um,3.18866e+06
 rld_slice_eco,bench_cycles,9226
 rld_slice_eco,bench_records_per_run_x1000,1000
 rld_slice_eco,bench_runs_per_kcycle,981

@@ -32,7 +32,7 @@ same run.
 | Scan shift at 25 MHz, 40 ns | met | flat +15.526 ns setup, +0.078 ns hold | `flat_timing_8` |
 | Scan chains | balanced, no new port | 20 chains of 984 or 985 flops, all shift intact | `signoff_8` |
 | Engine pins in the slice | within the engine's constraints in every placement | 0 of 1,260 pins over, at both corners; worst margins +0.023 ns of input transition and 87 fF of output load | `make engine-pin-check` in `signoff_8` |
-| GDS | every cell drawn once | every cell of both levels equal to its source GDS | `make gds-check` in `signoff_8` |
+| GDS | every cell drawn once | 205 engine and 245 slice cells equal to their source GDS | `make gds-check` in `signoff_8` |
 | Bank read, uncontended | 6 cycles at every bank | 6 for all 4 engines x 8 banks, 334 reads in the whole slice | `tests/slice_read_bound`, `tests/xbar_latency` |
 | Sustained rate | 970 runs per 1,000 cycles | 981 (workload), 978 (even rows only) | bench, `+case=workload`, `+case=even_rows` |
 | Static IR drop | 3% per rail, 1.5% a level | 0.118% VDD, 0.131% VSS, both levels together | `make ir-drop` in `signoff_8` |
