@@ -207,3 +207,121 @@ walk's 5,628), because the session reads no LEF and the timer marks no
 macro. Those means feed the port budget margins, and they were left as they
 are. No doctored layout was timed, and the clock figures were taken at the
 slow corner alone.
+
+Release 1.2, after
+------------------
+
+The figures come from the sign-off folders of run ``signoff_8`` (``make
+signoff`` at ``22df981``), which gave SIGNOFF PASS at both levels, and from
+``make power-breakdown``, which that run made. Power is sign-off's, at the
+typical corner on the same workload (78,421 ns of the bench's ``workload``
+case).
+
+=============================================== ========== =========== =========
+Target                                          Release    Release 1.2 Run
+                                                1.1
+=============================================== ========== =========== =========
+Slice power with its engines, at most 86.7 mW   96.32 mW   59.74 mW    signoff_8
+Engine power                                    16.98 mW   9.19 mW     signoff_8
+Engine clock insertion, slow, at most 1.40 ns   1.968 ns   1.133 ns    signoff_8
+Engine clock skew, slow, at most 0.15 ns        0.090 ns   0.139 ns    signoff_8
+Top tree buffers and inverters, at most 700     1,370      490         signoff_8
+Longest run of single-load cells below the      12         2           signoff_8
+trunk
+Mean arrival at all registers, slow, at most    2.969 ns   1.972 ns    signoff_8
+2.60 ns
+Skew over all registers, slow                   0.366 ns   0.362 ns    signoff_8
+=============================================== ========== =========== =========
+
+The first four figures are sign-off's (goals ``power_mw``,
+``clock_latency_ns`` and ``clock_skew_ns``), the others those of the flat
+timing run (``make flat-timing``), whose verdict fails above the limits.
+
+Groups, from ``report.json``:
+
+============== ========= ========= ========= =========
+Group          Engine,   Engine,   Slice,    Slice,
+               1.1 (mW)  1.2 (mW)  1.1 (mW)  1.2 (mW)
+============== ========= ========= ========= =========
+Clock          4.819     5.450     8.431     12.176
+Sequential     11.071    2.817     17.481    8.523
+Combinational  0.576     0.495     1.726     1.700
+Macro          0.514     0.431     68.677    37.344
+Leakage        0.004     0.004     0.010     0.011
+Internal       13.729    6.151     22.169    16.317
+Switching      3.246     3.039     6.218     6.641
+Total          16.980    9.194     96.316    59.744
+============== ========= ========= ========= =========
+
+The slice saves 36.6 mW, 38%. The engines give 31.1 mW of it (7.79 mW
+each) and the top's own cells 5.4 mW. The saving is in the flip-flops: the
+sequential group fell from 11.07 to 2.82 mW in the engine and from 17.48 to
+8.52 mW at the top, because 3,169 of an engine's 3,514 flip-flops and 4,339
+of the top's 5,628 now sit behind gates that open in a few percent of the
+cycles. The clock group rose at both levels. The gate copies are clock
+cells (1,133 in an engine, 1,472 at the top, 2.3 and 3.2 mW), and the top's
+smaller tree drives them and the free flip-flops with larger buffers, so the
+top's tree buffers take 8.9 mW against 8.4 mW before. The plan's lever T6,
+3 to 4.5 mW from the top tree, was not found: the tree lost 880 cells and
+none of its power. The engine tree took 3.0 mW against 4.8 mW.
+
+Engine, by unit:
+
+================================== ====== ======= ====== =======
+Unit                               1.1             1.2
+                                   Cells  mW      Cells  mW
+================================== ====== ======= ====== =======
+``u_bank_port``                    901    3.508   892    0.368
+``u_row_ctrl``                     1,390  3.167   1,390  0.467
+``u_run_queue``                    792    2.270   802    0.494
+``u_sweep``                        195    0.827   197    0.815
+``u_pack``                         239    0.425   237    0.395
+``u_result_out``                   681    0.745   683    0.290
+Engine's own registers             27     0.129   27     0.128
+Logic without a unit name          10,016 0.242   4,817  0.219
+Clock gates and copies             3      0.008   1,133  2.323
+Clock tree, leaf buffers           501    3.260   216    1.990
+Clock tree, other buffers          208    1.552   33     0.997
+Repair buffers                     2,810  0.222   2,541  0.158
+Port buffers                       295    0.110   295    0.119
+SRAM macros                        2      0.514   2      0.431
+Total                                     16.980         9.194
+================================== ====== ======= ====== =======
+
+Slice, by unit:
+
+================================== ====== ======= ====== =======
+Unit                               1.1             1.2
+                                   Cells  mW      Cells  mW
+================================== ====== ======= ====== =======
+Dispatcher (``u_dispatch``)        504    2.619   501    1.528
+Crossbar, request queues           1,288  5.830   1,288  2.089
+Crossbar, bank request registers   600    3.230   600    0.473
+Crossbar, read-data registers      512    2.374   512    2.365
+Crossbar, return registers         260    1.390   260    0.130
+Crossbar, others                   104    0.526   104    0.434
+Merger (``u_merge``)               2,364  1.498   2,364  1.491
+Reset synchronizer                 3      0.013   3      0.013
+Engine input buffers and ties      660    0.274   664    0.319
+Logic without a unit name          10,805 0.483   8,643  0.456
+Clock gates and copies             35     0.072   1,472  3.238
+Clock tree, early branches         8      0.117   31     0.799
+Clock tree, trunk delay            0      0.000   2      0.029
+Clock tree, leaf buffers           761    5.279   389    6.030
+Clock tree, other buffers          601    2.963   68     2.081
+Repair buffers                     7,059  0.893   7,598  0.839
+Port buffers                       141    0.075   138    0.086
+SRAM macros                        8      0.758   8      0.570
+Engine copies                      4      67.919  4      36.774
+Total                                     96.316         59.744
+================================== ====== ======= ====== =======
+
+Flip-flops on the free clock take 3.8 to 7.6 uW each as before (345 in an
+engine for 1.65 mW, 1,289 at the top for 6.16 mW). The largest remaining
+groups are the crossbar's read-data registers (512 flops, 2.37 mW), which
+stay free so that the flow finds them at the bank pins, and the queue heads
+(328 flops), whose load condition holds in almost every cycle.
+
+Not checked: power at any corner but the typical one, glitch power (the
+activity comes from a simulation without cell delays), and the energy of a
+workload other than the bench's.
