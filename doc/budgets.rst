@@ -117,7 +117,9 @@ figure for the same pin, which is the transition of the constraints' driver
 into the engine's own load, or 250 fF, and fails on any pin over. Note that
 both corners read the fast corner's parasitics of each level, as described in
 *Engine pins in the slice against the engine's constraints*, section
-signoff_8.
+signoff_8. With the slow extraction the same layout keeps +0.011 ns at the
+inputs and +44.6 fF at the outputs (205 fF on ``close_done`` of engine 3),
+with no pin over.
 
 The table gives the largest figure of each group in the four placements of
 release 1.2 (run ``signoff_8``) at the slow corner, with the engine's figure

@@ -149,8 +149,27 @@ the ``fast_1p32V_m40C`` extraction of each level, as the session logs show,
 and has done so since the check was written. The slow figures of this record
 and of release 1.0.1 are therefore slow cells on fast-corner wire. The slice's
 wire capacitance is 605 pF in the slow extraction and 475 pF in the fast one,
-so the true slow loads lie higher. Even if the whole of the largest load,
-162 fF, grew by that ratio of 1.27, it would be 206 fF, within the 250 fF
-that the engine is closed for. The input margins at the slow corner were not
-measured on the slow extraction. Flat timing, which reads each corner's own
+so the true slow loads lie higher.
+
+We ran the two slow sessions once more by hand, on the sign-off outputs of
+``signoff_8`` with the same script and each level's ``slow_1p08V_125C``
+extraction. No pin is over, and the margins shrink:
+
+::
+
+   engine pin check: slow, 1260 pins of 4 placements, worst input margin +0.0114 ns at u_engine1/disp_data[43],
+     worst output margin +44.64 fF at u_engine3/close_done, 0 over
+
+=========================== ===================== =====================
+Slow corner                 Fast extraction       Slow extraction
+                            (``signoff_8``)       (by hand)
+=========================== ===================== =====================
+Worst input margin          +0.023 ns             +0.011 ns
+Largest output load         162.2 fF              205.4 fF
+Worst output margin         +87.8 fF              +44.6 fF
+Clock pins                  0.056 ns of 0.142 ns  0.061 ns of 0.143 ns
+=========================== ===================== =====================
+
+The recipe has not been fixed, so ``make signoff`` still reads the fast
+extraction at both corners. Flat timing, which reads each corner's own
 parasitics, passed at both corners on the same layout.
