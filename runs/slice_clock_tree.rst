@@ -140,3 +140,28 @@ views, not sign-off's (they stood in for the hand-off views in the sign-off
 run above), and neither flat timing, the flat clock figures of ``make
 flat-timing`` nor the slice's equivalence with split gates were run. Only the
 electrical, slack and clocks groups of sign-off were run on either layout.
+
+As signed off
+-------------
+
+The first whole runs found three faults in the tree as it stood above, and
+each was mended in the hooks (``runs/signoff_6.rst``, ``runs/signoff_7.rst``):
+the last stage of each early branch now sits at its pins' centre, since the
+north engines' clock pins had 0.7 and 1.8 ps more input transition than the
+engine is closed for; runs of more than two single-load cells below the root
+are cut, since the tree builder had given a lone cluster a buffer at every
+level; and the repair works to a setup margin of 2.5 ns, since the top's
+part of the engines' ``idle`` path had outgrown its budget. The scan stitch
+also keeps the reset synchronizer's second stage behind a flop on the free
+clock, for the equivalence proof.
+
+On the layout of ``signoff_8`` the tree has 490 buffers and inverters, 10 to
+12 cells from the clock pin to a top register, and runs of 2 single-load cells
+at most. The mean arrival over all 19,684 registers is 1.972 ns at the slow
+corner (1.833 to 2.195 ns, skew 0.362 ns), sign-off reads 2.113 ns of latency
+and 0.166 ns of skew at the top registers, and global route ends with 3
+overflowed edges, as in release 1.1. The balance drift of ``slice_clock_5``
+stays and is larger: by the flat report's late means at the slow corner, the
+engines' registers land 0.19 to 0.23 ns before the top's (2.218 ns against
+1.992 to 2.031 ns). The flat timing across the engine edges passes with it,
+and a second balancing pass on global routes is still not done.
