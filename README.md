@@ -170,6 +170,10 @@ project's own, the global route overflow below. Still open or noticed:
 - Thin margins: engine hold +0.020 ns at the fast corner, and the slice's
   clock slew 147 ps against 150 ps at the typical corner.
 - The top's clock tree power did not fall with its buffer count (above).
+- The engines' registers see the clock 0.19 to 0.23 ns before the top's
+  (late arrivals, slow corner), which is most of the 0.362 ns of skew over
+  all registers; flat timing across the engine edges passes with it
+  (`runs/slice_clock_tree.rst`).
 - Equivalence starts from reset at both levels, so states before the first
   reset are not compared; the slice is proved with `test_mode` held at 0 and
   at 1, never changing, and always with `scan_en` at 0. Scan shift rests on
