@@ -276,7 +276,8 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) FL
 PINS_THREADS = 4
 pins_session = PINS_PHASE=$(1) PINS_CORNER=$(2) PINS_TABLE=build/pins/engine_$(2).txt \
   PINS_SRAMS="$(call handoff_macros,$(3))" FLOW_HOME=$(FLOW_HOME) PINS_DESIGN=$(3) \
-  PINS_NETLIST=$(4)/layout/final.v PINS_SPEF=$(4)/parasitics/$(call flat_corner,$(2)).spef \
+  PINS_NETLIST=$(4)/layout/final.v \
+  PINS_SPEF=$(4)/parasitics/$$(test $(2) = slow && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef \
   PINS_SDC=constraints/$(3).sdc PINS_ENGINE_LIB=build/handoff/rld_engine/rld_engine_$(2).lib \
   PINS_REPORT=build/pins/slice_$(2).rpt $(OPENROAD_EXE) -exit -no_splash -threads $(PINS_THREADS) \
   scripts/check_engine_pins.tcl > build/pins/$(1)_$(2).log 2>&1

@@ -170,6 +170,10 @@ Worst output margin         +87.8 fF              +44.6 fF
 Clock pins                  0.056 ns of 0.142 ns  0.061 ns of 0.143 ns
 =========================== ===================== =====================
 
-The recipe has not been fixed, so ``make signoff`` still reads the fast
-extraction at both corners. Flat timing, which reads each corner's own
-parasitics, passed at both corners on the same layout.
+The recipe now picks the extraction in the shell, where the corner is known.
+``make engine-pin-check`` on the outputs of ``signoff_8``, after the run,
+reads each level's ``slow_1p08V_125C`` extraction at the slow corner (the
+session logs name the file) and gives the by-hand figures above, with no pin
+over at either corner. ``signoff_8`` itself ran the check with the old
+recipe. Flat timing, which reads each corner's own parasitics, passed at both
+corners on the same layout.

@@ -31,7 +31,7 @@ same run.
 | Hold, fast corner | met | engine +0.020 ns, slice +0.090 ns, flat +0.020 ns (inside an engine) | same |
 | Scan shift at 25 MHz, 40 ns | met | flat +15.526 ns setup, +0.078 ns hold | `flat_timing_8` |
 | Scan chains | balanced, no new port | 20 chains of 984 or 985 flops, all shift intact | `signoff_8` |
-| Engine pins in the slice | within the engine's constraints in every placement | 0 of 1,260 pins over, at both corners; worst margins +0.023 ns of input transition and 87 fF of output load | `make engine-pin-check` in `signoff_8` |
+| Engine pins in the slice | within the engine's constraints in every placement | 0 of 1,260 pins over, at both corners; worst margins +0.011 ns of input transition and 45 fF of output load, at the slow corner | `make engine-pin-check` on `signoff_8`'s outputs, after the run (`runs/engine_pins.rst`) |
 | GDS | every cell drawn once | 205 engine and 245 slice cells equal to their source GDS | `make gds-check` in `signoff_8` |
 | Bank read, uncontended | 6 cycles at every bank | 6 for all 4 engines x 8 banks, 334 reads in the whole slice | `tests/slice_read_bound`, `tests/xbar_latency` |
 | Sustained rate | 970 runs per 1,000 cycles | 981 (workload), 978 (even rows only) | bench, `+case=workload`, `+case=even_rows` |
@@ -167,8 +167,13 @@ project's own, the global route overflow below. Still open or noticed:
   read back with the driver's segment apart, and sign-off's extraction of the
   DEF found it open (`runs/signoff_7.rst`). The name holds for this layout
   only; a new layout can meet the same reading elsewhere.
-- Thin margins: engine hold +0.020 ns at the fast corner, and the slice's
-  clock slew 147 ps against 150 ps at the typical corner.
+- Thin margins: engine hold +0.020 ns at the fast corner, the slice's clock
+  slew 147 ps against 150 ps at the typical corner, and +0.011 ns of input
+  transition at the engines' `disp_data` pins at the slow corner.
+- The engine pin check read the fast extraction at both corners until
+  release 1.2 (`runs/engine_pins.rst`); its slow figures of releases 1.0.1
+  and 1.1 are slow cells on fast-corner wire, and `signoff_8` ran it so. It
+  was fixed and run again on `signoff_8`'s outputs, with no pin over.
 - The top's clock tree power did not fall with its buffer count (above).
 - The engines' registers see the clock 0.19 to 0.23 ns before the top's
   (late arrivals, slow corner), which is most of the 0.362 ns of skew over
