@@ -114,12 +114,14 @@ the four engines, 1,260 in all, with the slice's extracted parasitics and the
 cell libraries of the slow and the fast corner: the transition that arrives at
 each input and the load on each output. It compares each with the engine's
 figure for the same pin, which is the transition of the constraints' driver
-into the engine's own load, or 250 fF, and fails on any pin over. Note that
-both corners read the fast corner's parasitics of each level, as described in
-*Engine pins in the slice against the engine's constraints*, section
-signoff_8. With the slow extraction the same layout keeps +0.011 ns at the
-inputs and +44.6 fF at the outputs (205 fF on ``close_done`` of engine 3),
-with no pin over.
+into the engine's own load, or 250 fF, and fails on any pin over. Each
+corner reads its own extraction of each level. Until release 1.2 both
+corners read the fast one (*Engine pins in the slice against the engine's
+constraints*, section signoff_8), so the table below, from ``signoff_8``'s
+own run of the check, has slow cells on fast-corner wire. With the slow
+extraction, run after ``signoff_8`` on its outputs, the same layout keeps
++0.011 ns at the inputs and +44.6 fF at the outputs (205 fF on
+``close_done`` of engine 3), with no pin over.
 
 The table gives the largest figure of each group in the four placements of
 release 1.2 (run ``signoff_8``) at the slow corner, with the engine's figure
