@@ -72,9 +72,9 @@ The slice has one supply, ``VDD``, and one ground, ``VSS``. The SRAM array
 supply (``VDDARRAY``) is joined to ``VDD`` inside. The supply pins are the
 horizontal TopMetal2 stripes of the slice's grid, 2.2 um wide, which run across
 the whole width and reach both the west and the east edge. ``VDD`` and ``VSS``
-take turns 37.8 um apart, each at a pitch of 75.6 um. In the layout of run
-``signoff_4`` (commit ``d13e0ea``) their centres lie at these heights above the
-south edge:
+take turns 37.8 um apart, each at a pitch of 75.6 um. In the layouts of runs
+``signoff_4`` (commit ``d13e0ea``) and ``signoff_8`` (commit ``22df981``)
+their centres lie at these heights above the south edge:
 
 ======== ======= ================ ================
 Net      Stripes Lowest           Highest
@@ -109,10 +109,13 @@ setup and 0.05 ns of hold uncertainty, and 5% OCV on cells and wires. Setup is
 timed at the slow corner (1.08 V, 125 C), hold at the slow and the fast corner.
 
 The slice's tree runs from the south pin through the gap between the south
-engines to a root in the spine. It feeds the top registers, the four engine
-clock pins and, on a branch about 1.0 ns earlier, the clock pins of the eight
-banks. The top tree is balanced against the engines' own insertion delay, so
-that the engine registers and the top registers see the same mean arrival.
+engines to a root in the spine, and it is built for the top's own registers.
+The four engine clock pins and the clock pins of the eight banks hang from
+early branches off the trunk. The delay that brings the top's registers to
+about the engines' arrival is put once on the trunk, where every top register
+shares it. An engine's registers therefore see the clock at the arrival of its
+pin plus the engine's own insertion. Release 1.1 balanced the whole top tree
+against the engines' insertion instead.
 
 Every port budget counts from the mean clock arrival at the slice's registers,
 which is the insertion delay of its tree. The chip's tree must therefore reach
@@ -122,20 +125,68 @@ state it as the latency of a virtual clock, ``clk_outside``, which clocks the
 registers outside the ports. Its early and late latencies are the mean arrival
 times 0.95 and 1.05, and the corner is picked by ``SIGNOFF_CORNER``.
 
-======================================== ========= ========= ========= ======================================
-Mean clock arrival at the registers      Slow      Typical   Fast      Run
-======================================== ========= ========= ========= ======================================
-Slice, from its ``clk`` pin              2.954 ns  1.883 ns  1.299 ns  ``signoff_4``, commit ``d13e0ea``
-Engine, from its own ``clk`` pin         1.968 ns  1.259 ns  0.863 ns  ``signoff_4``, commit ``d13e0ea``
-Slice, from its ``clk`` pin              2.953 ns            1.298 ns  ``make handoff`` on ``d13e0ea``
-Engine, from its own ``clk`` pin         1.968 ns            0.862 ns  ``make handoff`` on ``d13e0ea``
-======================================== ========= ========= ========= ======================================
+The arrivals below are nominal, midway between the early and the late
+arrival, and are counted from the slice's ``clk`` pin unless the row says
+otherwise. All are from the layout of ``signoff_8`` (commit ``22df981``).
 
-Both runs time the same layout, the one that ``signoff_4`` signed off. The
-hand-off views carry their own figures, which differ from sign-off's by a
-picosecond at most, in the latency of ``clk_outside``. The port registers of
-the slice lie within 0.111 ns of the mean at the slow corner, and the clock
-skew is 0.365 ns (``signoff_4``).
+======================================== ============ ============ ============ ==========================
+Mean clock arrival                       Slow         Typical      Fast         Run
+======================================== ============ ============ ============ ==========================
+Top registers (5,636)                    2.113 ns     1.345 ns     0.901 ns     ``signoff_8``
+Engine registers, mean of each engine    1.897 to                  0.869 to     ``flat_timing_8``
+                                         1.934 ns                  0.894 ns
+Engine clock pins                        0.875 to     0.573 to     0.403 to     timing session of the top
+                                         0.913 ns     0.605 ns     0.427 ns     on ``signoff_8``
+Bank clock pins                          1.018 to     0.673 to     0.475 to     timing session of the top
+                                         1.036 ns     0.682 ns     0.482 ns     on ``signoff_8``
+Engine registers, from the engine's      1.133 ns     0.756 ns     0.525 ns     ``signoff_8``
+own ``clk`` pin
+======================================== ============ ============ ============ ==========================
+
+The clock pin figures come from a timing session of the top alone on the
+netlist and parasitics of ``signoff_8``, with the engines' hand-off views, as
+the top's sign-off times it. That session gives the top registers' means
+within a picosecond of sign-off's. The flat timing runs at the slow and the
+fast corner only, so the engine registers have no typical figure in the
+slice. At the slow corner the
+engines' registers see the clock 0.18 to 0.22 ns before the top's, the south
+engines (2 and 3) first, and the banks about 1.1 ns before. At the fast
+corner the engines are within 0.032 ns of the top. The mean over all 19,684
+registers is 1.972 ns at the slow corner. Inside the slice an engine's own
+insertion is about 1.02 ns at the slow corner, 0.11 ns less than its
+sign-off figure, since the branch gives its pin a sharper edge than the
+engine's constraints assume (see *Port budgets*, section Drivers and loads).
+
+The hand-off constraints carry these latencies of ``clk_outside``
+(``make handoff HANDOFF_RUN=signoff_8``). They differ from the sign-off means
+above by a picosecond at most.
+
+============ =================== =================== ===================
+Level        Slow, early         Fast, early         Mean, slow and fast
+             and late            and late
+============ =================== =================== ===================
+Slice        2.007, 2.218 ns     0.855, 0.945 ns     2.113, 0.900 ns
+Engine       1.076, 1.189 ns     0.499, 0.551 ns     1.133, 0.525 ns
+============ =================== =================== ===================
+
+The port registers of the slice lie within 0.077 ns of the mean at the slow
+corner. The clock skew is 0.166 ns over the top's registers and 0.362 ns over
+all registers of both levels (``signoff_8`` and ``flat_timing_8``).
+
+A chip that was built around release 1.1 brings the slice's ``clk`` pin early
+by release 1.1's insertion, which was 2.954 ns at the slow corner, 1.883 ns at
+typical and 1.299 ns at fast. Release 1.2's top registers see the clock 0.841,
+0.538 and 0.398 ns sooner (the mean over all registers fell by about 1.0 ns at
+the slow corner, from 2.969 to 1.972 ns). If the chip keeps the old offset,
+the slice's registers run that far ahead of the compare block and the DMA
+block. Every input of the slice then loses that much setup and gains it as
+hold, and every output does the reverse. Shifted by hand from the slacks
+in Port timing, the run input would keep about +0.47 ns of setup at the slow corner,
+and the DMA side's hold on the result outputs (+0.231 ns) and the compare
+side's hold on ``run_ready`` (+0.228 ns) would fall to about -0.17 ns at the
+fast corner. This is arithmetic and not a timing run. The chip must take the
+new arrivals, which the ``clk_outside`` latency gives, and time the run input
+setup and the result hold again.
 
 Port timing
 -----------
@@ -164,8 +215,8 @@ depend on ``run_valid`` in the same cycle. ``res_ready`` drives the clock gate
 enables of the result skid buffer. The scan ports get a quarter of the period
 in each mode, the tester's timing in ``shift``.
 
-The slack of each port group in the layout of ``signoff_4`` (commit
-``d13e0ea``) is below, from sign-off's own timing with extracted parasitics.
+The slack of each port group in the layout of ``signoff_8`` (commit
+``22df981``) is below, from sign-off's own timing with extracted parasitics.
 Setup is taken at the slow corner and hold at the fast corner, where each is
 smallest. Every path of a group ends or starts at the port, so its slack is
 what the slice leaves of the budget.
@@ -173,22 +224,25 @@ what the slice leaves of the budget.
 ============================ ========= =========== =========== ==========================================
 Ports                        Mode      Setup, slow Hold, fast  Worst setup path
 ============================ ========= =========== =========== ==========================================
-``run_valid``, ``run_data``  ``func``  +1.282 ns   +0.118 ns   ``run_data[36]`` to its capture register
-``run_ready``                ``func``  +1.381 ns   +0.333 ns   from the ready register in the dispatcher
-``res_valid``, ``res_data``  ``func``  +2.663 ns   +0.227 ns   from ``res_data[21]`` in the merger
-``res_ready``                ``func``  +2.719 ns   +0.113 ns   to the enable of the output clock gate
-``scan_in``                  ``shift`` +26.409 ns  +0.082 ns   ``scan_in[4]`` to ``u_engine1``
-``scan_out``                 ``shift`` +27.191 ns  +0.271 ns   from a queue head register of the crossbar
-``scan_in``                  ``func``  +2.784 ns   +0.082 ns   ``scan_in[4]`` to ``u_engine1``
-``scan_out``                 ``func``  +3.566 ns   +0.271 ns   from a queue head register of the crossbar
-``rst_n``                    ``func``  +2.705 ns               to the first stage of the synchronizer
-``rst_n``                    ``shift`` +16.603 ns              to a register of the run capture
+``run_valid``, ``run_data``  ``func``  +1.307 ns   +0.092 ns   ``run_data[15]`` to its capture register
+``run_ready``                ``func``  +1.936 ns   +0.228 ns   from the ready register in the dispatcher
+``res_valid``, ``res_data``  ``func``  +2.706 ns   +0.231 ns   from ``res_data[23]`` in the merger
+``res_ready``                ``func``  +2.532 ns   +0.151 ns   to the enable of the skid buffer's clock
+                                                               gate
+``scan_in``                  ``shift`` +26.289 ns  +0.156 ns   ``scan_in[1]`` to ``u_engine0``
+``scan_out``                 ``shift`` +27.724 ns  +0.277 ns   from a merger queue register
+``scan_in``                  ``func``  +2.664 ns   +0.156 ns   ``scan_in[1]`` to ``u_engine0``
+``scan_out``                 ``func``  +4.099 ns   +0.277 ns   from a merger queue register
+``rst_n``                    ``func``  +2.810 ns               to the first stage of the synchronizer
+``rst_n``                    ``shift`` +16.466 ns              to the ``rst_n`` pin of ``u_engine0``
 ============================ ========= =========== =========== ==========================================
 
-The run input and ``run_ready`` have the least setup to spare, and the scan
-inputs the least hold (``scan_in[18]`` into a merger queue register). The
-hold of ``res_ready`` is that of its path to the skid buffer's valid register.
-The reset has no hold check.
+The run input has the least setup to spare and also the least hold
+(``run_data[23]`` into its capture register). ``res_ready`` and the scan
+inputs follow on hold (``scan_in[19]`` into a merger queue register). The hold
+of ``res_ready`` is that of its path to the skid buffer's valid register, and
+the worst result port for hold is ``res_data[49]``. The reset has no hold
+check.
 
 ``rst_n`` is not timed against the clock. It has a maximum delay from the pin,
 with no clock latency and no hold check: in ``func`` to the two stages of the
@@ -322,46 +376,57 @@ Two hold readings traced
 ------------------------
 
 Release 1.1 left two hold figures at the fast corner unexplained: the result
-port ``res_data[56]`` reads +0.227 ns in the top's sign-off and +0.082 ns in
-the flat timing, and the slice's Liberty view reads -0.116 ns in the
-read-back wrapper of the hand-off. Both were traced on the layout of
-``signoff_5`` (the release 1.1 ECO, ``rld_slice_eco``) by ``make
-trace-port-hold``, which runs ``scripts/trace_port_hold.tcl`` in five
-sessions at the fast corner and in ``func``. The flat figures are those of
-``flat_threshold``, the flat timing of the same layout, which gives the same
-hold as ``flat_timing_4``. To repeat the trace on a new layout, point
+port ``res_data[56]`` read +0.227 ns in the top's sign-off and +0.082 ns in
+the flat timing, and the slice's Liberty view read -0.116 ns in the read-back
+wrapper of the hand-off. Both were traced by ``make trace-port-hold``, which
+runs ``scripts/trace_port_hold.tcl`` in five sessions at the fast corner and
+in ``func``. Release 1.1 was traced on the layout of ``signoff_5`` (the
+release 1.1 ECO, ``rld_slice_eco``), whose flat timing ``flat_threshold``
+gives the same hold as ``flat_timing_4``. Release 1.2 was traced again on the
+layout and hand-off views of ``signoff_8``, which the defaults of the target
+point at. Its flat session reads the netlists and parasitics that
+``flat_timing_8`` reads. To repeat the trace on a new layout, point
 ``FLAT_TOP_SIGNOFF`` and ``FLAT_ENGINE_SIGNOFF`` at its sign-off runs and
 ``TRACE_HANDOFF`` at its views. The sessions write their paths and a summary
-under ``build/trace_port_hold``.
+under ``build/trace_port_hold``. The whole trace takes about 35 s on
+2 threads.
 
 Output hold at ``res_data[56]``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The launch side is the same in every session. The output register
-``u_merge.res_data[56]`` gets its clock at 1.228 ns (early, with the 5% OCV
-derate), and the data reaches the pin through ``output3084``
-(``sg13g2_buf_2``) at 1.510 ns. The minimum output delay is 0 ns, counted from
-the register that ``at_mean_arrival`` picks as nearest the mean clock arrival.
-What differs is that register and the time the timer takes at it.
+The launch side is the same in every session. The clock reaches the output
+register ``u_merge.res_data[56]`` early (with the 5% OCV derate) at 1.228 ns
+in release 1.1 and 0.871 ns in release 1.2, and the data reaches the pin
+through ``output3084`` (``sg13g2_buf_2``) at 1.510 and 1.210 ns. The minimum
+output delay is 0 ns, counted from the register that ``at_mean_arrival``
+picks as nearest the mean clock arrival. What differs is that register and
+the time the timer takes at it.
 
-============================ ======================= ======================= =======================
-Session                      Top alone, OpenROAD     Top alone, flow's       Flat, flow's timer
-                             (as sign-off)           timer                   (as the flat timing)
-============================ ======================= ======================= =======================
-Registers in the mean        5,636 of the top        5,636 of the top        19,700, engines too
-Mean arrival                 1.298 ns                1.298 ns                1.346 ns
-Reference register           ``u_merge.g_queue[3].`` ``u_merge.g_queue[3].`` ``u_engine0/``
-                             ``u_queue.g_entry[2].`` ``u_queue.g_entry[2].`` ``u_bank_port.u_writes``
-                             ``data[36]``            ``data[36]`` (given)    ``.entries[0][15]``
-Its early and late arrival   1.234, 1.364 ns         1.234, 1.363 ns         1.278, 1.413 ns
-Capture time taken           1.234 ns (early)        1.363 ns (late)         1.413 ns (late)
-Pessimism removed            0                       0.045 ns                0.035 ns
-Hold uncertainty             0.050 ns                0.050 ns                0.050 ns
-Data arrival                 1.510 ns                1.510 ns                1.510 ns
-Slack                        +0.227 ns               +0.142 ns               +0.082 ns
-============================ ======================= ======================= =======================
+============================ ========= ========= ========= ========= ========= =========
+\                            Top alone, OpenROAD Top alone, flow's   Flat, flow's timer
+                             (as sign-off)       timer               (as flat timing)
+---------------------------- ------------------- ------------------- -------------------
+Release                      1.1       1.2       1.1       1.2       1.1       1.2
+============================ ========= ========= ========= ========= ========= =========
+Registers in the mean        5,636     5,636     5,636     5,636     19,700    19,700
+Mean arrival                 1.298 ns  0.900 ns  1.298 ns  0.900 ns  1.346 ns  0.887 ns
+Reference, early arrival     1.234 ns  0.856 ns  1.234 ns  0.856 ns  1.278 ns  0.842 ns
+Reference, late arrival      1.364 ns  0.946 ns  1.363 ns  0.946 ns  1.413 ns  0.931 ns
+Capture time taken           early     early     late      late      late      late
+Pessimism removed            0         0         0.045 ns  0.051 ns  0.035 ns  0.015 ns
+Hold uncertainty             0.050 ns  0.050 ns  0.050 ns  0.050 ns  0.050 ns  0.050 ns
+Data arrival                 1.510 ns  1.210 ns  1.510 ns  1.210 ns  1.510 ns  1.210 ns
+Slack                        +0.227 ns +0.304 ns +0.142 ns +0.265 ns +0.082 ns +0.245 ns
+============================ ========= ========= ========= ========= ========= =========
 
-Two causes add up to the 0.145 ns between the readings.
+The two top sessions count from the register that sign-off picks, which was
+``u_merge.g_queue[3].u_queue.g_entry[2].data[36]`` in release 1.1 and is
+``u_xbar.eng_rsp_data[219]`` in release 1.2. The flat session picks a
+register in ``u_engine0`` in both releases:
+``u_bank_port.u_writes.entries[0][15]`` before and
+``u_bank_port.return_word[51]`` now. The gap between sign-off and flat has
+shrunk from 0.145 to 0.059 ns. Both causes found in release 1.1 are still
+there, but the second now works through the credit alone.
 
 The timers read a reference pin differently. OpenROAD, which sign-off runs,
 counts the external hold check from the early arrival at the reference
@@ -369,44 +434,60 @@ register, with no pessimism removed. The timer of the flow, which also runs the
 flat timing (see ``tools/README.rst``), counts from its late arrival and takes
 off the pessimism of the clock path that the reference shares with the
 launching register. With the same reference register and the same top, this
-alone moves the slack from +0.227 to +0.142 ns (0.129 ns between early and
-late, less 0.045 ns of credit). Left to pick for itself, the flow's timer
-chooses ``u_xbar.head[159]``, another register at the same mean, and reads
-+0.132 ns.
+alone moves the slack from +0.304 to +0.265 ns in release 1.2 (0.090 ns
+between early and late, less 0.051 ns of credit). In release 1.1 it moved it
+by 0.085 ns (0.129 ns less 0.045 ns). The shorter tree has less OCV spread
+between early and late. Left to pick
+for itself, the flow's timer chooses
+``u_merge.g_queue[3].u_queue.g_entry[3].data[30]``, another register at the
+same mean, and reads +0.266 ns.
 
 The flat session counts the engines' registers in the mean. In the top alone
 the engines are blocks with a timing view, and ``at_mean_arrival`` leaves
 blocks out, so only the top's 5,636 registers count. Flat, the engines'
-14,064 registers join them. Their mean arrival at the fast corner is 1.349 to
-1.381 ns, against 1.298 ns for the top, which moves the mean of all registers
-to 1.346 ns and the reference register into ``u_engine0``. That costs another
-0.060 ns (0.050 ns later at the reference and 0.010 ns less credit).
+14,064 registers join them. In release 1.1 they saw the clock later than the
+top's registers, which moved the mean later and cost 0.060 ns. In release
+1.2 they see it earlier (0.869 to 0.894 ns at the fast corner, against
+0.900 ns), so the mean moves to 0.887 ns and the reference's late arrival to
+0.931 ns, 0.015 ns earlier, which by itself would gain hold. The reference is
+now in an engine, though, and an engine's clock leaves the trunk on its early
+branch, so it shares less of its path with the launching register in the
+merger. The credit falls from 0.051 to 0.015 ns, and the flat slack ends
+0.020 ns below the flow's top-alone figure.
 
-Derates, uncertainty and the data path are the same in all three sessions,
-and the engine view's own clock latency plays no part, since this path does
-not touch an engine.
+Derates, uncertainty and the data path are the same in all sessions, and the
+engine view's own clock latency plays no part, since this path does not touch
+an engine.
 
-The flat reading of +0.082 ns is the one to use for integration. The DMA
-block's registers are clocked by the chip's tree, which shares nothing with
-the slice's tree beyond the ``clk`` pin, so their clock has to be taken late
-for a hold check, as the flat session does. The mean that the budget counts
-from is the mean over every register of the slice, engines included, which
-only the flat session sees. Note that even the flat figure takes 0.035 ns of
-credit for a shared clock path that the DMA block does not have. The
-integration should therefore allow for these points:
+``res_data[56]`` is no longer the worst result port. In sign-off's timing of
+release 1.2 that is ``res_data[49]``, and ``make trace-port-hold
+TRACE_PORT='res_data[49]'`` traced it the same way: +0.231 ns in the top
+alone, +0.211 ns in the flow's timer from sign-off's reference and +0.172 ns
+flat. Its register is clocked at 0.848 ns and its data reaches the pin at
+1.137 ns, and its credit against sign-off's reference is 0.070 ns.
 
-* The result data changes no earlier than 1.510 ns after the edge at the
-  slice's ``clk`` pin at the fast corner.
+The flat reading is the one to use for integration, for the reasons found in
+release 1.1. The DMA block's registers are clocked by the chip's tree, which
+shares nothing with the slice's tree beyond the ``clk`` pin, so their clock
+has to be taken late for a hold check, as the flat session does. The mean
+that the budget counts from is the mean over every register of the slice,
+engines included, which only the flat session sees. Note that even the flat
+figure takes credit for a shared clock path that the DMA block does not have
+(0.015 ns at both ports). The integration should therefore allow for these
+points in release 1.2:
+
+* The result data changes no earlier than 1.137 ns after the edge at the
+  slice's ``clk`` pin at the fast corner (``res_data[49]``).
 * The mean arrival of all the slice's registers at the fast corner is
-  1.346 ns, which is 0.048 ns later than the top-alone figure of 1.298 ns
+  0.887 ns, which is 0.013 ns earlier than the top-alone figure of 0.900 ns
   that the hand-off's ``clk_outside`` latency carries.
 * The DMA block's capture clock, taken late, must reach its registers no
-  later than 1.46 ns after the edge at the slice's ``clk`` pin at the fast
-  corner, less their own hold time (1.510 ns less the 0.05 ns of hold
+  later than 1.087 ns after the edge at the slice's ``clk`` pin at the fast
+  corner, less their own hold time (1.137 ns less the 0.05 ns of hold
   uncertainty), or the hold must be fixed on the chip's side.
 
-Sign-off's +0.227 ns is the figure that the slice's limits are judged by, but
-it is 0.145 ns more than the integration can rely on.
+Sign-off's +0.231 ns at ``res_data[49]`` is the figure that the slice's
+limits are judged by, and the integration can rely on +0.172 ns of it.
 
 Hold in the read-back of the Liberty view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -415,36 +496,45 @@ The read-back of the hand-off places the slice's view in a wrapper and sets
 every port to 0 ns from an ideal clock at ``clk``. The slow, typical and fast
 views are all read into that one session, one corner each. With an ideal
 clock the timer takes each view's clock tree path off its arcs, so that the
-ports count from the registers' clock. For every corner it took that path from
-the view read first, the slow one (1.651 ns minimum, 3.112 ns maximum). The
--0.116 ns is the fast view's clock-to-output arc of ``res_data[56]``
-(1.535 ns, falling, at the smallest slew and load) less the slow view's
-1.651 ns.
+ports count from the registers' clock. For every corner it takes that path
+from the view read first, the slow one. In release 1.1 that path was 1.651 ns
+at its minimum, and the fast view's clock-to-output arc of ``res_data[56]``
+(1.535 ns, falling, at the smallest slew and load) less 1.651 ns gave the
+-0.116 ns. In release 1.2 the slow view's path is 0.844 ns at its minimum and
+2.021 ns at its maximum, and the same arc is 1.192 ns.
 
-================================ ====================== ======================
-Reading, fast corner             Every view loaded      Fast view alone
-================================ ====================== ======================
-Clock tree path taken off        1.651 ns (slow view)   0.814 ns (fast view)
-``clk`` to ``res_data[56]``      -0.116 ns              +0.721 ns
-Worst hold, ideal clock          -0.116 ns at           +0.220 ns at
-                                 ``res_data[56]``       ``scan_in[18]``
-Worst hold, propagated clock     -1.151 ns at           -1.151 ns at
-                                 ``scan_in[18]``        ``scan_in[18]``
-================================ ====================== ======================
+==================================== =========== =========== =========== ===========
+\                                    Every view loaded       Fast view alone
+------------------------------------ ----------------------- -----------------------
+Release                              1.1         1.2         1.1         1.2
+==================================== =========== =========== =========== ===========
+Clock tree path taken off, minimum   1.651 ns    0.844 ns    0.814 ns    0.412 ns
+                                     (slow)      (slow)      (fast)      (fast)
+``clk`` to ``res_data[56]``          -0.116 ns   +0.348 ns   +0.721 ns   +0.781 ns
+Worst hold, ideal clock              -0.116 ns   +0.241 ns   +0.220 ns   +0.181 ns
+Its port                             ``res_data  ``run_      ``scan_     ``scan_
+                                     [56]``      ready``     in[18]``    in[19]``
+Worst hold, propagated clock         -1.151 ns   -0.707 ns   -1.151 ns   -0.707 ns
+Its port                             ``scan_     ``scan_     ``scan_     ``scan_
+                                     in[18]``    in[19]``    in[18]``    in[19]``
+==================================== =========== =========== =========== ===========
 
-The reading is an artefact of the wrapper and not a hold miss. The view
-itself is sound. It was written in a session with the fast corner alone,
-from constraints without the input drivers, and read alone it gives +0.220 ns.
-That figure is the input hold of ``scan_in[18]`` into a merger queue register,
-whose hold arc of 1.151 ns lies within the view's latest clock tree path of
-1.372 ns. The typical row of the read-back takes the slow view's path in the
-same way (+0.596 ns). The engine's read-back, which loads its views alike,
-was not traced.
+The explanation still holds, since the every-view session still takes the
+slow view's clock tree path at the fast corner. It no longer gives a negative
+reading, because the slow view's shortest path (0.844 ns) is now shorter than
+the fast view's earliest clock-to-output arcs. The wrapper's worst figure is
++0.241 ns at ``run_ready``, which is also the read-back's figure for the fast
+corner. The reading remains an artefact of the wrapper and says nothing about
+the slice. Read alone, the fast view gives +0.181 ns. That is the input hold
+of ``scan_in[19]`` into a merger queue register, whose hold arc of 0.707 ns
+lies within the view's latest clock tree path of 0.888 ns. The typical row of
+the read-back (+0.780 ns) loads its view the same way and was not traced. The
+engine's read-back, which loads its views alike, was not traced either.
 
 An integrator who reads the view with the chip's clock propagated and the
-ports at 0 ns from the ``clk`` pin will see -1.151 ns at ``scan_in[18]``.
+ports at 0 ns from the ``clk`` pin will see -0.707 ns at ``scan_in[19]``.
 That is not a miss either, because the budgets count from the mean clock
-arrival at the registers, which is about 1.3 ns after the pin at the fast
+arrival at the registers, which is about 0.9 ns after the pin at the fast
 corner. The integration must therefore observe these rules:
 
 * Read each corner's view in a session of its own, or in a session where the
@@ -457,9 +547,10 @@ corner. The integration must therefore observe these rules:
 Not traced
 ~~~~~~~~~~
 
-Only the fast corner and ``func`` were traced. The flat session was run only
-in the flow's timer, since OpenROAD links the flat netlist only with the
-abstracts read, which dissolves the engine instances that their parasitics
-are read into. It is not settled which timer reads ``-reference_pin`` as its
-authors intend. The trace shows only that the two differ and which of their
-readings is on the safe side.
+Only the fast corner and ``func`` were traced, and in release 1.2 only
+``res_data[56]`` and ``res_data[49]``. The flat session was run only in the
+flow's timer, since OpenROAD links the flat netlist only with the abstracts
+read, which dissolves the engine instances that their parasitics are read
+into. It is not settled which timer reads ``-reference_pin`` as its authors
+intend. The trace shows only that the two differ and which of their readings
+is on the safe side.

@@ -1,8 +1,108 @@
 Hand-off views
 ==============
 
-The views that the documents cite are those of ``signoff_4``. The record of
-``signoff_3`` follows.
+The views that the documents cite for release 1.2 are those of
+``signoff_8``, and for release 1.1 those of ``signoff_4`` and ``signoff_5``.
+The record of ``signoff_3`` describes how the views are made.
+
+signoff_8
+---------
+
+``make handoff HANDOFF_RUN=signoff_8`` built the views of both levels from
+the post-route ECO databases of ``signoff_8`` (commit ``22df981``, release
+1.2) and read every view back, in 1.5 minutes on 4 threads. No read-back
+failed. Nothing was extracted again: the slow and fast SPEF of each level are
+copies of sign-off's extraction, and their checksums are the ones that
+``flat_timing_8`` lists, so the hand-off, the flat timing and sign-off read
+the same parasitics. The first 16 digits of each manifest entry:
+
+::
+
+   rld_engine.gds                     54d44d08ff06079d
+   rld_engine.lef                     c3ce13424521480c
+   rld_engine.v                       2604ba63f2603aa2
+   rld_engine_fast.lib                29f678d9cff693a6
+   rld_engine_fast.spef               03d17f1e3e911b72
+   rld_engine_func.sdc                63b573049c6ecc68
+   rld_engine_pg.v                    bd9003d90b845d51
+   rld_engine_shift.sdc               0db2acf03bddce59
+   rld_engine_slow.lib                4bb0edbcf3bf5eb3
+   rld_engine_slow.spef               026c5210c36b922a
+   rld_engine_typ.lib                 36a4863165c29b1a
+   build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.odb fdce4f301df83d5c
+   build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.def f4950f7c7fa2528c
+   build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.gds 54d44d08ff06079d
+   build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.v 5a42d96d967dfca6
+   build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.sdc 5696f3a79cff6c4e
+
+   rld_slice.gds                      e94f574d9926a80a
+   rld_slice.lef                      a7ece938a80d110d
+   rld_slice.v                        f3134bfb552367df
+   rld_slice_fast.lib                 e151f0b2ce87543e
+   rld_slice_fast.spef                63d3fc973c1432f2
+   rld_slice_func.sdc                 bf51457b71fade3a
+   rld_slice_pg.v                     4f8225d4ef058529
+   rld_slice_shift.sdc                d334622480609940
+   rld_slice_slow.lib                 cc25f8a29e6ebed4
+   rld_slice_slow.spef                fc54c8d5a5cbe8e8
+   rld_slice_typ.lib                  9e9b24e7f70bbdc2
+   build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.odb 711375206a2fd309
+   build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.def 2d9c31f3d6493c73
+   build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.gds e94f574d9926a80a
+   build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.v a93dfb10b64e6a82
+   build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.sdc cb4ffaa44d20ee0a
+
+Excerpts of ``build/handoff/readback.txt``:
+
+::
+
+   rld_slice func slow: rld_engine: 4 instances, 4 linked to its timing view, 315 signal pins in its abstract
+   rld_slice func slow: inputs: setup slack 2.81 ns, hold slack 0.303 ns
+   rld_slice func slow: outputs: setup slack 1.724 ns, hold slack 0.444 ns
+   rld_slice shift fast: internal: setup slack 37.412 ns, hold slack 0.09 ns
+   rld_slice shift fast: inputs: setup slack 18.579 ns, hold slack 0.091 ns
+   rld_engine func fast: internal: setup slack 5.508 ns, hold slack 0.02 ns
+   rld_slice abstract: supply pin VDD (POWER): 111 on TopMetal2
+   rld_slice abstract: supply pin VSS (GROUND): 114 on TopMetal2
+   rld_slice abstract: wrapper at fast, ports at 0 ns from the clock pin: worst setup slack 7.765 ns, worst hold slack 0.241 ns
+   rld_engine gds: rld_engine.gds: top cell rld_engine, bbox (0.000, 0.000) to (1140.000, 836.000) um, 220 cells, 34 layers, top places 1 RM_IHPSG13_1P_256x16_c2_bm_bist, 1 RM_IHPSG13_1P_256x64_c2_bm_bist
+   rld_slice gds: rld_slice.gds: top cell rld_slice, bbox (0.000, 0.000) to (2360.000, 2881.000) um, 260 cells, 40 layers, top places 8 RM_IHPSG13_1P_512x64_c2_bm_bist, 4 rld_engine
+   rld_slice gds: cell rld_engine has the shapes and children of rld_engine.gds
+
+=============================================== ================ ================
+Figure                                          ``signoff_4``    ``signoff_8``
+=============================================== ================ ================
+``clk_outside`` of the slice, mean, slow        2.953 ns         2.113 ns
+``clk_outside`` of the slice, mean, fast        1.298 ns         0.900 ns
+``clk_outside`` of the engine, mean, slow       1.968 ns         1.133 ns
+Slice, ``func`` slow, outputs, setup and hold   +1.084, +0.362   +1.724, +0.444
+                                                ns               ns
+Slice, ``shift`` fast, internal hold            +0.099 ns        +0.090 ns
+Slice, ``shift`` fast, inputs hold              +0.082 ns        +0.091 ns
+Slice wrapper at fast, worst hold               -0.116 ns        +0.241 ns
+Cells in the GDS, slice and engine              256, 222         260, 220
+Supply pins of the slice on TopMetal2           111, 114         111, 114
+=============================================== ================ ================
+
+The latency of ``clk_outside`` follows the rebuilt clock trees, and it
+matches sign-off's mean arrival within a picosecond at both levels and both
+corners (*Ourinhos-RLD integration notes*, section Clock). The supply stripes
+in the slice's abstract lie at the same heights as in ``signoff_4``. The
+wrapper's hold is now positive, and *Ourinhos-RLD integration notes*, section
+Two hold readings traced, explains why.
+
+The summary line of the slice's inputs in ``func`` at the slow corner gives
+the reset path (``rst_n`` to the synchronizer, +2.81 ns). The same session's
+log also reports ``run_data[15]`` into its capture register at +1.31 ns,
+which is sign-off's +1.307 ns, so the line does not give the worst input. The
+output setup of +1.724 ns is 0.21 ns below sign-off's +1.936 ns at
+``run_ready``, on the pessimistic side as in earlier runs, and was not traced
+again.
+
+Not checked: the timing sessions report 12 drivers without parasitics in
+the slice's SPEF and 36 in the engine's, as before, and they were not traced.
+The bad-input checks of the target were not repeated, the typical corner is
+not handed off as SPEF, and no chip-level tool read the views.
 
 signoff_4
 ---------
