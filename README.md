@@ -183,6 +183,10 @@ project's own, the global route overflow below. Still open or noticed:
   reset are not compared; the slice is proved with `test_mode` held at 0 and
   at 1, never changing, and always with `scan_en` at 0. Scan shift rests on
   the scan shift simulation (`runs/equivalence.rst`).
+- The hand-off read-back's input line for the slice reports the `rst_n`
+  path (+2.81 ns at slow) and not the run input (+1.31 ns, as sign-off
+  gives), and its output setup reads 0.21 ns below sign-off's; the read-back
+  script was not changed (`runs/handoff.rst`).
 - Mutants that the slice's ports cannot show (`runs/mutants.rst`), and a
   dropped tag word stops the input for up to four cycles (stated in the
   interface).
