@@ -62,7 +62,9 @@ foreach {group from to} [list internal [all_registers -clock_pins] [all_register
     inputs [all_inputs -no_clocks] {} outputs {} [all_outputs]] {
   set slacks {}
   foreach delay {max min} {
-    set arguments [list -path_delay $delay]
+    # The paths come grouped by path group, each group's worst first; sorted
+    # by slack, the first is the worst of the whole set.
+    set arguments [list -path_delay $delay -sort_by_slack]
     if {[llength $from]} {
       lappend arguments -from $from
     }
