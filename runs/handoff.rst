@@ -2,8 +2,52 @@ Hand-off views
 ==============
 
 The views that the documents cite for release 1.2 are those of
-``signoff_8``, and for release 1.1 those of ``signoff_4`` and ``signoff_5``.
-The record of ``signoff_3`` describes how the views are made.
+``signoff_8``, which ``signoff_9`` made again byte for byte but for the date
+line of each SPEF, and for release 1.1 those of ``signoff_4`` and
+``signoff_5``. The record of ``signoff_3`` describes how the views are made.
+
+signoff_9
+---------
+
+``make handoff HANDOFF_RUN=signoff_9`` built the views of both levels from
+the post-route ECO databases of ``signoff_9`` (``runs/signoff_9.rst``) at
+``925f9bc`` and read every view back, in one minute on 4 threads. No
+read-back failed. Every view has the checksum of ``signoff_8``'s below, except
+the four SPEF files, which differ from ``signoff_8``'s in their ``*DATE``
+line alone (the files were compared from line 10 on).
+
+Since ``signoff_8`` the read-back's summary lines take the worst path of all
+path groups: before, each took the first path group's worst. Four lines
+changed with that, on the same views:
+
+=============================================== ================ ================
+Summary line                                    ``signoff_8``    ``signoff_9``
+=============================================== ================ ================
+Slice, ``func`` slow, internal setup, hold      +5.206, +1.399   +2.048, +0.332
+                                                ns               ns
+Slice, ``func`` slow, inputs setup              +2.81 ns         +1.308 ns
+                                                (``rst_n``)      (run input)
+Engine, ``func`` fast, inputs setup, hold       +2.974, +0.111   +2.097, +0.084
+                                                ns               ns
+Engine, ``shift`` slow, inputs setup, hold      +32.615, +0.400  +23.780, +0.291
+                                                ns               ns
+=============================================== ================ ================
+
+The slice's input line now gives sign-off's +1.307 ns within a picosecond.
+The output line still reads +1.724 ns against sign-off's +1.936 ns at
+``run_ready``; that difference was not traced.
+
+The drivers without parasitics were traced on ``signoff_8``'s views with
+``report_parasitic_annotation -report_unannotated`` at the slow corner. The
+slice's 12 are input ports with no load: ``run_data[30]``, ``[31]``,
+``[48]`` to ``[55]``, ``[60]`` and ``[61]``, fields of the run and config
+words that the interface ignores (listed as unread inputs in the slice's
+sign-off configuration). The engine's 36 are its 18 unread ``disp_data``
+inputs (listed alike in its configuration) and the 18 read-data outputs
+``A_DOUT[46]`` to ``A_DOUT[63]`` of the run buffer's SRAM, which nothing
+reads. None of them drives a timed load. The same session warns that the
+slice's SPEF names nets of the antenna diodes (``antenna_u_engine*``), which
+the hand-off netlist leaves out as physical-only cells.
 
 signoff_8
 ---------

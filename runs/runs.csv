@@ -65,3 +65,5 @@ engine_signoff_7,rld_engine,1124b51,6 routed (whole sign-off run in make signoff
 slice_signoff_7,rld_slice,1124b51,6 routed (whole sign-off run; SIGNOFF FAIL on parasitics of one net that the DEF reading cut),1.307,0.00,0.090,3,0,26530,595497,85.2,signoff_7
 engine_signoff_8,rld_engine,1124b51,6 routed (whole sign-off run in make signoff; SIGNOFF PASS; every own check passed),1.114,0.00,0.020,,0,13356,335524,50.2,signoff_8
 slice_signoff_8,rld_slice,1124b51,6 routed (whole sign-off run in make signoff; SIGNOFF PASS; every own check passed),1.307,0.00,0.090,3,0,26530,595497,85.2,signoff_8
+engine_signoff_9,rld_engine,1124b51,6 routed (whole sign-off run in make signoff; SIGNOFF PASS; every own check passed; same layout as signoff_8),1.114,0.00,0.020,,0,13356,335524,50.2,signoff_9
+slice_signoff_9,rld_slice,1124b51,6 routed (whole sign-off run in make signoff; SIGNOFF PASS; every own check passed; same layout as signoff_8),1.307,0.00,0.090,3,0,26530,595497,85.2,signoff_9
