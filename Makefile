@@ -388,6 +388,16 @@ signoff:
 	@if [ -f $(SIGNOFF_STATUS) ]; then cat $(SIGNOFF_STATUS); exit 1; fi
 	@echo "every sign-off step passed"
 
+# Antenna check of the slice's merged GDS, with a diode counted only from the
+# metal step that joins it (runs/antenna_strict.rst). It reads the GDS after
+# the post-route ECO and never builds it, and it is not a step of make
+# signoff, since it takes about 23 minutes.
+ANTENNA_THREADS = 4
+.PHONY: antenna-strict
+antenna-strict:
+	@test -f $(SLICE_ECO)/6_final.gds || { echo "antenna-strict: $(SLICE_ECO)/6_final.gds is missing, make slice-eco writes it"; exit 1; }
+	python3 scripts/antenna_strict.py $(SLICE_ECO)/6_final.gds rld_slice build/antenna_strict $(ANTENNA_THREADS)
+
 # scan shift simulation through every chain of both routed netlists
 .PHONY: scan-shift
 scan-shift:

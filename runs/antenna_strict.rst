@@ -1,0 +1,56 @@
+Antenna check with diodes counted where they are joined
+=======================================================
+
+Why
+---
+
+The kit's antenna deck decides once per net whether a gate has a protection
+diode, from the whole net, and then applies the limit with diode at every
+metal step. A gate whose diode is joined only through a higher metal is so
+judged protected while the lower metals are etched. At the slice that is the
+case across each engine's edge: the gate sits inside the engine, and the
+top's wire reaches it from outside, where the router judged it by the antenna
+areas of the engine's abstract. Sign-off does not judge this case (the
+sign-off command's help, topic closing, section ihp-sg13g2), so the project
+runs the check itself.
+
+``make antenna-strict`` runs ``scripts/antenna_strict.py`` on the slice's
+merged GDS after its post-route ECO. The script writes a run-time copy of the
+kit's antenna deck outside the repository with four edits, each of which must
+apply to exactly one place in the kit's text or the check fails:
+
+- the copy reads the kit's rule values from the kit's own folder;
+- each metal and via step sees the diodes joined to the gate at that step;
+- a step adds its area to a gate's ratio only while no diode is joined;
+- every gate is judged against the limit without diode.
+
+It runs the copy in KLayout (4 threads) and passes only when the report
+exists, parses, and holds no marker. A missing GDS, a KLayout error, a missing
+or unfinished report, or any marker fails it. It is not a step of
+``make signoff``, since it takes 23 minutes on its own.
+
+Release 1.2
+-----------
+
+The release 1.0 layouts ``slice_route_2`` and ``slice_route_3`` were checked
+by hand in the same way (slice route record, section Not checked). On
+release 1.2 the check was run by the script:
+
+=============================================== ========== =========
+GDS                                             Markers    Time
+=============================================== ========== =========
+Slice of ``signoff_8`` after its ECO            0          23 min
+The same GDS with its 237 ``sg13g2_antennanp``  56         23 min
+instances in the top cell taken out
+=============================================== ========== =========
+
+The second row is the bad input that the check was seen to fail on. Taking
+the top's diodes out leaves 14 gates over the limit without diode, from
+Metal3 upwards (6 markers at Metal3, 8 at Metal4, 14 at each of Metal5,
+TopMetal1 and TopMetal2), with cumulative ratios such as 305 at Metal3 where
+the limit is 200. The copy was made by a few lines of KLayout's Python on the
+``signoff_8`` GDS, run by hand and not committed.
+
+Not checked: the engine's GDS alone (its gates and diodes are all inside
+one routed level, which the kit's deck in sign-off's DRC judges), and the
+ratios of gates that stay under the limit.
