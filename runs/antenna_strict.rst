@@ -42,7 +42,17 @@ GDS                                             Markers    Time
 Slice of ``signoff_8`` after its ECO            0          23 min
 The same GDS with its 237 ``sg13g2_antennanp``  56         23 min
 instances in the top cell taken out
+Slice of ``signoff_9`` after its ECO, by        0          17 min
+``make antenna-strict`` at ``c5cada2``
 =============================================== ========== =========
+
+The GDS of ``signoff_9`` is byte for byte that of ``signoff_8``. The first
+``make antenna-strict`` on it, before ``c5cada2``, gave the report path
+relative to the build folder; KLayout took it from the GDS's folder, could not
+write it, and the script failed with ``no report``, as it should. The script
+now passes KLayout absolute paths. The first two rows ran by the script before
+``make antenna-strict`` existed, with the same arguments; the first row's runs
+shared the machine with ``signoff_9``.
 
 The second row is the bad input that the check was seen to fail on. Taking
 the top's diodes out leaves 14 gates over the limit without diode, from

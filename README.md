@@ -21,7 +21,10 @@ table. Run records are in `runs/`, with the table of runs in `runs/runs.csv`.
 Every figure below is from `signoff_8`: `make signoff` at `22df981` from a
 clean build (`runs/signoff_8.rst`), unless its run is named otherwise. It gave
 SIGNOFF PASS at both levels, and every own check of the project passed in the
-same run.
+same run. `signoff_9`, `make signoff` at `28a9706` from an empty build folder
+(`runs/signoff_9.rst`), made the same layouts of both levels byte for byte,
+the same sign-off rows and the same flat timing report, and passed every step
+again, the corrected engine pin check among them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -31,7 +34,7 @@ same run.
 | Hold, fast corner | met | engine +0.020 ns, slice +0.090 ns, flat +0.020 ns (inside an engine) | same |
 | Scan shift at 25 MHz, 40 ns | met | flat +15.526 ns setup, +0.078 ns hold | `flat_timing_8` |
 | Scan chains | balanced, no new port | 20 chains of 984 or 985 flops, all shift intact | `signoff_8` |
-| Engine pins in the slice | within the engine's constraints in every placement | 0 of 1,260 pins over, at both corners; worst margins +0.011 ns of input transition and 45 fF of output load, at the slow corner | `make engine-pin-check` on `signoff_8`'s outputs, after the run (`runs/engine_pins.rst`) |
+| Engine pins in the slice | within the engine's constraints in every placement | 0 of 1,260 pins over, at both corners; worst margins +0.011 ns of input transition and 45 fF of output load, at the slow corner | `make engine-pin-check` in `signoff_9` (`runs/engine_pins.rst`) |
 | GDS | every cell drawn once | 205 engine and 245 slice cells equal to their source GDS | `make gds-check` in `signoff_8` |
 | Bank read, uncontended | 6 cycles at every bank | 6 for all 4 engines x 8 banks, 334 reads in the whole slice | `tests/slice_read_bound`, `tests/xbar_latency` |
 | Sustained rate | 970 runs per 1,000 cycles | 981 (workload), 978 (even rows only) | bench, `+case=workload`, `+case=even_rows` |
@@ -68,6 +71,7 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | `make engine-equivalence`, `make slice-equivalence` | The placed netlist of a level proved equal to its RTL, the slice's once with `test_mode` at 0 and once at 1 |
 | `make flat-timing`, `make ir-drop`, `make scan-shift` | Flat timing of both levels, the summed static drop, the scan shift simulation of both routed netlists |
 | `make gds-check`, `make engine-pin-check` | Every cell of both levels' GDS against its source GDS; every engine pin of the routed slice against the engine's constraints, at both corners |
+| `make antenna-strict` | The kit's antenna rules on the slice's merged GDS, with each diode counted only from the metal that joins it (23 minutes; not a step of `make signoff`) |
 | `make power-breakdown` | Power of each level's sign-off run by group and unit, with the slice's engine copies at the engine run's power |
 | `make trace-port-hold` | Hold at one result port traced in the top alone, flat, and in the slice's Liberty view (integration notes) |
 | `make engine-timing-views` | The routed engine's timing views for the top, from its extracted parasitics (its hand-off views) |
@@ -80,7 +84,7 @@ Build output goes to `build/`, which is never committed.
 ## RTL freeze
 
 The RTL of release 1.2 is frozen at `1124b51`, the last commit that changed
-`rtl/`. Both levels' layouts of `signoff_8` are of that RTL.
+`rtl/`. Both levels' layouts of `signoff_8` and `signoff_9` are of that RTL.
 
 ## Release 1.2
 
@@ -173,7 +177,7 @@ project's own, the global route overflow below. Still open or noticed:
 - The engine pin check read the fast extraction at both corners until
   release 1.2 (`runs/engine_pins.rst`); its slow figures of releases 1.0.1
   and 1.1 are slow cells on fast-corner wire, and `signoff_8` ran it so. It
-  was fixed and run again on `signoff_8`'s outputs, with no pin over.
+  was fixed, and `signoff_9` ran it at both corners with no pin over.
 - The top's clock tree power did not fall with its buffer count (above).
 - The engines' registers see the clock 0.19 to 0.23 ns before the top's
   (late arrivals, slow corner), which is most of the 0.362 ns of skew over
@@ -183,10 +187,14 @@ project's own, the global route overflow below. Still open or noticed:
   reset are not compared; the slice is proved with `test_mode` held at 0 and
   at 1, never changing, and always with `scan_en` at 0. Scan shift rests on
   the scan shift simulation (`runs/equivalence.rst`).
-- The hand-off read-back's input line for the slice reports the `rst_n`
-  path (+2.81 ns at slow) and not the run input (+1.31 ns, as sign-off
-  gives), and its output setup reads 0.21 ns below sign-off's; the read-back
-  script was not changed (`runs/handoff.rst`).
+- The hand-off read-back's output setup line for the slice reads +1.724 ns,
+  0.21 ns below sign-off's +1.936 ns at `run_ready`; not traced. Its other
+  lines now take the worst path of all path groups, and its input line gives
+  sign-off's figure (`runs/handoff.rst`, section signoff_9).
+- The antenna check with diodes counted where they are joined
+  (`make antenna-strict`) found no marker on the slice's GDS of `signoff_9`,
+  and 56 on a copy without the top's diodes (`runs/antenna_strict.rst`). It
+  is not a step of `make signoff`.
 - Mutants that the slice's ports cannot show (`runs/mutants.rst`), and a
   dropped tag word stops the input for up to four cycles (stated in the
   interface).
