@@ -11,11 +11,34 @@ if {[info exists ::SIGNOFF_MODE]} {
   set mode flow
 }
 
+# The grade: 117 (117.6 MHz, the specification's 8.5 ns) or 143 (142.9 MHz,
+# 7.0 ns). Each sign-off configuration names it in RLD_GRADE; the flow sets it
+# in its environment and closes the layout at 7.0 ns. Port budgets of each
+# grade are derived in Port budgets.
+if {[info exists ::RLD_GRADE]} {
+  set grade $::RLD_GRADE
+} elseif {[info exists ::env(RLD_GRADE)]} {
+  set grade $::env(RLD_GRADE)
+} else {
+  set grade 117
+}
+if {$grade eq "117"} {
+  set period 8.5
+  set port_budget 5.5
+  set reset_budget 4.0
+} elseif {$grade eq "143"} {
+  set period 7.0
+  set port_budget 4.55
+  set reset_budget 3.0
+} else {
+  error "rld_engine.sdc: RLD_GRADE is $grade, not 117 or 143"
+}
+
 # clock
 if {$mode eq "shift"} {
   create_clock -name clk -period 40.0 [get_ports clk]
 } else {
-  create_clock -name clk -period 8.5 [get_ports clk]
+  create_clock -name clk -period $period [get_ports clk]
 }
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -59,13 +82,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # runs, insertion control, bank requests and returns, results
-set_input_delay {*}$outside -max 5.5 $data_inputs
+set_input_delay {*}$outside -max $port_budget $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
-set_output_delay {*}$outside -max 5.5 $data_outputs
+set_output_delay {*}$outside -max $port_budget $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs
 
 # reset, synchronized at the top and fanned out to every engine register
-set_input_delay {*}$outside -max 4.0 [get_ports rst_n]
+set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # scan enable and test mode, which reach every scan flop and clock gate
@@ -76,7 +99,7 @@ set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
 if {$mode eq "shift"} {
   set scan_budget 15.0
 } else {
-  set scan_budget 5.5
+  set scan_budget $port_budget
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]

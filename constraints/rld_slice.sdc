@@ -11,13 +11,36 @@ if {[info exists ::SIGNOFF_MODE]} {
   set mode flow
 }
 
+# The grade: 117 (117.6 MHz, the specification's 8.5 ns) or 143 (142.9 MHz,
+# 7.0 ns). Each sign-off configuration names it in RLD_GRADE; the flow sets it
+# in its environment and closes the layout at 7.0 ns. At 7.0 ns each interface
+# keeps its share of the period, rounded up against the slice.
+if {[info exists ::RLD_GRADE]} {
+  set grade $::RLD_GRADE
+} elseif {[info exists ::env(RLD_GRADE)]} {
+  set grade $::env(RLD_GRADE)
+} else {
+  set grade 117
+}
+if {$grade eq "117"} {
+  set func_period 8.5
+  set run_budget 5.5
+  set result_budget 3.8
+} elseif {$grade eq "143"} {
+  set func_period 7.0
+  set run_budget 4.55
+  set result_budget 3.15
+} else {
+  error "rld_slice.sdc: RLD_GRADE is $grade, not 117 or 143"
+}
+
 source /opt/signoff/sdc.tcl
 
 # clock
 if {$mode eq "shift"} {
   set period 40.0
 } else {
-  set period 8.5
+  set period $func_period
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
@@ -48,15 +71,15 @@ set_load 0.02 [get_ports {res_valid res_data[*] scan_out[*]}]
 set outside [at_mean_arrival clk]
 
 # run input, from the compare block
-set_input_delay {*}$outside -max 5.5 [get_ports {run_valid run_data[*]}]
+set_input_delay {*}$outside -max $run_budget [get_ports {run_valid run_data[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {run_valid run_data[*]}]
-set_output_delay {*}$outside -max 5.5 [get_ports run_ready]
+set_output_delay {*}$outside -max $run_budget [get_ports run_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports run_ready]
 
 # results, to the DMA block
-set_output_delay {*}$outside -max 3.8 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$outside -max $result_budget [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {res_valid res_data[*]}]
-set_input_delay {*}$outside -max 3.8 [get_ports res_ready]
+set_input_delay {*}$outside -max $result_budget [get_ports res_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports res_ready]
 
 # The tester drives and samples the chains at a quarter of the period. The
@@ -85,8 +108,8 @@ if {$mode eq "shift"} {
   set reset_bound 20.0
 } else {
   # rst_n reaches the two stages of the reset synchronizer, and the bound lets
-  # its assertion arrive within half a cycle.
-  set reset_bound 4.0
+  # its assertion arrive within about half a cycle.
+  set reset_bound [expr {$grade eq "143" ? 3.5 : 4.0}]
 }
 # rst_n is asynchronous to clk: its release is retimed by the synchronizer, so
 # it has a bound in place of a setup check and no hold check.

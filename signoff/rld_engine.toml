@@ -6,10 +6,12 @@ design = "designs/rld_engine.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/rld_engine.sdc"]
+vars = { RLD_GRADE = "117" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rld_engine.sdc"]
+vars = { RLD_GRADE = "117" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

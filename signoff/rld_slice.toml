@@ -11,10 +11,12 @@ engine_timing = "build/handoff/rld_engine"
 [[mode]]
 name = "func"
 sdc = ["constraints/rld_slice.sdc"]
+vars = { RLD_GRADE = "117" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rld_slice.sdc"]
+vars = { RLD_GRADE = "117" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
