@@ -257,40 +257,51 @@ ci: ci-tests ci-bench ci-flow slice-early
 # the parasitics extracted at each corner, and its report.
 FLAT_TOP_SIGNOFF ?= build/signoff/rld_slice
 FLAT_ENGINE_SIGNOFF ?= build/signoff/rld_engine
-FLAT_THREADS = 4
+FLAT_THREADS = 3
 FLAT_DIR ?= build/flat
+# Both grades are timed on the same layouts, each in its four sessions side
+# by side, and every endpoint keeps 0.050 ns of hold slack beyond the
+# uncertainty, the grade's goal of each level.
+FLAT_GRADES ?= 117 143
+FLAT_HOLD_MIN ?= 0.050
 flat_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
 flat_inputs = $(foreach level,$(FLAT_TOP_SIGNOFF) $(FLAT_ENGINE_SIGNOFF),$(level)/layout/final.v \
   $(foreach corner,slow fast,$(level)/parasitics/$(call flat_corner,$(corner)).spef))
-flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) FLOW_HOME=$(FLOW_HOME) \
+flat_session = FLAT_GRADE=$(3) FLAT_HOLD_MIN=$(FLAT_HOLD_MIN) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+  FLAT_OUT=$(FLAT_DIR)/$(3)/$(1)_$(2) FLOW_HOME=$(FLOW_HOME) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_SIGNOFF)/layout/final.v FLAT_TOP_SDC=constraints/rld_slice.sdc \
   FLAT_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$(call flat_corner,$(2)).spef \
   FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_SIGNOFF)/layout/final.v FLAT_ENGINE_SDC=constraints/rld_engine.sdc \
   FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SIGNOFF)/parasitics/$(call flat_corner,$(2)).spef \
-  $(OPENROAD_EXE) -exit -no_splash -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1 \
-  || { tail -3 $(FLAT_DIR)/$(1)_$(2).log; exit 1; }
+  $(OPENROAD_EXE) -exit -no_splash -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(FLAT_DIR)/$(3)/$(1)_$(2).log 2>&1 \
+  || { tail -3 $(FLAT_DIR)/$(3)/$(1)_$(2).log; exit 1; }
 
 # Engine pins in the routed slice against the engine's constraints: the
 # transition at every input and the load on every output of each placement,
 # at both corners, from each level's sign-off run
 PINS_THREADS = 4
-pins_session = PINS_PHASE=$(1) PINS_CORNER=$(2) PINS_TABLE=build/pins/engine_$(2).txt \
+pins_session = RLD_GRADE=$(5) PINS_PHASE=$(1) PINS_CORNER=$(2) PINS_TABLE=build/pins/$(5)/engine_$(2).txt \
   PINS_SRAMS="$(call handoff_macros,$(3))" FLOW_HOME=$(FLOW_HOME) PINS_DESIGN=$(3) \
   PINS_NETLIST=$(4)/layout/final.v \
   PINS_SPEF=$(4)/parasitics/$$(test $(2) = slow && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef \
   PINS_SDC=constraints/$(3).sdc PINS_ENGINE_LIB=build/handoff/rld_engine/rld_engine_$(2).lib \
-  PINS_REPORT=build/pins/slice_$(2).rpt $(OPENROAD_EXE) -exit -no_splash -threads $(PINS_THREADS) \
-  scripts/check_engine_pins.tcl > build/pins/$(1)_$(2).log 2>&1
+  PINS_REPORT=build/pins/$(5)/slice_$(2).rpt $(OPENROAD_EXE) -exit -no_splash -threads $(PINS_THREADS) \
+  scripts/check_engine_pins.tcl > build/pins/$(5)/$(1)_$(2).log 2>&1
+
+# Both grades' constraints are read, each with its own period and budgets.
+PINS_GRADES ?= 117 143
 
 .PHONY: engine-pin-check
 engine-pin-check:
 	rm -rf build/pins
-	mkdir -p build/pins
-	status=0; for corner in slow fast; do \
-	  $(call pins_session,engine,$$corner,rld_engine,$(FLAT_ENGINE_SIGNOFF)) || { tail -3 build/pins/engine_$$corner.log; status=1; continue; }; \
-	  $(call pins_session,slice,$$corner,rld_slice,$(FLAT_TOP_SIGNOFF)); result=$$?; \
-	  grep 'engine pin check' build/pins/slice_$$corner.log | tail -6; [ $$result -eq 0 ] || status=1; \
-	done; exit $$status
+	mkdir -p $(addprefix build/pins/,$(PINS_GRADES))
+	status=0; for grade in $(PINS_GRADES); do for corner in slow fast; do \
+	  $(call pins_session,engine,$$corner,rld_engine,$(FLAT_ENGINE_SIGNOFF),$$grade) \
+	    || { tail -3 build/pins/$$grade/engine_$$corner.log; status=1; continue; }; \
+	  $(call pins_session,slice,$$corner,rld_slice,$(FLAT_TOP_SIGNOFF),$$grade); result=$$?; \
+	  echo "grade $$grade, $$corner:"; grep 'engine pin check' build/pins/$$grade/slice_$$corner.log | tail -6; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; done; exit $$status
 
 # Clock targets of the top in the flat session at the slow corner: buffers
 # and inverters of the top's tree, mean nominal arrival at every register of
@@ -302,14 +313,15 @@ CLOCK_RUN_MAX ?= 2
 
 .PHONY: flat-timing ir-drop
 flat-timing:
-	rm -rf $(FLAT_DIR)/func_* $(FLAT_DIR)/shift_* $(FLAT_DIR)/flat_timing.rpt
-	mkdir -p $(FLAT_DIR)
+	rm -rf $(addprefix $(FLAT_DIR)/,$(FLAT_GRADES))
+	mkdir -p $(addprefix $(FLAT_DIR)/,$(FLAT_GRADES))
 	sha256sum $(flat_inputs) > $(FLAT_DIR)/inputs.sha256
-	$(call flat_session,func,slow)
-	$(call flat_session,func,fast)
-	$(call flat_session,shift,slow)
-	$(call flat_session,shift,fast)
-	tclsh scripts/flat_report.tcl $(FLAT_DIR) $(CLOCK_TOP_CELLS_MAX) $(CLOCK_ARRIVAL_MAX_NS) $(CLOCK_RUN_MAX)
+	status=0; $(foreach grade,$(FLAT_GRADES),\
+	  $(foreach session,func_slow func_fast shift_slow shift_fast,\
+	    ($(call flat_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))),$(grade))) &) \
+	  wait; tclsh scripts/flat_report.tcl $(FLAT_DIR)/$(grade) $(grade) $(CLOCK_TOP_CELLS_MAX) \
+	    $(CLOCK_ARRIVAL_MAX_NS) $(CLOCK_RUN_MAX) || status=1;) \
+	exit $$status
 
 ir-drop:
 	mkdir -p $(FLAT_DIR)

@@ -1,7 +1,7 @@
 # Tables and verdict of the flat timing sessions:
-# tclsh flat_report.tcl FOLDER TOP_CLOCK_CELLS ARRIVAL_NS CHAIN_CELLS
+# tclsh flat_report.tcl FOLDER GRADE TOP_CLOCK_CELLS ARRIVAL_NS CHAIN_CELLS
 
-lassign $argv folder cells_limit arrival_limit chain_limit
+lassign $argv folder grade cells_limit arrival_limit chain_limit
 foreach limit {cells_limit arrival_limit chain_limit} {
   if {![string is double -strict [set $limit]]} {
     puts "flat timing: FAIL, the clock limits are not given: $argv"
@@ -10,6 +10,7 @@ foreach limit {cells_limit arrival_limit chain_limit} {
 }
 set sessions {func slow func fast shift slow shift fast}
 set failed {}
+set summary {}
 
 # summaries, each one complete
 foreach {mode corner} $sessions {
@@ -24,7 +25,7 @@ foreach {mode corner} $sessions {
   if {[lindex $lines end 0] ne "end"} {
     lappend failed "$mode $corner: the session stopped early: [join [lindex $lines end] { }]"
   }
-  if {[lsearch -exact -index 0 $lines session] < 0 || [lrange [lindex $lines [lsearch -exact -index 0 $lines session]] 1 2] ne [list $mode $corner]} {
+  if {[lsearch -exact -index 0 $lines session] < 0 || [lrange [lindex $lines [lsearch -exact -index 0 $lines session]] 1 3] ne [list $mode $corner $grade]} {
     lappend failed "$mode $corner: the summary is of another session"
   }
   dict set summary $mode,$corner $lines
@@ -35,6 +36,9 @@ foreach {mode corner} $sessions {
     if {[lindex $line 0] eq "error"} {
       lappend failed "$mode $corner: [lindex $line 1]"
     }
+  }
+  if {[lsearch -exact -index 1 [lsearch -all -inline -exact -index 0 $lines check] hold_margin] < 0} {
+    lappend failed "$mode $corner: no hold margin check"
   }
   foreach needed {setup hold} {
     if {[lsearch -exact -index 1 [lsearch -all -inline -exact -index 0 $lines worst] $needed] < 0} {
@@ -83,7 +87,8 @@ proc lines_of {mode corner kind} {
 
 set report [open [file join $folder flat_timing.rpt] w]
 
-puts $report "Worst slack"
+puts $report "Grade $grade"
+puts $report "\nWorst slack"
 puts $report [format "%-6s %-5s %-6s %9s %9s %9s  %s" mode corner check "slack ns" failing "TNS ns" "start -> end"]
 foreach {mode corner} $sessions {
   foreach line [lines_of $mode $corner worst] {

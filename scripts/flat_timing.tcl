@@ -3,6 +3,10 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
+# the grade whose period and budgets both levels' constraints take (117 or 143)
+set grade $::env(FLAT_GRADE)
+# least hold slack at every endpoint, in ns
+set hold_min $::env(FLAT_HOLD_MIN)
 file mkdir $out
 set summary [open $out/summary.txt w]
 
@@ -21,7 +25,10 @@ proc stop {text} {
   error $text
 }
 
-record session $mode $corner
+record session $mode $corner $grade
+if {![string is double -strict $hold_min]} {
+  stop "FLAT_HOLD_MIN is $hold_min, not a number"
+}
 
 # inputs
 foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TOP_SDC FLAT_ENGINE_NETLIST FLAT_ENGINE_SPEF FLAT_ENGINE_SDC} {
@@ -102,6 +109,7 @@ check annotation [expr {![llength $loaded] && ![llength $partial]}] \
 
 # constraints of the top in the session's mode, after the tree
 set ::SIGNOFF_MODE $mode
+set ::RLD_GRADE $grade
 set ::clock_tree_built 1
 source $::env(FLAT_TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -131,6 +139,13 @@ foreach side {max min} check {setup hold} {
   }
   record worst $check {*}[describe $path] [llength $failing] [format %.3f $total]
   check $check [expr {[get_property $path slack] >= 0}] "worst [format %.3f [get_property $path slack]] ns, [llength $failing] failing endpoints"
+  # hold keeps a margin beyond the uncertainty at every endpoint
+  if {$check eq "hold"} {
+    set short [find_timing_paths -path_delay min -slack_max [expr {$hold_min - 1e-6}] -group_path_count 100000 -endpoint_path_count 1]
+    record hold_margin $hold_min [llength $short]
+    check hold_margin [expr {[get_property $path slack] >= $hold_min}] \
+      "worst [format %.3f [get_property $path slack]] ns against $hold_min ns, [llength $short] endpoints below"
+  }
 }
 with_output_to_variable text { report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 }
 set file [open $out/setup.rpt w]
@@ -146,6 +161,7 @@ close $file
 # port delays, so that the budgets are those its own sign-off used.
 set reader [interp create]
 $reader eval [list set ::SIGNOFF_MODE $mode]
+$reader eval [list set ::RLD_GRADE $grade]
 $reader eval {
   rename source source_file
   set delays {}
