@@ -700,6 +700,56 @@ for the slice loses setup on the run input by about the drop in insertion,
 and the DMA block sees result data earlier at the fast corner. The
 integration notes give the new arrivals, and the hand-off views carry them.
 
+Timing at 142.9 MHz
+-------------------
+
+The 142.9 MHz grade (7.0 ns) is closed on one layout of each level, and the
+same layouts are judged at 8.5 ns. The release 1.2 layouts at 7.0 ns show
+what limits the grade (*Release 1.2 layouts at 7.0 ns*, a run record): one
+path inside each engine misses by 0.196 ns, the engine's run buffer keeps
++0.020 ns of hold, and the slice's run capture registers see 147 ps of clock
+slew. Every bank read stage, every port and every engine edge meets at 7.0 ns
+already. Each lever below names the path of that record that it is for and
+the slack we expect from it.
+
+=== ======================================================= ================================ ====================================
+#   Lever                                                   For                              Expected
+=== ======================================================= ================================ ====================================
+T1  The credit update precomputes its two sums, and         engine, ``a_last`` to            about +0.9 ns (a 1.41 ns add becomes
+    ``word_free`` only selects (``rld_row_ctrl``)           ``credit``, -0.196 ns            a 2:1 select after ``word_free``)
+T2  Both flows take the grade's constraints                 every setup path at 7.0 ns       engine at least +0.1 ns after
+    (``RLD_GRADE = 143``), and the engine's repair keeps                                     repair; the next engine class,
+    0.1 ns of setup margin                                                                   ``g_marks``, from +0.21 ns up
+T3  The top's setup margin falls from 2.5 to 2.0 ns         top share of ``close_req`` and   each engine edge keeps 0.3 ns or
+                                                            the engines' scan inputs         more of its 4.55 ns budget
+T4  The top's clock gates are split at 25 fF of estimated   run capture clock slew,          about 128 ps at typical, against
+    load in place of 30 fF                                  147 ps                           135 ps
+T5  The engine repairs hold to 0.15 ns before routing and   run buffer ``A_DIN`` hold,       about +0.07 ns at sign-off's fast
+    to 0.13 ns on the routed database                       +0.020 ns                        extraction
+T6  The top repairs hold to 0.07 ns on the routed database  slice hold, +0.090 ns            at least +0.07 ns at sign-off
+=== ======================================================= ================================ ====================================
+
+The offset of the bank clock stays 1.0 ns ahead of the top registers' mean.
+At 7.0 ns, stage 4 of the bank read keeps about +0.55 ns and stage 3 about
++2.4 ns. Moving the banks earlier would balance the two, but the register
+tree above them would then need more delay, and the mean arrival and the
+tree's power would rise for a stage that already meets. At 8.5 ns both
+stages gain the 1.5 ns of the longer period.
+
+Power follows the clock. Release 1.2's 59.74 mW scales to about 72.5 mW at
+7.0 ns, and the repair at the shorter period and the hold buffers add a few
+percent, well inside the 86.7 mW goal.
+
+The hazards of these levers at the mode changes are few. T1 changes only the
+logic in front of ``credit``'s data and enable: in shift the register takes
+its scan input as before, and its reset value is unchanged. T2 to T6 change
+no function. Stronger hold repair adds delay on paths into the run buffer's
+data inputs, which have over 2 ns of setup room at 7.0 ns. The engine is
+closed against its 7.0 ns budgets (4.55 ns outside for the functional ports,
+3.0 ns for ``rst_n``), which are tighter than its 8.5 ns budgets, so meeting
+the first meets the second. The bank offset is a time, not a share of the
+period, so hold at stages 3 and 4 is the same at both grades.
+
 Sizes
 -----
 
