@@ -604,13 +604,13 @@ E4  Engine tree: gates at the leaves, no        709      4.81      1.0 to 2.0
     balancing chains, fewer buffers             buffers
 ..  Engine, per copy                                     16.98     5.9 to 8.0
 ..  Four engines                                         67.92     24 to 32
-T1  A gate per entry of the crossbar request    924      4.11      2.5 to 3.0
+G1  A gate per entry of the crossbar request    924      4.11      2.5 to 3.0
     queues
-T2  Bank request registers, a gate per bank     584      3.14      1.5 to 2.2
-T4  Return registers, a gate per engine         256      1.37      0.5 to 0.9
-T5  Dispatcher registers where they idle        about    1.5       0 to 0.4
+G2  Bank request registers, a gate per bank     584      3.14      1.5 to 2.2
+G4  Return registers, a gate per engine         256      1.37      0.5 to 0.9
+G5  Dispatcher registers where they idle        about    1.5       0 to 0.4
                                                 270
-T6  Top tree without the chains that wait for   1,370    8.24      3 to 4.5
+G6  Top tree without the chains that wait for   1,370    8.24      3 to 4.5
     the engines, at most 700 buffers            cells
 ..  Top                                                  28.40     7.5 to 11
 ..  Slice                                                96.32     31 to 43
@@ -715,18 +715,18 @@ the slack we expect from it.
 === ======================================================= ================================ ====================================
 #   Lever                                                   For                              Expected
 === ======================================================= ================================ ====================================
-T1  The credit update precomputes its two sums, and         engine, ``a_last`` to            about +0.9 ns (a 1.41 ns add becomes
+F1  The credit update precomputes its two sums, and         engine, ``a_last`` to            about +0.9 ns (a 1.41 ns add becomes
     ``word_free`` only selects (``rld_row_ctrl``)           ``credit``, -0.196 ns            a 2:1 select after ``word_free``)
-T2  Both flows take the grade's constraints                 every setup path at 7.0 ns       engine at least +0.1 ns after
+F2  Both flows take the grade's constraints                 every setup path at 7.0 ns       engine at least +0.1 ns after
     (``RLD_GRADE = 143``), and the engine's repair keeps                                     repair; the next engine class,
     0.1 ns of setup margin                                                                   ``g_marks``, from +0.21 ns up
-T3  The top's setup margin falls from 2.5 to 2.0 ns         top share of ``close_req`` and   each engine edge keeps 0.3 ns or
+F3  The top's setup margin falls from 2.5 to 2.0 ns         top share of ``close_req`` and   each engine edge keeps 0.3 ns or
                                                             the engines' scan inputs         more of its 4.55 ns budget
-T4  The top's clock gates are split at 25 fF of estimated   run capture clock slew,          about 128 ps at typical, against
+F4  The top's clock gates are split at 25 fF of estimated   run capture clock slew,          about 128 ps at typical, against
     load in place of 30 fF                                  147 ps                           135 ps
-T5  The engine repairs hold to 0.15 ns before routing and   run buffer ``A_DIN`` hold,       about +0.07 ns at sign-off's fast
+F5  The engine repairs hold to 0.15 ns before routing and   run buffer ``A_DIN`` hold,       about +0.07 ns at sign-off's fast
     to 0.13 ns on the routed database                       +0.020 ns                        extraction
-T6  The top repairs hold to 0.07 ns on the routed database  slice hold, +0.090 ns            at least +0.07 ns at sign-off
+F6  The top repairs hold to 0.07 ns on the routed database  slice hold, +0.090 ns            at least +0.07 ns at sign-off
 === ======================================================= ================================ ====================================
 
 The offset of the bank clock stays 1.0 ns ahead of the top registers' mean.
@@ -740,9 +740,9 @@ Power follows the clock. Release 1.2's 59.74 mW scales to about 72.5 mW at
 7.0 ns, and the repair at the shorter period and the hold buffers add a few
 percent, well inside the 86.7 mW goal.
 
-The hazards of these levers at the mode changes are few. T1 changes only the
+The hazards of these levers at the mode changes are few. F1 changes only the
 logic in front of ``credit``'s data and enable: in shift the register takes
-its scan input as before, and its reset value is unchanged. T2 to T6 change
+its scan input as before, and its reset value is unchanged. F2 to F6 change
 no function. Stronger hold repair adds delay on paths into the run buffer's
 data inputs, which have over 2 ns of setup room at 7.0 ns. The engine is
 closed against its 7.0 ns budgets (4.55 ns outside for the functional ports,
