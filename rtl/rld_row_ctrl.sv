@@ -327,13 +327,21 @@ module rld_row_ctrl
   assign job_last_word = 2'(decoded_words - 1'b1);
 
   // room in the prior-word queue, reserved per row
+  // word_free comes late from the sweep's compare, so both sums are formed
+  // ahead of it and it only selects between them.
+  logic [CREDIT_W-1:0] credit_kept;
+  logic [CREDIT_W-1:0] credit_freed;
+
+  assign credit_kept = job_push ? credit - decoded_words : credit;
+  assign credit_freed = credit_kept + 1'b1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       credit <= CREDIT_W'(PRIOR_QUEUE_DEPTH);
-    else if (job_push)
-      credit <= credit - decoded_words + word_free;
     else if (word_free)
-      credit <= credit + 1'b1;
+      credit <= credit_freed;
+    else if (job_push)
+      credit <= credit_kept;
   end
 
   // rows for the sweep
