@@ -7,6 +7,10 @@ SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 export PLATFORM = ihp-sg13g2
 
+# Both levels are closed at the 142.9 MHz grade's 7.0 ns and its port budgets.
+# The same layouts are judged at 8.5 ns as well.
+export RLD_GRADE = 143
+
 # SRAM views of the kit, named by each level in SRAM_MACROS
 export ADDITIONAL_LEFS += $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/lef/$(m).lef)
 export ADDITIONAL_GDS += $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/gds/$(m).gds)

@@ -32,6 +32,15 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/engine_pins.tcl
 # placement
 export PLACE_DENSITY = 0.62
 
+# Sign-off's fast extraction left the run buffer's data inputs 0.057 ns below
+# the flow's own hold figure (0.020 against 0.077 ns at 8.5 ns), and the grade
+# asks 0.050 ns. Hold is repaired with that difference added, before routing
+# and again on the routed database, and setup keeps a little room for the
+# routed parasitics.
+export HOLD_SLACK_MARGIN = 0.15
+export ECO_HOLD_TARGET = 0.13
+export SETUP_SLACK_MARGIN = 0.1
+
 # Clock gates are split by location after global placement, so that each copy
 # drives its registers directly. The gate cell, sg13g2_slgcp_1, reaches the
 # clock slew limit of 150 ps at the typical corner at about 35 fF. A copy

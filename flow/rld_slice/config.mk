@@ -58,10 +58,11 @@ export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_release.tcl
-# The top's gates are the engine's cell, sg13g2_slgcp_1, so they are split to
-# the engine's bounds for the clock slew limit: 8 clock pins and 30 fF.
+# The top's gates are the engine's cell, sg13g2_slgcp_1, split to at most 8
+# clock pins. At 30 fF of estimated load the run capture gates reached 147 ps
+# at the typical corner; the grade's limit is 135 ps, which about 25 fF meets.
 export CLOCK_GATE_SINKS = 8
-export CLOCK_GATE_LOAD = 30
+export CLOCK_GATE_LOAD = 25
 export CLOCK_GATE_WIRE_CAP = 0.2
 export PLACE_DENSITY = 0.60
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_place_repair.tcl
@@ -80,12 +81,13 @@ export CHECK_PIN_SIDES = run_* left res_* right clk bottom rst_n bottom scan_* b
 export CHECK_TOP_LAYER = Metal5
 
 # The top times the engines by their views, so a path from an engine output
-# through the top's logic reads the slack of the whole cycle, 1.1 to 1.3 ns,
-# while the engine's output budget leaves the top 5.5 ns of it. The setup
-# margin makes the repair size the top's part of those paths as well: the
-# idle path to the tag register used 5.74 ns of its 5.5 without it, 5.55 ns
-# with a margin of 1.5 ns, and 4.16 ns with 2.5 ns.
-export SETUP_SLACK_MARGIN = 2.5
+# through the top's logic reads the slack of the whole cycle, while the
+# engine's budget leaves the top only its own share. The setup margin makes
+# the repair size the top's part of those paths as well: at 8.5 ns the idle
+# path to the tag register used 5.74 ns of its 5.5 without it, 5.55 ns with a
+# margin of 1.5 ns, and 4.16 ns with 2.5 ns. At 7.0 ns a share of 4.55 ns
+# needs about 1.2 ns of whole-cycle slack on close_req, so 2.0 ns serves.
+export SETUP_SLACK_MARGIN = 2.0
 
 # Clock tree. The common settings keep the leaves to the fanout limit of 8.
 # The tree builder places the trunk buffers of this die best by itself: a
@@ -120,3 +122,8 @@ EQUIVALENCE_TEST_CONSTANTS = scan_en=0 test_mode=1
 # the flow's own extraction have it whole (runs/signoff_7.rst). Routed again
 # in the ECO stage, its DEF reads back whole.
 export ECO_REROUTE_NETS = _10434_
+
+# The top's hold at sign-off's fast extraction read 0.025 ns above the flow's
+# own figure at 8.5 ns; the routed database is repaired to 0.07 ns so that the
+# grade's 0.050 ns holds with room.
+export ECO_HOLD_TARGET = 0.07
