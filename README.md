@@ -143,11 +143,37 @@ trees (*Ourinhos-RLD plan*, section Power; `runs/power_recovery.rst`).
 
 ## Earlier releases
 
-| Release | Commit | Rebuild |
-|---|---|---|
-| 1.1 | `aebbd50` | `git checkout aebbd50 && make signoff`: release 1.0.1's layouts, then the release 1.1 ECO on the slice, as in `signoff_5` |
-| 1.0.1 | `c122c1a` | `git checkout c122c1a && make signoff`, as in `signoff_4` |
-| 1.0 | `b3a9f20` | `git checkout b3a9f20 && make signoff`, as in `signoff_3` |
+Each release rebuilds from its own commit. The locked files have grown since
+these commits. They now hold the limits of the 142.9 MHz grade
+(`signoff/rld_engine_143.limits.toml` and `signoff/rld_slice_143.limits.toml`),
+which no release commit has, and, since release 1.2, the bench and case files
+of release 1.1's threshold rule. The table gives what `signoff lock` reports at
+each commit (`runs/earlier_releases_lock.rst`).
+
+| Release | Commit | Command | `signoff lock` at the commit | What the rebuild gives now |
+|---|---|---|---|---|
+| 1.2 | `28a9706` | `git checkout 28a9706 && git restore --source=1621270 -- signoff/rld_engine_143.limits.toml signoff/rld_slice_143.limits.toml && make signoff` | LOCK FAIL with 2 of 30 files missing, the two grade limits; LOCK PASS once they are restored | Every step as in `signoff_9` (not run again) |
+| 1.1 | `aebbd50` | `git checkout aebbd50 && make signoff` | LOCK FAIL with 11 of 30 files missing or changed: the two grade limits, and the bench and case files of release 1.0.1 | SIGNOFF FAIL at the lock group of the engine, the slice and the ECO; the other steps as in `signoff_5` |
+| 1.0.1 | `c122c1a` | `git checkout c122c1a && make signoff` | LOCK FAIL with the same 11 files | SIGNOFF FAIL at the lock group of both levels; the other steps as in `signoff_4` |
+| 1.0 | `b3a9f20` | `git checkout b3a9f20 && make signoff` | LOCK FAIL with the same 11 files | SIGNOFF FAIL at the lock group of both levels; the other steps as in `signoff_3` |
+
+None of these rebuilds was run again, so the other steps are those of each
+release's record. A failed lock group does not stop the other groups of a
+sign-off run, and `make signoff` runs every step and fails at the end. The
+slice's levels check needs a passing engine run, so it can be expected to
+fail along with the engine's lock group. At release 1.2 the plain `git checkout 28a9706 && make
+signoff` ends the same way, because the checkout drops the two grade limits,
+and restoring them from `1621270` makes the lock pass. The 142.9 MHz files do
+not change the 117.6 MHz limits, since no configuration of release 1.2 includes
+them, and `signoff/rld_engine.limits.toml` and `signoff/rld_slice.limits.toml`
+are equal to the locked ones at every release commit.
+
+Releases 1.0 to 1.1 have no command whose lock passes with their own bench.
+Copying the later bench and case files in makes `signoff lock` pass, but those
+files expect release 1.1's rule, which release 1.0.1's model does not give in
+the dense and random cases, so the bench of that rebuild is expected to fail.
+At release 1.1 the ECO's patched copy of the sources equals the locked bench
+and case files, but the lock compares the checkout's own copies.
 
 Release 1.1 changed one behaviour by an ECO on the routed slice of release
 1.0.1: a dense-row threshold word of 0 gives `SEGMENTS_PER_ROW`, as after
