@@ -329,16 +329,18 @@ ir-drop:
 
 # Power of each level's sign-off run by unit, with the top's engine copies at
 # the engine run's power. It fails when the units do not add up to the report.
-POWER_TOP_SIGNOFF ?= build/signoff/rld_slice
-POWER_ENGINE_SIGNOFF ?= build/signoff/rld_engine
+POWER_GRADE ?=
+POWER_TOP_SIGNOFF ?= build/signoff/rld_slice$(POWER_GRADE:%=_%)
+POWER_ENGINE_SIGNOFF ?= build/signoff/rld_engine$(POWER_GRADE:%=_%)
+POWER_DIR = build/power$(POWER_GRADE:%=_%)
 
 .PHONY: power-breakdown
 power-breakdown:
-	mkdir -p build/power
-	python3 scripts/power_breakdown.py $(POWER_ENGINE_SIGNOFF) > build/power/rld_engine.txt; \
-	  status=$$?; cat build/power/rld_engine.txt; \
+	mkdir -p $(POWER_DIR)
+	python3 scripts/power_breakdown.py $(POWER_ENGINE_SIGNOFF) > $(POWER_DIR)/rld_engine.txt; \
+	  status=$$?; cat $(POWER_DIR)/rld_engine.txt; \
 	  python3 scripts/power_breakdown.py $(POWER_TOP_SIGNOFF) --block rld_engine=$(POWER_ENGINE_SIGNOFF) \
-	  > build/power/rld_slice.txt || status=1; cat build/power/rld_slice.txt; exit $$status
+	  > $(POWER_DIR)/rld_slice.txt || status=1; cat $(POWER_DIR)/rld_slice.txt; exit $$status
 
 # Hold at one result port, traced to the register that its budget counts
 # from: the top alone as its sign-off times it (OpenROAD, engines by their
@@ -379,19 +381,30 @@ trace-port-hold:
 SIGNOFF_STATUS = build/signoff.status
 signoff_step = $(1) || echo "FAIL $(1)" >> $(SIGNOFF_STATUS)
 
+# Both grades' configurations of a level judge the same layout side by side,
+# each in its own folder, and the target fails if either run fails.
+.PHONY: signoff-engine-grades signoff-slice-grades
+signoff-engine-grades signoff-slice-grades: signoff-%-grades:
+	signoff run signoff/rld_$*_143.toml --record > build/rld_$*_143.signoff.log 2>&1 & \
+	  signoff run signoff/rld_$*.toml --record > build/rld_$*.signoff.log 2>&1; base=$$?; \
+	  wait $$!; grade=$$?; \
+	  tail -2 build/rld_$*.signoff.log build/rld_$*_143.signoff.log; \
+	  [ $$base -eq 0 ] && [ $$grade -eq 0 ]
+
 .PHONY: signoff clean
 signoff:
 	rm -rf build/rld_engine build/rld_slice build/handoff build/handoff_scratch build/eco $(SIGNOFF_STATUS)
 	mkdir -p build
 	$(call signoff_step,$(MAKE) engine-views)
 	$(call signoff_step,$(MAKE) engine-check-floorplan engine-equivalence)
-	$(call signoff_step,signoff run signoff/rld_engine.toml --record)
+	$(call signoff_step,$(MAKE) signoff-engine-grades)
 	$(call signoff_step,$(MAKE) handoff-engine)
 	$(call signoff_step,$(MAKE) slice-eco)
 	$(call signoff_step,$(MAKE) slice-check-floorplan slice-equivalence)
 	$(call signoff_step,$(MAKE) gds-check)
-	$(call signoff_step,signoff run signoff/rld_slice.toml --record)
+	$(call signoff_step,$(MAKE) signoff-slice-grades)
 	$(call signoff_step,$(MAKE) power-breakdown)
+	$(call signoff_step,$(MAKE) power-breakdown POWER_GRADE=143)
 	$(call signoff_step,$(MAKE) engine-pin-check)
 	$(call signoff_step,$(MAKE) flat-timing)
 	$(call signoff_step,$(MAKE) ir-drop)
