@@ -376,6 +376,30 @@ trace-port-hold:
 	$(call trace_session,view,every_view,TRACE_VIEWS="$(call trace_views,slow typ fast)" openroad)
 	grep -H . $(TRACE_DIR)/*/*.txt
 
+# Output setup at one port of the slice, at the slow corner in func: the
+# signed-off layout with the project's constraints, as sign-off times it,
+# and the hand-off views as the read-back times them. Each session also
+# times the port the other way.
+SETUP_TRACE_PORT ?= run_ready
+SETUP_TRACE_BUDGET ?= 5.5
+SETUP_TRACE_DIR ?= build/trace_output_setup
+setup_trace_inputs = TRACE_PORT='$(SETUP_TRACE_PORT)' TRACE_BUDGET=$(SETUP_TRACE_BUDGET) TRACE_OUT=$(SETUP_TRACE_DIR) \
+  TRACE_OUTSIDE=$(TRACE_HANDOFF)/rld_slice/rld_slice_func.sdc TRACE_LIBS="$(call handoff_libs,rld_slice,slow)"
+setup_trace_session = $(setup_trace_inputs) TRACE_SESSION=$(1) $(2) openroad -exit -no_splash -threads 2 \
+  scripts/trace_output_setup.tcl > $(SETUP_TRACE_DIR)/$(1).log 2>&1 || { tail -3 $(SETUP_TRACE_DIR)/$(1).log; exit 1; }
+
+.PHONY: trace-output-setup
+trace-output-setup:
+	rm -rf $(SETUP_TRACE_DIR)
+	mkdir -p $(SETUP_TRACE_DIR)
+	$(call setup_trace_session,layout,TRACE_ODB=$(FLAT_TOP_SIGNOFF)/layout/final.odb \
+	  TRACE_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/slow_1p08V_125C.spef TRACE_SDC=constraints/rld_slice.sdc)
+	reference="$$(awk -F'\t' '$$1 == "reference" { print $$2 }' $(SETUP_TRACE_DIR)/layout.txt)"; \
+	$(call setup_trace_session,views,TRACE_REFERENCE="$$reference" TRACE_LEFS="$(call handoff_lefs,rld_slice)" \
+	  TRACE_NETLIST=$(TRACE_HANDOFF)/rld_slice/rld_slice.v TRACE_SDC=$(TRACE_HANDOFF)/rld_slice/rld_slice_func.sdc \
+	  TRACE_SPEF=$(TRACE_HANDOFF)/rld_slice/rld_slice_slow.spef)
+	grep -H . $(SETUP_TRACE_DIR)/*.txt
+
 # Full sign-off of every level from a clean build. Each step runs whatever
 # an earlier one gave, and the target fails at the end if any step failed.
 SIGNOFF_STATUS = build/signoff.status
