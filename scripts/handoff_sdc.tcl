@@ -55,8 +55,10 @@ foreach line $lines {
 # latency is that arrival, so that the delays stay the budgets' own numbers.
 # Its early and late latency carry the derates, as the tree inside does, and
 # input paths then time as with the project's constraints. Output paths come
-# out worse, by up to about 0.3 ns, because a virtual clock shares no tree
-# with the launching register and earns no reconvergence credit.
+# out worse by the derates' spread of the arrival (0.21 ns at slow), because
+# the timer counts an output delay with a reference pin from that register's
+# late arrival for setup and its early arrival for hold, while an outside
+# register on another tree is captured early for setup and late for hold.
 set outside [list \
   "###############################################################################" \
   "# Clocks of the registers outside" \
