@@ -554,3 +554,84 @@ read, which dissolves the engine instances that their parasitics are read
 into. It is not settled which timer reads ``-reference_pin`` as its authors
 intend. The trace shows only that the two differ and which of their readings
 is on the safe side.
+
+Output setup in the read-back
+-----------------------------
+
+The read-back of the hand-off times the slice's netlist with its handed-off
+SDC and slow SPEF. Its output line gives +1.724 ns of setup at ``run_ready``,
+where sign-off gives +1.936 ns. ``make trace-output-setup`` times the port at
+the slow corner in ``func`` in two sessions, one on the layout, parasitics and
+constraints that sign-off read, and one on the hand-off views as the
+read-back reads them. It was run on the layout and views of ``signoff_9``,
+which are those of ``signoff_8``, and took about a minute on 2 threads. The
+first session gives sign-off's +1.936 ns and the second the read-back's
++1.724 ns.
+
+The two paths agree up to the capture clock. Both read the same SPEF, and
+the launch clock, the clock-to-output, the output buffer at its 70.1 fF
+(the 50 fF port load plus the wire) and the 5% derate are the same to the
+last digit. Only the time at which the register outside the port captures
+differs:
+
+==================================================== ============ ============
+Stage of ``u_dispatch.run_ready`` to ``run_ready``   Sign-off     Read-back
+==================================================== ============ ============
+Clock source latency                                 0            0
+Launch clock path to the register, late              2.2052 ns    2.2052 ns
+of which the ``clk`` input and its driver            0.1209 ns    0.1209 ns
+Clock to output (``sg13g2_sdfrbpq_1``)               0.4646 ns    0.4646 ns
+Net to the output buffer                             0.0036 ns    0.0036 ns
+Output buffer (``sg13g2_buf_2``, 70.1 fF)            0.3481 ns    0.3481 ns
+Net to the port                                      0.0115 ns    0.0115 ns
+Data arrival                                         3.0329 ns    3.0329 ns
+Capture clock latency                                2.2191 ns    2.0070 ns
+Setup uncertainty                                    -0.25 ns     -0.25 ns
+Clock reconvergence pessimism removed                0            0
+Output delay                                         -5.5 ns      -5.5 ns
+Required time                                        4.9691 ns    4.7570 ns
+Slack                                                +1.9362 ns   +1.7241 ns
+==================================================== ============ ============
+
+Sign-off's constraints count the output delay from the register nearest the
+mean clock arrival, ``u_dispatch.errors[2]``. OpenROAD takes the late arrival
+at that register (2.2191 ns) as the capture time of a setup check, and its
+early arrival (2.0078 ns) for hold, and removes no pessimism. The hand-off
+SDC gives ``clk_outside`` the mean arrival of 2.1126 ns times 0.95 as its
+early latency and times 1.05 as its late one, so its setup capture is taken
+early (2.0070 ns). The gap of 0.212 ns is the 5% spread of the mean arrival
+(0.211 ns) plus the 0.001 ns by which the reference register's late arrival
+passes the mean's. Each session confirms it the other way. With
+``clk_outside`` added to the layout, the port reads +1.7241 ns, and the views
+with sign-off's reference register read +1.9362 ns, with the same path
+report. Turning pessimism removal off changes neither figure.
+
+The read-back's input line agrees with sign-off within a picosecond because
+an input path is launched late in both readings (2.2182 ns against
+2.2191 ns). Every output group moves by the same spread, in setup and in
+hold. At the slow corner in ``func``:
+
+=========================== =========== =========== =========== ===========
+Outputs                     Setup,      Setup,      Hold,       Hold,
+                            sign-off    read-back   sign-off    read-back
+=========================== =========== =========== =========== ===========
+``run_ready``               +1.936 ns   +1.724 ns   +0.654 ns   +0.444 ns
+``res_valid``, ``res_data`` +2.706 ns   +2.494 ns   +0.687 ns   +0.476 ns
+``scan_out``                +4.099 ns   +3.887 ns   +0.810 ns   +0.599 ns
+=========================== =========== =========== =========== ===========
+
+The read-back's figures are the ones to plan with. The registers of the
+compare block and the DMA block are clocked by the chip's tree, which shares
+nothing with the slice's tree beyond the ``clk`` pin, so their clock must be
+taken early for setup and late for hold, as ``clk_outside`` is. The chip can
+therefore rely on +1.724 ns at ``run_ready`` and +2.494 ns at the result
+ports at the slow corner. Sign-off's +1.936 ns is still the figure that the
+slice's limits are judged by, and both meet the budget. At the fast corner
+the spread is about 0.09 ns. For hold at the result ports the flat figures
+in *Output hold at* ``res_data[56]`` above, which take the capture late,
+remain the ones to use.
+
+Only ``run_ready`` was traced stage by stage, at the slow corner and in
+``func``. The other output groups were compared by their worst slack alone,
+``shift`` was not traced, and the engine's read-back was not compared with
+its sign-off.
