@@ -30,15 +30,24 @@ do-view-source:
 
 # Post-route ECO in the flow variant eco, on the routed database of the
 # variant base. The final report then extracts it again and writes the
-# 6_final files of the variant.
+# 6_final files of the variant. Nets whose extraction from the routed DEF
+# falls apart are routed again, and the ECO's own DEF must have none.
+SPLIT_NETS_CHECK = CHECK_LEFS="$(VIEW_LEFS)" openroad -exit -no_splash -threads $(NUM_CORES) $(FLOW_SCRIPTS)/split_nets.tcl
 .PHONY: do-eco
 do-eco:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
 	cp $(RESULTS_DIR)/../base/6_final.sdc $(RESULTS_DIR)/6_1_fill.sdc
 	cp $(RESULTS_DIR)/../base/6_final.sdc $(RESULTS_DIR)/6_final.sdc
-	$(OPENROAD_CMD) $(FLOW_SCRIPTS)/eco.tcl > $(LOG_DIR)/6_0_eco.log 2>&1 \
+	CHECK_DEF=$(RESULTS_DIR)/../base/6_final.def SPLIT_NETS=$(RESULTS_DIR)/6_split_nets.txt \
+	  $(SPLIT_NETS_CHECK) > $(LOG_DIR)/6_0_split_nets.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/6_0_split_nets.log; exit 1; }
+	grep 'FLW-019[56]' $(LOG_DIR)/6_0_split_nets.log
+	ECO_SPLIT_NETS=$(RESULTS_DIR)/6_split_nets.txt $(OPENROAD_CMD) $(FLOW_SCRIPTS)/eco.tcl > $(LOG_DIR)/6_0_eco.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/6_0_eco.log; exit 1; }
 	grep 'FLW-019' $(LOG_DIR)/6_0_eco.log
+	CHECK_DEF=$(RESULTS_DIR)/6_1_fill.def SPLIT_NETS=$(RESULTS_DIR)/6_1_split_nets.txt SPLIT_NETS_FAIL=1 \
+	  $(SPLIT_NETS_CHECK) > $(LOG_DIR)/6_1_split_nets.log 2>&1; \
+	  status=$$?; grep 'FLW-019' $(LOG_DIR)/6_1_split_nets.log || tail -20 $(LOG_DIR)/6_1_split_nets.log; exit $$status
 
 # GDS merge that writes every cell once, in place of the flow's do-gds. The
 # flow's merge adds a cell's drawing again for every file that carries it.

@@ -25,21 +25,22 @@ set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TA
 set before [eco_figures]
 eco_report "routed" $before
 lassign $before setup hold slew capacitance fanout
-# Nets named in ECO_REROUTE_NETS are routed again. The router's wiring of such
-# a net is whole in the database, but its DEF reads back with the driver's
-# segment cut off, so the extraction that sign-off makes from the DEF finds it
-# open.
+# Nets that fall apart when sign-off extracts the routed DEF are routed again.
+# The DEF carries the router's wiring of such a net as it is, segment by
+# segment, but the extraction's ordering of those segments into trees leaves
+# one of them out, so the net reads open. The list comes from split_nets.tcl
+# on the routed DEF.
 set reroute {}
-if {[info exists ::env(ECO_REROUTE_NETS)]} {
-  foreach name $::env(ECO_REROUTE_NETS) {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      utl::warn FLW 193 "$name is no routed net of this database, so it is not routed again"
-      continue
-    }
-    lappend reroute $net
+set split_list [open $::env(ECO_SPLIT_NETS)]
+foreach name [split [string trim [read $split_list]] \n] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    utl::warn FLW 193 "$name is no routed net of this database, so it is not routed again"
+    continue
   }
+  lappend reroute $net
 }
+close $split_list
 
 set needs_repair [expr {$setup * 1e9 < $setup_target || $hold * 1e9 < $hold_target \
   || $slew + $capacitance + $fanout > 0 || [llength $reroute] > 0}]
@@ -47,6 +48,7 @@ set needs_repair [expr {$setup * 1e9 < $setup_target || $hold * 1e9 < $hold_targ
 if {!$needs_repair} {
   utl::info FLW 191 "nothing to repair, the routed database is passed on unchanged"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_def $::env(RESULTS_DIR)/6_1_fill.def
   exit
 }
 
@@ -97,3 +99,4 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_def $::env(RESULTS_DIR)/6_1_fill.def
