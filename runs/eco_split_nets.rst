@@ -97,8 +97,8 @@ engine, DEF after the ECO                      0 (13472)               12 s
 
 The count of 27483 checked nets equals the count of loaded nets in sign-off's
 report. The check found ``_10434_`` and nothing else on the slice, and nothing
-on the engine. The whole ``do-eco`` took 57 s at the slice and 27 s at the
-engine. The ECO routed the net again with no violations::
+on the engine. The whole ``do-eco`` took 57 s and 68 s in two runs at the
+slice and 27 s at the engine. The ECO routed the net again with no violations::
 
    [INFO FLW-0196] _10434_ falls into 2 pieces: rebuffer12141/A, rebuffer6200/A, rebuffer12140/A, rebuffer12142/A, _21251_/B | _20815_/Y
    [INFO FLW-0195] 1 of 27483 signal nets of 6_final.def split in extraction

@@ -99,4 +99,6 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# DEF for the check of split nets after the ECO
 write_def $::env(RESULTS_DIR)/6_1_fill.def
