@@ -66,15 +66,16 @@ define final_and_merge
 endef
 
 # Post-route ECO of a level, in the flow variant eco: repair from the
-# extracted parasitics, then the final report and the merge. It runs again
-# only when the routed database or the ECO's script has changed.
+# extracted parasitics, then the final report, the check for nets that fall
+# apart when the final DEF is extracted, and the merge. It runs again only
+# when the routed database or the ECO's scripts have changed.
 define eco_and_merge
 	mkdir -p $(2)/../eco
-	cd $(2) && sha256sum 6_final.odb 6_final.sdc 6_final.spef $(abspath flow/scripts/eco.tcl) > ../eco/6_eco.next
+	cd $(2) && sha256sum 6_final.odb 6_final.sdc 6_final.spef $(abspath flow/scripts/eco.tcl flow/scripts/split_nets.tcl) > ../eco/6_eco.next
 	if [ -f $(2)/../eco/6_final.def ] && cmp -s $(2)/../eco/6_eco.next $(2)/../eco/6_eco.inputs; then \
 	  echo "$(2)/../eco: ECO inputs unchanged"; rm $(2)/../eco/6_eco.next; \
 	else \
-	  rm -f $(2)/../eco/6_eco.inputs && $(1) FLOW_VARIANT=eco do-eco do-6_report && \
+	  rm -f $(2)/../eco/6_eco.inputs && $(1) FLOW_VARIANT=eco do-eco do-6_report do-split-nets-final && \
 	  mv $(2)/../eco/6_eco.next $(2)/../eco/6_eco.inputs; \
 	fi
 	$(call merge_gds,$(1) FLOW_VARIANT=eco,$(abspath $(2)/../eco),$(3))

@@ -49,6 +49,13 @@ do-eco:
 	  $(SPLIT_NETS_CHECK) > $(LOG_DIR)/6_1_split_nets.log 2>&1; \
 	  status=$$?; grep 'FLW-019' $(LOG_DIR)/6_1_split_nets.log || tail -20 $(LOG_DIR)/6_1_split_nets.log; exit $$status
 
+# The same check on the final report's DEF, which sign-off reads
+.PHONY: do-split-nets-final
+do-split-nets-final:
+	CHECK_DEF=$(RESULTS_DIR)/6_final.def SPLIT_NETS=$(RESULTS_DIR)/6_final_split_nets.txt SPLIT_NETS_FAIL=1 \
+	  $(SPLIT_NETS_CHECK) > $(LOG_DIR)/6_final_split_nets.log 2>&1; \
+	  status=$$?; grep 'FLW-019' $(LOG_DIR)/6_final_split_nets.log || tail -20 $(LOG_DIR)/6_final_split_nets.log; exit $$status
+
 # GDS merge that writes every cell once, in place of the flow's do-gds. The
 # flow's merge adds a cell's drawing again for every file that carries it.
 .PHONY: do-merge

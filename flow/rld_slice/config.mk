@@ -116,13 +116,6 @@ EQUIVALENCE_CONSTANTS = scan_en=0 test_mode=0
 EQUIVALENCE_RESET = rst_n=0
 EQUIVALENCE_TEST_CONSTANTS = scan_en=0 test_mode=1
 
-# post-route ECO. The wiring of _10434_, a net of the top's logic, reads
-# back from the DEF with its driver's segment apart from the rest, and
-# sign-off's extraction of the DEF finds the net open while the database and
-# the flow's own extraction have it whole (runs/signoff_7.rst). Routed again
-# in the ECO stage, its DEF reads back whole.
-export ECO_REROUTE_NETS = _10434_
-
 # The top's hold at sign-off's fast extraction read 0.025 ns above the flow's
 # own figure at 8.5 ns; the routed database is repaired to 0.07 ns so that the
 # grade's 0.050 ns holds with room.
