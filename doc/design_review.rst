@@ -286,3 +286,152 @@ findings below were each fixed in the plan before the layout work.
        split runs inside the placement stage, so CI's equivalence proof of
        the placed engine covers it.
      - ``make handoff`` and CI's equivalence job
+
+Review of the timing plan at 142.9 MHz
+--------------------------------------
+
+The levers F1 to F6 of *Ourinhos-RLD plan*, section Timing at 142.9 MHz, were
+reviewed by a reader who had no part in them, against the mode changes and
+the budgets, with the figures of *Release 1.2 layouts at 7.0 ns* and of the
+grade's first layouts of both levels as the flow left them (routed with the
+grade's settings, read before their sign-off). Short timer sessions on those
+layouts gave the new figures below. None of them is a sign-off figure, and
+neither sign-off, flat timing nor the netlist's equivalence proof was run for
+this review.
+
+F1 was proved equal to the old credit update. The register's old and new
+``always_ff`` blocks, with their reset, were put into a miter with
+``credit``, ``decoded_words``, ``job_push`` and ``word_free`` left free, and
+the SAT solver of the open synthesis tool proved the outputs equal by
+induction at every cycle. The proof covers every 4-bit value of the credit and
+of the word count, so it includes the wrap at both ends, ``job_push`` and
+``word_free`` together, the reset value 8 and any state that a scan load
+leaves. A miter with ``+ word_free`` dropped from the old form failed, as it
+should, at ``job_push`` and ``word_free`` both high. The register has no clock
+gate, and its enable is still ``job_push`` or ``word_free``, so shift and
+capture with ``scan_en`` low behave as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 28
+     - F4 lowers the split bound to 25 fF at the top only. The engine keeps
+       30 fF with the same 135 ps limit, which is the bound that gave the
+       slice's run capture gates 147 ps. On the grade's first engine layout
+       the copy ``u_row_ctrl.g_marks[13].u_gate.u_gate_copy1`` (6 clock pins)
+       reaches 136.2 ps at typical with the flow's own extraction, and
+       ``u_rows.g_entry[2]`` 131.5 ps. By the same measure the grade's first
+       top, split at 25 fF, reads 126.5 ps at worst. Release 1.2's 124.6 ps
+       in the engine came from that placement, not from the bound.
+     - serious
+     - ``CLOCK_GATE_LOAD = 25`` in the engine as well, and F4 names both
+       levels.
+     - The clock slew figure (``clock_slew_ps``) of the engine's grade
+       sign-off, at most 135 ps
+   * - 29
+     - The flow-to-sign-off hold offset that sets F5 and F6 is one pair of
+       worst figures, and its sign differs between the levels: sign-off read
+       0.057 ns below the flow at the engine's run buffer and 0.025 ns above
+       it at the top. The ECO times both corners on the flow's one
+       extraction, so the offset depends on the wire in each path's clock
+       branches and is not a constant. On the grade's first layouts the
+       worst flow endpoints are other paths, whose offsets were never
+       measured. The engine's is a scan input of the result queue at
+       +0.153 ns (the run buffer's data inputs are at +0.178 ns or more). The
+       top's are the run capture registers, ``u_dispatch.capture_word[48]``
+       at +0.074 ns after its ECO put in 369 hold buffers for 4 endpoints,
+       and their clock comes through the gate copies that F4 splits anew. An
+       offset like the engine's would leave them at about +0.02 ns. The bank
+       SRAM inputs, on an early branch like the run buffer, start at
+       +0.136 ns in a session at the fast corner alone on the flow's
+       extraction (which reads ``capture_word[48]`` at +0.089 ns), and
+       would keep about +0.08 ns even so.
+     - minor
+     - On each grade layout, the 50 lowest hold endpoints of each level are
+       compared between the flow's extraction and sign-off's fast one, and
+       each ECO target is set from the worst offset found rather than from
+       the worst pair. The run record gives that table.
+     - The hold goal (``hold_slack_ns``, at least 0.050 ns) of all four
+       sign-off configurations and the flat hold bar at both grades
+   * - 30
+     - F3 reads as a relief, but a margin of 2.0 ns at 7.0 ns repairs the
+       top to an effective 5.0 ns, against 6.0 ns with 2.5 ns at 8.5 ns. On
+       the grade's first top the repair worked on every one of 10,311
+       endpoints below the margin, with the engines' ``rst_n`` pins worst.
+       The plan expects every engine edge to keep 0.3 ns of its 4.55 ns. For
+       ``close_req`` the engine's part is 8.25 - 4.389 - 2.881 = 0.98 ns, so
+       0.3 ns of spare needs 1.52 ns of whole-cycle slack, which 2.0 ns asks
+       for. For ``scan_in[1]`` into engine 0 the engine's part is
+       8.25 - 4.747 - 2.824 = 0.68 ns, and at 7.0 ns the whole cycle has
+       6.75 - 4.372 - 0.68 = 1.70 ns. The share then keeps 0.178 ns of spare
+       unless the repair takes 0.12 ns off the wire from the south edge. At
+       8.5 ns that path had 2.82 ns, above the 2.5 ns margin, so the repair
+       has never worked on it.
+     - minor
+     - The plan states F3 as a tighter target and expects 0.15 ns or more of
+       spare at the scan inputs until the flat shares show better. The
+       margin is kept only while the top's power and hold stay within their
+       goals.
+     - The flat table of shares against budgets at 7.0 ns (``make
+       flat-timing``, grade 143) and the slice's power goal
+   * - 31
+     - The plan says that the 7.0 ns budgets are tighter than the 8.5 ns
+       ones, so meeting the first meets the second. That holds in ``func``.
+       In ``shift`` the engine's functional and scan ports keep the grade's
+       port budget on the 40 ns clock, so grade 143 allows 35.2 ns inside
+       where grade 117 allows 34.25 ns, and the slice's run and result ports
+       differ the same way. No path comes near, since the engine's shift
+       setup slack is +23.3 ns. The engine's ``scan_en`` and ``test_mode``
+       keep 4.0 ns outside at both grades, although *Port budgets* gives them
+       the reset's budget, which is now 3.0 ns. A comment in the slice's
+       constraints still gives those engine pins 4.0 ns outside, which no
+       longer holds for ``rst_n``.
+     - minor
+     - The plan's sentence is limited to ``func``, with the shift slack
+       named. *Port budgets* gives the flow's test-control budget as 4.0 ns
+       at both grades, or the engine takes the reset's budget there too.
+     - Sign-off's shift mode in both grades' configurations of each level
+
+Checked and found sound:
+
+- F1 removes the three-term add from the end of the path. ``word_free`` now
+  selects between two sums formed ahead of it and keeps driving the
+  register's enable. Its other endpoints are unchanged (``u_runs.count`` at
+  +0.585 ns and ``u_priors.position`` at +0.799 ns on release 1.2's engine at
+  7.0 ns), so the engine's next class is ``g_marks`` at +0.21 ns, as the plan
+  says. The grade's first engine layout closes with +0.74 ns of setup in the
+  flow.
+- Hold buffers cannot cost the run buffer its setup. At the slow corner and
+  7.0 ns the data inputs keep +5.66 ns on release 1.2's engine and +5.46 ns
+  on the grade's first, whose fast hold there reads +0.178 ns or more with
+  the flow's extraction (+0.020 ns at release 1.2's sign-off). At the slow
+  corner their hold is +0.19 ns.
+- Each engine budget at 7.0 ns leaves the engine less time than at 8.5 ns:
+  2.20 against 2.75 ns inside for the functional ports and 3.75 against
+  4.25 ns for ``rst_n``, whose recovery keeps +0.614 ns at 3.0 ns outside.
+  The top's share of ``rst_n`` (1.835 ns) fits 3.0 ns. The slice's port
+  budgets (4.55 and 3.15 ns against 5.5 and 3.8 ns), its reset bound
+  (3.5 against 4.0 ns, an absolute bound met with +0.49 ns on the grade's
+  first top) and its scan budget in ``func`` (1.75 against 2.125 ns) are
+  tighter at 7.0 ns as well, and the scan budget in ``shift`` is 10 ns at
+  both. ``close_req`` needs 6.75 - 4.55 - 0.98 = 1.22 ns of whole-cycle
+  slack to fit 4.55 ns, as the flow's comment says.
+- The bank offset is a time, so hold at stages 3 and 4 and at the SRAM
+  inputs is the same at both grades, and setup gains 1.5 ns at 8.5 ns. Stage
+  4 keeps +0.549 ns at 7.0 ns and +2.05 ns at 8.5 ns, and stage 3 +2.422 and
+  +3.92 ns. At the slow corner the earliest data change reaches the SRAM
+  pins 1.29 ns after the bank clock, against 1.05 ns of hold and 0.05 ns of
+  uncertainty. On the grade's first top the bank clocks land within 0.033 ns
+  of their aim, and stage 4 reads +0.47 ns in the flow.
+- F4 suits the top. The gate's transition at typical rises about 4.0 ps
+  per fF near 25 fF (105 ps at 23.4 fF and 167 ps at 39 fF), so the capture
+  gates' 147 ps at 30 fF of estimated load becomes about 127 ps at 25 fF.
+  The grade's first top reads 126.5 ps at worst with the flow's extraction.
+- Release 1.2's 59.74 mW, less 0.011 mW of leakage, scales by 8.5 / 7.0 to
+  72.5 mW.
