@@ -43,25 +43,28 @@ export SETUP_SLACK_MARGIN = 0.1
 
 # Clock gates are split by location after global placement, so that each copy
 # drives its registers directly. The gate cell, sg13g2_slgcp_1, reaches the
-# clock slew limit of 150 ps at the typical corner at about 35 fF. A copy
-# drives at most 8 clock pins and 30 fF, counting 0.2 fF per um of the
-# half-perimeter of its registers' box for the wire (about 1.2 times the
-# half-perimeter at 0.17 fF per um). Eight register clock pins take 23.5 fF,
-# so eight fit within about 30 um, and five within about 75 um.
+# kit's 150 ps at the typical corner at about 35 fF, and the 142.9 MHz grade's
+# 135 ps at about 28 fF; one copy of 30 fF read 136 ps. A copy drives at most
+# 8 clock pins and 25 fF, counting 0.2 fF per um of the half-perimeter of its
+# registers' box for the wire (about 1.2 times the half-perimeter at 0.17 fF
+# per um).
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/clock_gate_split.tcl
 export CLOCK_GATE_SINKS = 8
-export CLOCK_GATE_LOAD = 30
+export CLOCK_GATE_LOAD = 25
 export CLOCK_GATE_WIRE_CAP = 0.2
 
 # clock tree
 # The tree is built on the port's net alone, so that the gates drive their
 # registers, and the SRAMs are clocked from a branch of their own. Its trunk
-# routes on the upper layers.
+# routes on the upper layers. Left to choose, the builder put an
+# sg13g2_buf_8 on 276 fF below the root, which took the registers 0.2 ns later
+# and their skew to 0.155 ns at 7.0 ns, so the tree takes only the largest
+# cells and the leaf inverters.
 export CLOCK_TRUNK_LAYERS = Metal4-Metal5
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/engine_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/engine_cts_post.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -clk_nets clk \
-  -root_buf sg13g2_buf_16 \
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_16 sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4 sg13g2_buf_4} \
   $(ENGINE_CTS_TOOL_ARGS)
 
 # targets of the floorplan check, at placement: the routed engine is to
