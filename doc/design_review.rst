@@ -397,6 +397,37 @@ capture with ``scan_en`` low behave as before.
        named. *Port budgets* gives the flow's test-control budget as 4.0 ns
        at both grades, or the engine takes the reset's budget there too.
      - Sign-off's shift mode in both grades' configurations of each level
+   * - 32
+     - From the grade's plan review (*Ourinhos-RLD plan review*, section
+       142.9 MHz grade, the engine's reset budget). Kept at 4.0 ns outside,
+       the reset would leave the engine 2.75 ns at 7.0 ns, about 0.3 ns short
+       of its recovery path, and 4.0 ns for the functional ports would fail
+       ``close_req``, which takes 4.389 ns of the top's time.
+     - serious
+     - The engine's 7.0 ns budgets come from the measured shares: 4.55 ns
+       outside for the functional ports and 3.0 ns for ``rst_n``. On release
+       1.2's layouts the engine's recovery then keeps +0.614 ns and the flat
+       table leaves ``rst_n`` 1.165 ns of its budget.
+     - The engine grade's sign-off (recovery and setup) and the flat table
+       of shares against budgets at 7.0 ns
+   * - 33
+     - From the same review (the hold margin at each level). The grade's
+       limits held no hold figure, so an engine at +0.020 ns would pass, and
+       flat and level hold differ by up to 0.15 ns at the result ports.
+     - serious
+     - A goal of at least 0.050 ns on ``hold_slack_ns`` in both grade
+       limits, and the same bar in the project's flat timing. The flat bar
+       failed as it should on release 1.2's layouts (40 endpoints below it).
+     - The hold goal of all four sign-off configurations and ``make
+       flat-timing`` at both grades
+   * - 34
+     - From the same review (the power bar's origin). The grade's limit
+       called 86.7 mW a budget of the ASIC, which the specification does not
+       give.
+     - minor
+     - The limit's comment names it release 1.2's power goal, kept at the
+       grade.
+     - The power goal of the slice's grade sign-off, at an expected 72 mW
 
 Checked and found sound:
 
