@@ -65,9 +65,9 @@ from the synchronizer to the four engines, and 4.25 ns inside, for a tree of
 four levels at a fan-out of 8 across the engine and the recovery time.
 
 ``scan_en`` and ``test_mode`` are held constant by case analysis in both
-sign-off modes. The flow times them anyway, with the same 4.0 ns as the reset,
-so that the scan enable tree is built and the shift paths are repaired for hold
-at the functional period.
+sign-off modes. The flow times them anyway, with 4.0 ns outside at both
+grades, so that the scan enable tree is built and the shift paths are repaired
+for hold at the functional period.
 
 The scan chains pass through the top from its own scan pins, which have 10 ns
 outside in ``shift``. The top's wire from its south edge to an engine port
@@ -75,19 +75,42 @@ group is at most about 2 mm, about 3 ns, so the engine's scan ports get 15 ns
 outside of the 40 ns shift period, and keep 25 ns inside. In ``func`` they take
 the 5.5 ns of the functional ports.
 
+Budgets at 142.9 MHz
+--------------------
+
+At 7.0 ns the engine's budgets are derived again from the shares measured in
+release 1.2, not by keeping the top's part fixed. The functional ports need
+at least 4.39 ns outside, since ``close_req`` takes 4.389 ns of the top's
+time, and at most about 5.3 ns, since ``idle`` uses 1.43 ns inside. They get
+4.55 ns outside and 2.20 ns inside. The reset takes about 3.1 ns inside at
+8.5 ns, so 4.0 ns outside would leave it 2.75 ns and fail its recovery check
+by about 0.3 ns. It gets 3.0 ns outside and 3.75 ns inside, against the
+top's 1.835 ns. The shares measured on release 1.2's layouts at 7.0 ns
+(*Release 1.2 layouts at 7.0 ns*, a run record) confirm the split: every
+engine edge keeps its budget, ``close_req`` by 0.161 ns and ``rst_n`` by
+1.165 ns. The constraints take the grade from the variable ``RLD_GRADE``
+(117 or 143), which each sign-off configuration sets for its modes and the
+flow sets to 143.
+
+Each budget at 7.0 ns leaves the engine less time in ``func`` than at 8.5 ns,
+so a layout that meets the first meets the second. In ``shift`` the
+functional ports keep the grade's budget on the 40 ns clock, which leaves the
+inside more time at 7.0 ns than at 8.5 ns. The engine's shift setup slack of
+over 23 ns covers that.
+
 Delays in the constraints
 -------------------------
 
-=========================================== ======= ============= =============
-Ports                                       Modes   Input delay   Output delay
-                                                    min / max     min / max
-=========================================== ======= ============= =============
-functional inputs and outputs               all     0 / 5.5 ns    0 / 5.5 ns
-``rst_n``                                   all     0 / 4.0 ns
-``scan_en``, ``test_mode``                  flow    0 / 4.0 ns
-``scan_in``, ``scan_out``                   shift   0 / 15 ns     0 / 15 ns
-``scan_in``, ``scan_out``                   func    0 / 5.5 ns    0 / 5.5 ns
-=========================================== ======= ============= =============
+=========================================== ======= ============= ============= ============= =============
+Ports                                       Modes   Input delay   Output delay  Input delay   Output delay
+                                                    8.5 ns        8.5 ns        7.0 ns        7.0 ns
+=========================================== ======= ============= ============= ============= =============
+functional inputs and outputs               all     0 / 5.5 ns    0 / 5.5 ns    0 / 4.55 ns   0 / 4.55 ns
+``rst_n``                                   all     0 / 4.0 ns                  0 / 3.0 ns
+``scan_en``, ``test_mode``                  flow    0 / 4.0 ns                  0 / 4.0 ns
+``scan_in``, ``scan_out``                   shift   0 / 15 ns     0 / 15 ns     0 / 15 ns     0 / 15 ns
+``scan_in``, ``scan_out``                   func    0 / 5.5 ns    0 / 5.5 ns    0 / 4.55 ns   0 / 4.55 ns
+=========================================== ======= ============= ============= ============= =============
 
 The minimum delay of every port is 0. The engine's port registers must then
 hold against data that changes at the mean clock arrival, and the top gives at
