@@ -81,14 +81,15 @@ define handoff_views
 	    $(OPENROAD_EXE) -exit -no_splash -threads $(HANDOFF_THREADS) scripts/handoff_liberty.tcl); \
 	done
 
-	for mode in func shift; do \
-	  $(call handoff_session,$(HANDOFF_SCRATCH)/$(1)/sdc_$$mode.log,HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode \
+	for grade in 117 143; do for mode in func shift; do \
+	  $(call handoff_session,$(HANDOFF_SCRATCH)/$(1)/sdc_$${mode}_$$grade.log,HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode \
+	    HANDOFF_GRADE=$$grade \
 	    HANDOFF_LIBS_SLOW="$(call handoff_libs,$(1),slow)" HANDOFF_LIBS_FAST="$(call handoff_libs,$(1),fast)" \
 	    HANDOFF_SPEF_SLOW=$(HANDOFF_DIR)/$(1)/$(1)_slow.spef HANDOFF_SPEF_FAST=$(HANDOFF_DIR)/$(1)/$(1)_fast.spef \
 	    HANDOFF_ODB=$(2).odb HANDOFF_PROJECT_SDC=constraints/$(1).sdc \
 	    HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH)/$(1) \
 	    $(OPENROAD_EXE) -exit -no_splash -threads $(HANDOFF_THREADS) scripts/handoff_sdc.tcl); \
-	done
+	done; done
 
 	python3 scripts/handoff_manifest.py $(1) $(2) $(HANDOFF_RUN) $(HANDOFF_DIR)/$(1) $(HANDOFF_SCRATCH)/$(1)
 endef
@@ -130,6 +131,8 @@ handoff-readback: handoff-slice
 	mkdir -p $(HANDOFF_READ)
 	echo "Hand-off views read back, run $(HANDOFF_RUN)" > $(HANDOFF_READBACK)
 	$(call handoff_read_timing,rld_slice,func,slow)
+	$(call handoff_read_timing,rld_slice,func_143,slow)
+	$(call handoff_read_timing,rld_engine,func_143,slow)
 	$(call handoff_read_timing,rld_slice,shift,fast)
 	$(call handoff_read_timing,rld_engine,func,fast)
 	$(call handoff_read_timing,rld_engine,shift,slow)

@@ -44,10 +44,11 @@ def main():
         match = re.fullmatch(rf"{level}_(slow|fast)\.spef", name)
         if match:
             return spef_origin[match.group(1)]
-        match = re.fullmatch(rf"{level}_(func|shift)\.sdc", name)
+        match = re.fullmatch(rf"{level}_(func|shift)(_143)?\.sdc", name)
         if match:
-            return (f"constraints/{level}.sdc in mode {match.group(1)}, evaluated on {stem}.odb by write_sdc, "
-                    f"port delays against the mean clock arrival at slow and fast")
+            grade = "7.0 ns grade" if match.group(2) else "8.5 ns grade"
+            return (f"constraints/{level}.sdc in mode {match.group(1)} at the {grade}, evaluated on {stem}.odb "
+                    f"by write_sdc, port delays against the mean clock arrival at slow and fast")
         raise SystemExit(f"handoff: {folder}/{name} is no view of the hand-off")
 
     rows = []

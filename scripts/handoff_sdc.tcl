@@ -4,6 +4,10 @@ set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set scratch $::env(HANDOFF_SCRATCH)
 
+# grade 117 keeps the file names of the 117.6 MHz hand-off; grade 143 adds _143
+set grade $::env(HANDOFF_GRADE)
+set stem [expr {$grade eq "117" ? "${level}_$mode" : "${level}_${mode}_$grade"}]
+
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib $::env(HANDOFF_LIBS_[string toupper $corner]) {
@@ -18,9 +22,10 @@ foreach corner {slow fast} {
 # The project's constraints, read before the tree counts as built, so that
 # every port delay is counted from the clock itself and has no reference pin.
 set ::SIGNOFF_MODE $mode
+set ::RLD_GRADE $grade
 read_sdc $::env(HANDOFF_PROJECT_SDC)
 set_propagated_clock [all_clocks]
-write_sdc -digits 4 $scratch/${level}_$mode.raw.sdc
+write_sdc -digits 4 $scratch/$stem.raw.sdc
 
 # mean clock arrival at the registers, which the port budgets count from
 set ::clock_tree_built 1
@@ -33,7 +38,7 @@ foreach clock [all_clocks] {
   puts "mean arrival of $name: [dict get $arrival $name]"
 }
 
-set raw [open $scratch/${level}_$mode.raw.sdc]
+set raw [open $scratch/$stem.raw.sdc]
 set lines [split [string trimright [read $raw]] \n]
 close $raw
 
@@ -123,6 +128,6 @@ foreach line $written {
     error "constraints still depend on this machine: $line"
   }
 }
-set sdc [open $::env(HANDOFF_OUT)/${level}_$mode.sdc w]
+set sdc [open $::env(HANDOFF_OUT)/$stem.sdc w]
 puts $sdc [join $written \n]
 close $sdc
