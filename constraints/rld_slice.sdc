@@ -94,7 +94,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # scan enable and test mode, which the flow leaves free to reach every scan flop
 # They also reach the engines' scan_en and rst_n pins, the latter through the
 # reset bypass, across the top's buffer trees. Those pins have 4.0 ns outside
-# the engine, which the trees take most of, so the ports get 1.0 ns.
+# the engine (rst_n 3.0 ns at 7.0 ns), which the trees take most of, so the
+# ports get 1.0 ns.
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 1.0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
