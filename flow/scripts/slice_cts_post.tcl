@@ -13,10 +13,28 @@ set source_net [sta::sta_to_db_net [get_nets -of_objects [get_property [all_cloc
 set cut [cut_single_runs [[driver_of_inst [clock_root $source_net]] getNet]]
 estimate_parasitics -placement
 utl::info FLW 180 "$cut buffers taken out of runs of single-load tree cells"
+
+# A single-load inverter in front of the register tree's root would stand in
+# one run with the delay line that goes there. It is taken out, and the
+# line's stage next to the root inverts in its place.
+set ::line_cell sg13g2_buf_8
+set ::line_inverts 0
+set feeder [driver_of [[[clock_root $source_net] findITerm A] getNet]]
+if {$feeder ne "" && [tree_cell_kind [$feeder getInst]] eq "inverter" && [single_load [$feeder getInst]] ne ""} {
+  utl::info FLW 181 "[[$feeder getInst] getName] taken out of the trunk, the delay line inverts in its place"
+  remove_stage [$feeder getInst]
+  set ::line_cell sg13g2_inv_8
+  set ::line_inverts 1
+  estimate_parasitics -placement
+}
+
 set trunk [clock_trunk $source_net]
-set register_mean [top_register_mean]
-utl::info FLW 175 [format "register tree alone: %d trunk nets, top registers at %.3f ns on average" \
-  [llength $trunk] $register_mean]
+if {$::line_inverts} {
+  utl::info FLW 175 [format "register tree alone: %d trunk nets, inverted until the delay line is in" [llength $trunk]]
+} else {
+  utl::info FLW 175 [format "register tree alone: %d trunk nets, top registers at %.3f ns on average" \
+    [llength $trunk] [top_register_mean]]
+}
 
 # Engine and bank clock pins, which the pre-tree hook took off the clock net.
 # Pins of one master within group_span of each other share a branch: the
@@ -71,19 +89,15 @@ foreach pins $engines {
 }
 utl::info FLW 176 [format "engine registers land at %.3f ns at the earliest" $earliest]
 
-# Shared delay. The top registers must wait for the latest engine, so cells go
-# in between the trunk and the root of the register tree until the mean is
-# within half a stage of the aim. The stage next to the root is a buffer, and
-# above it go delay cells, longest first, then buffers. Delay cells keep the
-# line short, so that no long run of single cells sits below the engines'
-# taps, and they scale between corners about as the engine's own tree does.
-# Their outputs are weak (branches tapped from them slowed the trunk by up to
+# Shared delay. The top registers must wait for the latest engine, so a line
+# of cells goes in between the trunk and the root of the register tree. The
+# stage next to the root is a buffer (or the inverter above), and above it
+# may go one delay cell or buffer. Delay cells scale between corners about as
+# the engine's own tree does. Their outputs are weak (branches tapped from them slowed the trunk by up to
 # 0.9 ns), so no branch taps them. The stages are spread along the trunk
 # wire into the root, since a stack of them beside the root crowded the
 # middle of the spine, where the global route is tightest.
 set ::delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8}
-set ::line_cell sg13g2_buf_8
-set ::delay_tolerance 0.05
 set ::root_buffer [clock_root $source_net]
 set ::line_start [location_of [[$::root_buffer findITerm A] getNet]]
 set ::line_end [location_of [[driver_of_inst $::root_buffer] getNet]]
@@ -101,11 +115,29 @@ proc place_line {} {
   }
 }
 
+# insert_buffer takes no inverter, so the inverting stage is made by hand.
+set ::inverter_count 0
 proc add_stage {cell} {
   set top [lindex [list $::root_buffer {*}$::line_stages] end]
-  set stage [insert_buffer -buffer_cell $cell -load_pins [get_pins [$top getName]/A] \
-    -buffer_name clock_delay -net_name clock_delay]
-  lappend ::line_stages [sta::sta_to_db_inst $stage]
+  if {[get_property [lindex [get_lib_cells */$cell] 0] is_inverter]} {
+    set block [ord::get_db_block]
+    incr ::inverter_count
+    set load [$top findITerm A]
+    set input [$load getNet]
+    set stage [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_delay_inverter$::inverter_count]
+    set output [odb::dbNet_create $block clock_delay_inverted$::inverter_count]
+    $output setSigType CLOCK
+    $load disconnect
+    $load connect $output
+    [$stage findITerm A] connect $input
+    [$stage findITerm Y] connect $output
+    $stage setPlacementStatus PLACED
+    lappend ::line_stages $stage
+  } else {
+    set stage [insert_buffer -buffer_cell $cell -load_pins [get_pins [$top getName]/A] \
+      -buffer_name clock_delay -net_name clock_delay]
+    lappend ::line_stages [sta::sta_to_db_inst $stage]
+  }
   place_line
   estimate_parasitics -placement
   top_register_mean
@@ -120,21 +152,28 @@ proc remove_top_stage {} {
 }
 
 # The line is built anew for each aim, from the root up.
+# The line is the stage next to the root and at most one cell above it, the
+# one that brings the mean nearest the aim, so that no run of more than two
+# single cells sits below the engines' taps. What is left of the aim falls
+# into the top's share of the port budgets.
 proc set_delay_line {aim} {
   while {[llength $::line_stages]} {
     remove_top_stage
   }
-  set mean [add_stage $::line_cell]
+  set best_cell ""
+  set best_miss [expr {abs([add_stage $::line_cell] - $aim)}]
   foreach cell $::delay_cells {
-    while {$mean < $aim - $::delay_tolerance} {
-      set mean [add_stage $cell]
-      if {$mean > $aim + $::delay_tolerance} {
-        set mean [remove_top_stage]
-        break
-      }
+    set miss [expr {abs([add_stage $cell] - $aim)}]
+    remove_top_stage
+    if {$miss < $best_miss} {
+      set best_cell $cell
+      set best_miss $miss
     }
   }
-  return $mean
+  if {$best_cell eq ""} {
+    return [top_register_mean]
+  }
+  add_stage $best_cell
 }
 
 # Engines then land on the top registers' mean, and the bank clock pins 1.0 ns
