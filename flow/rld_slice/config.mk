@@ -116,7 +116,9 @@ EQUIVALENCE_CONSTANTS = scan_en=0 test_mode=0
 EQUIVALENCE_RESET = rst_n=0
 EQUIVALENCE_TEST_CONSTANTS = scan_en=0 test_mode=1
 
-# The top's hold at sign-off's fast extraction read 0.025 ns above the flow's
-# own figure at 8.5 ns; the routed database is repaired to 0.07 ns so that the
-# grade's 0.050 ns holds with room.
-export ECO_HOLD_TARGET = 0.07
+# Hold on the top's own paths read 0.025 ns above the flow's figure at
+# sign-off at 8.5 ns, but the run inputs read 0.012 ns below it at sign-off
+# and 0.026 ns below it in flat timing on the grade's first layout (flow
+# 0.070, sign-off 0.058, flat 0.044 ns). The routed database is repaired to
+# 0.10 ns so that the grade's 0.050 ns holds at both.
+export ECO_HOLD_TARGET = 0.10
