@@ -40,6 +40,11 @@ max = 1.40
 figure = "clock_skew_ns"
 max = 0.15
 
+# The bench runs at the design's 8.5 ns unless told otherwise, and power is
+# judged at the grade's period.
+[power]
+workload = "case=workload +period_ns=7.0"
+
 [files]
 synth = "build/rld_engine/results/ihp-sg13g2/rld_engine/base/1_2_yosys.v"
 def = "build/rld_engine/results/ihp-sg13g2/rld_engine/eco/6_final.def"

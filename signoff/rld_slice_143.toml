@@ -115,6 +115,11 @@ modes = ["shift"]
 input_ns = [0.0, 3.15]
 driver = "sg13g2_buf_2"
 
+# The bench runs at the design's 8.5 ns unless told otherwise, and power is
+# judged at the grade's period.
+[power]
+workload = "case=workload +period_ns=7.0"
+
 [files]
 synth = "build/rld_slice/results/ihp-sg13g2/rld_slice/base/1_2_yosys.v"
 def = "build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.def"
