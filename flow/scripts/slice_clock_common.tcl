@@ -341,6 +341,11 @@ proc hang_branch {pins trunk aim} {
     }
   }
   if {$best eq ""} {
+    foreach net $trunk {
+      set driver [driver_of $net]
+      utl::warn FLW 172 [format "trunk net %s: driver %s at %.3f ns, %d loads" [$net getName] \
+        [[$driver getInst] getName] [arrival $driver] [llength [$net getITerms]]]
+    }
     utl::error FLW 179 "no trunk net can take the branch of [[[lindex $pins 0] getInst] getName]"
   }
   build_branch $pins {*}$best

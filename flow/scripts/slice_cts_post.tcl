@@ -15,12 +15,24 @@ estimate_parasitics -placement
 utl::info FLW 180 "$cut buffers taken out of runs of single-load tree cells"
 
 # A single-load inverter in front of the register tree's root would stand in
-# one run with the delay line that goes there. It is taken out, and the
-# line's stage next to the root inverts in its place.
+# one run with the delay line that goes there, where the branches tap the
+# net above it. It is taken out, and the line's stage next to the root
+# inverts in its place. Where the net above it carries the clock inverted,
+# the branches tap the inverter's own output, and it stays.
 set ::line_cell sg13g2_buf_8
 set ::line_inverts 0
 set feeder [driver_of [[[clock_root $source_net] findITerm A] getNet]]
-if {$feeder ne "" && [tree_cell_kind [$feeder getInst]] eq "inverter" && [single_load [$feeder getInst]] ne ""} {
+set feeder_tapped 0
+if {$feeder ne ""} {
+  set above [[[$feeder getInst] findITerm A] getNet]
+  foreach step [lrange [trunk_walk $source_net] 1 end] {
+    lassign $step net inverted
+    if {$net eq $above && !$inverted} {
+      set feeder_tapped 1
+    }
+  }
+}
+if {$feeder_tapped && [tree_cell_kind [$feeder getInst]] eq "inverter" && [single_load [$feeder getInst]] ne ""} {
   utl::info FLW 181 "[[$feeder getInst] getName] taken out of the trunk, the delay line inverts in its place"
   remove_stage [$feeder getInst]
   set ::line_cell sg13g2_inv_8
