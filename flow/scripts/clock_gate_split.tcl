@@ -11,6 +11,8 @@
 # A cluster holds at most CLOCK_GATE_SINKS pins, and where CLOCK_GATE_LOAD is
 # set (fF), at most that load: the sinks' pin capacitance plus
 # CLOCK_GATE_WIRE_CAP (fF per um) times the half-perimeter of their box.
+# It may run again on a placed design, where it splits the gates and copies
+# whose sinks have since moved beyond those limits.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -122,10 +124,15 @@ foreach gate $gates {
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 
-    # The first cluster keeps the gate and its net, the others get copies.
+    # The first cluster keeps the gate and its net, the others get copies,
+    # numbered past any name that an earlier split gave.
     if {$index == 0} {
       set copy $gate
     } else {
+      while {[$block findInst "[$gate getName]_copy$index"] ne "NULL" ||
+             [$block findNet "[$gated getName]_copy$index"] ne "NULL"} {
+        incr index
+      }
       set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
       foreach {pin net} $inputs {
         [$copy findITerm $pin] connect $net

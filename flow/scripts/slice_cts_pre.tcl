@@ -1,4 +1,4 @@
-# Before the tree: engine and bank clock pins off the clock net, and no soft blockages
+# Before the tree: engine and bank clock pins off the clock net
 
 source [file join [file dirname [info script]] slice_padding.tcl]
 
@@ -21,15 +21,3 @@ foreach net $clock_nets {
 }
 utl::info FLW 161 "$disconnected clock pins of banks and engines taken off the clock net"
 
-# The macro placer's soft blockages over the channels and the central band
-# kept global placement out of them. From here on they would only make the
-# legalizer empty those rows, read-data and run capture registers included,
-# whenever it has a new cell to place.
-set removed 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    odb::dbBlockage_destroy $blockage
-    incr removed
-  }
-}
-utl::info FLW 162 "$removed soft blockages removed"
