@@ -68,10 +68,11 @@ endef
 # Post-route ECO of a level, in the flow variant eco: repair from the
 # extracted parasitics, then the final report, the check for nets that fall
 # apart when the final DEF is extracted, and the merge. It runs again only
-# when the routed database or the ECO's scripts have changed.
+# when the routed database, the ECO's scripts or the level's settings have
+# changed.
 define eco_and_merge
 	mkdir -p $(2)/../eco
-	cd $(2) && sha256sum 6_final.odb 6_final.sdc 6_final.spef $(abspath flow/scripts/eco.tcl flow/scripts/split_nets.tcl) > ../eco/6_eco.next
+	cd $(2) && sha256sum 6_final.odb 6_final.sdc 6_final.spef $(abspath flow/scripts/eco.tcl flow/scripts/split_nets.tcl flow/common.mk $(4)) > ../eco/6_eco.next
 	if [ -f $(2)/../eco/6_final.def ] && cmp -s $(2)/../eco/6_eco.next $(2)/../eco/6_eco.inputs; then \
 	  echo "$(2)/../eco: ECO inputs unchanged"; rm $(2)/../eco/6_eco.next; \
 	else \
@@ -108,7 +109,7 @@ engine-final: engine-synth
 
 .PHONY: engine-eco
 engine-eco: engine-final
-	$(call eco_and_merge,$(ENGINE_FLOW),$(abspath $(ENGINE_RESULTS)),)
+	$(call eco_and_merge,$(ENGINE_FLOW),$(abspath $(ENGINE_RESULTS)),,flow/rld_engine/config.mk)
 
 # slice top level, with the engine as a hardened block
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final
@@ -158,7 +159,7 @@ slice-final: slice-engine-views slice-synth
 
 .PHONY: slice-eco
 slice-eco: slice-final
-	$(call eco_and_merge,$(SLICE_FLOW),$(abspath $(SLICE_RESULTS)),$(abspath $(ENGINE_ECO))/6_final.gds)
+	$(call eco_and_merge,$(SLICE_FLOW),$(abspath $(SLICE_RESULTS)),$(abspath $(ENGINE_ECO))/6_final.gds,flow/rld_slice/config.mk)
 
 # The pictures are drawn from the routed ECO database and never start the
 # flow, so they fail while a level has no such database.

@@ -122,3 +122,8 @@ EQUIVALENCE_TEST_CONSTANTS = scan_en=0 test_mode=1
 # 0.070, sign-off 0.058, flat 0.044 ns). The routed database is repaired to
 # 0.10 ns so that the grade's 0.050 ns holds at both.
 export ECO_HOLD_TARGET = 0.10
+# Engine pins: the buf_4 at an input becomes a buf_8 where it has more than
+# 10 fF of wire to its pin, and an output that drives more than 200 fF (the
+# engine is closed for 250 fF) gets a buf_8 beside its pin (runs/engine_pins.rst)
+export ECO_BLOCK_INPUT_WIRE = 10
+export ECO_BLOCK_OUTPUT_LOAD = 200
