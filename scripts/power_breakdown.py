@@ -43,11 +43,12 @@ TOP_RULES = [
     ("logic", "crossbar: return registers", r"u_xbar\.eng_rsp_(data|valid)\[.*", None),
     ("logic", "crossbar: others", r"u_xbar\..*", None),
     ("clock", "clock tree, early branches to banks and engines", r"(u_bank\d+\.u_sram|u_engine\d+)_clock\d+", None),
-    ("clock", "clock tree, trunk delay", r"clock_delay\d+", None),
+    ("clock", "clock tree, trunk delay", r"clock_delay(_inverter)?\d+", None),
     ("logic", "bank wrappers (ties)", r"u_bank\d+\..*", None),
     ("logic", "merger (u_merge)", r"u_merge\..*", None),
     ("logic", "reset synchronizer", r"u_reset_sync\..*", None),
     ("logic", "engine input buffers", r"u_engine\d+_in\d+", None),
+    ("logic", "engine output buffers (ECO)", r"block_output_buffer\d+", None),
     ("logic", "engine input ties", r"u_engine\d+_\d+", None),
 ]
 
