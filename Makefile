@@ -325,9 +325,16 @@ flat-timing:
 	    $(CLOCK_ARRIVAL_MAX_NS) $(CLOCK_RUN_MAX) || status=1;) \
 	exit $$status
 
+# The summed drop of both levels at each grade, from the sign-off runs of
+# that grade's configurations (the power, and so the drop, follow the period)
 ir-drop:
 	mkdir -p $(FLAT_DIR)
-	tclsh scripts/ir_drop.tcl $(FLAT_ENGINE_SIGNOFF)/report.json $(FLAT_TOP_SIGNOFF)/report.json $(FLAT_DIR)/ir_drop.rpt
+	status=0; \
+	tclsh scripts/ir_drop.tcl $(FLAT_ENGINE_SIGNOFF)/report.json $(FLAT_TOP_SIGNOFF)/report.json \
+	  $(FLAT_DIR)/ir_drop.rpt || status=1; \
+	tclsh scripts/ir_drop.tcl $(FLAT_ENGINE_SIGNOFF)_143/report.json $(FLAT_TOP_SIGNOFF)_143/report.json \
+	  $(FLAT_DIR)/ir_drop_143.rpt || status=1; \
+	exit $$status
 
 # Power of each level's sign-off run by unit, with the top's engine copies at
 # the engine run's power. It fails when the units do not add up to the report.
