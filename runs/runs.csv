@@ -67,3 +67,7 @@ engine_signoff_8,rld_engine,1124b51,6 routed (whole sign-off run in make signoff
 slice_signoff_8,rld_slice,1124b51,6 routed (whole sign-off run in make signoff; SIGNOFF PASS; every own check passed),1.307,0.00,0.090,3,0,26530,595497,85.2,signoff_8
 engine_signoff_9,rld_engine,1124b51,6 routed (whole sign-off run in make signoff; SIGNOFF PASS; every own check passed; same layout as signoff_8),1.114,0.00,0.020,,0,13356,335524,50.2,signoff_9
 slice_signoff_9,rld_slice,1124b51,6 routed (whole sign-off run in make signoff; SIGNOFF PASS; every own check passed; same layout as signoff_8),1.307,0.00,0.090,3,0,26530,595497,85.2,signoff_9
+engine_signoff_14,rld_engine,3f218b6,6 routed (whole sign-off run in make signoff at 8.5 ns; SIGNOFF PASS; every own check passed),1.155,0.00,0.141,,0,14342,353334,52.2,signoff_14
+engine_143_signoff_14,rld_engine,3f218b6,6 routed (same layout at 7.0 ns; SIGNOFF PASS),0.655,0.00,0.141,,0,14342,353334,52.2,signoff_14
+slice_signoff_14,rld_slice,3f218b6,6 routed (whole sign-off run in make signoff at 8.5 ns; SIGNOFF PASS; every own check passed),1.265,0.00,0.071,15,0,26513,600410,85.2,signoff_14
+slice_143_signoff_14,rld_slice,3f218b6,6 routed (same layout at 7.0 ns; SIGNOFF PASS),0.473,0.00,0.071,15,0,26513,600410,85.2,signoff_14

@@ -2,34 +2,65 @@ name,figure,value
 rld_engine,bench_cycles,9226
 rld_engine,bench_records_per_run_x1000,1000
 rld_engine,bench_runs_per_kcycle,981
-rld_engine,cell_area_um2,335524
+rld_engine,cell_area_um2,353334
 rld_engine,core_area_um2,910094
 rld_engine,die_area_um2,953040
 rld_engine,excepted_endpoints,0
 rld_engine,exceptions,4
-rld_engine,hold_slack_ns,0.019759
+rld_engine,hold_slack_ns,0.141018
 rld_engine,period_ns,8.5
-rld_engine,power_mw,9.19351
-rld_engine,setup_slack_ns,1.11432
-rld_engine,synth_cells,8967
-rld_engine,timed_endpoints,17876
-rld_engine,wire_length_um,821699
+rld_engine,power_mw,10.6299
+rld_engine,setup_slack_ns,1.15465
+rld_engine,synth_cells,8916
+rld_engine,timed_endpoints,18580
+rld_engine,wire_length_um,871585
+rld_engine_143,bench_cycles,9226
+rld_engine_143,bench_records_per_run_x1000,1000
+rld_engine_143,bench_runs_per_kcycle,981
+rld_engine_143,cell_area_um2,353334
+rld_engine_143,core_area_um2,910094
+rld_engine_143,die_area_um2,953040
+rld_engine_143,excepted_endpoints,0
+rld_engine_143,exceptions,4
+rld_engine_143,hold_slack_ns,0.141018
+rld_engine_143,period_ns,7
+rld_engine_143,power_mw,12.9067
+rld_engine_143,setup_slack_ns,0.654656
+rld_engine_143,synth_cells,8916
+rld_engine_143,timed_endpoints,18580
+rld_engine_143,wire_length_um,871585
 rld_slice,bench_cycles,9226
 rld_slice,bench_records_per_run_x1000,1000
 rld_slice,bench_runs_per_kcycle,981
-rld_slice,cell_area_um2,595497
+rld_slice,cell_area_um2,600410
 rld_slice,core_area_um2,6.58552e+06
 rld_slice,die_area_um2,6.79916e+06
 rld_slice,excepted_endpoints,11278
 rld_slice,exceptions,6
-rld_slice,hold_slack_ns,0.090494
+rld_slice,hold_slack_ns,0.070509
 rld_slice,max_delays_ns,24
 rld_slice,period_ns,8.5
-rld_slice,power_mw,59.7436
-rld_slice,setup_slack_ns,1.30659
-rld_slice,synth_cells,16078
-rld_slice,timed_endpoints,38609
-rld_slice,wire_length_um,3.18866e+06
+rld_slice,power_mw,66.9937
+rld_slice,setup_slack_ns,1.26459
+rld_slice,synth_cells,16022
+rld_slice,timed_endpoints,39315
+rld_slice,wire_length_um,3.19761e+06
+rld_slice_143,bench_cycles,9226
+rld_slice_143,bench_records_per_run_x1000,1000
+rld_slice_143,bench_runs_per_kcycle,981
+rld_slice_143,cell_area_um2,600410
+rld_slice_143,core_area_um2,6.58552e+06
+rld_slice_143,die_area_um2,6.79916e+06
+rld_slice_143,excepted_endpoints,11278
+rld_slice_143,exceptions,6
+rld_slice_143,hold_slack_ns,0.070509
+rld_slice_143,max_delays_ns,23.5
+rld_slice_143,period_ns,7
+rld_slice_143,power_mw,81.3432
+rld_slice_143,setup_slack_ns,0.473494
+rld_slice_143,synth_cells,16022
+rld_slice_143,timed_endpoints,39315
+rld_slice_143,wire_length_um,3.19761e+06
 rld_slice_eco,bench_cycles,9226
 rld_slice_eco,bench_records_per_run_x1000,1000
 rld_slice_eco,bench_runs_per_kcycle,981
