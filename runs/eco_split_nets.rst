@@ -130,3 +130,22 @@ file does not matter. No new layout was made, and neither was a whole
 without another try. The Makefile starts the ECO again only when the
 routed database, its constraints, its parasitics or ``eco.tcl`` change, not
 when ``split_nets.tcl`` does.
+
+Release 1.3
+-----------
+
+In ``signoff_14`` (``make signoff`` at ``7d583db``) the check found no split
+net at either level, on the routed DEF, on the DEF after the ECO and on the
+final DEF::
+
+   [INFO FLW-0195] 0 of 27364 signal nets of 6_final.def split in extraction     (slice, routed)
+   [INFO FLW-0195] 0 of 27472 signal nets of 6_1_fill.def split in extraction    (slice, after the ECO)
+   [INFO FLW-0195] 0 of 27472 signal nets of 6_final.def split in extraction     (slice, final)
+   [INFO FLW-0195] 0 of 14272 signal nets of 6_final.def split in extraction     (engine, routed)
+   [INFO FLW-0195] 0 of 14458 signal nets of 6_1_fill.def split in extraction    (engine, after the ECO)
+   [INFO FLW-0195] 0 of 14458 signal nets of 6_final.def split in extraction     (engine, final)
+
+Sign-off's parasitics group passed on both levels' final DEF in all four
+configurations. The slice's ECO of this release also resizes engine input
+buffers and buffers two engine outputs (``runs/engine_pins.rst``), so it
+routes 427 cells' nets again; the check after it found none split.

@@ -177,3 +177,53 @@ session logs name the file) and gives the by-hand figures above, with no pin
 over at either corner. ``signoff_8`` itself ran the check with the old
 recipe. Flat timing, which reads each corner's own parasitics, passed at both
 corners on the same layout.
+
+Release 1.3 (signoff_12 to signoff_14)
+--------------------------------------
+
+The check now runs at both grades' constraints (``build/pins/117`` and
+``build/pins/143``). The transitions and loads do not depend on the period,
+so both grades give the same figures.
+
+The first whole run of the grade's layout, ``signoff_12`` (``make signoff``
+at ``2bd489a``), failed the check at the slow corner on three pins:
+
+::
+
+   engine pin check: over: u_engine1/cfg_tag[6] input 0.1164 0.1152 -0.0012
+   engine pin check: over: u_engine1/disp_data[45] input 0.1130 0.1072 -0.0058
+   engine pin check: over: u_engine3/disp_credit output 267.30 250.00 -17.30
+   engine pin check: slow, 1260 pins of 4 placements, worst input margin -0.0058 ns at u_engine1/disp_data[45],
+     worst output margin -17.30 fF at u_engine3/disp_credit, 3 over
+
+A timing session on that run's netlist and slow extraction showed the cause
+of the two inputs: their ``buf_4`` stood 102 and 117 um from the pins after
+legalization, with 23 and 33 fF of wire, and were fed with transitions of
+1.24 and 0.89 ns from the dispatcher's registers. 109 of the 648 input
+buffers stood more than 50 um from their pins. In the same session a
+``buf_8`` in place of each of the two gave 0.089 and 0.086 ns. The output is
+``disp_credit`` of engine 3, whose register in the dispatcher sits in the
+spine.
+
+The slice's post-route ECO now holds the pins to the engine's constraints
+(``flow/scripts/eco.tcl``, ``ECO_BLOCK_INPUT_WIRE`` and
+``ECO_BLOCK_OUTPUT_LOAD`` in the slice's configuration): every ``buf_4`` at
+an engine input with more than 10 fF of wire becomes a ``buf_8``, and an
+engine output that drives more than 200 fF in the flow's extraction gets a
+``buf_8`` beside its pin. On this layout it resized 284 buffers and buffered
+two outputs. The check then passes at both corners and both grades:
+
+::
+
+   engine pin check: slow, 1260 pins of 4 placements, worst input margin +0.0130 ns at u_engine0/disp_data[50],
+     worst output margin +32.20 fF at u_engine2/idle, 0 over
+   engine pin check: fast, 1260 pins of 4 placements, worst input margin +0.0300 ns at u_engine3/disp_data[47],
+     worst output margin +78.01 fF at u_engine2/idle, 0 over
+
+These lines are from ``make engine-pin-check`` in ``signoff_13``
+(``5179a94``) and ``signoff_14`` (``7d583db``), which made the same layout; a
+trial at ``5179a94`` before them gave the same. The
+thresholds are not derived from each pin's own figure: the flow's extraction
+reads more wire than sign-off's (284 buffers over 10 fF against 98 in
+sign-off's extraction of ``signoff_12``), so the rule resizes more buffers
+than needed.

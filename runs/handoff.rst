@@ -1,10 +1,58 @@
 Hand-off views
 ==============
 
-The views that the documents cite for release 1.2 are those of
-``signoff_8``, which ``signoff_9`` made again byte for byte but for the date
-line of each SPEF, and for release 1.1 those of ``signoff_4`` and
-``signoff_5``. The record of ``signoff_3`` describes how the views are made.
+The views that the documents cite for release 1.3 are those of
+``signoff_14``. For release 1.2 they are those of ``signoff_8``, which
+``signoff_9`` made again byte for byte but for the date line of each SPEF,
+and for release 1.1 those of ``signoff_4`` and ``signoff_5``. The record of
+``signoff_3`` describes how the views are made.
+
+signoff_14
+----------
+
+``make handoff HANDOFF_RUN=signoff_14`` built the views of both levels from
+the post-route ECO databases of ``signoff_14`` (``runs/signoff_14.rst``,
+commit ``7d583db``) and read every view back, in 1.2 minutes on 4 threads.
+No read-back failed. Each level now has its constraints for both grades:
+``LEVEL_func.sdc`` and ``LEVEL_shift.sdc`` at 8.5 ns as before, and
+``LEVEL_func_143.sdc`` and ``LEVEL_shift_143.sdc`` at 7.0 ns, all listed in
+each level's manifest. The timing views, netlist, SPEF, LEF and GDS are one
+set for both grades. The read-back times both levels in ``func`` at the slow
+corner against the 7.0 ns constraints as well. Excerpts of
+``build/handoff/readback.txt``:
+
+::
+
+   rld_slice func slow: rld_slice_func.sdc: clocks clk 8.500000 ns, clk_outside 8.500000 ns
+   rld_slice func slow: internal: setup slack 1.973 ns, hold slack 0.378 ns
+   rld_slice func slow: inputs: setup slack 1.266 ns, hold slack 0.317 ns
+   rld_slice func slow: outputs: setup slack 1.428 ns, hold slack 0.523 ns
+   rld_slice func_143 slow: rld_slice_func_143.sdc: clocks clk 7.000000 ns, clk_outside 7.000000 ns
+   rld_slice func_143 slow: internal: setup slack 0.473 ns, hold slack 0.378 ns
+   rld_slice func_143 slow: inputs: setup slack 0.716 ns, hold slack 0.317 ns
+   rld_slice func_143 slow: outputs: setup slack 0.878 ns, hold slack 0.523 ns
+   rld_engine func_143 slow: internal: setup slack 0.72 ns, hold slack 0.438 ns
+   rld_engine func_143 slow: inputs: setup slack 0.655 ns, hold slack 0.442 ns
+   rld_engine func_143 slow: outputs: setup slack 0.659 ns, hold slack 0.678 ns
+   rld_slice shift fast: internal: setup slack 37.452 ns, hold slack 0.116 ns
+   rld_slice shift fast: inputs: setup slack 18.657 ns, hold slack 0.07 ns
+   rld_engine func fast: internal: setup slack 5.875 ns, hold slack 0.141 ns
+   rld_slice abstract: wrapper at fast, ports at 0 ns from the clock pin: worst setup slack 8.048 ns, worst hold slack 0.322 ns
+
+The slice's internal and input lines give sign-off's figures at both grades
+(+0.473 and +0.716 ns at 7.0 ns; +1.265 ns for the run input at 8.5 ns). The
+output lines read 0.202 ns below sign-off's at ``run_ready`` (+1.630 and
++1.080 ns), and ``make trace-output-setup`` on these views traced it to the
+same cause as in release 1.2: the read-back captures at ``clk_outside``'s
+early latency, sign-off at its reference register's late arrival
+(*Ourinhos-RLD integration notes*, section Output setup in the read-back).
+The latencies of ``clk_outside`` are the same in both grades' files: the
+slice 1.9021 and 2.1023 ns at slow, 0.8392 and 0.9276 ns at fast; the engine
+1.0680 and 1.1804 ns, and 0.4948 and 0.5468 ns.
+
+Not checked: the timing sessions report 12 drivers without parasitics in the
+slice's SPEF and 36 in the engine's, as before. No chip-level tool read the
+views.
 
 signoff_9
 ---------
