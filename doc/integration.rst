@@ -11,6 +11,107 @@ share no signal, and each is placed, connected and timed on its own.
 The behaviour at the ports is specified in *Interface of the slice and the
 engine*. These notes give what the chip needs around the block.
 
+Release 1.3 offers the slice at two grades on one layout: 117.6 MHz (8.5 ns,
+the specification's) and 142.9 MHz (7.0 ns). The section *Both grades in
+release 1.3* gives the clock arrivals, the ``clk_outside`` latencies, the
+budgets and the port slack of the layout of ``signoff_14`` (commit
+``7d583db``) at both. The later sections give release 1.2's figures
+(``signoff_8``) where they name that run; the placement, pins, supply,
+reset, scan and views are unchanged in release 1.3, except where that
+section says so.
+
+Both grades in release 1.3
+--------------------------
+
+The hand-off holds each level's constraints for both grades:
+``rld_slice_func.sdc`` and ``rld_slice_shift.sdc`` at 8.5 ns, and
+``rld_slice_func_143.sdc`` and ``rld_slice_shift_143.sdc`` at 7.0 ns, and
+the same four for the engine (``make handoff HANDOFF_RUN=signoff_14``). The
+timing views, netlists, parasitics, LEF and GDS are one set for both grades.
+The chip picks the grade by the constraint file; the shift mode is 40 ns at
+both.
+
+Budgets. The time outside the slice in ``func``, counted from the mean clock
+arrival at its registers, as the constraints of each grade give it:
+
+=================================== ===== ============ ============ ========
+Ports                               Dir   8.5 ns       7.0 ns       Load
+=================================== ===== ============ ============ ========
+``run_valid``, ``run_data``         in    5.5 ns       4.55 ns
+``run_ready``                       out   5.5 ns       4.55 ns      50 fF
+``res_valid``, ``res_data``         out   3.8 ns       3.15 ns      20 fF
+``res_ready``                       in    3.8 ns       3.15 ns
+``scan_in``, ``scan_out``           in,   2.125 ns     1.75 ns      20 fF
+                                    out                             (out)
+``rst_n`` (bound from the pin)      in    4.0 ns       3.5 ns
+=================================== ===== ============ ============ ========
+
+In ``shift`` both grades give the scan ports 10 ns and ``rst_n`` a bound of
+20 ns. The 7.0 ns budgets keep release 1.2's shares of the period
+(*Port budgets*, section Budgets at 142.9 MHz).
+
+Clock. The slice's tree and the ``clk_outside`` latencies are the same at
+both grades, since the layout is one. Mean arrivals at the slow and fast
+corners, counted from the slice's ``clk`` pin, late and early, from the flat
+timing of ``signoff_14``:
+
+================================ ===================== =====================
+Registers                        Slow, late and early  Fast, late and early
+================================ ===================== =====================
+Top registers (5,636)            2.102, 1.902 ns       0.928, 0.839 ns
+Engines 0 and 1 (3,516 each)     2.011, 1.820 ns       0.933, 0.844 ns
+Engines 2 and 3 (3,516 each)     1.955 to 1.959,       0.896 to 0.900,
+                                 1.769 to 1.773 ns     0.811 to 0.814 ns
+================================ ===================== =====================
+
+Over all 19,684 registers the nominal mean at the slow corner is 1.923 ns
+(1.802 to 2.102 ns, skew 0.300 ns). Sign-off gives the slice a clock latency
+of 2.003 ns and a skew of 0.231 ns, and the engine alone 1.124 ns and
+0.120 ns. The hand-off constraints give ``clk_outside`` these latencies, the
+same in the files of both grades:
+
+============ =================== ===================
+Level        Slow, early, late   Fast, early, late
+============ =================== ===================
+Slice        1.9021, 2.1023 ns   0.8392, 0.9276 ns
+Engine       1.0680, 1.1804 ns   0.4948, 0.5468 ns
+============ =================== ===================
+
+Release 1.2's slice latencies were 2.007 and 2.218 ns at slow and 0.855 and
+0.945 ns at fast, so a chip built around release 1.2 brings the slice's
+``clk`` pin about 0.11 ns too early at the slow corner and 0.02 ns at the
+fast corner. Each input then loses and each output gains that much setup,
+and the reverse for hold; this is arithmetic, not a timing run. The chip
+should take the new latencies.
+
+Port slack of the layout of ``signoff_14``, from sign-off's own endpoint
+tables (``scripts/slack_classes.py`` on ``build/signoff/rld_slice`` and
+``rld_slice_143``), setup at the slow corner and hold at the fast corner, in
+``func``:
+
+============================ ============ ============ =========== ===================================
+Ports                        Setup, 8.5   Setup, 7.0   Hold, both  Worst setup path
+============================ ============ ============ =========== ===================================
+``run_valid``, ``run_data``  +1.265 ns    +0.715 ns    +0.071 ns   ``run_valid`` to a run capture gate
+``run_ready``                +1.630 ns    +1.080 ns    +0.320 ns   from the ready register
+``res_valid``, ``res_data``, +2.489 ns    +1.639 ns    +0.227 ns   ``res_ready`` to a skid buffer gate
+``res_ready``
+``scan_in``, ``scan_out``    +2.571 ns    +1.446 ns    +0.128 ns   ``scan_in[2]`` to ``u_engine0``
+``rst_n``                    +3.550 ns    +3.050 ns                to the reset synchronizer
+============================ ============ ============ =========== ===================================
+
+In ``shift`` the scan ports keep +26.196 ns of setup and +0.128 ns of hold,
+and ``rst_n`` +16.617 ns against its bound. Hold does not depend on the
+period. The read-back of the hand-off gives the slice's outputs +1.428 ns at
+8.5 ns and +0.878 ns at 7.0 ns of setup, 0.202 ns below sign-off at
+``run_ready`` (section Output setup in the read-back); those are the figures
+to plan with.
+
+The engine's own port slack at 7.0 ns, from the read-back on its hand-off
+views at the slow corner: inputs +0.655 ns (``rst_n``, recovery, at 3.0 ns
+outside), outputs +0.659 ns. Its functional port budgets at 7.0 ns are
+4.55 ns outside and 3.0 ns for ``rst_n`` (*Port budgets*).
+
 Placement
 ---------
 
@@ -619,6 +720,17 @@ Outputs                     Setup,      Setup,      Hold,       Hold,
 ``res_valid``, ``res_data`` +2.706 ns   +2.494 ns   +0.687 ns   +0.476 ns
 ``scan_out``                +4.099 ns   +3.887 ns   +0.810 ns   +0.599 ns
 =========================== =========== =========== =========== ===========
+
+On the layout and views of ``signoff_14`` (release 1.3), ``make
+trace-output-setup`` gives sign-off's +1.6297 ns and the read-back's
++1.4283 ns at ``run_ready`` at 8.5 ns, with the same cause: the reference
+register (now ``u_xbar.read_data[369]``) has its late arrival at 2.1035 ns,
+and ``clk_outside`` its early latency at 1.9021 ns, 0.95 times the mean
+arrival of 2.0022 ns. The gap of 0.2014 ns is the 5% spread of the mean
+(0.2002 ns) plus 0.0012 ns. The launch clock (2.1315 ns late) and the data
+path are the same in both sessions. At 7.0 ns every figure moves by the
+1.5 ns of the shorter period and the 0.95 ns of the shorter budget, and the
+gap is the same.
 
 The read-back's figures are the ones to plan with. The registers of the
 compare block and the DMA block are clocked by the chip's tree, which shares
