@@ -1,7 +1,8 @@
 # Ourinhos-RLD
 
 Ourinhos-RLD is the run-length fail-bitmap differencer slice of a memory-tester
-fail-analysis ASIC, in IHP SG13G2 at 117.6 MHz (8.5 ns). It compares each test
+fail-analysis ASIC, in IHP SG13G2 at 117.6 MHz (8.5 ns), and from release 1.3 also at 142.9 MHz
+(7.0 ns) on the same layouts. It compares each test
 insertion's fail bitmap, streamed in as runs of failing columns, with the one
 stored from the previous insertion, and streams out what is new, recurring,
 healed or dense. The slice (`rld_slice`) holds a dispatcher, a 4x8 crossbar,
@@ -18,42 +19,42 @@ table. Run records are in `runs/`, with the table of runs in `runs/runs.csv`.
 
 ## Targets and results
 
-Every figure below is from `signoff_8`: `make signoff` at `22df981` from a
-clean build (`runs/signoff_8.rst`), unless its run is named otherwise. It gave
-SIGNOFF PASS at both levels, and every own check of the project passed in the
-same run. `signoff_9`, `make signoff` at `28a9706` from an empty build folder
-(`runs/signoff_9.rst`), made the same layouts of both levels byte for byte,
-the same sign-off rows and the same flat timing report, and passed every step
-again, the corrected engine pin check among them.
+Every figure below is from `signoff_14`: `make signoff` at `7d583db` from an
+empty build folder (`runs/signoff_14.rst`), unless its run is named
+otherwise. It gave SIGNOFF PASS for all four configurations, the two levels at
+8.5 ns and at 7.0 ns, and every own check of the project passed in the same
+run. The same layouts serve both grades; the 142.9 MHz figures are in the
+release 1.3 section below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `engine_signoff_8` |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `slice_signoff_8` |
-| Setup, slow corner with OCV, 8.5 ns | met | engine +1.114 ns, slice +1.307 ns (top alone), flat +1.303 ns | `signoff_8`, `flat_timing_8` |
-| Hold, fast corner | met | engine +0.020 ns, slice +0.090 ns, flat +0.020 ns (inside an engine) | same |
-| Scan shift at 25 MHz, 40 ns | met | flat +15.526 ns setup, +0.078 ns hold | `flat_timing_8` |
-| Scan chains | balanced, no new port | 20 chains of 984 or 985 flops, all shift intact | `signoff_8` |
-| Engine pins in the slice | within the engine's constraints in every placement | 0 of 1,260 pins over, at both corners; worst margins +0.011 ns of input transition and 45 fF of output load, at the slow corner | `make engine-pin-check` in `signoff_9` (`runs/engine_pins.rst`) |
-| GDS | every cell drawn once | 205 engine and 245 slice cells equal to their source GDS | `make gds-check` in `signoff_8` |
+| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `engine_signoff_14` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `slice_signoff_14` |
+| Setup, slow corner with OCV, 8.5 ns | met | engine +1.155 ns, slice +1.265 ns (top alone), flat +1.350 ns | `signoff_14`, `flat_timing_14` |
+| Hold, fast corner | met | engine +0.141 ns, slice +0.071 ns, flat +0.062 ns (run input) | same |
+| Scan shift at 25 MHz, 40 ns | met | flat +15.668 ns setup, +0.062 ns hold | `flat_timing_14` |
+| Scan chains | balanced, no new port | 20 chains of 984 or 985 flops, all shift intact | `signoff_14` |
+| Engine pins in the slice | within the engine's constraints in every placement | 0 of 1,260 pins over, at both corners and both grades; worst margins +0.013 ns of input transition and 32 fF of output load, at the slow corner | `make engine-pin-check` in `signoff_14` (`runs/engine_pins.rst`) |
+| GDS | every cell drawn once | 209 engine and 247 slice cells equal to their source GDS | `make gds-check` in `signoff_14` |
 | Bank read, uncontended | 6 cycles at every bank | 6 for all 4 engines x 8 banks, 334 reads in the whole slice | `tests/slice_read_bound`, `tests/xbar_latency` |
 | Sustained rate | 970 runs per 1,000 cycles | 981 (workload), 978 (even rows only) | bench, `+case=workload`, `+case=even_rows` |
-| Static IR drop | 3% per rail, 1.5% a level | 0.118% VDD, 0.131% VSS, both levels together | `make ir-drop` in `signoff_8` |
-| Power, slice with its engines | at most 86.7 mW (release 1.2) | 59.74 mW, from 96.32 mW | `slice_signoff_8`, goal `power_mw` |
-| Power, engine | reported | 9.19 mW, from 16.98 mW | `engine_signoff_8` |
-| Engine clock insertion, slow | at most 1.40 ns, skew at most 0.15 ns (release 1.2) | 1.133 ns, skew 0.139 ns | `engine_signoff_8`, goals |
-| Top clock tree | at most 700 buffers, no delay chains at the leaves (release 1.2) | 490 buffers and inverters (1,370 in release 1.1), no run of more than 2 single-load cells below the trunk | `flat_timing_8` |
-| Clock arrival at all 19,684 registers, slow | mean at most 2.60 ns (release 1.2) | mean 1.972 ns (2.969 ns in release 1.1), 1.833 to 2.195 ns, skew 0.362 ns | `flat_timing_8` |
-| Engine cells | about 16,000 (ceiling 32,000) | 8,967 synthesized, 8,508 neither buffers nor ties; 13,356 placed | `engine_signoff_8`: `synth_cells`, `logic_cells`, `placed_cells` |
-| Top's own cells | about 14,000 (ceiling 28,000) | 16,078 synthesized, 14,817 neither buffers nor ties; 26,530 placed | `slice_signoff_8`: the same figures |
-| Engine outline | rectangle, aspect at most 1.5, 52%, at most 953,040 um2 | 1,140 x 836 um, aspect 1.36, 50.2% routed | `engine_signoff_8` |
-| Top outline | aspect at most 1.3, plain channels at most 40 um, at most 6,799,160 um2 | 2,360 x 2,881 um, aspect 1.22, channels 25.8 to 39.8 um | `signoff_8` |
-| Global route | no overflow | 3 gcell edges one track over the reserve, router clean | `signoff_8` |
-| Mutants, coverage | 85% and 70% caught, 90% lines and branches | engine 90%, 95%, 99.1%, 97.6%; slice 93.3%, 95%, 99.5%, 98.1% | `signoff_8` |
+| Static IR drop | 3% per rail, 1.5% a level | 0.129% VDD, 0.138% VSS at 8.5 ns; 0.157% and 0.168% at 7.0 ns; both levels together | `make ir-drop` in `signoff_14` |
+| Power, slice with its engines | at most 86.7 mW (release 1.2) | 66.99 mW at 8.5 ns (59.74 mW in release 1.2) | `slice_signoff_14`, goal `power_mw` |
+| Power, engine | reported | 10.63 mW at 8.5 ns (9.19 mW in release 1.2) | `engine_signoff_14` |
+| Engine clock insertion, slow | at most 1.40 ns, skew at most 0.15 ns (release 1.2) | 1.124 ns, skew 0.120 ns | `engine_signoff_14`, goals |
+| Top clock tree | at most 700 buffers, no delay chains at the leaves (release 1.2) | 512 buffers and inverters, no run of more than 2 single-load cells below the trunk | `flat_timing_14` |
+| Clock arrival at all 19,684 registers, slow | mean at most 2.60 ns (release 1.2) | mean 1.923 ns, 1.802 to 2.102 ns, skew 0.300 ns | `flat_timing_14` |
+| Engine cells | about 16,000 (ceiling 32,000) | 8,916 synthesized, 8,468 neither buffers nor ties; 14,342 placed | `engine_signoff_14`: `synth_cells`, `logic_cells`, `placed_cells` |
+| Top's own cells | about 14,000 (ceiling 28,000) | 16,022 synthesized, 14,881 neither buffers nor ties; 26,513 placed | `slice_signoff_14`: the same figures |
+| Engine outline | rectangle, aspect at most 1.5, 52%, at most 953,040 um2 | 1,140 x 836 um, aspect 1.36, 52.2% routed | `engine_signoff_14` |
+| Top outline | aspect at most 1.3, plain channels at most 40 um, at most 6,799,160 um2 | 2,360 x 2,881 um, aspect 1.22, channels 25.8 to 39.8 um | `signoff_14` |
+| Global route | no overflow | 15 gcell edges one track over the reserve, router clean | `signoff_14` |
+| Mutants, coverage | 85% and 70% caught, 90% lines and branches | engine 90%, 95%, 99.1%, 97.6%; slice 93.3%, 95%, 99.5%, 98.1% | `signoff_14` |
 
 The cell figures are sign-off's own, in each level's `report.json`. Figures
 that rest on the SRAM macros use the kit's Liberty views at each corner.
-Power is sign-off's, at its typical power corner on the bench's workload.
+Power is sign-off's, at its typical power corner on the bench's workload, run
+at the grade's period.
 
 ## Using it
 
@@ -66,16 +67,18 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | Command | What it does |
 |---|---|
 | `make ci` | The test command. The model's self-test, the crossbar latency test, the slice's bank read bound, the dispatcher counter test, the row controller's close-mark test and the four-state check; both levels' benches with coverage and mutants; the engine through placement, stopping on an untimed endpoint, an unmatched constraint, an illegal macro or an open supply, with its floorplan check, equivalence and early sign-off; and the top's early sign-off on its synthesized netlist |
-| `make engine-eco`, `make slice-eco` | A level to GDS, then its post-route ECO stage, whose files sign-off reads |
+| `make engine-eco`, `make slice-eco` | A level to GDS, then its post-route ECO stage, whose files sign-off reads; the ECO routes again every net whose DEF reads apart when extracted and fails if one remains |
 | `make engine-check-floorplan`, `make slice-check-floorplan` | The floorplan checks of the placed levels |
 | `make engine-equivalence`, `make slice-equivalence` | The placed netlist of a level proved equal to its RTL, the slice's once with `test_mode` at 0 and once at 1 |
-| `make flat-timing`, `make ir-drop`, `make scan-shift` | Flat timing of both levels, the summed static drop, the scan shift simulation of both routed netlists |
-| `make gds-check`, `make engine-pin-check` | Every cell of both levels' GDS against its source GDS; every engine pin of the routed slice against the engine's constraints, at both corners |
+| `make flat-timing`, `make ir-drop`, `make scan-shift` | Flat timing of both levels at both grades (8.5 and 7.0 ns, `build/flat/117` and `build/flat/143`), with the hold bar of 0.050 ns; the summed static drop; the scan shift simulation of both routed netlists |
+| `make gds-check`, `make engine-pin-check` | Every cell of both levels' GDS against its source GDS; every engine pin of the routed slice against the engine's constraints, at both corners and both grades |
 | `make antenna-strict` | The kit's antenna rules on the slice's merged GDS, with each diode counted only from the metal that joins it (23 minutes; not a step of `make signoff`) |
-| `make power-breakdown` | Power of each level's sign-off run by group and unit, with the slice's engine copies at the engine run's power |
+| `make power-breakdown`, `make power-breakdown POWER_GRADE=143` | Power of each level's sign-off run by group and unit, with the slice's engine copies at the engine run's power, at 8.5 or 7.0 ns |
 | `make trace-port-hold` | Hold at one result port traced in the top alone, flat, and in the slice's Liberty view (integration notes) |
+| `make trace-output-setup` | Output setup at `run_ready` traced on the signed-off layout and on the hand-off views (integration notes) |
+| `python3 scripts/slack_classes.py build/signoff/rld_slice_143` | The worst setup and hold of each class of endpoint in a slice sign-off run (timing closure record) |
 | `make engine-timing-views` | The routed engine's timing views for the top, from its extracted parasitics (its hand-off views) |
-| `make signoff` | Both levels from a clean build, with every check above and the sign-off command on each with `--record`; fails at the end if any step failed |
+| `make signoff` | Both levels from a clean build, with every check above and the sign-off command on all four configurations (each level at 8.5 and at 7.0 ns) with `--record`; fails at the end if any step failed |
 | `make handoff` | The hand-off views of both levels from the signed-off databases, with manifests, read back once |
 | `make engine-picture`, `make slice-picture` | The routed pictures in `doc/images/` |
 
@@ -83,8 +86,77 @@ Build output goes to `build/`, which is never committed.
 
 ## RTL freeze
 
-The RTL of release 1.2 is frozen at `1124b51`, the last commit that changed
-`rtl/`. Both levels' layouts of `signoff_8` and `signoff_9` are of that RTL.
+The RTL of release 1.3 is frozen at `3f218b6`, the last commit that changed
+`rtl/` (lever F1 of the 142.9 MHz plan). The layouts of `signoff_14` are of
+that RTL. Release 1.2's RTL was frozen at `1124b51`.
+
+## Release 1.3
+
+Release 1.3 is the commit that carries this section. It offers the slice at
+142.9 MHz (7.0 ns) as well as at 117.6 MHz, on one layout of each level,
+closed at 7.0 ns and judged by two sign-off configurations of each level
+(`signoff/rld_engine_143.toml` and `signoff/rld_slice_143.toml`, with the
+locked limits of the grade). Its function is that of release 1.2: the locked
+bench and case files pass unchanged, and the read bound still gives 6 cycles.
+The measurements that the changes answer are in `runs/grade_143_baseline.rst`,
+the plan in *Ourinhos-RLD plan*, section Timing at 142.9 MHz, and the closure
+in `runs/timing_closure_143.rst`.
+
+| Target of release 1.3 | Goal | Release 1.2 at 7.0 ns | Release 1.3 | Judged by |
+|---|---|---|---|---|
+| Sign-off at 7.0 ns, engine | SIGNOFF PASS | setup -0.196 ns | SIGNOFF PASS, 29 checks | `engine_143_signoff_14` |
+| Sign-off at 7.0 ns, slice | SIGNOFF PASS | `min_period` -0.198 ns, clock slew 147 ps | SIGNOFF PASS, 30 checks | `slice_143_signoff_14` |
+| Setup at 7.0 ns, slow | met | engine -0.196 ns, flat -0.197 ns | engine +0.655 ns (reset recovery; +0.720 ns between registers), slice +0.473 ns, flat +0.474 ns | same, `flat_timing_14` |
+| Bank read stages at 7.0 ns | each met | stage 4 +0.549, stage 3 +2.422 ns | stage 4 +0.474 ns, stage 3 +3.172 ns, the banks 1.0 ns early; stages 1, 2, 5, 6 +3.079, +1.105, +2.063, +4.016 ns | `flat_timing_14` |
+| Hold, fast, each level and flat, both modes | at least +0.050 ns | engine +0.020 ns, flat +0.020 ns | engine +0.141 ns, slice +0.071 ns, flat +0.062 ns | goal `hold_slack_ns`, `make flat-timing` |
+| Clock pin slew, typical | at most 135 ps | slice 147.3 ps, engine 124.6 ps | slice 123.1 ps, engine 103.3 ps | sign-off `clocks` |
+| Slice power with its engines, 7.0 ns | at most 86.7 mW | not run | 81.34 mW (66.99 mW at 8.5 ns) | goal `power_mw` |
+| Engine power | reported | not run | 12.91 mW at 7.0 ns, 10.63 mW at 8.5 ns | sign-off |
+| Engine pins, both grades and corners | none over | none over, +0.011 ns at `disp_data` | none over, +0.013 ns at `u_engine0/disp_data[50]` | `make engine-pin-check` |
+| Engine insertion and skew, slow | at most 1.40 and 0.15 ns | 1.133, 0.139 ns | 1.124, 0.120 ns | goals |
+| Top clock tree | at most 700 cells, runs of 2 | 490, 2 | 512, 2 | `make flat-timing` |
+| Mean arrival, all registers, slow | at most 2.60 ns | 1.972 ns | 1.923 ns | `make flat-timing` |
+| Engine utilization | reported (specification 52%) | 50.2% | 52.2% | `utilisation_pct` |
+| Global route overflow | reported | 3 gcell edges | 15 gcell edges, router clean | slice flow |
+
+What changed:
+
+- RTL (`3f218b6`): the row controller's credit update precomputes its two
+  sums and the sweep's `word_free` only selects between them. The path from
+  the sweep to `credit` went from -0.196 to +1.234 ns at 7.0 ns.
+- Constraints: the period and the port budgets of each mode come from
+  `RLD_GRADE` (117 or 143) in the same constraint files. At 7.0 ns the engine
+  has 4.55 ns outside for its functional ports and 3.0 ns for `rst_n`, and
+  the slice 4.55 ns for the run input and 3.15 ns for the results, as the
+  grade's limits give (*Port budgets*). No exception was added.
+- Flow: both levels are built once, at 7.0 ns. The engine repairs with 0.1 ns
+  of setup margin and hold to 0.15 ns, 0.13 ns after routing; its tree takes
+  a list of large buffers and inverters (insertion 1.124 ns, skew 0.120 ns).
+  The top repairs to a setup margin of 2.0 ns (2.5 before) and hold to
+  0.10 ns after routing. Clock gates are split at 25 fF at both levels, and
+  the top's gates again after detailed placement, where their registers then
+  lie. The top's delay line folds a single inverter in front of the register
+  root only where the branches tap above it. The top's ECO makes an engine
+  input buffer with more than 10 fF of wire a `buf_8` and buffers an engine
+  output that drives more than 200 fF.
+- The post-route ECO finds every net whose routed DEF reads apart when
+  extracted, routes it again, and fails if one remains (`runs/eco_split_nets.rst`;
+  it caught `_10434_` on the release 1.2 database and finds none on this one).
+- `make signoff` runs each level's two configurations side by side, the pin
+  check and the flat timing at both grades, and the power breakdown at both.
+  The hand-off writes each level's constraints for both grades.
+
+Where slack moved at 8.5 ns: engine setup +1.114 to +1.155 ns (its worst is
+now its reset recovery), slice setup (top alone) +1.307 to +1.265 ns and flat
++1.303 to +1.350 ns (the run input, not traced), engine hold +0.020 to
++0.141 ns, slice hold +0.090 to +0.071 ns (the run input, repaired to 0.10 ns
+in the flow's extraction, reads lower at sign-off). Power at 8.5 ns rose from
+59.74 to 66.99 mW at the slice and from 9.19 to 10.63 mW at the engine. The
+clock groups rose most (slice 12.18 to 13.60 mW, engine 5.45 to 6.84 mW),
+with the larger engine tree buffers and the gates split at 25 fF; the rest
+was not traced to a unit.
+
+What is open is in the section Open items below.
 
 ## Release 1.2
 
@@ -189,38 +261,50 @@ recorded in `runs/`.
 Nothing is open in sign-off. `signoff/pending` holds one row of the
 project's own, the global route overflow below. Still open or noticed:
 
-- Global route ends with 3 gcell edges one track over the reserve, each with
-  free tracks; detailed routing leaves no violation
-  (`runs/slice_clock_tree.rst`, `runs/slice_route.rst`).
-- The post-route ECO routes one named net of the top again (`_10434_`): its
-  wiring is whole in the database, the flow's extraction and LVS, but its DEF
-  read back with the driver's segment apart, and sign-off's extraction of the
-  DEF found it open (`runs/signoff_7.rst`). The name holds for this layout
-  only; a new layout can meet the same reading elsewhere.
-- Thin margins: engine hold +0.020 ns at the fast corner, the slice's clock
-  slew 147 ps against 150 ps at the typical corner, and +0.011 ns of input
-  transition at the engines' `disp_data` pins at the slow corner.
-- The engine pin check read the fast extraction at both corners until
-  release 1.2 (`runs/engine_pins.rst`); its slow figures of releases 1.0.1
-  and 1.1 are slow cells on fast-corner wire, and `signoff_8` ran it so. It
-  was fixed, and `signoff_9` ran it at both corners with no pin over.
-- The top's clock tree power did not fall with its buffer count (above).
-- The engines' registers see the clock 0.19 to 0.23 ns before the top's
-  (late arrivals, slow corner), which is most of the 0.362 ns of skew over
-  all registers; flat timing across the engine edges passes with it
-  (`runs/slice_clock_tree.rst`).
+- Global route ends with 15 gcell edges one track over the reserve (3 in
+  release 1.2), each with free tracks; detailed routing leaves no violation
+  (`runs/timing_closure_143.rst`). Not attempted in this release.
+- The scan input of engine 0 keeps 0.095 ns of its 4.55 ns budget at 7.0 ns
+  in `func` (flat, slow corner); the plan's lever F3 aimed at 0.3 ns and did
+  not reach it (`runs/timing_closure_143.rst`).
+- Thin margins: slice hold +0.071 ns and flat hold +0.062 ns at the fast
+  corner against the grade's 0.050 ns, at the run input; +0.013 ns of input
+  transition at the engines' `disp_data` pins and +32 fF of output load at
+  `idle`, at the slow corner.
+- The slice's clock tree comes out differently from one build of the top to
+  the next whenever its inputs change, and two of its hooks had to be made
+  robust to that in this release (the inverter fold and the second gate
+  split); the tree builder's result also depends on the thread count, which
+  is fixed (`ENGINE_CORES`, `SLICE_CORES`).
+- The sign-off command's mutant group of `rld_slice_143` stopped once with
+  "Text file busy" on its own bench script in `signoff_12`; the next whole
+  run passed (`runs/signoff_14.rst`).
+- The split-net check of the ECO uses OpenROAD's extraction of the DEF as a
+  stand-in for sign-off's reading (`runs/eco_split_nets.rst`).
+- The engines' registers see the clock 0.09 to 0.15 ns before the top's
+  (late arrivals, slow corner; 0.19 to 0.23 ns in release 1.2), most of the
+  0.300 ns of skew over all registers; flat timing across the engine edges
+  passes with it (`flat_timing_14`).
 - Equivalence starts from reset at both levels, so states before the first
   reset are not compared; the slice is proved with `test_mode` held at 0 and
   at 1, never changing, and always with `scan_en` at 0. Scan shift rests on
-  the scan shift simulation (`runs/equivalence.rst`).
-- The hand-off read-back's output setup line for the slice reads +1.724 ns,
-  0.21 ns below sign-off's +1.936 ns at `run_ready`; not traced. Its other
-  lines now take the worst path of all path groups, and its input line gives
-  sign-off's figure (`runs/handoff.rst`, section signoff_9).
+  the scan shift simulation (`runs/equivalence.rst`). The project's own
+  proof reads the placed netlist, which holds the gates of the second split;
+  the ECO's resized and added buffers are in the final netlist only, which
+  sign-off's `equiv` and `rtl` groups compare and its `gatesim` group
+  simulates.
+- The hand-off read-back's output setup at `run_ready` reads 0.202 ns below
+  sign-off's at both grades (+1.428 against +1.630 ns at 8.5 ns). It was
+  traced: the read-back captures at `clk_outside`'s early latency (0.95 of the
+  mean arrival) and sign-off at its reference register's late arrival
+  (*Ourinhos-RLD integration notes*, section Output setup in the read-back).
+  The read-back's figure is the one to plan with.
+- Two message numbers of the flow's own scripts are used twice (FLW-0181 and
+  FLW-0197), each by two scripts that write into different stage logs.
 - The antenna check with diodes counted where they are joined
-  (`make antenna-strict`) found no marker on the slice's GDS of `signoff_9`,
-  and 56 on a copy without the top's diodes (`runs/antenna_strict.rst`). It
-  is not a step of `make signoff`.
+  (`make antenna-strict`) was last run on the slice's GDS of `signoff_9`
+  (`runs/antenna_strict.rst`), not on this release's. It is not a step of
+  `make signoff`.
 - Mutants that the slice's ports cannot show (`runs/mutants.rst`), and a
   dropped tag word stops the input for up to four cycles (stated in the
   interface).
