@@ -98,6 +98,15 @@ functional ports keep the grade's budget on the 40 ns clock, which leaves the
 inside more time at 7.0 ns than at 8.5 ns. The engine's shift setup slack of
 over 23 ns covers that.
 
+On release 1.3's layouts (run ``flat_timing_14``, ``make signoff`` at
+``7d583db``) the flat table of shares against budgets at 7.0 ns confirms the
+split again: every engine edge keeps its budget at the slow corner. The
+least spare is the scan input of engine 0 in ``func`` (``scan_in[2]``,
+4.455 of 4.55 ns, 0.095 ns to spare), then the dispatch inputs (1.059 ns),
+the reset (1.202 ns of its 3.0 ns) and ``close_req`` (1.257 ns). The scan
+input's share is the port's 1.75 ns outside the slice plus the top's wire to
+the engine; it passes, but thinly.
+
 Delays in the constraints
 -------------------------
 
