@@ -4,13 +4,26 @@ include tools/tools.mk
 
 PYTHON_EXE ?= python3
 
+# The design: the released one by default, or the 2K-window derivative with
+# VARIANT=_2k. Both share every target; only the level names differ.
+VARIANT ?=
+ifneq ($(filter-out _2k,$(VARIANT)),)
+$(error VARIANT is $(VARIANT), not empty or _2k)
+endif
+ENGINE = rld_engine$(VARIANT)
+SLICE = rld_slice$(VARIANT)
+
+# The released design is judged at both grades, the derivative at 117.6 MHz only.
+GRADES = $(if $(VARIANT),117,117 143)
+GRADE_SUFFIXES = $(if $(VARIANT),,_143)
+
 ENGINE_CORES = 8
 SLICE_CORES = 6
-ENGINE_RESULTS = build/rld_engine/results/ihp-sg13g2/rld_engine/base
-SLICE_RESULTS = build/rld_slice/results/ihp-sg13g2/rld_slice/base
-ENGINE_ECO = build/rld_engine/results/ihp-sg13g2/rld_engine/eco
-SLICE_ECO = build/rld_slice/results/ihp-sg13g2/rld_slice/eco
-ENGINE_FLOW = $(call orfs,rld_engine,$(ENGINE_CORES)) $(call synthesized,rld_engine)
+ENGINE_RESULTS = build/$(ENGINE)/results/ihp-sg13g2/$(ENGINE)/base
+SLICE_RESULTS = build/$(SLICE)/results/ihp-sg13g2/$(SLICE)/base
+ENGINE_ECO = build/$(ENGINE)/results/ihp-sg13g2/$(ENGINE)/eco
+SLICE_ECO = build/$(SLICE)/results/ihp-sg13g2/$(SLICE)/eco
+ENGINE_FLOW = $(call orfs,$(ENGINE),$(ENGINE_CORES)) $(call synthesized,$(ENGINE))
 
 # RTL files of a level, as its design description lists them
 design_files = $(shell python3 -c 'import json, sys; \
@@ -21,11 +34,11 @@ design_files = $(shell python3 -c 'import json, sys; \
 ifdef RTL_COMMIT
 RTL_TREE := build/rtl/$(shell git rev-parse --short $(RTL_COMMIT))
 $(shell test -d $(RTL_TREE) || { mkdir -p $(RTL_TREE) && git archive $(RTL_COMMIT) rtl designs | tar -x -C $(RTL_TREE); })
-export ENGINE_RTL := $(addprefix $(abspath $(RTL_TREE))/,$(call design_files,$(RTL_TREE),rld_engine))
+export ENGINE_RTL := $(addprefix $(abspath $(RTL_TREE))/,$(call design_files,$(RTL_TREE),$(ENGINE)))
 else ifndef ENGINE_RTL
-ENGINE_RTL := $(abspath $(call design_files,.,rld_engine))
+ENGINE_RTL := $(abspath $(call design_files,.,$(ENGINE)))
 endif
-SLICE_FLOW = $(call orfs,rld_slice,$(SLICE_CORES)) $(call synthesized,rld_slice)
+SLICE_FLOW = $(call orfs,$(SLICE),$(SLICE_CORES)) $(call synthesized,$(SLICE))
 
 # The GDS merge, which the flow would run again on every call. It writes every
 # cell once and no dates, so the same layout always gives the same file, and it
@@ -54,9 +67,9 @@ sram_gds = $(foreach macro,$(shell sed -n 's/^SRAM_MACROS = //p' flow/$(1)/confi
 gds-check:
 	status=0; \
 	klayout -zz -r scripts/check_gds_cells.py -rd gds=$(ENGINE_ECO)/6_final.gds \
-	  -rd refs="$(STDCELL_GDS) $(strip $(call sram_gds,rld_engine))" || status=1; \
+	  -rd refs="$(STDCELL_GDS) $(strip $(call sram_gds,$(ENGINE)))" || status=1; \
 	klayout -zz -r scripts/check_gds_cells.py -rd gds=$(SLICE_ECO)/6_final.gds \
-	  -rd refs="$(STDCELL_GDS) $(strip $(call sram_gds,rld_slice)) $(ENGINE_ECO)/6_final.gds" || status=1; \
+	  -rd refs="$(STDCELL_GDS) $(strip $(call sram_gds,$(SLICE))) $(ENGINE_ECO)/6_final.gds" || status=1; \
 	exit $$status
 
 # The flow to its final database, and the merge
@@ -86,9 +99,9 @@ endef
 all: engine-place
 
 # engine partition, one target per stage
-$(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_RTL) constraints/rld_engine.sdc \
-    flow/rld_engine/config.mk flow/common.mk tools/synth.tcl
-	$(call orfs,rld_engine,$(ENGINE_CORES)) do-synthesis
+$(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_RTL) $(sort constraints/$(ENGINE).sdc constraints/rld_engine.sdc) \
+    flow/$(ENGINE)/config.mk flow/common.mk tools/synth.tcl
+	$(call orfs,$(ENGINE),$(ENGINE_CORES)) do-synthesis
 
 engine-synth: $(ENGINE_RESULTS)/1_2_yosys.v
 
@@ -109,7 +122,7 @@ engine-final: engine-synth
 
 .PHONY: engine-eco
 engine-eco: engine-final
-	$(call eco_and_merge,$(ENGINE_FLOW),$(abspath $(ENGINE_RESULTS)),,flow/rld_engine/config.mk)
+	$(call eco_and_merge,$(ENGINE_FLOW),$(abspath $(ENGINE_RESULTS)),,flow/$(ENGINE)/config.mk)
 
 # slice top level, with the engine as a hardened block
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final
@@ -117,21 +130,21 @@ engine-eco: engine-final
 # routed, and the timing views of the routed engine that its hand-off gives,
 # written from its extracted parasitics one corner a session. CI's early run
 # of the top gives it the placed engine's views instead.
-ENGINE_TIMING ?= $(abspath build/handoff/rld_engine)
+ENGINE_TIMING ?= $(abspath build/handoff/$(ENGINE))
 export ENGINE_TIMING
 
-$(ENGINE_RESULTS)/rld_engine.lef:
+$(ENGINE_RESULTS)/$(ENGINE).lef:
 	$(MAKE) engine-views-placed
 
-$(ENGINE_RESULTS)/rld_engine_slow.lib: $(ENGINE_RESULTS)/rld_engine.lef
+$(ENGINE_RESULTS)/$(ENGINE)_slow.lib: $(ENGINE_RESULTS)/$(ENGINE).lef
 
-$(abspath build/handoff/rld_engine)/rld_engine_slow.lib:
+$(abspath build/handoff/$(ENGINE))/$(ENGINE)_slow.lib:
 	$(MAKE) engine-timing-views
 
-$(SLICE_RESULTS)/1_2_yosys.v: $(abspath $(call design_files,.,rld_slice)) \
-    $(wildcard constraints/rld_slice*.sdc) $(wildcard flow/rld_slice/config.mk) flow/common.mk \
-    tools/synth.tcl $(ENGINE_RESULTS)/rld_engine.lef $(ENGINE_TIMING)/rld_engine_slow.lib
-	$(call orfs,rld_slice,$(SLICE_CORES)) do-synthesis
+$(SLICE_RESULTS)/1_2_yosys.v: $(abspath $(call design_files,.,$(SLICE))) \
+    $(wildcard constraints/rld_slice*.sdc) $(wildcard flow/$(SLICE)/config.mk) flow/common.mk \
+    tools/synth.tcl $(ENGINE_RESULTS)/$(ENGINE).lef $(ENGINE_TIMING)/$(ENGINE)_slow.lib
+	$(call orfs,$(SLICE),$(SLICE_CORES)) do-synthesis
 
 slice-synth: $(SLICE_RESULTS)/1_2_yosys.v
 
@@ -159,7 +172,7 @@ slice-final: slice-engine-views slice-synth
 
 .PHONY: slice-eco
 slice-eco: slice-final
-	$(call eco_and_merge,$(SLICE_FLOW),$(abspath $(SLICE_RESULTS)),$(abspath $(ENGINE_ECO))/6_final.gds,flow/rld_slice/config.mk)
+	$(call eco_and_merge,$(SLICE_FLOW),$(abspath $(SLICE_RESULTS)),$(abspath $(ENGINE_ECO))/6_final.gds,flow/$(SLICE)/config.mk)
 
 # The pictures are drawn from the routed ECO database and never start the
 # flow, so they fail while a level has no such database.
@@ -178,7 +191,7 @@ engine-equivalence: engine-place
 	$(ENGINE_FLOW) do-equivalence
 
 engine-early: engine-place
-	signoff run signoff/rld_engine.toml --early $(ENGINE_RESULTS)/3_place.def
+	signoff run signoff/$(ENGINE).toml --early $(ENGINE_RESULTS)/3_place.def
 
 engine-picture:
 	@test -f $(ENGINE_ECO)/6_final.def || { echo "engine-picture: $(ENGINE_ECO)/6_final.def is missing, make engine-eco writes it"; exit 1; }
@@ -206,8 +219,8 @@ engine-views-placed: engine-place
 # that very layout, and are extracted otherwise.
 .PHONY: engine-timing-views
 engine-timing-views: engine-eco
-	if [ -f build/handoff/rld_engine/rld_engine_slow.lib ] && sha256sum $(addprefix $(ENGINE_ECO)/6_final.,odb def gds v sdc) \
-	    | cmp -s - build/handoff_scratch/rld_engine/source.sha256; then \
+	if [ -f build/handoff/$(ENGINE)/$(ENGINE)_slow.lib ] && sha256sum $(addprefix $(ENGINE_ECO)/6_final.,odb def gds v sdc) \
+	    | cmp -s - build/handoff_scratch/$(ENGINE)/source.sha256; then \
 	  echo "engine timing views: the routed engine is unchanged"; \
 	else \
 	  $(MAKE) handoff-engine; \
@@ -219,8 +232,8 @@ engine-timing-views: engine-eco
 # early sign-off run of each level.
 .PHONY: ci ci-bench ci-flow
 ci-bench:
-	signoff run signoff/rld_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine_bench
-	signoff run signoff/rld_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_bench
+	signoff run signoff/$(ENGINE).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(ENGINE)_bench
+	signoff run signoff/$(SLICE).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(SLICE)_bench
 
 # own tests that the sign-off command does not make
 .PHONY: ci-tests
@@ -250,30 +263,39 @@ ci-flow: engine-place engine-check-floorplan engine-equivalence engine-early
 .PHONY: slice-early
 slice-early:
 	$(MAKE) slice-synth ENGINE_TIMING=$(abspath $(ENGINE_RESULTS))
-	signoff run signoff/rld_slice.toml --early $(SLICE_RESULTS)/1_2_yosys.v -D engine_timing=$(ENGINE_RESULTS)
+	signoff run signoff/$(SLICE).toml --early $(SLICE_RESULTS)/1_2_yosys.v -D engine_timing=$(ENGINE_RESULTS)
 
-ci: ci-tests ci-bench ci-flow slice-early
+# Each design's benches, engine through placement and early runs, the
+# released design first
+.PHONY: ci-design
+ci-design: ci-bench ci-flow slice-early
+
+ci: ci-tests
+	$(MAKE) ci-design
+	$(MAKE) ci-design VARIANT=_2k
 
 # Flat timing of the slice and its four engines, and the static drop of both
 # levels together, from each level's sign-off run: the netlist of its layout,
 # the parasitics extracted at each corner, and its report.
-FLAT_TOP_SIGNOFF ?= build/signoff/rld_slice
-FLAT_ENGINE_SIGNOFF ?= build/signoff/rld_engine
+FLAT_TOP_SIGNOFF ?= build/signoff/$(SLICE)
+FLAT_ENGINE_SIGNOFF ?= build/signoff/$(ENGINE)
 FLAT_THREADS = 3
-FLAT_DIR ?= build/flat
+FLAT_DIR ?= build/flat$(VARIANT)
 # Both grades are timed on the same layouts, each in its four sessions side
 # by side, and every endpoint keeps 0.050 ns of hold slack beyond the
 # uncertainty, the grade's goal of each level.
-FLAT_GRADES ?= 117 143
+FLAT_GRADES ?= $(GRADES)
 FLAT_HOLD_MIN ?= 0.050
 flat_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
 flat_inputs = $(foreach level,$(FLAT_TOP_SIGNOFF) $(FLAT_ENGINE_SIGNOFF),$(level)/layout/final.v \
   $(foreach corner,slow fast,$(level)/parasitics/$(call flat_corner,$(corner)).spef))
 flat_session = FLAT_GRADE=$(3) FLAT_HOLD_MIN=$(FLAT_HOLD_MIN) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
   FLAT_OUT=$(FLAT_DIR)/$(3)/$(1)_$(2) FLOW_HOME=$(FLOW_HOME) \
-  FLAT_TOP_NETLIST=$(FLAT_TOP_SIGNOFF)/layout/final.v FLAT_TOP_SDC=constraints/rld_slice.sdc \
+  FLAT_TOP_DESIGN=$(SLICE) FLAT_ENGINE_DESIGN=$(ENGINE) FLAT_BANK_MASTER="$(call handoff_macros,$(SLICE))" \
+  FLAT_SRAMS="$(call handoff_macros,$(SLICE)) $(call handoff_macros,$(ENGINE))" \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_SIGNOFF)/layout/final.v FLAT_TOP_SDC=constraints/$(SLICE).sdc \
   FLAT_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$(call flat_corner,$(2)).spef \
-  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_SIGNOFF)/layout/final.v FLAT_ENGINE_SDC=constraints/rld_engine.sdc \
+  FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_SIGNOFF)/layout/final.v FLAT_ENGINE_SDC=constraints/$(ENGINE).sdc \
   FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SIGNOFF)/parasitics/$(call flat_corner,$(2)).spef \
   $(OPENROAD_EXE) -exit -no_splash -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(FLAT_DIR)/$(3)/$(1)_$(2).log 2>&1 \
   || { tail -3 $(FLAT_DIR)/$(3)/$(1)_$(2).log; exit 1; }
@@ -282,26 +304,27 @@ flat_session = FLAT_GRADE=$(3) FLAT_HOLD_MIN=$(FLAT_HOLD_MIN) FLAT_MODE=$(1) FLA
 # transition at every input and the load on every output of each placement,
 # at both corners, from each level's sign-off run
 PINS_THREADS = 4
-pins_session = RLD_GRADE=$(5) PINS_PHASE=$(1) PINS_CORNER=$(2) PINS_TABLE=build/pins/$(5)/engine_$(2).txt \
-  PINS_SRAMS="$(call handoff_macros,$(3))" FLOW_HOME=$(FLOW_HOME) PINS_DESIGN=$(3) \
+PINS_DIR = build/pins$(VARIANT)
+pins_session = RLD_GRADE=$(5) PINS_PHASE=$(1) PINS_CORNER=$(2) PINS_TABLE=$(PINS_DIR)/$(5)/engine_$(2).txt \
+  PINS_SRAMS="$(call handoff_macros,$(3))" FLOW_HOME=$(FLOW_HOME) PINS_DESIGN=$(3) PINS_ENGINE_DESIGN=$(ENGINE) \
   PINS_NETLIST=$(4)/layout/final.v \
   PINS_SPEF=$(4)/parasitics/$$(test $(2) = slow && echo slow_1p08V_125C || echo fast_1p32V_m40C).spef \
-  PINS_SDC=constraints/$(3).sdc PINS_ENGINE_LIB=build/handoff/rld_engine/rld_engine_$(2).lib \
-  PINS_REPORT=build/pins/$(5)/slice_$(2).rpt $(OPENROAD_EXE) -exit -no_splash -threads $(PINS_THREADS) \
-  scripts/check_engine_pins.tcl > build/pins/$(5)/$(1)_$(2).log 2>&1
+  PINS_SDC=constraints/$(3).sdc PINS_ENGINE_LIB=build/handoff/$(ENGINE)/$(ENGINE)_$(2).lib \
+  PINS_REPORT=$(PINS_DIR)/$(5)/slice_$(2).rpt $(OPENROAD_EXE) -exit -no_splash -threads $(PINS_THREADS) \
+  scripts/check_engine_pins.tcl > $(PINS_DIR)/$(5)/$(1)_$(2).log 2>&1
 
 # Both grades' constraints are read, each with its own period and budgets.
-PINS_GRADES ?= 117 143
+PINS_GRADES ?= $(GRADES)
 
 .PHONY: engine-pin-check
 engine-pin-check:
-	rm -rf build/pins
-	mkdir -p $(addprefix build/pins/,$(PINS_GRADES))
+	rm -rf $(PINS_DIR)
+	mkdir -p $(addprefix $(PINS_DIR)/,$(PINS_GRADES))
 	status=0; for grade in $(PINS_GRADES); do for corner in slow fast; do \
-	  $(call pins_session,engine,$$corner,rld_engine,$(FLAT_ENGINE_SIGNOFF),$$grade) \
-	    || { tail -3 build/pins/$$grade/engine_$$corner.log; status=1; continue; }; \
-	  $(call pins_session,slice,$$corner,rld_slice,$(FLAT_TOP_SIGNOFF),$$grade); result=$$?; \
-	  echo "grade $$grade, $$corner:"; grep 'engine pin check' build/pins/$$grade/slice_$$corner.log | tail -6; \
+	  $(call pins_session,engine,$$corner,$(ENGINE),$(FLAT_ENGINE_SIGNOFF),$$grade) \
+	    || { tail -3 $(PINS_DIR)/$$grade/engine_$$corner.log; status=1; continue; }; \
+	  $(call pins_session,slice,$$corner,$(SLICE),$(FLAT_TOP_SIGNOFF),$$grade); result=$$?; \
+	  echo "grade $$grade, $$corner:"; grep 'engine pin check' $(PINS_DIR)/$$grade/slice_$$corner.log | tail -6; \
 	  [ $$result -eq 0 ] || status=1; \
 	done; done; exit $$status
 
@@ -332,24 +355,24 @@ ir-drop:
 	status=0; \
 	tclsh scripts/ir_drop.tcl $(FLAT_ENGINE_SIGNOFF)/report.json $(FLAT_TOP_SIGNOFF)/report.json \
 	  $(FLAT_DIR)/ir_drop.rpt || status=1; \
-	tclsh scripts/ir_drop.tcl $(FLAT_ENGINE_SIGNOFF)_143/report.json $(FLAT_TOP_SIGNOFF)_143/report.json \
-	  $(FLAT_DIR)/ir_drop_143.rpt || status=1; \
+	$(foreach grade,$(GRADE_SUFFIXES),tclsh scripts/ir_drop.tcl $(FLAT_ENGINE_SIGNOFF)$(grade)/report.json \
+	  $(FLAT_TOP_SIGNOFF)$(grade)/report.json $(FLAT_DIR)/ir_drop$(grade).rpt || status=1;) \
 	exit $$status
 
 # Power of each level's sign-off run by unit, with the top's engine copies at
 # the engine run's power. It fails when the units do not add up to the report.
 POWER_GRADE ?=
-POWER_TOP_SIGNOFF ?= build/signoff/rld_slice$(POWER_GRADE:%=_%)
-POWER_ENGINE_SIGNOFF ?= build/signoff/rld_engine$(POWER_GRADE:%=_%)
-POWER_DIR = build/power$(POWER_GRADE:%=_%)
+POWER_TOP_SIGNOFF ?= build/signoff/$(SLICE)$(POWER_GRADE:%=_%)
+POWER_ENGINE_SIGNOFF ?= build/signoff/$(ENGINE)$(POWER_GRADE:%=_%)
+POWER_DIR = build/power$(VARIANT)$(POWER_GRADE:%=_%)
 
 .PHONY: power-breakdown
 power-breakdown:
 	mkdir -p $(POWER_DIR)
-	python3 scripts/power_breakdown.py $(POWER_ENGINE_SIGNOFF) > $(POWER_DIR)/rld_engine.txt; \
-	  status=$$?; cat $(POWER_DIR)/rld_engine.txt; \
-	  python3 scripts/power_breakdown.py $(POWER_TOP_SIGNOFF) --block rld_engine=$(POWER_ENGINE_SIGNOFF) \
-	  > $(POWER_DIR)/rld_slice.txt || status=1; cat $(POWER_DIR)/rld_slice.txt; exit $$status
+	python3 scripts/power_breakdown.py $(POWER_ENGINE_SIGNOFF) > $(POWER_DIR)/$(ENGINE).txt; \
+	  status=$$?; cat $(POWER_DIR)/$(ENGINE).txt; \
+	  python3 scripts/power_breakdown.py $(POWER_TOP_SIGNOFF) --block $(ENGINE)=$(POWER_ENGINE_SIGNOFF) \
+	  > $(POWER_DIR)/$(SLICE).txt || status=1; cat $(POWER_DIR)/$(SLICE).txt; exit $$status
 
 # Hold at one result port, traced to the register that its budget counts
 # from: the top alone as its sign-off times it (OpenROAD, engines by their
@@ -409,25 +432,25 @@ trace-output-setup:
 	  TRACE_SPEF=$(TRACE_HANDOFF)/rld_slice/rld_slice_slow.spef)
 	grep -H . $(SETUP_TRACE_DIR)/*.txt
 
-# Full sign-off of every level from a clean build. Each step runs whatever
-# an earlier one gave, and the target fails at the end if any step failed.
+# Full sign-off of both designs from a clean build. Each design's steps run
+# in a make of their own, the two side by side, and each step runs whatever
+# an earlier one gave. The target fails at the end if any step failed.
 SIGNOFF_STATUS = build/signoff.status
-signoff_step = $(1) || echo "FAIL $(1)" >> $(SIGNOFF_STATUS)
+signoff_step = $(1) || echo "FAIL $(1)$(VARIANT:%= VARIANT=%)" >> $(SIGNOFF_STATUS)
 
-# Both grades' configurations of a level judge the same layout side by side,
-# each in its own folder, and the target fails if either run fails.
+# Every configuration of a level judges the same layout side by side, each in
+# its own folder, and the target fails if any run fails.
+level_configs = rld_$(1)$(VARIANT) $(addprefix rld_$(1)$(VARIANT),$(GRADE_SUFFIXES))
 .PHONY: signoff-engine-grades signoff-slice-grades
 signoff-engine-grades signoff-slice-grades: signoff-%-grades:
-	signoff run signoff/rld_$*_143.toml --record > build/rld_$*_143.signoff.log 2>&1 & \
-	  signoff run signoff/rld_$*.toml --record > build/rld_$*.signoff.log 2>&1; base=$$?; \
-	  wait $$!; grade=$$?; \
-	  tail -2 build/rld_$*.signoff.log build/rld_$*_143.signoff.log; \
-	  [ $$base -eq 0 ] && [ $$grade -eq 0 ]
+	pids=""; for config in $(call level_configs,$*); do \
+	  signoff run signoff/$$config.toml --record > build/$$config.signoff.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(call level_configs,$*); do tail -2 build/$$config.signoff.log; done; exit $$status
 
-.PHONY: signoff clean
-signoff:
-	rm -rf build/rld_engine build/rld_slice build/handoff build/handoff_scratch build/eco $(SIGNOFF_STATUS)
-	mkdir -p build
+# The steps of one design
+.PHONY: signoff-design
+signoff-design:
 	$(call signoff_step,$(MAKE) engine-views)
 	$(call signoff_step,$(MAKE) engine-check-floorplan engine-equivalence)
 	$(call signoff_step,$(MAKE) signoff-engine-grades)
@@ -436,13 +459,19 @@ signoff:
 	$(call signoff_step,$(MAKE) slice-check-floorplan slice-equivalence)
 	$(call signoff_step,$(MAKE) gds-check)
 	$(call signoff_step,$(MAKE) signoff-slice-grades)
-	$(call signoff_step,$(MAKE) power-breakdown)
-	$(call signoff_step,$(MAKE) power-breakdown POWER_GRADE=143)
+	$(foreach grade,$(GRADES),$(call signoff_step,$(MAKE) power-breakdown POWER_GRADE=$(filter-out 117,$(grade)));)
 	$(call signoff_step,$(MAKE) engine-pin-check)
 	$(call signoff_step,$(MAKE) flat-timing)
 	$(call signoff_step,$(MAKE) ir-drop)
 	$(call signoff_step,$(MAKE) scan-shift)
 	$(call signoff_step,$(MAKE) ci-tests)
+
+.PHONY: signoff clean
+signoff:
+	rm -rf build/rld_engine* build/rld_slice* build/handoff build/handoff_scratch build/eco $(SIGNOFF_STATUS)
+	mkdir -p build
+	$(MAKE) signoff-design > build/signoff_design.log 2>&1 & \
+	  $(MAKE) signoff-design VARIANT=_2k > build/signoff_design_2k.log 2>&1; wait
 	@if [ -f $(SIGNOFF_STATUS) ]; then cat $(SIGNOFF_STATUS); exit 1; fi
 	@echo "every sign-off step passed"
 
@@ -454,16 +483,16 @@ ANTENNA_THREADS = 4
 .PHONY: antenna-strict
 antenna-strict:
 	@test -f $(SLICE_ECO)/6_final.gds || { echo "antenna-strict: $(SLICE_ECO)/6_final.gds is missing, make slice-eco writes it"; exit 1; }
-	python3 scripts/antenna_strict.py $(SLICE_ECO)/6_final.gds rld_slice build/antenna_strict $(ANTENNA_THREADS)
+	python3 scripts/antenna_strict.py $(SLICE_ECO)/6_final.gds $(SLICE) build/antenna_strict$(VARIANT) $(ANTENNA_THREADS)
 
 # scan shift simulation through every chain of both routed netlists
 .PHONY: scan-shift
 scan-shift:
-	bash tests/scan_shift/run.sh $(ENGINE_ECO)/6_final.v rld_engine 4
-	bash tests/scan_shift/run.sh $(SLICE_ECO)/6_final.v rld_slice 20 $(ENGINE_ECO)/6_final.v
+	bash tests/scan_shift/run.sh $(ENGINE_ECO)/6_final.v $(ENGINE) 4
+	bash tests/scan_shift/run.sh $(SLICE_ECO)/6_final.v $(SLICE) 20 $(ENGINE_ECO)/6_final.v
 
 clean:
-	rm -rf build/rld_engine build/rld_slice
+	rm -rf build/$(ENGINE) build/$(SLICE)
 
 # hand-off views of both levels
 include handoff.mk

@@ -6,13 +6,13 @@
 # ECO's.
 handoff_signed = $(basename $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' signoff/$(1).toml))
 ifndef HANDOFF_ENGINE_SOURCE
-HANDOFF_ENGINE_SOURCE := $(call handoff_signed,rld_engine)
+HANDOFF_ENGINE_SOURCE := $(call handoff_signed,$(ENGINE))
 endif
 ifndef HANDOFF_SLICE_SOURCE
-HANDOFF_SLICE_SOURCE := $(call handoff_signed,rld_slice)
+HANDOFF_SLICE_SOURCE := $(call handoff_signed,$(SLICE))
 endif
-HANDOFF_ENGINE_SIGNOFF ?= build/signoff/rld_engine
-HANDOFF_SLICE_SIGNOFF ?= build/signoff/rld_slice
+HANDOFF_ENGINE_SIGNOFF ?= build/signoff/$(ENGINE)
+HANDOFF_SLICE_SIGNOFF ?= build/signoff/$(SLICE)
 ifndef HANDOFF_RUN
 HANDOFF_RUN := $(shell git rev-parse --short HEAD)-unrecorded
 endif
@@ -37,8 +37,8 @@ handoff_srams_typ = typ_1p20V_25C
 handoff_srams_fast = fast_1p32V_m55C
 
 handoff_macros = $(shell sed -n 's/^SRAM_MACROS *= *//p' flow/$(1)/config.mk)
-handoff_own_lef = $(if $(filter rld_slice,$(1)),$(HANDOFF_DIR)/rld_engine/rld_engine.lef)
-handoff_own_lib = $(if $(filter rld_slice,$(1)),$(HANDOFF_DIR)/rld_engine/rld_engine_$(2).lib)
+handoff_own_lef = $(if $(filter $(SLICE),$(1)),$(HANDOFF_DIR)/$(ENGINE)/$(ENGINE).lef)
+handoff_own_lib = $(if $(filter $(SLICE),$(1)),$(HANDOFF_DIR)/$(ENGINE)/$(ENGINE)_$(2).lib)
 handoff_lefs = $(HANDOFF_PLATFORM)/lef/sg13g2_tech.lef $(HANDOFF_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(foreach macro,$(call handoff_macros,$(1)),$(HANDOFF_SRAM_VIEWS)/lef/$(macro).lef) \
   $(call handoff_own_lef,$(1))
@@ -81,7 +81,7 @@ define handoff_views
 	    $(OPENROAD_EXE) -exit -no_splash -threads $(HANDOFF_THREADS) scripts/handoff_liberty.tcl); \
 	done
 
-	for grade in 117 143; do for mode in func shift; do \
+	for grade in $(GRADES); do for mode in func shift; do \
 	  $(call handoff_session,$(HANDOFF_SCRATCH)/$(1)/sdc_$${mode}_$$grade.log,HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode \
 	    HANDOFF_GRADE=$$grade \
 	    HANDOFF_LIBS_SLOW="$(call handoff_libs,$(1),slow)" HANDOFF_LIBS_FAST="$(call handoff_libs,$(1),fast)" \
@@ -98,24 +98,24 @@ endef
 handoff: handoff-readback
 
 handoff-engine:
-	$(call handoff_views,rld_engine,$(HANDOFF_ENGINE_SOURCE),$(HANDOFF_ENGINE_SIGNOFF))
+	$(call handoff_views,$(ENGINE),$(HANDOFF_ENGINE_SOURCE),$(HANDOFF_ENGINE_SIGNOFF))
 
 # The slice's DEF and timing read the engine's handed-off abstract and views.
 handoff-slice: handoff-engine
-	$(call handoff_views,rld_slice,$(HANDOFF_SLICE_SOURCE),$(HANDOFF_SLICE_SIGNOFF))
+	$(call handoff_views,$(SLICE),$(HANDOFF_SLICE_SOURCE),$(HANDOFF_SLICE_SIGNOFF))
 
 # Read every view back once. The engine's abstract and timing views serve the
 # slice's netlist, each level's constraints and parasitics time its netlist,
 # each abstract and its timing views link in a wrapper, and KLayout reads each
 # GDS. Every read is tried, and any that fails stops the target at the end.
-HANDOFF_READBACK = $(HANDOFF_DIR)/readback.txt
-HANDOFF_READ = $(HANDOFF_SCRATCH)/readback
+HANDOFF_READBACK = $(HANDOFF_DIR)/readback$(VARIANT).txt
+HANDOFF_READ = $(HANDOFF_SCRATCH)/readback$(VARIANT)
 handoff_read = $(2) > $(HANDOFF_READ)/$(1).log 2>&1 || { echo "$(1): FAILED, see $(HANDOFF_READ)/$(1).log" \
   | tee -a $(HANDOFF_READBACK); touch $(HANDOFF_READ)/failed; }
 handoff_read_timing = $(call handoff_read,timing_$(1)_$(2)_$(3),HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) \
   HANDOFF_CORNER=$(3) HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" \
   HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
-  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef HANDOFF_BLOCKS="$(if $(filter rld_slice,$(1)),rld_engine)" \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef HANDOFF_BLOCKS="$(if $(filter $(SLICE),$(1)),$(ENGINE))" \
   HANDOFF_READBACK=$(HANDOFF_READBACK) openroad -exit -no_splash -threads $(HANDOFF_THREADS) \
   scripts/handoff_read_timing.tcl)
 handoff_read_abstract = $(call handoff_read,abstract_$(1),HANDOFF_LEVEL=$(1) \
@@ -130,14 +130,14 @@ handoff-readback: handoff-slice
 	rm -rf $(HANDOFF_READ) $(HANDOFF_READBACK)
 	mkdir -p $(HANDOFF_READ)
 	echo "Hand-off views read back, run $(HANDOFF_RUN)" > $(HANDOFF_READBACK)
-	$(call handoff_read_timing,rld_slice,func,slow)
-	$(call handoff_read_timing,rld_slice,func_143,slow)
-	$(call handoff_read_timing,rld_engine,func_143,slow)
-	$(call handoff_read_timing,rld_slice,shift,fast)
-	$(call handoff_read_timing,rld_engine,func,fast)
-	$(call handoff_read_timing,rld_engine,shift,slow)
-	$(call handoff_read_abstract,rld_engine,$(HANDOFF_ENGINE_SUPPLY_LAYER))
-	$(call handoff_read_abstract,rld_slice,$(HANDOFF_SLICE_SUPPLY_LAYER))
-	$(call handoff_read_gds,rld_engine)
-	$(call handoff_read_gds,rld_slice,-rd blocks=rld_engine=$(HANDOFF_DIR)/rld_engine/rld_engine.gds)
+	$(call handoff_read_timing,$(SLICE),func,slow)
+	$(foreach grade,$(GRADE_SUFFIXES),$(call handoff_read_timing,$(SLICE),func$(grade),slow); \
+	  $(call handoff_read_timing,$(ENGINE),func$(grade),slow))
+	$(call handoff_read_timing,$(SLICE),shift,fast)
+	$(call handoff_read_timing,$(ENGINE),func,fast)
+	$(call handoff_read_timing,$(ENGINE),shift,slow)
+	$(call handoff_read_abstract,$(ENGINE),$(HANDOFF_ENGINE_SUPPLY_LAYER))
+	$(call handoff_read_abstract,$(SLICE),$(HANDOFF_SLICE_SUPPLY_LAYER))
+	$(call handoff_read_gds,$(ENGINE))
+	$(call handoff_read_gds,$(SLICE),-rd blocks=$(ENGINE)=$(HANDOFF_DIR)/$(ENGINE)/$(ENGINE).gds)
 	@[ ! -f $(HANDOFF_READ)/failed ] || { echo "handoff: a view did not read back, see $(HANDOFF_READBACK)"; exit 1; }

@@ -86,7 +86,7 @@ foreach line [split [read $source] \n] {
 }
 close $source
 
-set engines [get_cells -filter "ref_name == rld_engine" *]
+set engines [get_cells -filter "ref_name == $::env(PINS_ENGINE_DESIGN)" *]
 if {[llength $engines] != 4} {
   stop "[llength $engines] engine placements, not 4"
 }

@@ -1,6 +1,6 @@
 # Bank read stages in the flat session, with their ends found as at the top alone
 
-set banks [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *]
+set banks [get_cells -filter "ref_name == $::env(FLAT_BANK_MASTER)" *]
 proc registers_of {pins} {
   set registers {}
   foreach cell [get_cells -quiet -of_objects [get_pins -quiet $pins]] {

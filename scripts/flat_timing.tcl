@@ -31,6 +31,12 @@ if {![string is double -strict $hold_min]} {
 }
 
 # inputs
+foreach name {FLAT_TOP_DESIGN FLAT_ENGINE_DESIGN FLAT_BANK_MASTER FLAT_SRAMS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not set"
+  }
+  record input $name $::env($name)
+}
 foreach name {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TOP_SDC FLAT_ENGINE_NETLIST FLAT_ENGINE_SPEF FLAT_ENGINE_SDC} {
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
     stop "$name names [expr {[info exists ::env($name)] ? $::env($name) : "nothing"}], which is no file"
@@ -53,15 +59,15 @@ switch $corner {
   }
 }
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib
-foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
+foreach sram $::env(FLAT_SRAMS) {
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }
 
 # flat design
 read_verilog $::env(FLAT_ENGINE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design rld_slice
-set engines [get_cells -filter "ref_name == rld_engine" *]
+link_design $::env(FLAT_TOP_DESIGN)
+set engines [get_cells -filter "ref_name == $::env(FLAT_ENGINE_DESIGN)" *]
 set linked [lmap engine $engines { expr {[get_property $engine is_hierarchical] ? [get_full_name $engine] : [continue]} }]
 if {[llength $linked] != 4} {
   stop "[llength $linked] engines are linked to their netlist, not 4"

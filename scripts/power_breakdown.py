@@ -59,7 +59,8 @@ ENGINE_RULES = [
     ("logic", "engine's own registers", r"[A-Za-z]\w*(\[\d+\])*\$_\w+", None),
 ]
 
-LEVEL_RULES = {"rld_slice": TOP_RULES, "rld_engine": ENGINE_RULES}
+LEVEL_RULES = {"rld_slice": TOP_RULES, "rld_engine": ENGINE_RULES,
+               "rld_slice_2k": TOP_RULES, "rld_engine_2k": ENGINE_RULES}
 SECTIONS = ["logic", "clock", "repair", "macros", "physical"]
 
 FLOP_CELL = re.compile(r"sg13g2_s?df")
