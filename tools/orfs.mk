@@ -33,7 +33,7 @@ EQUIVALENCE_STAGES ?= $(RESULTS_DIR)/1_2_stages
 # without its scan outputs, the hints, the libraries and the job file
 define eqcheck_job
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
-	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQCHECK_REFERENCE_LIBS)) \
+	gatesyn ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQCHECK_REFERENCE_LIBS)) $(VERILOG_DEFINES) \
 	  --remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.findings \
 	  -o $(EQCHECK_DIR)/in/ref.v $(VERILOG_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }

@@ -20,7 +20,15 @@ set_design_rules -same_polarity -keep_tap_names
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $::env(DESIGN_NAME) -ignore_assertions {*}$::env(RTL_FILES)
+# macros of the design variant, in the flow's VERILOG_DEFINES form (-DNAME)
+set defines {}
+if {[info exists ::env(VERILOG_DEFINES)]} {
+  foreach flag $::env(VERILOG_DEFINES) {
+    lappend defines -define [string range $flag 2 end]
+  }
+}
+
+read_rtl -top $::env(DESIGN_NAME) -ignore_assertions {*}$defines {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 file delete -force $::env(SYNTH_STAGES)
