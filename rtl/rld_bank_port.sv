@@ -162,7 +162,7 @@ module rld_bank_port
       read_word <= read_word + 1'b1;
   end
 
-  // port register; word w of a row is in bank {o[2], w + e} at {o[9:3], e}
+  // port register; word w of a row is in bank {o[2], w + e} at {o[OFFSET_W-1:3], e}
   logic request_clk;
   logic wdata_clk;
 

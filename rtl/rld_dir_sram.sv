@@ -1,11 +1,13 @@
 // SRAM wrapper: row directory
 
-module rld_dir_sram (
+module rld_dir_sram
+  import rld_pkg::*;
+(
   input  logic clk,
   input  logic test_mode,
   input  logic read,
   input  logic write,
-  input  logic [7:0] addr,
+  input  logic [INDEX_W-1:0] addr,
   input  logic [15:0] wdata,
   output logic [15:0] rdata
 );
@@ -16,7 +18,11 @@ module rld_dir_sram (
   assign enable = (read | write) & ~test_mode;
 
   // A_DLY is tied high, as the macro's datasheet asks
+`ifdef RLD_2K
+  RM_IHPSG13_1P_512x16_c2_bm_bist u_sram (
+`else
   RM_IHPSG13_1P_256x16_c2_bm_bist u_sram (
+`endif
     .A_CLK(clk),
     .A_MEN(enable),
     .A_WEN(write),
@@ -31,7 +37,7 @@ module rld_dir_sram (
     .A_BIST_MEN(1'b0),
     .A_BIST_WEN(1'b0),
     .A_BIST_REN(1'b0),
-    .A_BIST_ADDR({8{1'b0}}),
+    .A_BIST_ADDR({INDEX_W{1'b0}}),
     .A_BIST_DIN({16{1'b0}}),
     .A_BIST_BM({16{1'b0}})
   );

@@ -237,7 +237,7 @@ module rld_dispatch
 
     run = word.kind == KIND_RUN;
     config_word = word.kind == KIND_CONFIG;
-    in_window = word.fields.row[15:10] == base;
+    in_window = word.fields.row[ROW_W-1:OFFSET_W] == base;
     checks.same_row = previous_valid && word.fields.row == previous_row;
     ordered = word.fields.value[COL_W-1:0] <= word.fields.last
         && !(checks.same_row && word.fields.value[COL_W-1:0] <= previous_last);
@@ -251,6 +251,14 @@ module rld_dispatch
         || (config_word && word.item > ITEM_TAG)
         || (checks.tag_word && !checks.tag_accept);
     checks.set_base = config_word && word.item == ITEM_BASE;
+`ifdef RLD_2K
+    // A base of an odd multiple of 1,024 would silently move the window and
+    // heal every stored row, so the word is dropped as a protocol error.
+    if (checks.set_base && word.fields.value[10]) begin
+      checks.set_base = 1'b0;
+      checks.error = 1'b1;
+    end
+`endif
     checks.set_threshold = config_word && word.item == ITEM_THRESHOLD;
     checks.set_classes = config_word && word.item == ITEM_CLASSES;
     checks_of = checks;
@@ -347,7 +355,7 @@ module rld_dispatch
       pending_last <= check_word.last;
       pending_first <= check_word.value[COL_W-1:0];
       pending_row_start <= !check.same_row;
-      pending_engine <= engine_of(check_word.row[9:0]);
+      pending_engine <= engine_of(check_word.row[OFFSET_W-1:0]);
       if (!check.same_row) begin
         pending_classes <= classes;
         pending_threshold <= threshold;
@@ -491,7 +499,7 @@ module rld_dispatch
       case (phase)
         PHASE_OPEN: begin
           if (check_advance && check.set_base) begin
-            base_held <= check_word.value[15:10];
+            base_held <= check_word.value[15:OFFSET_W];
             base_held_valid <= 1'b1;
           end
           if (tag_taken) begin

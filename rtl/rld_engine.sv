@@ -1,6 +1,10 @@
 // Engine partition: classifies the rows of one quarter of the window
 
+`ifdef RLD_2K
+module rld_engine_2k
+`else
 module rld_engine
+`endif
   import rld_pkg::*;
 (
   input  logic clk,

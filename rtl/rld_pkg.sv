@@ -7,9 +7,24 @@ package rld_pkg;
   parameter int WORDS_PER_ROW = (SEGMENTS_PER_ROW + 1) / 2;
   parameter int ENGINES = 4;
   parameter int BANKS = 8;
+  parameter int RUN_BUFFER_DEPTH = 256;
+
+  // window sizes; RLD_2K selects those of the 2K-window derivative
+`ifdef RLD_2K
+  parameter int ROWS_PER_WINDOW = 2048;
+  parameter int DIR_ENTRIES = 512;
+  parameter int OFFSET_W = 11;
+  parameter int BASE_W = 5;
+  parameter int INDEX_W = 9;
+  parameter int BANK_AW = 10;
+`else
   parameter int ROWS_PER_WINDOW = 1024;
   parameter int DIR_ENTRIES = 256;
-  parameter int RUN_BUFFER_DEPTH = 256;
+  parameter int OFFSET_W = 10;
+  parameter int BASE_W = 6;
+  parameter int INDEX_W = 8;
+  parameter int BANK_AW = 9;
+`endif
 
   // credits the dispatcher and merger start with
   parameter int RUN_CREDITS = RUN_BUFFER_DEPTH;
@@ -25,10 +40,7 @@ package rld_pkg;
   parameter int COL_W = 14;
   parameter int ROW_W = 16;
   parameter int TAG_W = 11;
-  parameter int BASE_W = 6;
-  parameter int INDEX_W = 8;
   parameter int COUNT_W = 4;
-  parameter int BANK_AW = 9;
   parameter int SCAN_ENGINE = 4;
   parameter int SCAN_TOP = 4;
   parameter int SCAN_SLICE = ENGINES * SCAN_ENGINE + SCAN_TOP;
@@ -66,6 +78,7 @@ package rld_pkg;
   parameter int DISP_CLASSES_LO = 58;
   parameter int DISP_THRESHOLD_HI = 57;
   parameter int DISP_THRESHOLD_LO = 54;
+  parameter int DISP_ROW_LO = 32;
 
   typedef struct packed {
     logic [COUNT_W-1:0] count;
@@ -80,8 +93,12 @@ package rld_pkg;
   } dir_entry_t;
 
   // engine of a row offset: XOR fold of its bit pairs
-  function automatic logic [1:0] engine_of(input logic [9:0] offset);
+  function automatic logic [1:0] engine_of(input logic [OFFSET_W-1:0] offset);
+`ifdef RLD_2K
+    engine_of = offset[1:0] ^ offset[3:2] ^ offset[5:4] ^ offset[7:6] ^ offset[9:8] ^ {1'b0, offset[10]};
+`else
     engine_of = offset[1:0] ^ offset[3:2] ^ offset[5:4] ^ offset[7:6] ^ offset[9:8];
+`endif
   endfunction
 
   // engine queues

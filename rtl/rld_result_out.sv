@@ -37,13 +37,14 @@ module rld_result_out
   localparam int CREDIT_W = $clog2(RESULT_CREDITS) + 1;
 
   // row address from the directory index and the engine number
-  logic [9:0] offset;
+  logic [OFFSET_W-1:0] offset;
   logic [63:0] record_word;
   logic [63:0] push_word;
   logic push;
 
-  assign offset[9:2] = record_index;
-  assign offset[1:0] = engine_id ^ record_index[1:0] ^ record_index[3:2] ^ record_index[5:4] ^ record_index[7:6];
+  // the low pair is the one that folds the offset to engine_id
+  assign offset[OFFSET_W-1:2] = record_index;
+  assign offset[1:0] = engine_id ^ engine_of({record_index, 2'b00});
 
   always_comb begin
     record_word = '0;

@@ -68,7 +68,7 @@ module rld_run_queue
 
   always_ff @(posedge in_clk) begin
     in_run.row_first <= disp_data[DISP_FIRST];
-    in_run.start.index <= disp_data[41:34];
+    in_run.start.index <= disp_data[DISP_ROW_LO+OFFSET_W-1:DISP_ROW_LO+2];
     in_run.start.classes <= disp_data[DISP_CLASSES_HI:DISP_CLASSES_LO];
     in_run.start.threshold <= disp_data[DISP_THRESHOLD_HI:DISP_THRESHOLD_LO];
     in_run.run.row_last <= disp_data[DISP_LAST];

@@ -1,6 +1,14 @@
 // Ourinhos-RLD slice: dispatcher, four engines, crossbar, eight banks, merger
 
+// Each level of the 2K-window derivative has a name of its own, so that the
+// hand-off views of both designs can share one library.
+`ifdef RLD_2K
+`define RLD_ENGINE rld_engine_2k
+module rld_slice_2k
+`else
+`define RLD_ENGINE rld_engine
 module rld_slice
+`endif
   import rld_pkg::*;
 (
   input  logic clk,
@@ -84,7 +92,7 @@ module rld_slice
   logic [ENGINES-1:0][63:0] out_data;
   logic [ENGINES-1:0] out_credit;
 
-  rld_engine u_engine0 (
+  `RLD_ENGINE u_engine0 (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
@@ -115,7 +123,7 @@ module rld_slice
     .out_credit(out_credit[0])
   );
 
-  rld_engine u_engine1 (
+  `RLD_ENGINE u_engine1 (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
@@ -146,7 +154,7 @@ module rld_slice
     .out_credit(out_credit[1])
   );
 
-  rld_engine u_engine2 (
+  `RLD_ENGINE u_engine2 (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
@@ -177,7 +185,7 @@ module rld_slice
     .out_credit(out_credit[2])
   );
 
-  rld_engine u_engine3 (
+  `RLD_ENGINE u_engine3 (
     .clk(clk),
     .rst_n(rst_sync_n),
     .scan_en(scan_en),
@@ -338,3 +346,5 @@ module rld_slice
   );
 
 endmodule
+
+`undef RLD_ENGINE
