@@ -8,8 +8,8 @@ COUNT_MAX = 15
 COUNTER_MAX = 65535
 TAG_MAX = 2047
 ROWS_PER_WINDOW = 1024
+WINDOW_SIZES = (1024, 2048)
 ENGINES = 4
-DIR_ENTRIES = 256
 
 KIND_RUN = 0
 KIND_CONFIG = 1
@@ -46,14 +46,32 @@ Piece = namedtuple("Piece", "cls first last count")
 Stored = namedtuple("Stored", "segments dense")
 
 
-# word formats
+# word formats and the address map
 
+# The engine is the XOR of the offset's bit pairs. Over 2,048 rows the top pair
+# is {0, o[10]}, so one fold serves both window sizes.
 def engine_of(offset):
-    return (offset ^ offset >> 2 ^ offset >> 4 ^ offset >> 6 ^ offset >> 8) & 3
+    engine = 0
+    while offset:
+        engine ^= offset & 3
+        offset >>= 2
+    return engine
 
 
 def offset_of(engine, index):
     return index << 2 | (engine ^ engine_of(index)) & 3
+
+
+def bank_of(offset, word):
+    """Bank and bank address of word 0 to 3 of the row at this offset."""
+    engine = engine_of(offset)
+    return (offset >> 2 & 1) << 2 | (word + engine) % 4, (offset >> 3) << 2 | engine
+
+
+def window_bits(rows_per_window):
+    if rows_per_window not in WINDOW_SIZES:
+        raise ValueError(f"a window holds 1,024 or 2,048 rows, not {rows_per_window}")
+    return rows_per_window.bit_length() - 1
 
 
 def run_word(row, first, last):
@@ -94,11 +112,11 @@ def decode_record(word):
     }
 
 
-def describe(op, data):
+def describe(op, data, rows_per_window=ROWS_PER_WINDOW):
     fields = decode_record(data)
     if op in (EXP_RECORD, EXP_CLOSE_RECORD):
         source = "row" if op == EXP_RECORD else "close"
-        engine = engine_of(fields["row"] & 0x3FF)
+        engine = engine_of(fields["row"] & rows_per_window - 1)
         return (f"{source} e{engine} {CLASS_NAMES[fields['class']]:9} tag {fields['tag']:4} "
                 f"row {fields['row']:5} [{fields['first']},{fields['last']}] count {fields['count']}")
     if op == EXP_END_WORD:
@@ -167,9 +185,9 @@ EMPTY = Stored((), False)
 
 
 class RowVisit:
-    def __init__(self, row, threshold, classes, returning):
+    def __init__(self, row, offset, threshold, classes, returning):
         self.row = row
-        self.offset = row & 0x3FF
+        self.offset = offset
         self.threshold = threshold
         self.classes = classes
         self.returning = returning
@@ -177,8 +195,10 @@ class RowVisit:
 
 
 class SliceModel:
-    def __init__(self, segments_per_row=8):
+    def __init__(self, segments_per_row=8, rows_per_window=ROWS_PER_WINDOW):
         self.segments_per_row = segments_per_row
+        self.rows_per_window = rows_per_window
+        self.offset_bits = window_bits(rows_per_window)
         self.output = []
         self.reset()
 
@@ -209,7 +229,7 @@ class SliceModel:
             self.errors += 1
 
     def run(self, row, first, last):
-        if row >> 10 != self.base:
+        if row >> self.offset_bits != self.base:
             self.dropped += 1
             return
         if not self.insertion_open or first > last:
@@ -222,8 +242,8 @@ class SliceModel:
                 return
         else:
             self.end_row()
-            offset = row & 0x3FF
-            self.visit = RowVisit(row, self.threshold, self.classes, offset in self.visited)
+            offset = row & self.rows_per_window - 1
+            self.visit = RowVisit(row, offset, self.threshold, self.classes, offset in self.visited)
             self.visited.add(offset)
 
         self.visit.runs.append((first, last))
@@ -234,7 +254,7 @@ class SliceModel:
 
     def config(self, item, value):
         if item == ITEM_BASE:
-            self.pending_base = value >> 10
+            self.base_word(value)
         elif item == ITEM_THRESHOLD:
             self.threshold = threshold_of(value, self.segments_per_row)
         elif item == ITEM_CLASSES:
@@ -243,6 +263,14 @@ class SliceModel:
             self.tag_word(value)
         else:
             self.errors += 1
+
+    # Over 2,048 rows a base with value[10] set is an odd multiple of 1,024. It is
+    # dropped whole, so the base in force and any base held for the next tag stay.
+    def base_word(self, value):
+        if value & self.rows_per_window - 1 & ~0x3FF:
+            self.errors += 1
+            return
+        self.pending_base = value >> self.offset_bits
 
     def tag_word(self, value):
         # The range test also holds for the first tag after reset.
@@ -291,7 +319,7 @@ class SliceModel:
         if not self.has_prior:
             return
         for engine in range(ENGINES):
-            for index in range(DIR_ENTRIES):
+            for index in range(self.rows_per_window // ENGINES):
                 offset = offset_of(engine, index)
                 entry = self.stored.get(offset)
                 if offset in self.visited or entry is None:
@@ -300,7 +328,7 @@ class SliceModel:
                     records = [Piece(HEALED, 0, COLUMN_MAX, 0)]
                 else:
                     records = join([segment._replace(cls=HEALED) for segment in entry.segments])
-                self.emit(EXP_CLOSE_RECORD, records, self.base << 10 | offset, classes)
+                self.emit(EXP_CLOSE_RECORD, records, self.base << self.offset_bits | offset, classes)
 
     # The enables only filter what leaves, never what is written back.
     def emit(self, op, records, row, classes):
@@ -337,8 +365,8 @@ class SliceModel:
             raise ValueError(f"unknown stimulus operation {op}")
 
 
-def expected(stimulus, segments_per_row=8):
-    model = SliceModel(segments_per_row)
+def expected(stimulus, segments_per_row=8, rows_per_window=ROWS_PER_WINDOW):
+    model = SliceModel(segments_per_row, rows_per_window)
     for op, data in stimulus:
         model.apply(op, data)
     return model.output
@@ -355,9 +383,12 @@ def read_hex(path):
     return entries
 
 
+# usage: rld_model.py CASE.stim.hex|CASE.exp.hex [SEGMENTS_PER_ROW [ROWS_PER_WINDOW]]
 if __name__ == "__main__":
     entries = read_hex(sys.argv[1])
+    segments = int(sys.argv[2]) if len(sys.argv) > 2 else 8
+    rows = int(sys.argv[3]) if len(sys.argv) > 3 else ROWS_PER_WINDOW
     if sys.argv[1].endswith(".stim.hex"):
-        entries = expected(entries, int(sys.argv[2]) if len(sys.argv) > 2 else 8)
+        entries = expected(entries, segments, rows)
     for entry_op, entry_data in entries:
-        print(describe(entry_op, entry_data))
+        print(describe(entry_op, entry_data, rows))

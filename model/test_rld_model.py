@@ -23,8 +23,8 @@ def check(name, got, want):
 
 
 class Stream:
-    def __init__(self, segments_per_row=SEGMENTS):
-        self.model = m.SliceModel(segments_per_row)
+    def __init__(self, segments_per_row=SEGMENTS, rows_per_window=m.ROWS_PER_WINDOW):
+        self.model = m.SliceModel(segments_per_row, rows_per_window)
 
     def run(self, row, first, last):
         self.model.apply(m.STIM_WORD, m.run_word(row, first, last))
@@ -81,6 +81,47 @@ def test_engine_fold():
     check("offset_of keeps engine and index",
           all(m.engine_of(m.offset_of(e, i)) == e and m.offset_of(e, i) >> 2 == i
               for e in range(4) for i in range(256)), True)
+
+
+# The fold as the specification writes it, for both window sizes.
+def spec_engine(offset):
+    return (offset ^ offset >> 2 ^ offset >> 4 ^ offset >> 6 ^ offset >> 8) & 3 ^ offset >> 10 & 1
+
+
+def test_engine_fold_2k():
+    check("engine of row 1024", m.engine_of(1024), 1)
+    check("engine of row 1025", m.engine_of(1025), 0)
+    check("engine of row 1028", m.engine_of(1028), 0)
+    check("engine of row 2047", m.engine_of(2047), 2)
+    check("offsets where the fold and the written formula differ",
+          [o for o in range(2048) if m.engine_of(o) != spec_engine(o)], [])
+    rebuilt = sorted(m.offset_of(e, i) for e in range(4) for i in range(512))
+    check("offset_of is one to one over 2,048 rows", rebuilt, list(range(2048)))
+    check("offset_of keeps engine and index over 2,048 rows",
+          all(m.engine_of(m.offset_of(e, i)) == e and m.offset_of(e, i) >> 2 == i
+              for e in range(4) for i in range(512)), True)
+    check("512 rows on every engine", [sum(1 for o in range(2048) if m.engine_of(o) == e) for e in range(4)],
+          [512] * 4)
+    uneven = [stride for stride in (2, 4, 8, 16, 32, 64, 128, 256, 512)
+              if len({sum(1 for o in range(0, 2048, stride) if m.engine_of(o) == e) for e in range(4)}) != 1]
+    check("strides of 2 to 512 spread evenly", uneven, [])
+
+
+def test_bank_map():
+    for rows in m.WINDOW_SIZES:
+        places = [m.bank_of(o, w) for o in range(rows) for w in range(4)]
+        check(f"bank map one to one over {rows} rows", len(set(places)), 4 * rows)
+        check(f"bank addresses fit {rows // 2} words", max(address for _, address in places), rows // 2 - 1)
+        check(f"four banks for the words of a row, {rows} rows",
+              all(len({m.bank_of(o, w)[0] for w in range(4)}) == 4 for o in range(rows)), True)
+        check(f"every engine reaches every bank, {rows} rows",
+              [len({m.bank_of(o, w)[0] for o in range(rows) if m.engine_of(o) == e for w in range(4)})
+               for e in range(4)], [8] * 4)
+    check("word 0 of row 1028", m.bank_of(1028, 0), (4, 512))
+    check("word 3 of row 2047", m.bank_of(2047, 3), (5, 1022))
+    check("word 1 of row 6", m.bank_of(6, 1), (4, 3))
+    # A map that lost o[10] would put row 1028 on top of row 5.
+    check("row 1028 and row 5 apart", m.bank_of(1028, 0) != m.bank_of(5, 0), True)
 
 
 def test_word_encoding():
@@ -494,6 +535,90 @@ def test_reset():
         stream.run(3, 10 * k, 10 * k)
     stream.tag(3)
     check("config returns to its reset values", [r[0] for r in records_of(stream.take(), 3)], ["new"] * 8)
+
+
+# the 2K-window derivative
+
+def test_window_2k():
+    w2 = 2 << 11
+    stream = Stream(rows_per_window=2048).config(m.ITEM_BASE, w2 | 0x3FF).tag(1)
+    stream.run(w2 + 1500, 0, 9).run(w2 - 1, 0, 9).run(2 * w2 + 3, 0, 9).run(w2 + 1024 + 7, 0, 9)
+    stream.run(w2 + 5, 0, 9).tag(2)
+    entries = stream.take()
+    check("rows of the upper half are in the window", [e[3] for e in entries if e[0] == "row"],
+          [w2 + 1500, w2 + 1024 + 7, w2 + 5])
+    check("rows outside the window are dropped", entries[-1], ("end", 1, 2, 0))
+
+    stream.run(w2 + 1500, 5, 9).tag(3)
+    entries = stream.take()
+    check("close heals upper-half rows with their row", [e for e in entries if e[0] == "close"],
+          [("close", "healed", 2, w2 + 5, 0, 9, 1), ("close", "healed", 2, w2 + 1024 + 7, 0, 9, 1)])
+    check("upper-half row against its prior", records_of(entries, w2 + 1500),
+          [("healed", 0, 4, 1), ("recurring", 5, 9, 2)])
+
+
+def test_close_2k_all_entries():
+    stream = Stream(rows_per_window=2048).tag(1)
+    rows = [m.offset_of(3, index) for index in range(512)]
+    for row in rows:
+        stream.run(row, row % 100, row % 100 + 2)
+    stream.tag(2).run(m.offset_of(0, 7), 1, 1).tag(3)
+    closes = [e for e in stream.take() if e[0] == "close"]
+    check("close heals all 512 entries of engine 3 in index order", [e[3] for e in closes], rows)
+    check("healed records keep their columns", all(e[4] == e[3] % 100 and e[5] == e[4] + 2 for e in closes), True)
+
+
+def test_base_rule_2k():
+    w1, w2 = 1 << 11, 2 << 11
+
+    # Base 0x0C00 against 0x0800 in force only shows in the count. Base 0x1400
+    # would move the window to 0x1000 if it were read as value[15:11].
+    stream = Stream(rows_per_window=2048).config(m.ITEM_BASE, w1).tag(1)
+    stream.run(w1 + 5, 0, 9).run(w1 + 1030, 0, 9).tag(2)
+    stream.take()
+    stream.run(w1 + 5, 0, 9).config(m.ITEM_BASE, 0x0C00).run(w1 + 1030, 5, 9)
+    stream.config(m.ITEM_BASE, 0x1400).tag(3)
+    entries = stream.take()
+    check("odd multiples of 1,024 mid-traffic are errors", entries[-1], ("end", 2, 0, 2))
+    stream.run(w1 + 1030, 5, 9).run(0x1400 + 6, 0, 0).tag(4)
+    entries = stream.take()
+    check("the base in force stays after the dropped words", records_of(entries, w1 + 1030),
+          [("recurring", 5, 9, 3)])
+    check("rows of the dropped base stay out of the window", entries[-1], ("end", 3, 1, 0))
+    check("the prior is kept", [e[3] for e in entries if e[0] == "close"], [w1 + 5])
+
+    # right after reset, before any tag: counted in the first insertion's end word
+    stream = Stream(rows_per_window=2048).tag(1).reset()
+    stream.config(m.ITEM_BASE, 0x0400).tag(5).run(1030, 0, 0).run(0x0400 + 1, 0, 0).tag(6)
+    entries = stream.take()
+    check("base 0x0400 after reset leaves base 0", [e[3] for e in entries if e[0] == "row"], [1030, 0x0401])
+    check("base 0x0400 after reset counted in the first end word", entries[-1], ("end", 5, 0, 1))
+
+    # a valid base held for the next tag survives a dropped one
+    stream = Stream(rows_per_window=2048).tag(1).config(m.ITEM_BASE, w2).config(m.ITEM_BASE, w1 | 0x7FF)
+    stream.tag(2).run(w2 + 9, 0, 0).run(w1 + 9, 0, 0).tag(3)
+    entries = stream.take()
+    check("held base survives a dropped base word", entries,
+          [("end", 1, 0, 1), ("row", "new", 2, w2 + 9, 0, 0, 1), ("end", 2, 1, 0)])
+
+    # value[9:0] is ignored as before
+    stream = Stream(rows_per_window=2048).config(m.ITEM_BASE, w1 | 0x3FF).tag(1).run(w1 + 2047, 0, 0).tag(2)
+    check("low bits of a base word ignored", stream.take()[-2:],
+          [("row", "new", 1, w1 + 2047, 0, 0, 1), ("end", 1, 0, 0)])
+
+    # a 1,024-row window takes 0x0C00 as window 3
+    stream = Stream().config(m.ITEM_BASE, 0x0C00).tag(1).run(0x0C00 + 6, 0, 0).tag(2)
+    check("1,024-row window accepts an odd multiple", stream.take()[-2:],
+          [("row", "new", 1, 0x0C06, 0, 0, 1), ("end", 1, 0, 0)])
+
+
+def test_window_size_checked():
+    try:
+        m.SliceModel(8, 4096)
+        raised = False
+    except ValueError:
+        raised = True
+    check("only windows of 1,024 and 2,048 rows", raised, True)
 
 
 def test_measure_marker():

@@ -1,8 +1,12 @@
-// Self-checking testbench of the slice, driven by the case files in tests/cases
+// Self-checking testbench of the slice, or of rld_slice_2k under RLD_2K, driven by case files
 
 // A build of patched sources names the folder of its own case files.
 `ifndef CASES_DIR
+`ifdef RLD_2K
+`define CASES_DIR "tests/cases_2k"
+`else
 `define CASES_DIR "tests/cases"
+`endif
 `endif
 
 module rld_slice_tb;
@@ -41,7 +45,14 @@ module rld_slice_tb;
   localparam int STALL_BOUND = 256;
   localparam int PROGRESS_BOUND = 20000;
   localparam int TAIL_CYCLES = 500;
+
+  // The derivative's workload has twice the runs over the same fill and drain,
+  // so its bar is raised to keep failing a slice below about 0.99 runs a cycle.
+`ifdef RLD_2K
+  localparam int GOAL_RUNS_PER_KCYCLE = 980;
+`else
   localparam int GOAL_RUNS_PER_KCYCLE = 970;
+`endif
 
   typedef enum int {
     PHASE_OFFER,
@@ -65,7 +76,11 @@ module rld_slice_tb;
   logic [rld_pkg::SCAN_SLICE-1:0] scan_in;
   logic [rld_pkg::SCAN_SLICE-1:0] scan_out;
 
+`ifdef RLD_2K
+  rld_slice_2k dut (
+`else
   rld_slice dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .run_valid(run_valid),
@@ -162,7 +177,12 @@ module rld_slice_tb;
 
 
   function automatic logic [1:0] engine_of_row(logic [15:0] row);
-    return row[1:0] ^ row[3:2] ^ row[5:4] ^ row[7:6] ^ row[9:8];
+    logic [1:0] engine;
+    engine = row[1:0] ^ row[3:2] ^ row[5:4] ^ row[7:6] ^ row[9:8];
+`ifdef RLD_2K
+    engine ^= {1'b0, row[10]};
+`endif
+    return engine;
   endfunction
 
   function automatic string describe(logic [63:0] word);
