@@ -240,10 +240,15 @@ ci-bench:
 ci-tests:
 	python3 model/test_rld_model.py
 	bash tests/xbar_latency/run.sh
+	bash tests/xbar_latency/run.sh _2k
 	bash tests/dispatch_counters/run.sh
+	bash tests/dispatch_counters/run.sh _2k
 	bash tests/close_marks/run.sh
+	bash tests/close_marks/run.sh _2k
 	bash tests/slice_read_bound/run.sh
+	bash tests/slice_read_bound/run.sh _2k
 	bash tools/xstate.sh
+	bash tools/xstate.sh _2k
 
 .PHONY: slice-check-floorplan slice-equivalence
 slice-check-floorplan: slice-place
@@ -464,7 +469,6 @@ signoff-design:
 	$(call signoff_step,$(MAKE) flat-timing)
 	$(call signoff_step,$(MAKE) ir-drop)
 	$(call signoff_step,$(MAKE) scan-shift)
-	$(call signoff_step,$(MAKE) ci-tests)
 
 .PHONY: signoff clean
 signoff:
@@ -472,6 +476,7 @@ signoff:
 	mkdir -p build
 	$(MAKE) signoff-design > build/signoff_design.log 2>&1 & \
 	  $(MAKE) signoff-design VARIANT=_2k > build/signoff_design_2k.log 2>&1; wait
+	$(call signoff_step,$(MAKE) ci-tests)
 	@if [ -f $(SIGNOFF_STATUS) ]; then cat $(SIGNOFF_STATUS); exit 1; fi
 	@echo "every sign-off step passed"
 

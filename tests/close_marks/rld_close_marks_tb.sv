@@ -229,6 +229,7 @@ module rld_close_marks_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
+    $display("%0d directory entries", DIR_ENTRIES);
 
     // first close after reset, whose scan sets every mark
     close("first close, scan marks", 11'd5, 1);

@@ -19,6 +19,13 @@ module rld_dispatch_counters_tb;
   // accepted run, config or tag word before they must flow without a stall.
   localparam int FLOW_DISTANCE = 8;
 
+  // kinds of bad word, with the derivative's base word of an odd multiple of 1,024
+`ifdef RLD_2K
+  localparam int ERROR_KINDS = 8;
+`else
+  localparam int ERROR_KINDS = 7;
+`endif
+
   typedef struct {
     bit report;
     logic [TAG_W-1:0] tag;
@@ -112,6 +119,8 @@ module rld_dispatch_counters_tb;
   logic [3:0] threshold_now;
   bit had_insertion;
   int bad_tags;
+  int bad_bases;
+  int upper_runs;
   int since_special;
   int since_bad_tag;
   bit pending_valid;
@@ -132,9 +141,24 @@ module rld_dispatch_counters_tb;
     since_bad_tag++;
   endfunction
 
+  // XOR of the offset's bit pairs, the top bit of an odd width on its own.
+  // The testbench keeps its own copy, so that a fault in the package's map is
+  // not repeated here.
+  function automatic logic [1:0] engine_of_offset(logic [OFFSET_W-1:0] offset);
+    logic [1:0] engine;
+    engine = '0;
+    for (int pair = 0; pair < OFFSET_W; pair += 2) begin
+      engine ^= 2'(offset >> pair);
+    end
+    return engine;
+  endfunction
+
   function automatic void release_pending(bit row_ends);
     pending.row_last = row_ends;
-    runs_expected[engine_of(pending.row[9:0])].push_back(pending);
+    if (pending.row[OFFSET_W-1]) begin
+      upper_runs++;
+    end
+    runs_expected[engine_of_offset(pending.row[OFFSET_W-1:0])].push_back(pending);
     pending_valid = 1'b0;
   endfunction
 
@@ -165,7 +189,7 @@ module rld_dispatch_counters_tb;
     bit same_row;
 
     same_row = pending_valid && pending.row == row;
-    if (row[15:10] != '0) begin
+    if (row[ROW_W-1:OFFSET_W] != '0) begin
       dropped_now++;
       push_word(run_word(row, first, last, noise), 1'b0);
     end
@@ -238,10 +262,22 @@ module rld_dispatch_counters_tb;
       had_insertion = open;
       open = 1'b1;
       tag_now = TAG_W'(value);
-      next_offset = 0;
+      // rows start anywhere and wrap, so the upper half of the window is used too
+      next_offset = $urandom_range(ROWS_PER_WINDOW - 1);
       push_word(config_word(item, value, noise), 1'b1);
     end
   endfunction
+
+`ifdef RLD_2K
+  // The derivative drops a base of an odd multiple of 1,024 and keeps base 0
+  // in force. Taken as a base, the upper bits would move the window at the
+  // next tag and drop the runs that follow.
+  function automatic void add_bad_base(bit noise);
+    errors_now++;
+    bad_bases++;
+    push_word(config_word(ITEM_BASE, $urandom_range(65535) | 32'h0400, noise), 1'b0);
+  endfunction
+`endif
 
   function automatic void add_reserved(logic [1:0] kind);
     errors_now++;
@@ -249,7 +285,7 @@ module rld_dispatch_counters_tb;
   endfunction
 
   function automatic logic [ROW_W-1:0] outside_row();
-    return ROW_W'($urandom_range(65535, 1024));
+    return ROW_W'($urandom_range(65535, ROWS_PER_WINDOW));
   endfunction
 
   function automatic void add_dropped();
@@ -264,19 +300,22 @@ module rld_dispatch_counters_tb;
     bit noise;
     noise = $urandom_range(3) == 0;
     first = $urandom_range(16383, 1);
-    case ($urandom_range(6))
-      0: add_run(ROW_W'($urandom_range(1023)), first, $urandom_range(first - 1), noise);
+    case ($urandom_range(ERROR_KINDS - 1))
+      0: add_run(ROW_W'($urandom_range(ROWS_PER_WINDOW - 1)), first, $urandom_range(first - 1), noise);
       1: add_reserved(2);
       2: add_reserved(3);
       3: add_config($urandom_range(15, 4), $urandom_range(65535), noise);
       4: add_config(3, $urandom_range(65535, 2048), noise);
       5: add_config(3, int'(tag_now), noise);
+`ifdef RLD_2K
+      7: add_bad_base(noise);
+`endif
       default: begin
         if (pending_valid) begin
           add_run(pending.row, int'(pending.last) - $urandom_range(int'(pending.last)), int'(pending.last) + 2, noise);
         end
         else begin
-          add_run(ROW_W'($urandom_range(1023)), 200, 100, noise);
+          add_run(ROW_W'($urandom_range(ROWS_PER_WINDOW - 1)), 200, 100, noise);
         end
       end
     endcase
@@ -302,7 +341,7 @@ module rld_dispatch_counters_tb;
         runs_left--;
       end
       else if (runs_left == 0 && rows > 0 && $urandom_range(299) == 0) begin
-        row = ROW_W'(next_offset);
+        row = ROW_W'(next_offset % ROWS_PER_WINDOW);
         next_offset += 1 + $urandom_range(1);
         rows--;
         runs_left = $urandom_range(3, 1);
@@ -323,7 +362,7 @@ module rld_dispatch_counters_tb;
   // One long row to one engine, faster than the stand-in returns its credits
   function automatic void add_credit_burst(int runs);
     logic [ROW_W-1:0] row;
-    row = ROW_W'(1023);
+    row = ROW_W'(ROWS_PER_WINDOW - 1);
     for (int i = 0; i < runs; i++) begin
       add_run(row, i * 23, i * 23 + 10, 1'b0);
     end
@@ -356,6 +395,8 @@ module rld_dispatch_counters_tb;
     since_special = 0;
     since_bad_tag = FLOW_DISTANCE;
     bad_tags = 0;
+    bad_bases = 0;
+    upper_runs = 0;
     pending_valid = 1'b0;
     next_offset = 0;
 
@@ -627,6 +668,7 @@ module rld_dispatch_counters_tb;
     passed = 0;
     failed = 0;
     build_stimulus();
+    $display("%0d rows per window", ROWS_PER_WINDOW);
     $display("%0d words, %0d closes, %0d runs to dispatch", words.size(), closes_expected.size(),
              runs_expected[0].size() + runs_expected[1].size() + runs_expected[2].size() + runs_expected[3].size());
 
@@ -703,6 +745,10 @@ module rld_dispatch_counters_tb;
     check(early_closes == 0, "close_req only with every credit back and idle");
     check(runs_in_close == 0, "no run sent during a close");
     check(flow_stalls == 0, $sformatf("no stall on bad words (%0d stalls in all)", stall_cycles));
+    check(upper_runs > 0, $sformatf("%0d of the runs in the upper half of the window", upper_runs));
+`ifdef RLD_2K
+    check(bad_bases > 0, $sformatf("%0d base words with value[10] set among the errors", bad_bases));
+`endif
     $display("%0d dropped tag words were followed by %0d stall cycles", bad_tags, bad_tag_stalls);
 
     $display("%0d passed, %0d failed", passed, failed);

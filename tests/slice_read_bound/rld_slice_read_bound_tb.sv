@@ -27,6 +27,7 @@ module rld_slice_read_bound_tb;
   typedef struct {
     int issue_cycle;
     int bank;
+    bit upper;
     logic [63:0] data;
     bit own_queue_empty;
     bit rivals_checked;
@@ -44,7 +45,11 @@ module rld_slice_read_bound_tb;
   logic res_ready;
   logic [SCAN_SLICE-1:0] scan_out;
 
+`ifdef RLD_2K
+  rld_slice_2k dut (
+`else
   rld_slice dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .run_valid(run_valid),
@@ -134,6 +139,7 @@ module rld_slice_read_bound_tb;
   int uncontended_reads [ENGINES][BANKS];
   int uncontended_min [ENGINES][BANKS];
   int uncontended_max [ENGINES][BANKS];
+  int uncontended_upper [ENGINES][BANKS];
   int contended_reads [ENGINES][BANKS];
   int contended_max [ENGINES][BANKS];
   int behind_own_requests = 0;
@@ -178,6 +184,9 @@ module rld_slice_read_bound_tb;
             end
             if (read.uncontended) begin
               uncontended_reads[e][read.bank]++;
+              if (read.upper) begin
+                uncontended_upper[e][read.bank]++;
+              end
               if (latency < uncontended_min[e][read.bank]) begin
                 uncontended_min[e][read.bank] = latency;
               end
@@ -219,6 +228,7 @@ module rld_slice_read_bound_tb;
             read_t read;
             read.issue_cycle = cycle;
             read.bank = int'(port_bank[e]);
+            read.upper = port_addr[e][BANK_AW-1];
             read.data = shadow.exists(key) ? shadow[key] : 'x;
             if (!shadow.exists(key)) begin
               fail($sformatf("engine %0d reads bank %0d address %0d, which no engine has written",
@@ -289,12 +299,18 @@ module rld_slice_read_bound_tb;
   endtask
 
   // rows of each engine in each half of the banks
-  logic [9:0] quiet_row [ENGINES][2][QUIET_ROWS];
-  logic [9:0] busy_row [ENGINES][2][BUSY_ROWS];
-  logic [9:0] healed_row [ENGINES][2][HEALED_ROWS];
+  logic [OFFSET_W-1:0] quiet_row [ENGINES][2][QUIET_ROWS];
+  logic [OFFSET_W-1:0] busy_row [ENGINES][2][BUSY_ROWS];
+  logic [OFFSET_W-1:0] healed_row [ENGINES][2][HEALED_ROWS];
 
-  function automatic logic [1:0] engine_of_offset(logic [9:0] offset);
-    return offset[1:0] ^ offset[3:2] ^ offset[5:4] ^ offset[7:6] ^ offset[9:8];
+  // XOR of the offset's bit pairs, the top bit of an odd width on its own
+  function automatic logic [1:0] engine_of_offset(logic [OFFSET_W-1:0] offset);
+    logic [1:0] engine;
+    engine = '0;
+    for (int pair = 0; pair < OFFSET_W; pair += 2) begin
+      engine ^= 2'(offset >> pair);
+    end
+    return engine;
   endfunction
 
   // A row of n segments is read as words 0 to ceil(n/2) - 1, word w in bank
@@ -323,30 +339,36 @@ module rld_slice_read_bound_tb;
         taken[e][h] = 0;
       end
     end
-    for (int o = 0; o < ROWS_PER_WINDOW; o++) begin
+    // Offsets are taken in blocks of eight, alternately from the lower and
+    // the upper half of the window. Each block holds one row of every engine
+    // and half, so successive rows of one engine alternate between the upper
+    // and lower half of the bank addresses.
+    for (int k = 0; k < ROWS_PER_WINDOW; k++) begin
+      logic [OFFSET_W-1:0] o;
       int e;
       int h;
       int n;
-      e = int'(engine_of_offset(10'(o)));
+      o = {k[3], k[OFFSET_W-1:4], k[2:0]};
+      e = int'(engine_of_offset(o));
       h = int'(o[2]);
       n = taken[e][h];
       if (n < QUIET_ROWS) begin
-        quiet_row[e][h][n] = 10'(o);
+        quiet_row[e][h][n] = o;
       end
       else if (n < QUIET_ROWS + BUSY_ROWS) begin
-        busy_row[e][h][n - QUIET_ROWS] = 10'(o);
+        busy_row[e][h][n - QUIET_ROWS] = o;
       end
       else if (n < QUIET_ROWS + BUSY_ROWS + HEALED_ROWS) begin
-        healed_row[e][h][n - QUIET_ROWS - BUSY_ROWS] = 10'(o);
+        healed_row[e][h][n - QUIET_ROWS - BUSY_ROWS] = o;
       end
       taken[e][h] = n + 1;
     end
   endtask
 
   // Runs are five columns long and 25 apart, so none touch and each is one segment.
-  task automatic send_row(logic [9:0] offset, int segments);
+  task automatic send_row(logic [OFFSET_W-1:0] offset, int segments);
     for (int k = 0; k < segments; k++) begin
-      offer(run_word({6'd0, offset}, 10 + 25 * k, 14 + 25 * k));
+      offer(run_word(ROW_W'(offset), 10 + 25 * k, 14 + 25 * k));
     end
   endtask
 
@@ -356,10 +378,11 @@ module rld_slice_read_bound_tb;
 
   task automatic print_table();
     $display("bank reads, port register to response register, in cycles");
-    $display("engine  bank  uncontended  min  max  contended  max");
+    $display("upper: uncontended reads with the top bit of the %0d-bit bank address set", BANK_AW);
+    $display("engine  bank  uncontended  upper  min  max  contended  max");
     for (int e = 0; e < ENGINES; e++) begin
       for (int b = 0; b < BANKS; b++) begin
-        $display("%6d %5d %12d %4s %4s %10d %4s", e, b, uncontended_reads[e][b],
+        $display("%6d %5d %12d %6d %4s %4s %10d %4s", e, b, uncontended_reads[e][b], uncontended_upper[e][b],
                  cycles_or_dash(uncontended_reads[e][b], uncontended_min[e][b]),
                  cycles_or_dash(uncontended_reads[e][b], uncontended_max[e][b]),
                  contended_reads[e][b], cycles_or_dash(contended_reads[e][b], contended_max[e][b]));
@@ -391,6 +414,7 @@ module rld_slice_read_bound_tb;
         uncontended_reads[e][b] = 0;
         uncontended_min[e][b] = 1 << 30;
         uncontended_max[e][b] = 0;
+        uncontended_upper[e][b] = 0;
         contended_reads[e][b] = 0;
         contended_max[e][b] = 0;
       end
@@ -487,6 +511,9 @@ module rld_slice_read_bound_tb;
         contended_total += contended_reads[e][b];
         if (uncontended_reads[e][b] == 0) begin
           fail($sformatf("engine %0d was never seen to read bank %0d uncontended", e, b));
+        end
+        else if (uncontended_upper[e][b] == 0 || uncontended_upper[e][b] == uncontended_reads[e][b]) begin
+          fail($sformatf("engine %0d read only one half of bank %0d's addresses uncontended", e, b));
         end
       end
     end

@@ -109,9 +109,11 @@ module rld_xbar_latency_tb;
   endtask
 
   // Every engine owns the addresses whose low bits are its number, as in the
-  // slice's bank map, so engines never share a word.
+  // slice's bank map, so engines never share a word. Words 0 and 1, and 2 and
+  // 3, differ only in the top address bit, so a path that loses that bit
+  // returns the later word for both.
   function automatic logic [BANK_AW-1:0] word_address(int engine, int bank, int word);
-    return {7'(word * 37 + bank * 11 + 5), 2'(engine)};
+    return {1'(word), (BANK_AW - 3)'((word / 2) * 37 + bank * 11 + 5), 2'(engine)};
   endfunction
 
   function automatic logic [63:0] known_word(int engine, int bank, int word);
@@ -261,6 +263,8 @@ module rld_xbar_latency_tb;
         latency[e][b] = 0;
       end
     end
+
+    $display("%0d banks of %0d words", BANKS, 1 << BANK_AW);
 
     // reset
     rst_n = 1'b1;

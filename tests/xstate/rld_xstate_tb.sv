@@ -34,7 +34,11 @@ module rld_xstate_tb;
   logic [rld_pkg::SCAN_SLICE-1:0] scan_in;
   logic [rld_pkg::SCAN_SLICE-1:0] scan_out;
 
+`ifdef RLD_2K
+  rld_slice_2k dut (
+`else
   rld_slice dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .run_valid(run_valid),
@@ -58,6 +62,7 @@ module rld_xstate_tb;
     end
   end
 
+  string cases;
   string case_name;
   int stall_percent;
   int seed;
@@ -220,6 +225,9 @@ module rld_xstate_tb;
     finished = 1'b0;
     stimulus_index = 0;
 
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases";
+    end
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "reset";
     end
@@ -233,7 +241,7 @@ module rld_xstate_tb;
     for (int i = 0; i < CASE_DEPTH; i++) begin
       stimulus[i] = {OP_UNREAD, 64'd0};
     end
-    $readmemh({"tests/cases/", case_name, ".stim.hex"}, stimulus);
+    $readmemh({cases, "/", case_name, ".stim.hex"}, stimulus);
 
     // power-on reset from the first instant, so every register starts unknown
     rst_n = 1'b0;
