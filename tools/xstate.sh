@@ -3,10 +3,18 @@
 
 set -eu
 
-# An RTL folder other than rtl/, such as a broken scratch copy, may be given.
+# The argument _2k selects the 2K-window derivative, with its own build
+# folder and cases. An RTL folder other than rtl/, such as a broken scratch
+# copy, may follow.
+variant=
+if [ "${1:-}" = _2k ]; then
+  variant=_2k
+  shift
+fi
+
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=$(cd "${1:-$root/rtl}" && pwd)
-out=${XSTATE_OUT:-$root/build/xstate}
+out=${XSTATE_OUT:-$root/build/xstate$variant}
 
 fail() {
   echo "XSTATE FAIL: $*"
@@ -18,6 +26,9 @@ command -v python3 >/dev/null || fail "python3 is not on PATH"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 [ -d "$kit/sg13g2_sram/verilog" ] || fail "no SRAM models in $kit"
+design=$root/designs/rld_slice$variant.json
+[ -f "$design" ] || fail "no design description $design"
+cases=tests/cases$variant
 
 mkdir -p "$out"
 list=$out/files.f
@@ -25,8 +36,11 @@ list=$out/files.f
 # The kit's SRAM models give their functional form with FUNCTIONAL defined, and
 # the clock gate cell needs the kit's primitives.
 echo "-D FUNCTIONAL" > "$list"
+if [ -n "$variant" ]; then
+  echo "-D RLD_2K" >> "$list"
+fi
 echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" >> "$list"
-python3 - "$root/designs/rld_slice.json" "$kit/sg13g2_sram/verilog" "$rtl" >> "$list" <<'LIST' || fail "no file list"
+python3 - "$design" "$kit/sg13g2_sram/verilog" "$rtl" >> "$list" <<'LIST' || fail "no file list"
 import json
 import os
 import sys
@@ -52,7 +66,7 @@ status=0
 for run in "+case=reset +stall=30 +seed=1" "+case=random +stall=50 +seed=2"; do
   name=$(echo "$run" | tr -d '+' | tr ' ' ',')
   log=$out/$name.log
-  if (cd "$root" && poppy sim -f "$list" --top rld_xstate_tb --threads 1 $run) > "$log" 2>&1 \
+  if (cd "$root" && poppy sim -f "$list" --top rld_xstate_tb --threads 1 $run +cases=$cases) > "$log" 2>&1 \
       && tail -n 1 "$log" | grep -q "^XSTATE PASS"; then
     echo "pass $name: $(grep '^case ' "$log")"
   else
