@@ -100,7 +100,7 @@ all: engine-place
 
 # engine partition, one target per stage
 $(ENGINE_RESULTS)/1_2_yosys.v: $(ENGINE_RTL) $(sort constraints/$(ENGINE).sdc constraints/rld_engine.sdc) \
-    flow/$(ENGINE)/config.mk flow/common.mk tools/synth.tcl
+    flow/$(ENGINE)/config.mk flow/engine.mk flow/common.mk tools/synth.tcl
 	$(call orfs,$(ENGINE),$(ENGINE_CORES)) do-synthesis
 
 engine-synth: $(ENGINE_RESULTS)/1_2_yosys.v
@@ -122,7 +122,7 @@ engine-final: engine-synth
 
 .PHONY: engine-eco
 engine-eco: engine-final
-	$(call eco_and_merge,$(ENGINE_FLOW),$(abspath $(ENGINE_RESULTS)),,flow/$(ENGINE)/config.mk)
+	$(call eco_and_merge,$(ENGINE_FLOW),$(abspath $(ENGINE_RESULTS)),,flow/$(ENGINE)/config.mk flow/engine.mk)
 
 # slice top level, with the engine as a hardened block
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final

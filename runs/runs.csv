@@ -71,3 +71,7 @@ engine_signoff_14,rld_engine,3f218b6,6 routed (whole sign-off run in make signof
 engine_143_signoff_14,rld_engine,3f218b6,6 routed (same layout at 7.0 ns; SIGNOFF PASS),0.655,0.00,0.141,,0,14342,353334,52.2,signoff_14
 slice_signoff_14,rld_slice,3f218b6,6 routed (whole sign-off run in make signoff at 8.5 ns; SIGNOFF PASS; every own check passed),1.265,0.00,0.071,15,0,26513,600410,85.2,signoff_14
 slice_143_signoff_14,rld_slice,3f218b6,6 routed (same layout at 7.0 ns; SIGNOFF PASS),0.473,0.00,0.071,15,0,26513,600410,85.2,signoff_14
+engine_2k_synth_1,rld_engine_2k,0022ba6,synthesis,0.12,0.00,,,,10090,250767,,engine_2k_outline
+engine_2k_place_1,rld_engine_2k,0022ba6,3_5 detailed placement (outline of the plan 1140 x 923),0.95,0.00,-0.54,,,14758,375773,51.0,engine_2k_outline
+engine_2k_final_1,rld_engine_2k,0022ba6,6 routed and ECO (outline of the plan; sign-off slack clocks electrical),1.214,0.00,0.144,0,0,15539,383620,51.8,engine_2k_outline
+engine_2k_final_2,rld_engine_2k,0022ba6,6 routed and ECO (outline kept at 238 rows; rebuilt from an empty folder with the same DEF and netlists; sign-off timing layout logic and deck groups),1.214,0.00,0.144,0,0,15539,383620,51.8,engine_2k_outline

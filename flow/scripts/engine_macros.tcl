@@ -2,7 +2,8 @@
 # are mirrored (MX) so that their pins, all on one long edge, face the logic.
 # The run buffer takes the west end. The directory takes the east end, below
 # the port group, since its reads start the prior fetch that issues the bank
-# requests there.
+# requests there. Each is found by its word width, so the directory of 256 or
+# 512 entries is placed alike.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -20,8 +21,8 @@ proc macros_of {block pattern} {
   return [lindex $found 0]
 }
 
-set run_buffer [macros_of $block RM_IHPSG13_1P_256x64_*]
-set directory [macros_of $block RM_IHPSG13_1P_256x16_*]
+set run_buffer [macros_of $block RM_IHPSG13_1P_*x64_*]
+set directory [macros_of $block RM_IHPSG13_1P_*x16_*]
 
 $run_buffer setOrient MX
 $run_buffer setLocation [$core xMin] [$core yMin]
