@@ -75,3 +75,10 @@ engine_2k_synth_1,rld_engine_2k,0022ba6,synthesis,0.12,0.00,,,,10090,250767,,eng
 engine_2k_place_1,rld_engine_2k,0022ba6,3_5 detailed placement (outline of the plan 1140 x 923),0.95,0.00,-0.54,,,14758,375773,51.0,engine_2k_outline
 engine_2k_final_1,rld_engine_2k,0022ba6,6 routed and ECO (outline of the plan; sign-off slack clocks electrical),1.214,0.00,0.144,0,0,15539,383620,51.8,engine_2k_outline
 engine_2k_final_2,rld_engine_2k,0022ba6,6 routed and ECO (outline kept at 238 rows; rebuilt from an empty folder with the same DEF and netlists; sign-off timing layout logic and deck groups),1.214,0.00,0.144,0,0,15539,383620,51.8,engine_2k_outline
+slice_2k_synth_1,rld_slice_2k,0022ba6,synthesis,-0.13,,,,,16144,379340,,slice_2k_floorplan
+slice_2k_place_1,rld_slice_2k,0022ba6,3_5 detailed placement (flow; gaps beside the pairs open to global placement),-0.52,-0.68,-0.34,,,,581002,78.6,slice_2k_floorplan
+slice_2k_grt_1,rld_slice_2k,0022ba6,5_1 global route (flow),0.84,0.00,0.03,301,,,615358,79.0,slice_2k_floorplan
+slice_2k_place_2,rld_slice_2k,0022ba6,3_5 detailed placement (flow; gaps and pair channels kept out of global placement),-0.12,-0.32,-0.33,,,26371,583596,78.7,slice_2k_floorplan
+slice_2k_trial_1,rld_slice_2k,0022ba6,route trial on slice_2k_place_2 (bank engine and pin nets alone),,,,0,,,,,slice_2k_floorplan
+slice_2k_cts_1,rld_slice_2k,0022ba6,4_1 clock tree (stopped: no trunk net could take the branch of u_bank5),,,,,,,,,slice_2k_floorplan
+slice_2k_grt_2,rld_slice_2k,0022ba6,5_1 global route (flow; two extra clock taps),0.60,0.00,0.02,3,,28838,620240,79.1,slice_2k_floorplan

@@ -113,6 +113,34 @@ proc is_bank {inst} {
 }
 set channel_max [setting CHECK_CHANNEL_MAX]
 set channels {}
+
+# Where CHECK_LOGIC_CHANNEL_MAX is set, the gap between an engine and a bank
+# that stand side by side in one row is a logic channel: it runs the height
+# of the engine, carries wires along the row and holds their cells. It may be
+# up to that width, and must hold at least CHECK_LOGIC_CHANNEL_CELLS standard
+# cells (fillers and taps aside). Without them it would be a plain channel.
+set logic_channels {}
+if {[info exists ::env(CHECK_LOGIC_CHANNEL_MAX)] && [string trim $::env(CHECK_LOGIC_CHANNEL_MAX)] ne ""} {
+  set logic_channel_max [setting CHECK_LOGIC_CHANNEL_MAX]
+  set logic_channel_cells [setting CHECK_LOGIC_CHANNEL_CELLS]
+} else {
+  set logic_channel_max ""
+}
+proc cells_within {x0 y0 x1 y1} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {![string match CORE* $type] || $type in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[overlap $x0 $x1 [$box xMin] [$box xMax]] > 0 && [overlap $y0 $y1 [$box yMin] [$box yMax]] > 0} {
+      incr count
+    }
+  }
+  return $count
+}
+set logic_seen {}
 foreach first $blocks {
   foreach second $blocks {
     set a [$first getBBox]
@@ -147,6 +175,25 @@ foreach first $blocks {
       }
     }
     if {$blocked} {
+      continue
+    }
+    if {$logic_channel_max ne "" && $along > 0 && [is_bank $first] != [is_bank $second]} {
+      set engine [expr {[is_bank $first] ? $second : $first}]
+      set key [list [$engine getName] [lindex $gap 0]]
+      if {$key in $logic_seen} {
+        continue
+      }
+      lappend logic_seen $key
+      set outline [$engine getBBox]
+      set cells [cells_within [lindex $gap 0] [$outline yMin] [lindex $gap 2] [$outline yMax]]
+      lappend logic_channels [um $gap_width]
+      puts "logic channel of [um $gap_width] um beside [$engine getName], $cells cells"
+      if {$gap_width / $dbu > $logic_channel_max} {
+        fault "logic channel beside [$engine getName] is [um $gap_width] um, above $logic_channel_max um"
+      }
+      if {$cells < $logic_channel_cells} {
+        fault "logic channel beside [$engine getName] holds $cells cells, under $logic_channel_cells"
+      }
       continue
     }
     lappend channels [um $gap_width]
@@ -312,6 +359,10 @@ puts "floorplan check: engines [join $engine_text {, }]; bank rows north to sout
 if {[llength $channels]} {
   puts [format "floorplan check: %d plain channels of %s to %s um" [llength $channels] \
     [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels]]
+}
+if {[llength $logic_channels]} {
+  puts [format "floorplan check: %d logic channels of %s to %s um" [llength $logic_channels] \
+    [tcl::mathfunc::min {*}$logic_channels] [tcl::mathfunc::max {*}$logic_channels]]
 }
 puts "floorplan check: pins [join $pin_text {, }]"
 if {[llength $faults]} {

@@ -15,6 +15,10 @@ export ADDITIONAL_SLOW_LIBS += $(ENGINE_TIMING)/rld_engine_slow.lib
 export ADDITIONAL_FAST_LIBS += $(ENGINE_TIMING)/rld_engine_fast.lib
 export ADDITIONAL_GDS += $(ENGINE_VIEWS)/../eco/6_final.gds
 
+# The hooks find the engines and the banks by their masters.
+export ENGINE_MASTER = rld_engine
+export BANK_MASTER = $(SRAM_MACROS)
+
 # synthesis, with rld_engine left to its timing view
 SLICE_RTL ?= $(addprefix $(PROJECT_DIR)/rtl/, rld_pkg.sv rld_clock_gate.sv rld_reset_sync.sv \
   rld_bank_sram.sv rld_queue.sv rld_rr_arbiter.sv rld_dispatch.sv rld_xbar.sv rld_merge.sv \

@@ -1,8 +1,8 @@
 # Worst setup slack of each stage of the bank read, on the parasitics that the
 # caller has set, into the report that ::bank_stages_report names
 
-set engines [get_cells -filter "ref_name == rld_engine" *]
-set banks [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist" *]
+set engines [get_cells -filter "ref_name == $::env(ENGINE_MASTER)" *]
+set banks [get_cells -filter "ref_name == $::env(BANK_MASTER)" *]
 set engine_requests [get_pins -of_objects $engines -filter "lib_pin_name =~ req_*"]
 set engine_returns [get_pins -of_objects $engines -filter "lib_pin_name =~ rsp_*"]
 set bank_inputs [get_pins -of_objects $banks -filter "direction == input && lib_pin_name !~ A_BIST* && lib_pin_name != A_CLK && lib_pin_name != A_DLY && lib_pin_name !~ A_BM*"]

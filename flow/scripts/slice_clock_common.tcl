@@ -137,6 +137,11 @@ proc is_branch_buffer {inst} {
   regexp {_clock\d+$} [$inst getName]
 }
 
+# Buffers that give the trunk more taps, which slice_cts_post.tcl lists
+proc is_tap_cell {inst} {
+  expr {[info exists ::tap_cells] && $inst in $::tap_cells}
+}
+
 # Nets of the trunk, from the clock source down to the first net that
 # branches, each with the cell that drives it and whether it carries the
 # clock inverted. Early branches are left out of the walk.
@@ -147,7 +152,7 @@ proc trunk_walk {source} {
   while {1} {
     set loads {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![is_branch_buffer [$iterm getInst]]} {
+      if {[$iterm isInputSignal] && ![is_branch_buffer [$iterm getInst]] && ![is_tap_cell [$iterm getInst]]} {
         lappend loads $iterm
       }
     }

@@ -78,7 +78,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 set engines {}
 set banks {}
 foreach pins $groups {
-  if {[view_insertion [lindex $pins 0] 0.0] > 0.0} {
+  if {[[[[lindex $pins 0] getInst] getMaster] getName] eq $::env(ENGINE_MASTER)} {
     lappend engines $pins
   } else {
     lappend banks $pins
@@ -91,6 +91,32 @@ foreach pins $groups {
 # the engine pins allows (about 0.1 ns at 600 um).
 set ::branch_cell sg13g2_buf_16
 set ::branch_spacing 600.0
+
+# Each extra tap (CLOCK_EXTRA_TAPS) is a buffer beside the driver of the
+# first trunk net, whose output takes branches as a trunk net does. A top
+# with more early branches than one net may drive (the kit's fanout limit of
+# 8, the delay line included) needs them where the trunk has a single net of
+# the clock's own sense.
+set ::tap_cells {}
+set taps {}
+if {[info exists ::env(CLOCK_EXTRA_TAPS)]} {
+  set early [lindex $trunk 0]
+  set place [[[driver_of $early] getInst] getLocation]
+  for {set tap 1} {$tap <= $::env(CLOCK_EXTRA_TAPS)} {incr tap} {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::branch_cell] clock_tap$tap]
+    set net [odb::dbNet_create $block clock_tap$tap]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $early
+    [$cell findITerm X] connect $net
+    $cell setLocation {*}$place
+    $cell setPlacementStatus PLACED
+    lappend ::tap_cells $cell
+    lappend taps $net
+  }
+  set trunk [concat $trunk $taps]
+  estimate_parasitics -placement
+  utl::info FLW 182 "[llength $taps] extra taps on [$early getName]"
+}
 
 # The engines' registers land at the pin's arrival plus the engine's own
 # insertion. Each engine is first hung where it lands earliest.
@@ -168,6 +194,7 @@ proc remove_top_stage {} {
 # one that brings the mean nearest the aim, so that no run of more than two
 # single cells sits below the engines' taps. What is left of the aim falls
 # into the top's share of the port budgets.
+
 proc set_delay_line {aim} {
   while {[llength $::line_stages]} {
     remove_top_stage
@@ -196,7 +223,7 @@ proc set_delay_line {aim} {
 # again after each pass, and the branches hung again.
 foreach pass {1 2 3} {
   set register_mean [set_delay_line $earliest]
-  set trunk [clock_trunk $source_net]
+  set trunk [concat [clock_trunk $source_net] $taps]
   utl::info FLW 177 [format "pass %d: %d delay stages above the register tree, top registers at %.3f ns" \
     $pass [llength $::line_stages] $register_mean]
   foreach pins $engines {

@@ -32,9 +32,9 @@ set banks [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
-  if {[$master getName] eq "rld_engine" && [regexp {u_engine(\d+)} $name -> number]} {
+  if {[$master getName] eq $::env(ENGINE_MASTER) && [regexp {u_engine(\d+)} $name -> number]} {
     dict set engines $number $inst
-  } elseif {[$master getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist" && [regexp {bank\D*(\d+)} $name -> number]} {
+  } elseif {[$master getName] eq $::env(BANK_MASTER) && [regexp {bank\D*(\d+)} $name -> number]} {
     dict set banks $number $inst
   }
 }

@@ -20,7 +20,7 @@ set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set gap [expr {3 * $dbu}]
 set added 0
 foreach engine [$block getInsts] {
-  if {[[$engine getMaster] getName] ne "rld_engine"} continue
+  if {[[$engine getMaster] getName] ne $::env(ENGINE_MASTER)} continue
   set outline [$engine getBBox]
   foreach iterm [$engine getITerms] {
     set net [$iterm getNet]

@@ -77,7 +77,7 @@ proc centre {box} {
 set placed 0
 set farthest 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
+  if {[[$inst getMaster] getName] ne $::env(BANK_MASTER)} continue
   foreach iterm [$inst getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     lassign [centre [$iterm getBBox]] x y
@@ -136,7 +136,7 @@ set ::engine_input_buffers {}
 set isolated 0
 set farthest 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "rld_engine"} continue
+  if {[[$inst getMaster] getName] ne $::env(ENGINE_MASTER)} continue
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     set name [$mterm getName]

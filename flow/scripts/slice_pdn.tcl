@@ -23,13 +23,13 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # The engines bring their own grid up to TopMetal1 pins, so the core grid's
 # TopMetal2 only needs vias down onto them.
-define_pdn_grid -name engine -macro -cells rld_engine -grid_over_pg_pins
+define_pdn_grid -name engine -macro -cells $::env(ENGINE_MASTER) -grid_over_pg_pins
 add_pdn_connect -grid engine -layers {TopMetal1 TopMetal2}
 
 # The banks' supply pins run north to south on Metal4. Metal5 straps cross
 # them every 20 um, so that each orientation has straps over the short VDD!
 # pins at the pin edge, and leave most of Metal5 over the banks to signals.
-define_pdn_grid -name bank -macro -cells RM_IHPSG13_1P_512x64_c2_bm_bist -grid_over_boundary
+define_pdn_grid -name bank -macro -cells $::env(BANK_MASTER) -grid_over_boundary
 add_pdn_stripe -grid bank -layer Metal5 -width 1.8 -spacing 8.2 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid bank -layers {Metal4 Metal5}
 add_pdn_connect -grid bank -layers {Metal5 TopMetal1}

@@ -9,10 +9,10 @@ set south_engines {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
-  if {$master eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+  if {$master eq $::env(BANK_MASTER)} {
     lappend bank_bottoms [$box yMin]
     set bank_height [$box getDY]
-  } elseif {$master eq "rld_engine" && [$box yMin] == [[$block getCoreArea] yMin]} {
+  } elseif {$master eq $::env(ENGINE_MASTER) && [$box yMin] == [[$block getCoreArea] yMin]} {
     lappend south_engines [list [$box xMin] [$box xMax]]
   }
 }

@@ -34,7 +34,7 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 133 "scan_in\[$bit\] reaches [llength $pins] pins"
   }
   set pin [lindex $pins 0]
-  if {[[[$pin getInst] getMaster] getName] ne "rld_engine"} {
+  if {[[[$pin getInst] getMaster] getName] ne $::env(ENGINE_MASTER)} {
     utl::error FLW 134 "scan_in\[$bit\] reaches [[$pin getInst] getName], not an engine"
   }
   regexp {\[(\d+)\]} [[$pin getMTerm] getName] -> engine_chain
@@ -58,7 +58,7 @@ if {[llength $chains] == 0 || [llength $flops] == 0} {
 # the channels meet the spine.
 set ::scan_places [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_512x64_c2_bm_bist"} continue
+  if {[[$inst getMaster] getName] ne $::env(BANK_MASTER)} continue
   foreach iterm [$inst getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     set box [$iterm getBBox]
