@@ -297,3 +297,43 @@ into an entry of the merger's queue 0). The bank requests follow with
 smallest from a pin of the slice is +0.233 ns (``scan_in[14]`` into engine 3).
 Both of the smallest are outputs of engine 0, which the later clock of the
 top's registers favours on setup and costs on hold.
+
+2K-window derivative
+--------------------
+
+The derivative's engine, ``rld_engine_2k``, is timed with the budgets of this
+document at 8.5 ns. Its functional ports get 5.5 ns outside and 2.75 ns
+inside, ``rst_n`` 4.0 ns outside and 4.25 ns inside, ``scan_en`` and
+``test_mode`` 4.0 ns in the flow, and the scan ports 15 ns outside in
+``shift``. Minimum delays, drivers and loads are those of the released engine.
+It has no 7.0 ns budgets, because the derivative is not offered at 142.9 MHz.
+Two port groups change width, and the engine keeps 315 signal pins, 1,260 in
+the four placements.
+
+==================================== === =============== ==================
+Ports                                Dir Released engine ``rld_engine_2k``
+==================================== === =============== ==================
+``cfg_base``                         in  6               5
+``req_addr``                         out 9               10
+Inputs that switch, in each engine   in  162             161
+Inputs that switch, in four engines  in  648             644
+==================================== === =============== ==================
+
+The budgets carry over because the top's paths to the engines grow little. In
+the planned floorplan (*Ourinhos-RLD plan*, section 2K-window derivative) every
+port group still ends over the spine, and one set of budgets serves the four
+placements. The far end of a port group lies about 1.2 mm from the middle of
+the spine, against 0.9 mm in the released slice, which is still the 1.2 mm
+that the outside share was derived for in Functional ports. A path from the
+middle of the spine thus gets about 0.3 mm longer, about 0.2 ns at the plan's
+1 ns per 1.5 mm. On release 1.2's layouts ``close_req`` kept 1.111 ns of its
+budget, so it should keep about 0.9 ns. The scan inputs enter through the gaps
+beside the south bank pair and reach a north engine's port group over about
+1.9 mm, against about 2 mm before, so their share does not grow.
+
+The longer wires also load the engine's outputs more. The largest output load
+of release 1.2 was 162 fF at ``close_done`` of engine 3. At about 0.18 fF per
+um, 0.3 mm more wire would bring it near 220 fF, still within the 250 fF of
+the constraints. These are estimates. The flat table of shares against
+budgets and the engine pin check will be run on the derivative's first routed
+slice.

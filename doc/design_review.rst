@@ -466,3 +466,93 @@ Checked and found sound:
   The grade's first top reads 126.5 ps at worst with the flow's extraction.
 - Release 1.2's 59.74 mW, less 0.011 mW of leakage, scales by 8.5 / 7.0 to
   72.5 mW.
+
+Review of the 2K-window derivative
+----------------------------------
+
+One reader worked the derivative's plan (*Ourinhos-RLD plan*, section
+2K-window derivative) through against the specification, the released design
+and the kit's LEF and Liberty views of the new macros. The plan includes the
+fixes of the five findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 35
+     - The first top floorplan put a stacked pair of 1024x64 banks into each
+       engine row, with the pair's shared channel behind the bank nearer the
+       spine. The bank's LEF blocks Metal1 to Metal4 over the whole macro and
+       Metal5 runs east to west, so no wire crosses a bank from north to
+       south. The pair's 282 wires, and in the south row the 44 clock, reset
+       and test pins, had only the two gaps of 25 um beside the pair, 208
+       tracks on Metal2 and Metal4.
+     - serious
+     - The nearer bank faces the spine directly, with its read-data registers
+       at the spine's edge, and only the farther bank's 141 wires use the
+       gaps. These become channels of about 60 um that hold repeaters and
+       registers. A global route of the empty top with the bank, engine-port
+       and pin nets decides before the floorplan is frozen, and the released
+       arrangement widened to aspect 1.3 is the fallback.
+     - The global route trial of the empty top, in the derivative's floorplan
+       record, and the routed top of ``rld_slice_2k``
+   * - 36
+     - With the die height fixed first, a middle-band column of two banks and
+       a 140 um channel left 110 um of the band's height over, plain gaps of
+       55 um above and below the column, beyond the 40 um that the
+       specification allows.
+     - minor
+     - The middle band's height follows from its columns, with a channel of
+       about 180 um and plain gaps of at most 40 um.
+     - The floorplan check of ``rld_slice_2k``
+   * - 37
+     - The plan took the engine's growth as 3%. The first 256 directory marks
+       added 8.3% to the synthesized engine, so 256 more would have put the
+       planned outline of 1,140 by 886 um near 54%.
+     - minor
+     - An outline of about 1,140 by 923 um, corrected from the first routed
+       engine, with the top and the fallback recomputed from it.
+     - The utilization of the first routed ``rld_engine_2k``, in the
+       derivative's engine outline record
+   * - 38
+     - The derivative's workload has about 4,096 runs an insertion. A slice at
+       0.98 runs a cycle prints about 971 and passes the goal of 970, while
+       the same slice fails over 2,048 runs.
+     - minor
+     - The derivative's goal is 980, which fails a slice below about 0.99 runs
+       a cycle and passes the expected 990.
+     - The workload run of ``rld_slice_2k`` in sign-off
+   * - 39
+     - Read as ``value[15:11]``, base word 0x0C00 equals 0x0800. Runs of rows
+       4,096 to 5,119 are then dropped as out of the window, and every stored
+       row of 2,048 to 3,071 leaves as healed, with no protocol error.
+     - minor
+     - A base word with ``value[10]`` set is dropped as a protocol error, and
+       the base in force is kept.
+     - ``+case=errors`` of the derivative's bench (base words 0x0400 before
+       the first tag, 0x1400 between two runs of a row, and 0x07FF) and its
+       ``+case=config`` (0x1C00 behind a held base word)
+
+Checked and found sound:
+
+- The sizes and clock-to-output figures of the 1024x64 and 512x16 macros, and
+  their input setup and hold, which equal those of the 512x64 and 256x16 at
+  both corners. The early bank branch therefore serves the same input hold.
+- Stage 4 of the bank read keeps about +1.1 ns at 8.5 ns and would miss by
+  about 0.35 ns at 7.0 ns, so the derivative has no 142.9 MHz grade.
+- The directory's output feeds only the fetched-entry queue, so its longer
+  access is not on a long path.
+- The bank map is one-to-one over all 2,048 offsets, with 512 rows in each
+  engine and an even spread for strides of 2 to 512 rows.
+- The engine keeps 315 signal pins, and in every placement its port group
+  lies over the spine.
+
+The plan first misstated the length of a close. The scan reads and rewrites
+only the entries of rows that were not visited, so a close takes up to 1,024
+directory cycles, plus the bank reads of the healed rows. The plan was
+corrected.

@@ -7,7 +7,8 @@ block. Both streams are 64 bits wide with valid/ready handshakes. Everything is
 clocked by ``clk``. This document states what is seen at every port of the slice
 and of the engine partition (``rld_engine``), and the outcome wherever two
 requests can meet on one address or resource. The reference model in ``model/``
-follows it exactly.
+follows it exactly. The 2K-window derivative (``rld_slice_2k`` and
+``rld_engine_2k``) differs only as given in section 2K-window derivative.
 
 Ports of the slice
 ------------------
@@ -396,3 +397,56 @@ Reset in mid-traffic                    Everything in flight is lost; see Reset.
 First cycle after reset                 A word offered when ``run_ready`` first rises is
                                         taken and handled like any other.
 ======================================= ===================================================
+
+2K-window derivative
+--------------------
+
+``rld_slice_2k`` and its engine ``rld_engine_2k`` hold 2,048 rows in a window.
+The slice's ports and everything above hold for them, except the window, the
+directory size, two engine port widths and the bank map given here.
+
+Window. The window base is a multiple of 2,048. A run is in the window when
+``row[15:11]`` equals the base. Its offset is ``o = row[10:0]``, its engine
+``e = o[1:0] ^ o[3:2] ^ o[5:4] ^ o[7:6] ^ o[9:8] ^ {1'b0, o[10]}`` and its
+directory index ``o[10:2]``. Each engine holds 512 rows, and its close's healed
+records follow in directory index order, 0 to 511.
+
+============= ================================ ============================================
+Item          Value used                       Takes effect
+============= ================================ ============================================
+window base   ``value[15:11]`` (a row address  at the next tag word, after the close
+              that is a multiple of 2,048),    of the insertion before it
+              ``value[10]`` must be 0 and
+              ``value[9:0]`` is ignored
+============= ================================ ============================================
+
+A window base word with ``value[10]`` set is dropped and counted as a protocol
+error. It changes nothing, so the base in force stays, and so does a base word
+already held for the next tag word. Like any dropped word it does not end a
+row, and one that arrives before the first tag word is counted in the first
+insertion's end word. For example, base words 0x0800, 0x0BFF and 0x1000 are
+taken as the bases of rows 2,048, 2,048 and 4,096, and 0x0C00 and 0x0FFF are
+dropped.
+
+========================================================== ===================
+Word (derivative only)                                     Counter
+========================================================== ===================
+window base word with ``value[10]`` set                    protocol errors
+========================================================== ===================
+
+Ports of the engine. Two widths differ, and the engine keeps 315 signal pins.
+
+========================== ===== ====== ================================================
+Port                       Dir   Width  Function
+========================== ===== ====== ================================================
+cfg_base                   in    5      window base of the open insertion, ``row[15:11]``
+req_addr                   out   10     word address in the bank
+========================== ===== ====== ================================================
+
+The dispatched run keeps its format, and its row field [47:32] holds the whole
+row. The engine takes the directory index from bits [42:34].
+
+Bank map. Word ``w`` (0 to 3) of the row at offset ``o`` on engine ``e`` is in
+bank ``{o[2], (w + e) mod 4}`` at address ``{o[10:3], e}``. The segments'
+places in a word, and the words that a row uses, are as above. *Ourinhos-RLD
+plan*, section 2K-window derivative, works an offset through the map.

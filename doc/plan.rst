@@ -21,6 +21,8 @@ What is seen at the ports, bit by bit and cycle by cycle, is specified in
 *Interface of the slice and the engine*. Where that document and this plan
 differ, the interface is right. This plan explains how the design meets it, and
 derives the sizes and margins of the floorplan, the clocks and the grid.
+A derivative with 2,048 rows in a window, ``rld_slice_2k``, is planned in
+section 2K-window derivative.
 
 Rows, segments and banks
 ------------------------
@@ -188,13 +190,14 @@ A tag word closes the insertion before it. The sequence is as follows.
    again, after ``close_req``, until its input register, run buffer, fetch,
    sweep, pack and write-back are empty. Both waits are needed, because a run
    can still be on its way from the dispatcher to an engine that reports idle.
-3. Each engine scans its 256 directory entries. An entry that still holds the
-   previous tag is a row that failed before and has no fails now. Its
-   segments are read and leave as healed records. Every entry that does not
-   hold the closing tag is rewritten empty with it. The healed records are
-   filtered by ``cfg_classes``, the enables in force when the tag word arrived,
-   because an engine that got no run since a class-enable change holds stale
-   per-row enables.
+3. Each engine scans the directory entries of its rows that were not visited
+   in the insertion, which it finds from a mark kept for each of its 256
+   entries. An entry that still holds the previous tag is a row that failed
+   before and has no fails now. Its segments are read and leave as healed
+   records. Every entry that does not hold the closing tag is rewritten empty
+   with it. The healed records are filtered by ``cfg_classes``, the enables in
+   force when the tag word arrived, because an engine that got no run since a
+   class-enable change holds stale per-row enables.
 4. Each engine ends its scan with a count word of its own protocol errors and
    pulses ``close_done``.
 5. Once all four engines are done, the merger sends the end-of-insertion word
@@ -203,10 +206,12 @@ A tag word closes the insertion before it. The sequence is as follows.
 6. A window base received since the previous tag word takes effect, the new
    tag becomes current and input resumes.
 
-The scan takes 256 directory reads and up to 256 writes on the single-ported
-directory. A close therefore lasts between 256 and 512 cycles, plus the bank
-reads of the healed rows. The exact order of results and the steps seen at the
-ports are in *Interface of the slice and the engine*, section Insertions.
+The scan skips the visited rows, and reads and rewrites every other entry,
+one access a cycle on the single-ported directory. A close therefore lasts up
+to 512 directory cycles, in an engine none of whose rows was visited, plus the
+bank reads of the healed rows. The exact order of results and the steps seen
+at the ports are in *Interface of the slice and the engine*, section
+Insertions.
 
 Throughput
 ----------
@@ -840,3 +845,267 @@ The planned size of the top's own logic is therefore about 18,600 cells,
 with 11,500 in the crossbar, 5,000 in the merger and 1,900 in the dispatcher,
 and the slice is about 79,000 cells as placed. The ceiling of 28,000 on the
 top holds this count. Neither level was changed to meet its estimate.
+
+2K-window derivative
+--------------------
+
+The derivative serves devices that need 2,048 rows in one window.
+``rld_slice_2k`` holds them in eight 1024x64 banks around four placements of
+``rld_engine_2k``. It keeps the clock, the modes, the ports and their edges,
+the port budgets and every limit of the specification at 117.6 MHz, and the
+function of the released design apart from the window. Both designs come from
+one RTL source. The macro ``RLD_2K`` selects the derivative's sizes in
+``rld_pkg`` and its memories in the SRAM wrappers, and gives each of its levels
+a module name of its own, so that the hand-off views of both designs can sit in
+one library. The released design keeps its layouts and its sign-off at both
+grades. The derivative is offered at 117.6 MHz only, because its larger bank
+leaves stage 4 of the bank read short at 7.0 ns (see Bank read below).
+
+What the derivative shows at its ports is given in *Interface of the slice and
+the engine*, section 2K-window derivative. Its layouts are being built, so the
+floorplan and timing figures below are planned, and each outline will be
+corrected from the first routed engine and top.
+
+Rows and banks
+~~~~~~~~~~~~~~
+
+The window base is a multiple of 2,048. A row is in the window when
+``row[15:11]`` equals the base, and its offset is ``o = row[10:0]``. A window
+base word with ``value[10]`` set names an odd multiple of 1,024, which the
+released design accepts. The derivative drops such a word as a protocol error
+and keeps the base in force. Read as ``value[15:11]``, it would move the window
+without notice. Base 0x0C00, for instance, would become 0x0800, the runs of
+rows 4,096 to 5,119 would be dropped as out of the window, and every stored row
+from 2,048 to 3,071 would leave as healed.
+
+The fold takes ``o[10]`` into its low bit,
+``e = o[1:0] ^ o[3:2] ^ o[5:4] ^ o[7:6] ^ o[9:8] ^ {1'b0, o[10]}``, and the
+directory index is ``o[10:2]``, so each engine keeps 512 rows. Word ``w`` of a
+row is in bank ``{o[2], (w + e) mod 4}`` at the 10-bit address
+``{o[10:3], e}``. The map is one-to-one over the 8,192 bank words, and strides
+of 2 to 512 rows spread evenly over the four engines. The engine rebuilds ``o``
+from its index and ``engine_id`` as before, since ``o[1:0]`` is ``engine_id``
+XOR the fold of ``o[10:2]``.
+
+For example, offset 0x6B5 (1,717) lies 1,024 rows above the offset of the
+example in section Rows, segments and banks. In the window at base 0x0800 it
+is row 0x0EB5 (3,765). Its bit pairs are 01, 01, 11, 10 and 10 as before, and
+``o[10]`` is 1, so the fold gives 3 XOR 1, engine 2. Its directory index is
+0x1AD (429), and its bank address is ``{214, 2}``, that is 858. Since ``o[2]``
+is 1, its words lie in banks 4 to 7.
+
+====== ====== =======
+Word   Bank   Address
+====== ====== =======
+0      6      858
+1      7      858
+2      4      858
+3      5      858
+====== ====== =======
+
+Going back from bank 6 at address 858, the address gives ``o[10:3]`` = 214 and
+``e`` = 2, and the bank gives ``o[2]`` = 1 and ``w`` = (2 - 2) mod 4 = 0. The
+index 429 holds the pairs 01, 11, 10 and 10 and ``o[10]`` = 1, so ``o[1:0]`` is
+10 XOR 01 XOR 11 XOR 10 XOR 10 XOR 01 = 01, which gives offset 0x6B5 again.
+
+Memories
+~~~~~~~~
+
+The slice holds eight segment banks at the top, and a run buffer and a row
+directory in each engine.
+
+============== ==================================== ================== ============ ==================
+Memory         Macro                                Size               Clock to     Released design
+                                                                       output, slow
+============== ==================================== ================== ============ ==================
+Segment bank   ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` 784.48 x 336.46 um 7.27 to      512x64,
+                                                                       7.41 ns      784.48 x 191.34 um,
+                                                                                    6.42 to 6.56 ns
+Run buffer     ``RM_IHPSG13_1P_256x64_c2_bm_bist``  784.48 x 118.78 um 5.15 to      the same
+                                                                       5.29 ns
+Row directory  ``RM_IHPSG13_1P_512x16_c2_bm_bist``  236.8 x 191.34 um  6.25 to      256x16,
+                                                                       6.39 ns      236.8 x 118.78 um,
+                                                                                    4.99 to 5.13 ns
+============== ==================================== ================== ============ ==================
+
+The sizes are those of the kit's LEF views. The clock-to-output figures are
+the rising arc from ``A_CLK`` to ``A_DOUT`` in each macro's slow Liberty view
+(library ``RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C`` and its like),
+at the sharpest clock edge of the table (8 ps) over its loads of 0.8 to 64 fF.
+The falling arc is 0.11 to 0.14 ns faster, and a clock edge of 0.1 ns makes
+both about 0.04 ns slower. The setup and hold tables of the two new macros
+match those of the 512x64 and 256x16 within 0.015 ns at every corner, so the
+early bank branch serves the same input hold.
+
+The 1024x64 view blocks Metal1 to Metal4 over the whole macro, apart from slits
+of 0.26 um on Metal4 that are too narrow for a wire and its spacing. Metal5
+runs east to west, so no wire crosses a bank from north to south.
+
+Engine and close
+~~~~~~~~~~~~~~~~
+
+The engine keeps its units and its pipeline. The directory is the 512x16
+macro, the close keeps a mark for each of its 512 entries in 32 groups of 16,
+and every row index is one bit wider. Two port widths change,
+``cfg_base[4:0]`` and ``req_addr[9:0]``, so the engine keeps 315 signal pins.
+
+A close scans the entries of the rows that were not visited, as in the
+released design, and reads and rewrites each of them. It takes up to 1,024
+directory cycles, in an engine none of whose 512 rows was visited, plus the
+bank reads of the healed rows, and the input stays stopped meanwhile.
+
+The directory's access of up to 6.39 ns, 6.71 ns with OCV, ends in the
+fetched-entry queue. With that register beside the data pins, about
+8.25 - 0.35 - 6.71 = 1.2 ns remain for the wire, so the access is not on a
+long path. The close's pick of the lowest unmarked entry now searches 32
+groups instead of 16. Its paths (``g_marks``) kept +0.21 ns even at 7.0 ns on
+release 1.2's engine, so at 8.5 ns they have over a nanosecond for the added
+levels.
+
+Throughput goal
+~~~~~~~~~~~~~~~
+
+The derivative's workload runs two insertions of 2,048 rows, about 4,096 runs
+in the second, and prints the same ``FIGURE runs_per_kcycle`` line. A slice at
+one run a cycle loses the same 40 cycles of fill and drain over twice the runs
+and prints about 990 (4,096 runs in 4,136 cycles). At 0.98 runs a cycle it
+would still print about 971 and pass a goal of 970, which the same slice fails
+over 2,048 runs. The derivative's goal is therefore 980. It fails a slice below
+about 0.99 runs a cycle, as 970 does over 2,048 runs.
+
+Bank read
+~~~~~~~~~
+
+The six stages and their single cycle each are those of section Bank read
+pipeline, and stage 4 is set by the bank. Its access takes up to 7.41 ns,
+7.78 ns with OCV, so with the bank clock 1.0 ns early the stage keeps
+8.25 - 0.35 - 7.78 + 1.0 = 1.12 ns, or 1.07 ns of library delay, for the
+wire from the data pins and the OCV of the two clock branches (about 0.1 ns).
+The read-data registers stay within about 50 um of the pins.
+
+The measured figures lead to the same margin. Stage 4 kept +2.05 ns at 8.5 ns
+and +0.55 ns at 7.0 ns on release 1.2's layout (*Floorplan note on the bank
+read*, and *Ourinhos-RLD design review*, section Review of the timing plan at
+142.9 MHz), and the larger bank is 0.89 ns slower with OCV. That leaves
+about +1.1 ns at 8.5 ns and about -0.35 ns at 7.0 ns, which is why the
+derivative has no 142.9 MHz grade.
+
+Stage 3 keeps (8.25 - 1.0 - 0.85) / 1.05 - 0.45 = 5.6 ns of library delay,
+since the SRAM inputs' setup and hold have not changed. The longest bank wire
+of the planned floorplan is about 1.9 mm (see below), about 1.3 ns at the 1 ns
+per 1.5 mm taken above, so stages 3 and 5 keep over 3 ns. Stages 1 and 6 run
+up to about 1.2 mm, from the middle of the spine to the far end of a port
+group, against 0.9 mm in the released design.
+
+Outline of the engine
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of section Floorplan, with the routed engine at
+52% over the core. Release 1.3's engine has 353,334 um2 of routed cells (run
+``signoff_14``). The first 256 directory marks added 8.3% to the synthesized
+engine (253,927 to 274,956 um2, *Engine outline from synthesis and the first
+routed engine*), and we take the next 256 to cost the same. That gives about
+382,700 um2, which we round up to 385,000 um2. The macros take
+93,180 + 45,309 = 138,490 um2, against 121,308 um2 in the released engine.
+
+At 52%, 385,000 + 138,490 = 523,490 um2 need 1,006,700 um2 of core. Over the
+core width of 1,119.84 um this is 899 um, or 238 rows of 3.78 um (899.64 um).
+With the released engine's inset of 23.3 um in height, the outline is 1,140 by
+923 um (aspect 1.24). The two memories sit side by side along the edge
+opposite the ports as before, 1,021.28 um together, and the taller directory
+sets the depth of that strip at 191.34 um. The port group keeps its place at
+the inner end of the port edge.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The released arrangement does not carry over. Two columns of four 1024x64
+banks would make the middle band 4 x 336.46 + 2 x 140 + 60 = 1,686 um tall,
+and the slice about 2,360 by 3,620 um, aspect 1.53, over the 1.3 allowed. The
+first floorplan therefore puts two banks into each engine row, between its two
+engines, and two at each end of the middle band.
+
+===================== ========== =============================================================
+Row, south to north   Height     Content
+===================== ========== =============================================================
+South engine row      923 um     ``u_engine2`` (R0) in the west, ``u_engine3`` (MY) in the
+                                 east, and between them a stacked pair with a gap of about
+                                 60 um on each side, bank 7 (MX) at the south edge and bank 6
+                                 (MX) above it
+Middle band           852.92 um  At the west edge bank 2 (MX) below bank 0 (R0), at the east
+                                 edge bank 3 (MX) below bank 1 (R0), each column with a channel
+                                 of about 180 um between its banks that opens onto the spine,
+                                 and the spine between the columns
+North engine row      923 um     ``u_engine0`` (MX) and ``u_engine1`` (R180), and between them
+                                 bank 4 (R0) next to the middle band and bank 5 (R0) at the
+                                 north edge
+===================== ========== =============================================================
+
+Every bank has its pins on one long edge, facing south in R0 and north in MX.
+Most rows keep their segments in word 0, which for engine ``e`` lies in bank
+``e`` or ``e + 4``. Each engine therefore has one of these two banks in the
+column on its own side of the middle band and the other in the pair of its own
+row.
+
+In a stacked pair the bank nearer the middle band faces the spine across a
+plain gap of at most 40 um, and its read-data registers sit at the spine's
+edge. The farther bank faces the channel of about 250 um between the two banks
+(923 - 2 x 336.46), which holds its read-data registers. No wire can cross the
+nearer bank, so the farther bank's 141 wires (10 address bits, 64 write-data
+bits, 3 enables and 64 read-data bits) leave the channel through the gaps
+beside the pair. In the south row the same gaps take the 44 clock, reset and
+test pins, with the chain inputs in the west gap and the chain outputs in the
+east gap. The gaps hold repeaters and the pair's registers, so they are not
+plain channels. Each has 125 tracks on each of Metal2 and Metal4 at their
+0.48 um pitch, 500 in the two gaps of a row, for 185 wires in the south row and
+141 in the north row, before the cells in the gaps take their share.
+
+Each column of the middle band works like a half channel of the released
+design. Its two banks face the channel between them, which holds their
+read-data registers and carries their 282 wires to the spine. A channel of
+180 um has 428 tracks on each of Metal3 and Metal5. At the 62% that remained
+in the released design after the straps, the registers' pin access and the
+router's adjustment, about 530 are left. The run input is captured at the west
+edge in the west column's channel, and the results leave from the east
+column's channel at the east edge, so each mouth carries the 282 bank wires
+and the 66 wires of its stream, 66% of its tracks.
+
+The width is that of two engines and a pair with its gaps,
+2 x 1,140 + 784.48 + 2 x 60 = 3,184.5 um, plus 20 um at each edge, about
+3,225 um. The height is 2 x 923 um of engine rows, a middle band of
+2 x 336.46 + 180 = 852.9 um, two plain gaps and the edges. With gaps of 40 um,
+the most allowed, that is 2,818.9 um, about 2,820 um once the rows fall on
+the site grid, and with the released design's 27 um it is about 2,800 um.
+The slice is then about 3,225 by 2,820 um at most, aspect 1.14 and 9.1 mm2,
+against 6.8 mm2 for the released slice. The spine is
+3,224.5 - 2 x (20 + 784.48 + 20) = 1,575.5 um wide and as tall as the middle
+band, 1.34 mm2. Release 1.3's top has 600,410 um2 of routed cells, which would
+fill about 45% of it, and part of them sits in the channels and gaps.
+
+The columns of the middle band are as wide as the released bank rows, so each
+engine's port edge faces the spine over its inner 335 um as before, and every
+port group ends over the spine in all four placements. The clock, reset and
+test pins enter through the gaps beside the south pair, and the clock rises
+through them to its root in the spine. From the middle of the spine, the outer
+end of a middle-band bank is 787.8 + 20 + 784.5 = 1,592 um across and about
+90 um up or down, about 1.7 mm. A pin at the middle of the farther bank of a
+pair is reached only through a gap, about 0.42 mm along the channel, 1.03 mm
+north or south and 0.42 mm back, about 1.9 mm in all.
+
+Before the floorplan is frozen, a global route of the empty top with the bank,
+engine-port and pin nets shows whether the gaps hold their wires. The fallback
+is the released arrangement widened to aspect 1.3, about 2,800 by 3,630 um
+(10.2 mm2). Its middle band is 1,686 um tall, 1,690 um on the site grid, and
+top logic fills the 480 um between the engines of each row, since a plain
+channel there may not exceed 40 um.
+
+Clock, scan and power
+~~~~~~~~~~~~~~~~~~~~~
+
+Clocking, scan and the grid follow the released design. The bank clock pins
+keep their early branch of 1.0 ns. Each engine gains about 290 flip-flops, the
+256 marks and the wider indices, so the 20 chains grow to about 1,045
+flip-flops and a load to about 42 us at 25 MHz, an estimate until the chains
+are stitched. The new macros bring their supplies on Metal4 like the smaller
+ones, and the Metal5 straps cross them in the same way. The 3% static drop is
+split 1.5% to each level as before.
