@@ -182,6 +182,14 @@ slice-picture:
 	$(SLICE_FLOW) do-picture PICTURE_DEF=$(abspath $(SLICE_ECO)/6_final.def) \
 	  PICTURE_PNG=$(abspath doc/images/slice_routed.png)
 
+# Global route of the placed derivative top with the nets of its banks,
+# engines and pins alone, which decided its floorplan
+# (runs/slice_2k_floorplan.rst); it writes route_trial.rpt beside the
+# level's reports.
+.PHONY: slice-route-trial
+slice-route-trial: slice-place
+	$(SLICE_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/slice_2k_route_trial.tcl)
+
 # checks of the placed engine
 .PHONY: engine-check-floorplan engine-equivalence engine-early engine-picture
 engine-check-floorplan: engine-place

@@ -70,9 +70,8 @@ away from the block or pin through buffers and inverters and past one other
 cell, since the cell on a block pin is mostly placed beside it and the long
 wire lies behind it (the read-data and request registers, the run capture
 registers, the engine input buffers). Clock nets are left out. It runs on
-``3_place.odb`` through the flow's own ``run`` target, called as the Makefile
-calls the flow for the level, with ``RUN_SCRIPT`` naming the script, and
-writes ``route_trial.rpt`` beside the level's other reports.
+``3_place.odb`` (``make slice-route-trial VARIANT=_2k``) and writes
+``route_trial.rpt`` beside the level's other reports.
 
 It kept 12,425 of 27,577 nets and ended with no overflow, the tightest spot
 at 81% of what detailed routing can fill, at the west column's channel mouth.
