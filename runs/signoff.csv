@@ -29,6 +29,21 @@ rld_engine_143,setup_slack_ns,0.654656
 rld_engine_143,synth_cells,8916
 rld_engine_143,timed_endpoints,18580
 rld_engine_143,wire_length_um,871585
+rld_engine_2k,bench_cycles,13837
+rld_engine_2k,bench_records_per_run_x1000,1000
+rld_engine_2k,bench_runs_per_kcycle,990
+rld_engine_2k,cell_area_um2,383620
+rld_engine_2k,core_area_um2,1.00745e+06
+rld_engine_2k,die_area_um2,1.05222e+06
+rld_engine_2k,excepted_endpoints,0
+rld_engine_2k,exceptions,4
+rld_engine_2k,hold_slack_ns,0.144393
+rld_engine_2k,period_ns,8.5
+rld_engine_2k,power_mw,11.8811
+rld_engine_2k,setup_slack_ns,1.21374
+rld_engine_2k,synth_cells,10090
+rld_engine_2k,timed_endpoints,20466
+rld_engine_2k,wire_length_um,967218
 rld_slice,bench_cycles,9226
 rld_slice,bench_records_per_run_x1000,1000
 rld_slice,bench_runs_per_kcycle,981
