@@ -104,7 +104,9 @@ if {[info exists ::env(CLOCK_EXTRA_TAPS)]} {
   set place [[[driver_of $early] getInst] getLocation]
   for {set tap 1} {$tap <= $::env(CLOCK_EXTRA_TAPS)} {incr tap} {
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::branch_cell] clock_tap$tap]
-    set net [odb::dbNet_create $block clock_tap$tap]
+    # The net must not share the cell's name: sign-off's parasitics left a
+    # net named as its driver without parasitics.
+    set net [odb::dbNet_create $block clock_tap${tap}_net]
     $net setSigType CLOCK
     [$cell findITerm A] connect $early
     [$cell findITerm X] connect $net
