@@ -18,6 +18,11 @@ export OPENROAD_EXE := $(shell command -v $(LAYPNR))
 # not the registers, as within the limit either way (CTS-0912).
 export ENGINE_CTS_TOOL_ARGS = -max_skew 0.04 -max_slew 0.18
 
+# The derivative's top leaves its leaves to the libraries' pace otherwise,
+# 84 ps, at which they drove 5.8 of their 8 sinks on average and the top's
+# tree took 736 cells. They aim at 150 ps at the slow corner instead.
+export SLICE_2K_CTS_TOOL_ARGS = -max_slew 0.15
+
 # The flow's make, with the synthesis and equivalence targets of orfs.mk
 FLOW_HOME ?= /opt/orfs/flow
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(TOOLS_DIR)/orfs.mk -f $(abspath flow/targets.mk) \
