@@ -173,7 +173,14 @@ $reader eval {
   set delays {}
   set uncertainty {setup 0.0 hold 0.0}
   proc unknown {args} { return "" }
-  proc source {args} { return "" }
+  # Constraint files that source another are followed, the helpers are not.
+  proc source {args} {
+    set file [lindex $args end]
+    if {[string match *.sdc $file]} {
+      uplevel #0 [list source_file $file]
+    }
+    return ""
+  }
   proc at_mean_arrival {clock} { list -clock $clock }
   proc get_ports {patterns} { return $patterns }
   proc all_inputs {} { return * }

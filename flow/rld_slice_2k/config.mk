@@ -108,7 +108,8 @@ export SETUP_SLACK_MARGIN = 2.5
 # registers alone and hang the engines and banks on early branches, with a
 # shared delay above the register tree.
 export CTS_BUF_DISTANCE =
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -clk_nets clk
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -clk_nets clk \
+  $(SLICE_2K_CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_post.tcl
 # Four engine branches and six bank branches (the banks of a pair lie 586 um
