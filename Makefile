@@ -180,7 +180,7 @@ slice-eco: slice-final
 slice-picture:
 	@test -f $(SLICE_ECO)/6_final.def || { echo "slice-picture: $(SLICE_ECO)/6_final.def is missing, make slice-eco writes it"; exit 1; }
 	$(SLICE_FLOW) do-picture PICTURE_DEF=$(abspath $(SLICE_ECO)/6_final.def) \
-	  PICTURE_PNG=$(abspath doc/images/slice_routed.png)
+	  PICTURE_PNG=$(abspath doc/images/slice$(VARIANT)_routed.png)
 
 # Global route of the placed derivative top with the nets of its banks,
 # engines and pins alone, which decided its floorplan
@@ -204,7 +204,7 @@ engine-early: engine-place
 engine-picture:
 	@test -f $(ENGINE_ECO)/6_final.def || { echo "engine-picture: $(ENGINE_ECO)/6_final.def is missing, make engine-eco writes it"; exit 1; }
 	$(ENGINE_FLOW) do-picture PICTURE_DEF=$(abspath $(ENGINE_ECO)/6_final.def) \
-	  PICTURE_PNG=$(abspath doc/images/engine_routed.png)
+	  PICTURE_PNG=$(abspath doc/images/engine$(VARIANT)_routed.png)
 
 # Views of the engine for the top: LEF and one timing view per corner, each
 # written in a session of its own, since with several corners loaded the fast
@@ -283,9 +283,11 @@ slice-early:
 .PHONY: ci-design
 ci-design: ci-bench ci-flow slice-early
 
+# Each design's make takes its own engine views, so the views named for the
+# released design are not passed on to the derivative's.
 ci: ci-tests
-	$(MAKE) ci-design
-	$(MAKE) ci-design VARIANT=_2k
+	env -u ENGINE_TIMING $(MAKE) ci-design
+	env -u ENGINE_TIMING $(MAKE) ci-design VARIANT=_2k
 
 # Flat timing of the slice and its four engines, and the static drop of both
 # levels together, from each level's sign-off run: the netlist of its layout,
@@ -446,8 +448,9 @@ trace-output-setup:
 	grep -H . $(SETUP_TRACE_DIR)/*.txt
 
 # Full sign-off of both designs from a clean build. Each design's steps run
-# in a make of their own, the two side by side, and each step runs whatever
-# an earlier one gave. The target fails at the end if any step failed.
+# in a make of their own, the two side by side, each with its own engine
+# views, and each step runs whatever an earlier one gave. The target fails
+# at the end if any step failed.
 SIGNOFF_STATUS = build/signoff.status
 signoff_step = $(1) || echo "FAIL $(1)$(VARIANT:%= VARIANT=%)" >> $(SIGNOFF_STATUS)
 
@@ -482,8 +485,8 @@ signoff-design:
 signoff:
 	rm -rf build/rld_engine* build/rld_slice* build/handoff build/handoff_scratch build/eco $(SIGNOFF_STATUS)
 	mkdir -p build
-	$(MAKE) signoff-design > build/signoff_design.log 2>&1 & \
-	  $(MAKE) signoff-design VARIANT=_2k > build/signoff_design_2k.log 2>&1; wait
+	env -u ENGINE_TIMING $(MAKE) signoff-design > build/signoff_design.log 2>&1 & \
+	  env -u ENGINE_TIMING $(MAKE) signoff-design VARIANT=_2k > build/signoff_design_2k.log 2>&1; wait
 	$(call signoff_step,$(MAKE) ci-tests)
 	@if [ -f $(SIGNOFF_STATUS) ]; then cat $(SIGNOFF_STATUS); exit 1; fi
 	@echo "every sign-off step passed"

@@ -44,6 +44,7 @@ TOP_RULES = [
     ("logic", "crossbar: others", r"u_xbar\..*", None),
     ("clock", "clock tree, early branches to banks and engines", r"(u_bank\d+\.u_sram|u_engine\d+)_clock\d+", None),
     ("clock", "clock tree, trunk delay", r"clock_delay(_inverter)?\d+", None),
+    ("clock", "clock tree, extra trunk taps", r"clock_tap\d+", None),
     ("logic", "bank wrappers (ties)", r"u_bank\d+\..*", None),
     ("logic", "merger (u_merge)", r"u_merge\..*", None),
     ("logic", "reset synchronizer", r"u_reset_sync\..*", None),
