@@ -79,19 +79,19 @@ rld_slice_143,wire_length_um,3.19761e+06
 rld_slice_2k,bench_cycles,13837
 rld_slice_2k,bench_records_per_run_x1000,1000
 rld_slice_2k,bench_runs_per_kcycle,990
-rld_slice_2k,cell_area_um2,623617
+rld_slice_2k,cell_area_um2,604767
 rld_slice_2k,core_area_um2,8.7761e+06
 rld_slice_2k,die_area_um2,9.02355e+06
 rld_slice_2k,excepted_endpoints,11322
 rld_slice_2k,exceptions,6
-rld_slice_2k,hold_slack_ns,0.12068
+rld_slice_2k,hold_slack_ns,0.120552
 rld_slice_2k,max_delays_ns,24
 rld_slice_2k,period_ns,8.5
-rld_slice_2k,power_mw,76.1783
-rld_slice_2k,setup_slack_ns,1.14023
+rld_slice_2k,power_mw,71.5148
+rld_slice_2k,setup_slack_ns,1.10022
 rld_slice_2k,synth_cells,16122
 rld_slice_2k,timed_endpoints,39427
-rld_slice_2k,wire_length_um,3.75508e+06
+rld_slice_2k,wire_length_um,3.70517e+06
 rld_slice_eco,bench_cycles,9226
 rld_slice_eco,bench_records_per_run_x1000,1000
 rld_slice_eco,bench_runs_per_kcycle,981
