@@ -334,6 +334,40 @@ beside the south bank pair and reach a north engine's port group over about
 The longer wires also load the engine's outputs more. The largest output load
 of release 1.2 was 162 fF at ``close_done`` of engine 3. At about 0.18 fF per
 um, 0.3 mm more wire would bring it near 220 fF, still within the 250 fF of
-the constraints. These are estimates. The flat table of shares against
-budgets and the engine pin check will be run on the derivative's first routed
-slice.
+the constraints. These were estimates before the layout.
+
+Measured on the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat timing of the signed-off layouts of run ``signoff_16`` (``make
+flat-timing VARIANT=_2k``) takes the top's share of every port path of the
+four ``rld_engine_2k`` placements, as in section Flat slack against the
+budgets. In ``func`` at the slow corner, worst of the four engines:
+
+============================ === ======= =========== ======== ======
+Ports                        Dir Budget  Top's share Spare    Engine
+============================ === ======= =========== ======== ======
+runs from the dispatcher     in  5.5 ns  4.315 ns    1.185 ns 1
+run credits                  out 5.5 ns  3.489 ns    2.011 ns 3
+insertion control            in  5.5 ns  4.284 ns    1.216 ns 1
+``close_done``, ``idle``     out 5.5 ns  4.115 ns    1.385 ns 1
+``req_ready``                in  5.5 ns  1.314 ns    4.186 ns 0
+bank requests                out 5.5 ns  2.501 ns    2.999 ns 0
+bank returns                 in  5.5 ns  2.407 ns    3.093 ns 0
+``out_credit``               in  5.5 ns  1.211 ns    4.289 ns 2
+results                      out 5.5 ns  2.782 ns    2.718 ns 3
+``rst_n``                    in  4.0 ns  1.470 ns    2.530 ns 2
+``scan_in``                  in  5.5 ns  4.720 ns    0.780 ns 1
+``scan_out``                 out 5.5 ns  0.526 ns    4.974 ns 0
+============================ === ======= =========== ======== ======
+
+Every share fits its budget, at both corners and in both modes; in ``shift``
+the scan inputs use 12.595 ns of their 15 ns. The engine alone meets its side
+of the same budgets with +1.214 ns of setup and +0.144 ns of hold (sign-off
+of ``rld_engine_2k`` in ``signoff_16``), so the split of the released design
+holds for the derivative and its budgets are those of the 8.5 ns grade above.
+The engine pin check (``make engine-pin-check VARIANT=_2k``) finds no pin
+over the engine's constraints in any placement: the least input margin is
++0.0288 ns of transition at ``u_engine2/disp_data[49]`` and the least output
+margin +57.85 fF at ``u_engine1/close_done`` at the slow corner (+0.0358 ns
+and +96.35 fF at the fast corner).

@@ -128,3 +128,66 @@ By engine, stage 1 has +4.663, +4.895, +4.395 and +3.717 ns for engines 0 to
 
 The figures rest on the kit's SRAM timing views at each corner. The typical
 corner was not timed flat.
+
+2K-window derivative
+--------------------
+
+The derivative's top, ``rld_slice_2k``, keeps the six stages in the new
+floorplan (*Ourinhos-RLD plan*, section 2K-window derivative): a stacked pair
+of 1024x64 banks between the engines of each row, and a column of two banks at
+each edge of the middle band. The figures below are from the flat timing of
+the signed-off layouts of run ``signoff_16`` (``make signoff`` at
+``a6b7a8b``, ``make flat-timing VARIANT=_2k``), in ``func`` at 8.5 ns with
+extracted parasitics, 5% OCV and propagated clocks, as above.
+
+===== ============================================ ========== ========== ========== ==========
+Stage Path                                         Setup,     Setup,     Hold,      Hold,
+                                                   slow       fast       slow       fast
+===== ============================================ ========== ========== ========== ==========
+1     Engine request port register to request      +4.543 ns  +6.837 ns  +0.591 ns  +0.226 ns
+      queue
+2     Arbitration and 4:1 select to bank request   +1.840 ns  +5.974 ns  +0.879 ns  +0.302 ns
+      register
+3     Bank request register to SRAM pins           +3.907 ns  +6.649 ns  +0.540 ns  +0.197 ns
+4     SRAM access to read-data register            +1.100 ns  +5.620 ns  +5.763 ns  +2.008 ns
+5     Read-data register through the 8:1 select    +3.192 ns  +6.491 ns  +1.047 ns  +0.329 ns
+      to return register
+6     Return register to engine response port      +5.159 ns  +7.120 ns  +1.039 ns  +0.302 ns
+      register
+===== ============================================ ========== ========== ========== ==========
+
+Stage 4 is the tight one, as planned. Its worst path runs from
+``u_bank6.u_sram/A_DOUT[63]`` to ``u_xbar.read_data[447]`` with +1.100 ns,
+against about +1.1 ns in the plan and +2.05 ns in the released design, since
+the larger bank's access is about 0.9 ns longer. The bank clock pins hang on
+the early branch, at 1.09 to 1.20 ns from the slice's clock pin against
+2.17 to 2.20 ns at the registers, so the banks are clocked about 1.0 ns early.
+Stage 3 gives that time up and keeps +3.907 ns at bank 7, the far bank of the
+south pair. Its hold margin, +0.197 ns at the fast corner at ``A_DIN[36]`` of
+bank 4, is again the SRAM input hold that the early clock and the repair were
+meant for.
+
+Setup at the slow corner by bank, with the worst of the four engines in
+parentheses for stages 2 and 5:
+
+==== ==================== ================== ============ ============ ==================
+Bank Place                Stage 2            Stage 3      Stage 4      Stage 5
+==== ==================== ================== ============ ============ ==================
+0    middle band, west    +2.703 ns (1)      +4.953 ns    +1.112 ns    +3.192 ns (3)
+1    middle band, east    +1.840 ns (3)      +4.707 ns    +1.142 ns    +3.379 ns (3)
+2    middle band, west    +2.601 ns (1)      +4.294 ns    +1.114 ns    +3.395 ns (3)
+3    middle band, east    +2.354 ns (2)      +5.047 ns    +1.149 ns    +3.355 ns (1)
+4    north pair, near     +2.729 ns (3)      +5.583 ns    +1.144 ns    +4.541 ns (3)
+5    north pair, far      +3.036 ns (1)      +4.362 ns    +1.135 ns    +3.759 ns (3)
+6    south pair, near     +3.420 ns (1)      +5.307 ns    +1.100 ns    +4.467 ns (3)
+7    south pair, far      +2.326 ns (2)      +3.907 ns    +1.112 ns    +3.722 ns (2)
+==== ==================== ================== ============ ============ ==================
+
+By engine, stage 1 has +4.543, +4.946, +4.874 and +5.030 ns for engines 0
+to 3, and stage 6 has +5.159, +5.355, +5.282 and +5.274 ns. Stage 2 comes
+second, with +1.840 ns from engine 3's queue head to bank 1's write data
+register; it was +2.58 ns in the released design, whose spine is half as
+wide. Every stage fits its cycle at every bank and for every engine, and the
+crossbar latency and read-bound tests count six cycles at all 32 pairs of the
+derivative's RTL. The figures rest on the kit's SRAM timing views at each
+corner; the typical corner was not timed flat.

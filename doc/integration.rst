@@ -747,3 +747,66 @@ Only ``run_ready`` was traced stage by stage, at the slow corner and in
 ``func``. The other output groups were compared by their worst slack alone,
 ``shift`` was not traced, and the engine's read-back was not compared with
 its sign-off.
+
+2K-window derivative
+--------------------
+
+The derivative ``rld_slice_2k`` is a hard block of 3,225 by 2,798 um with the
+same ports, pin sides, clock, reset, modes and budgets as the slice above, at
+117.6 MHz only (8.5 ns in ``func``, 40 ns in ``shift``). It holds 2,048 rows
+in a window, and its behaviour at the ports differs only where *Interface of
+the slice and the engine*, section 2K-window derivative, says so. Its
+hand-off views carry their own names (``rld_slice_2k``, ``rld_engine_2k``),
+so that they can sit in one library with the released design's, and come
+from run ``signoff_16`` (``make handoff VARIANT=_2k HANDOFF_RUN=signoff_16``,
+read back once with every view read). The constraints are written for
+8.5 ns alone.
+
+Clock. Mean arrivals at the registers, counted from the slice's ``clk`` pin,
+late and early, from the flat timing of ``signoff_16``:
+
+================================ ===================== =====================
+Registers                        Slow, late and early  Fast, late and early
+================================ ===================== =====================
+Top registers (5,658)            2.255, 2.040 ns       1.017, 0.920 ns
+Engine 0 (3,818)                 2.173, 1.966 ns       0.996, 0.901 ns
+Engines 1 to 3 (3,818 each)      2.155 to 2.167,       1.017 to 1.023,
+                                 1.950 to 1.960 ns     0.921 to 0.926 ns
+================================ ===================== =====================
+
+Over all 20,914 registers the nominal mean at the slow corner is 2.084 ns,
+from 1.996 to 2.257 ns, a skew of 0.261 ns. The banks' clock pins are on the
+early branch at about 1.1 ns. The hand-off constraints give ``clk_outside``
+these latencies:
+
+============ =================== ===================
+Level        Slow, early, late   Fast, early, late
+============ =================== ===================
+Slice        2.0398, 2.2546 ns   0.9199, 1.0167 ns
+Engine       1.0736, 1.1866 ns   0.4910, 0.5426 ns
+============ =================== ===================
+
+The slice's latencies are 0.14 ns longer than the released slice's at the
+slow corner (2.0398 against 1.9021 ns early), since its tree spans a larger
+die.
+
+Port slack of the layout of ``signoff_16``, from sign-off's own endpoint table
+(``scripts/slack_classes.py`` on ``build/signoff/rld_slice_2k``), at the
+budgets above:
+
+============================ ============ ============ =====================================================
+Ports                        Setup, slow  Hold, fast   Worst setup path
+============================ ============ ============ =====================================================
+Run input                    +1.350 ns    +0.149 ns    ``run_data[28]`` to ``u_dispatch.capture_word[28]``
+``run_ready``                +1.639 ns    +0.301 ns    ``u_dispatch.run_ready`` to the port
+Results                      +2.239 ns    +0.225 ns    ``res_ready`` to the output skid buffer's gate
+Scan ports (``func``)        +2.766 ns    +0.148 ns    ``scan_in[5]`` to ``u_engine1/scan_in[1]``
+Reset                        +3.099 ns                 ``rst_n`` to the reset bypass
+============================ ============ ============ =====================================================
+
+The read-back of the hand-off views gives +1.351 ns for the inputs and
++1.423 ns for the outputs at the slow corner in ``func``, the outputs about
+0.2 ns below sign-off's for the cause traced above for the released slice.
+The engine's port budgets are those of the released engine at 8.5 ns
+(*Port budgets*, section 2K-window derivative). The static drop of both levels
+together is 0.110% of VDD and 0.114% of VSS at 8.5 ns.

@@ -862,9 +862,11 @@ grades. The derivative is offered at 117.6 MHz only, because its larger bank
 leaves stage 4 of the bank read short at 7.0 ns (see Bank read below).
 
 What the derivative shows at its ports is given in *Interface of the slice and
-the engine*, section 2K-window derivative. Its layouts are being built, so the
-floorplan and timing figures below are planned, and each outline will be
-corrected from the first routed engine and top.
+the engine*, section 2K-window derivative. The floorplan and timing figures
+below are those of the plan. The layouts of run ``signoff_16`` kept both
+outlines (engine 1,140 by 923 um at 51.8% routed, slice 3,225 by 2,798 um),
+and their measured bank-read stages are in *Floorplan note on the bank read*,
+section 2K-window derivative.
 
 Rows and banks
 ~~~~~~~~~~~~~~
