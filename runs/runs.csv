@@ -82,3 +82,11 @@ slice_2k_place_2,rld_slice_2k,0022ba6,3_5 detailed placement (flow; gaps and pai
 slice_2k_trial_1,rld_slice_2k,0022ba6,route trial on slice_2k_place_2 (bank engine and pin nets alone),,,,0,,,,,slice_2k_floorplan
 slice_2k_cts_1,rld_slice_2k,0022ba6,4_1 clock tree (stopped: no trunk net could take the branch of u_bank5),,,,,,,,,slice_2k_floorplan
 slice_2k_grt_2,rld_slice_2k,0022ba6,5_1 global route (flow; two extra clock taps),0.60,0.00,0.02,3,,28838,620240,79.1,slice_2k_floorplan
+slice_2k_signoff_1,rld_slice_2k,0022ba6,6 routed and ECO (first whole sign-off run; SIGNOFF FAIL on the extra clock taps' nets named as their cells),,,,,0,,,,slice_2k_closure
+slice_2k_signoff_2,rld_slice_2k,0022ba6,6 routed and ECO from the clock tree with the tap nets renamed (SIGNOFF PASS; flat timing failed on 736 top tree cells),1.140,0.00,0.121,,0,,623617,,slice_2k_closure
+engine_signoff_16,rld_engine,3f218b6,6 routed (whole sign-off run in make signoff at 8.5 ns; SIGNOFF PASS; same figures as signoff_14),1.155,0.00,0.141,,0,14342,353334,52.2,signoff_16
+engine_143_signoff_16,rld_engine,3f218b6,6 routed (same layout at 7.0 ns; SIGNOFF PASS),0.655,0.00,0.141,,0,14342,353334,52.2,signoff_16
+slice_signoff_16,rld_slice,3f218b6,6 routed (whole sign-off run in make signoff at 8.5 ns; SIGNOFF PASS; same figures as signoff_14),1.265,0.00,0.071,15,0,26513,600410,85.2,signoff_16
+slice_143_signoff_16,rld_slice,3f218b6,6 routed (same layout at 7.0 ns; SIGNOFF PASS),0.473,0.00,0.071,15,0,26513,600410,85.2,signoff_16
+engine_2k_signoff_16,rld_engine_2k,0022ba6,6 routed (whole sign-off run in make signoff at 8.5 ns; SIGNOFF PASS),1.214,0.00,0.144,0,0,15539,383620,51.8,signoff_16
+slice_2k_signoff_16,rld_slice_2k,0022ba6,6 routed (whole sign-off run in make signoff at 8.5 ns with the leaves aimed at 150 ps; SIGNOFF PASS; own equivalence proof undecided),1.100,0.00,0.121,9,0,27292,604767,78.9,signoff_16
