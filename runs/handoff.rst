@@ -382,3 +382,31 @@ and the run was repeated with that file in place.
    rld_slice.lef   fbfbe4920228ee0d  write_abstract_lef of 6_final.odb
    rld_slice.v     7f939a2f1f3749c8  write_verilog of 6_final.odb without physical-only cells
    rld_slice gds: cell rld_engine has the shapes and children of rld_engine.gds
+
+The 2K-window derivative (release 1.4)
+--------------------------------------
+
+``make handoff VARIANT=_2k HANDOFF_RUN=signoff_16`` built the views of
+``rld_engine_2k`` and ``rld_slice_2k`` from the databases that ``signoff_16``
+signed off, with the sign-off run's parasitics, and constraints at 8.5 ns
+alone (``rld_*_2k_func.sdc``, ``rld_*_2k_shift.sdc``), and read every view
+back (``build/handoff/readback_2k.txt``). Their names differ from the released
+views', so both sets can share one library. From the read-back::
+
+   rld_slice_2k func slow: rld_engine_2k: 4 instances, 4 linked to its timing view, 315 signal pins in its abstract
+   rld_slice_2k func slow: internal: setup slack 1.1 ns, hold slack 0.397 ns
+   rld_slice_2k func slow: inputs: setup slack 1.351 ns, hold slack 0.496 ns
+   rld_slice_2k func slow: outputs: setup slack 1.423 ns, hold slack 0.428 ns
+   rld_slice_2k shift fast: internal: setup slack 37.12 ns, hold slack 0.121 ns
+   rld_engine_2k abstract: rld_engine_2k.lef: macro rld_engine_2k, class BLOCK, 1140.0 by 923.0 um
+   rld_slice_2k abstract: rld_slice_2k.lef: macro rld_slice_2k, class BLOCK, 3225.0 by 2798.0 um
+   rld_slice_2k gds: cell rld_engine_2k has the shapes and children of rld_engine_2k.gds
+
+The slice's SPEF has 13 drivers without parasitics and the engine's 34, the
+unread inputs and unused SRAM outputs as in the released views (not traced
+again one by one).
+
+``make handoff HANDOFF_RUN=signoff_16`` also built the released design's
+views again, with the hand-off targets that now take the design from
+``VARIANT``, at both grades, and every view read back
+(``build/handoff/readback.txt``).

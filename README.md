@@ -8,7 +8,10 @@ stored from the previous insertion, and streams out what is new, recurring,
 healed or dense. The slice (`rld_slice`) holds a dispatcher, a 4x8 crossbar,
 eight 512x64 segment banks and a result merger, around four placements of one
 hardened engine partition (`rld_engine`), each with a 256x64 run buffer and a
-256x16 row directory.
+256x16 row directory. From release 1.4 the same source also builds the
+2K-window derivative (`rld_slice_2k` around four `rld_engine_2k`), with 2,048
+rows in a window, 1024x64 banks and 512x16 directories, at 117.6 MHz; it has
+its section below.
 
 ![The routed slice: four engines in the corners, two columns of four banks, the routed spine between them](doc/images/slice_routed.png)
 
@@ -24,7 +27,10 @@ empty build folder (`runs/signoff_14.rst`), unless its run is named
 otherwise. It gave SIGNOFF PASS for all four configurations, the two levels at
 8.5 ns and at 7.0 ns, and every own check of the project passed in the same
 run. The same layouts serve both grades; the 142.9 MHz figures are in the
-release 1.3 section below.
+release 1.3 section below. `signoff_16` (`make signoff` at `a6b7a8b`, both
+designs from an empty build folder, `runs/signoff_16.rst`) gave the same
+figures for the released design in every sign-off row, the pin check and flat
+timing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,7 +42,7 @@ release 1.3 section below.
 | Scan chains | balanced, no new port | 20 chains of 984 or 985 flops, all shift intact | `signoff_14` |
 | Engine pins in the slice | within the engine's constraints in every placement | 0 of 1,260 pins over, at both corners and both grades; worst margins +0.013 ns of input transition and 32 fF of output load, at the slow corner | `make engine-pin-check` in `signoff_14` (`runs/engine_pins.rst`) |
 | GDS | every cell drawn once | 209 engine and 247 slice cells equal to their source GDS | `make gds-check` in `signoff_14` |
-| Bank read, uncontended | 6 cycles at every bank | 6 for all 4 engines x 8 banks, 334 reads in the whole slice | `tests/slice_read_bound`, `tests/xbar_latency` |
+| Bank read, uncontended | 6 cycles at every bank | 6 for all 4 engines x 8 banks, 356 uncontended reads in the whole slice (334 before release 1.4's test reads both bank halves) | `tests/slice_read_bound`, `tests/xbar_latency` |
 | Sustained rate | 970 runs per 1,000 cycles | 981 (workload), 978 (even rows only) | bench, `+case=workload`, `+case=even_rows` |
 | Static IR drop | 3% per rail, 1.5% a level | 0.129% VDD, 0.138% VSS at 8.5 ns; 0.157% and 0.168% at 7.0 ns; both levels together | `make ir-drop` in `signoff_14` |
 | Power, slice with its engines | at most 86.7 mW (release 1.2) | 66.99 mW at 8.5 ns (59.74 mW in release 1.2) | `slice_signoff_14`, goal `power_mw` |
@@ -78,7 +84,9 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | `make trace-output-setup` | Output setup at `run_ready` traced on the signed-off layout and on the hand-off views (integration notes) |
 | `python3 scripts/slack_classes.py build/signoff/rld_slice_143` | The worst setup and hold of each class of endpoint in a slice sign-off run (timing closure record) |
 | `make engine-timing-views` | The routed engine's timing views for the top, from its extracted parasitics (its hand-off views) |
-| `make signoff` | Both levels from a clean build, with every check above and the sign-off command on all four configurations (each level at 8.5 and at 7.0 ns) with `--record`; fails at the end if any step failed |
+| `make signoff` | Both designs from a clean build, side by side, with every check above and the sign-off command on all six configurations (the released levels at 8.5 and at 7.0 ns, the derivative's at 8.5 ns) with `--record`; fails at the end if any step failed |
+| `VARIANT=_2k` | On any target above, the 2K-window derivative's levels instead of the released ones (`make slice-eco VARIANT=_2k`), in folders of their own |
+| `make slice-route-trial VARIANT=_2k` | The derivative top's global route with its bank, engine and pin nets alone, which decided its floorplan |
 | `make handoff` | The hand-off views of both levels from the signed-off databases, with manifests, read back once |
 | `make engine-picture`, `make slice-picture` | The routed pictures in `doc/images/` |
 
@@ -86,9 +94,102 @@ Build output goes to `build/`, which is never committed.
 
 ## RTL freeze
 
-The RTL of release 1.3 is frozen at `3f218b6`, the last commit that changed
-`rtl/` (lever F1 of the 142.9 MHz plan). The layouts of `signoff_14` are of
-that RTL. Release 1.2's RTL was frozen at `1124b51`.
+The RTL of release 1.3 is frozen at `3f218b6` (lever F1 of the 142.9 MHz
+plan). The layouts of `signoff_14` are of that RTL. Release 1.2's RTL was
+frozen at `1124b51`. The derivative's RTL is frozen at `0022ba6`, the last
+commit that changed `rtl/`; that commit leaves the released design's
+synthesized netlists as they were at `3f218b6`, byte for byte, so both
+designs' layouts of `signoff_16` are of the RTL at `0022ba6`.
+
+## Release 1.4: the 2K-window derivative
+
+Release 1.4 adds a second design, the 2K-window derivative, for devices that
+need 2,048 rows in one window. `rld_slice_2k` holds eight 1024x64 segment
+banks around four placements of `rld_engine_2k`, whose row directory is a
+512x16 macro; the run buffer is unchanged. It keeps the clock, modes, ports,
+pin sides, port budgets and every limit of the specification at 117.6 MHz,
+and is not offered at 142.9 MHz (*Ourinhos-RLD plan*, section 2K-window
+derivative). Both designs come from one RTL source: the macro `RLD_2K` selects
+the derivative's sizes in `rld_pkg`, its SRAMs and its level names. The
+released design is unchanged: its RTL synthesizes to release 1.3's netlists
+byte for byte (`runs/derivative_function.rst`), and it keeps its sign-off at
+both grades.
+
+![The routed derivative slice: engines in the corners, a stacked bank pair in each engine row, two bank columns in the middle band](doc/images/slice_2k_routed.png)
+
+Every figure of the derivative is from `signoff_16`: `make signoff` at
+`a6b7a8b` from an empty build folder, which built both designs side by side
+in 45 minutes and gave SIGNOFF PASS for all six configurations
+(`runs/signoff_16.rst`). Every own check passed but one: the project's own
+equivalence proof of `rld_slice_2k`'s placed netlist ends undecided, and stays
+in `signoff/pending` (see Open items).
+
+| Target of the derivative | Specification or goal | Measured | Run |
+|---|---|---|---|
+| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `engine_2k_signoff_16` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `slice_2k_signoff_16` |
+| Setup, slow with OCV, 8.5 ns | met | engine +1.214 ns, slice +1.100 ns (top alone), flat +1.100 ns (bank read stage 4) | `signoff_16`, `make flat-timing VARIANT=_2k` |
+| Hold, fast | met, and at least +0.050 ns flat | engine +0.144 ns, slice +0.121 ns, flat +0.121 ns | same |
+| Scan shift at 25 MHz | met | flat +15.590 ns setup, +0.121 ns hold | same |
+| Scan chains | balanced, every chain shifts | 20 chains holding 20,913 flops, each within 0.2% of the mean of 1,045.7, 4 chains of 954 in each engine, all shift intact | `make scan-shift VARIANT=_2k` |
+| Bank read, uncontended | 6 cycles at every bank | 6 for all 4 engines x 8 banks, both halves of every bank | `tests/slice_read_bound _2k`, `tests/xbar_latency _2k` |
+| Bank read stage 4, 8.5 ns | about +1.1 ns with the banks 1.0 ns early (plan) | +1.100 ns (bank 6), banks 1.0 ns early | `doc/floorplan_note.rst` |
+| Sustained rate | at least 980 runs per 1,000 cycles | 990 (workload), 989 (even rows) | bench, goal `bench_runs_per_kcycle` |
+| Static IR drop | 3% per rail, 1.5% a level | 0.110% VDD, 0.114% VSS, both levels together | `make ir-drop VARIANT=_2k` |
+| Power, slice with its engines | at most 86.7 mW | 71.51 mW | goal `power_mw` |
+| Engine clock insertion, slow | at most 1.40 ns, skew at most 0.15 ns | 1.130 ns, skew 0.119 ns | goals |
+| Top clock tree | at most 700 buffers, runs of 2 at most | 572, runs of 2 | `make flat-timing VARIANT=_2k` |
+| Mean clock arrival, all 20,914 registers, slow | at most 2.60 ns | 2.084 ns, skew 0.261 ns | same |
+| Engine pins in the slice | none over, both corners | none over; +0.0288 ns and +57.85 fF least margins (slow) | `make engine-pin-check VARIANT=_2k` |
+| GDS | every cell drawn once | 224 engine and 252 slice cells equal to their source | `make gds-check VARIANT=_2k` |
+| Antenna, diodes counted where joined | no marker | 0 markers on the slice GDS | `make antenna-strict VARIANT=_2k` (`runs/antenna_strict.rst`) |
+| Engine cells | about 16,000 (ceiling 32,000) | 10,090 synthesized, 9,593 neither buffers nor ties; 15,539 placed | `synth_cells`, `logic_cells`, `placed_cells` |
+| Top's own cells | about 14,000 (ceiling 28,000) | 16,122 synthesized, 14,954 neither buffers nor ties; 27,292 placed | same |
+| Engine outline | rectangle, aspect at most 1.5, 52%, ports on one edge | 1,140 x 923 um, aspect 1.24, 51.8% routed | `engine_2k_signoff_16` |
+| Top outline | aspect at most 1.3, plain channels at most 40 um | 3,225 x 2,798 um, aspect 1.15; plain channels 25.78 to 26.42 um, logic channels of 60 um beside the bank pairs | floorplan check |
+| Global route | no overflow | 9 gcell edges one track over the reserve, router clean | slice flow |
+| Mutants, coverage | 85% and 70% caught, 90% lines and branches | engine 90%, 95%, 99.1%, 97.6%; slice 100%, 90%, 99.5%, 98.2% | `signoff_16` |
+| Equivalence, both levels, slice at `test_mode` 0 and 1 | proved | engine proved; slice undecided (pending); sign-off's equiv passes both | `make slice-equivalence VARIANT=_2k` |
+
+Outlines, fixed at the derivative's RTL freeze (`0022ba6`): the engine is
+1,140 by 923 um (aspect 1.24, both SRAMs along its south edge, every port on
+its north edge), and the slice 3,225 by 2,798 um (aspect 1.15).
+
+How to build each design:
+
+| Design | Levels | Command |
+|---|---|---|
+| Released (117.6 and 142.9 MHz) | `rld_engine`, `rld_slice` | `make slice-eco`, `make signoff-design` |
+| 2K-window derivative (117.6 MHz) | `rld_engine_2k`, `rld_slice_2k` | `make slice-eco VARIANT=_2k`, `make signoff-design VARIANT=_2k` |
+| Both | all six configurations | `make signoff`, `make ci` |
+
+Every target of the table in Using it takes `VARIANT=_2k`, and writes the
+derivative's files into folders of its own (`build/rld_engine_2k`,
+`build/rld_slice_2k`, `build/flat_2k`, `build/pins_2k`, `build/handoff/rld_*_2k`).
+
+What changed in the shared RTL and scripts:
+
+- RTL (`0022ba6`): `rld_pkg` holds both designs' sizes under `RLD_2K`; the
+  dispatcher, run queue, result word, SRAM wrappers and engine fold read
+  them; the derivative drops a base word with `value[10]` set as a protocol
+  error and keeps the base in force; the two levels are named by design.
+- Bench, model and cases: the model and the generator take the window size;
+  the derivative's twelve cases live in `tests/cases_2k`; the own tests take
+  `_2k` (`runs/derivative_function.rst`).
+- Flow: both engines share `flow/engine.mk`; the derivative top has its own
+  floorplan, pin and release scripts (`flow/scripts/slice_2k_*.tcl`), and the
+  released top's hooks take the engine and bank masters from its settings. The
+  top's tree hook can add taps to its first trunk net (two in the derivative),
+  and the derivative's tree aims its leaves at 150 ps
+  (`runs/slice_2k_closure.rst`). The floorplan check tells logic channels from
+  plain ones where a level's settings ask it to.
+- Makefile and hand-off: `VARIANT=_2k` on every target, `make signoff` runs
+  both designs side by side, and flat timing, the pin check, the drop, the
+  power breakdown and the hand-off take the level and SRAM names from it.
+- Records: `runs/engine_2k_outline.rst`, `runs/slice_2k_floorplan.rst`,
+  `runs/slice_2k_closure.rst`, `runs/signoff_16.rst`; the plan, interface,
+  budgets, floorplan note, integration notes and design review (findings 35
+  to 39, the plan review's 19 to 23) have sections on the derivative.
 
 ## Release 1.3
 
@@ -258,8 +359,29 @@ recorded in `runs/`.
 
 ## Open items and known weaknesses
 
-Nothing is open in sign-off. `signoff/pending` holds one row of the
-project's own, the global route overflow below. Still open or noticed:
+Nothing is open in sign-off: all six configurations pass. `signoff/pending`
+holds two rows of the project's own, the global route overflow and the
+derivative's equivalence proof below, so `make signoff` ends with one failed
+step. Still open or noticed:
+
+- The project's own equivalence proof of `rld_slice_2k`'s placed netlist ends
+  undecided at `test_mode` 0 and 1. Every compared point is proved; the
+  proof's guard against clock and clear pulses that the RTL lacks finds no
+  partner for one merger register, `u_merge.g_queue[1].u_queue.head_data[38]`,
+  from the clock gate split after global placement on. The netlists before
+  the split prove equal, the same proof without the guard ends equal, and
+  sign-off's equiv group passes the final netlist. Four settings of the proof
+  were tried; the cause was not found (`runs/slice_2k_closure.rst`).
+- The derivative's global route ends with 9 gcell edges one track over the
+  reserve, router clean, as the released slice's does (15 edges).
+- The derivative's 60 um logic channels beside the north pair's far bank
+  hold few cells: the floorplan check counts cells over the engine's whole
+  height, so such a channel passes as a logic channel while its far part is
+  plain (`runs/slice_2k_floorplan.rst`).
+- The derivative's own bench does not compare the RTL's bank map with the
+  model's; a map that is one-to-one but different would pass its cases. The
+  read-bound test checks that every bank is read in both halves of its
+  addresses (`runs/derivative_function.rst`).
 
 - Global route ends with 15 gcell edges one track over the reserve (3 in
   release 1.2), each with free tracks; detailed routing leaves no violation
