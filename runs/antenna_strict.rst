@@ -61,6 +61,25 @@ TopMetal1 and TopMetal2), with cumulative ratios such as 305 at Metal3 where
 the limit is 200. The copy was made by a few lines of KLayout's Python on the
 ``signoff_8`` GDS, run by hand and not committed.
 
+Release 1.4
+-----------
+
+``make antenna-strict VARIANT=_2k`` ran on the derivative's slice GDS twice:
+
+=============================================== ========== =========
+GDS                                             Markers    Time
+=============================================== ========== =========
+``rld_slice_2k`` after its ECO, the layout of   0          about
+the second run of ``runs/slice_2k_closure.rst``            20 min
+(leaves aimed at 84 ps), at ``12e71e4``
+``rld_slice_2k`` of ``signoff_16`` after its    0          about
+ECO, at ``026c1e8``                                        20 min
+=============================================== ========== =========
+
+Both ran beside other work on the machine. The released slice's GDS of
+``signoff_16`` was not checked again; its sign-off figures are those of
+``signoff_14``.
+
 Not checked: the engine's GDS alone (its gates and diodes are all inside
 one routed level, which the kit's deck in sign-off's DRC judges), and the
 ratios of gates that stay under the limit.

@@ -142,7 +142,7 @@ in `signoff/pending` (see Open items).
 | Mean clock arrival, all 20,914 registers, slow | at most 2.60 ns | 2.084 ns, skew 0.261 ns | same |
 | Engine pins in the slice | none over, both corners | none over; +0.0288 ns and +57.85 fF least margins (slow) | `make engine-pin-check VARIANT=_2k` |
 | GDS | every cell drawn once | 224 engine and 252 slice cells equal to their source | `make gds-check VARIANT=_2k` |
-| Antenna, diodes counted where joined | no marker | 0 markers on the slice GDS | `make antenna-strict VARIANT=_2k` (`runs/antenna_strict.rst`) |
+| Antenna, diodes counted where joined | no marker | 0 markers on the slice GDS of `signoff_16` | `make antenna-strict VARIANT=_2k` (`runs/antenna_strict.rst`) |
 | Engine cells | about 16,000 (ceiling 32,000) | 10,090 synthesized, 9,593 neither buffers nor ties; 15,539 placed | `synth_cells`, `logic_cells`, `placed_cells` |
 | Top's own cells | about 14,000 (ceiling 28,000) | 16,122 synthesized, 14,954 neither buffers nor ties; 27,292 placed | same |
 | Engine outline | rectangle, aspect at most 1.5, 52%, ports on one edge | 1,140 x 923 um, aspect 1.24, 51.8% routed | `engine_2k_signoff_16` |
