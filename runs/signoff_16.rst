@@ -75,6 +75,5 @@ After the run, ``make handoff VARIANT=_2k HANDOFF_RUN=signoff_16`` wrote the
 derivative's hand-off views and read every one back
 (``build/handoff/readback_2k.txt``), and ``make engine-picture slice-picture
 VARIANT=_2k`` drew ``doc/images/engine_2k_routed.png`` and
-``doc/images/slice_2k_routed.png``. ``make antenna-strict VARIANT=_2k`` was run
-once, on the slice GDS of the layout before the tree's slew aim changed
-(``runs/antenna_strict.rst``), not on this run's.
+``doc/images/slice_2k_routed.png``. ``make antenna-strict VARIANT=_2k`` found
+no marker on this run's slice GDS (``runs/antenna_strict.rst``).
