@@ -28,3 +28,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline fixed at the derivative's RTL freeze: 1,140 x 923 um, the specification's 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1052220

@@ -38,11 +38,6 @@ max = 1.40
 figure = "clock_skew_ns"
 max = 0.15
 
-# outline fixed at the derivative's RTL freeze: 1,140 x 923 um, the two SRAMs along the edge opposite the ports
-[[goal]]
-figure = "die_area_um2"
-max = 1052220
-
 [files]
 synth = "build/rld_engine_2k/results/ihp-sg13g2/rld_engine_2k/base/1_2_yosys.v"
 def = "build/rld_engine_2k/results/ihp-sg13g2/rld_engine_2k/eco/6_final.def"

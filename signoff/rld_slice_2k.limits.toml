@@ -89,3 +89,8 @@ min = 980
 [[goal]]
 figure = "power_mw"
 max = 86.7
+
+# outline fixed at the derivative's RTL freeze: 3,225 x 2,798 um, a stacked pair of banks in each engine row
+[[goal]]
+figure = "die_area_um2"
+max = 9023550

@@ -118,11 +118,6 @@ driver = "sg13g2_buf_2"
 figure = "power_mw"
 max = 86.7
 
-# outline fixed at the derivative's RTL freeze: 3,225 x 2,798 um, a stacked pair of banks in each engine row
-[[goal]]
-figure = "die_area_um2"
-max = 9023550
-
 [files]
 synth = "build/rld_slice_2k/results/ihp-sg13g2/rld_slice_2k/base/1_2_yosys.v"
 def = "build/rld_slice_2k/results/ihp-sg13g2/rld_slice_2k/eco/6_final.def"
