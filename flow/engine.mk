@@ -22,6 +22,12 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/engine_pins.tcl
 # placement
 export PLACE_DENSITY = 0.62
 
+# Spare cells: 16 clusters of 14 cells, a grid of four in each scan strip, set
+# before the stitch so that every spare flop is on a chain
+export SPARE_CLUSTERS = 16
+export SPARE_GRID_ROWS = 4
+export SPARE_MACRO_HALO = $(MACRO_PLACE_HALO)
+
 # Sign-off's fast extraction left the run buffer's data inputs 0.057 ns below
 # the flow's own hold figure (0.020 against 0.077 ns at 8.5 ns), and the grade
 # asks 0.050 ns. Hold is repaired with that difference added, before routing
@@ -71,6 +77,7 @@ export CHECK_SUPPLY_PIN_LAYER = TopMetal1
 export CHECK_TOP_LAYER = Metal5
 export CHECK_SCAN_CHAINS = 4
 export CHECK_PLAIN_FLOPS = 0
+export CHECK_SPARE_CLUSTERS = $(SPARE_CLUSTERS)
 
 # The copies of a split clock gate have no partner in the RTL and power up
 # free, so the equivalence proof starts from a reset.

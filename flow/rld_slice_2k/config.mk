@@ -77,6 +77,16 @@ export CLOCK_GATE_SINKS = 8
 export CLOCK_GATE_LOAD = 25
 export CLOCK_GATE_WIRE_CAP = 0.2
 export PLACE_DENSITY = 0.60
+
+# Spare cells: 32 clusters of 14 cells, set before the stitch so that every
+# spare flop is on a chain. Eight go over the crossbar's queues in the spine,
+# four each beside the dispatcher and the return select, eight over the
+# merger, and one in the channel in front of each bank, 40 um from its pins,
+# clear of the read-data registers that are held beside them.
+export SPARE_CLUSTERS = 32
+export SPARE_GROUPS = u_xbar.g_queue* 8 u_dispatch.* 4 u_xbar.g_return* 4 u_merge.* 8
+export SPARE_CHANNEL_DEPTH = 40
+export SPARE_MACRO_HALO = $(MACRO_PLACE_HALO)
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_placed.tcl
 
@@ -96,6 +106,8 @@ export CHECK_LOGIC_CHANNEL_MAX = 70
 export CHECK_LOGIC_CHANNEL_CELLS = 10
 export CHECK_PIN_SIDES = run_* left res_* right clk bottom rst_n bottom scan_* bottom test_mode bottom
 export CHECK_TOP_LAYER = Metal5
+export CHECK_SPARE_CLUSTERS = $(SPARE_CLUSTERS)
+export CHECK_SCAN_CHAINS = 20
 
 # The top times the engines by their views, so a path from an engine output
 # through the top's logic reads the slack of the whole cycle, while the

@@ -2,7 +2,10 @@
 # flops are split by x into strips of equal count, one strip per chain. Each
 # chain runs down the west half of its strip and back up the east half, in
 # bands of four rows, so that both of its ends lie near the north edge where
-# the ports are.
+# the ports are. The spare clusters go in first, so that their flops are
+# stitched too.
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {

@@ -16,6 +16,42 @@ foreach row [$block getRows] {
     free [list [list 0 [expr {[$row getSiteCount] - 1}]]]]
 }
 
+# Sites under the cells already held, the spare clusters, are taken.
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set index -1
+  foreach candidate [lsearch -all -exact [lmap entry $::free_sites {dict get $entry y}] [$box yMin]] {
+    set row [dict get [lindex $::free_sites $candidate] row]
+    set row_x [lindex [$row getOrigin] 0]
+    set row_end [expr {$row_x + [$row getSiteCount] * [[$row getSite] getWidth]}]
+    if {[$box xMin] >= $row_x && [$box xMin] < $row_end} {
+      set index $candidate
+    }
+  }
+  if {$index < 0} continue
+  set entry [lindex $::free_sites $index]
+  set width [dict get $entry width]
+  set taken_first [expr {([$box xMin] - [dict get $entry x]) / $width}]
+  set taken_last [expr {([$box xMax] - [dict get $entry x] + $width - 1) / $width - 1}]
+  set free {}
+  foreach range [dict get $entry free] {
+    lassign $range first last
+    if {$last < $taken_first || $first > $taken_last} {
+      lappend free $range
+      continue
+    }
+    if {$first < $taken_first} {
+      lappend free [list $first [expr {$taken_first - 1}]]
+    }
+    if {$last > $taken_last} {
+      lappend free [list [expr {$taken_last + 1}] $last]
+    }
+  }
+  dict set entry free $free
+  lset ::free_sites $index $entry
+}
+
 # Each register takes the free sites nearest its target point, searching rows
 # outward from the target's row until no nearer row can do better. It stays
 # FIRM, so that global placement works round it, until the release after it.

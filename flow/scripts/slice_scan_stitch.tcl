@@ -1,5 +1,8 @@
 # Top scan chains, stitched by location after the first global placement
 
+# The spare clusters go in first, so that their flops are stitched too.
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 set block [ord::get_db_block]
 
 set flops {}
@@ -95,10 +98,13 @@ proc snake {flops band northward} {
 }
 
 # The reset synchronizer's second stage drives every clear of the top. In the
-# chain it follows a flop on the free clock: behind a gated flop, the
-# equivalence proof finds a register in the clears' cone that it cannot pair
-# with the RTL and ends undecided.
-proc is_gated {flop} {
+# chain it follows a functional flop on the free clock: behind a gated flop,
+# or a spare flop, the equivalence proof finds a register in the clears' cone
+# that it cannot pair with the RTL and ends undecided.
+proc unfit_ahead {flop} {
+  if {[string match spare_* [$flop getName]]} {
+    return 1
+  }
   set net [[$flop findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
@@ -110,14 +116,14 @@ proc is_gated {flop} {
 
 proc reset_stage_placed {order} {
   set index [lsearch -regexp [lmap flop $order {$flop getName}] {^u_reset_sync\.stage2}]
-  if {$index <= 0 || ![is_gated [lindex $order [expr {$index - 1}]]]} {
+  if {$index <= 0 || ![unfit_ahead [lindex $order [expr {$index - 1}]]]} {
     return $order
   }
   set stage [lindex $order $index]
   set order [lreplace $order $index $index]
   for {set step 1} {$step <= [llength $order]} {incr step} {
     foreach candidate [list [expr {$index - $step}] [expr {$index + $step - 1}]] {
-      if {$candidate >= 0 && $candidate < [llength $order] && ![is_gated [lindex $order $candidate]]} {
+      if {$candidate >= 0 && $candidate < [llength $order] && ![unfit_ahead [lindex $order $candidate]]} {
         utl::info FLW 138 "u_reset_sync.stage2 moved in its chain behind [[lindex $order $candidate] getName], a flop on the free clock"
         return [linsert $order [expr {$candidate + 1}] $stage]
       }
@@ -126,17 +132,22 @@ proc reset_stage_placed {order} {
   utl::error FLW 139 "no flop on the free clock in the chain of u_reset_sync.stage2"
 }
 
-# Segment sizes: every chain's length as near the mean as whole flops allow.
+# Segment sizes: every chain takes the floor of the mean length or one more.
+# The top chains, whose strips split the rest evenly, take the extra flops
+# first, and the engine chains take what they leave over.
 set total [llength $flops]
 dict for {bit entry} $engine_inputs {
   incr total [lindex $entry 1]
 }
 set all_chains [expr {[llength $chains] + [dict size $engine_inputs]}]
+set floor_length [expr {$total / $all_chains}]
+set extra [expr {max(0, $total % $all_chains - [llength $chains])}]
 set segments {}
 set taken 0
 foreach bit [lsort -integer [dict keys $engine_inputs]] {
   lassign [dict get $engine_inputs $bit] pin length
-  set size [expr {max(0, round(double($total) / $all_chains - $length))}]
+  set size [expr {max(0, $floor_length - $length + ($extra > 0 ? 1 : 0))}]
+  incr extra -1
   dict set segments $bit $size
   incr taken $size
 }
