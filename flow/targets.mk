@@ -4,12 +4,14 @@ PROJECT_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../scripts)
 PICTURE_SCRIPT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/scripts/picture.py
 VIEW_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-# floorplan check of the placed level, which its config.mk can name
+# floorplan check of the placed level, which its config.mk can name. It reads
+# the flow's own database, since a DEF does not carry the dont_touch marks of
+# the spare cells.
 CHECK_SCRIPT ?= check_floorplan.tcl
 .PHONY: do-check-floorplan
 do-check-floorplan:
-	CHECK_LEFS="$(VIEW_LEFS)" CHECK_DEF=$(RESULTS_DIR)/3_place.def \
-	  openroad -exit -no_splash $(PROJECT_SCRIPTS)/$(CHECK_SCRIPT) > $(LOG_DIR)/3_check_floorplan.log 2>&1; \
+	CHECK_DB=$(RESULTS_DIR)/3_place.odb \
+	  $(OPENROAD_EXE) -exit -no_splash $(PROJECT_SCRIPTS)/$(CHECK_SCRIPT) > $(LOG_DIR)/3_check_floorplan.log 2>&1; \
 	  status=$$?; grep 'floorplan check' $(LOG_DIR)/3_check_floorplan.log || tail -5 $(LOG_DIR)/3_check_floorplan.log; exit $$status
 
 # PNG of a routed DEF: make ... do-picture PICTURE_DEF=... PICTURE_PNG=...

@@ -8,10 +8,15 @@ proc setting {name} {
   return [string trim $::env($name)]
 }
 
-foreach lef [setting CHECK_LEFS] {
-  read_lef $lef
+# A DEF does not carry dont_touch, so the flow hands over its database.
+if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
+  read_db $::env(CHECK_DB)
+} else {
+  foreach lef [setting CHECK_LEFS] {
+    read_lef $lef
+  }
+  read_def [setting CHECK_DEF]
 }
-read_def [setting CHECK_DEF]
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -52,6 +57,22 @@ foreach inst [$block getInsts] {
 if {[llength $blocks] != [setting CHECK_MACROS]} {
   fault "[llength $blocks] blocks, [setting CHECK_MACROS] expected"
 }
+
+# utilization: cells and blocks over the core, fill left out
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller] && ![string match *fill* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
 set engine_text {}
 foreach item [setting CHECK_ENGINE_ORIENT] {
@@ -114,11 +135,13 @@ proc is_bank {inst} {
 set channel_max [setting CHECK_CHANNEL_MAX]
 set channels {}
 
-# Where CHECK_LOGIC_CHANNEL_MAX is set, the gap between an engine and a bank
-# that stand side by side in one row is a logic channel: it runs the height
-# of the engine, carries wires along the row and holds their cells. It may be
-# up to that width, and must hold at least CHECK_LOGIC_CHANNEL_CELLS standard
-# cells (fillers and taps aside). Without them it would be a plain channel.
+# Where CHECK_LOGIC_CHANNEL_MAX is set, the gap between an engine and the
+# banks that stand beside it in one row is a logic channel: it carries wires
+# along the row and holds their cells. It is judged over the stretch beside
+# those banks, from the lowest bank's foot to the highest bank's top, within
+# the engine's own height. It may be up to that width, and must hold at
+# least CHECK_LOGIC_CHANNEL_CELLS standard cells (fillers, taps and spares
+# aside). Without them it would be a plain channel.
 set logic_channels {}
 if {[info exists ::env(CHECK_LOGIC_CHANNEL_MAX)] && [string trim $::env(CHECK_LOGIC_CHANNEL_MAX)] ne ""} {
   set logic_channel_max [setting CHECK_LOGIC_CHANNEL_MAX]
@@ -130,7 +153,7 @@ proc cells_within {x0 y0 x1 y1} {
   set count 0
   foreach inst [$::block getInsts] {
     set type [[$inst getMaster] getType]
-    if {![string match CORE* $type] || $type in {CORE_SPACER CORE_WELLTAP}} {
+    if {![string match CORE* $type] || $type in {CORE_SPACER CORE_WELLTAP} || [string match spare_* [$inst getName]]} {
       continue
     }
     set box [$inst getBBox]
@@ -140,7 +163,7 @@ proc cells_within {x0 y0 x1 y1} {
   }
   return $count
 }
-set logic_seen {}
+set logic_gaps [dict create]
 foreach first $blocks {
   foreach second $blocks {
     set a [$first getBBox]
@@ -178,21 +201,10 @@ foreach first $blocks {
       continue
     }
     if {$logic_channel_max ne "" && $along > 0 && [is_bank $first] != [is_bank $second]} {
-      set engine [expr {[is_bank $first] ? $second : $first}]
-      set key [list [$engine getName] [lindex $gap 0]]
-      if {$key in $logic_seen} {
-        continue
-      }
-      lappend logic_seen $key
-      set outline [$engine getBBox]
-      set cells [cells_within [lindex $gap 0] [$outline yMin] [lindex $gap 2] [$outline yMax]]
-      lappend logic_channels [um $gap_width]
-      puts "logic channel of [um $gap_width] um beside [$engine getName], $cells cells"
-      if {$gap_width / $dbu > $logic_channel_max} {
-        fault "logic channel beside [$engine getName] is [um $gap_width] um, above $logic_channel_max um"
-      }
-      if {$cells < $logic_channel_cells} {
-        fault "logic channel beside [$engine getName] holds $cells cells, under $logic_channel_cells"
+      if {[is_bank $first]} {
+        dict lappend logic_gaps [list [$second getName] west] $first
+      } else {
+        dict lappend logic_gaps [list [$first getName] east] $second
       }
       continue
     }
@@ -205,6 +217,33 @@ foreach first $blocks {
 }
 if {![llength $channels]} {
   fault "no plain channel found between the blocks"
+}
+
+dict for {key gap_banks} $logic_gaps {
+  lassign $key engine_name side
+  set outline [[$block findInst $engine_name] getBBox]
+  set bank_boxes [lmap bank $gap_banks {$bank getBBox}]
+  if {$side eq "east"} {
+    set x0 [$outline xMax]
+    set x1 [tcl::mathfunc::min {*}[lmap box $bank_boxes {$box xMin}]]
+    set gap_width [expr {[tcl::mathfunc::max {*}[lmap box $bank_boxes {$box xMin}]] - $x0}]
+  } else {
+    set x0 [tcl::mathfunc::max {*}[lmap box $bank_boxes {$box xMax}]]
+    set x1 [$outline xMin]
+    set gap_width [expr {$x1 - [tcl::mathfunc::min {*}[lmap box $bank_boxes {$box xMax}]]}]
+  }
+  set y0 [expr {max([$outline yMin], [tcl::mathfunc::min {*}[lmap box $bank_boxes {$box yMin}]])}]
+  set y1 [expr {min([$outline yMax], [tcl::mathfunc::max {*}[lmap box $bank_boxes {$box yMax}]])}]
+  set cells [cells_within $x0 $y0 $x1 $y1]
+  set bank_names [lsort [lmap bank $gap_banks {$bank getName}]]
+  lappend logic_channels [um $gap_width]
+  puts "logic channel of [um $gap_width] um between $engine_name and [join $bank_names {, }], y [um $y0] to [um $y1] um, $cells cells"
+  if {$gap_width / $dbu > $logic_channel_max} {
+    fault "logic channel beside $engine_name is [um $gap_width] um, above $logic_channel_max um"
+  }
+  if {$cells < $logic_channel_cells} {
+    fault "logic channel beside $engine_name holds $cells cells from y [um $y0] to [um $y1] um, under $logic_channel_cells"
+  }
 }
 
 # Pins. Each signal port goes on the side of the first group that matches
@@ -353,8 +392,284 @@ foreach net [$block getNets] {
   }
 }
 
-puts [format "floorplan check: %s, %.0f x %.0f um, aspect %.2f, %d blocks" \
-  [$block getName] $width $height $aspect [llength $blocks]]
+# Scan. Each chain runs from its scan_in port through top flops and at most
+# one engine chain to its scan_out port. An engine chain c of k holds flops
+# c*N/k to (c+1)*N/k-1 of the engine's N scan flops (ENGINE_SCAN_FLOPS).
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    dict set flops [$inst getName] 0
+  }
+}
+set engine_flops [setting ENGINE_SCAN_FLOPS]
+
+# The next scan input of a top flop or an engine, or the scan_out port, that a
+# net reaches through buffers and inverters alone; repair puts them on chain
+# wires and at the ports.
+proc scan_successor {net port} {
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD"} {
+      return [list flop [$iterm getInst]]
+    }
+    if {[[[$iterm getInst] getMaster] isBlock] && [string match {scan_in\[*} $pin]} {
+      return [list engine $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return [list port $bterm]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [scan_successor [$output getNet] $port]
+          if {$found ne ""} {
+            return $found
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# No spare flop may stand right ahead of the reset synchronizer's second
+# stage, because the equivalence proof cannot pair it with the RTL in the
+# cone of the clears.
+set chains 0
+set lengths {}
+set chain_spares {}
+set engine_chains_seen {}
+while {[set start [$block findBTerm "scan_in\[$chains\]"]] ne "NULL"} {
+  set port "scan_out\[$chains\]"
+  set net [$start getNet]
+  set length 0
+  set spare_flops 0
+  set previous ""
+  set ended 0
+  while {$net ne "NULL"} {
+    lassign [scan_successor $net $port] kind object
+    if {$kind eq "port"} {
+      set ended 1
+      break
+    } elseif {$kind eq "engine"} {
+      set engine [$object getInst]
+      set pin [[$object getMTerm] getName]
+      if {"[$engine getName] $pin" in $engine_chains_seen} {
+        fault "[$engine getName] $pin is on two chains"
+        break
+      }
+      lappend engine_chains_seen "[$engine getName] $pin"
+      regexp {\[(\d+)\]} $pin -> engine_chain
+      set engine_chain_count [llength [lsearch -all -glob [lmap mterm [[$engine getMaster] getMTerms] {$mterm getName}] {scan_in\[*}]]
+      incr length [expr {($engine_chain + 1) * $engine_flops / $engine_chain_count - $engine_chain * $engine_flops / $engine_chain_count}]
+      set previous ""
+      set net [[$engine findITerm "scan_out\[$engine_chain\]"] getNet]
+      continue
+    } elseif {$kind ne "flop"} {
+      break
+    }
+    set flop [$object getName]
+    if {[dict get $flops $flop]} {
+      fault "flop $flop is on two chains"
+      break
+    }
+    if {[string match u_reset_sync.stage2* $flop] && [string match spare_* $previous]} {
+      fault "spare flop $previous stands ahead of $flop in chain $chains"
+    }
+    dict set flops $flop 1
+    incr length
+    if {[string match spare_*_flop $flop]} {
+      incr spare_flops
+    }
+    set previous $flop
+    set net [[$object findITerm Q] getNet]
+  }
+  if {!$ended} {
+    fault "chain $chains does not end on $port"
+  }
+  lappend lengths $length
+  lappend chain_spares $spare_flops
+  incr chains
+}
+if {$chains != [setting CHECK_SCAN_CHAINS]} {
+  fault "$chains scan chains, [setting CHECK_SCAN_CHAINS] expected"
+}
+set unchained [llength [lsearch -all [dict values $flops] 0]]
+if {$unchained} {
+  fault "$unchained scan flops are on no chain"
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  fault "chain lengths $lengths differ by more than one flop"
+}
+
+# spare clusters
+set spare_masters {
+  nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
+  inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 mux2_0 sg13g2_mux2_1 mux2_1 sg13g2_mux2_1
+  a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 buf sg13g2_buf_8 flop sg13g2_sdfrbp_1
+  tielo sg13g2_tielo tiehi sg13g2_tiehi
+}
+set spares [dict create]
+set spare_cells 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {![regexp {^spare_(\d\d)_(.+)$} $name -> cluster role] || ![dict exists $spare_masters $role]} {
+    fault "$name is named as a spare but has no role in a cluster"
+    continue
+  }
+  dict set spares $cluster $role $inst
+  set master [$inst getMaster]
+  incr spare_cells
+  set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  if {[$master getName] ne [dict get $spare_masters $role]} {
+    fault "$name is a [$master getName], not a [dict get $spare_masters $role]"
+  }
+}
+if {[dict size $spares] != [setting CHECK_SPARE_CLUSTERS]} {
+  fault "[dict size $spares] spare clusters, [setting CHECK_SPARE_CLUSTERS] expected"
+}
+set marks_read [expr {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""}]
+if {[dict size $spares] && !$marks_read} {
+  fault "dont_touch of the spares is not in a DEF, so CHECK_DB must name the database"
+}
+
+# Whether a net carries a port's signal, in its own polarity, through
+# buffers and inverters alone. The clock tree and the repair put such cells
+# on clk and scan_en, while a clock gate or any other cell ends the trace.
+proc from_port {net port} {
+  set inverted 0
+  for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return [expr {!$inverted}]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    if {[string match sg13g2_inv* [[$driver getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+
+# spare pins, dont_touch and open outputs
+dict for {cluster roles} $spares {
+  set missing {}
+  foreach role [dict keys $spare_masters] {
+    if {![dict exists $roles $role]} {
+      lappend missing $role
+    }
+  }
+  if {[llength $missing]} {
+    fault "spare cluster $cluster lacks [join $missing {, }]"
+  }
+  set ties [dict create low NULL high NULL]
+  foreach {level role pin} {low tielo L_LO high tiehi L_HI} {
+    if {![dict exists $roles $role]} {
+      continue
+    }
+    set tie [dict get $roles $role]
+    set net [[$tie findITerm $pin] getNet]
+    dict set ties $level $net
+    if {$net eq "NULL"} {
+      fault "[$tie getName] drives no net"
+    } elseif {$marks_read && ![$net isDoNotTouch]} {
+      fault "tie net [$net getName] is not dont_touch"
+    }
+  }
+  dict for {role inst} $roles {
+    set name [$inst getName]
+    if {$marks_read && $role eq "flop" && [$inst isDoNotTouch]} {
+      fault "spare flop $name is dont_touch, which stops the clock tree builder"
+    } elseif {$marks_read && $role ne "flop" && ![$inst isDoNotTouch]} {
+      fault "$name is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$role ni {flop tielo tiehi} && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          fault "$name output $pin drives net [$net getName]"
+        }
+        continue
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {$net eq "NULL"} {
+        fault "$name input $pin is open"
+        continue
+      }
+      switch -- "$role $pin" {
+        "flop SCD" {
+          continue
+        }
+        "flop SCE" {
+          set port scan_en
+        }
+        "flop CLK" {
+          set port clk
+        }
+        "flop RESET_B" {
+          set port ""
+          set level high
+        }
+        default {
+          set port ""
+          set level low
+        }
+      }
+      if {$port ne ""} {
+        if {![from_port $net $port]} {
+          fault "$name $pin is on net [$net getName], which does not carry $port"
+        }
+      } elseif {$net ne [dict get $ties $level]} {
+        fault "$name $pin is on net [$net getName], not on the tie-$level net of cluster $cluster"
+      }
+    }
+  }
+}
+
+# spare flops on the chains
+dict for {cluster roles} $spares {
+  if {![dict exists $roles flop]} {
+    continue
+  }
+  set name [[dict get $roles flop] getName]
+  if {![dict exists $flops $name] || ![dict get $flops $name]} {
+    fault "spare flop $name is on no chain"
+  }
+}
+
+puts [format "floorplan check: %s, %.0f x %.0f um, aspect %.2f, %d blocks, utilization %.1f%% (cells %.0f um2, blocks %.0f um2, core %.0f um2)" \
+  [$block getName] $width $height $aspect [llength $blocks] $utilization $cell_area $macro_area $core_area]
+puts [format "floorplan check: spares %d clusters, %d cells, %.0f um2; utilization %.2f%% with every cell, %.2f%% without the spares" \
+  [dict size $spares] $spare_cells $spare_area $utilization \
+  [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}]]
+puts "floorplan check: chains of $lengths flops, spare flops $chain_spares"
 puts "floorplan check: engines [join $engine_text {, }]; bank rows north to south [join $row_text {, }]"
 if {[llength $channels]} {
   puts [format "floorplan check: %d plain channels of %s to %s um" [llength $channels] \
