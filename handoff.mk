@@ -58,6 +58,7 @@ define handoff_views
 	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_SCRATCH)/$(1)
 	sha256sum $(2).odb $(2).def $(2).gds $(2).v $(2).sdc > $(HANDOFF_SCRATCH)/$(1)/source.sha256
 	cp $(2).gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	python3 scripts/spare_list.py $(2).def $(HANDOFF_DIR)/$(1)/$(1)_spares.csv
 
 	python3 scripts/handoff_spef.py $(2).def $(3) $(HANDOFF_DIR)/$(1) $(HANDOFF_SCRATCH)/$(1) $(1) \
 	  slow=$(handoff_cells_slow):handed typ=$(handoff_cells_typ) fast=$(handoff_cells_fast):handed
@@ -123,6 +124,8 @@ handoff_read_abstract = $(call handoff_read,abstract_$(1),HANDOFF_LEVEL=$(1) \
   HANDOFF_LIBS="$(foreach corner,slow typ fast,$(corner) $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib)" \
   HANDOFF_SUPPLY_LAYER=$(2) HANDOFF_SCRATCH=$(HANDOFF_READ) HANDOFF_READBACK=$(HANDOFF_READBACK) \
   openroad -exit -no_splash -threads $(HANDOFF_THREADS) scripts/handoff_read_abstract.tcl)
+handoff_read_spares = $(call handoff_read,spares_$(1),python3 scripts/handoff_read_spares.py \
+  $(HANDOFF_DIR)/$(1)/$(1)_spares.csv $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_READBACK))
 handoff_read_gds = $(call handoff_read,gds_$(1),klayout -b -r scripts/handoff_read_gds.py \
   -rd gds=$(HANDOFF_DIR)/$(1)/$(1).gds -rd top=$(1) -rd readback=$(HANDOFF_READBACK) $(2))
 
@@ -138,6 +141,8 @@ handoff-readback: handoff-slice
 	$(call handoff_read_timing,$(ENGINE),shift,slow)
 	$(call handoff_read_abstract,$(ENGINE),$(HANDOFF_ENGINE_SUPPLY_LAYER))
 	$(call handoff_read_abstract,$(SLICE),$(HANDOFF_SLICE_SUPPLY_LAYER))
+	$(call handoff_read_spares,$(ENGINE))
+	$(call handoff_read_spares,$(SLICE))
 	$(call handoff_read_gds,$(ENGINE))
 	$(call handoff_read_gds,$(SLICE),-rd blocks=$(ENGINE)=$(HANDOFF_DIR)/$(ENGINE)/$(ENGINE).gds)
 	@[ ! -f $(HANDOFF_READ)/failed ] || { echo "handoff: a view did not read back, see $(HANDOFF_READBACK)"; exit 1; }

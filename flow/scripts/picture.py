@@ -28,10 +28,14 @@ canvas = picture.create_cell(top.name)
 macro_size = round(20.0 / source.dbu)
 cells = pya.Region()
 macros = {}
+spares = {}
 for instance in top.each_inst():
     box = instance.bbox()
     if instance.cell.name.startswith("VIA"):
         continue
+    spare = re.match(r"spare_(\d+)_", instance.property("name") or "")
+    if spare:
+        spares[spare.group(1)] = spares.get(spare.group(1), pya.Box()) + box
     if box.width() > macro_size and box.height() > macro_size:
         macros.setdefault(instance.cell.name, []).append((instance.property("name"), box))
     else:
@@ -69,6 +73,12 @@ for index, name in enumerate(["Metal2", "Metal3", "Metal4", "Metal5"]):
 die_layer = picture.layer(3, 0)
 canvas.shapes(die_layer).insert(die)
 
+# spare clusters, drawn larger than they are so that they show at this scale
+spare_layer = picture.layer(4, 0)
+margin = round(max(die.width(), die.height()) * 0.004)
+for box in spares.values():
+    canvas.shapes(spare_layer).insert(box.enlarged(margin, margin))
+
 # draw, later layers on top
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -96,6 +106,7 @@ for index, layer in enumerate(macro_layers):
     fill, frame = macro_colours[index % len(macro_colours)]
     show(layer, fill, frame, 3)
 show(die_layer, None, 0x404040, 3)
+show(spare_layer, 0xe02020, 0x801010, 2)
 show(label_layer, 0x202020, 0x202020)
 view.max_hier()
 view.zoom_fit()
