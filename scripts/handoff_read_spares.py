@@ -27,8 +27,9 @@ def main():
         faults.append("the list is empty")
     verdict = "FAILED" if faults else "read"
     with open(readback_path, "a") as readback:
+        found = "each in the netlist with its master" if not faults else f"{len(faults)} faults"
         readback.write(f"spares {spares_path}: {verdict}, {len(clusters)} clusters, "
-                       f"{sum(clusters.values())} cells, each in the netlist with its master\n")
+                       f"{sum(clusters.values())} cells, {found}\n")
         for fault in faults[:20]:
             readback.write(f"  {fault}\n")
     for fault in faults[:20]:
