@@ -243,10 +243,17 @@ ci-bench:
 	signoff run signoff/$(ENGINE).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(ENGINE)_bench
 	signoff run signoff/$(SLICE).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(SLICE)_bench
 
+# the RTL's row map against the model's
+.PHONY: bank-map
+bank-map:
+	bash tests/bank_map/run.sh $(VARIANT)
+
 # own tests that the sign-off command does not make
 .PHONY: ci-tests
 ci-tests:
 	python3 model/test_rld_model.py
+	bash tests/bank_map/run.sh
+	bash tests/bank_map/run.sh _2k
 	bash tests/xbar_latency/run.sh
 	bash tests/xbar_latency/run.sh _2k
 	bash tests/dispatch_counters/run.sh
