@@ -444,6 +444,72 @@ Macro pins                                            Tied to
                                                       ``test_mode``
 ===================================================== ================================================
 
+Spare cells
+-----------
+
+From release 1.5 every level holds spare cells, so that a later change of the
+function can be made on the metal and via layers alone. They stand in clusters
+of 14 cells, each with its own tie cells.
+
+================ =================== =========
+Cell             Master              In each
+                                     cluster
+================ =================== =========
+NAND2            ``sg13g2_nand2_1``  2
+NOR2             ``sg13g2_nor2_1``   2
+Inverter         ``sg13g2_inv_1``    2
+2:1 mux          ``sg13g2_mux2_1``   2
+AOI21            ``sg13g2_a21oi_1``  1
+OAI21            ``sg13g2_o21ai_1``  1
+Buffer           ``sg13g2_buf_8``    1
+Scan flip-flop   ``sg13g2_sdfrbp_1`` 1
+Tie low          ``sg13g2_tielo``    1
+Tie high         ``sg13g2_tiehi``    1
+================ =================== =========
+
+============================== ======== ====== ========== ==================================================
+Level                          Clusters Cells  Area       Where
+============================== ======== ====== ========== ==================================================
+``rld_engine``,                16       224    3,222 um2  A grid of four in each scan strip, over the rows
+``rld_engine_2k``                                         above the SRAMs
+``rld_slice``,                 32       448    6,445 um2  Eight over the crossbar's queues in the spine,
+``rld_slice_2k``                                          four beside the dispatcher, four beside the
+                                                          return select, eight over the merger, and one in
+                                                          the channel in front of each bank, 40 um from
+                                                          its pins
+============================== ======== ====== ========== ==================================================
+
+Cluster ``k`` is made of ``spare_<kk>_<role>`` (for example ``spare_07_nand2_1``
+or ``spare_07_flop``), with the tie nets ``spare_<kk>_low`` and
+``spare_<kk>_high``. Every gate input is on the tie-low net, and every gate
+output is open. The flip-flop takes its data from the tie-low net and its
+``RESET_B`` from the tie-high net. It is clocked from the ungated clock, has
+``scan_en`` on its scan enable and is on a scan chain like any other
+flip-flop, so it is tested by every scan load. The gates, the tie cells and
+the tie nets are dont_touch in the database, so that repair neither uses nor
+removes them. The flip-flops are left free, because the clock tree builder
+must reach them. Every spare is placed as fixed.
+
+Each level's spare list, ``<level>_spares.csv`` among the hand-off views,
+gives the cluster, instance, master and location of every spare. A change
+uses them as follows:
+
+1. Take the clusters nearest the nets that change, from the spare list.
+2. On the routed database that sign-off judged, move each input that is used
+   from its tie net to the functional net, and join the output to its loads.
+   A flip-flop's data input takes the new function, and its ``RESET_B`` moves
+   to the level's reset if the register needs one. It keeps its clock, its
+   scan enable and its place in the chain, so scan stays full.
+3. Clear dont_touch on the spares that are used, route the changed nets
+   again, and leave every other spare input on its tie. No cell is added,
+   removed or moved, so the base layers stay as they are.
+4. Repeat a long branch with the spare buffers, or with pairs of spare
+   inverters.
+
+The engine's spares are inside its layout and views. A change in the engine
+uses them and changes all four placements of the engine, and with them the
+engine's views. A change in the top uses the top's own spares.
+
 Views
 -----
 
@@ -464,6 +530,7 @@ Liberty          Timing model of the ports, at the slow, typical and fast corner
 Netlist          Verilog of the routed slice, with and without supply connections
 SPEF             Parasitics of the top and of each engine, at the slow and fast corners
 SDC              Standalone constraints of ``func`` and ``shift``
+Spare list       Cluster, instance, master and location of every spare cell
 Manifest         Checksums of the views and of the database they came from
 ================ ===============================================================
 
