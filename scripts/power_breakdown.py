@@ -18,6 +18,7 @@ CELL_RULES = [
     ("macros", "SRAM macros", None, r"RM_IHPSG13_"),
     ("clock", "clock gates", None, r"sg13g2_slgcp_"),
     ("physical", "fill and antenna cells", r"(FILLER|ANTENNA|antenna|TAP|PHY)_.*", r"sg13g2_(fill|decap|antenna)"),
+    ("spares", "spare cells", r"spare_\d+_\w+", None),
 ]
 
 FLOW_RULES = [
@@ -62,7 +63,7 @@ ENGINE_RULES = [
 
 LEVEL_RULES = {"rld_slice": TOP_RULES, "rld_engine": ENGINE_RULES,
                "rld_slice_2k": TOP_RULES, "rld_engine_2k": ENGINE_RULES}
-SECTIONS = ["logic", "clock", "repair", "macros", "physical"]
+SECTIONS = ["logic", "clock", "repair", "macros", "spares", "physical"]
 
 FLOP_CELL = re.compile(r"sg13g2_s?df")
 CLOCK_PASS_CELL = re.compile(r"sg13g2_(buf|inv|clkbuf|clkinv)_")
