@@ -23,6 +23,11 @@ export ENGINE_CTS_TOOL_ARGS = -max_skew 0.04 -max_slew 0.18
 # tree took 736 cells. They aim at 150 ps at the slow corner instead.
 export SLICE_2K_CTS_TOOL_ARGS = -max_slew 0.15
 
+# The released top's leaves aimed at 84 ps as well, and its tree took 742
+# cells on the spare base, against 700 allowed. They aim at 150 ps at the slow
+# corner too.
+export SLICE_CTS_TOOL_ARGS = -max_slew 0.15
+
 # The flow's make, with the synthesis and equivalence targets of orfs.mk
 FLOW_HOME ?= /opt/orfs/flow
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(TOOLS_DIR)/orfs.mk -f $(abspath flow/targets.mk) \
