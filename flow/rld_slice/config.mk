@@ -114,7 +114,8 @@ export SETUP_SLACK_MARGIN = 2.0
 export CTS_BUF_DISTANCE =
 # The tree is built on the port's net alone, so that the split gates drive
 # their registers with no buffer below them.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -clk_nets clk
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -clk_nets clk \
+  $(SLICE_CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts_post.tcl
 
