@@ -556,3 +556,65 @@ The plan first misstated the length of a close. The scan reads and rewrites
 only the entries of rows that were not visited, so a close takes up to 1,024
 directory cycles, plus the bank reads of the healed rows. The plan was
 corrected.
+
+Review of the spare cells and the no-prior flag
+-----------------------------------------------
+
+One reader worked the plan's section on spare cells and the no-prior flag
+(*Ourinhos-RLD plan*, section Spare cells and the no-prior flag) against the
+specification, the released RTL, the flow's hooks and the sign-off notes on
+spares and ECOs. The plan includes the fixes of the three findings below. The
+runs named are the spare base's ``make signoff`` (``signoff_17``,
+``runs/signoff_17.rst``) and the spare placement record
+(``runs/spare_cells.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 40
+     - The no-prior flag was planned as a metal-only change on the slices of
+       release 1.4, which hold no spare cell. Its flop, mux and gates would
+       have to be added, and a ``[frozen]`` table that keeps the placement
+       and base layers fails. Placing spares re-places every level and gives
+       the engines new views, so all six configurations must pass again
+       before any change.
+     - serious
+     - The spare base is a release of its own (1.5), signed off in all six
+       configurations, with its RTL, scripts and settings then frozen. The
+       metal-only change is made on that release's routed slices.
+     - ``signoff_17``: SIGNOFF PASS for all six configurations on the spare
+       base; the ECO's ``[frozen]`` goals in the next release
+   * - 41
+     - The chains are stitched in the hook after the first global placement,
+       so spares placed later are on no chain and the engine's floorplan
+       check fails. On a six-by-four grid the 24 spare flops give the four
+       strips 8, 8, 4 and 4 more flops, and the chains differ by 4 where the
+       check allows 1, which reaches the top's segments through the engine's
+       chain length. A spare flop could also stand ahead of the reset
+       synchronizer's second stage, which has no partner in the RTL.
+     - serious
+     - The clusters are placed in the same hook, ahead of the stitch, and
+       then held: four in each engine strip, so the engine chains grow from
+       878 and 879 to 882 and 883 flops. The top sizes its segments from the
+       engine's new chain length, and the stitch never puts a spare flop
+       ahead of the synchronizer.
+     - The floorplan checks' spare and chain rules, each seen to fail on a
+       broken database; the scan shift simulation and both levels'
+       equivalence proofs in ``signoff_17``
+   * - 42
+     - The cluster as listed holds 14 cells, not 10, so 24 clusters are 336
+       cells and 0.52 point of the engine's core, which takes the routed
+       engine from 52.15% to about 52.7% in its locked outline. The first
+       change also needs more than the one mux of a cluster.
+     - minor
+     - 16 engine clusters, four in each strip, about 0.35 point, and two
+       muxes in each cluster. Every cell and area figure is also given
+       without the spares.
+     - The routed engine's utilization with and without spares and the
+       floorplan check's summary line in ``signoff_17``
