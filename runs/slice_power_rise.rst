@@ -230,3 +230,203 @@ Not checked
   without cell delays, so glitch power is left out. Every engine copy counts
   at the power of ``u_engine0``, which the engine's run measures.
 - Only the power group of sign-off ran on the rebuilt layouts.
+
+Derivative slice from release 1.4 to the spare base
+---------------------------------------------------
+
+Sign-off's power of ``rld_slice_2k`` at 8.5 ns rose from 71.51 mW in release
+1.4 (``signoff_16``) to 76.54 mW on the spare base of release 1.5
+(``signoff_17``, whose layout ``signoff_18`` made again). Each engine went from
+11.88 to 12.11 mW, which is 0.90 mW over four. The top's own cells went from
+23.99 to 28.11 mW and carry the other 4.12 mW. No recovery was attempted here.
+
+Cause
+~~~~~
+
+Most of the top's rise is in the leaves of its clock tree, and it comes from
+the sense of the clock above them. The tree builder ends each branch in an
+inverter, mostly an ``inv_8``, that drives up to eight leaves, and in both
+layouts 261 of those leaves drive clock gates. In release 1.4 five inverters
+stood between the clock pin and such a leaf. The clock reached it inverted,
+the leaf had to invert too, and the builder used ``inv_2`` cells there at
+9.75 uW each. On
+the spare base four inverters stand there, the leaves must be buffers, and
+the builder took 128 ``buf_16`` (26.0 uW each) and 114 ``buf_8`` (17.8 uW
+each). Their loads did not change (2.35 against 2.38 mW of switching power),
+but their own internal power went from 0.21 to 3.23 mW. The inverters
+above them now drive the larger inputs, and the switching power of the upper
+tree rose by 0.34 mW. Together that is 3.4 of the top's 4.12 mW. Flat timing
+shows it as 253 buffers and 319 inverters in release 1.4 against 519 buffers
+and 52 inverters now, in trees of almost the same count (572 and 571).
+
+The rest of the top's rise is small. The builder's tree is shallower (path
+depth 7 to 8 against 10), and the register tree alone reaches the top
+registers at 1.451 ns against 1.557 ns. The early branches to the banks and
+engines then need 10 more ``buf_16`` stages to land where they did
+(+0.23 mW). The clock gate split made 33 more copies on the new placement
+(+0.16 mW). The 32 spare flops take 0.16 mW at their clock pins, and the rest
+of the spare cells take nothing at the typical corner. The logic units,
+repair and port buffers together moved by +0.11 mW.
+
+Each engine gained 0.23 mW. Its clock gates took 0.066 mW more with 23 more
+copies, its tree 0.090 mW more, and its 16 spare flops 0.081 mW. Its logic
+and repair moved by -0.010 mW. The engine's tree is built from a fixed cell
+list and kept its make-up (57 buffers and 274 inverters in release 1.4, 55
+and 258 now).
+
+Why the tree changed
+~~~~~~~~~~~~~~~~~~~~
+
+The builder's result follows the placement it is given. We ran the tree
+builder alone on each placed database, after the flow's pre-tree hook and
+with the level's own arguments. It gave back each layout's tree exactly (519
+cells with 319 inverters on release 1.4's, 508 cells with 52 inverters on the
+spare base's). With the 32 spare flops taken off the clock net of the spare
+base's placed database, it still ended almost every branch in buffers
+(510 cells, 49 inverters), though with other sizes (29 ``buf_16`` and
+160 ``buf_8`` at the gates). The new clock sinks are therefore not what
+turned the tree, but the sizes of its leaves move even with a few sinks.
+
+The engine views do not reach the builder, because the engines' clock pins
+are off the net while it runs. They only moved the engines' landing, from
+2.178 to 2.202 ns at the earliest, which the delay line absorbed with two
+stages in both builds. They do reach the top's synthesis, which reads the
+engine's slow view, and the same RTL gave 16,122 cells in release 1.4 and
+16,071 on the spare base. The held spare clusters and the spare flops in the
+chains change the placement as well. The post-tree hook's step that takes a
+single-load inverter out of the trunk did not act in either build.
+
+A trial build of the spare base, made before the chain segments were fixed
+(``runs/spare_cells.rst``), came out with a tree as deep as release 1.4's::
+
+   release 1.4, signoff_16   [INFO FLW-0165] 572 clock buffers and inverters, 1811 clock gates, top registers 12 to 12 cells deep
+   spare base, trial         [INFO FLW-0165] 567 clock buffers and inverters, 1845 clock gates, top registers 11 to 12 cells deep
+   spare base, signoff_17    [INFO FLW-0165] 571 clock buffers and inverters, 1844 clock gates, top registers 9 to 10 cells deep
+
+The sense at the leaves is thus decided by the placement, and a later build
+of either design can come out either way. Which of the three changes above
+turned it in ``signoff_17`` was not found (see below).
+
+Groups
+~~~~~~
+
+Sign-off's groups, in mW. The top's columns leave out the engine copies, and
+its macro group is the eight bank SRAMs alone.
+
+============== ========= ========= ======== ========= ========= ========
+Group          Top,      Top,      Change   Engine,   Engine,   Change
+               1.4       spares             1.4       spares
+============== ========= ========= ======== ========= ========= ========
+Clock          11.252    15.095    +3.843   7.220     7.374     +0.154
+Sequential     9.432     9.580     +0.148   3.245     3.314     +0.069
+Combinational  2.216     2.343     +0.127   0.675     0.679     +0.004
+Macro          1.090     1.090     0.000    0.740     0.740     0.000
+Leakage        0.014     0.014     0.000    0.005     0.005     0.000
+Internal       16.287    19.757    +3.470   7.996     8.159     +0.163
+Switching      7.689     8.335     +0.646   3.880     3.944     +0.064
+Total          23.990    28.107    +4.117   11.881    12.107    +0.226
+============== ========= ========= ======== ========= ========= ========
+
+Units
+~~~~~
+
+The slice, grouped as in the section above. The top's other logic holds the
+reset synchronizer, the engine input buffers and ties, the ECO's output
+buffers, logic without a unit name, and the repair and port buffers. Lines
+and changes are rounded.
+
+========================================= ============== ============== ========
+Unit                                      1.4            Spare base     Change
+                                          cells, mW      cells, mW      mW
+========================================= ============== ============== ========
+Dispatcher (``u_dispatch``)               504, 1.746     500, 1.734     -0.012
+Crossbar (``u_xbar``)                     2,788, 5.860   2,788, 5.847   -0.014
+Merger (``u_merge``)                      2,364, 1.813   2,364, 1.823   +0.010
+Banks (``u_bank*``, SRAMs and ties)       1,672, 1.090   1,672, 1.090   0.000
+Other top logic                           17,325, 2.228  17,770, 2.356  +0.127
+Spare cells                               0, 0           448, 0.163     +0.163
+Top clock gates and copies                1,811, 4.117   1,844, 4.274   +0.157
+Top clock tree                            572, 7.136     571, 10.821    +3.685
+Four engines (``u_engine0`` to ``3``)     4, 47.525      4, 48.429      +0.904
+Total                                     71.515         76.537         +5.022
+========================================= ============== ============== ========
+
+The top's tree by the role of its cells, with the same rounding:
+
+=========================== ======================================== ====== ======================================== ====== ======
+Cells                       1.4                                      mW     Spare base                               mW     Change
+=========================== ======================================== ====== ======================================== ====== ======
+Leaves to clock gates       261: 254 ``inv_2``, 7 other              2.561  261: 128 ``buf_16``, 114 ``buf_8``, 19   5.612  +3.051
+                                                                            other
+Leaves to flip-flops        189: 128 ``buf_2``, 47 ``buf_4``, 14     1.749  180: 126 ``buf_2``, 40 ``buf_4``, 14     1.805  +0.055
+                            other                                           other
+Upper tree                  69, of them 38 ``inv_8``                 1.494  67, of them 41 ``inv_8``                 1.825  +0.331
+Early branches, taps, delay 53                                       1.331  63                                       1.579  +0.248
+Total                       572                                      7.136  571                                      10.821 +3.685
+=========================== ======================================== ====== ======================================== ====== ======
+
+One engine, with the same rounding:
+
+========================================= ============== ============== ========
+Unit                                      1.4            Spare base     Change
+                                          cells, mW      cells, mW      mW
+========================================= ============== ============== ========
+Logic (units, own registers, unnamed)     9,971, 3.680   10,064, 3.673  -0.008
+Repair and port buffers                   3,595, 0.380   3,665, 0.378   -0.002
+SRAM macros                               2, 0.740       2, 0.740       0.000
+Spare cells                               0, 0           224, 0.081     +0.081
+Clock gates and copies                    1,566, 3.278   1,589, 3.343   +0.066
+Clock tree, leaf buffers                  274, 2.661     251, 2.728     +0.067
+Clock tree, other buffers                 47, 1.142      52, 1.165      +0.023
+Total                                     11.881         12.107         +0.226
+========================================= ============== ============== ========
+
+Runs
+~~~~
+
+- Release 1.4, engine: a work tree of ``a5d8ed5`` with its own empty build
+  folder, ``make engine-eco VARIANT=_2k ENGINE_CORES=4``, then ``make
+  engine-views`` and ``make engine-timing-views`` with the same settings. The
+  rebuilt engine equals ``signoff_16``'s byte for byte (its ``6_final.gds``
+  ``d8803139368c8f7e``, and sign-off's netlist ``58d3b7e27b71b951``), and its
+  slow timing view equals the one that release 1.4's top was built against.
+  ``signoff run signoff/rld_engine_2k.toml --only slack,power`` gave
+  11.881 mW, setup +1.214 ns and hold +0.144 ns, as recorded.
+- Release 1.4, top: the routed base database of ``signoff_16`` (its results,
+  logs and objects, kept as a copy after that run) in the same work tree,
+  then the post-route ECO and the merge as ``make slice-eco`` runs them, on
+  4 threads. Sign-off's netlist of it equals ``signoff_16``'s
+  (``7ea72451bec41b9f``). ``signoff run signoff/rld_slice_2k.toml --only
+  slack,power`` gave setup +1.100 ns and hold +0.121 ns, as recorded, and
+  23.990 mW for the top's own cells.
+- Spare base: the sign-off folders of ``signoff_18``. Its slice netlist
+  equals ``signoff_17``'s (``36ef0a050d64148a``), and its breakdown equals
+  ``signoff_17``'s line for line (76.537 mW).
+- ``scripts/power_breakdown.py`` of this release on all four runs. The tree
+  by role comes from the final netlists and sign-off's power of each
+  instance.
+- The tree-only trials: the placed database of each top, the pre-tree hook
+  and the tree builder with the level's own arguments, on 4 threads, without
+  the post-tree hook or repair.
+
+Not checked
+~~~~~~~~~~~
+
+- Sign-off counted the engine copies of the rebuilt release 1.4 top at
+  0 mW, because the engine's run checked only slack and power and does not
+  say PASS. Its breakdown therefore fails its sums by exactly the four
+  copies (47.525 mW), and its figure is the top's own power. That figure,
+  23.990 mW, is the recorded 71.515 mW less the four engines.
+- No top was built with one change at a time (release 1.4's engine views
+  with the spare cells, or the spare base's views without them). The top
+  repeats only on 6 threads, and this work used 4, so such a build would
+  differ in placement anyway. Which change turned the tree is not known.
+- The make-up of the trial build's tree (11 to 12 cells deep) was not
+  counted, since its database is gone.
+- The builder's log gives no reason for the sizes of the buffer leaves, and
+  no leaf size or cell list was tried.
+- Activity was not compared pin by pin. The workload is the same
+  117,614.5 ns in both runs, and the free flops take the same power per flop
+  (median 4.80 and 4.79 uW).
+- Power is sign-off's, at the typical corner only, on activity from a run
+  without cell delays.
