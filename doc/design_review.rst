@@ -564,8 +564,8 @@ One reader worked the plan's section on spare cells and the no-prior flag
 (*Ourinhos-RLD plan*, section Spare cells and the no-prior flag) against the
 specification, the released RTL, the flow's hooks and the sign-off notes on
 spares and ECOs. The plan includes the fixes of the three findings below. The
-runs named are the spare base's ``make signoff`` (``signoff_17``,
-``runs/signoff_17.rst``) and the spare placement record
+runs named are the spare base's ``make signoff`` (``signoff_18``,
+``runs/signoff_18.rst``) and the spare placement record
 (``runs/spare_cells.rst``).
 
 .. list-table::
@@ -588,7 +588,7 @@ runs named are the spare base's ``make signoff`` (``signoff_17``,
      - The spare base is a release of its own (1.5), signed off in all six
        configurations, with its RTL, scripts and settings then frozen. The
        metal-only change is made on that release's routed slices.
-     - ``signoff_17``: SIGNOFF PASS for all six configurations on the spare
+     - ``signoff_18``: SIGNOFF PASS for all six configurations on the spare
        base; the ECO's ``[frozen]`` goals in the next release
    * - 41
      - The chains are stitched in the hook after the first global placement,
@@ -606,7 +606,7 @@ runs named are the spare base's ``make signoff`` (``signoff_17``,
        ahead of the synchronizer.
      - The floorplan checks' spare and chain rules, each seen to fail on a
        broken database; the scan shift simulation and both levels'
-       equivalence proofs in ``signoff_17``
+       equivalence proofs in ``signoff_18``
    * - 42
      - The cluster as listed holds 14 cells, not 10, so 24 clusters are 336
        cells and 0.52 point of the engine's core, which takes the routed
@@ -617,4 +617,9 @@ runs named are the spare base's ``make signoff`` (``signoff_17``,
        muxes in each cluster. Every cell and area figure is also given
        without the spares.
      - The routed engine's utilization with and without spares and the
-       floorplan check's summary line in ``signoff_17``
+       floorplan check's summary line in ``signoff_18``
+
+The review's estimate of about 0.3 mW for the free spare flops was low: in
+``signoff_18`` the spare cells take 0.163 mW at the top and 0.081 mW in each
+engine, 0.49 mW in all at 8.5 ns, nearly all of it at the flops' clock pins.
+The flag's own cases belong to the next release and were not checked here.

@@ -90,3 +90,14 @@ slice_signoff_16,rld_slice,3f218b6,6 routed (whole sign-off run in make signoff 
 slice_143_signoff_16,rld_slice,3f218b6,6 routed (same layout at 7.0 ns; SIGNOFF PASS),0.473,0.00,0.071,15,0,26513,600410,85.2,signoff_16
 engine_2k_signoff_16,rld_engine_2k,0022ba6,6 routed (whole sign-off run in make signoff at 8.5 ns; SIGNOFF PASS),1.214,0.00,0.144,0,0,15539,383620,51.8,signoff_16
 slice_2k_signoff_16,rld_slice_2k,0022ba6,6 routed (whole sign-off run in make signoff at 8.5 ns with the leaves aimed at 150 ps; SIGNOFF PASS; own equivalence proof undecided),1.100,0.00,0.121,9,0,27292,604767,78.9,signoff_16
+engine_spare_trial,rld_engine,0022ba6,3_5 detailed placement (spare base; 16 clusters placed ahead of the stitch; floorplan check PASS),,,,,,,,51.4,spare_cells
+slice_2k_spare_trial,rld_slice_2k,0022ba6,3_5 detailed placement (spare base before the segment fix; top chains 1052 and 1053 against 1050),,,,,,,,78.7,spare_cells
+engine_signoff_17,rld_engine,0022ba6,6 routed (spare base; whole sign-off run in make signoff at 8.5 ns; SIGNOFF PASS),1.182,0.00,0.144,,0,14604,355561,52.4,signoff_18
+slice_signoff_17,rld_slice,0022ba6,6 routed (spare base at 8.5 ns; SIGNOFF PASS; flat timing failed on 742 top tree cells),1.407,0.00,0.111,6,0,27714,618968,85.5,signoff_18
+slice_2k_signoff_17,rld_slice_2k,0022ba6,6 routed (spare base at 8.5 ns; SIGNOFF PASS; own equivalence proof equal),1.120,0.00,0.105,13,0,28236,623952,79.1,signoff_18
+engine_signoff_18,rld_engine,0022ba6,6 routed (spare base; whole sign-off run in make signoff at 8.5 ns; SIGNOFF PASS; same layout as signoff_17),1.182,0.00,0.144,,0,14604,355561,52.4,signoff_18
+engine_143_signoff_18,rld_engine,0022ba6,6 routed (same layout at 7.0 ns; SIGNOFF PASS),0.682,0.00,0.144,,0,14604,355561,52.4,signoff_18
+slice_signoff_18,rld_slice,0022ba6,6 routed (spare base at 8.5 ns with the leaves aimed at 150 ps; SIGNOFF PASS),1.365,0.00,0.100,4,0,27515,605712,85.3,signoff_18
+slice_143_signoff_18,rld_slice,0022ba6,6 routed (same layout at 7.0 ns; SIGNOFF PASS),0.466,0.00,0.100,4,0,27515,605712,85.3,signoff_18
+engine_2k_signoff_18,rld_engine_2k,0022ba6,6 routed (spare base at 8.5 ns; SIGNOFF PASS; same layout as signoff_17),1.105,0.00,0.146,,0,15932,386917,52.2,signoff_18
+slice_2k_signoff_18,rld_slice_2k,0022ba6,6 routed (spare base at 8.5 ns; SIGNOFF PASS; same layout as signoff_17),1.120,0.00,0.105,13,0,28236,623952,79.1,signoff_18

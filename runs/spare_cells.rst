@@ -84,7 +84,7 @@ trial top at both grades, and the placed netlists of the three proved equal
 to their RTL (the top at ``test_mode`` 0 and 1). The derivative's trial top
 after the segment fix also proved equal at both values of ``test_mode``
 (``runs/slice_2k_equivalence.rst``). The whole sign-off of the spare base is
-``runs/signoff_17.rst``.
+``runs/signoff_18.rst``.
 
 Not checked
 -----------
