@@ -11,7 +11,8 @@ hardened engine partition (`rld_engine`), each with a 256x64 run buffer and a
 256x16 row directory. From release 1.4 the same source also builds the
 2K-window derivative (`rld_slice_2k` around four `rld_engine_2k`), with 2,048
 rows in a window, 1024x64 banks and 512x16 directories, at 117.6 MHz; it has
-its section below.
+its section below. From release 1.5 every level of both designs holds
+spare-cell clusters for a later change on the metal and via layers alone.
 
 ![The routed slice: four engines in the corners, two columns of four banks, the routed spine between them](doc/images/slice_routed.png)
 
@@ -22,45 +23,44 @@ table. Run records are in `runs/`, with the table of runs in `runs/runs.csv`.
 
 ## Targets and results
 
-Every figure below is from `signoff_14`: `make signoff` at `7d583db` from an
-empty build folder (`runs/signoff_14.rst`), unless its run is named
-otherwise. It gave SIGNOFF PASS for all four configurations, the two levels at
-8.5 ns and at 7.0 ns, and every own check of the project passed in the same
-run. The same layouts serve both grades; the 142.9 MHz figures are in the
-release 1.3 section below. `signoff_16` (`make signoff` at `a6b7a8b`, both
-designs from an empty build folder, `runs/signoff_16.rst`) gave the same
-figures for the released design in every sign-off row, the pin check and flat
-timing.
+Every figure below is from `signoff_18`: `make signoff` at `c0bd422` from an
+empty build folder, which built both designs of release 1.5 side by side in
+54 minutes (`runs/signoff_18.rst`), unless its run is named otherwise. It gave
+SIGNOFF PASS for all six configurations (the released levels at 8.5 and
+7.0 ns, the derivative's at 8.5 ns), and every own check of both designs
+passed in the same run. Figures in parentheses leave the spare cells out. The
+tables of earlier releases are in their sections below.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `engine_signoff_14` |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `slice_signoff_14` |
-| Setup, slow corner with OCV, 8.5 ns | met | engine +1.155 ns, slice +1.265 ns (top alone), flat +1.350 ns | `signoff_14`, `flat_timing_14` |
-| Hold, fast corner | met | engine +0.141 ns, slice +0.071 ns, flat +0.062 ns (run input) | same |
-| Scan shift at 25 MHz, 40 ns | met | flat +15.668 ns setup, +0.062 ns hold | `flat_timing_14` |
-| Scan chains | balanced, no new port | 20 chains of 984 or 985 flops, all shift intact | `signoff_14` |
-| Engine pins in the slice | within the engine's constraints in every placement | 0 of 1,260 pins over, at both corners and both grades; worst margins +0.013 ns of input transition and 32 fF of output load, at the slow corner | `make engine-pin-check` in `signoff_14` (`runs/engine_pins.rst`) |
-| GDS | every cell drawn once | 209 engine and 247 slice cells equal to their source GDS | `make gds-check` in `signoff_14` |
-| Bank read, uncontended | 6 cycles at every bank | 6 for all 4 engines x 8 banks, 356 uncontended reads in the whole slice (334 before release 1.4's test reads both bank halves) | `tests/slice_read_bound`, `tests/xbar_latency` |
-| Sustained rate | 970 runs per 1,000 cycles | 981 (workload), 978 (even rows only) | bench, `+case=workload`, `+case=even_rows` |
-| Static IR drop | 3% per rail, 1.5% a level | 0.129% VDD, 0.138% VSS at 8.5 ns; 0.157% and 0.168% at 7.0 ns; both levels together | `make ir-drop` in `signoff_14` |
-| Power, slice with its engines | at most 86.7 mW (release 1.2) | 66.99 mW at 8.5 ns (59.74 mW in release 1.2) | `slice_signoff_14`, goal `power_mw` |
-| Power, engine | reported | 10.63 mW at 8.5 ns (9.19 mW in release 1.2) | `engine_signoff_14` |
-| Engine clock insertion, slow | at most 1.40 ns, skew at most 0.15 ns (release 1.2) | 1.124 ns, skew 0.120 ns | `engine_signoff_14`, goals |
-| Top clock tree | at most 700 buffers, no delay chains at the leaves (release 1.2) | 512 buffers and inverters, no run of more than 2 single-load cells below the trunk | `flat_timing_14` |
-| Clock arrival at all 19,684 registers, slow | mean at most 2.60 ns (release 1.2) | mean 1.923 ns, 1.802 to 2.102 ns, skew 0.300 ns | `flat_timing_14` |
-| Engine cells | about 16,000 (ceiling 32,000) | 8,916 synthesized, 8,468 neither buffers nor ties; 14,342 placed | `engine_signoff_14`: `synth_cells`, `logic_cells`, `placed_cells` |
-| Top's own cells | about 14,000 (ceiling 28,000) | 16,022 synthesized, 14,881 neither buffers nor ties; 26,513 placed | `slice_signoff_14`: the same figures |
-| Engine outline | rectangle, aspect at most 1.5, 52%, at most 953,040 um2 | 1,140 x 836 um, aspect 1.36, 52.2% routed | `engine_signoff_14` |
-| Top outline | aspect at most 1.3, plain channels at most 40 um, at most 6,799,160 um2 | 2,360 x 2,881 um, aspect 1.22, channels 25.8 to 39.8 um | `signoff_14` |
-| Global route | no overflow | 15 gcell edges one track over the reserve, router clean | `signoff_14` |
-| Mutants, coverage | 85% and 70% caught, 90% lines and branches | engine 90%, 95%, 99.1%, 97.6%; slice 93.3%, 95%, 99.5%, 98.1% | `signoff_14` |
+| Target | Specification or goal | Released design | Derivative | Run |
+|---|---|---|---|---|
+| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS at 8.5 and 7.0 ns, 29 checks | SIGNOFF PASS, 29 checks | `engine_signoff_18`, `engine_143_signoff_18`, `engine_2k_signoff_18` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS at 8.5 and 7.0 ns, 30 checks | SIGNOFF PASS, 30 checks | `slice_signoff_18`, `slice_143_signoff_18`, `slice_2k_signoff_18` |
+| Setup, slow with OCV | met | flat +1.477 ns at 8.5 ns, +0.466 ns at 7.0 ns (bank read stage 4); engine +1.182 and +0.682 ns | flat +1.120 ns (bank read stage 4); engine +1.105 ns | `make flat-timing`, sign-off |
+| Hold, fast | met, and at least +0.050 ns flat | flat +0.100 ns, slice +0.100 ns, engine +0.144 ns | flat +0.106 ns, slice +0.105 ns, engine +0.146 ns | same |
+| Scan shift at 25 MHz | met | flat +15.755 ns setup | flat +14.944 ns setup | `make flat-timing` |
+| Scan chains | balanced, every flop on a chain | 20 chains of 988 or 989 flops, 882 or 883 in each engine chain, all shift intact | 20 chains of 1,050 or 1,051, 958 in each engine chain, all shift intact | floorplan checks, `make scan-shift` |
+| Spare cells | 16 clusters in each engine, four in each strip; about 32 at the top | 16 and 32 clusters, 224 and 448 cells, 3,222 and 6,445 um2, every input tied, every spare flop on a chain | the same | floorplan checks, spare lists |
+| Equivalence, both levels, the slice at `test_mode` 0 and 1 | proved | engine and slice proved | engine and slice proved | `make engine-equivalence slice-equivalence` |
+| Engine pins in the slice | none over, both corners | none over; +0.0086 ns and +26.48 fF least margins (slow) | none over; +0.0300 ns and +42.57 fF | `make engine-pin-check` |
+| GDS | every cell drawn once | 209 engine and 251 slice cells equal to their source | 221 and 253 | `make gds-check` |
+| Static IR drop | 3% per rail, 1.5% a level | 0.131% VDD, 0.138% VSS at 8.5 ns; 0.159% and 0.167% at 7.0 ns | 0.190% VDD, 0.203% VSS | `make ir-drop` |
+| Power, slice with its engines | at most 86.7 mW | 63.53 mW at 8.5 ns, 77.13 mW at 7.0 ns | 76.54 mW | goal `power_mw` |
+| Engine clock insertion, slow | at most 1.40 ns, skew at most 0.15 ns | 1.099 ns, skew 0.128 ns | 1.156 ns, skew 0.130 ns | goals |
+| Top clock tree | at most 700 cells, runs of 2 at most | 623, runs of 2 | 571, runs of 2 | `make flat-timing` |
+| Mean clock arrival, all registers, slow | at most 2.60 ns | 1.881 ns over 19,780 registers, skew 0.315 ns | 2.090 ns over 21,010, skew 0.415 ns | same |
+| Engine utilization, routed | 52% in the locked outline | 52.4% (52.0%) | 52.2% (51.8%) | sign-off's cell area |
+| Engine cells | about 16,000 (ceiling 32,000) | 8,916 synthesized, 8,468 neither buffers nor ties; 14,604 placed (14,380) | 10,090, 9,593; 15,932 (15,708) | `synth_cells`, `logic_cells`, `placed_cells` |
+| Top's own cells | about 14,000 (ceiling 28,000) | 16,078 synthesized, 14,859 neither buffers nor ties; 27,515 placed (27,067) | 16,071, 14,885; 28,236 (27,788) | same |
+| Outlines | locked | engine 1,140 x 836 um, top 2,360 x 2,881 um | engine 1,140 x 923 um, top 3,225 x 2,798 um | sign-off `die_area_um2` |
+| Global route | no overflow | 4 gcell edges one track over the reserve, router clean | 13 edges, router clean | slice flow (pending) |
+| Sustained rate | 970 (released), 980 (derivative) runs per 1,000 cycles | 981 | 990 | bench, `+case=workload` |
+| Mutants, coverage | 85% and 70% caught, 90% lines and branches | passed at both levels | passed at both levels | sign-off |
 
-The cell figures are sign-off's own, in each level's `report.json`. Figures
-that rest on the SRAM macros use the kit's Liberty views at each corner.
-Power is sign-off's, at its typical power corner on the bench's workload, run
-at the grade's period.
+The cell figures are sign-off's own, in each level's `report.json`; the
+utilization counts the cells and SRAMs over the core. Figures that rest on
+the SRAM macros use the kit's Liberty views at each corner. Power is
+sign-off's, at its typical power corner on the bench's workload, run at the
+grade's period.
 
 ## Using it
 
@@ -72,9 +72,10 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. The model's self-test, the crossbar latency test, the slice's bank read bound, the dispatcher counter test, the row controller's close-mark test and the four-state check; both levels' benches with coverage and mutants; the engine through placement, stopping on an untimed endpoint, an unmatched constraint, an illegal macro or an open supply, with its floorplan check, equivalence and early sign-off; and the top's early sign-off on its synthesized netlist |
+| `make ci` | The test command. The model's self-test, the bank map test, the crossbar latency test, the slice's bank read bound, the dispatcher counter test, the row controller's close-mark test and the four-state check; both levels' benches with coverage and mutants; the engine through placement, stopping on an untimed endpoint, an unmatched constraint, an illegal macro or an open supply, with its floorplan check, equivalence and early sign-off; and the top's early sign-off on its synthesized netlist |
 | `make engine-eco`, `make slice-eco` | A level to GDS, then its post-route ECO stage, whose files sign-off reads; the ECO routes again every net whose DEF reads apart when extracted and fails if one remains |
-| `make engine-check-floorplan`, `make slice-check-floorplan` | The floorplan checks of the placed levels |
+| `make engine-check-floorplan`, `make slice-check-floorplan` | The floorplan checks of the placed levels, with the spare cells' rules |
+| `make bank-map` | Every window offset through the RTL's own row map, against the model's |
 | `make engine-equivalence`, `make slice-equivalence` | The placed netlist of a level proved equal to its RTL, the slice's once with `test_mode` at 0 and once at 1 |
 | `make flat-timing`, `make ir-drop`, `make scan-shift` | Flat timing of both levels at both grades (8.5 and 7.0 ns, `build/flat/117` and `build/flat/143`), with the hold bar of 0.050 ns; the summed static drop; the scan shift simulation of both routed netlists |
 | `make gds-check`, `make engine-pin-check` | Every cell of both levels' GDS against its source GDS; every engine pin of the routed slice against the engine's constraints, at both corners and both grades |
@@ -87,8 +88,8 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | `make signoff` | Both designs from a clean build, side by side, with every check above and the sign-off command on all six configurations (the released levels at 8.5 and at 7.0 ns, the derivative's at 8.5 ns) with `--record`; fails at the end if any step failed |
 | `VARIANT=_2k` | On any target above, the 2K-window derivative's levels instead of the released ones (`make slice-eco VARIANT=_2k`), in folders of their own |
 | `make slice-route-trial VARIANT=_2k` | The derivative top's global route with its bank, engine and pin nets alone, which decided its floorplan |
-| `make handoff` | The hand-off views of both levels from the signed-off databases, with manifests, read back once |
-| `make engine-picture`, `make slice-picture` | The routed pictures in `doc/images/` |
+| `make handoff` | The hand-off views of both levels from the signed-off databases, the spare lists among them, with manifests, read back once |
+| `make engine-picture`, `make slice-picture` | The routed pictures in `doc/images/`, with the spare clusters marked |
 
 Build output goes to `build/`, which is never committed.
 
@@ -100,6 +101,79 @@ frozen at `1124b51`. The derivative's RTL is frozen at `0022ba6`, the last
 commit that changed `rtl/`; that commit leaves the released design's
 synthesized netlists as they were at `3f218b6`, byte for byte, so both
 designs' layouts of `signoff_16` are of the RTL at `0022ba6`.
+
+The spare base of release 1.5 is frozen at `c0bd422`: the RTL of `0022ba6`,
+and the flow scripts, settings and constraints of `c0bd422`, from which
+`make signoff` built the layouts of `signoff_18`. Later commits of this
+release changed only records, documents, pictures and `signoff/pending`. A
+metal-only change of the next release starts from the routed databases that
+`make` rebuilds from this freeze, and leaves its files as they are.
+
+## Release 1.5: spare cells
+
+Release 1.5 is a new base layout of all four levels with spare-cell clusters,
+so that a later change of the function can be made on the metal and via
+layers alone (*Ourinhos-RLD plan*, section Spare cells and the no-prior flag).
+The RTL stays at `0022ba6` and only the flow changed. The base signs off in
+all six configurations (`signoff_18`, table above), and is frozen at
+`c0bd422` (RTL freeze, above). One `make signoff` of both designs took 54
+minutes.
+
+![The routed engine with its 16 spare clusters marked in red, four in each scan strip above the SRAMs](doc/images/engine_routed.png)
+
+| Level | Clusters | Cells | Area | Where |
+|---|---|---|---|---|
+| `rld_engine`, `rld_engine_2k` | 16 | 224 | 3,222 um2 | a grid of four in each scan strip, over the rows above the SRAMs |
+| `rld_slice`, `rld_slice_2k` | 32 | 448 | 6,445 um2 | eight over the crossbar's queues, four beside the dispatcher, four beside the return select, eight over the merger, one in front of each bank |
+
+A cluster holds two each of NAND2, NOR2, inverter and 2:1 mux, an AOI21, an
+OAI21, an `sg13g2_buf_8` and one scan flop, with its own tie-low and
+tie-high cells. Every spare input is tied, the gates' outputs are open, and
+the gates and ties are dont_touch. The flops hang on the ungated clock and
+are on the scan chains like any other flop. Each level's spare list
+(`<level>_spares.csv`) is a hand-off view, and the integration notes say how
+a change finds and uses the spares.
+
+What changed:
+
+- Flow: `flow/scripts/spare_cells.tcl` places the clusters in the hook after
+  the first global placement, ahead of the stitch, finds its places by query
+  and locks them (`runs/spare_cells.rst`). The top's stitch sizes its engine
+  segments from the engine's new chain length so that all 20 chains lie
+  within one flop, and keeps spare flops from the place ahead of the reset
+  synchronizer's second stage. The hold script before global placement works
+  round the spares. The released top's tree aims its leaves at 150 ps, as the
+  derivative's does, which took its tree from 742 to 623 cells
+  (`runs/signoff_18.rst`).
+- Checks: the floorplan checks read the flow's placed database and hold each
+  level to its spare rules, with every new rule seen to fail on a broken
+  database; the top's check walks the chains, and a logic channel is judged
+  over its own stretch beside its bank pair. The power breakdown has a line
+  for the spares, and the hand-off reads the spare lists back.
+- Tests: `tests/bank_map` sends every offset of both designs through the
+  RTL's own row map and compares it with the model's, and fails on a changed
+  map in either.
+- Records: `runs/spare_cells.rst`, `runs/signoff_18.rst`,
+  `runs/slice_2k_equivalence.rst`, `runs/slice_power_rise.rst`; design review
+  rows 40 to 42 (the plan review's findings 24 to 26); the integration notes'
+  section on spare cells.
+
+The open items of release 1.4:
+
+- The derivative top's own equivalence proof now ends equal at `test_mode` 0
+  and 1. Traced by structure on release 1.4's layout, the register that the
+  proof stopped on (`u_merge.g_queue[1].u_queue.head_data[38]`) and its gate
+  copy are sound, and the verdict followed register names alone. On the
+  spare base the unchanged proof pairs registers by behaviour and concludes;
+  the proof's limit is still there (`runs/slice_2k_equivalence.rst`).
+- The RTL's bank map is now compared with the model's for every offset of
+  both designs.
+- The floorplan check judges a logic channel beside its bank pair.
+- The released slice's power rise of release 1.3 (59.74 to 66.99 mW at
+  8.5 ns) came from the clock network, mostly the clock gates split at 25 fF
+  for the 7.0 ns grade. The derivative's rise on the spare base (71.51 to
+  76.54 mW) came from the sense of the clock at its top tree's leaves
+  (`runs/slice_power_rise.rst`).
 
 ## Release 1.4: the 2K-window derivative
 
@@ -122,7 +196,8 @@ Every figure of the derivative is from `signoff_16`: `make signoff` at
 in 45 minutes and gave SIGNOFF PASS for all six configurations
 (`runs/signoff_16.rst`). Every own check passed but one: the project's own
 equivalence proof of `rld_slice_2k`'s placed netlist ends undecided, and stays
-in `signoff/pending` (see Open items).
+in `signoff/pending` until the spare base of release 1.5, on which it ends
+equal.
 
 | Target of the derivative | Specification or goal | Measured | Run |
 |---|---|---|---|
@@ -202,6 +277,48 @@ bench and case files pass unchanged, and the read bound still gives 6 cycles.
 The measurements that the changes answer are in `runs/grade_143_baseline.rst`,
 the plan in *Ourinhos-RLD plan*, section Timing at 142.9 MHz, and the closure
 in `runs/timing_closure_143.rst`.
+
+### Figures of release 1.3
+
+Every figure below is from `signoff_14`: `make signoff` at `7d583db` from an
+empty build folder (`runs/signoff_14.rst`), unless its run is named
+otherwise. It gave SIGNOFF PASS for all four configurations, the two levels at
+8.5 ns and at 7.0 ns, and every own check of the project passed in the same
+run. The same layouts serve both grades; the 142.9 MHz figures are in the
+table after this one. `signoff_16` (`make signoff` at `a6b7a8b`, both
+designs from an empty build folder, `runs/signoff_16.rst`) gave the same
+figures for the released design in every sign-off row, the pin check and flat
+timing.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `engine_signoff_14` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `slice_signoff_14` |
+| Setup, slow corner with OCV, 8.5 ns | met | engine +1.155 ns, slice +1.265 ns (top alone), flat +1.350 ns | `signoff_14`, `flat_timing_14` |
+| Hold, fast corner | met | engine +0.141 ns, slice +0.071 ns, flat +0.062 ns (run input) | same |
+| Scan shift at 25 MHz, 40 ns | met | flat +15.668 ns setup, +0.062 ns hold | `flat_timing_14` |
+| Scan chains | balanced, no new port | 20 chains of 984 or 985 flops, all shift intact | `signoff_14` |
+| Engine pins in the slice | within the engine's constraints in every placement | 0 of 1,260 pins over, at both corners and both grades; worst margins +0.013 ns of input transition and 32 fF of output load, at the slow corner | `make engine-pin-check` in `signoff_14` (`runs/engine_pins.rst`) |
+| GDS | every cell drawn once | 209 engine and 247 slice cells equal to their source GDS | `make gds-check` in `signoff_14` |
+| Bank read, uncontended | 6 cycles at every bank | 6 for all 4 engines x 8 banks, 356 uncontended reads in the whole slice (334 before release 1.4's test reads both bank halves) | `tests/slice_read_bound`, `tests/xbar_latency` |
+| Sustained rate | 970 runs per 1,000 cycles | 981 (workload), 978 (even rows only) | bench, `+case=workload`, `+case=even_rows` |
+| Static IR drop | 3% per rail, 1.5% a level | 0.129% VDD, 0.138% VSS at 8.5 ns; 0.157% and 0.168% at 7.0 ns; both levels together | `make ir-drop` in `signoff_14` |
+| Power, slice with its engines | at most 86.7 mW (release 1.2) | 66.99 mW at 8.5 ns (59.74 mW in release 1.2) | `slice_signoff_14`, goal `power_mw` |
+| Power, engine | reported | 10.63 mW at 8.5 ns (9.19 mW in release 1.2) | `engine_signoff_14` |
+| Engine clock insertion, slow | at most 1.40 ns, skew at most 0.15 ns (release 1.2) | 1.124 ns, skew 0.120 ns | `engine_signoff_14`, goals |
+| Top clock tree | at most 700 buffers, no delay chains at the leaves (release 1.2) | 512 buffers and inverters, no run of more than 2 single-load cells below the trunk | `flat_timing_14` |
+| Clock arrival at all 19,684 registers, slow | mean at most 2.60 ns (release 1.2) | mean 1.923 ns, 1.802 to 2.102 ns, skew 0.300 ns | `flat_timing_14` |
+| Engine cells | about 16,000 (ceiling 32,000) | 8,916 synthesized, 8,468 neither buffers nor ties; 14,342 placed | `engine_signoff_14`: `synth_cells`, `logic_cells`, `placed_cells` |
+| Top's own cells | about 14,000 (ceiling 28,000) | 16,022 synthesized, 14,881 neither buffers nor ties; 26,513 placed | `slice_signoff_14`: the same figures |
+| Engine outline | rectangle, aspect at most 1.5, 52%, at most 953,040 um2 | 1,140 x 836 um, aspect 1.36, 52.2% routed | `engine_signoff_14` |
+| Top outline | aspect at most 1.3, plain channels at most 40 um, at most 6,799,160 um2 | 2,360 x 2,881 um, aspect 1.22, channels 25.8 to 39.8 um | `signoff_14` |
+| Global route | no overflow | 15 gcell edges one track over the reserve, router clean | `signoff_14` |
+| Mutants, coverage | 85% and 70% caught, 90% lines and branches | engine 90%, 95%, 99.1%, 97.6%; slice 93.3%, 95%, 99.5%, 98.1% | `signoff_14` |
+
+The cell figures are sign-off's own, in each level's `report.json`. Figures
+that rest on the SRAM macros use the kit's Liberty views at each corner.
+Power is sign-off's, at its typical power corner on the bench's workload, run
+at the grade's period.
 
 | Target of release 1.3 | Goal | Release 1.2 at 7.0 ns | Release 1.3 | Judged by |
 |---|---|---|---|---|
@@ -359,43 +476,36 @@ recorded in `runs/`.
 
 ## Open items and known weaknesses
 
-Nothing is open in sign-off: all six configurations pass. `signoff/pending`
-holds two rows of the project's own, the global route overflow and the
-derivative's equivalence proof below, so `make signoff` ends with one failed
-step. Still open or noticed:
+Nothing is open in sign-off: all six configurations pass on the spare base.
+`signoff/pending` holds one row of the project's own, the global route
+overflow below. Still open or noticed:
 
-- The project's own equivalence proof of `rld_slice_2k`'s placed netlist ends
-  undecided at `test_mode` 0 and 1. Every compared point is proved; the
-  proof's guard against clock and clear pulses that the RTL lacks finds no
-  partner for one merger register, `u_merge.g_queue[1].u_queue.head_data[38]`,
-  from the clock gate split after global placement on. The netlists before
-  the split prove equal, the same proof without the guard ends equal, and
-  sign-off's equiv group passes the final netlist. Four settings of the proof
-  were tried; the cause was not found (`runs/slice_2k_closure.rst`).
-- The derivative's global route ends with 9 gcell edges one track over the
-  reserve, router clean, as the released slice's does (15 edges).
-- The derivative's 60 um logic channels beside the north pair's far bank
-  hold few cells: the floorplan check counts cells over the engine's whole
-  height, so such a channel passes as a logic channel while its far part is
-  plain (`runs/slice_2k_floorplan.rst`).
-- The derivative's own bench does not compare the RTL's bank map with the
-  model's; a map that is one-to-one but different would pass its cases. The
-  read-bound test checks that every bank is read in both halves of its
-  addresses (`runs/derivative_function.rst`).
-
-- Global route ends with 15 gcell edges one track over the reserve (3 in
-  release 1.2), each with free tracks; detailed routing leaves no violation
-  (`runs/timing_closure_143.rst`). Not attempted in this release.
-- The scan input of engine 0 keeps 0.095 ns of its 4.55 ns budget at 7.0 ns
-  in `func` (flat, slow corner); the plan's lever F3 aimed at 0.3 ns and did
-  not reach it (`runs/timing_closure_143.rst`).
-- Thin margins: slice hold +0.071 ns and flat hold +0.062 ns at the fast
-  corner against the grade's 0.050 ns, at the run input; +0.013 ns of input
-  transition at the engines' `disp_data` pins and +32 fF of output load at
-  `idle`, at the slow corner.
+- The slices' global route ends with gcell edges one track over the reserve:
+  4 in the released top (15 in release 1.3) and 13 in the derivative's (9 in
+  release 1.4), each with free tracks; detailed routing and sign-off's DRC
+  leave no violation. Not attempted in this release.
+- Thin margins on the spare base: +0.0086 ns of input transition at the
+  engines' `disp_data` pins and +26.48 fF of output load at `idle` in the
+  released slice (+0.013 ns and +32 fF in release 1.3), +42.57 fF of output
+  load in the derivative (+57.85 fF), and the derivative's flat hold of
+  +0.106 ns (+0.121 ns) against the bar of 0.050 ns (`runs/signoff_18.rst`).
+- The tops' trees change with the placement: the released top's took 742
+  cells on the spare base with the leaves aimed at 84 ps, and the
+  derivative's leaves turned from inverters into large buffers with the sense
+  of the clock above them, which added about 3.4 mW. Either can come out
+  otherwise in a later build.
+- The derivative top's own equivalence proof concludes on the spare base, but
+  the limit that made it end undecided in release 1.4 remains: with every
+  register paired by name, the proof's guard can stop on a sound register
+  (`runs/slice_2k_equivalence.rst`).
+- The spare gates' own timing is not judged, since their inputs are tied,
+  and the spares can serve only a change that fits a cluster or a few
+  clusters near its nets.
+- `make antenna-strict` was last run on the derivative's slice GDS of
+  `signoff_16`, not on the spare base's GDS of either design.
 - The slice's clock tree comes out differently from one build of the top to
   the next whenever its inputs change, and two of its hooks had to be made
-  robust to that in this release (the inverter fold and the second gate
+  robust to that in release 1.3 (the inverter fold and the second gate
   split); the tree builder's result also depends on the thread count, which
   is fixed (`ENGINE_CORES`, `SLICE_CORES`).
 - The sign-off command's mutant group of `rld_slice_143` stopped once with
@@ -403,10 +513,11 @@ step. Still open or noticed:
   run passed (`runs/signoff_14.rst`).
 - The split-net check of the ECO uses OpenROAD's extraction of the DEF as a
   stand-in for sign-off's reading (`runs/eco_split_nets.rst`).
-- The engines' registers see the clock 0.09 to 0.15 ns before the top's
-  (late arrivals, slow corner; 0.19 to 0.23 ns in release 1.2), most of the
-  0.300 ns of skew over all registers; flat timing across the engine edges
-  passes with it (`flat_timing_14`).
+- The engines' registers see the clock 0.13 to 0.18 ns before the top's in
+  the released slice of `signoff_18` (late arrivals, slow corner; 0.09 to
+  0.15 ns in release 1.3, 0.19 to 0.23 ns in release 1.2), most of the
+  0.315 ns of skew over all registers; flat timing across the engine edges
+  passes with it.
 - Equivalence starts from reset at both levels, so states before the first
   reset are not compared; the slice is proved with `test_mode` held at 0 and
   at 1, never changing, and always with `scan_en` at 0. Scan shift rests on
@@ -415,18 +526,14 @@ step. Still open or noticed:
   the ECO's resized and added buffers are in the final netlist only, which
   sign-off's `equiv` and `rtl` groups compare and its `gatesim` group
   simulates.
-- The hand-off read-back's output setup at `run_ready` reads 0.202 ns below
-  sign-off's at both grades (+1.428 against +1.630 ns at 8.5 ns). It was
-  traced: the read-back captures at `clk_outside`'s early latency (0.95 of the
+- The hand-off read-back's output setup at `run_ready` read 0.202 ns below
+  sign-off's at both grades in release 1.3 (+1.428 against +1.630 ns at
+  8.5 ns). It was traced: the read-back captures at `clk_outside`'s early latency (0.95 of the
   mean arrival) and sign-off at its reference register's late arrival
   (*Ourinhos-RLD integration notes*, section Output setup in the read-back).
   The read-back's figure is the one to plan with.
 - Two message numbers of the flow's own scripts are used twice (FLW-0181 and
   FLW-0197), each by two scripts that write into different stage logs.
-- The antenna check with diodes counted where they are joined
-  (`make antenna-strict`) was last run on the slice's GDS of `signoff_9`
-  (`runs/antenna_strict.rst`), not on this release's. It is not a step of
-  `make signoff`.
 - Mutants that the slice's ports cannot show (`runs/mutants.rst`), and a
   dropped tag word stops the input for up to four cycles (stated in the
   interface).
