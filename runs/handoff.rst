@@ -410,3 +410,28 @@ again one by one).
 views again, with the hand-off targets that now take the design from
 ``VARIANT``, at both grades, and every view read back
 (``build/handoff/readback.txt``).
+
+The spare base (release 1.5): signoff_18
+----------------------------------------
+
+``make handoff HANDOFF_RUN=signoff_18`` and ``make handoff VARIANT=_2k
+HANDOFF_RUN=signoff_18`` built the views of all four levels from the
+databases that ``signoff_18`` signed off and read every one back
+(``build/handoff/readback.txt``, ``readback_2k.txt``). Each level's folder now
+holds its spare list, ``<level>_spares.csv``, made from the signed-off DEF and
+listed in the manifest; the read-back finds every listed spare in the
+hand-off netlist with its master::
+
+   spares build/handoff/rld_engine/rld_engine_spares.csv: read, 16 clusters, 224 cells, each in the netlist with its master
+   spares build/handoff/rld_slice/rld_slice_spares.csv: read, 32 clusters, 448 cells, each in the netlist with its master
+   spares build/handoff/rld_engine_2k/rld_engine_2k_spares.csv: read, 16 clusters, 224 cells, each in the netlist with its master
+   spares build/handoff/rld_slice_2k/rld_slice_2k_spares.csv: read, 32 clusters, 448 cells, each in the netlist with its master
+   rld_slice func_143 slow: internal: setup slack 0.466 ns, hold slack 0.392 ns
+   rld_slice shift fast: internal: setup slack 37.419 ns, hold slack 0.1 ns
+
+The SPEF files now count 228 drivers without parasitics in the released
+engine, 226 in the derivative's and 396 in each slice, against 34 and 13 in
+the derivative's views of release 1.4. Each cluster adds 12: the open outputs
+of its eleven gates and the unused ``Q_N`` of its flop, 192 in an engine and
+384 in a slice. The rest are the unread inputs and unused SRAM outputs as
+before, not traced again one by one.
