@@ -1111,3 +1111,40 @@ flip-flops and a load to about 42 us at 25 MHz, an estimate until the chains
 are stitched. The new macros bring their supplies on Metal4 like the smaller
 ones, and the Metal5 straps cross them in the same way. The 3% static drop is
 split 1.5% to each level as before.
+
+Spare cells
+-----------
+
+From release 1.5 every level of both designs carries spare cells, so that a
+later change of the function can be made on the metal and via layers alone.
+The RTL stays at its freeze and the spares come from the flow. A cluster is
+what a small change needs: two each of NAND2, NOR2, inverter and 2:1 mux, an
+AOI21, an OAI21, a strong buffer (``sg13g2_buf_8``) and one scan flip-flop,
+with a tie-low and a tie-high cell of its own. That is 14 cells, 201 um2 and
+53 um of one row. Every spare input is tied, every gate output is open, and
+the gates are dont_touch so that repair neither uses nor removes them. The
+flip-flop is left free for the clock tree builder, hangs on the ungated clock
+with its data tied low and its reset inactive, and is stitched into a chain
+like any other.
+
+============================== ======== ====== ========== ===========================================
+Level                          Clusters Cells  Area       Where
+============================== ======== ====== ========== ===========================================
+``rld_engine``,                16       224    3,222 um2  a grid of four in each scan strip, over the
+``rld_engine_2k``                                         standard-cell rows outside the SRAM halos
+``rld_slice``,                 32       448    6,445 um2  the spine, the bank channels, and beside the
+``rld_slice_2k``                                          dispatcher, the return select and the merger
+============================== ======== ====== ========== ===========================================
+
+The clusters are placed in the hook after the first global placement, ahead
+of the scan stitch, and are then held. Four spare flip-flops in each engine
+strip keep the engine's four chains within one flop of each other (882 and
+883 flip-flops), and the top sizes its chain segments from the engine's new
+chain length. No spare flip-flop may stand ahead of the reset synchronizer's
+second stage, which must follow a functional flip-flop on the free clock.
+
+The engine's clusters add 0.35 point to its utilization, from 52.15% routed
+to about 52.5% in the locked outline (52.2% in the derivative's). Utilization
+is judged with every cell counted, and each figure of cells or area is also
+given without the spares. The layouts of ``signoff_18`` reached 52.4% in the
+released engine and 52.2% in the derivative's.
