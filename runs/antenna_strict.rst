@@ -80,6 +80,14 @@ Both ran beside other work on the machine. The released slice's GDS of
 ``signoff_16`` was not checked again; its sign-off figures are those of
 ``signoff_14``.
 
+On the spare base of release 1.5, ``make antenna-strict`` and ``make
+antenna-strict VARIANT=_2k`` read the slices' GDS of ``signoff_18`` after
+their ECO, one after the other on four threads each, and found no marker in
+either::
+
+   antenna strict: build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.gds (rld_slice): 0 markers
+   antenna strict: build/rld_slice_2k/results/ihp-sg13g2/rld_slice_2k/eco/6_final.gds (rld_slice_2k): 0 markers
+
 Not checked: the engine's GDS alone (its gates and diodes are all inside
 one routed level, which the kit's deck in sign-off's DRC judges), and the
 ratios of gates that stay under the limit.

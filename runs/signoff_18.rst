@@ -153,5 +153,6 @@ drew the routed pictures in ``doc/images/`` with the spare clusters marked.
 Not run
 -------
 
-``make antenna-strict`` was not run on this release's GDS. The spare gates'
-own timing is not judged, since their inputs are tied.
+The spare gates' own timing is not judged, since their inputs are tied.
+``make antenna-strict`` ran after the record's first version, on both slices'
+GDS of this run, and found no marker (``runs/antenna_strict.rst``).

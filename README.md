@@ -54,6 +54,7 @@ tables of earlier releases are in their sections below.
 | Outlines | locked | engine 1,140 x 836 um, top 2,360 x 2,881 um | engine 1,140 x 923 um, top 3,225 x 2,798 um | sign-off `die_area_um2` |
 | Global route | no overflow | 4 gcell edges one track over the reserve, router clean | 13 edges, router clean | slice flow (pending) |
 | Sustained rate | 970 (released), 980 (derivative) runs per 1,000 cycles | 981 | 990 | bench, `+case=workload` |
+| Antenna, diodes counted where joined | no marker | 0 markers on the slice GDS | 0 markers | `make antenna-strict` (`runs/antenna_strict.rst`) |
 | Mutants, coverage | 85% and 70% caught, 90% lines and branches | passed at both levels | passed at both levels | sign-off |
 
 The cell figures are sign-off's own, in each level's `report.json`; the
@@ -501,8 +502,6 @@ overflow below. Still open or noticed:
 - The spare gates' own timing is not judged, since their inputs are tied,
   and the spares can serve only a change that fits a cluster or a few
   clusters near its nets.
-- `make antenna-strict` was last run on the derivative's slice GDS of
-  `signoff_16`, not on the spare base's GDS of either design.
 - The slice's clock tree comes out differently from one build of the top to
   the next whenever its inputs change, and two of its hooks had to be made
   robust to that in release 1.3 (the inverter fold and the second gate
