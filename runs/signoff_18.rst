@@ -154,5 +154,5 @@ Not run
 -------
 
 The spare gates' own timing is not judged, since their inputs are tied.
-``make antenna-strict`` ran after the record's first version, on both slices'
-GDS of this run, and found no marker (``runs/antenna_strict.rst``).
+After the run, ``make antenna-strict`` read both slices' GDS of this run and
+found no marker (``runs/antenna_strict.rst``).
