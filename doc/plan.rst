@@ -1148,3 +1148,38 @@ to about 52.5% in the locked outline (52.2% in the derivative's). Utilization
 is judged with every cell counted, and each figure of cells or area is also
 given without the spares. The layouts of ``signoff_18`` reached 52.4% in the
 released engine and 52.2% in the derivative's.
+
+The no-prior flag
+-----------------
+
+The first change made on the spares is the end word's no-prior flag of
+release 1.6 (bit 59). It is made on the routed slices of release 1.5 in both
+designs, with no cell added, removed, moved or resized, and the engines are
+untouched. The mainline RTL keeps release 1.5's behaviour until the change is
+folded into it.
+
+The dispatcher's ``cfg_prior_valid`` holds the closing insertion's flag when
+``close_req`` is raised. Once all four engines have reported ``close_done``,
+the dispatcher sets the next insertion's value, which can be well before the
+merger has counted every engine and sends the end word. So the merger
+captures ``cfg_prior_valid`` at ``close_req`` in a register of its own
+(``end_prior``), beside the end word's tag and counts, and the end word
+carries its inverse in bit 59. The register has no reset. Reset clears
+``waiting`` and ``report``, so the flag is only read in an end word that
+follows a ``close_req`` that loaded it. A spare flip-flop with its reset left
+tied is the same register.
+
+In the netlist the change is one spare flip-flop, the spare mux that holds it
+apart from ``close_req``, and two or three gates in front of bit 59 of the
+merge register:
+
+::
+
+   end_prior D  = close_req ? cfg_prior_valid : end_prior Q
+   merge[59] D  = old D | (send_end & end_prior QN)
+
+The old input of bit 59 is 0 whenever the end word is sent, since the
+arbiter grants nothing then and bit 59 of every record is 0. The new logic
+therefore gives exactly ``send_end ? !end_prior : picked[59]``. The branch of
+``cfg_prior_valid`` runs about 0.6 mm from the dispatcher to the merger and is
+repeated with the spare buffers that lie on its way.
