@@ -20,6 +20,8 @@ do-synthesis:
 # folder with its inputs one folder below. The scan outputs leave both
 # designs, and the inputs of EQUIVALENCE_CONSTANTS are held (name=value). With
 # EQUIVALENCE_RESET (name=value) the proof starts from two ticks of that reset.
+# EQUIVALENCE_OPTIONS holds further lines of the job file, each quoted as one
+# word ('control_rule: off'); a pass under such a line says what it let off.
 EQCHECK_DIR = $(OBJECTS_DIR)/eqcheck
 comma := ,
 space := $(subst ,, )
@@ -45,6 +47,7 @@ define eqcheck_job
 	  -e "s|LIBRARIES|$(subst $(space),$(comma) ,$(foreach lib,$(EQCHECK_REFERENCE_LIBS),'in/$(notdir $(lib))'))|" \
 	  $(TOOLS_DIR)/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	$(if $(EQUIVALENCE_RESET),printf 'reset: {%s}\nreset_cycles: 2\n' '$(subst =,: ,$(EQUIVALENCE_RESET))' >> $(EQCHECK_DIR)/job.yaml)
+	$(if $(EQUIVALENCE_OPTIONS),printf '%s\n' $(EQUIVALENCE_OPTIONS) >> $(EQCHECK_DIR)/job.yaml)
 endef
 
 # Only exit 0 passes: 1 is a difference and 2 no answer.
