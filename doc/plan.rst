@@ -1164,10 +1164,12 @@ the dispatcher sets the next insertion's value, which can be well before the
 merger has counted every engine and sends the end word. So the merger
 captures ``cfg_prior_valid`` at ``close_req`` in a register of its own
 (``end_prior``), beside the end word's tag and counts, and the end word
-carries its inverse in bit 59. The register has no reset. Reset clears
-``waiting`` and ``report``, so the flag is only read in an end word that
-follows a ``close_req`` that loaded it. A spare flip-flop with its reset left
-tied is the same register.
+carries its inverse in bit 59. The register is cleared with the rest of the
+merger. It is only read in an end word that follows a ``close_req`` that
+loaded it, so its reset value does not matter to the function, but the
+equivalence proofs compare resets, and a register without one left the proof
+with ``test_mode`` at 1 undecided. The spare flip-flop's reset pin is
+therefore joined to the merger's reset net in place of its tie.
 
 In the netlist the change is one spare flip-flop, the spare mux that holds it
 apart from ``close_req``, and two or three gates in front of bit 59 of the

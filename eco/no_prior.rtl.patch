@@ -22,13 +22,13 @@
  
 +  // The closing insertion's prior flag. The dispatcher sets the next
 +  // insertion's flag once every engine has reported its close, which can be
-+  // before the end word leaves, so it is captured here at close_req. It has
-+  // no reset: waiting and report are cleared by reset, and the flag is read
-+  // only in an end word, which follows a close_req that loaded it.
++  // before the end word leaves, so it is captured here at close_req.
 +  logic end_prior;
 +
-+  always_ff @(posedge clk) begin
-+    if (close_req) begin
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      end_prior <= 1'b0;
++    end else if (close_req) begin
 +      end_prior <= close_prior_valid;
 +    end
 +  end

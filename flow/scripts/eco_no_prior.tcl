@@ -10,7 +10,8 @@
 #   merge[59] D  = old D | (send_end & flag QN)
 #
 # The old input of bit 59 is 0 whenever the end word is sent, so this is the
-# patched RTL's send_end ? !end_prior : picked[59]. Every net is found by
+# patched RTL's send_end ? !end_prior : picked[59]. The flop takes the
+# merger's reset. Every net is found by
 # query, send_end by its function over the merger's close registers, and the
 # branch of cfg_prior_valid is repeated with spare buffers. No cell is added,
 # removed, moved or resized.
@@ -465,6 +466,13 @@ join_pin $mux [expr {$close_inverted ? "A1" : "A0"}] $flag_q
 join_pin $mux S $close_net
 join_pin $mux X $flag_next
 join_pin $flop D $flag_next
+
+# The flag is cleared with the merger, from the reset of bit 59.
+set reset_net [pin_net $target RESET_B]
+if {$reset_net eq "NULL" || [string match spare_* [$reset_net getName]]} {
+  stop "[$target getName] has no reset net"
+}
+join_pin $flop RESET_B $reset_net
 
 # merge[59] D = old | (send_end & no_prior)
 set new_next [new_net eco_merge_data_59_next]
