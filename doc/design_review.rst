@@ -623,3 +623,70 @@ The review's estimate of about 0.3 mW for the free spare flops was low: in
 ``signoff_18`` the spare cells take 0.163 mW at the top and 0.081 mW in each
 engine, 0.49 mW in all at 8.5 ns, nearly all of it at the flops' clock pins.
 The flag's own cases belong to the next release and were not checked here.
+
+Findings of the no-prior ECO
+----------------------------
+
+The rows below were found while the no-prior flag of release 1.6 was made on
+the spare base (*Ourinhos-RLD plan*, section The no-prior flag), by the
+patched bench, by faults planted in scratch copies of the patched RTL, and by
+the ECO's own proofs and sign-off runs. The run named is release 1.6's
+``make signoff`` (``signoff_19``, ``runs/eco_no_prior.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 43
+     - Read live at the end word, ``cfg_prior_valid`` already holds the next
+       insertion's value in every case tried, even for the first insertion
+       after reset, because the dispatcher sets it as soon as all four
+       engines report ``close_done``. The flag is then wrong in both
+       directions.
+     - serious
+     - The merger captures the flag at ``close_req`` in a register of its
+       own, as the plan has it.
+     - ``+case=close +then=no_prior``, whose insertion 5 sends its end word
+       after the dispatcher has set insertion 6's flag; each of four planted
+       faults fails it
+   * - 44
+     - Both designs' benches already had twelve runs, the most that sign-off
+       takes, so the flag's cases could not have a run of their own.
+     - minor
+     - The patched bench runs a second case file in the same run
+       (``+then=no_prior``), from a reset of its own, with a summary for
+       each case. No case or check was dropped.
+     - The bench of ``rld_slice_eco`` and ``rld_slice_2k_eco``
+   * - 45
+     - ``send_end`` is no named net, and the two slices build it differently
+       (a NAND3 and inverter in the released slice, an inverted NAND2 form in
+       the derivative's), so a search by structure would not serve both.
+     - minor
+     - The ECO script finds it by its function over the merger's nine close
+       registers, evaluated over all 512 states, in either sense.
+     - The ECO log of both slices, and the equivalence proofs of both ECO
+       netlists
+   * - 46
+     - The project's proof of the ECO netlist with ``test_mode`` at 1 ends
+       undecided: the tool finds no partner of its own for the reset
+       synchronizer's second stage. It does so with the flag register reset
+       or not, while the same proof of the base netlist passes.
+     - minor
+     - The flag register is cleared with the merger, as the plan allows. The
+       proof with ``test_mode`` at 1 runs with the tool's rule against new
+       pulses on clocks and clears turned off, and its pass says so; the
+       proof with ``test_mode`` at 0 keeps the rule. Listed as a weakness.
+     - ``make slice-no-prior-equivalence`` in ``signoff_19``
+   * - 47
+     - Sign-off's frozen check could not read the router's database of the
+       base (a newer schema), so the first trial of the ``[frozen]`` table
+       failed to run.
+     - minor
+     - The table starts from the base's routed DEF, which holds the fill,
+       the special wires and every cell.
+     - The ``frozen`` check of the three ECO configurations
