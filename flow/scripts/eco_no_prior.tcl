@@ -467,12 +467,26 @@ join_pin $mux S $close_net
 join_pin $mux X $flag_next
 join_pin $flop D $flag_next
 
-# The flag is cleared with the merger, from the reset of bit 59.
-set reset_net [pin_net $target RESET_B]
-if {$reset_net eq "NULL" || [string match spare_* [$reset_net getName]]} {
-  stop "[$target getName] has no reset net"
+# The flag is cleared with the merger: from the nearest net that resets one
+# of its registers and has room under the library's fanout limit of 8.
+set reset_net ""
+foreach inst [$block getInsts] {
+  if {![string match u_merge.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set net [$iterm getNet]
+  if {[string match spare_* [$net getName]]} continue
+  set loads [llength [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? 1 : [continue]} }]]
+  if {$loads >= 8} continue
+  set gap [lindex [nearest_pin $net $flop_place] 0]
+  if {$reset_net eq "" || $gap < [lindex $reset_net 0]} {
+    set reset_net [list $gap $net]
+  }
 }
-join_pin $flop RESET_B $reset_net
+if {$reset_net eq ""} {
+  stop "no reset net of the merger has room for the flag's flop"
+}
+join_pin $flop RESET_B [lindex $reset_net 1]
 
 # merge[59] D = old | (send_end & no_prior)
 set new_next [new_net eco_merge_data_59_next]
