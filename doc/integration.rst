@@ -514,15 +514,24 @@ The engine's spares are inside its layout and views. A change in the engine
 uses them and changes all four placements of the engine, and with them the
 engine's views. A change in the top uses the top's own spares.
 
+Release 1.6 took the first of them for the end word's no-prior flag. In the
+released slice it uses the flop, one mux, the AOI21 and one inverter of
+cluster 13 beside the merger, and the buffer of cluster 18 for the branch of
+``cfg_prior_valid``; in the derivative, the flop, one mux, both NOR2s and one
+inverter of cluster 06 and the buffer of cluster 15. The spare list of an
+ECO layout still lists these cells, which now carry the function, so a later
+change must leave them out. Their new nets are named ``eco_*``.
+
 Views
 -----
 
 ``make handoff`` builds the views from the databases that sign-off judged, the
 post-route ECO stage of each level, and reads every view back. None is
-committed. ``make handoff HANDOFF_LAYOUT=threshold`` takes the slice from the
-functional ECO of release 1.1 instead (a threshold word of 0 selects the row
-size, see *Interface of the slice and the engine*); its engine views are the
-same files, since the ECO changes only the top.
+committed. ``make handoff HANDOFF_LAYOUT=no_prior`` takes the slice from the
+release 1.6 ECO instead (bit 59 of the end word, see *Interface of the slice
+and the engine*), in either design; its engine views are the same files,
+since the ECO changes only the top. Release 1.1's functional ECO was folded
+into the mainline in its own time and has no layout of its own any more.
 
 ================ ===============================================================
 View             Content

@@ -12,7 +12,9 @@ hardened engine partition (`rld_engine`), each with a 256x64 run buffer and a
 2K-window derivative (`rld_slice_2k` around four `rld_engine_2k`), with 2,048
 rows in a window, 1024x64 banks and 512x16 directories, at 117.6 MHz; it has
 its section below. From release 1.5 every level of both designs holds
-spare-cell clusters for a later change on the metal and via layers alone.
+spare-cell clusters for a later change on the metal and via layers alone,
+and release 1.6 makes the first such change: the end word's no-prior flag,
+on the spares of both slices.
 
 ![The routed slice: four engines in the corners, two columns of four banks, the routed spine between them](doc/images/slice_routed.png)
 
@@ -29,7 +31,8 @@ empty build folder, which built both designs of release 1.5 side by side in
 SIGNOFF PASS for all six configurations (the released levels at 8.5 and
 7.0 ns, the derivative's at 8.5 ns), and every own check of both designs
 passed in the same run. Figures in parentheses leave the spare cells out. The
-tables of earlier releases are in their sections below.
+tables of earlier releases are in their sections below, and the ECO layouts
+of release 1.6 have their own table in its section.
 
 | Target | Specification or goal | Released design | Derivative | Run |
 |---|---|---|---|---|
@@ -86,10 +89,12 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | `make trace-output-setup` | Output setup at `run_ready` traced on the signed-off layout and on the hand-off views (integration notes) |
 | `python3 scripts/slack_classes.py build/signoff/rld_slice_143` | The worst setup and hold of each class of endpoint in a slice sign-off run (timing closure record) |
 | `make engine-timing-views` | The routed engine's timing views for the top, from its extracted parasitics (its hand-off views) |
-| `make signoff` | Both designs from a clean build, side by side, with every check above and the sign-off command on all six configurations (the released levels at 8.5 and at 7.0 ns, the derivative's at 8.5 ns) with `--record`; fails at the end if any step failed |
+| `make signoff` | Both designs from a clean build, side by side, with every check above and the sign-off command on all six base configurations (the released levels at 8.5 and at 7.0 ns, the derivative's at 8.5 ns), then both ECOs, their proofs, own checks and three configurations, all with `--record`: nine configurations, about 95 minutes; fails at the end if any step failed |
 | `VARIANT=_2k` | On any target above, the 2K-window derivative's levels instead of the released ones (`make slice-eco VARIANT=_2k`), in folders of their own |
 | `make slice-route-trial VARIANT=_2k` | The derivative top's global route with its bank, engine and pin nets alone, which decided its floorplan |
-| `make handoff` | The hand-off views of both levels from the signed-off databases, the spare lists among them, with manifests, read back once |
+| `make handoff` | The hand-off views of both levels from the signed-off databases, the spare lists among them, with manifests, read back once; `HANDOFF_LAYOUT=no_prior` takes the slice from its release 1.6 ECO |
+| `make slice-no-prior`, `make slice-no-prior-equivalence` | Release 1.6: the patched sources (`make eco-sources`), the ECO on the routed slice, and its proofs against the patched and the released RTL |
+| `make signoff-eco-grades`, `make no-prior-checks`, `make no-prior-paths` | Sign-off of the ECO configurations; flat timing, drop, engine pins, power, the ECO's own paths, scan shift and GDS cells of the ECO layout |
 | `make engine-picture`, `make slice-picture` | The routed pictures in `doc/images/`, with the spare clusters marked |
 
 Build output goes to `build/`, which is never committed.
@@ -109,6 +114,61 @@ and the flow scripts, settings and constraints of `c0bd422`, from which
 release changed only records, documents, pictures and `signoff/pending`. A
 metal-only change of the next release starts from the routed databases that
 `make` rebuilds from this freeze, and leaves its files as they are.
+
+## Release 1.6: the no-prior flag, by ECO
+
+From release 1.6 bit 59 of the end-of-insertion word is 1 when the closed
+insertion had no prior, so that software can tell an insertion classified
+without a prior after a reset of the slice in mid-test (*Interface of the
+slice and the engine*, section Result words). The change is made in both
+designs as a metal-only ECO on the spare cells of release 1.5's routed
+slices (*Ourinhos-RLD plan*, section The no-prior flag; `runs/eco_no_prior.rst`).
+The engines are untouched, and the mainline RTL keeps release 1.5's
+behaviour: folding the change into it is a later release. `make` still
+rebuilds the release 1.5 bases from the frozen sources, and the patches of
+`eco/` give the patched RTL, model, case generator, bench and design
+descriptions under `build/eco`.
+
+The ECO script (`flow/scripts/eco_no_prior.tcl`, `make slice-no-prior`,
+flow variant `no_prior`) finds the merge register's bit 59, `close_req`,
+`cfg_prior_valid` and `send_end` by query, and joins one spare cluster's flop,
+mux, AOI21 (or two NOR2s) and inverter, and one spare `sg13g2_buf_8` for the
+branch of `cfg_prior_valid`, to them in place of their ties. Only the touched
+nets are routed again.
+
+| Target | Goal | `rld_slice_eco` (8.5 ns), `rld_slice_eco_143` (7.0 ns) | `rld_slice_2k_eco` | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | see below | see below | `signoff_19`, `eco_no_prior_2` |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | `[frozen]` of each configuration |
+| Nets rerouted | at most 100 | 16 | 14 | same |
+| Ports, pins, pin order, outline, placement, base layers, clock tree, TopVia1 to TopMetal2 | unchanged | all 11 items kept | all 11 kept | same |
+| Own proof against the patched RTL | equivalent | equivalent at `test_mode` 0 and 1 (at 1 with the control rule off) | the same | `make slice-no-prior-equivalence` |
+| Own proof against the released RTL | differs at the flag alone | one failing point, bit 59 of the merge register | the same | same |
+| Flat setup, slow | met | +1.477 ns at 8.5 ns, +0.466 ns at 7.0 ns | +1.120 ns | `make no-prior-checks` in `signoff_19` |
+| Flat hold, fast | at least +0.050 ns | +0.100 ns | +0.106 ns | same |
+| The ECO's paths (setup, hold) | met | +3.075 ns at 8.5 ns, +1.575 ns at 7.0 ns; +0.256 ns | +2.642 ns; +0.258 ns | `make no-prior-paths` |
+| Scan shift, used spare flop on its chain | every chain intact | 20 chains intact | 20 chains intact | same |
+| Engine pins | none over | none over, +0.0086 ns and +26.48 fF | none over, +0.0300 ns and +42.57 fF | same |
+| Static drop, VDD | 1.5% a level | 0.131%, 0.159% at 7.0 ns | 0.190% | same |
+| Power | at most 86.7 mW (8.5 ns) | 63.52 mW, 77.13 mW at 7.0 ns | 76.53 mW | sign-off |
+| Sustained rate | 970, 980 | 981 | 990 | patched bench |
+| GDS cells | equal to source | passed | passed | same |
+
+`signoff_19` was `make signoff` at `9c84292` from a clean clone beside the
+lock, 95 minutes for both designs' bases, both ECOs and all nine
+configurations. The six base configurations, `rld_slice_2k_eco` and every
+own check of both ECO layouts passed, and the lock check passed. The
+released `rld_slice_eco` and `rld_slice_eco_143` failed sign-off's
+electrical group on one pin: the flag flop's reset had been joined to a
+reset net that then drove 9 loads, against the library's fanout limit of 8.
+The fix (`4b7543c`) takes the nearest merger reset net with room. The three
+ECO configurations were then signed off again on the fixed ECO
+(`eco_no_prior_2`, below), but the whole `make signoff` was not repeated in
+this release's time. Hand-off views of the ECO layout come from
+`make handoff HANDOFF_LAYOUT=no_prior` (with `VARIANT=_2k` for the
+derivative); they were not built in this release's time.
+
+ECO_NO_PRIOR_2_RESULT
 
 ## Release 1.5: spare cells
 
@@ -477,9 +537,21 @@ recorded in `runs/`.
 
 ## Open items and known weaknesses
 
-Nothing is open in sign-off: all six configurations pass on the spare base.
-`signoff/pending` holds one row of the project's own, the global route
-overflow below. Still open or noticed:
+All six base configurations pass on the spare base. The release 1.6 ECO
+configurations are as its section says: the one whole `make signoff` that
+the release asks for, with all nine passing, is still to be run on the
+fixed ECO. `signoff/pending` holds one row of the project's own, the global
+route overflow below. Still open or noticed:
+
+- Release 1.6: the ECO's proofs with `test_mode` at 1 run with the tool's
+  control rule off, since with it on they end undecided on the reset
+  synchronizer's second stage in the ECO netlist (with the flag register
+  reset or not), while the base netlist's proof passes with it. The proof
+  against the released RTL takes about 19 minutes a design.
+- Release 1.6: the spare list of a level lists the spares the ECO used
+  among the others; `runs/eco_no_prior.rst` names them. The branch of
+  `cfg_prior_valid` taps a repair buffer's net that already ran towards the
+  south engines, rather than the dispatcher's register.
 
 - The slices' global route ends with gcell edges one track over the reserve:
   4 in the released top (15 in release 1.3) and 13 in the derivative's (9 in
