@@ -180,8 +180,36 @@ the base, to the picosecond.
 After the fix
 -------------
 
-The fixed script was run on the databases of ``signoff_18`` (``make``
-rebuilds the same ones) as ``eco_no_prior_2``, with the three ECO
-configurations signed off again with ``--record`` and the ECO proofs run
-again. The whole ``make signoff`` was not run again after the fix; its result
-is the next run's to give.
+``eco_no_prior_2`` ran the fixed script on the databases of ``signoff_18``,
+which ``make`` rebuilds unchanged: the ECO of the fix, run again in
+``signoff_19``'s clean clone, joined the same nets and took the same spares
+(``net12432`` and ``net9507`` for the flops' resets). The three ECO
+configurations were signed off again with ``--record``, and the proofs
+against the patched RTL were run again:
+
+::
+
+   SIGNOFF PASS rld_slice_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS rld_slice_eco_143: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS rld_slice_2k_eco: 31 passed; not applicable: rebuilt, faults, record
+
+============================================== ======================= =======================
+Figure                                         Released                Derivative
+============================================== ======================= =======================
+Frozen items kept, cells changed               11 of 11, none          11 of 11, none
+Nets rerouted                                  17                      14
+Worst setup, hold (sign-off, top)              +1.365 ns, +0.466 ns    +1.120 ns, +0.105 ns
+                                               at 7.0 ns; +0.100 ns
+The ECO's paths, setup at slow, hold at fast   +3.094 ns (8.5 ns),     +2.674 ns, +0.258 ns
+                                               +1.594 ns (7.0 ns),
+                                               +0.256 ns
+Proofs against the patched RTL                 equivalent at           equivalent at
+                                               test_mode 0 and 1       test_mode 0 and 1
+============================================== ======================= =======================
+
+Flat timing, the drop, the engine pins, scan shift and the GDS check were not
+run again on the fixed layouts in this release's time; their figures above
+are ``signoff_19``'s, on the layout before the fix, which differs only in
+the reset net that the flag flop joins. The whole ``make signoff``, which
+the release asks for with all nine configurations passing, was not run
+again after the fix either; it is the next run to make.

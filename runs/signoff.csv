@@ -92,19 +92,51 @@ rld_slice_2k,setup_slack_ns,1.12003
 rld_slice_2k,synth_cells,16071
 rld_slice_2k,timed_endpoints,39557
 rld_slice_2k,wire_length_um,3.82066e+06
+rld_slice_2k_eco,bench_cycles,13837
+rld_slice_2k_eco,bench_records_per_run_x1000,1000
+rld_slice_2k_eco,bench_runs_per_kcycle,990
+rld_slice_2k_eco,cell_area_um2,623952
+rld_slice_2k_eco,core_area_um2,8.7761e+06
+rld_slice_2k_eco,die_area_um2,9.02355e+06
+rld_slice_2k_eco,excepted_endpoints,11324
+rld_slice_2k_eco,exceptions,6
+rld_slice_2k_eco,hold_slack_ns,0.10547
+rld_slice_2k_eco,max_delays_ns,24
+rld_slice_2k_eco,period_ns,8.5
+rld_slice_2k_eco,power_mw,76.5335
+rld_slice_2k_eco,setup_slack_ns,1.12004
+rld_slice_2k_eco,synth_cells,16156
+rld_slice_2k_eco,timed_endpoints,39561
+rld_slice_2k_eco,wire_length_um,3.82129e+06
 rld_slice_eco,bench_cycles,9226
 rld_slice_eco,bench_records_per_run_x1000,1000
 rld_slice_eco,bench_runs_per_kcycle,981
-rld_slice_eco,cell_area_um2,563157
+rld_slice_eco,cell_area_um2,605712
 rld_slice_eco,core_area_um2,6.58552e+06
 rld_slice_eco,die_area_um2,6.79916e+06
-rld_slice_eco,excepted_endpoints,11278
+rld_slice_eco,excepted_endpoints,11280
 rld_slice_eco,exceptions,6
-rld_slice_eco,hold_slack_ns,0.082119
+rld_slice_eco,hold_slack_ns,0.099993
 rld_slice_eco,max_delays_ns,24
 rld_slice_eco,period_ns,8.5
-rld_slice_eco,power_mw,96.3157
-rld_slice_eco,setup_slack_ns,0.770536
-rld_slice_eco,synth_cells,18595
-rld_slice_eco,timed_endpoints,35735
-rld_slice_eco,wire_length_um,3.12828e+06
+rld_slice_eco,power_mw,63.5242
+rld_slice_eco,setup_slack_ns,1.36484
+rld_slice_eco,synth_cells,16089
+rld_slice_eco,timed_endpoints,39399
+rld_slice_eco,wire_length_um,3.24081e+06
+rld_slice_eco_143,bench_cycles,9226
+rld_slice_eco_143,bench_records_per_run_x1000,1000
+rld_slice_eco_143,bench_runs_per_kcycle,981
+rld_slice_eco_143,cell_area_um2,605712
+rld_slice_eco_143,core_area_um2,6.58552e+06
+rld_slice_eco_143,die_area_um2,6.79916e+06
+rld_slice_eco_143,excepted_endpoints,11280
+rld_slice_eco_143,exceptions,6
+rld_slice_eco_143,hold_slack_ns,0.099993
+rld_slice_eco_143,max_delays_ns,23.5
+rld_slice_eco_143,period_ns,7
+rld_slice_eco_143,power_mw,77.1303
+rld_slice_eco_143,setup_slack_ns,0.465561
+rld_slice_eco_143,synth_cells,16089
+rld_slice_eco_143,timed_endpoints,39399
+rld_slice_eco_143,wire_length_um,3.24081e+06

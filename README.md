@@ -168,7 +168,25 @@ this release's time. Hand-off views of the ECO layout come from
 `make handoff HANDOFF_LAYOUT=no_prior` (with `VARIANT=_2k` for the
 derivative); they were not built in this release's time.
 
-ECO_NO_PRIOR_2_RESULT
+`eco_no_prior_2` ran the fixed script on the routed databases of `signoff_18`,
+which `make` rebuilds unchanged (the ECO in `signoff_19`'s clean clone touched
+the same nets and took the same spares), and signed off the three ECO
+configurations with `--record`:
+
+    SIGNOFF PASS rld_slice_eco: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS rld_slice_eco_143: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS rld_slice_2k_eco: 31 passed; not applicable: rebuilt, faults, record
+
+There the `[frozen]` table kept all 11 items with no cell added, removed,
+moved or resized and 17 (released) and 14 (derivative) nets rerouted; worst
+setup and hold were the base's (+1.365 and +0.466 ns, +0.100 ns; +1.120 and
++0.105 ns), and power 63.52, 77.13 and 76.53 mW. The ECO's own paths kept
++3.094 ns (8.5 ns) and +1.594 ns (7.0 ns) of setup and +0.256 ns of hold in
+the released slice, and +2.674 and +0.258 ns in the derivative. The proofs
+against the patched RTL at `test_mode` 0 and 1 ended equivalent again for
+both designs. Flat timing, drop, engine pins, scan shift and the GDS check of
+the table above are `signoff_19`'s, on the layout before the fix, which
+differs only in the net that the flag flop's reset pin joins.
 
 ## Release 1.5: spare cells
 
