@@ -101,9 +101,9 @@ slice_signoff_18,rld_slice,0022ba6,6 routed (spare base at 8.5 ns with the leave
 slice_143_signoff_18,rld_slice,0022ba6,6 routed (same layout at 7.0 ns; SIGNOFF PASS),0.466,0.00,0.100,4,0,27515,605712,85.3,signoff_18
 engine_2k_signoff_18,rld_engine_2k,0022ba6,6 routed (spare base at 8.5 ns; SIGNOFF PASS; same layout as signoff_17),1.105,0.00,0.146,,0,15932,386917,52.2,signoff_18
 slice_2k_signoff_18,rld_slice_2k,0022ba6,6 routed (spare base at 8.5 ns; SIGNOFF PASS; same layout as signoff_17),1.120,0.00,0.105,13,0,28236,623952,79.1,signoff_18
-slice_eco_signoff_19,rld_slice,2647d4a patched,6 no_prior ECO at 8.5 ns (SIGNOFF FAIL: fanout 9 of 8 on the reset net the flag flop joined),1.365,0.00,0.100,,0,27515,605712,85.3,signoff_19
-slice_eco_143_signoff_19,rld_slice,2647d4a patched,6 no_prior ECO at 7.0 ns (SIGNOFF FAIL: same fanout pin),0.466,0.00,0.100,,0,27515,605712,85.3,signoff_19
-slice_2k_eco_signoff_19,rld_slice_2k,2647d4a patched,6 no_prior ECO at 8.5 ns (SIGNOFF PASS; reset of bit 59's net),1.120,0.00,0.105,,0,28236,623952,79.1,signoff_19
+slice_eco_signoff_19,rld_slice,9c84292 patched,6 no_prior ECO at 8.5 ns (SIGNOFF FAIL: fanout 9 of 8 on the reset net the flag flop joined),1.365,0.00,0.100,,0,27515,605712,85.3,signoff_19
+slice_eco_143_signoff_19,rld_slice,9c84292 patched,6 no_prior ECO at 7.0 ns (SIGNOFF FAIL: same fanout pin),0.466,0.00,0.100,,0,27515,605712,85.3,signoff_19
+slice_2k_eco_signoff_19,rld_slice_2k,9c84292 patched,6 no_prior ECO at 8.5 ns (SIGNOFF PASS; reset of bit 59's net),1.120,0.00,0.105,,0,28236,623952,79.1,signoff_19
 slice_eco_no_prior_2,rld_slice,9c84292 patched,6 no_prior ECO with the reset fix of 4b7543c at 8.5 ns (SIGNOFF PASS),1.365,0.00,0.100,,0,27515,605712,85.3,eco_no_prior_2
 slice_eco_143_no_prior_2,rld_slice,9c84292 patched,6 same layout at 7.0 ns (SIGNOFF PASS),0.466,0.00,0.100,,0,27515,605712,85.3,eco_no_prior_2
 slice_2k_eco_no_prior_2,rld_slice_2k,9c84292 patched,6 no_prior ECO with the reset fix at 8.5 ns (SIGNOFF PASS),1.120,0.00,0.105,,0,28236,623952,79.1,eco_no_prior_2
