@@ -184,8 +184,8 @@ After the fix
 which ``make`` rebuilds unchanged: the ECO of the fix, run again in
 ``signoff_19``'s clean clone, joined the same nets and took the same spares
 (``net12432`` and ``net9507`` for the flops' resets). The three ECO
-configurations were signed off again with ``--record``, and the proofs
-against the patched RTL were run again:
+configurations were signed off again with ``--record``, and the ECO's three
+proofs were run again:
 
 ::
 
@@ -205,6 +205,9 @@ The ECO's paths, setup at slow, hold at fast   +3.094 ns (8.5 ns),     +2.674 ns
                                                +0.256 ns
 Proofs against the patched RTL                 equivalent at           equivalent at
                                                test_mode 0 and 1       test_mode 0 and 1
+Proof against the released RTL                 one failing point,      one failing point,
+                                               bit 59 of the merge     bit 59 of the merge
+                                               register                register
 ============================================== ======================= =======================
 
 Flat timing, the drop, the engine pins, scan shift and the GDS check were not

@@ -184,7 +184,8 @@ setup and hold were the base's (+1.365 and +0.466 ns, +0.100 ns; +1.120 and
 +3.094 ns (8.5 ns) and +1.594 ns (7.0 ns) of setup and +0.256 ns of hold in
 the released slice, and +2.674 and +0.258 ns in the derivative. The proofs
 against the patched RTL at `test_mode` 0 and 1 ended equivalent again for
-both designs. Flat timing, drop, engine pins, scan shift and the GDS check of
+both designs, and the proof against the released RTL again failed at bit 59
+of the merge register alone. Flat timing, drop, engine pins, scan shift and the GDS check of
 the table above are `signoff_19`'s, on the layout before the fix, which
 differs only in the net that the flag flop's reset pin joins.
 
