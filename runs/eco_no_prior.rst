@@ -216,3 +216,12 @@ are ``signoff_19``'s, on the layout before the fix, which differs only in
 the reset net that the flag flop joins. The whole ``make signoff``, which
 the release asks for with all nine configurations passing, was not run
 again after the fix either; it is the next run to make.
+
+In ``signoff_19``'s clean clone, with the fix pulled, ``make slice-no-prior
+slice-no-prior-equivalence signoff-eco-grades no-prior-checks`` was started
+for both designs from that run's own databases. By the end of this release's
+time it had given, for the released slice, the three proofs as above,
+SIGNOFF PASS for ``rld_slice_eco`` and ``rld_slice_eco_143`` (31 checks
+each), and flat timing and the summed drop passing at both grades; its
+engine pin check, scan shift and GDS check, and the derivative's sign-off
+and checks, were still running and are not recorded here.
