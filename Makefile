@@ -531,7 +531,9 @@ clean:
 # routed slice of release 1.5, in the flow variant no_prior. The patched top
 # RTL, from the copy that eco/eco.mk writes, is synthesized there for
 # sign-off's equivalence check, the ECO script joins the spares to the
-# routed database, and the final report and the merge write its files. It
+# routed database, and the final report and the merge write its files. The
+# ECO changes no constraint, so its 6_final.sdc, which the hand-off reads,
+# is the released layout's. It
 # runs again only when the routed database, the patched sources or the ECO's
 # scripts have changed.
 SLICE_NO_PRIOR = build/$(SLICE)/results/ihp-sg13g2/$(SLICE)/no_prior
@@ -553,6 +555,7 @@ slice-no-prior: slice-eco eco-sources
 	  $(NO_PRIOR_FLOW) do-eco-no-prior do-6_report do-split-nets-final && \
 	  mv $(SLICE_NO_PRIOR)/6_no_prior.next $(SLICE_NO_PRIOR)/6_no_prior.inputs; \
 	fi
+	cp $(SLICE_ECO)/6_final.sdc $(SLICE_NO_PRIOR)/6_final.sdc
 	$(call merge_gds,$(NO_PRIOR_FLOW),$(abspath $(SLICE_NO_PRIOR)),$(abspath $(ENGINE_ECO))/6_final.gds)
 
 # The ECO's netlist is proved equal to the patched RTL in both test modes,
