@@ -495,7 +495,11 @@ removes them. The flip-flops are left free, because the clock tree builder
 must reach them. Every spare is placed as fixed.
 
 Each level's spare list, ``<level>_spares.csv`` among the hand-off views,
-gives the cluster, instance, master and location of every spare. A change
+gives the cluster, instance, master and location of every spare, and its
+state: ``free`` while every input other than the flop's clock and scan pins
+is on its cluster's tie nets, ``used`` once a change has joined one of them
+to another net, with those nets in the last column. The read-back of the
+views checks the state of each spare against the hand-off netlist. A change
 uses them as follows:
 
 1. Take the clusters nearest the nets that change, from the spare list.
@@ -519,8 +523,8 @@ released slice it uses the flop, one mux, the AOI21 and one inverter of
 cluster 13 beside the merger, and the buffer of cluster 18 for the branch of
 ``cfg_prior_valid``; in the derivative, the flop, one mux, both NOR2s and one
 inverter of cluster 06 and the buffer of cluster 15. The spare list of an
-ECO layout still lists these cells, which now carry the function, so a later
-change must leave them out. Their new nets are named ``eco_*``.
+ECO layout gives these cells as ``used``, so a later change takes only the
+free ones. Their new nets are named ``eco_*``.
 
 Views
 -----

@@ -37,7 +37,7 @@ def main():
         if name == f"{level}_pg.v":
             return f"write_verilog -include_pwr_gnd of {stem}.odb without physical-only cells"
         if name == f"{level}_spares.csv":
-            return f"spare cells of {stem}.def by scripts/spare_list.py: cluster, instance, master, location"
+            return f"spare cells of {stem}.def by scripts/spare_list.py: cluster, instance, master, location, free or used"
         match = re.fullmatch(rf"{level}_(slow|typ|fast)\.lib", name)
         if match:
             corner = match.group(1)

@@ -211,8 +211,8 @@ OAI21, an `sg13g2_buf_8` and one scan flop, with its own tie-low and
 tie-high cells. Every spare input is tied, the gates' outputs are open, and
 the gates and ties are dont_touch. The flops hang on the ungated clock and
 are on the scan chains like any other flop. Each level's spare list
-(`<level>_spares.csv`) is a hand-off view, and the integration notes say how
-a change finds and uses the spares.
+(`<level>_spares.csv`) is a hand-off view, gives each spare as free or used,
+and the integration notes say how a change finds and uses the spares.
 
 What changed:
 
@@ -567,10 +567,9 @@ route overflow below. Still open or noticed:
   synchronizer's second stage in the ECO netlist (with the flag register
   reset or not), while the base netlist's proof passes with it. The proof
   against the released RTL takes about 19 minutes a design.
-- Release 1.6: the spare list of a level lists the spares the ECO used
-  among the others; `runs/eco_no_prior.rst` names them. The branch of
-  `cfg_prior_valid` taps a repair buffer's net that already ran towards the
-  south engines, rather than the dispatcher's register.
+- Release 1.6: the branch of `cfg_prior_valid` taps a repair buffer's net
+  that already ran towards the south engines, rather than the dispatcher's
+  register.
 
 - The slices' global route ends with gcell edges one track over the reserve:
   4 in the released top (15 in release 1.3) and 13 in the derivative's (9 in
