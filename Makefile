@@ -182,6 +182,18 @@ slice-picture:
 	$(SLICE_FLOW) do-picture PICTURE_DEF=$(abspath $(SLICE_ECO)/6_final.def) \
 	  PICTURE_PNG=$(abspath doc/images/slice$(VARIANT)_routed.png)
 
+# Picture of the release 1.6 ECO: a window around the nets it touched, from
+# the ECO's DEF, its list of nets and the spare list of that DEF.
+.PHONY: slice-eco-picture
+slice-eco-picture:
+	@test -f $(SLICE_NO_PRIOR)/6_final.def || { echo "slice-eco-picture: $(SLICE_NO_PRIOR)/6_final.def is missing, make slice-no-prior writes it"; exit 1; }
+	mkdir -p build/eco_picture
+	python3 scripts/spare_list.py $(SLICE_NO_PRIOR)/6_final.def build/eco_picture/$(SLICE)_spares.csv
+	$(NO_PRIOR_FLOW) do-eco-picture ECO_PICTURE_DEF=$(abspath $(SLICE_NO_PRIOR)/6_final.def) \
+	  ECO_PICTURE_NETS=$(abspath build/$(SLICE)/reports/ihp-sg13g2/$(SLICE)/no_prior/6_no_prior_nets.txt) \
+	  ECO_PICTURE_SPARES=$(abspath build/eco_picture/$(SLICE)_spares.csv) \
+	  ECO_PICTURE_PNG=$(abspath doc/images/slice$(VARIANT)_eco.png)
+
 # Global route of the placed derivative top with the nets of its banks,
 # engines and pins alone, which decided its floorplan
 # (runs/slice_2k_floorplan.rst); it writes route_trial.rpt beside the
