@@ -215,7 +215,8 @@ run again on the fixed layouts in this release's time; their figures above
 are ``signoff_19``'s, on the layout before the fix, which differs only in
 the reset net that the flag flop joins. The whole ``make signoff``, which
 the release asks for with all nine configurations passing, was not run
-again after the fix either; it is the next run to make.
+again after the fix in that session; ``signoff_20`` below is that run, and
+it ran every one of these checks on the fixed layouts.
 
 In ``signoff_19``'s clean clone, with the fix pulled, ``make slice-no-prior
 slice-no-prior-equivalence signoff-eco-grades no-prior-checks`` was started
@@ -224,4 +225,99 @@ time it had given, for the released slice, the three proofs as above,
 SIGNOFF PASS for ``rld_slice_eco`` and ``rld_slice_eco_143`` (31 checks
 each), and flat timing and the summed drop passing at both grades; its
 engine pin check, scan shift and GDS check, and the derivative's sign-off
-and checks, were still running and are not recorded here.
+and checks, were still running when that session ended and are not
+recorded from that clone.
+
+``signoff_20``: the whole run
+-----------------------------
+
+``make signoff`` at ``bc1dc9d`` in a clean clone beside the lock (so that
+sign-off's lock check ran), from an empty build folder, started at 16:03:41
+UTC and ended at 17:45:01 UTC, 101 minutes, with exit 0 and ``every sign-off
+step passed``. It built both designs' release 1.5 bases, signed them off,
+applied both ECOs with the fix of ``4b7543c``, ran their proofs, signed off
+the three ECO configurations with ``--record``, ran every own check of both
+ECO layouts and ended with the unit tests of both designs
+(``runs/eco_no_prior/signoff_20_summary.txt`` has the status lines)::
+
+   SIGNOFF PASS rld_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rld_engine_143: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rld_engine_2k: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS rld_slice: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS rld_slice_143: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS rld_slice_2k: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS rld_slice_eco: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS rld_slice_eco_143: 31 passed; not applicable: rebuilt, faults, record
+   SIGNOFF PASS rld_slice_2k_eco: 31 passed; not applicable: rebuilt, faults, record
+
+The lock check passed in all nine. The figures that ``--record`` wrote to
+``runs/signoff.csv`` are those of ``eco_no_prior_2`` and ``signoff_18``,
+unchanged, and both ECO layouts' DEFs and change lists are byte for byte
+those of ``eco_no_prior_2``. The own checks of the ECO layouts:
+
+============================================== ======================= =======================
+Check, ECO layout (``signoff_20``)             Released                Derivative
+============================================== ======================= =======================
+Cells added, removed, moved, resized           0, 0, 0, 0              0, 0, 0, 0
+Nets rerouted ([frozen], at most 100)          17                      14
+Frozen items kept                              11 of 11                11 of 11
+Proofs against the patched RTL                 equivalent at           equivalent at
+                                               test_mode 0 and 1 (at   test_mode 0 and 1 (at
+                                               1 with the control      1 with the control
+                                               rule off)               rule off)
+Proof against the released RTL                 one failing point, bit  one failing point, bit
+                                               59 of the merge         59 of the merge
+                                               register                register
+Flat setup, slow, func                         +1.477 ns (8.5 ns),     +1.120 ns
+                                               +0.466 ns (7.0 ns)
+Flat hold, fast (bar +0.050 ns)                +0.100 ns at both       +0.106 ns
+                                               grades
+The ECO's paths, setup at slow, hold at fast   +3.094 ns (8.5 ns),     +2.674 ns, +0.258 ns
+                                               +1.594 ns (7.0 ns),
+                                               +0.256 ns
+Scan shift, 20 chains, used flop on its chain  all intact              all intact
+Engine pins, least margins at slow             +0.0086 ns, +26.48 fF   +0.0300 ns, +42.57 fF
+Summed static drop, VDD                        0.131% (8.5 ns),        0.190%
+                                               0.159% (7.0 ns)
+Power, slice with engines                      63.52 mW, 77.13 mW      76.53 mW
+Power breakdown                                PASS at both grades     PASS
+GDS cells                                      251, 0 mismatches       253, 0 mismatches
+============================================== ======================= =======================
+
+Hand-off views of the ECO layouts
+---------------------------------
+
+``make handoff HANDOFF_LAYOUT=no_prior HANDOFF_RUN=signoff_20`` and the same
+with ``VARIANT=_2k``, run in ``signoff_20``'s clone after the run, wrote
+both designs' views from the ECO layouts and the engines' from their own
+layouts, each set with its manifest, and read every view back
+(``runs/eco_no_prior/handoff_readback.txt`` and ``handoff_readback_2k.txt``).
+The first try of this target, on the databases of ``eco_no_prior_2``,
+stopped because the ECO variant had no ``6_final.sdc``; the ECO stage now
+copies the released layout's, since the ECO changes no constraint
+(``d3cca6c``). In the read-back, the released ECO slice's netlist times at
++1.365 ns of setup at the inputs (8.5 ns, slow) and +0.466 ns inside at
+7.0 ns, and +0.100 ns of hold in shift at fast, as sign-off found; the
+derivative's at +1.12 ns and +0.105 ns. The spare lists now give each spare
+as free or used (``bc1dc9d``): the read-back finds 5 used spares in the
+released slice (``spare_13_a21oi``, ``spare_13_flop``, ``spare_13_inv_0``,
+``spare_13_mux2_0``, ``spare_18_buf``), 6 in the derivative's
+(``spare_06_flop``, ``spare_06_inv_0``, ``spare_06_mux2_0``,
+``spare_06_nor2_0``, ``spare_06_nor2_1``, ``spare_15_buf``) and none in
+the engines, each state agreeing with the hand-off netlist. The read-back
+check was seen to fail when the base layout's list, with every spare free,
+was read against the ECO netlist (5 faults).
+
+Pictures
+--------
+
+``make slice-eco-picture`` (and ``VARIANT=_2k``), run on ``signoff_20``'s
+databases, draws a window around the nets that each ECO touched:
+``doc/images/slice_eco.png`` and ``doc/images/slice_2k_eco.png``. The ECO's
+new nets are red, the functional nets it joined and routed again blue, and
+nets that the router moved orange; the used spares are outlined and the free
+ones shaded. The longest blue net in each is the tap of ``cfg_prior_valid``
+(``net3138``, 441 by 932 um, and ``net3162``, 628 by 885 um, from the DEF's
+wires), a repair buffer's net towards the south engines that the spare
+buffer joined: the ECO destroys each touched net's wires and routes the
+whole net again, so it is redrawn end to end.

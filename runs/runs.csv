@@ -107,3 +107,12 @@ slice_2k_eco_signoff_19,rld_slice_2k,9c84292 patched,6 no_prior ECO at 8.5 ns (S
 slice_eco_no_prior_2,rld_slice,9c84292 patched,6 no_prior ECO with the reset fix of 4b7543c at 8.5 ns (SIGNOFF PASS),1.365,0.00,0.100,,0,27515,605712,85.3,eco_no_prior_2
 slice_eco_143_no_prior_2,rld_slice,9c84292 patched,6 same layout at 7.0 ns (SIGNOFF PASS),0.466,0.00,0.100,,0,27515,605712,85.3,eco_no_prior_2
 slice_2k_eco_no_prior_2,rld_slice_2k,9c84292 patched,6 no_prior ECO with the reset fix at 8.5 ns (SIGNOFF PASS),1.120,0.00,0.105,,0,28236,623952,79.1,eco_no_prior_2
+engine_signoff_20,rld_engine,0022ba6,6 routed (release 1.5 base rebuilt in the whole make signoff of release 1.6 at 8.5 ns; SIGNOFF PASS; DEF the same file as signoff_18's),1.182,0.00,0.144,,0,14604,355561,52.4,signoff_20
+engine_143_signoff_20,rld_engine,0022ba6,6 routed (same layout at 7.0 ns; SIGNOFF PASS),0.682,0.00,0.144,,0,14604,355561,52.4,signoff_20
+engine_2k_signoff_20,rld_engine_2k,0022ba6,6 routed (release 1.5 base at 8.5 ns; SIGNOFF PASS; DEF the same file as signoff_18's),1.105,0.00,0.146,,0,15932,386917,52.2,signoff_20
+slice_signoff_20,rld_slice,0022ba6,6 routed (release 1.5 base at 8.5 ns; SIGNOFF PASS; DEF the same file as signoff_18's),1.365,0.00,0.100,4,0,27515,605712,85.3,signoff_20
+slice_143_signoff_20,rld_slice,0022ba6,6 routed (same layout at 7.0 ns; SIGNOFF PASS),0.466,0.00,0.100,4,0,27515,605712,85.3,signoff_20
+slice_2k_signoff_20,rld_slice_2k,0022ba6,6 routed (release 1.5 base at 8.5 ns; SIGNOFF PASS; DEF the same file as signoff_18's),1.120,0.00,0.105,13,0,28236,623952,79.1,signoff_20
+slice_eco_signoff_20,rld_slice,bc1dc9d patched,6 no_prior ECO at 8.5 ns in the whole make signoff (SIGNOFF PASS; DEF the same file as eco_no_prior_2's),1.365,0.00,0.100,,0,27515,605712,85.3,signoff_20
+slice_eco_143_signoff_20,rld_slice,bc1dc9d patched,6 same layout at 7.0 ns (SIGNOFF PASS),0.466,0.00,0.100,,0,27515,605712,85.3,signoff_20
+slice_2k_eco_signoff_20,rld_slice_2k,bc1dc9d patched,6 no_prior ECO at 8.5 ns in the whole make signoff (SIGNOFF PASS; DEF the same file as eco_no_prior_2's),1.120,0.00,0.105,,0,28236,623952,79.1,signoff_20

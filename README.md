@@ -32,7 +32,11 @@ SIGNOFF PASS for all six configurations (the released levels at 8.5 and
 7.0 ns, the derivative's at 8.5 ns), and every own check of both designs
 passed in the same run. Figures in parentheses leave the spare cells out. The
 tables of earlier releases are in their sections below, and the ECO layouts
-of release 1.6 have their own table in its section.
+of release 1.6 have their own table in its section. Release 1.6's whole
+`make signoff` (`signoff_20`, at `bc1dc9d`, 101 minutes) rebuilt these
+release 1.5 bases as the same DEF files, with the same sign-off figures, and
+signed off all nine configurations, the six above and the three ECO
+layouts.
 
 | Target | Specification or goal | Released design | Derivative | Run |
 |---|---|---|---|---|
@@ -89,13 +93,14 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | `make trace-output-setup` | Output setup at `run_ready` traced on the signed-off layout and on the hand-off views (integration notes) |
 | `python3 scripts/slack_classes.py build/signoff/rld_slice_143` | The worst setup and hold of each class of endpoint in a slice sign-off run (timing closure record) |
 | `make engine-timing-views` | The routed engine's timing views for the top, from its extracted parasitics (its hand-off views) |
-| `make signoff` | Both designs from a clean build, side by side, with every check above and the sign-off command on all six base configurations (the released levels at 8.5 and at 7.0 ns, the derivative's at 8.5 ns), then both ECOs, their proofs, own checks and three configurations, all with `--record`: nine configurations, about 95 minutes; fails at the end if any step failed |
+| `make signoff` | Both designs from a clean build, side by side, with every check above and the sign-off command on all six base configurations (the released levels at 8.5 and at 7.0 ns, the derivative's at 8.5 ns), then both ECOs, their proofs, own checks and three configurations, all with `--record`: nine configurations, about 100 minutes (101 in `signoff_20`); fails at the end if any step failed |
 | `VARIANT=_2k` | On any target above, the 2K-window derivative's levels instead of the released ones (`make slice-eco VARIANT=_2k`), in folders of their own |
 | `make slice-route-trial VARIANT=_2k` | The derivative top's global route with its bank, engine and pin nets alone, which decided its floorplan |
-| `make handoff` | The hand-off views of both levels from the signed-off databases, the spare lists among them, with manifests, read back once; `HANDOFF_LAYOUT=no_prior` takes the slice from its release 1.6 ECO |
+| `make handoff` | The hand-off views of both levels from the signed-off databases, the spare lists among them (each spare free or used), with manifests, read back once; `HANDOFF_LAYOUT=no_prior` takes the slice from its release 1.6 ECO |
 | `make slice-no-prior`, `make slice-no-prior-equivalence` | Release 1.6: the patched sources (`make eco-sources`), the ECO on the routed slice, and its proofs against the patched and the released RTL |
 | `make signoff-eco-grades`, `make no-prior-checks`, `make no-prior-paths` | Sign-off of the ECO configurations; flat timing, drop, engine pins, power, the ECO's own paths, scan shift and GDS cells of the ECO layout |
 | `make engine-picture`, `make slice-picture` | The routed pictures in `doc/images/`, with the spare clusters marked |
+| `make slice-eco-picture` | A window around the release 1.6 ECO's nets on its routed layout (`doc/images/slice_eco.png`, `slice_2k_eco.png`) |
 
 Build output goes to `build/`, which is never committed.
 
@@ -138,56 +143,54 @@ nets are routed again.
 
 | Target | Goal | `rld_slice_eco` (8.5 ns), `rld_slice_eco_143` (7.0 ns) | `rld_slice_2k_eco` | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | see below | see below | `signoff_19`, `eco_no_prior_2` |
-| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | `[frozen]` of each configuration |
-| Nets rerouted | at most 100 | 16 | 14 | same |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at both grades, 31 checks | SIGNOFF PASS, 31 checks | `signoff_20` |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | `[frozen]` of each configuration, `signoff_20` |
+| Nets rerouted | at most 100 | 17 | 14 | same |
 | Ports, pins, pin order, outline, placement, base layers, clock tree, TopVia1 to TopMetal2 | unchanged | all 11 items kept | all 11 kept | same |
-| Own proof against the patched RTL | equivalent | equivalent at `test_mode` 0 and 1 (at 1 with the control rule off) | the same | `make slice-no-prior-equivalence` |
+| Own proof against the patched RTL | equivalent | equivalent at `test_mode` 0 and 1 (at 1 with the control rule off) | the same | `make slice-no-prior-equivalence` in `signoff_20` |
 | Own proof against the released RTL | differs at the flag alone | one failing point, bit 59 of the merge register | the same | same |
-| Flat setup, slow | met | +1.477 ns at 8.5 ns, +0.466 ns at 7.0 ns | +1.120 ns | `make no-prior-checks` in `signoff_19` |
+| Flat setup, slow | met | +1.477 ns at 8.5 ns, +0.466 ns at 7.0 ns | +1.120 ns | `make no-prior-checks` in `signoff_20` |
 | Flat hold, fast | at least +0.050 ns | +0.100 ns | +0.106 ns | same |
-| The ECO's paths (setup, hold) | met | +3.075 ns at 8.5 ns, +1.575 ns at 7.0 ns; +0.256 ns | +2.642 ns; +0.258 ns | `make no-prior-paths` |
-| Scan shift, used spare flop on its chain | every chain intact | 20 chains intact | 20 chains intact | same |
+| The ECO's paths (setup, hold) | met | +3.094 ns at 8.5 ns, +1.594 ns at 7.0 ns; +0.256 ns | +2.674 ns; +0.258 ns | `make no-prior-paths` in `signoff_20` |
+| Scan shift, used spare flop on its chain | every chain intact | 20 chains intact | 20 chains intact | `signoff_20` |
 | Engine pins | none over | none over, +0.0086 ns and +26.48 fF | none over, +0.0300 ns and +42.57 fF | same |
 | Static drop, VDD | 1.5% a level | 0.131%, 0.159% at 7.0 ns | 0.190% | same |
-| Power | at most 86.7 mW (8.5 ns) | 63.52 mW, 77.13 mW at 7.0 ns | 76.53 mW | sign-off |
-| Sustained rate | 970, 980 | 981 | 990 | patched bench |
-| GDS cells | equal to source | passed | passed | same |
+| Power | at most 86.7 mW (8.5 ns) | 63.52 mW, 77.13 mW at 7.0 ns | 76.53 mW | same |
+| Sustained rate | 970, 980 | 981 | 990 | patched bench, sign-off's bench check |
+| GDS cells | equal to source | 251 cells, 0 mismatches | 253 cells, 0 mismatches | same |
+| Hand-off views | built with manifests, read back | every view read back; 5 spares used | every view read back; 6 spares used | `make handoff HANDOFF_LAYOUT=no_prior` after `signoff_20` |
 
-`signoff_19` was `make signoff` at `9c84292` from a clean clone beside the
-lock, 95 minutes for both designs' bases, both ECOs and all nine
-configurations. The six base configurations, `rld_slice_2k_eco` and every
-own check of both ECO layouts passed, and the lock check passed. The
-released `rld_slice_eco` and `rld_slice_eco_143` failed sign-off's
-electrical group on one pin: the flag flop's reset had been joined to a
-reset net that then drove 9 loads, against the library's fanout limit of 8.
-The fix (`4b7543c`) takes the nearest merger reset net with room. The three
-ECO configurations were then signed off again on the fixed ECO
-(`eco_no_prior_2`, below), but the whole `make signoff` was not repeated in
-this release's time. Hand-off views of the ECO layout come from
-`make handoff HANDOFF_LAYOUT=no_prior` (with `VARIANT=_2k` for the
-derivative); they were not built in this release's time.
+`signoff_20` is `make signoff` at `bc1dc9d` from a clean clone beside the
+lock, from an empty build folder: 101 minutes for both designs' release 1.5
+bases, their sign-off, both ECOs, their proofs and own checks, and all nine
+configurations with `--record`, ending with exit 0 (`runs/eco_no_prior.rst`,
+section signoff_20, and `runs/eco_no_prior/signoff_20_summary.txt`):
 
-`eco_no_prior_2` ran the fixed script on the routed databases of `signoff_18`,
-which `make` rebuilds unchanged (the ECO in `signoff_19`'s clean clone touched
-the same nets and took the same spares), and signed off the three ECO
-configurations with `--record`:
-
+    SIGNOFF PASS rld_engine, rld_engine_143, rld_engine_2k: 29 passed each
+    SIGNOFF PASS rld_slice, rld_slice_143, rld_slice_2k: 30 passed each
     SIGNOFF PASS rld_slice_eco: 31 passed; not applicable: rebuilt, faults, record
     SIGNOFF PASS rld_slice_eco_143: 31 passed; not applicable: rebuilt, faults, record
     SIGNOFF PASS rld_slice_2k_eco: 31 passed; not applicable: rebuilt, faults, record
+    every sign-off step passed
 
-There the `[frozen]` table kept all 11 items with no cell added, removed,
-moved or resized and 17 (released) and 14 (derivative) nets rerouted; worst
-setup and hold were the base's (+1.365 and +0.466 ns, +0.100 ns; +1.120 and
-+0.105 ns), and power 63.52, 77.13 and 76.53 mW. The ECO's own paths kept
-+3.094 ns (8.5 ns) and +1.594 ns (7.0 ns) of setup and +0.256 ns of hold in
-the released slice, and +2.674 and +0.258 ns in the derivative. The proofs
-against the patched RTL at `test_mode` 0 and 1 ended equivalent again for
-both designs, and the proof against the released RTL again failed at bit 59
-of the merge register alone. Flat timing, drop, engine pins, scan shift and the GDS check of
-the table above are `signoff_19`'s, on the layout before the fix, which
-differs only in the net that the flag flop's reset pin joins.
+The lock check passed in all nine. The bases' and the ECO layouts' DEFs are
+byte for byte those of `signoff_18` and `eco_no_prior_2`, and the figures
+that `--record` wrote are unchanged. The run before it, `signoff_19` at
+`9c84292`, had failed `rld_slice_eco` and `rld_slice_eco_143` in sign-off's
+electrical group: the flag flop's reset had joined a reset net that then
+drove 9 loads, against the library's fanout limit of 8. The fix (`4b7543c`)
+takes the nearest merger reset net with fewer than eight loads.
+
+The hand-off views of the ECO layouts come from `make handoff
+HANDOFF_LAYOUT=no_prior` (with `VARIANT=_2k` for the derivative); after
+`signoff_20` both sets were built with their manifests and read back, and
+the spare lists give the used spares as such. `make slice-eco-picture`
+draws the ECO's nets (red: new nets; blue: functional nets joined and routed
+again; orange: nets the router moved; outlined: used spares):
+
+![The release 1.6 ECO in the released slice: cluster 13 beside the merger and the spare buffer of cluster 18 on the tap of cfg_prior_valid](doc/images/slice_eco.png)
+
+![The release 1.6 ECO in the derivative: cluster 06 and the spare buffer of cluster 15](doc/images/slice_2k_eco.png)
 
 ## Release 1.5: spare cells
 
@@ -556,11 +559,10 @@ recorded in `runs/`.
 
 ## Open items and known weaknesses
 
-All six base configurations pass on the spare base. The release 1.6 ECO
-configurations are as its section says: the one whole `make signoff` that
-the release asks for, with all nine passing, is still to be run on the
-fixed ECO. `signoff/pending` holds one row of the project's own, the global
-route overflow below. Still open or noticed:
+All nine configurations pass in one `make signoff` (`signoff_20`): the six
+release 1.5 bases and the three release 1.6 ECO layouts. `signoff/pending`
+holds one row of the project's own, the global route overflow below. Still
+open or noticed:
 
 - Release 1.6: the ECO's proofs with `test_mode` at 1 run with the tool's
   control rule off, since with it on they end undecided on the reset
