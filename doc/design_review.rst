@@ -630,8 +630,10 @@ Findings of the no-prior ECO
 The rows below were found while the no-prior flag of release 1.6 was made on
 the spare base (*Ourinhos-RLD plan*, section The no-prior flag), by the
 patched bench, by faults planted in scratch copies of the patched RTL, and by
-the ECO's own proofs and sign-off runs. The run named is release 1.6's
-``make signoff`` (``signoff_19``, ``runs/eco_no_prior.rst``).
+the ECO's own proofs and sign-off runs, and by the hand-off of the ECO
+layouts. The runs named are release 1.6's ``make signoff`` runs
+(``signoff_19``, the first, and ``signoff_20``, after the fixes;
+``runs/eco_no_prior.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -681,7 +683,8 @@ the ECO's own proofs and sign-off runs. The run named is release 1.6's
        proof with ``test_mode`` at 1 runs with the tool's rule against new
        pulses on clocks and clears turned off, and its pass says so; the
        proof with ``test_mode`` at 0 keeps the rule. Listed as a weakness.
-     - ``make slice-no-prior-equivalence`` in ``signoff_19``
+     - ``make slice-no-prior-equivalence`` in ``signoff_19`` and
+       ``signoff_20``
    * - 47
      - Sign-off's frozen check could not read the router's database of the
        base (a newer schema), so the first trial of the ``[frozen]`` table
@@ -690,3 +693,30 @@ the ECO's own proofs and sign-off runs. The run named is release 1.6's
      - The table starts from the base's routed DEF, which holds the fill,
        the special wires and every cell.
      - The ``frozen`` check of the three ECO configurations
+   * - 48
+     - In the released slice the ECO joined the flag flop's reset to the
+       reset net of bit 59 itself, which then drove 9 loads against the
+       library's fanout limit of 8: sign-off's electrical group failed
+       ``rld_slice_eco`` and ``rld_slice_eco_143`` in ``signoff_19``.
+     - serious
+     - The script takes the nearest merger reset net with fewer than eight
+       loads (``4b7543c``).
+     - Sign-off's ``electrical`` check of the three ECO configurations in
+       ``signoff_20``
+   * - 49
+     - ``make handoff HANDOFF_LAYOUT=no_prior`` stopped at once: the ECO's
+       flow variant had no ``6_final.sdc``, which the hand-off reads.
+     - minor
+     - The ECO stage copies the released layout's, since the ECO changes no
+       constraint (``d3cca6c``).
+     - The hand-off of both ECO layouts after ``signoff_20``, read back
+   * - 50
+     - The spare list of an ECO layout gave the used spares like the free
+       ones, so a later change could take a cell that already carries the
+       flag.
+     - minor
+     - The list gives each spare as free or used, with the nets it was
+       joined to, and the read-back checks that state against the hand-off
+       netlist (``bc1dc9d``).
+     - The hand-off read-back of both ECO layouts (5 and 6 used); seen to
+       fail on the base's list read against the ECO netlist
