@@ -72,20 +72,20 @@ nearest merger reset net with fewer than eight loads. Each cell keeps its
 place, and no cell was added, removed or resized. The released slice
 (``eco_no_prior_2``, after the fix below):
 
-===================== =============== ================== ======= ===================== ==========================
-Instance              Master          Location (um)      Pin     Before                After
-===================== =============== ================== ======= ===================== ==========================
-``spare_18_buf``      sg13g2_buf_8    (1398.5, 958.2)    A, X    tie, open             ``net3138``, ``eco_prior_valid_1``
-``spare_13_mux2_0``   sg13g2_mux2_1   (1348.8, 1234.2)   A1, A0  ties                  ``eco_prior_valid_1``, the flop's Q
-``spare_13_mux2_0``                                      S, X    tie, open             ``net10172`` (close_req), ``eco_end_prior_next``
-``spare_13_flop``     sg13g2_sdfrbp_1 (1337.3, 1234.2)   D       tie                   ``eco_end_prior_next``
-``spare_13_flop``                                        RESET_B tie high              ``net12432``, a merger reset net
-``spare_13_flop``                                        Q_N     open                  ``eco_end_no_prior``
-``spare_13_a21oi``    sg13g2_a21oi_1  (1357.2, 1234.2)   A1, A2  ties                  ``net13506`` (send_end), ``eco_end_no_prior``
-``spare_13_a21oi``                                       B1, Y   tie, open             ``_02237_`` (old D), ``eco_end_flag_n``
-``spare_13_inv_0``    sg13g2_inv_1    (1326.0, 1234.2)   A, Y    tie, open             ``eco_end_flag_n``, ``eco_merge_data_59_next``
-merge register bit 59 sg13g2_sdfrbpq_1 (1417.2, 1321.1)  D       ``_02237_``           ``eco_merge_data_59_next``
-===================== =============== ================== ======= ===================== ==========================
+===================== ================ ================== ======= ===================== ==========================
+Instance              Master           Location (um)      Pin     Before                After
+===================== ================ ================== ======= ===================== ==========================
+``spare_18_buf``      sg13g2_buf_8     (1398.5, 958.2)    A, X    tie, open             ``net3138``, ``eco_prior_valid_1``
+``spare_13_mux2_0``   sg13g2_mux2_1    (1348.8, 1234.2)   A1, A0  ties                  ``eco_prior_valid_1``, the flop's Q
+``spare_13_mux2_0``                                       S, X    tie, open             ``net10172`` (close_req), ``eco_end_prior_next``
+``spare_13_flop``     sg13g2_sdfrbp_1  (1337.3, 1234.2)   D       tie                   ``eco_end_prior_next``
+``spare_13_flop``                                         RESET_B tie high              ``net12432``, a merger reset net
+``spare_13_flop``                                         Q_N     open                  ``eco_end_no_prior``
+``spare_13_a21oi``    sg13g2_a21oi_1   (1357.2, 1234.2)   A1, A2  ties                  ``net13506`` (send_end), ``eco_end_no_prior``
+``spare_13_a21oi``                                        B1, Y   tie, open             ``_02237_`` (old D), ``eco_end_flag_n``
+``spare_13_inv_0``    sg13g2_inv_1     (1326.0, 1234.2)   A, Y    tie, open             ``eco_end_flag_n``, ``eco_merge_data_59_next``
+merge register bit 59 sg13g2_sdfrbpq_1 (1417.2, 1321.1)   D       ``_02237_``           ``eco_merge_data_59_next``
+===================== ================ ================== ======= ===================== ==========================
 
 The derivative uses cluster 06 (flop at (2065.4, 1559.2), mux, two NOR2s and
 an inverter beside it) and ``spare_15_buf`` at (1962.0, 1532.8). The tap nets
