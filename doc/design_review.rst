@@ -683,6 +683,8 @@ layouts. The runs named are release 1.6's ``make signoff`` runs
        proof with ``test_mode`` at 1 runs with the tool's rule against new
        pulses on clocks and clears turned off, and its pass says so; the
        proof with ``test_mode`` at 0 keeps the rule. Listed as a weakness.
+       The release 1.5 routed netlist against the patched RTL ends undecided
+       at the same point, so it is not made by the ECO's cells.
      - ``make slice-no-prior-equivalence`` in ``signoff_19`` and
        ``signoff_20``
    * - 47

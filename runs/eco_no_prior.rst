@@ -162,6 +162,34 @@ of the base netlist passes. They run with the rule off, and their pass line
 says so; the proofs with ``test_mode`` at 0 keep it. This is a weakness of the
 record, not a difference found.
 
+After ``signoff_20`` the proof at ``test_mode`` 1 with the rule on was run by
+hand in scratch folders, on the released slice's databases of
+``eco_no_prior_2`` (the same files as ``signoff_20``'s), with the job of
+``make slice-no-prior-equivalence`` less its ``control_rule`` line:
+
+================================================ ==================== ===========================================
+Netlist against RTL, ``test_mode`` 1, rule on    Time                 End
+================================================ ==================== ===========================================
+ECO netlist against the patched RTL              1.5 min              undecided at the synchronizer's second
+                                                                      stage
+the same, on 6 threads, or with the base's       1.2 and 1.6 min      the same
+synthesis stages as hints
+the same, the flag flop's reset left on its tie  1.5 min              the same
+release 1.5 routed netlist against the           10 s                 equivalent
+released RTL
+release 1.5 routed netlist against the patched   17.5 min             the same undecided point, where a
+RTL                                                                   difference at bit 59 was due
+patched RTL's own synthesized netlist against    3 s                  equivalent
+the patched RTL
+================================================ ==================== ===========================================
+
+The undecided point follows the patched RTL against a routed netlist of the
+release 1.5 layout, with or without the ECO's cells, so it is not made by the
+ECO's change; what in the pair trips the rule was not found. In every run
+the synthesis stages gave the proof no help (their pairing stopped on the
+dispatcher's ``disp_data`` register, also in the proof that passed), and the
+proof went on with registers free.
+
 The ECO's own paths, in the top as sign-off times it (``make
 no-prior-paths``, released slice of ``signoff_19``, func):
 

@@ -567,7 +567,11 @@ open or noticed:
 - Release 1.6: the ECO's proofs with `test_mode` at 1 run with the tool's
   control rule off, since with it on they end undecided on the reset
   synchronizer's second stage in the ECO netlist (with the flag register
-  reset or not), while the base netlist's proof passes with it. The proof
+  reset or not), while the base netlist's proof against the released RTL
+  passes with it. Run by hand after `signoff_20`, the release 1.5 routed
+  netlist against the patched RTL ends undecided at the same point, so the
+  point follows the patched RTL against the routed layout rather than the
+  ECO's cells; its cause was not found (`runs/eco_no_prior.rst`). The proof
   against the released RTL takes about 19 minutes a design.
 - Release 1.6: the branch of `cfg_prior_valid` taps a repair buffer's net
   that already ran towards the south engines, rather than the dispatcher's
