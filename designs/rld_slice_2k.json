@@ -59,7 +59,7 @@
       "+case=threshold_reset",
       "+case=errors",
       "+case=config",
-      "+case=close",
+      "+case=close +then=no_prior",
       "+case=reset",
       "+case=contention +stall=60 +seed=3",
       "+case=workload",

@@ -94,14 +94,16 @@ def record_word(cls, tag, row, count, first, last):
             | (count & 0xF) << 28 | (last & 0x3FFF) << 14 | first & 0x3FFF)
 
 
-def end_word(tag, dropped, errors):
-    return KIND_CONFIG << 62 | (tag & 0x7FF) << 48 | (dropped & 0xFFFF) << 16 | errors & 0xFFFF
+def end_word(tag, dropped, errors, no_prior=False):
+    return (KIND_CONFIG << 62 | int(no_prior) << 59 | (tag & 0x7FF) << 48
+            | (dropped & 0xFFFF) << 16 | errors & 0xFFFF)
 
 
 def decode_record(word):
     return {
         "kind": word >> 62,
         "class": word >> 60 & 3,
+        "no_prior": word >> 59 & 1,
         "tag": word >> 48 & 0x7FF,
         "row": word >> 32 & 0xFFFF,
         "count": word >> 28 & 0xF,
@@ -120,7 +122,8 @@ def describe(op, data, rows_per_window=ROWS_PER_WINDOW):
         return (f"{source} e{engine} {CLASS_NAMES[fields['class']]:9} tag {fields['tag']:4} "
                 f"row {fields['row']:5} [{fields['first']},{fields['last']}] count {fields['count']}")
     if op == EXP_END_WORD:
-        return f"end tag {fields['tag']} dropped {fields['dropped']} errors {fields['errors']}"
+        prior = " no prior" if fields["no_prior"] else ""
+        return f"end tag {fields['tag']} dropped {fields['dropped']} errors {fields['errors']}{prior}"
     names = {EXP_RESET: "reset", EXP_MEASURE: "measure", EXP_END: "end"}
     return names.get(op, f"op {op} {data:016x}")
 
@@ -283,7 +286,7 @@ class SliceModel:
         if self.insertion_open:
             self.close(self.classes)
             self.output.append((EXP_END_WORD, end_word(
-                self.tag, min(self.dropped, COUNTER_MAX), min(self.errors, COUNTER_MAX))))
+                self.tag, min(self.dropped, COUNTER_MAX), min(self.errors, COUNTER_MAX), not self.has_prior)))
             self.dropped = 0
             self.errors = 0
             self.stored = self.written

@@ -339,6 +339,7 @@ module rld_slice
     .close_tag(cfg_tag),
     .close_dropped(close_dropped),
     .close_errors(close_errors),
+    .close_prior_valid(cfg_prior_valid),
     .close_busy(close_busy),
     .res_valid(res_valid),
     .res_data(res_data),
