@@ -182,18 +182,6 @@ slice-picture:
 	$(SLICE_FLOW) do-picture PICTURE_DEF=$(abspath $(SLICE_ECO)/6_final.def) \
 	  PICTURE_PNG=$(abspath doc/images/slice$(VARIANT)_routed.png)
 
-# Picture of the release 1.6 ECO: a window around the nets it touched, from
-# the ECO's DEF, its list of nets and the spare list of that DEF.
-.PHONY: slice-eco-picture
-slice-eco-picture:
-	@test -f $(SLICE_NO_PRIOR)/6_final.def || { echo "slice-eco-picture: $(SLICE_NO_PRIOR)/6_final.def is missing, make slice-no-prior writes it"; exit 1; }
-	mkdir -p build/eco_picture
-	python3 scripts/spare_list.py $(SLICE_NO_PRIOR)/6_final.def build/eco_picture/$(SLICE)_spares.csv
-	$(NO_PRIOR_FLOW) do-eco-picture ECO_PICTURE_DEF=$(abspath $(SLICE_NO_PRIOR)/6_final.def) \
-	  ECO_PICTURE_NETS=$(abspath build/$(SLICE)/reports/ihp-sg13g2/$(SLICE)/no_prior/6_no_prior_nets.txt) \
-	  ECO_PICTURE_SPARES=$(abspath build/eco_picture/$(SLICE)_spares.csv) \
-	  ECO_PICTURE_PNG=$(abspath doc/images/slice$(VARIANT)_eco.png)
-
 # Global route of the placed derivative top with the nets of its banks,
 # engines and pins alone, which decided its floorplan
 # (runs/slice_2k_floorplan.rst); it writes route_trial.rpt beside the
@@ -251,11 +239,9 @@ engine-timing-views: engine-eco
 # illegal macro or an open supply, the checks of its placed database, and the
 # early sign-off run of each level.
 .PHONY: ci ci-bench ci-flow
-ci-bench: eco-sources
+ci-bench:
 	signoff run signoff/$(ENGINE).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(ENGINE)_bench
 	signoff run signoff/$(SLICE).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$(SLICE)_bench
-	for config in $(eco_configs); do \
-	  signoff run signoff/$$config.toml --only lock,design,bench --out build/signoff/ci_$${config}_bench || exit 1; done
 
 # the RTL's row map against the model's
 .PHONY: bank-map
@@ -278,7 +264,6 @@ ci-tests:
 	bash tests/slice_read_bound/run.sh _2k
 	bash tools/xstate.sh
 	bash tools/xstate.sh _2k
-	$(MAKE) eco-tests
 
 .PHONY: slice-check-floorplan slice-equivalence
 slice-check-floorplan: slice-place
@@ -502,18 +487,11 @@ signoff-design:
 	$(call signoff_step,$(MAKE) flat-timing)
 	$(call signoff_step,$(MAKE) ir-drop)
 	$(call signoff_step,$(MAKE) scan-shift)
-	$(call signoff_step,$(MAKE) slice-no-prior)
-	$(call signoff_step,$(MAKE) slice-no-prior-equivalence)
-	$(call signoff_step,$(MAKE) signoff-eco-grades)
-	$(call signoff_step,$(MAKE) no-prior-checks)
 
-# The patched sources serve both designs, so they are written once, ahead of
-# both.
 .PHONY: signoff clean
 signoff:
-	rm -rf build/rld_engine* build/rld_slice* build/handoff build/handoff_scratch build/eco $(SIGNOFF_STATUS)
+	rm -rf build/rld_engine* build/rld_slice* build/handoff build/handoff_scratch $(SIGNOFF_STATUS)
 	mkdir -p build
-	$(call signoff_step,$(MAKE) eco-sources)
 	env -u ENGINE_TIMING $(MAKE) signoff-design > build/signoff_design.log 2>&1 & \
 	  env -u ENGINE_TIMING $(MAKE) signoff-design VARIANT=_2k > build/signoff_design_2k.log 2>&1; wait
 	$(call signoff_step,$(MAKE) ci-tests)
@@ -538,103 +516,6 @@ scan-shift:
 
 clean:
 	rm -rf build/$(ENGINE) build/$(SLICE)
-
-# Release 1.6: the end word's no-prior flag, an ECO on the spare cells of the
-# routed slice of release 1.5, in the flow variant no_prior. The patched top
-# RTL, from the copy that eco/eco.mk writes, is synthesized there for
-# sign-off's equivalence check, the ECO script joins the spares to the
-# routed database, and the final report and the merge write its files. The
-# ECO changes no constraint, so its 6_final.sdc, which the hand-off reads,
-# is the released layout's. It
-# runs again only when the routed database, the patched sources or the ECO's
-# scripts have changed.
-SLICE_NO_PRIOR = build/$(SLICE)/results/ihp-sg13g2/$(SLICE)/no_prior
-ECO_SLICE_RTL = $(addprefix $(abspath build/eco/src/rtl)/,rld_pkg.sv rld_clock_gate.sv rld_reset_sync.sv \
-  rld_bank_sram.sv rld_queue.sv rld_rr_arbiter.sv rld_dispatch.sv rld_xbar.sv rld_merge.sv rld_slice.sv)
-NO_PRIOR_FLOW = $(SLICE_FLOW) -f $(abspath flow/no_prior.mk) FLOW_VARIANT=no_prior
-eco_configs = $(SLICE)_eco $(addprefix $(SLICE)_eco,$(GRADE_SUFFIXES))
-
-.PHONY: slice-no-prior
-slice-no-prior: slice-eco eco-sources
-	mkdir -p $(SLICE_NO_PRIOR)
-	sha256sum $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.sdc flow/scripts/eco_no_prior.tcl flow/no_prior.mk \
-	  build/eco/inputs > $(SLICE_NO_PRIOR)/6_no_prior.next
-	if [ -f $(SLICE_NO_PRIOR)/6_final.def ] && cmp -s $(SLICE_NO_PRIOR)/6_no_prior.next $(SLICE_NO_PRIOR)/6_no_prior.inputs; then \
-	  echo "$(SLICE_NO_PRIOR): ECO inputs unchanged"; rm $(SLICE_NO_PRIOR)/6_no_prior.next; \
-	else \
-	  rm -f $(SLICE_NO_PRIOR)/6_no_prior.inputs && \
-	  $(NO_PRIOR_FLOW) do-synthesis SLICE_RTL="$(ECO_SLICE_RTL)" && \
-	  $(NO_PRIOR_FLOW) do-eco-no-prior do-6_report do-split-nets-final && \
-	  mv $(SLICE_NO_PRIOR)/6_no_prior.next $(SLICE_NO_PRIOR)/6_no_prior.inputs; \
-	fi
-	cp $(SLICE_ECO)/6_final.sdc $(SLICE_NO_PRIOR)/6_final.sdc
-	$(call merge_gds,$(NO_PRIOR_FLOW),$(abspath $(SLICE_NO_PRIOR)),$(abspath $(ENGINE_ECO))/6_final.gds)
-
-# The ECO's netlist is proved equal to the patched RTL in both test modes,
-# and must differ from the released RTL at bit 59 of the merge register alone.
-# With test_mode at 1 the proof leaves its rule against new pulses on clocks
-# and clears off: with it on, the proof ends undecided, since it finds no
-# partner of its own for the reset synchronizer's second stage in the routed
-# ECO netlist (runs/eco_no_prior.rst). The proof with test_mode at 0 keeps
-# the rule.
-NO_PRIOR_DIFFERS = u_merge.merge_data[[]59[]]*
-.PHONY: slice-no-prior-equivalence
-slice-no-prior-equivalence: slice-no-prior
-	status=0; \
-	$(NO_PRIOR_FLOW) do-equivalence SLICE_RTL="$(ECO_SLICE_RTL)" EQUIVALENCE_NETLIST=$(abspath $(SLICE_NO_PRIOR))/6_final.v \
-	  EQUIVALENCE_STAGES=$(abspath $(SLICE_NO_PRIOR))/1_2_stages || status=1; \
-	$(NO_PRIOR_FLOW) do-equivalence-test SLICE_RTL="$(ECO_SLICE_RTL)" EQUIVALENCE_NETLIST=$(abspath $(SLICE_NO_PRIOR))/6_final.v \
-	  EQUIVALENCE_STAGES=$(abspath $(SLICE_NO_PRIOR))/1_2_stages "EQUIVALENCE_OPTIONS='control_rule: off'" || status=1; \
-	$(NO_PRIOR_FLOW) do-equivalence-differs EQUIVALENCE_NETLIST=$(abspath $(SLICE_NO_PRIOR))/6_final.v \
-	  EQUIVALENCE_STAGES=$(abspath $(SLICE_RESULTS))/1_2_stages EQUIVALENCE_DIFFERS='$(NO_PRIOR_DIFFERS)' || status=1; \
-	exit $$status
-
-# The ECO's configurations, side by side, each in its own folder
-.PHONY: signoff-eco-grades
-signoff-eco-grades:
-	pids=""; for config in $(eco_configs); do \
-	  signoff run signoff/$$config.toml --record > build/$$config.signoff.log 2>&1 & pids="$$pids $$!"; \
-	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(eco_configs); do tail -2 build/$$config.signoff.log; done; exit $$status
-
-# Slack of the ECO's own paths in func at each grade and corner, in the top
-# as sign-off times it. In shift the scan enable holds them off.
-NO_PRIOR_SIGNOFF = build/signoff/$(SLICE)_eco
-NO_PRIOR_PATHS = build/no_prior_paths$(VARIANT)
-no_prior_paths = PATHS_MODE=func PATHS_GRADE=$(1) PATHS_CORNER=$(2) PATHS_OUT=$(NO_PRIOR_PATHS)/$(1)_$(2).txt \
-  PATHS_SRAMS="$(call handoff_macros,$(SLICE))" PATHS_LEFS="$(call handoff_lefs,$(SLICE))" \
-  PATHS_ENGINE_LIB=build/handoff/$(ENGINE)/$(ENGINE)_$(2).lib \
-  PATHS_DESIGN=$(SLICE) PATHS_NETLIST=$(NO_PRIOR_SIGNOFF)/layout/final.v PATHS_SDC=constraints/$(SLICE).sdc \
-  PATHS_SPEF=$(NO_PRIOR_SIGNOFF)/parasitics/$(call flat_corner,$(2)).spef FLOW_HOME=$(FLOW_HOME) \
-  openroad -exit -no_splash -threads 2 scripts/no_prior_paths.tcl > $(NO_PRIOR_PATHS)/$(1)_$(2).log 2>&1 \
-  || { tail -3 $(NO_PRIOR_PATHS)/$(1)_$(2).log; exit 1; }
-
-.PHONY: no-prior-paths
-no-prior-paths:
-	rm -rf $(NO_PRIOR_PATHS)
-	mkdir -p $(NO_PRIOR_PATHS)
-	$(foreach grade,$(GRADES),$(foreach corner,slow fast,$(call no_prior_paths,$(grade),$(corner));))
-	grep -H . $(NO_PRIOR_PATHS)/*.txt
-
-# Flat timing at each grade, the summed drop, the engine pins, power by unit,
-# the ECO's paths, scan shift through every chain and the GDS cells of the
-# ECO layout, from its sign-off runs
-.PHONY: no-prior-checks
-no-prior-checks:
-	status=0; \
-	$(MAKE) no-prior-paths || status=1; \
-	$(MAKE) flat-timing ir-drop FLAT_DIR=build/flat_no_prior$(VARIANT) FLAT_TOP_SIGNOFF=$(NO_PRIOR_SIGNOFF) || status=1; \
-	$(MAKE) engine-pin-check PINS_DIR=build/pins_no_prior$(VARIANT) FLAT_TOP_SIGNOFF=$(NO_PRIOR_SIGNOFF) || status=1; \
-	$(foreach grade,$(GRADES),$(MAKE) power-breakdown POWER_GRADE=$(filter-out 117,$(grade)) \
-	  POWER_TOP_SIGNOFF=$(NO_PRIOR_SIGNOFF)$(if $(filter-out 117,$(grade)),_$(grade)) \
-	  POWER_DIR=build/power_no_prior$(VARIANT)$(if $(filter-out 117,$(grade)),_$(grade)) || status=1;) \
-	bash tests/scan_shift/run.sh $(SLICE_NO_PRIOR)/6_final.v $(SLICE) 20 $(ENGINE_ECO)/6_final.v || status=1; \
-	klayout -zz -r scripts/check_gds_cells.py -rd gds=$(SLICE_NO_PRIOR)/6_final.gds \
-	  -rd refs="$(STDCELL_GDS) $(strip $(call sram_gds,$(SLICE))) $(ENGINE_ECO)/6_final.gds" || status=1; \
-	exit $$status
-
-# release 1.6 sources: the released ones with the patches of eco/
-include eco/eco.mk
 
 # hand-off views of both levels
 include handoff.mk

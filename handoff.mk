@@ -8,14 +8,7 @@ handoff_signed = $(basename $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' signoff/$(
 ifndef HANDOFF_ENGINE_SOURCE
 HANDOFF_ENGINE_SOURCE := $(call handoff_signed,$(ENGINE))
 endif
-# HANDOFF_LAYOUT=no_prior takes the slice from its release 1.6 ECO, as its
-# configuration rld_slice_eco or rld_slice_2k_eco signed it off. The engine
-# is the same in both.
-HANDOFF_LAYOUT ?= base
-ifeq ($(filter base no_prior,$(HANDOFF_LAYOUT)),)
-$(error HANDOFF_LAYOUT is $(HANDOFF_LAYOUT), not base or no_prior)
-endif
-handoff_slice_config = $(SLICE)$(if $(filter no_prior,$(HANDOFF_LAYOUT)),_eco)
+handoff_slice_config = $(SLICE)
 ifndef HANDOFF_SLICE_SOURCE
 HANDOFF_SLICE_SOURCE := $(call handoff_signed,$(handoff_slice_config))
 endif

@@ -19,14 +19,6 @@ do-check-floorplan:
 do-picture:
 	klayout -zz -r $(PICTURE_SCRIPT) -rd layout=$(PICTURE_DEF) -rd lefs="$(VIEW_LEFS)" -rd png=$(PICTURE_PNG)
 
-# PNG of a window around a metal-only ECO's nets on a routed DEF:
-# make ... do-eco-picture ECO_PICTURE_DEF=... ECO_PICTURE_NETS=...
-#   ECO_PICTURE_SPARES=... ECO_PICTURE_PNG=...
-.PHONY: do-eco-picture
-do-eco-picture:
-	klayout -zz -r $(dir $(PICTURE_SCRIPT))eco_picture.py -rd layout=$(ECO_PICTURE_DEF) -rd lefs="$(VIEW_LEFS)" \
-	  -rd nets=$(ECO_PICTURE_NETS) -rd spares=$(ECO_PICTURE_SPARES) -rd png=$(ECO_PICTURE_PNG)
-
 # Source of the engine's views for the top: a stage's database, and its
 # constraints without the input drivers, which the top's own cells replace.
 # A driver left in would count into every arc of the timing view.
