@@ -55,7 +55,7 @@ proc net_caps {net} {
   set text [sta::redirect_string_end]
   if {![regexp {Wire capacitance: ([0-9.e+-]+?)(?:-[0-9.e+-]+)?\n} $text -> wire] ||
       ![regexp {Total capacitance: ([0-9.e+-]+?)(?:-([0-9.e+-]+))?\n} $text -> total total_max]} {
-    utl::error FLW 197 "no capacitance in the report of [get_full_name $net]"
+    utl::error FLW 336 "no capacitance in the report of [get_full_name $net]"
   }
   if {$total_max ne ""} {
     set total $total_max

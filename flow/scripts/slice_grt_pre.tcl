@@ -55,7 +55,7 @@ foreach engine [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-utl::info FLW 181 "$added antenna diodes beside engine inputs"
+utl::info FLW 335 "$added antenna diodes beside engine inputs"
 
 global_connect
 detailed_placement

@@ -98,7 +98,7 @@ proc spare_site {x y} {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 161 "no free row for a spare cluster near [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] um"
+    utl::error FLW 333 "no free row for a spare cluster near [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] um"
   }
   return $best
 }
@@ -190,7 +190,7 @@ if {[info exists ::env(SPARE_GRID_ROWS)]} {
     incr chains
   }
   if {$chains * $grid_rows != $::env(SPARE_CLUSTERS)} {
-    utl::error FLW 162 "$chains scan strips of $grid_rows clusters do not make $::env(SPARE_CLUSTERS) clusters"
+    utl::error FLW 334 "$chains scan strips of $grid_rows clusters do not make $::env(SPARE_CLUSTERS) clusters"
   }
   set xs {}
   foreach inst [$block getInsts] {
