@@ -454,6 +454,24 @@ trace-output-setup:
 	  TRACE_SPEF=$(TRACE_HANDOFF)/rld_slice/rld_slice_slow.spef)
 	grep -H . $(SETUP_TRACE_DIR)/*.txt
 
+# Slack of the no-prior flag's paths in func at each grade and corner, in
+# the top as sign-off times it. In shift the scan enable holds them off.
+FLAG_PATHS = build/flag_paths$(VARIANT)
+flag_paths = PATHS_MODE=func PATHS_GRADE=$(1) PATHS_CORNER=$(2) PATHS_OUT=$(FLAG_PATHS)/$(1)_$(2).txt \
+  PATHS_SRAMS="$(call handoff_macros,$(SLICE))" PATHS_LEFS="$(call handoff_lefs,$(SLICE))" \
+  PATHS_ENGINE_LIB=build/handoff/$(ENGINE)/$(ENGINE)_$(2).lib \
+  PATHS_DESIGN=$(SLICE) PATHS_NETLIST=$(FLAT_TOP_SIGNOFF)/layout/final.v PATHS_SDC=constraints/$(SLICE).sdc \
+  PATHS_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$(call flat_corner,$(2)).spef FLOW_HOME=$(FLOW_HOME) \
+  openroad -exit -no_splash -threads 2 scripts/flag_paths.tcl > $(FLAG_PATHS)/$(1)_$(2).log 2>&1 \
+  || { tail -3 $(FLAG_PATHS)/$(1)_$(2).log; exit 1; }
+
+.PHONY: flag-paths
+flag-paths:
+	rm -rf $(FLAG_PATHS)
+	mkdir -p $(FLAG_PATHS)
+	$(foreach grade,$(GRADES),$(foreach corner,slow fast,$(call flag_paths,$(grade),$(corner));))
+	grep -H . $(FLAG_PATHS)/*.txt
+
 # Full sign-off of both designs from a clean build. Each design's steps run
 # in a make of their own, the two side by side, each with its own engine
 # views, and each step runs whatever an earlier one gave. The target fails
@@ -487,6 +505,7 @@ signoff-design:
 	$(call signoff_step,$(MAKE) flat-timing)
 	$(call signoff_step,$(MAKE) ir-drop)
 	$(call signoff_step,$(MAKE) scan-shift)
+	$(call signoff_step,$(MAKE) flag-paths)
 
 .PHONY: signoff clean
 signoff:
