@@ -290,9 +290,14 @@ slice-early:
 .PHONY: ci-design
 ci-design: ci-bench ci-flow slice-early
 
+# every document parses
+.PHONY: check-docs
+check-docs:
+	python3 scripts/check_rst.py
+
 # Each design's make takes its own engine views, so the views named for the
 # released design are not passed on to the derivative's.
-ci: ci-tests
+ci: ci-tests check-docs
 	env -u ENGINE_TIMING $(MAKE) ci-design
 	env -u ENGINE_TIMING $(MAKE) ci-design VARIANT=_2k
 

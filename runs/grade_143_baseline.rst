@@ -42,25 +42,25 @@ Failing and tight endpoints by class
 
 Setup at the slow corner, 7.0 ns. Slack is the worst of its class.
 
-=============================== ========= ========= =============================================
-Class                           Slack     Endpoints Worst path
-=============================== ========= ========= =============================================
-Inside an engine                -0.196 ns 1 (4 flat) sweep ``a_last`` to row controller ``credit``
-Inside an engine, next          +0.212 ns 255       row controller ``g_marks`` to ``g_marks``
-Bank read stage 1               +2.217 ns           engine 3 ``req_valid`` to crossbar queue gate
-Bank read stage 2               +1.079 ns           crossbar ``head_valid`` to ``bank_wdata``
-Bank read stage 3               +2.422 ns           crossbar ``bank_read[4]`` to bank 4 ``A_MEN``
-Bank read stage 4               +0.549 ns           bank 4 ``A_DOUT[61]`` to ``read_data[317]``
-Bank read stage 5               +1.583 ns           ``read_data`` to ``eng_rsp_data``, engine 2
-Bank read stage 6               +3.966 ns           ``eng_rsp_valid[3]`` to engine 3 return gate
-Top's own paths                 +0.575 ns 125       merger queue entry to entry
-Run input port                  +0.744 ns 52        ``run_data`` to ``capture_word``
-Run ready output                +1.386 ns 1         ``run_ready`` register to the port
-Result ports                    over +1.5 ns        none below 1.5 ns
-Engine edges, worst budget      +0.161 ns           ``close_req`` uses 4.389 of 4.55 ns
-Engine edges, scan              +0.178 ns           ``scan_in[1]`` uses 4.372 of 4.55 ns
-Engine reset, recovery          +0.614 ns           ``rst_n`` at 3.0 ns outside
-=============================== ========= ========= =============================================
+========================== ============ ========== =============================================
+Class                      Slack        Endpoints  Worst path
+========================== ============ ========== =============================================
+Inside an engine           -0.196 ns    1 (4 flat) sweep ``a_last`` to row controller ``credit``
+Inside an engine, next     +0.212 ns    255        row controller ``g_marks`` to ``g_marks``
+Bank read stage 1          +2.217 ns               engine 3 ``req_valid`` to crossbar queue gate
+Bank read stage 2          +1.079 ns               crossbar ``head_valid`` to ``bank_wdata``
+Bank read stage 3          +2.422 ns               crossbar ``bank_read[4]`` to bank 4 ``A_MEN``
+Bank read stage 4          +0.549 ns               bank 4 ``A_DOUT[61]`` to ``read_data[317]``
+Bank read stage 5          +1.583 ns               ``read_data`` to ``eng_rsp_data``, engine 2
+Bank read stage 6          +3.966 ns               ``eng_rsp_valid[3]`` to engine 3 return gate
+Top's own paths            +0.575 ns    125        merger queue entry to entry
+Run input port             +0.744 ns    52         ``run_data`` to ``capture_word``
+Run ready output           +1.386 ns    1          ``run_ready`` register to the port
+Result ports               over +1.5 ns            none below 1.5 ns
+Engine edges, worst budget +0.161 ns               ``close_req`` uses 4.389 of 4.55 ns
+Engine edges, scan         +0.178 ns               ``scan_in[1]`` uses 4.372 of 4.55 ns
+Engine reset, recovery     +0.614 ns               ``rst_n`` at 3.0 ns outside
+========================== ============ ========== =============================================
 
 Hold at the fast corner: the engine's run-buffer data inputs at +0.020 ns (20
 endpoints of one engine below 0.07 ns, all ``u_run_queue.u_buffer.u_sram/A_DIN``,

@@ -12,7 +12,7 @@ and the tops' on 6.
 Run             Commit      Result                                                Fix that followed
 =============== =========== ===================================================== ====================================
 ``signoff_15``  ``2a9caad`` the three engine configurations SIGNOFF PASS; the     ``a6b7a8b``: each design's make
-                            derivative's top synthesized against the released    starts without the other's engine
+                            derivative's top synthesized against the released     starts without the other's engine
                             engine's views, which the first make had put in the   views in its environment
                             environment, and stopped (no rule for
                             ``build/handoff/rld_engine/rld_engine_2k_slow.lib``);

@@ -29,33 +29,33 @@ sign-off goals of release 1.2 (``power_mw`` at most 86.7 mW,
 passed with the rest. ``make handoff HANDOFF_RUN=signoff_8`` then built the
 hand-off views from this run and read them back (``runs/handoff.rst``).
 
-========================================= ============= =============
-Figure                                    Release 1.1   Release 1.2
-                                          (signoff_5)   (signoff_8)
-========================================= ============= =============
-Slice power with its engines              96.32 mW      59.74 mW
-Engine power                              16.98 mW      9.19 mW
-Engine setup, slow                        +1.338 ns     +1.114 ns
-Engine hold, fast                         +0.081 ns     +0.020 ns
-Slice setup, slow, top alone              +0.771 ns     +1.307 ns
-Slice hold, fast, top alone               +0.082 ns     +0.090 ns
-Flat setup, slow                          +0.770 ns     +1.303 ns
-Flat hold, fast                           +0.082 ns     +0.020 ns
-Engine clock latency, slow                1.968 ns      1.133 ns
-Engine clock skew                         0.090 ns      0.139 ns
-Slice clock latency (top registers)       2.954 ns      2.113 ns
-Slice clock skew (top registers)          0.365 ns      0.166 ns
-Clock slew at typical, engine and slice   53, 55 ps     125, 147 ps
-Engine synthesized cells                  15,115        8,967
-Top synthesized cells                     18,593        16,078
+========================================= ============== =============
+Figure                                    Release 1.1    Release 1.2
+                                          (signoff_5)    (signoff_8)
+========================================= ============== =============
+Slice power with its engines              96.32 mW       59.74 mW
+Engine power                              16.98 mW       9.19 mW
+Engine setup, slow                        +1.338 ns      +1.114 ns
+Engine hold, fast                         +0.081 ns      +0.020 ns
+Slice setup, slow, top alone              +0.771 ns      +1.307 ns
+Slice hold, fast, top alone               +0.082 ns      +0.090 ns
+Flat setup, slow                          +0.770 ns      +1.303 ns
+Flat hold, fast                           +0.082 ns      +0.020 ns
+Engine clock latency, slow                1.968 ns       1.133 ns
+Engine clock skew                         0.090 ns       0.139 ns
+Slice clock latency (top registers)       2.954 ns       2.113 ns
+Slice clock skew (top registers)          0.365 ns       0.166 ns
+Clock slew at typical, engine and slice   53, 55 ps      125, 147 ps
+Engine synthesized cells                  15,115         8,967
+Top synthesized cells                     18,593         16,078
 Placed cells, engine and top              18,163, 27,549 13,356, 26,530
-Engine utilization, routed                52.0 %        50.2 %
-Global route overflow, slice              3 edges       3 edges
+Engine utilization, routed                52.0 %         50.2 %
+Global route overflow, slice              3 edges        3 edges
 Static drop, VDD and VSS summed           0.101, 0.120 % 0.118, 0.131 %
-Mutants, engine (all, control)            86.7, 90 %    90, 95 %
-Mutants, slice (all, control)             96.7, 95 %    93.3, 95 %
-Workload, runs per 1,000 cycles           981           981
-========================================= ============= =============
+Mutants, engine (all, control)            86.7, 90 %     90, 95 %
+Mutants, slice (all, control)             96.7, 95 %     93.3, 95 %
+Workload, runs per 1,000 cycles           981            981
+========================================= ============== =============
 
 Both levels' layouts are those of the checks made before the run. The
 slice's DEF has the sha256 of the layout checked on 6 threads after
