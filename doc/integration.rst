@@ -518,24 +518,43 @@ The engine's spares are inside its layout and views. A change in the engine
 uses them and changes all four placements of the engine, and with them the
 engine's views. A change in the top uses the top's own spares.
 
-Release 1.6 took the first of them for the end word's no-prior flag. In the
-released slice it uses the flop, one mux, the AOI21 and one inverter of
-cluster 13 beside the merger, and the buffer of cluster 18 for the branch of
-``cfg_prior_valid``; in the derivative, the flop, one mux, both NOR2s and one
-inverter of cluster 06 and the buffer of cluster 15. The spare list of an
-ECO layout gives these cells as ``used``, so a later change takes only the
-free ones. Their new nets are named ``eco_*``.
+Release 1.6's change of the end word's no-prior flag is the worked example
+of these steps. It added one register to the merger, ``end_prior``, loaded
+from ``cfg_prior_valid`` at ``close_req``, and put ``send_end`` and the
+register's inverse into bit 59 of the merge register (*Ourinhos-RLD plan*,
+section The no-prior flag). In the released slice it went as follows:
+
+1. Cluster 13 beside the merger gave the flop, one mux, the AOI21 and one
+   inverter, and the buffer of cluster 18 lay on the way of
+   ``cfg_prior_valid``.
+2. The mux, selected by ``close_req``, chose between the branch of
+   ``cfg_prior_valid`` and the flop's own Q and drove the flop's D. The
+   flop's ``RESET_B`` moved from its tie to a merger reset net with fewer
+   than eight loads. The AOI21 took ``send_end`` and the flop's Q_N on its A
+   inputs and the old D of bit 59 on B1, and the inverter after it drove the
+   new D of bit 59.
+3. The new nets, named ``eco_*``, were routed again, and every other input
+   of clusters 13 and 18 stayed on its tie.
+4. The spare buffer took the branch from a buffered copy of
+   ``cfg_prior_valid`` that already passed near it, so no further repeater
+   was needed.
+
+The derivative used the flop, one mux, both NOR2s and one inverter of
+cluster 06 and the buffer of cluster 15, since its nearest ``send_end`` net
+is inverted. The spare list of those layouts gives these cells as ``used``.
+The layouts of release 1.6 can be built again from commit ``42f58c2``
+(``git checkout 42f58c2`` and then ``make signoff``). From release 1.7 the
+same function is in the RTL and built from ordinary cells, so every spare of
+every level is free again.
 
 Views
 -----
 
 ``make handoff`` builds the views from the databases that sign-off judged, the
 post-route ECO stage of each level, and reads every view back. None is
-committed. ``make handoff HANDOFF_LAYOUT=no_prior`` takes the slice from the
-release 1.6 ECO instead (bit 59 of the end word, see *Interface of the slice
-and the engine*), in either design; its engine views are the same files,
-since the ECO changes only the top. Release 1.1's functional ECO was folded
-into the mainline in its own time and has no layout of its own any more.
+committed. It builds the views of the base layouts only. The functional ECOs
+of release 1.1 and release 1.6 were both folded into the RTL later and have
+no layout of their own in the current sources.
 
 ================ ===============================================================
 View             Content
@@ -566,14 +585,14 @@ the flat timing, and the slice's Liberty view read -0.116 ns in the read-back
 wrapper of the hand-off. Both were traced by ``make trace-port-hold``, which
 runs ``scripts/trace_port_hold.tcl`` in five sessions at the fast corner and
 in ``func``. Release 1.1 was traced on the layout of ``signoff_5`` (the
-release 1.1 ECO, ``rld_slice_eco``), whose flat timing ``flat_threshold``
-gives the same hold as ``flat_timing_4``. Release 1.2 was traced again on the
-layout and hand-off views of ``signoff_8``, which the defaults of the target
-point at. Its flat session reads the netlists and parasitics that
-``flat_timing_8`` reads. To repeat the trace on a new layout, point
-``FLAT_TOP_SIGNOFF`` and ``FLAT_ENGINE_SIGNOFF`` at its sign-off runs and
-``TRACE_HANDOFF`` at its views. The sessions write their paths and a summary
-under ``build/trace_port_hold``. The whole trace takes about 35 s on
+release 1.1 ECO, then judged as ``rld_slice_eco``), whose flat timing
+``flat_threshold`` gives the same hold as ``flat_timing_4``. Release 1.2 was
+traced again on the layout and hand-off views of ``signoff_8``, which the
+defaults of the target point at. Its flat session reads the netlists and
+parasitics that ``flat_timing_8`` reads. To repeat the trace on a new layout,
+point ``FLAT_TOP_SIGNOFF`` and ``FLAT_ENGINE_SIGNOFF`` at its sign-off runs
+and ``TRACE_HANDOFF`` at its views. The sessions write their paths and a
+summary under ``build/trace_port_hold``. The whole trace takes about 35 s on
 2 threads.
 
 Output hold at ``res_data[56]``

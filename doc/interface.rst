@@ -246,20 +246,20 @@ End-of-insertion word (kind 1)
 Bits      Field
 ========= ==========================================
 [63:62]   1
-[59]      no prior: 1 when the closed insertion had no prior (from release 1.6)
+[59]      no prior: 1 when the closed insertion had no prior
 [58:48]   tag of the closed insertion
 [31:16]   runs dropped, saturating at 65,535
 [15:0]    protocol errors, saturating at 65,535
 ========= ==========================================
 
-All other bits are 0. Bit 59 is given from release 1.6, on the ECO layouts
-of both designs. It is 1 when every run of the closed insertion was
-classified new and its close sent no healed records, which is the case for
-the first insertion after reset and the first after a change of the window
-base. A base word equal to the base in force keeps the prior, and bit 59 is
-then 0. Up to release 1.5, and in the mainline RTL until the change is
-folded into it, bit 59 is always 0, so software that read it as 0 there
-keeps working.
+All other bits are 0. Bit 59 is 1 when every run of the closed insertion
+was classified new and its close sent no healed records, which is the case
+for the first insertion after reset and the first after a change of the
+window base. A base word equal to the base in force keeps the prior, and bit
+59 is then 0. In both designs bit 59 is part of the RTL from release 1.7.
+Release 1.6 first gave it, by a metal-only ECO on the layouts of release 1.5.
+Up to release 1.5 it is always 0, so software that read it as 0 there keeps
+working.
 
 A record leaves only if its class is enabled. For visited rows this is the
 row's enables, for healed records of the close the enables in force when the

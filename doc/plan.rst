@@ -1117,15 +1117,17 @@ Spare cells
 
 From release 1.5 every level of both designs carries spare cells, so that a
 later change of the function can be made on the metal and via layers alone.
-The RTL stays at its freeze and the spares come from the flow. A cluster is
-what a small change needs: two each of NAND2, NOR2, inverter and 2:1 mux, an
-AOI21, an OAI21, a strong buffer (``sg13g2_buf_8``) and one scan flip-flop,
-with a tie-low and a tie-high cell of its own. That is 14 cells, 201 um2 and
-53 um of one row. Every spare input is tied, every gate output is open, and
-the gates are dont_touch so that repair neither uses nor removes them. The
-flip-flop is left free for the clock tree builder, hangs on the ungated clock
-with its data tied low and its reset inactive, and is stitched into a chain
-like any other.
+The spares come from the flow, not from the RTL. Release 1.6 used a few of
+them for the no-prior flag. Release 1.7 builds that flag from ordinary cells
+(section The no-prior flag), so its spares stay as placed in release 1.5 and
+every one of them is free again. A cluster is what a small change needs: two
+each of NAND2, NOR2, inverter and 2:1 mux, an AOI21, an OAI21, a strong buffer
+(``sg13g2_buf_8``) and one scan flip-flop, with a tie-low and a tie-high cell
+of its own. That is 14 cells, 201 um2 and 53 um of one row. Every spare input
+is tied, every gate output is open, and the gates are dont_touch so that
+repair neither uses nor removes them. The flip-flop is left free for the clock
+tree builder, hangs on the ungated clock with its data tied low and its reset
+inactive, and is stitched into a chain like any other.
 
 ============================== ======== ====== ========== ===========================================
 Level                          Clusters Cells  Area       Where
@@ -1152,13 +1154,9 @@ released engine and 52.2% in the derivative's.
 The no-prior flag
 -----------------
 
-The first change made on the spares is the end word's no-prior flag of
-release 1.6 (bit 59). It is made on the routed slices of release 1.5 in both
-designs, with no cell added, removed, moved or resized, and the engines are
-untouched. The mainline RTL keeps release 1.5's behaviour until the change is
-folded into it.
-
-The dispatcher's ``cfg_prior_valid`` holds the closing insertion's flag when
+Bit 59 of the end-of-insertion word is 1 when the closed insertion had no
+prior (*Interface of the slice and the engine*, section Results). The
+dispatcher's ``cfg_prior_valid`` holds the closing insertion's flag when
 ``close_req`` is raised. Once all four engines have reported ``close_done``,
 the dispatcher sets the next insertion's value, which can be well before the
 merger has counted every engine and sends the end word. So the merger
@@ -1167,12 +1165,49 @@ captures ``cfg_prior_valid`` at ``close_req`` in a register of its own
 carries its inverse in bit 59. The register is cleared with the rest of the
 merger. It is only read in an end word that follows a ``close_req`` that
 loaded it, so its reset value does not matter to the function, but the
-equivalence proofs compare resets, and a register without one left the proof
-with ``test_mode`` at 1 undecided. The spare flip-flop's reset pin is
-therefore joined to the merger's reset net in place of its tie.
+equivalence proofs compare resets and it keeps one for them.
 
-In the netlist the change is one spare flip-flop, the spare mux that holds it
-apart from ``close_req``, and two or three gates in front of bit 59 of the
+From release 1.7 the flag is part of the RTL of both designs. Synthesis
+builds the register and its gates from ordinary cells at the merger, and
+``cfg_prior_valid`` reaches the merger from the dispatcher buffered like any
+other net. Only the top changes.
+
+Folding the flag into the mainline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 gave the flag as a metal-only change on the layouts of release
+1.5, so the RTL, the reference model, the case generator, the testbench and
+its cases still had release 1.5's function. Release 1.7 takes the change into
+all of them, as release 1.2 took in the threshold change of release 1.1, and
+builds a new layout of all four levels from the result (commit
+``adfa9ee``). The folded RTL is exactly the patched copy that release 1.6
+built. The engines' RTL does not change, so their layouts should come out as
+in release 1.5. The spares stay where release 1.5 placed them, and every one
+of them is free again.
+
+Every expected file of the testbench changes, because the first insertion
+after each case's own reset has no prior. The stimulus files are as they
+were, and an expected file may differ from release 1.5's in bit 59 of its end
+words alone. The ``no_prior`` case runs in the same simulation as ``close``
+(``+case=close +then=no_prior``), so the bench keeps its twelve runs.
+
+The patches, the flow variant and the sign-off configurations of release 1.6
+are retired with the fold. Its layouts can still be built from commit
+``42f58c2``, the last that holds them (``git checkout 42f58c2`` and then
+``make signoff``).
+
+The metal-only change of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flag was the first change made on the spares. Release 1.6 made it on the
+routed slices of release 1.5 in both designs, with no cell added, removed,
+moved or resized, and left the engines untouched. Its patched RTL gave the
+flag register a reset, because a register without one had left the proof
+with ``test_mode`` at 1 undecided, so the spare flip-flop's reset pin was
+joined to the merger's reset net in place of its tie.
+
+In the netlist the change was one spare flip-flop, the spare mux that holds
+it apart from ``close_req``, and two or three gates in front of bit 59 of the
 merge register:
 
 ::
@@ -1182,6 +1217,10 @@ merge register:
 
 The old input of bit 59 is 0 whenever the end word is sent, since the
 arbiter grants nothing then and bit 59 of every record is 0. The new logic
-therefore gives exactly ``send_end ? !end_prior : picked[59]``. The branch of
-``cfg_prior_valid`` runs about 0.6 mm from the dispatcher to the merger and is
-repeated with the spare buffers that lie on its way.
+therefore gave exactly ``send_end ? !end_prior : picked[59]``. The branch of
+``cfg_prior_valid`` was planned as about 0.6 mm from the dispatcher to the
+merger, repeated with the spare buffers on its way. It was taken instead from
+a buffered copy that the repair had already run towards the south engines,
+through one spare buffer. In the released slice that gave about 0.2 mm of
+new wire to the buffer and 0.35 mm from it to the flop. The cells it took are
+listed in *Ourinhos-RLD integration notes*, section Spare cells.
