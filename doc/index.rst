@@ -15,7 +15,7 @@ run buffer and row directory. The whole slice runs on one clock.
 
 A derivative for devices that need 2,048 rows in a window, ``rld_slice_2k``
 with its engine ``rld_engine_2k``, is built from the same RTL with 1024x64
-banks and 512x16 directories, at 117.6 MHz only. Its layouts are being built.
+banks and 512x16 directories, at 117.6 MHz only. It has signed off since release 1.4.
 The plan, the interface, the port budgets and the design review give its
 differences in sections of their own.
 
