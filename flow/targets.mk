@@ -34,6 +34,9 @@ do-view-source:
 # variant base. The final report then extracts it again and writes the
 # 6_final files of the variant. Nets whose extraction from the routed DEF
 # falls apart are routed again, and the ECO's own DEF must have none.
+# A level with partitions names the routed partition in ECO_BLOCK_RESULTS,
+# and the engine pin check's first session writes the partition's own
+# figures at its pins, from its constraints, for the ECO's pin rules.
 SPLIT_NETS_CHECK = CHECK_LEFS="$(VIEW_LEFS)" openroad -exit -no_splash -threads $(NUM_CORES) $(FLOW_SCRIPTS)/split_nets.tcl
 .PHONY: do-eco
 do-eco:
@@ -44,6 +47,14 @@ do-eco:
 	  $(SPLIT_NETS_CHECK) > $(LOG_DIR)/6_0_split_nets.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/6_0_split_nets.log; exit 1; }
 	grep 'FLW-019[56]' $(LOG_DIR)/6_0_split_nets.log
+ifdef ECO_BLOCK_RESULTS
+	PINS_PHASE=engine PINS_CORNER=slow PINS_TABLE=$(RESULTS_DIR)/6_0_block_pins.txt PINS_DESIGN=$(ENGINE_MASTER) \
+	  PINS_SRAMS="$(ECO_BLOCK_SRAMS)" PINS_NETLIST=$(ECO_BLOCK_RESULTS)/6_final.v PINS_SPEF=$(ECO_BLOCK_RESULTS)/6_final.spef \
+	  PINS_SDC=$(PROJECT_DIR)/constraints/$(ENGINE_MASTER).sdc \
+	  $(OPENROAD_EXE) -exit -no_splash $(PROJECT_SCRIPTS)/check_engine_pins.tcl > $(LOG_DIR)/6_0_block_pins.log 2>&1 \
+	  || { tail -5 $(LOG_DIR)/6_0_block_pins.log; exit 1; }
+endif
+	ECO_BLOCK_TABLE=$(RESULTS_DIR)/6_0_block_pins.txt \
 	ECO_SPLIT_NETS=$(RESULTS_DIR)/6_split_nets.txt $(OPENROAD_CMD) $(FLOW_SCRIPTS)/eco.tcl > $(LOG_DIR)/6_0_eco.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/6_0_eco.log; exit 1; }
 	grep 'FLW-019' $(LOG_DIR)/6_0_eco.log

@@ -139,8 +139,19 @@ EQUIVALENCE_TEST_CONSTANTS = scan_en=0 test_mode=1
 # 0.070, sign-off 0.058, flat 0.044 ns). The routed database is repaired to
 # 0.10 ns so that the grade's 0.050 ns holds at both.
 export ECO_HOLD_TARGET = 0.10
-# Engine pins: the buf_4 at an input becomes a buf_8 where it has more than
-# 10 fF of wire to its pin, and an output that drives more than 200 fF (the
-# engine is closed for 250 fF) gets a buf_8 beside its pin (runs/engine_pins.rst)
+# Engine pins, against the figures that the routed engine's constraints give
+# each port (runs/engine_pins.rst). The buf_4 at an input becomes a buf_8
+# where it has more than 10 fF of wire to its pin. An input whose transition
+# comes within 0.035 ns of its figure gets a buf_8 and a stronger cell ahead
+# of it: sign-off's extraction read the least margins 0.006 to 0.007 ns below
+# the flow's in signoff_20, so this keeps about 0.025 ns, a quarter of the
+# smallest figure (0.107 ns, an unread pin). Sign-off extracts the slow corner
+# with 1.12 times the wire capacitance (its SPEF's C_UNIT), and read the
+# longest output nets 3% above the flow besides, so the flow's wire counts
+# 1.15 times, and an output within 50 fF of its 250 fF gets a buf_8.
+export ECO_BLOCK_RESULTS = $(ENGINE_VIEWS)/../eco
+export ECO_BLOCK_SRAMS := $(shell sed -n 's/^SRAM_MACROS *= *//p' $(PROJECT_DIR)/flow/rld_engine/config.mk)
 export ECO_BLOCK_INPUT_WIRE = 10
-export ECO_BLOCK_OUTPUT_LOAD = 200
+export ECO_BLOCK_INPUT_MARGIN = 0.035
+export ECO_BLOCK_CAP_SCALE = 1.15
+export ECO_BLOCK_OUTPUT_MARGIN = 50

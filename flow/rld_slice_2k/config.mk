@@ -141,5 +141,9 @@ EQUIVALENCE_TEST_CONSTANTS = scan_en=0 test_mode=1
 
 # post-route ECO, with the targets of the design above
 export ECO_HOLD_TARGET = 0.10
+export ECO_BLOCK_RESULTS = $(ENGINE_VIEWS)/../eco
+export ECO_BLOCK_SRAMS := $(shell sed -n 's/^SRAM_MACROS *= *//p' $(PROJECT_DIR)/flow/rld_engine_2k/config.mk)
 export ECO_BLOCK_INPUT_WIRE = 10
-export ECO_BLOCK_OUTPUT_LOAD = 200
+export ECO_BLOCK_INPUT_MARGIN = 0.035
+export ECO_BLOCK_CAP_SCALE = 1.15
+export ECO_BLOCK_OUTPUT_MARGIN = 50

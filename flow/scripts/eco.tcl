@@ -43,12 +43,15 @@ foreach name [split [string trim [read $split_list]] \n] {
 close $split_list
 
 # Engine pins against the engine's own constraints (a level with partitions
-# sets ECO_BLOCK_INPUT_WIRE and ECO_BLOCK_OUTPUT_LOAD, in fF). The engine is
-# closed with a buf_2 at each input and 250 fF on each output. The top's
-# buf_4 beside each input meets the first only while its wire to the pin is
-# short, and the longest output nets come near the second. Where the buffer
-# has more wire than ECO_BLOCK_INPUT_WIRE it becomes a buf_8, and an output
-# that drives more than ECO_BLOCK_OUTPUT_LOAD gets a buf_8 beside its pin.
+# sets ECO_BLOCK_RESULTS). The engine is closed with a buf_2 at each input,
+# fed at the library's slowest edge, and 250 fF on each output, and the
+# engine pin check's table gives the transition and load that each port was
+# closed for. The top's buf_4 beside each input meets the first only while
+# its wire to the pin is short and its own input edge is not too slow, and
+# the longest output nets come near the second. Where the buffer has more
+# wire than ECO_BLOCK_INPUT_WIRE it becomes a buf_8. An output whose load, with
+# the wire scaled as sign-off extracts it, comes within ECO_BLOCK_OUTPUT_MARGIN
+# of its figure gets a buf_8 beside its pin.
 proc net_caps {net} {
   sta::redirect_string_begin
   report_net -digits 6 [get_full_name $net]
@@ -64,38 +67,67 @@ proc net_caps {net} {
 }
 set block_inputs {}
 set block_outputs {}
-if {[info exists ::env(ECO_BLOCK_INPUT_WIRE)] && [info exists ::env(ECO_BLOCK_OUTPUT_LOAD)]} {
+set block_limits {}
+if {[info exists ::env(ECO_BLOCK_RESULTS)]} {
+  set figures [dict create]
+  set table [open $::env(ECO_BLOCK_TABLE)]
+  foreach line [split [string trim [read $table]] \n] {
+    dict set figures [lindex $line 0] [lindex $line 2]
+  }
+  close $table
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    set engine [expr {[[$inst getMaster] getName] eq $::env(ENGINE_MASTER)}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$iterm getSigType] eq "CLOCK" || [$net getSigType] in {POWER GROUND}} continue
-      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set port [[$iterm getMTerm] getName]
+      set pin [get_pins "[$inst getName]/$port"]
       set sta_net [get_nets -of_objects $pin]
       if {[$iterm isInputSignal]} {
         set driver [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
-        if {$driver eq "" || [get_property [get_cells -of_objects $driver] ref_name] ne "sg13g2_buf_4"} continue
+        if {$driver eq "" || [get_property [get_cells -of_objects $driver] ref_name] ni {sg13g2_buf_4 sg13g2_buf_8}} continue
+        if {$engine} {
+          lappend block_limits $pin [dict get $figures $port]
+        }
+        if {[get_property [get_cells -of_objects $driver] ref_name] ne "sg13g2_buf_4"} continue
         lassign [net_caps $sta_net] wire total
         if {$wire > $::env(ECO_BLOCK_INPUT_WIRE)} {
           lappend block_inputs [sta::sta_to_db_inst [get_cells -of_objects $driver]]
         }
-      } elseif {[$iterm isOutputSignal]} {
+      } elseif {$engine && [$iterm isOutputSignal]} {
         lassign [net_caps $sta_net] wire total
         # the engine pin's own capacitance is the engine's, not the top's
         set own [expr {[get_property [get_property $pin liberty_port] capacitance] * 1000.0}]
-        if {$total - $own > $::env(ECO_BLOCK_OUTPUT_LOAD)} {
+        set load [expr {$total - $own + $wire * ($::env(ECO_BLOCK_CAP_SCALE) - 1.0)}]
+        if {$load > [dict get $figures $port] - $::env(ECO_BLOCK_OUTPUT_MARGIN)} {
           lappend block_outputs $iterm
         }
       }
     }
   }
   utl::info FLW 198 "block pins: [llength $block_inputs] input buffers with more than\
-    $::env(ECO_BLOCK_INPUT_WIRE) fF of wire, [llength $block_outputs] outputs over $::env(ECO_BLOCK_OUTPUT_LOAD) fF"
+    $::env(ECO_BLOCK_INPUT_WIRE) fF of wire, [llength $block_outputs] outputs within\
+    $::env(ECO_BLOCK_OUTPUT_MARGIN) fF of their load"
 }
+
+# Engine input pins whose transition comes within ECO_BLOCK_INPUT_MARGIN of
+# the engine's own figure
+proc short_block_inputs {} {
+  set short {}
+  foreach {pin limit} $::block_limits {
+    if {$limit - [get_property $pin slew_max] < $::env(ECO_BLOCK_INPUT_MARGIN)} {
+      lappend short $pin
+    }
+  }
+  return $short
+}
+set short_inputs [llength [short_block_inputs]]
+utl::info FLW 337 "block pins: $short_inputs inputs within $::env(ECO_BLOCK_INPUT_MARGIN) ns of their transition"
 
 set needs_repair [expr {$setup * 1e9 < $setup_target || $hold * 1e9 < $hold_target \
   || $slew + $capacitance + $fanout > 0 || [llength $reroute] > 0 \
-  || [llength $block_inputs] + [llength $block_outputs] > 0}]
+  || [llength $block_inputs] + [llength $block_outputs] + $short_inputs > 0}]
 
 if {!$needs_repair} {
   utl::info FLW 191 "nothing to repair, the routed database is passed on unchanged"
@@ -119,6 +151,57 @@ foreach buffer $block_inputs {
   replace_cell [get_cells [$buffer getName]] sg13g2_buf_8
   $buffer setDoNotTouch 1
 }
+
+# An engine input buffer's edge at the pin follows its own input edge as much
+# as its load: on release 1.5 a buf_4 with 5.6 fF of wire gave 0.099 ns from
+# a 1.36 ns edge, where a dispatcher flop drove the buffers of two engines
+# over 199 fF. Each input still short of its margin gets a buf_8, and the cell
+# that drives the buffer takes the next drive size of its kind, once in a
+# pass, until none is short or none can grow.
+proc next_drive {cell} {
+  if {![regexp {^(.*_)([0-9]+)$} [get_property $cell ref_name] -> stem size]} {
+    return ""
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger > $size && [get_lib_cells -quiet $stem$larger] ne ""
+        && "$stem$larger" ni $::env(DONT_USE_CELLS)} {
+      return $stem$larger
+    }
+  }
+  return ""
+}
+proc size_block_inputs {when} {
+  set total 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set short [short_block_inputs]
+    set grown {}
+    foreach pin $short {
+      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      if {[get_property $buffer ref_name] eq "sg13g2_buf_4"} {
+        set held [sta::sta_to_db_inst $buffer]
+        $held setDoNotTouch 0
+        replace_cell $buffer sg13g2_buf_8
+        $held setDoNotTouch 1
+        lappend grown [get_full_name $buffer]
+      }
+      set input [get_pins -of_objects $buffer -filter "direction == input"]
+      set feed [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+      if {$feed eq ""} continue
+      set feeder [get_cells -of_objects $feed]
+      set larger [next_drive $feeder]
+      if {$larger eq "" || [[sta::sta_to_db_inst $feeder] isDoNotTouch] || [get_full_name $feeder] in $grown} continue
+      replace_cell $feeder $larger
+      lappend grown [get_full_name $feeder]
+    }
+    utl::info FLW 338 "block pins $when, pass $pass: [llength $short] inputs short of their margin, [llength $grown] cells sized up"
+    incr total [llength $grown]
+    if {[llength $grown] == 0} break
+  }
+  utl::info FLW 339 "block pins $when: [llength [short_block_inputs]] inputs left within $::env(ECO_BLOCK_INPUT_MARGIN) ns of their transition"
+  return $total
+}
+size_block_inputs "before repair"
+
 foreach iterm $block_outputs {
   set loads {}
   foreach load [[$iterm getNet] getITerms] {
@@ -135,6 +218,12 @@ foreach iterm $block_outputs {
 repair_design
 repair_timing -setup -setup_margin $setup_target
 repair_timing -hold -hold_margin $hold_target
+
+# Hold buffers ahead of an engine input buffer slow its input edge again, so
+# the inputs are sized once more, and hold is repaired again after any change.
+if {[size_block_inputs "after repair"] > 0} {
+  repair_timing -hold -hold_margin $hold_target
+}
 detailed_placement
 check_placement -verbose
 
