@@ -85,7 +85,7 @@ endef
 # changed.
 define eco_and_merge
 	mkdir -p $(2)/../eco
-	cd $(2) && sha256sum 6_final.odb 6_final.sdc 6_final.spef $(abspath flow/scripts/eco.tcl flow/scripts/split_nets.tcl flow/common.mk $(4)) > ../eco/6_eco.next
+	cd $(2) && sha256sum 6_final.odb 6_final.sdc 6_final.spef $(abspath flow/scripts/eco.tcl flow/scripts/split_nets.tcl flow/common.mk flow/targets.mk scripts/check_engine_pins.tcl $(4)) > ../eco/6_eco.next
 	if [ -f $(2)/../eco/6_final.def ] && cmp -s $(2)/../eco/6_eco.next $(2)/../eco/6_eco.inputs; then \
 	  echo "$(2)/../eco: ECO inputs unchanged"; rm $(2)/../eco/6_eco.next; \
 	else \
