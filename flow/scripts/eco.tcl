@@ -123,7 +123,9 @@ proc short_block_inputs {} {
   return $short
 }
 set short_inputs [llength [short_block_inputs]]
-utl::info FLW 337 "block pins: $short_inputs inputs within $::env(ECO_BLOCK_INPUT_MARGIN) ns of their transition"
+if {[llength $block_limits] > 0} {
+  utl::info FLW 337 "block pins: $short_inputs inputs within $::env(ECO_BLOCK_INPUT_MARGIN) ns of their transition"
+}
 
 set needs_repair [expr {$setup * 1e9 < $setup_target || $hold * 1e9 < $hold_target \
   || $slew + $capacitance + $fanout > 0 || [llength $reroute] > 0 \
@@ -200,7 +202,9 @@ proc size_block_inputs {when} {
   utl::info FLW 339 "block pins $when: [llength [short_block_inputs]] inputs left within $::env(ECO_BLOCK_INPUT_MARGIN) ns of their transition"
   return $total
 }
-size_block_inputs "before repair"
+if {[llength $block_limits] > 0} {
+  size_block_inputs "before repair"
+}
 
 foreach iterm $block_outputs {
   set loads {}
@@ -221,7 +225,7 @@ repair_timing -hold -hold_margin $hold_target
 
 # Hold buffers ahead of an engine input buffer slow its input edge again, so
 # the inputs are sized once more, and hold is repaired again after any change.
-if {[size_block_inputs "after repair"] > 0} {
+if {[llength $block_limits] > 0 && [size_block_inputs "after repair"] > 0} {
   repair_timing -hold -hold_margin $hold_target
 }
 detailed_placement
