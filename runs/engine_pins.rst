@@ -226,4 +226,120 @@ trial at ``5179a94`` before them gave the same. The
 thresholds are not derived from each pin's own figure: the flow's extraction
 reads more wire than sign-off's (284 buffers over 10 fF against 98 in
 sign-off's extraction of ``signoff_12``), so the rule resizes more buffers
-than needed.
+than needed. The 200 fF output rule (``ECO_BLOCK_OUTPUT_LOAD``) held up to
+release 1.6. Release 1.7 replaced it with a margin against each output's own
+figure (next section).
+
+Release 1.7: engine input edges and output loads
+------------------------------------------------
+
+``signoff_20`` signed off the release 1.5 layout with the thinnest engine pin
+margins of any release so far:
+
+::
+
+   rld_slice     engine pin check: slow, 1260 pins of 4 placements, worst input margin +0.0086 ns at u_engine0/disp_data[52],
+                   worst output margin +26.48 fF at u_engine2/idle, 0 over
+   rld_slice_2k  engine pin check: slow, 1260 pins of 4 placements, worst input margin +0.0300 ns at u_engine1/disp_data[50],
+                   worst output margin +42.57 fF at u_engine0/req_wdata[6], 0 over
+
+We traced the released design's two pins on the ECO's ``6_final.odb`` with
+sign-off's slow SPEF.
+
+The input ``u_engine0/disp_data[52]`` is driven by the ``sg13g2_buf_4``
+``u_engine0_in1820`` that ``slice_hold.tcl`` placed, 36 um south of the pin.
+Its net has a fanout of one and about 40 um of wire (Metal2 34 um, Metal3
+3 um, Metal4 2 um), 5.6 fF in all, which is under the ECO's 10 fF rule. The
+pin's limit is 0.1072 ns. The bit is unread, so the engine was closed with
+its ``buf_2`` fed at the library's slowest edge (2.5074 ns) into almost no
+load. The short margin comes from the buffer's own input edge of 1.36 ns. The
+dispatcher flop ``u_dispatch.disp_data[52]`` (``sg13g2_sdfrbpq_1``) in the
+spine drives 199 fF into four loads: the buffers of engines 0 and 1, a
+rebuffer and a scan input. A ``buf_4`` at light load follows its input edge,
+and the same cell gives 0.081 ns from a 1.04 ns edge. The same net feeds
+``u_engine1/disp_data[52]`` (+0.014 ns). In all, 49 inputs were within
+0.03 ns of their figure, 35 of them ``disp_data`` pins, and 2 outputs within
+50 fF.
+
+The output ``u_engine2/idle`` drives one ``nand4_1`` 988 um to the north,
+with no buffer, over about 1,050 um of wire (Metal4 714 um, Metal2 282 um).
+The ECO buffered outputs over 200 fF in the flow's extraction, which read
+this net as 191.6 fF. Sign-off's slow SPEF scales capacitance by 1.12 (its
+``C_UNIT``), and its extractor reads about 3% higher besides, which gives
+223.5 fF. ``u_engine2/disp_credit`` (+44.39 fF) is the same case, and so is
+the derivative's ``u_engine0/req_wdata[6]`` (207 fF at sign-off, under 200 fF
+in the flow). The derivative's ``u_engine1/disp_data[50]`` was not traced
+separately.
+
+The fold build of release 1.7 (``915d3ae``) has the same kind of margins.
+Its own sign-off extraction, with ``make engine-pin-check`` and the ECO still
+without the new rules, gives the released slice +0.0104 ns at
+``u_engine3/disp_data[42]`` and +64.45 fF at ``u_engine2/disp_credit`` at the
+slow corner, with no pin over, and +0.0302 ns and +100.18 fF at the fast
+corner.
+
+The fix
+~~~~~~~
+
+The slice's post-route ECO now judges every engine pin against the engine's
+own figure (``flow/scripts/eco.tcl``, ``flow/targets.mk`` and both slices'
+``config.mk``, in ``aba8922``, ``9359e7b`` and ``c964b3b``). The ECO stage
+first runs the engine session of ``scripts/check_engine_pins.tcl`` on the
+routed engine, so it reads each port's figure from the same table that the
+check uses.
+
+- An engine input within 0.035 ns of its figure (``ECO_BLOCK_INPUT_MARGIN``)
+  gets a ``buf_8``, and the cell that feeds its buffer takes the next drive
+  size of its kind, never a ``dont_use`` cell. This runs for up to three
+  passes, and once more after hold repair, which is run again if anything
+  changed. Sign-off read the weakest pins 0.006 to 0.007 ns below the flow,
+  so 0.035 ns in the flow aims at about 0.025 ns at sign-off.
+- An engine output gets a ``buf_8`` beside its pin when its load, with the
+  flow's wire counted 1.15 times (``ECO_BLOCK_CAP_SCALE``), comes within
+  50 fF (``ECO_BLOCK_OUTPUT_MARGIN``) of its 250 fF figure. This replaces the
+  200 fF test.
+- The 10 fF wire rule for the input buffers stays.
+
+The ECO now runs again when the flow's targets or the pin check change. As
+first committed (``aba8922``), the rules also stopped the engine's own ECO,
+which has no engine pins, and ``c964b3b`` runs them only at a level with
+partitions.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The figures are the flow's own extraction at the slow corner, from
+``make engine-pin-check`` on the ECO's ``6_final.v`` and ``6_final.spef``,
+not sign-off's extraction. That is why ``signoff_20``'s released slice starts
+at +0.0145 ns here against +0.0086 ns above. Each layout was taken through
+the ECO without and with the new rules.
+
+====================== ========== ======================== ======================== ===============
+Layout                 Design     Least input margin       Least output margin      Inputs within
+                                                                                    0.03 ns
+====================== ========== ======================== ======================== ===============
+``signoff_20``         slice      +0.0145 to +0.0323 ns    +55.68 to +79.60 fF      10 to 0
+``signoff_20``         derivative +0.0356 to +0.0356 ns    +65.08 to +80.55 fF      0 to 0
+fold build (1.7)       slice      +0.0177 to +0.0363 ns    +89.41 to +80.45 fF      39 to 0
+fold build (1.7)       derivative +0.0202 to +0.0287 ns    +57.05 to +80.01 fF      5 to 2
+====================== ========== ======================== ======================== ===============
+
+After the change no output came within 50 fF, and no pin was over in any of
+the four. The flow's setup and hold moved by less than 4 ps, power rose by
+about 0.1%, and the clock skew did not change. Every ECO route ended with no
+DRC violation and no split net. The ECO rerun without the new rules gave
+``signoff_20``'s ``6_final.def``, ``.v`` and ``.spef`` again, byte for byte.
+
+Weaknesses
+~~~~~~~~~~
+
+The rules judge the parasitics from before the ECO, and a net that the ECO
+reroutes can come out slower. On the release 1.7 derivative,
+``u_engine3/disp_data[45]`` is fed by an ``inv_1`` that also drives engine
+1's buffer. Its edge went from 0.67 to 0.89 ns after the reroute, and the pin
+ended at +0.0287 ns against the aim of 0.035 ns. Closing that would take an
+extraction and a second round inside the ECO. The release 1.7 slice's least
+output margin fell from +89.41 to +80.45 fF, at ``u_engine2/disp_credit``,
+which we did not trace. The input margin rests on the offset between the
+flow's and sign-off's extraction as seen on one build. Sign-off's figures for
+release 1.7 are in ``runs/signoff_21.rst``.
