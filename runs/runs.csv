@@ -116,3 +116,17 @@ slice_2k_signoff_20,rld_slice_2k,0022ba6,6 routed (release 1.5 base at 8.5 ns; S
 slice_eco_signoff_20,rld_slice,bc1dc9d patched,6 no_prior ECO at 8.5 ns in the whole make signoff (SIGNOFF PASS; DEF the same file as eco_no_prior_2's),1.365,0.00,0.100,,0,27515,605712,85.3,signoff_20
 slice_eco_143_signoff_20,rld_slice,bc1dc9d patched,6 same layout at 7.0 ns (SIGNOFF PASS),0.466,0.00,0.100,,0,27515,605712,85.3,signoff_20
 slice_2k_eco_signoff_20,rld_slice_2k,bc1dc9d patched,6 no_prior ECO at 8.5 ns in the whole make signoff (SIGNOFF PASS; DEF the same file as eco_no_prior_2's),1.120,0.00,0.105,,0,28236,623952,79.1,signoff_20
+slice_fold_bf11ae8,rld_slice,adfa9ee,6 routed (first build of the folded top; sign-off without --record: levels failed on the older engine report; no other fail),1.267,0.00,0.106,5,0,,631300,,fold_no_prior
+slice_2k_fold_bf11ae8,rld_slice_2k,adfa9ee,6 routed (first build of the folded top; sign-off without --record: levels failed on the older engine report; no other fail),1.083,0.00,0.096,6,0,,615880,,fold_no_prior
+slice_grt_r17ref,rld_slice,adfa9ee,5_1 global route at 4 threads (reference for the overflow attempts; flow slack at 7.0 ns),-0.050,,,2,,,,,route_overflow_17
+slice_grt_pad_o21ai,rld_slice,adfa9ee,5_1 global route at 4 threads (o21ai_1 padded by instance; not kept),-0.377,-1.04,,3,,,,,route_overflow_17
+slice_2k_grt_r17ref,rld_slice_2k,adfa9ee,5_1 global route at 4 threads (reference for the overflow attempts),0.148,,,4,,,,,route_overflow_17
+slice_2k_grt_pad_o21ai,rld_slice_2k,adfa9ee,5_1 global route at 4 threads (o21ai_1 padded by instance; not kept),0.247,,,10,,,,,route_overflow_17
+slice_2k_grt_band_50,rld_slice_2k,adfa9ee,5_1 global route at 4 threads (density limit of 50% over the spine band; not kept),-0.003,,,4,,,,,route_overflow_17
+slice_2k_grt_band_85,rld_slice_2k,adfa9ee,5_1 global route at 4 threads (density limit of 85% over the spine band; not kept),0.080,,,4,,,,,route_overflow_17
+engine_signoff_21,rld_engine,adfa9ee,6 routed (release 1.7 base at 8.5 ns in its whole make signoff; SIGNOFF PASS; DEF the same file as signoff_18's),1.182,0.00,0.144,,0,14604,355561,52.4,signoff_21
+engine_143_signoff_21,rld_engine,adfa9ee,6 routed (same layout at 7.0 ns; SIGNOFF PASS),0.682,0.00,0.144,,0,14604,355561,52.4,signoff_21
+engine_2k_signoff_21,rld_engine_2k,adfa9ee,6 routed (release 1.7 base at 8.5 ns; SIGNOFF PASS; DEF the same file as signoff_18's),1.105,0.00,0.146,,0,15932,386917,52.2,signoff_21
+slice_signoff_21,rld_slice,adfa9ee,6 routed (release 1.7 base at 8.5 ns; SIGNOFF PASS),1.288,0.00,0.108,5,0,28526,631948,85.7,signoff_21
+slice_143_signoff_21,rld_slice,adfa9ee,6 routed (same layout at 7.0 ns; SIGNOFF PASS),0.518,0.00,0.108,5,0,28526,631948,85.7,signoff_21
+slice_2k_signoff_21,rld_slice_2k,adfa9ee,6 routed (release 1.7 base at 8.5 ns; SIGNOFF PASS),1.084,0.00,0.097,6,0,27734,616031,79.0,signoff_21

@@ -47,51 +47,51 @@ rld_engine_2k,wire_length_um,975363
 rld_slice,bench_cycles,9226
 rld_slice,bench_records_per_run_x1000,1000
 rld_slice,bench_runs_per_kcycle,981
-rld_slice,cell_area_um2,605712
+rld_slice,cell_area_um2,631948
 rld_slice,core_area_um2,6.58552e+06
 rld_slice,die_area_um2,6.79916e+06
-rld_slice,excepted_endpoints,11278
+rld_slice,excepted_endpoints,11280
 rld_slice,exceptions,6
-rld_slice,hold_slack_ns,0.099994
+rld_slice,hold_slack_ns,0.107824
 rld_slice,max_delays_ns,24
 rld_slice,period_ns,8.5
-rld_slice,power_mw,63.5257
-rld_slice,setup_slack_ns,1.36484
-rld_slice,synth_cells,16078
-rld_slice,timed_endpoints,39395
-rld_slice,wire_length_um,3.23984e+06
+rld_slice,power_mw,63.2028
+rld_slice,setup_slack_ns,1.28769
+rld_slice,synth_cells,16089
+rld_slice,timed_endpoints,39281
+rld_slice,wire_length_um,3.23098e+06
 rld_slice_143,bench_cycles,9226
 rld_slice_143,bench_records_per_run_x1000,1000
 rld_slice_143,bench_runs_per_kcycle,981
-rld_slice_143,cell_area_um2,605712
+rld_slice_143,cell_area_um2,631948
 rld_slice_143,core_area_um2,6.58552e+06
 rld_slice_143,die_area_um2,6.79916e+06
-rld_slice_143,excepted_endpoints,11278
+rld_slice_143,excepted_endpoints,11280
 rld_slice_143,exceptions,6
-rld_slice_143,hold_slack_ns,0.099994
+rld_slice_143,hold_slack_ns,0.107824
 rld_slice_143,max_delays_ns,23.5
 rld_slice_143,period_ns,7
-rld_slice_143,power_mw,77.132
-rld_slice_143,setup_slack_ns,0.465558
-rld_slice_143,synth_cells,16078
-rld_slice_143,timed_endpoints,39395
-rld_slice_143,wire_length_um,3.23984e+06
+rld_slice_143,power_mw,76.7398
+rld_slice_143,setup_slack_ns,0.518399
+rld_slice_143,synth_cells,16089
+rld_slice_143,timed_endpoints,39281
+rld_slice_143,wire_length_um,3.23098e+06
 rld_slice_2k,bench_cycles,13837
 rld_slice_2k,bench_records_per_run_x1000,1000
 rld_slice_2k,bench_runs_per_kcycle,990
-rld_slice_2k,cell_area_um2,623952
+rld_slice_2k,cell_area_um2,616031
 rld_slice_2k,core_area_um2,8.7761e+06
 rld_slice_2k,die_area_um2,9.02355e+06
-rld_slice_2k,excepted_endpoints,11322
+rld_slice_2k,excepted_endpoints,11324
 rld_slice_2k,exceptions,6
-rld_slice_2k,hold_slack_ns,0.105473
+rld_slice_2k,hold_slack_ns,0.096503
 rld_slice_2k,max_delays_ns,24
 rld_slice_2k,period_ns,8.5
-rld_slice_2k,power_mw,76.5366
-rld_slice_2k,setup_slack_ns,1.12003
-rld_slice_2k,synth_cells,16071
-rld_slice_2k,timed_endpoints,39557
-rld_slice_2k,wire_length_um,3.82066e+06
+rld_slice_2k,power_mw,75.3231
+rld_slice_2k,setup_slack_ns,1.08358
+rld_slice_2k,synth_cells,16156
+rld_slice_2k,timed_endpoints,39463
+rld_slice_2k,wire_length_um,3.78794e+06
 rld_slice_2k_eco,bench_cycles,13837
 rld_slice_2k_eco,bench_records_per_run_x1000,1000
 rld_slice_2k_eco,bench_runs_per_kcycle,990
