@@ -722,3 +722,79 @@ layouts. The runs named are release 1.6's ``make signoff`` runs
        netlist (``bc1dc9d``).
      - The hand-off read-back of both ECO layouts (5 and 6 used); seen to
        fail on the base's list read against the ECO netlist
+
+Findings of the fold
+--------------------
+
+Release 1.7 takes the flag into the mainline sources and builds a new base of
+all four levels from them (*Ourinhos-RLD plan*, section Folding the flag into
+the mainline). The release 1.6 targets, configurations and flow variant that
+the rows above name were retired with the fold, and build only from
+``42f58c2``. The rows below were found while the fold was made and its layouts
+were built, and the runs named are the fold's first build of the tops
+(the flow of ``bf11ae8``) and its ``make signoff`` (``signoff_21``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 51
+     - The bench's case files left the lock for this release, because every
+       expected file changes. A regenerated expected file could then change
+       in any bit, and a stimulus file could change too, with no check that
+       sees it.
+     - serious
+     - A script compares every case of both designs with release 1.5's
+       files: stimulus byte for byte, expected files word by word, where only
+       bit 59 of an end word may differ. The files return to the lock after
+       the release.
+     - ``tests/cases/check_fold.py`` (``runs/fold_cases.rst``); seen to fail
+       on a copy with bit 58 of one end word changed
+   * - 52
+     - The ECO's rule for engine inputs looked only at the wire behind the
+       top's buffer. ``u_engine0/disp_data[52]`` had 5.6 fF of wire, under
+       the 10 fF rule, and still kept only +0.0086 ns of its 0.107 ns
+       transition, since the dispatcher flop ahead of the buffer drove 199 fF
+       into two engines' buffers and gave it a 1.36 ns edge.
+     - minor
+     - The ECO reads each engine port's own figure from the engine pin
+       check's table, and sizes the buffer and the cell ahead of it where an
+       input comes within 0.035 ns.
+     - ``make engine-pin-check`` in ``signoff_21`` (``runs/engine_pins.rst``)
+   * - 53
+     - The ECO buffered an engine output only above 200 fF of load in the
+       flow's extraction. The flow read ``u_engine2/idle`` at 191.6 fF, where
+       sign-off's slow extraction (1.12 times the wire capacitance and about
+       3% more) reads 223.5 fF, so the margin to the engine's 250 fF was
+       26.48 fF.
+     - minor
+     - The flow's wire counts 1.15 times, and an output within 50 fF of the
+       engine's figure gets a buffer beside its pin.
+     - ``make engine-pin-check`` in ``signoff_21``
+   * - 54
+     - The first build with the new pin rules stopped in the engine's own
+       post-route ECO, which has no partition and so no pin margin to read.
+     - minor
+     - The rules run only at a level with partitions (``c964b3b``). The
+       engines' routed DEFs then came out as release 1.5's.
+     - The engine ECO's DEF compared with release 1.5's in ``signoff_21``
+   * - 55
+     - Besides FLW-0181 and FLW-0197, the spare placement of release 1.5 had
+       taken two message numbers that the top's tree and placement hooks
+       already used (FLW-0161 and FLW-0162), so a log search could mix them.
+     - minor
+     - Each of the four takes a number of its own (``ae6f650``).
+     - A search of the flow's scripts for numbers used twice
+   * - 56
+     - The global route's overflow count follows the thread count: the same
+       release 1.7 netlist gave 5 edges over at 6 threads and 2 at 4, so a
+       change of a few edges is a draw and not a cause.
+     - minor
+     - Attempts are judged against a reference run at the same thread count.
+       The overflow stays in the pending list with its cause.
+     - ``runs/route_overflow_17.rst``
