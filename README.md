@@ -12,9 +12,10 @@ hardened engine partition (`rld_engine`), each with a 256x64 run buffer and a
 2K-window derivative (`rld_slice_2k` around four `rld_engine_2k`), with 2,048
 rows in a window, 1024x64 banks and 512x16 directories, at 117.6 MHz; it has
 its section below. From release 1.5 every level of both designs holds
-spare-cell clusters for a later change on the metal and via layers alone,
-and release 1.6 makes the first such change: the end word's no-prior flag,
-on the spares of both slices.
+spare-cell clusters for a later change on the metal and via layers alone.
+Release 1.6 made the first such change, the end word's no-prior flag, on the
+spares of both slices, and release 1.7 folds that flag into the mainline
+sources, with a new base layout of all four levels whose spares are all free.
 
 ![The routed slice: four engines in the corners, two columns of four banks, the routed spine between them](doc/images/slice_routed.png)
 
@@ -25,50 +26,49 @@ table. Run records are in `runs/`, with the table of runs in `runs/runs.csv`.
 
 ## Targets and results
 
-Every figure below is from `signoff_18`: `make signoff` at `c0bd422` from an
-empty build folder, which built both designs of release 1.5 side by side in
-54 minutes (`runs/signoff_18.rst`), unless its run is named otherwise. It gave
-SIGNOFF PASS for all six configurations (the released levels at 8.5 and
-7.0 ns, the derivative's at 8.5 ns), and every own check of both designs
-passed in the same run. Figures in parentheses leave the spare cells out. The
-tables of earlier releases are in their sections below, and the ECO layouts
-of release 1.6 have their own table in its section. Release 1.6's whole
-`make signoff` (`signoff_20`, at `bc1dc9d`, 101 minutes) rebuilt these
-release 1.5 bases as the same DEF files, with the same sign-off figures, and
-signed off all nine configurations, the six above and the three ECO
-layouts.
+Every figure below is from `signoff_21`: `make signoff` at `c964b3b` from a
+clean clone beside the lock and an empty build folder, which built both
+designs of release 1.7 side by side in 57 minutes (`runs/signoff_21.rst`),
+unless its run is named otherwise. It gave SIGNOFF PASS for all six
+configurations (the released levels at 8.5 and 7.0 ns, the derivative's at
+8.5 ns), with the lock check passing in each, and every own check of both
+designs passed in the same run. Figures in parentheses leave the spare cells
+out. The tables of earlier releases are in their sections below.
 
 | Target | Specification or goal | Released design | Derivative | Run |
 |---|---|---|---|---|
-| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS at 8.5 and 7.0 ns, 29 checks | SIGNOFF PASS, 29 checks | `engine_signoff_18`, `engine_143_signoff_18`, `engine_2k_signoff_18` |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS at 8.5 and 7.0 ns, 30 checks | SIGNOFF PASS, 30 checks | `slice_signoff_18`, `slice_143_signoff_18`, `slice_2k_signoff_18` |
-| Setup, slow with OCV | met | flat +1.477 ns at 8.5 ns, +0.466 ns at 7.0 ns (bank read stage 4); engine +1.182 and +0.682 ns | flat +1.120 ns (bank read stage 4); engine +1.105 ns | `make flat-timing`, sign-off |
-| Hold, fast | met, and at least +0.050 ns flat | flat +0.100 ns, slice +0.100 ns, engine +0.144 ns | flat +0.106 ns, slice +0.105 ns, engine +0.146 ns | same |
-| Scan shift at 25 MHz | met | flat +15.755 ns setup | flat +14.944 ns setup | `make flat-timing` |
-| Scan chains | balanced, every flop on a chain | 20 chains of 988 or 989 flops, 882 or 883 in each engine chain, all shift intact | 20 chains of 1,050 or 1,051, 958 in each engine chain, all shift intact | floorplan checks, `make scan-shift` |
-| Spare cells | 16 clusters in each engine, four in each strip; about 32 at the top | 16 and 32 clusters, 224 and 448 cells, 3,222 and 6,445 um2, every input tied, every spare flop on a chain | the same | floorplan checks, spare lists |
-| Equivalence, both levels, the slice at `test_mode` 0 and 1 | proved | engine and slice proved | engine and slice proved | `make engine-equivalence slice-equivalence` |
-| Engine pins in the slice | none over, both corners | none over; +0.0086 ns and +26.48 fF least margins (slow) | none over; +0.0300 ns and +42.57 fF | `make engine-pin-check` |
-| GDS | every cell drawn once | 209 engine and 251 slice cells equal to their source | 221 and 253 | `make gds-check` |
-| Static IR drop | 3% per rail, 1.5% a level | 0.131% VDD, 0.138% VSS at 8.5 ns; 0.159% and 0.167% at 7.0 ns | 0.190% VDD, 0.203% VSS | `make ir-drop` |
-| Power, slice with its engines | at most 86.7 mW | 63.53 mW at 8.5 ns, 77.13 mW at 7.0 ns | 76.54 mW | goal `power_mw` |
+| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS at 8.5 and 7.0 ns, 29 checks | SIGNOFF PASS, 29 checks | `engine_signoff_21`, `engine_143_signoff_21`, `engine_2k_signoff_21` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS at 8.5 and 7.0 ns, 30 checks | SIGNOFF PASS, 30 checks | `slice_signoff_21`, `slice_143_signoff_21`, `slice_2k_signoff_21` |
+| Setup, slow with OCV | met | flat +1.416 ns at 8.5 ns, +0.518 ns at 7.0 ns (bank read stage 4); engine +1.182 and +0.682 ns | flat +1.084 ns (bank read stage 4); engine +1.105 ns | `make flat-timing`, sign-off |
+| Hold, fast | met, and at least +0.050 ns flat | flat +0.108 ns, slice +0.108 ns, engine +0.144 ns | flat +0.072 ns, slice +0.097 ns, engine +0.146 ns | same |
+| Scan shift at 25 MHz | met | flat +15.731 ns setup | flat +15.088 ns setup | `make flat-timing` |
+| Scan chains | balanced, every flop on a chain | 20 chains of 989 flops, 882 or 883 in each engine chain, all shift intact | 20 chains of 1,050 or 1,051, 958 in each engine chain, all shift intact | floorplan checks, `make scan-shift` |
+| Spare cells | 16 clusters in each engine, four in each strip; about 32 at the top; all free | 16 and 32 clusters, 224 and 448 cells, 3,222 and 6,445 um2, every input tied, every spare flop on a chain, every spare free | the same | floorplan checks, spare lists of `make handoff` |
+| Equivalence, both levels, the slice at `test_mode` 0 and 1, control rule on | proved | engine and slice proved | engine and slice proved | `make engine-equivalence slice-equivalence` |
+| No-prior flag's paths (setup at slow, hold at fast) | met | from `cfg_prior_valid` to the flag +5.064 ns, on to the merge register +6.663 ns at 8.5 ns (+3.564 and +5.163 ns at 7.0 ns); hold +0.801 and +0.371 ns | +6.043 and +7.115 ns; hold +0.518 and +0.235 ns | `make flag-paths` |
+| Engine pins in the slice | none over, both corners | none over; +0.0263 ns and +53.59 fF least margins (slow) | none over; +0.0226 ns and +57.04 fF | `make engine-pin-check` |
+| GDS | every cell drawn once | 209 engine and 251 slice cells equal to their source | 221 and 252 | `make gds-check` |
+| Static IR drop | 3% per rail, 1.5% a level | 0.132% VDD, 0.149% VSS at 8.5 ns; 0.161% and 0.181% at 7.0 ns | 0.128% VDD, 0.102% VSS | `make ir-drop` |
+| Power, slice with its engines | at most 86.7 mW | 63.20 mW at 8.5 ns, 76.74 mW at 7.0 ns | 75.32 mW | goal `power_mw` |
 | Engine clock insertion, slow | at most 1.40 ns, skew at most 0.15 ns | 1.099 ns, skew 0.128 ns | 1.156 ns, skew 0.130 ns | goals |
-| Top clock tree | at most 700 cells, runs of 2 at most | 623, runs of 2 | 571, runs of 2 | `make flat-timing` |
-| Mean clock arrival, all registers, slow | at most 2.60 ns | 1.881 ns over 19,780 registers, skew 0.315 ns | 2.090 ns over 21,010, skew 0.415 ns | same |
+| Top clock tree | at most 700 cells, runs of 2 at most | 521, runs of 2 | 672, runs of 2 | `make flat-timing` |
+| Mean clock arrival, all registers, slow | at most 2.60 ns | 1.919 ns over 19,781 registers, skew 0.408 ns | 2.070 ns over 21,011, skew 0.255 ns | same |
+| Clock pin slew, typical, 7.0 ns | at most 135 ps | slice 128.2 ps, engine 103.4 ps | (8.5 ns only) | sign-off `clock_slew_ps` |
 | Engine utilization, routed | 52% in the locked outline | 52.4% (52.0%) | 52.2% (51.8%) | sign-off's cell area |
 | Engine cells | about 16,000 (ceiling 32,000) | 8,916 synthesized, 8,468 neither buffers nor ties; 14,604 placed (14,380) | 10,090, 9,593; 15,932 (15,708) | `synth_cells`, `logic_cells`, `placed_cells` |
-| Top's own cells | about 14,000 (ceiling 28,000) | 16,078 synthesized, 14,859 neither buffers nor ties; 27,515 placed (27,067) | 16,071, 14,885; 28,236 (27,788) | same |
+| Top's own cells | about 14,000 (ceiling 28,000) | 16,089 synthesized, 14,807 neither buffers nor ties; 28,526 placed (28,078) | 16,156, 14,866; 27,734 (27,286) | same |
 | Outlines | locked | engine 1,140 x 836 um, top 2,360 x 2,881 um | engine 1,140 x 923 um, top 3,225 x 2,798 um | sign-off `die_area_um2` |
-| Global route | no overflow | 4 gcell edges one track over the reserve, router clean | 13 edges, router clean | slice flow (pending) |
+| Global route | no overflow | 5 gcell edges one track over the reserve, router clean | 6 edges, router clean | slice flow (pending) |
 | Sustained rate | 970 (released), 980 (derivative) runs per 1,000 cycles | 981 | 990 | bench, `+case=workload` |
-| Antenna, diodes counted where joined | no marker | 0 markers on the slice GDS | 0 markers | `make antenna-strict` (`runs/antenna_strict.rst`) |
-| Mutants, coverage | 85% and 70% caught, 90% lines and branches | passed at both levels | passed at both levels | sign-off |
+| Antenna, diodes counted where joined | no marker | not run on release 1.7 (0 markers on release 1.5's slice GDS) | not run (0 on release 1.5's) | `make antenna-strict` (`runs/antenna_strict.rst`) |
+| Mutants, coverage | 85% and 70% caught, 90% lines and branches | engine 90%, 95%, 99.1%, 97.6%; slice 93.3%, 95%, 99.5%, 98.2% | engine the same; slice 100%, 90%, 99.5%, 98.2% | sign-off |
 
 The cell figures are sign-off's own, in each level's `report.json`; the
 utilization counts the cells and SRAMs over the core. Figures that rest on
 the SRAM macros use the kit's Liberty views at each corner. Power is
 sign-off's, at its typical power corner on the bench's workload, run at the
-grade's period.
+grade's period. The engines' layouts are those of release 1.5, byte for
+byte, so their rows are release 1.5's figures as well.
 
 ## Using it
 
@@ -80,11 +80,14 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. The model's self-test, the bank map test, the crossbar latency test, the slice's bank read bound, the dispatcher counter test, the row controller's close-mark test and the four-state check; both levels' benches with coverage and mutants; the engine through placement, stopping on an untimed endpoint, an unmatched constraint, an illegal macro or an open supply, with its floorplan check, equivalence and early sign-off; and the top's early sign-off on its synthesized netlist |
+| `make ci` | The test command. The model's self-test, the bank map test, the crossbar latency test, the slice's bank read bound, the dispatcher counter test, the row controller's close-mark test and the four-state check; both levels' benches with coverage and mutants; the engine through placement, stopping on an untimed endpoint, an unmatched constraint, an illegal macro or an open supply, with its floorplan check, equivalence and early sign-off; the top's early sign-off on its synthesized netlist; and every document parsed |
 | `make engine-eco`, `make slice-eco` | A level to GDS, then its post-route ECO stage, whose files sign-off reads; the ECO routes again every net whose DEF reads apart when extracted and fails if one remains |
 | `make engine-check-floorplan`, `make slice-check-floorplan` | The floorplan checks of the placed levels, with the spare cells' rules |
 | `make bank-map` | Every window offset through the RTL's own row map, against the model's |
 | `make engine-equivalence`, `make slice-equivalence` | The placed netlist of a level proved equal to its RTL, the slice's once with `test_mode` at 0 and once at 1 |
+| `make flag-paths` | Setup and hold of the no-prior flag's paths, from `cfg_prior_valid` to the flag register and on to the merge register, at both grades and corners |
+| `make check-docs` | Every document of `doc/` and `runs/` parsed, failing on an error (a step of `make ci`) |
+| `python3 tests/cases/check_fold.py` | The case files of both designs against release 1.5's: stimulus unchanged, expected files apart only in bit 59 of end words (`runs/fold_cases.rst`) |
 | `make flat-timing`, `make ir-drop`, `make scan-shift` | Flat timing of both levels at both grades (8.5 and 7.0 ns, `build/flat/117` and `build/flat/143`), with the hold bar of 0.050 ns; the summed static drop; the scan shift simulation of both routed netlists |
 | `make gds-check`, `make engine-pin-check` | Every cell of both levels' GDS against its source GDS; every engine pin of the routed slice against the engine's constraints, at both corners and both grades |
 | `make antenna-strict` | The kit's antenna rules on the slice's merged GDS, with each diode counted only from the metal that joins it (23 minutes; not a step of `make signoff`) |
@@ -93,14 +96,11 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | `make trace-output-setup` | Output setup at `run_ready` traced on the signed-off layout and on the hand-off views (integration notes) |
 | `python3 scripts/slack_classes.py build/signoff/rld_slice_143` | The worst setup and hold of each class of endpoint in a slice sign-off run (timing closure record) |
 | `make engine-timing-views` | The routed engine's timing views for the top, from its extracted parasitics (its hand-off views) |
-| `make signoff` | Both designs from a clean build, side by side, with every check above and the sign-off command on all six base configurations (the released levels at 8.5 and at 7.0 ns, the derivative's at 8.5 ns), then both ECOs, their proofs, own checks and three configurations, all with `--record`: nine configurations, about 100 minutes (101 in `signoff_20`); fails at the end if any step failed |
+| `make signoff` | Both designs from a clean build, side by side, with the checks above (but the case check, the antenna check and the traces) and the sign-off command on all six base configurations (the released levels at 8.5 and at 7.0 ns, the derivative's at 8.5 ns), all with `--record`, and the flag's paths; fails at the end if any step failed (SIGNOFF_MINUTES minutes in `signoff_21`) |
 | `VARIANT=_2k` | On any target above, the 2K-window derivative's levels instead of the released ones (`make slice-eco VARIANT=_2k`), in folders of their own |
 | `make slice-route-trial VARIANT=_2k` | The derivative top's global route with its bank, engine and pin nets alone, which decided its floorplan |
-| `make handoff` | The hand-off views of both levels from the signed-off databases, the spare lists among them (each spare free or used), with manifests, read back once; `HANDOFF_LAYOUT=no_prior` takes the slice from its release 1.6 ECO |
-| `make slice-no-prior`, `make slice-no-prior-equivalence` | Release 1.6: the patched sources (`make eco-sources`), the ECO on the routed slice, and its proofs against the patched and the released RTL |
-| `make signoff-eco-grades`, `make no-prior-checks`, `make no-prior-paths` | Sign-off of the ECO configurations; flat timing, drop, engine pins, power, the ECO's own paths, scan shift and GDS cells of the ECO layout |
+| `make handoff` | The hand-off views of both levels from the signed-off databases, the spare lists among them (each spare free or used), with manifests, read back once |
 | `make engine-picture`, `make slice-picture` | The routed pictures in `doc/images/`, with the spare clusters marked |
-| `make slice-eco-picture` | A window around the release 1.6 ECO's nets on its routed layout (`doc/images/slice_eco.png`, `slice_2k_eco.png`) |
 
 Build output goes to `build/`, which is never committed.
 
@@ -120,6 +120,69 @@ release changed only records, documents, pictures and `signoff/pending`. A
 metal-only change of the next release starts from the routed databases that
 `make` rebuilds from this freeze, and leaves its files as they are.
 
+Release 1.7 is frozen at `c964b3b` for both designs: the RTL of `adfa9ee`,
+which folds in the no-prior flag, and the flow scripts, settings and
+constraints of `c964b3b`, from which `make signoff` built the layouts of
+`signoff_21`. Later commits of this release change only records, documents,
+pictures and `signoff/pending`.
+
+## Release 1.7: the no-prior flag in the mainline
+
+Release 1.7 takes release 1.6's no-prior flag into the mainline sources and
+builds a new base of all four levels from them (*Ourinhos-RLD plan*, section
+Folding the flag into the mainline; `runs/fold_no_prior.rst`). The function
+is release 1.6's: bit 59 of the end-of-insertion word is 1 when the closed
+insertion had no prior (*Interface of the slice and the engine*, section
+Result words). It signs off in all six configurations (`signoff_21`, table
+above).
+
+- Sources (`adfa9ee`): release 1.6's patches of the RTL, model and self-test,
+  case generator, bench and design lists, applied without fuzz. The folded
+  RTL is byte for byte the patched RTL that release 1.6 built. The merger's
+  `end_prior` register is now built by synthesis from ordinary cells, and the
+  branch of `cfg_prior_valid` is buffered by repair like any other net. The
+  engines' RTL did not change.
+- Cases: every case file of both designs was written again. Every stimulus
+  file is release 1.5's byte for byte, and every expected file differs from
+  release 1.5's only in bit 59 of end words (`tests/cases/check_fold.py`,
+  run once and recorded in `runs/fold_cases.rst`; it fails on a copy with
+  one other bit changed). The `no_prior` case runs in the mainline list as
+  `+case=close +then=no_prior`, so each bench keeps its twelve runs.
+- Retired (`bf11ae8`): the patches of `eco/`, the flow variant `no_prior` and
+  its ECO script, the configurations `rld_slice_eco`, `rld_slice_eco_143` and
+  `rld_slice_2k_eco`, their make targets and the hand-off's
+  `HANDOFF_LAYOUT`. Release 1.6's ECO layouts still build at `42f58c2`
+  (`git checkout 42f58c2 && make signoff`).
+- Layouts: the engines came out as release 1.5's, the same DEF and GDS files.
+  The tops were built again; each takes one register more, and the released
+  top 11 synthesized cells more, the derivative's 85. The spares stay as
+  placed in release 1.5, all free. `make flag-paths` times the flag's two
+  stretches at both grades and corners (table above).
+- Engine pins: the top's post-route ECO now reads each engine port's own
+  figure from the engine pin check's table. An input within 0.035 ns of its
+  transition gets a `buf_8` and a stronger cell ahead of it, and an output
+  within 50 fF of its load, with the flow's wire counted 1.15 times as
+  sign-off extracts it, a buffer beside its pin (`runs/engine_pins.rst`).
+  The least input margin rose from +0.0086 to +0.0263 ns in the released
+  slice, and the least output margin from +26.48 to +53.59 fF; in the
+  derivative they are +0.0226 ns (+0.0300) and +57.04 fF (+42.57).
+- Global route overflow: traced to its cause in both tops, with two attempts
+  that did not lower it (`runs/route_overflow_17.rst`). It stays pending.
+- Checks: `make check-docs` parses every document in `make ci`, and the
+  flow's message numbers used twice have numbers of their own.
+
+The top's own figures against release 1.5:
+
+| Top | Released, 1.5 | Released, 1.7 | Derivative, 1.5 | Derivative, 1.7 |
+|---|---|---|---|---|
+| Cells synthesized, registers | 16,078, 5,628 | 16,089, 5,629 | 16,071, 5,650 | 16,156, 5,651 |
+| Cells placed, with the spares | 27,515 | 28,526 | 28,236 | 27,734 |
+| Cell area | 605,712 um2 | 631,948 um2 | 623,952 um2 | 616,031 um2 |
+| Flat setup, 8.5 ns; flat hold | +1.477 ns; +0.100 ns | +1.416 ns; +0.108 ns | +1.120 ns; +0.106 ns | +1.084 ns; +0.072 ns |
+| Top tree cells | 623 | 521 | 571 | 672 |
+| Power, 8.5 ns | 63.53 mW | 63.20 mW | 76.54 mW | 75.32 mW |
+| Global route, edges over the reserve | 4 | 5 | 13 | 6 |
+
 ## Release 1.6: the no-prior flag, by ECO
 
 From release 1.6 bit 59 of the end-of-insertion word is 1 when the closed
@@ -128,11 +191,13 @@ without a prior after a reset of the slice in mid-test (*Interface of the
 slice and the engine*, section Result words). The change is made in both
 designs as a metal-only ECO on the spare cells of release 1.5's routed
 slices (*Ourinhos-RLD plan*, section The no-prior flag; `runs/eco_no_prior.rst`).
-The engines are untouched, and the mainline RTL keeps release 1.5's
-behaviour: folding the change into it is a later release. `make` still
-rebuilds the release 1.5 bases from the frozen sources, and the patches of
-`eco/` give the patched RTL, model, case generator, bench and design
-descriptions under `build/eco`.
+The engines were untouched, and the mainline RTL kept release 1.5's
+behaviour until release 1.7 folded the change into it. At `42f58c2`, the
+last commit of this release, `make` rebuilds the release 1.5 bases from the
+frozen sources, the patches of `eco/` give the patched RTL, model, case
+generator, bench and design descriptions under `build/eco`, and `make
+signoff` builds and signs off the ECO layouts. Every command and file this
+section names is of that commit; release 1.7 retired them.
 
 The ECO script (`flow/scripts/eco_no_prior.tcl`, `make slice-no-prior`,
 flow variant `no_prior`) finds the merge register's bit 59, `close_req`,
@@ -198,7 +263,7 @@ Release 1.5 is a new base layout of all four levels with spare-cell clusters,
 so that a later change of the function can be made on the metal and via
 layers alone (*Ourinhos-RLD plan*, section Spare cells and the no-prior flag).
 The RTL stays at `0022ba6` and only the flow changed. The base signs off in
-all six configurations (`signoff_18`, table above), and is frozen at
+all six configurations (`signoff_18`, Figures of release 1.5 below), and is frozen at
 `c0bd422` (RTL freeze, above). One `make signoff` of both designs took 54
 minutes.
 
@@ -257,6 +322,53 @@ The open items of release 1.4:
   for the 7.0 ns grade. The derivative's rise on the spare base (71.51 to
   76.54 mW) came from the sense of the clock at its top tree's leaves
   (`runs/slice_power_rise.rst`).
+
+### Figures of release 1.5
+
+Every figure below is from `signoff_18`: `make signoff` at `c0bd422` from an
+empty build folder, which built both designs of release 1.5 side by side in
+54 minutes (`runs/signoff_18.rst`), unless its run is named otherwise. It gave
+SIGNOFF PASS for all six configurations (the released levels at 8.5 and
+7.0 ns, the derivative's at 8.5 ns), and every own check of both designs
+passed in the same run. Figures in parentheses leave the spare cells out. The
+tables of earlier releases are in their sections below, and the ECO layouts
+of release 1.6 have their own table in its section. Release 1.6's whole
+`make signoff` (`signoff_20`, at `bc1dc9d`, 101 minutes) rebuilt these
+release 1.5 bases as the same DEF files, with the same sign-off figures, and
+signed off all nine configurations, the six above and the three ECO
+layouts.
+
+| Target | Specification or goal | Released design | Derivative | Run |
+|---|---|---|---|---|
+| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS at 8.5 and 7.0 ns, 29 checks | SIGNOFF PASS, 29 checks | `engine_signoff_18`, `engine_143_signoff_18`, `engine_2k_signoff_18` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS at 8.5 and 7.0 ns, 30 checks | SIGNOFF PASS, 30 checks | `slice_signoff_18`, `slice_143_signoff_18`, `slice_2k_signoff_18` |
+| Setup, slow with OCV | met | flat +1.477 ns at 8.5 ns, +0.466 ns at 7.0 ns (bank read stage 4); engine +1.182 and +0.682 ns | flat +1.120 ns (bank read stage 4); engine +1.105 ns | `make flat-timing`, sign-off |
+| Hold, fast | met, and at least +0.050 ns flat | flat +0.100 ns, slice +0.100 ns, engine +0.144 ns | flat +0.106 ns, slice +0.105 ns, engine +0.146 ns | same |
+| Scan shift at 25 MHz | met | flat +15.755 ns setup | flat +14.944 ns setup | `make flat-timing` |
+| Scan chains | balanced, every flop on a chain | 20 chains of 988 or 989 flops, 882 or 883 in each engine chain, all shift intact | 20 chains of 1,050 or 1,051, 958 in each engine chain, all shift intact | floorplan checks, `make scan-shift` |
+| Spare cells | 16 clusters in each engine, four in each strip; about 32 at the top | 16 and 32 clusters, 224 and 448 cells, 3,222 and 6,445 um2, every input tied, every spare flop on a chain | the same | floorplan checks, spare lists |
+| Equivalence, both levels, the slice at `test_mode` 0 and 1 | proved | engine and slice proved | engine and slice proved | `make engine-equivalence slice-equivalence` |
+| Engine pins in the slice | none over, both corners | none over; +0.0086 ns and +26.48 fF least margins (slow) | none over; +0.0300 ns and +42.57 fF | `make engine-pin-check` |
+| GDS | every cell drawn once | 209 engine and 251 slice cells equal to their source | 221 and 253 | `make gds-check` |
+| Static IR drop | 3% per rail, 1.5% a level | 0.131% VDD, 0.138% VSS at 8.5 ns; 0.159% and 0.167% at 7.0 ns | 0.190% VDD, 0.203% VSS | `make ir-drop` |
+| Power, slice with its engines | at most 86.7 mW | 63.53 mW at 8.5 ns, 77.13 mW at 7.0 ns | 76.54 mW | goal `power_mw` |
+| Engine clock insertion, slow | at most 1.40 ns, skew at most 0.15 ns | 1.099 ns, skew 0.128 ns | 1.156 ns, skew 0.130 ns | goals |
+| Top clock tree | at most 700 cells, runs of 2 at most | 623, runs of 2 | 571, runs of 2 | `make flat-timing` |
+| Mean clock arrival, all registers, slow | at most 2.60 ns | 1.881 ns over 19,780 registers, skew 0.315 ns | 2.090 ns over 21,010, skew 0.415 ns | same |
+| Engine utilization, routed | 52% in the locked outline | 52.4% (52.0%) | 52.2% (51.8%) | sign-off's cell area |
+| Engine cells | about 16,000 (ceiling 32,000) | 8,916 synthesized, 8,468 neither buffers nor ties; 14,604 placed (14,380) | 10,090, 9,593; 15,932 (15,708) | `synth_cells`, `logic_cells`, `placed_cells` |
+| Top's own cells | about 14,000 (ceiling 28,000) | 16,078 synthesized, 14,859 neither buffers nor ties; 27,515 placed (27,067) | 16,071, 14,885; 28,236 (27,788) | same |
+| Outlines | locked | engine 1,140 x 836 um, top 2,360 x 2,881 um | engine 1,140 x 923 um, top 3,225 x 2,798 um | sign-off `die_area_um2` |
+| Global route | no overflow | 4 gcell edges one track over the reserve, router clean | 13 edges, router clean | slice flow (pending) |
+| Sustained rate | 970 (released), 980 (derivative) runs per 1,000 cycles | 981 | 990 | bench, `+case=workload` |
+| Antenna, diodes counted where joined | no marker | 0 markers on the slice GDS | 0 markers | `make antenna-strict` (`runs/antenna_strict.rst`) |
+| Mutants, coverage | 85% and 70% caught, 90% lines and branches | passed at both levels | passed at both levels | sign-off |
+
+The cell figures are sign-off's own, in each level's `report.json`; the
+utilization counts the cells and SRAMs over the core. Figures that rest on
+the SRAM macros use the kit's Liberty views at each corner. Power is
+sign-off's, at its typical power corner on the bench's workload, run at the
+grade's period.
 
 ## Release 1.4: the 2K-window derivative
 
@@ -559,38 +671,42 @@ recorded in `runs/`.
 
 ## Open items and known weaknesses
 
-All nine configurations pass in one `make signoff` (`signoff_20`): the six
-release 1.5 bases and the three release 1.6 ECO layouts. `signoff/pending`
-holds one row of the project's own, the global route overflow below. Still
-open or noticed:
-
-- Release 1.6: the ECO's proofs with `test_mode` at 1 run with the tool's
-  control rule off, since with it on they end undecided on the reset
-  synchronizer's second stage in the ECO netlist (with the flag register
-  reset or not), while the base netlist's proof against the released RTL
-  passes with it. Run by hand after `signoff_20`, the release 1.5 routed
-  netlist against the patched RTL ends undecided at the same point, so the
-  point follows the patched RTL against the routed layout rather than the
-  ECO's cells; its cause was not found (`runs/eco_no_prior.rst`). The proof
-  against the released RTL takes about 19 minutes a design.
-- Release 1.6: the branch of `cfg_prior_valid` taps a repair buffer's net
-  that already ran towards the south engines, rather than the dispatcher's
-  register.
+All six configurations pass in one `make signoff` (`signoff_21`), with every
+own check of both designs. `signoff/pending` holds one row of the project's
+own, the global route overflow below. Still open or noticed:
 
 - The slices' global route ends with gcell edges one track over the reserve:
-  4 in the released top (15 in release 1.3) and 13 in the derivative's (9 in
-  release 1.4), each with free tracks; detailed routing and sign-off's DRC
-  leave no violation. Not attempted in this release.
-- Thin margins on the spare base: +0.0086 ns of input transition at the
-  engines' `disp_data` pins and +26.48 fF of output load at `idle` in the
-  released slice (+0.013 ns and +32 fF in release 1.3), +42.57 fF of output
-  load in the derivative (+57.85 fF), and the derivative's flat hold of
-  +0.106 ns (+0.121 ns) against the bar of 0.050 ns (`runs/signoff_18.rst`).
+  5 in the released top and 6 in the derivative's (4 and 13 on the release
+  1.5 base), each with free tracks; detailed routing and sign-off's DRC leave
+  no violation. The count follows the thread count. Its cause is the
+  crossbar's selects crossing the central band of the released top and the
+  spine centre of the derivative, with the grid's via stacks taking part of
+  the tracks there; two attempts at that cause in release 1.7 did not lower
+  it (`runs/route_overflow_17.rst`).
+- Thin margins of release 1.7: the derivative's flat hold of +0.072 ns at the
+  run input against the bar of 0.050 ns (+0.106 ns on the release 1.5 base),
+  its top tree of 672 cells against 700 (571), its least engine input margin
+  of +0.0226 ns, under the post-route ECO's aim, where the ECO's own reroute
+  slowed an edge after its rule had judged it, and the released slice's clock
+  pin slew of 128.2 ps against 135 ps at 7.0 ns (118.4 ps)
+  (`runs/signoff_21.rst`).
+- The released top's repair took 514 `sg13g2_buf_16` cells in release 1.7
+  against 82 on the release 1.5 base, which raised its cell area by 4.3%; it
+  moves with the placement and was not traced further.
+- The no-prior flag's own bench case was not run against planted faults on
+  the folded RTL again (release 1.6 ran four on the same RTL), and
+  `make antenna-strict` was not run on the release 1.7 tops.
+- Release 1.6 (history): the ECO's proofs with `test_mode` at 1 ran with the
+  tool's control rule off, since with it on they ended undecided on the reset
+  synchronizer's second stage of the routed release 1.5 netlist against the
+  patched RTL; its cause was not found (`runs/eco_no_prior.rst`). The folded
+  base's own proofs at `test_mode` 0 and 1 pass with the rule on, on the
+  placed netlist synthesized from the folded RTL.
 - The tops' trees change with the placement: the released top's took 742
   cells on the spare base with the leaves aimed at 84 ps, and the
   derivative's leaves turned from inverters into large buffers with the sense
-  of the clock above them, which added about 3.4 mW. Either can come out
-  otherwise in a later build.
+  of the clock above them, which added about 3.4 mW. In release 1.7 the
+  released top's tree took 521 cells and the derivative's 672.
 - The derivative top's own equivalence proof concludes on the spare base, but
   the limit that made it end undecided in release 1.4 remains: with every
   register paired by name, the proof's guard can stop on a sound register
@@ -609,7 +725,7 @@ open or noticed:
 - The split-net check of the ECO uses OpenROAD's extraction of the DEF as a
   stand-in for sign-off's reading (`runs/eco_split_nets.rst`).
 - The engines' registers see the clock 0.13 to 0.18 ns before the top's in
-  the released slice of `signoff_18` (late arrivals, slow corner; 0.09 to
+  the released slice of `signoff_18` (late arrivals, slow corner, not traced again in release 1.7; 0.09 to
   0.15 ns in release 1.3, 0.19 to 0.23 ns in release 1.2), most of the
   0.315 ns of skew over all registers; flat timing across the engine edges
   passes with it.
@@ -627,8 +743,6 @@ open or noticed:
   mean arrival) and sign-off at its reference register's late arrival
   (*Ourinhos-RLD integration notes*, section Output setup in the read-back).
   The read-back's figure is the one to plan with.
-- Two message numbers of the flow's own scripts are used twice (FLW-0181 and
-  FLW-0197), each by two scripts that write into different stage logs.
 - Mutants that the slice's ports cannot show (`runs/mutants.rst`), and a
   dropped tag word stops the input for up to four cycles (stated in the
   interface).
