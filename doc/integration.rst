@@ -393,7 +393,7 @@ Scan
 Scan is full, with mux-D scan flip-flops and clock gates whose test enable is
 ``scan_en``. Every flip-flop but the first stage of the reset synchronizer is
 on a chain.
-There are 20 chains, and every one holds 988 or 989 flip-flops, the spare
+There are 20 chains, and every one holds 989 flip-flops, the spare
 flip-flops included (1,050 or 1,051 in the derivative). The top's own
 flip-flops are shared out among them: each engine chain goes on through a
 segment of top flip-flops near the engine's scan output, and the four top
@@ -402,7 +402,7 @@ chains take the rest.
 ========================= ============================================================= ==========
 Chain                     Path                                                          Length
 ========================= ============================================================= ==========
-``scan_in[4e+k]``,        ``u_engine<e>`` chain ``k`` (882 or 883 flip-flops, four of   988 or 989
+``scan_in[4e+k]``,        ``u_engine<e>`` chain ``k`` (882 or 883 flip-flops, four of   989       
 e and k from 0 to 3       them spares), then 106 or 107 top flip-flops, then
                           ``scan_out[4e+k]``
 ``scan_in[16]`` to        top flip-flops alone, to ``scan_out`` of the same bit         989

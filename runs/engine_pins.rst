@@ -271,7 +271,7 @@ the derivative's ``u_engine0/req_wdata[6]`` (207 fF at sign-off, under 200 fF
 in the flow). The derivative's ``u_engine1/disp_data[50]`` was not traced
 separately.
 
-The fold build of release 1.7 (``915d3ae``) has the same kind of margins.
+The fold build of release 1.7 (the flow of ``bf11ae8``) has the same kind of margins.
 Its own sign-off extraction, with ``make engine-pin-check`` and the ECO still
 without the new rules, gives the released slice +0.0104 ns at
 ``u_engine3/disp_data[42]`` and +64.45 fF at ``u_engine2/disp_credit`` at the

@@ -4,7 +4,7 @@ Global route overflow of release 1.7
 Release 1.7 folds the end word's no-prior flag into the mainline RTL
 (``adfa9ee``) and rebuilds a new base of all four levels. The engines' layouts
 came out as release 1.5's, byte for byte, with the same ``6_final.def`` in
-both designs. The tops were first built at ``915d3ae``, the main build with
+both designs. The tops were first built with the flow of ``bf11ae8``, the main build with
 6 threads for the tops, which this record calls the fold build. Like every
 release since 1.1, both tops end their global route with gcell edges one track
 over the reserve, the own target that ``signoff/pending`` carries. We measured
