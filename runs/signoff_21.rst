@@ -106,6 +106,24 @@ Thinner margins
 - The released slice's clock pin slew at the typical corner rose from 118.4
   to 128.2 ps, against the 7.0 ns grade's 135 ps.
 
+Hand-off
+--------
+
+After the run, ``make handoff`` and ``make handoff VARIANT=_2k`` built the
+views of all four levels in the same clone from ``signoff_21``'s databases,
+with their manifests, and read them back once with no failure (the views
+carry the run name ``c964b3b-unrecorded``, since ``HANDOFF_RUN`` was not
+set). Every spare list gives every spare as free::
+
+   spares build/handoff/rld_engine/rld_engine_spares.csv: read, 16 clusters, 224 cells, 0 used, ...
+   spares build/handoff/rld_slice/rld_slice_spares.csv: read, 32 clusters, 448 cells, 0 used, ...
+   spares build/handoff/rld_engine_2k/rld_engine_2k_spares.csv: read, 16 clusters, 224 cells, 0 used, ...
+   spares build/handoff/rld_slice_2k/rld_slice_2k_spares.csv: read, 32 clusters, 448 cells, 0 used, ...
+
+The whole read-back is in ``runs/signoff_21/handoff_readback.txt``. In the
+released slice's views the internal setup slack at the slow corner is
++2.018 ns at 8.5 ns and +0.518 ns at 7.0 ns.
+
 What was not run
 ----------------
 

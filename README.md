@@ -43,7 +43,8 @@ out. The tables of earlier releases are in their sections below.
 | Hold, fast | met, and at least +0.050 ns flat | flat +0.108 ns, slice +0.108 ns, engine +0.144 ns | flat +0.072 ns, slice +0.097 ns, engine +0.146 ns | same |
 | Scan shift at 25 MHz | met | flat +15.731 ns setup | flat +15.088 ns setup | `make flat-timing` |
 | Scan chains | balanced, every flop on a chain | 20 chains of 989 flops, 882 or 883 in each engine chain, all shift intact | 20 chains of 1,050 or 1,051, 958 in each engine chain, all shift intact | floorplan checks, `make scan-shift` |
-| Spare cells | 16 clusters in each engine, four in each strip; about 32 at the top; all free | 16 and 32 clusters, 224 and 448 cells, 3,222 and 6,445 um2, every input tied, every spare flop on a chain, every spare free | the same | floorplan checks, spare lists of `make handoff` |
+| Spare cells | 16 clusters in each engine, four in each strip; about 32 at the top; all free | 16 and 32 clusters, 224 and 448 cells, 3,222 and 6,445 um2, every input tied, every spare flop on a chain, every spare free | the same | floorplan checks, spare lists of `make handoff` after `signoff_21` |
+| Hand-off views of all four levels | built with manifests, read back | every view read back, no failure | the same | `make handoff` after `signoff_21` (`runs/signoff_21/handoff_readback.txt`) |
 | Equivalence, both levels, the slice at `test_mode` 0 and 1, control rule on | proved | engine and slice proved | engine and slice proved | `make engine-equivalence slice-equivalence` |
 | No-prior flag's paths (setup at slow, hold at fast) | met | from `cfg_prior_valid` to the flag +5.064 ns, on to the merge register +6.663 ns at 8.5 ns (+3.564 and +5.163 ns at 7.0 ns); hold +0.801 and +0.371 ns | +6.043 and +7.115 ns; hold +0.518 and +0.235 ns | `make flag-paths` |
 | Engine pins in the slice | none over, both corners | none over; +0.0263 ns and +53.59 fF least margins (slow) | none over; +0.0226 ns and +57.04 fF | `make engine-pin-check` |
