@@ -343,3 +343,31 @@ output margin fell from +89.41 to +80.45 fF, at ``u_engine2/disp_credit``,
 which we did not trace. The input margin rests on the offset between the
 flow's and sign-off's extraction as seen on one build. Sign-off's figures for
 release 1.7 are in ``runs/signoff_21.rst``.
+
+At sign-off
+~~~~~~~~~~~
+
+In ``signoff_21`` (``c964b3b``), ``make engine-pin-check`` read these least
+margins with sign-off's own extraction, slow corner, against release 1.5's
+``signoff_18`` and the fold build before the change:
+
+============ ================= ================= =================
+Design       Release 1.5       Fold build        Release 1.7
+                               (before)          (``signoff_21``)
+============ ================= ================= =================
+slice, in    +0.0086 ns        +0.0104 ns        +0.0263 ns
+slice, out   +26.48 fF         +64.45 fF         +53.59 fF
+derivative,  +0.0300 ns        not read          +0.0226 ns
+in
+derivative,  +42.57 fF         not read          +57.04 fF
+out
+============ ================= ================= =================
+
+The released slice's input margin rose threefold, and ``u_engine2/idle`` now
+keeps +239.88 fF, with a buffer beside its pin. Its least output margin is at
+``u_engine2/disp_credit`` (196.41 fF), which the ECO read under its bar and
+left alone, and which kept +64.45 fF in the fold build. In the derivative the
+least output margin rose to +57.04 fF, but the least input margin fell to
++0.0226 ns at ``u_engine3/disp_data[45]``, the pin of the weakness above,
+below release 1.5's +0.0300 ns and under the rule's aim of about 0.025 ns at
+sign-off. It stays listed as a weakness.

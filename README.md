@@ -152,8 +152,9 @@ above).
 - Retired (`bf11ae8`): the patches of `eco/`, the flow variant `no_prior` and
   its ECO script, the configurations `rld_slice_eco`, `rld_slice_eco_143` and
   `rld_slice_2k_eco`, their make targets and the hand-off's
-  `HANDOFF_LAYOUT`. Release 1.6's ECO layouts still build at `42f58c2`
-  (`git checkout 42f58c2 && make signoff`).
+  `HANDOFF_LAYOUT`. Release 1.6's ECO layouts build from `42f58c2`
+  (`git checkout 42f58c2 && make signoff`, as in `signoff_20`; not run again
+  in release 1.7).
 - Layouts: the engines came out as release 1.5's, the same DEF and GDS files.
   The tops were built again; each takes one register more, and the released
   top 11 synthesized cells more, the derivative's 85. The spares stay as
