@@ -357,9 +357,9 @@ Design       Release 1.5       Fold build        Release 1.7
 ============ ================= ================= =================
 slice, in    +0.0086 ns        +0.0104 ns        +0.0263 ns
 slice, out   +26.48 fF         +64.45 fF         +53.59 fF
-derivative,  +0.0300 ns        not read          +0.0226 ns
+derivative,  +0.0300 ns        +0.0139 ns        +0.0226 ns
 in
-derivative,  +42.57 fF         not read          +57.04 fF
+derivative,  +42.57 fF         +33.73 fF         +57.04 fF
 out
 ============ ================= ================= =================
 
@@ -367,7 +367,8 @@ The released slice's input margin rose threefold, and ``u_engine2/idle`` now
 keeps +239.88 fF, with a buffer beside its pin. Its least output margin is at
 ``u_engine2/disp_credit`` (196.41 fF), which the ECO read under its bar and
 left alone, and which kept +64.45 fF in the fold build. In the derivative the
-least output margin rose to +57.04 fF, but the least input margin fell to
-+0.0226 ns at ``u_engine3/disp_data[45]``, the pin of the weakness above,
-below release 1.5's +0.0300 ns and under the rule's aim of about 0.025 ns at
-sign-off. It stays listed as a weakness.
+fold build kept only +0.0139 ns at ``u_engine0/disp_data[43]`` and +33.73 fF
+at ``u_engine1/scan_out[0]``. The change raised those to +0.0226 ns and
++57.04 fF, but the input margin, at ``u_engine3/disp_data[45]``, the pin of
+the weakness above, stays below release 1.5's +0.0300 ns and under the
+rule's aim of about 0.025 ns at sign-off. It stays listed as a weakness.

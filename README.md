@@ -167,7 +167,9 @@ above).
   sign-off extracts it, a buffer beside its pin (`runs/engine_pins.rst`).
   The least input margin rose from +0.0086 to +0.0263 ns in the released
   slice, and the least output margin from +26.48 to +53.59 fF; in the
-  derivative they are +0.0226 ns (+0.0300) and +57.04 fF (+42.57).
+  derivative they rose from +0.0139 ns and +33.73 fF in the fold's first
+  build to +0.0226 ns and +57.04 fF (+0.0300 ns and +42.57 fF in release
+  1.5).
 - Global route overflow: traced to its cause in both tops, with two attempts
   that did not lower it (`runs/route_overflow_17.rst`). It stays pending.
 - Checks: `make check-docs` parses every document in `make ci`, and the
