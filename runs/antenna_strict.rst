@@ -91,3 +91,11 @@ either::
 Not checked: the engine's GDS alone (its gates and diodes are all inside
 one routed level, which the kit's deck in sign-off's DRC judges), and the
 ratios of gates that stay under the limit.
+
+On the base of release 1.7, ``make antenna-strict`` and ``make
+antenna-strict VARIANT=_2k`` read both slices' GDS of ``signoff_21``
+(``c964b3b``) after the run, side by side on four threads each, and again
+found no marker in either::
+
+   antenna strict: build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.gds (rld_slice): 0 markers
+   antenna strict: build/rld_slice_2k/results/ihp-sg13g2/rld_slice_2k/eco/6_final.gds (rld_slice_2k): 0 markers

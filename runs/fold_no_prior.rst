@@ -142,5 +142,4 @@ What was not run
 
 The bench's ``no_prior`` case was not run against faults planted in the
 folded RTL again; release 1.6's four planted faults were run on the same RTL
-(``runs/eco_no_prior.rst``). The antenna check with diodes counted where
-joined (``make antenna-strict``) was not run on the new tops.
+(``runs/eco_no_prior.rst``).

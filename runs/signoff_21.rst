@@ -127,6 +127,11 @@ released slice's views the internal setup slack at the slow corner is
 What was not run
 ----------------
 
-``make antenna-strict`` was not run on the new tops (it is not a step of
-``make signoff``). Release 1.6's ECO configurations are retired and were not
-run.
+Release 1.6's ECO configurations are retired and were not run.
+
+After the run, ``make antenna-strict`` (not a step of ``make signoff``) read
+both tops' merged GDS in the same clone, with each diode counted only from
+the metal that joins it::
+
+   antenna strict: build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.gds (rld_slice): 0 markers
+   antenna strict: build/rld_slice_2k/results/ihp-sg13g2/rld_slice_2k/eco/6_final.gds (rld_slice_2k): 0 markers

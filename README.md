@@ -61,7 +61,7 @@ out. The tables of earlier releases are in their sections below.
 | Outlines | locked | engine 1,140 x 836 um, top 2,360 x 2,881 um | engine 1,140 x 923 um, top 3,225 x 2,798 um | sign-off `die_area_um2` |
 | Global route | no overflow | 5 gcell edges one track over the reserve, router clean | 6 edges, router clean | slice flow (pending) |
 | Sustained rate | 970 (released), 980 (derivative) runs per 1,000 cycles | 981 | 990 | bench, `+case=workload` |
-| Antenna, diodes counted where joined | no marker | not run on release 1.7 (0 markers on release 1.5's slice GDS) | not run (0 on release 1.5's) | `make antenna-strict` (`runs/antenna_strict.rst`) |
+| Antenna, diodes counted where joined | no marker | 0 markers on the slice GDS | 0 markers | `make antenna-strict` after `signoff_21` (`runs/antenna_strict.rst`) |
 | Mutants, coverage | 85% and 70% caught, 90% lines and branches | engine 90%, 95%, 99.1%, 97.6%; slice 93.3%, 95%, 99.5%, 98.2% | engine the same; slice 100%, 90%, 99.5%, 98.2% | sign-off |
 
 The cell figures are sign-off's own, in each level's `report.json`; the
@@ -698,8 +698,7 @@ own, the global route overflow below. Still open or noticed:
   against 82 on the release 1.5 base, which raised its cell area by 4.3%; it
   moves with the placement and was not traced further.
 - The no-prior flag's own bench case was not run against planted faults on
-  the folded RTL again (release 1.6 ran four on the same RTL), and
-  `make antenna-strict` was not run on the release 1.7 tops.
+  the folded RTL again (release 1.6 ran four on the same RTL).
 - Release 1.6 (history): the ECO's proofs with `test_mode` at 1 ran with the
   tool's control rule off, since with it on they ended undecided on the reset
   synchronizer's second stage of the routed release 1.5 netlist against the
