@@ -19,7 +19,8 @@ do-synthesis:
 # through links and inputs in its working folder, so it runs in the real
 # folder with its inputs one folder below. The scan outputs leave both
 # designs, and the inputs of EQUIVALENCE_CONSTANTS are held (name=value). With
-# EQUIVALENCE_RESET (name=value) the proof starts from two ticks of that reset.
+# EQUIVALENCE_RESET (name=value) the proof starts from EQUIVALENCE_RESET_CYCLES
+# ticks of that reset.
 # EQUIVALENCE_OPTIONS holds further lines of the job file, each quoted as one
 # word ('control_rule: off'); a pass under such a line says what it let off.
 EQCHECK_DIR = $(OBJECTS_DIR)/eqcheck
@@ -28,6 +29,7 @@ space := $(subst ,, )
 EQCHECK_REFERENCE_LIBS = $(firstword $(SLOW_LIB_FILES)) $(ADDITIONAL_SLOW_LIBS)
 EQUIVALENCE_CONSTANTS ?= scan_en=0
 EQUIVALENCE_RESET ?=
+EQUIVALENCE_RESET_CYCLES ?= 2
 EQUIVALENCE_NETLIST ?= $(RESULTS_DIR)/3_place.v
 EQUIVALENCE_STAGES ?= $(RESULTS_DIR)/1_2_stages
 
@@ -46,7 +48,7 @@ define eqcheck_job
 	  -e 's/CONSTANTS/$(subst =,: ,$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_CONSTANTS))))/' \
 	  -e "s|LIBRARIES|$(subst $(space),$(comma) ,$(foreach lib,$(EQCHECK_REFERENCE_LIBS),'in/$(notdir $(lib))'))|" \
 	  $(TOOLS_DIR)/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
-	$(if $(EQUIVALENCE_RESET),printf 'reset: {%s}\nreset_cycles: 2\n' '$(subst =,: ,$(EQUIVALENCE_RESET))' >> $(EQCHECK_DIR)/job.yaml)
+	$(if $(EQUIVALENCE_RESET),printf 'reset: {%s}\nreset_cycles: %s\n' '$(subst =,: ,$(EQUIVALENCE_RESET))' $(EQUIVALENCE_RESET_CYCLES) >> $(EQCHECK_DIR)/job.yaml)
 	$(if $(EQUIVALENCE_OPTIONS),printf '%s\n' $(EQUIVALENCE_OPTIONS) >> $(EQCHECK_DIR)/job.yaml)
 endef
 
