@@ -12,6 +12,7 @@ module rld_dispatch
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic port_rst_n,
   input  logic scan_en,
 
   // run input
@@ -196,8 +197,10 @@ module rld_dispatch
       || (hold_level == 2'd2 && is_tag_word(hold[1].kind, hold[1].item))
       || (check_valid && check.tag_word);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The port register has a synchronous reset, so that run_ready moves only on
+  // clock edges, also when rst_n falls.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       run_ready <= 1'b0;
     end else begin
       run_ready <= backlog <= 3'd1 && !stop;

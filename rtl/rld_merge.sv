@@ -12,6 +12,7 @@ module rld_merge
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic port_rst_n,
   input  logic scan_en,
 
   // engine results
@@ -222,10 +223,13 @@ module rld_merge
   assign output_load = output_free && (skid_valid || merge_valid);
   assign skid_load = !output_free && merge_taken;
 
+  // The output gate opens while the port is in reset, so that res_data takes
+  // its synchronous reset. That goes through the test enable to keep the
+  // res_ready path to the enable as short as it was.
   rld_clock_gate u_output_gate (
     .clk(clk),
     .enable(output_load),
-    .test_enable(scan_en),
+    .test_enable(scan_en || !port_rst_n),
     .gated_clk(output_clk)
   );
 
@@ -238,18 +242,26 @@ module rld_merge
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (output_free) begin
-      res_valid <= skid_valid || merge_valid;
       skid_valid <= 1'b0;
     end else if (merge_taken) begin
       skid_valid <= 1'b1;
     end
   end
 
-  always_ff @(posedge output_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The port registers have a synchronous reset, so that res_valid and
+  // res_data move only on clock edges, also when rst_n falls.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      res_valid <= 1'b0;
+    end else if (output_free) begin
+      res_valid <= skid_valid || merge_valid;
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (!port_rst_n) begin
       res_data <= '0;
     end else begin
       res_data <= skid_valid ? skid_data : merge_data;

@@ -31,12 +31,14 @@ module rld_slice
   output logic [SCAN_SLICE-1:0] scan_out
 );
 
+  logic port_rst_n;
   logic rst_sync_n;
 
   rld_reset_sync u_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .port_rst_n(port_rst_n),
     .rst_sync_n(rst_sync_n)
   );
 
@@ -59,6 +61,7 @@ module rld_slice
   rld_dispatch u_dispatch (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .run_valid(run_valid),
     .run_data(run_data),
@@ -330,6 +333,7 @@ module rld_slice
   rld_merge u_merge (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .eng_out_valid(out_valid),
     .eng_out_data(out_data),

@@ -143,9 +143,12 @@ module rld_xbar
         eng_req_valid[e] && !pop[e] |-> int'(level) < DEPTH)
       else $error("bank request queue %0d overflows", e);
 
-    // a read granted in the cycle after it entered an empty queue returns five cycles after the request
+    // A read granted in the cycle after it entered an empty queue returns five
+    // cycles after the request. An attempt whose five edges of history hold a
+    // reset is not judged, since the reset lost that read.
     assert property (@(posedge clk) disable iff (!rst_n)
-        $past(eng_req_valid[e] && !eng_req_write[e] && level == '0, 5) && $past(pop[e], 4) |-> eng_rsp_valid[e])
+        $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5)
+        && $past(eng_req_valid[e] && !eng_req_write[e] && level == '0, 5) && $past(pop[e], 4) |-> eng_rsp_valid[e])
       else $error("read of engine %0d missed the six-cycle bound", e);
   end
 

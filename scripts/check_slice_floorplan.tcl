@@ -478,7 +478,7 @@ while {[set start [$block findBTerm "scan_in\[$chains\]"]] ne "NULL"} {
       fault "flop $flop is on two chains"
       break
     }
-    if {[string match u_reset_sync.stage2* $flop] && [string match spare_* $previous]} {
+    if {[string match {u_reset_sync.stage[2-5]*} $flop] && [string match spare_* $previous]} {
       fault "spare flop $previous stands ahead of $flop in chain $chains"
     }
     dict set flops $flop 1

@@ -129,8 +129,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_grt_post.tcl
 # both, since the netlist shifts its chains where the RTL has none.
 EQUIVALENCE_CONSTANTS = scan_en=0 test_mode=0
 # The copies of a split clock gate have no partner in the RTL and power up
-# free, so the proof starts from a reset.
+# free, so the proof starts from a reset. The synchronizer takes three edges to
+# pass rst_n to the clears and the port registers, so the reset is held for six.
 EQUIVALENCE_RESET = rst_n=0
+EQUIVALENCE_RESET_CYCLES = 6
 EQUIVALENCE_TEST_CONSTANTS = scan_en=0 test_mode=1
 
 # Hold on the top's own paths read 0.025 ns above the flow's figure at

@@ -137,6 +137,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/slice_grt_post.tcl
 # held at 0, for the reasons given in the slice of the design above
 EQUIVALENCE_CONSTANTS = scan_en=0 test_mode=0
 EQUIVALENCE_RESET = rst_n=0
+EQUIVALENCE_RESET_CYCLES = 6
 EQUIVALENCE_TEST_CONSTANTS = scan_en=0 test_mode=1
 
 # post-route ECO, with the targets of the design above

@@ -97,10 +97,11 @@ proc snake {flops band northward} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
 }
 
-# The reset synchronizer's second stage drives every clear of the top. In the
-# chain it follows a functional flop on the free clock: behind a gated flop,
-# or a spare flop, the equivalence proof finds a register in the clears' cone
-# that it cannot pair with the RTL and ends undecided.
+# The reset synchronizer's stages from the second on lead to every clear and
+# port reset of the top. In the chain each follows a functional flop on the
+# free clock: behind a gated flop, or a spare flop, the equivalence proof finds
+# a register in the clears' cone that it cannot pair with the RTL and ends
+# undecided.
 proc unfit_ahead {flop} {
   if {[string match spare_* [$flop getName]]} {
     return 1
@@ -114,8 +115,8 @@ proc unfit_ahead {flop} {
   return 0
 }
 
-proc reset_stage_placed {order} {
-  set index [lsearch -regexp [lmap flop $order {$flop getName}] {^u_reset_sync\.stage2}]
+proc reset_stage_placed {order stage_name} {
+  set index [lsearch -regexp [lmap flop $order {$flop getName}] "^u_reset_sync\\.$stage_name"]
   if {$index <= 0 || ![unfit_ahead [lindex $order [expr {$index - 1}]]]} {
     return $order
   }
@@ -124,12 +125,27 @@ proc reset_stage_placed {order} {
   for {set step 1} {$step <= [llength $order]} {incr step} {
     foreach candidate [list [expr {$index - $step}] [expr {$index + $step - 1}]] {
       if {$candidate >= 0 && $candidate < [llength $order] && ![unfit_ahead [lindex $order $candidate]]} {
-        utl::info FLW 138 "u_reset_sync.stage2 moved in its chain behind [[lindex $order $candidate] getName], a flop on the free clock"
+        utl::info FLW 138 "u_reset_sync.$stage_name moved in its chain behind [[lindex $order $candidate] getName], a flop on the free clock"
         return [linsert $order [expr {$candidate + 1}] $stage]
       }
     }
   }
-  utl::error FLW 139 "no flop on the free clock in the chain of u_reset_sync.stage2"
+  utl::error FLW 139 "no flop on the free clock in the chain of u_reset_sync.$stage_name"
+}
+
+# Moving one stage hands its place to the flop behind it, so the stages are
+# placed again until none moves.
+proc reset_stages_placed {order} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set before $order
+    foreach stage_name {stage2 stage3 stage4 stage5} {
+      set order [reset_stage_placed $order $stage_name]
+    }
+    if {$order eq $before} {
+      return $order
+    }
+  }
+  utl::error FLW 340 "the reset synchronizer's stages still move in their chain after four passes"
 }
 
 # Segment sizes: every chain takes the floor of the mean length or one more.
@@ -186,7 +202,7 @@ dict for {bit entry} $engine_inputs {
   set port_net [$scan_out getNet]
   set order {}
   if {[dict exists $members $bit]} {
-    set order [reset_stage_placed [lmap item [lsort -integer -index 0 [dict get $members $bit]] {lindex $item 1}]]
+    set order [reset_stages_placed [lmap item [lsort -integer -index 0 [dict get $members $bit]] {lindex $item 1}]]
   }
   # The engine's output leaves the port's net for a net of its own, so that no
   # net of the port's name keeps the engine as a second driver.
@@ -239,7 +255,7 @@ foreach bit $chains {
   set half [expr {[llength $strip] / 2}]
   set west [lmap entry [lrange $strip 0 [expr {$half - 1}]] {lindex $entry 1}]
   set east [lmap entry [lrange $strip $half end] {lindex $entry 1}]
-  set order [reset_stage_placed [concat [snake $west $band 1] [snake $east $band 0]]]
+  set order [reset_stages_placed [concat [snake $west $band 1] [snake $east $band 0]]]
 
   set scan_in [$block findBTerm "scan_in\[$bit\]"]
   set previous [$scan_in getNet]
