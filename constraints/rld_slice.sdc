@@ -108,11 +108,11 @@ if {$mode eq "shift"} {
   # shift period bounds it.
   set reset_bound 20.0
 } else {
-  # rst_n reaches the two stages of the reset synchronizer, and the bound lets
-  # its assertion arrive within about half a cycle.
+  # rst_n reaches only the two capture stages of the reset synchronizer, and
+  # the bound lets its assertion arrive within about half a cycle.
   set reset_bound [expr {$grade eq "143" ? 3.5 : 4.0}]
 }
-# rst_n is asynchronous to clk: its release is retimed by the synchronizer, so
-# it has a bound in place of a setup check and no hold check.
+# rst_n is asynchronous to clk: the synchronizer retimes its fall and its
+# rise, so it has a bound in place of a setup check and no hold check.
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

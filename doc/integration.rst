@@ -312,9 +312,13 @@ Ports                                     Dir   ``func``       ``shift``      Lo
 
 The functional budgets are the specification's. ``run_ready``, ``res_valid``
 and ``res_data`` come straight from registers, and ``run_ready`` does not
-depend on ``run_valid`` in the same cycle. ``res_ready`` drives the clock gate
-enables of the result skid buffer. The scan ports get a quarter of the period
-in each mode, the tester's timing in ``shift``.
+depend on ``run_valid`` in the same cycle. These outputs change only right
+after a rising edge of ``clk``, at a reset as at any other time, so their
+budgets hold at a reset too. After ``rst_n`` falls the ports close on the third
+rising edge of ``clk``, so a reset needs ``clk`` running (see Reset).
+``res_ready`` drives the clock gate enables of the result skid buffer. The scan
+ports get a quarter of the period in each mode, the tester's timing in
+``shift``.
 
 The slack of each port group in the layout of ``signoff_8`` (commit
 ``22df981``) is below, from sign-off's own timing with extracted parasitics.
@@ -346,36 +350,55 @@ the worst result port for hold is ``res_data[49]``. The reset has no hold
 check.
 
 ``rst_n`` is not timed against the clock. It has a maximum delay from the pin,
-with no clock latency and no hold check: in ``func`` to the two stages of the
-reset synchronizer, and in ``shift``, where the synchronizer is bypassed, to
-every reset pin of the top and the engines' ``rst_n``. ``scan_en`` and
-``test_mode`` are constants in both sign-off modes. The flow also times them
-free, with 1.0 ns outside, so that a capture cycle (``scan_en`` 0 with
-``test_mode`` 1) at the functional period is built for, but no sign-off mode
-covers that cycle.
+with no clock latency and no hold check: in ``func`` to the two capture stages
+of the reset synchronizer, and in ``shift``, where the synchronizer is
+bypassed, to every asynchronous reset pin of the top and the engines'
+``rst_n``. The resets that the synchronizer's fourth and fifth stages give are
+timed from the clock pins of those stages like any other register path.
+``scan_en`` and ``test_mode`` are constants in both sign-off modes. The flow
+also times them free, with 1.0 ns outside, so that a capture cycle (``scan_en``
+0 with ``test_mode`` 1) at the functional period is built for, but no sign-off
+mode covers that cycle.
 
 Reset
 -----
 
-``rst_n`` is asynchronous and active low, and may fall at any time. It clears
-every register of the slice at once, but not the SRAM contents. Its release
-is synchronized by ``rld_reset_sync``: two flip-flops that ``rst_n`` clears,
-whose first stage takes a 1 on each clock edge and passes it to the second.
-The second stage gives the synchronized reset to every top register and to
-the ``rst_n`` pin of each engine.
+``rst_n`` is asynchronous and active low, and may fall and rise at any time.
+It does not clear the SRAM contents. ``rld_reset_sync`` catches it in two
+flip-flops that ``rst_n`` clears at once and passes it on through three
+flip-flops without a reset, so the slice enters and leaves reset only on
+rising edges of ``clk``. The fifth stage clears every register of the top but
+the port registers, and drives the ``rst_n`` pin of each engine. The port
+registers (``run_ready``, ``res_valid`` and ``res_data``) have a synchronous
+reset from the fourth stage, which takes effect at the same edge.
 
-=================================== ============== ============= ====================================
-Clock edges after ``rst_n`` rises   ``run_ready``  ``res_valid`` State
-=================================== ============== ============= ====================================
-before the first                    0              0             In reset
-1                                   0              0             First stage at 1
-2                                   0              0             Reset released everywhere
-3                                   1              0             First word can be offered
-4                                   1              0             A word offered after edge 3 is taken
-=================================== ============== ============= ====================================
+A reset needs two things of the chip. ``clk`` must keep running, because the
+reset acts on its edges. The low pulse must last at least 0.2 ns, and then
+resets the slice even when no rising edge of ``clk`` falls inside it. The slow
+Liberty view gives the two capture stages (``sg13g2_dfrbpq_1`` and
+``sg13g2_sdfrbpq_1``) a least reset pulse of 0.166 and 0.176 ns at 18.6 ps of
+slew. The figure grows with the slew at the flip-flops, to 0.85 ns at 0.52 ns,
+so a slow edge needs a longer pulse.
 
-When the release comes too close to an edge, the synchronizer takes one edge
-more, so ``run_ready`` is first high at most four edges after ``rst_n`` rises.
+In the table, e1 is the first rising edge of ``clk`` after ``rst_n`` falls and
+r1 the first after it rises.
+
+=============================== ============== ============= ==========================================
+Rising edge of ``clk``          ``run_ready``  ``res_valid`` State after the edge
+                                after it       after it
+=============================== ============== ============= ==========================================
+e1 and e2, after the fall       as usual       as usual      Stages 3 and then 4 at 0
+e3                              0              0             Ports closed, every register in reset
+r1 to r4, after the rise        0              0             Stages 1 to 4 at 1 in turn
+r5                              1              0             Reset released everywhere
+=============================== ============== ============= ==========================================
+
+A transfer at e1, e2 or e3 takes place, and a word offered right after r5 is
+taken at r6 like any other. A fall within about 0.1 ns before e1 closes the
+ports on e4, and a rise within the recovery time of r1 opens them on r6. A
+pulse with no edge in it closes the ports on e3 and opens them on e5.
+*Interface of the slice and the engine*, section Reset, gives the rules.
+
 After reset the slice has no insertion. The first word should be a tag word:
 runs before it are dropped and counted as protocol errors in the first
 insertion's end word. The first valid tag word is always accepted and sends no
@@ -385,7 +408,9 @@ its single-ported directory. Words in flight at a reset are lost, and no end
 word is sent for the insertion open at the reset.
 
 In test, ``test_mode`` at 1 bypasses the synchronizer, and ``rst_n`` then
-clears the registers directly. It must be held high while the chains shift.
+clears every register but the port registers directly. The port registers keep
+their synchronous reset from the fourth stage. ``rst_n`` must be held high
+while the chains shift.
 
 Scan
 ----

@@ -137,8 +137,8 @@ stops the input.
 
 The window test is made first: an out-of-window run is counted as dropped
 whatever else is wrong with it. A dropped run does not count as the previous
-run of its row. A run counted while no insertion is open goes into the first
-insertion's end word.
+run of its row. A word dropped while no insertion is open is counted in the
+first insertion's end word.
 
 A returning row is found by the engine. Its second visit, all its runs, is
 dropped, and each of those runs counts one protocol error. The first visit
@@ -149,19 +149,27 @@ tag after reset.
 Insertions
 ----------
 
-The tag word with a new valid value ``T`` does the following, in order:
+The tag word with a new valid value ``T`` does the following:
 
 1. The row in progress is ended.
 2. The input stops: ``run_ready`` falls within two cycles of the tag word's
-   transfer. Words taken behind the tag word wait until step 6.
+   transfer. Words taken behind the tag word wait until step 6. The input stays
+   stopped while the runs already taken finish, then through the close, which
+   takes up to 512 directory cycles (1,024 in the derivative) and the bank
+   reads of the healed rows, and for about 15 cycles more. At the first close
+   after reset, for example, ``run_ready`` is low for 527 cycles from the tag
+   word's transfer (1,039 in the derivative). Back-pressure on ``res_ready``
+   can make the stop longer.
 3. Every run already taken is classified and written back.
 4. The insertion before it, if any, is closed: every stored row that was not
    visited in that insertion leaves as healed records, and the directory is
    rewritten so that every entry carries the closing tag.
 5. The end-of-insertion word of the closed insertion leaves, after all of its
    records. The first tag word after reset closes nothing and sends no end word.
-6. A window base received since the previous tag word takes effect, and ``T``
-   becomes the tag of the open insertion. Input resumes.
+6. Once every engine has ended its scan, a window base received since the
+   previous tag word takes effect, ``T`` becomes the tag of the open insertion
+   and input resumes. The end word can still be on its way out then, and every
+   record of the new insertion follows it.
 
 An insertion has a prior when an insertion came before it and the window base
 did not change at its tag word. Without a prior every run is new, and its close
@@ -252,14 +260,13 @@ Bits      Field
 [15:0]    protocol errors, saturating at 65,535
 ========= ==========================================
 
-All other bits are 0. Bit 59 is 1 when every run of the closed insertion
-was classified new and its close sent no healed records, which is the case
-for the first insertion after reset and the first after a change of the
-window base. A base word equal to the base in force keeps the prior, and bit
-59 is then 0. In both designs bit 59 is part of the RTL from release 1.7.
-Release 1.6 first gave it, by a metal-only ECO on the layouts of release 1.5.
-Up to release 1.5 it is always 0, so software that read it as 0 there keeps
-working.
+All other bits of both words are 0. Bit 59 is 1 for the first insertion after
+reset and the first after a change of the window base. Every run of such an
+insertion is new, and its close sends no healed records. A base word equal to
+the base in force keeps the prior, and bit 59 is then 0. In both designs bit 59
+is part of the RTL from release 1.7. Release 1.6 first gave it, by a metal-only
+ECO on the layouts of release 1.5. Up to release 1.5 it is always 0, so
+software that read it as 0 there keeps working.
 
 A record leaves only if its class is enabled. For visited rows this is the
 row's enables, for healed records of the close the enables in force when the
@@ -277,11 +284,35 @@ Order of results:
 Reset
 -----
 
-``rst_n`` low resets every register of the slice at once. While it is low and
-for the two cycles of the synchronizer after it rises, ``run_ready`` and
-``res_valid`` are 0, so no transfer happens on either port while the logic
-behind it is in reset. ``run_ready`` is first high at most four cycles after
-``rst_n`` rises, and a word offered in that first cycle is taken like any other.
+``rst_n`` is asynchronous and active low, and may fall and rise at any time.
+The slice catches a fall at once, but enters and leaves reset only on rising
+edges of ``clk``, so ``clk`` must keep running through a reset. A low pulse of
+at least 0.2 ns resets the slice, even one with no rising edge of ``clk`` in
+it. Below, e1, e2 and so on are the rising edges of ``clk`` after ``rst_n``
+falls, and r1, r2 and so on those after it rises. The ports close on e3 and
+open on r5, apart from the cases given after the table.
+
+=================== ===========================================================
+Edges               Ports
+=================== ===========================================================
+e1, e2, e3          Both ports work as usual, and a transfer at these edges
+                    takes place. A run word taken then is lost, and a result
+                    word given out was delivered.
+Right after e3      ``run_ready``, ``res_valid`` and ``res_data`` are 0, and
+                    every register of the slice and its engines is in reset.
+After e3 up to r5   The ports stay closed.
+Right after r5      ``run_ready`` is high, and a word offered then is taken
+                    like any other.
+=================== ===========================================================
+
+When ``rst_n`` falls within about 0.1 ns before e1 (the setup time of a
+flip-flop), the closing edge is e4. When it rises within the recovery time of
+r1, the opening edge is r6. A pulse that has ended before e3 still closes the
+ports on e3, and r1 is then the first edge after its rise. For a pulse with no
+edge in it r1 is e1, so the ports close on e3 and open on e5. Every port
+output changes only right after a rising edge of ``clk``, at a reset as at any
+other time.
+
 Words in flight at the reset are lost, and no end word is sent for the
 insertion open at the reset. The SRAM contents are not cleared. After reset the
 slice is in the no-insertion state: the first tag word is always accepted, and
@@ -401,9 +432,13 @@ Back-pressure on ``res_ready``          Results wait in the merger's skid buffer
                                         merger and engine queues; the engines then stop
                                         sweeping and the input stops through the run credits.
                                         Nothing is lost.
-Reset in mid-traffic                    Everything in flight is lost; see Reset.
-First cycle after reset                 A word offered when ``run_ready`` first rises is
-                                        taken and handled like any other.
+Reset in mid-traffic                    Transfers up to the closing edge take place, and
+                                        both ports then stay closed until the logic behind
+                                        them leaves reset. Everything else in flight is
+                                        lost (see Reset).
+First cycle after reset                 A word offered when ``run_ready`` first rises
+                                        (right after r5) is taken and handled like any
+                                        other.
 ======================================= ===================================================
 
 2K-window derivative
@@ -431,10 +466,8 @@ window base   ``value[15:11]`` (a row address  at the next tag word, after the c
 A window base word with ``value[10]`` set is dropped and counted as a protocol
 error. It changes nothing, so the base in force stays, and so does a base word
 already held for the next tag word. Like any dropped word it does not end a
-row, and one that arrives before the first tag word is counted in the first
-insertion's end word. For example, base words 0x0800, 0x0BFF and 0x1000 are
-taken as the bases of rows 2,048, 2,048 and 4,096, and 0x0C00 and 0x0FFF are
-dropped.
+row. For example, base words 0x0800, 0x0BFF and 0x1000 are taken as the bases
+of rows 2,048, 2,048 and 4,096, and 0x0C00 and 0x0FFF are dropped.
 
 ========================================================== ===================
 Word (derivative only)                                     Counter

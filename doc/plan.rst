@@ -203,8 +203,10 @@ A tag word closes the insertion before it. The sequence is as follows.
 5. Once all four engines are done, the merger sends the end-of-insertion word
    with the dispatcher's counts and the engines' errors added. Every record of
    the insertion therefore leaves before its end word.
-6. A window base received since the previous tag word takes effect, the new
-   tag becomes current and input resumes.
+6. At the same point a window base received since the previous tag word
+   takes effect, the new tag becomes current and input resumes. The end word
+   can still be on its way out then, and every record of the new insertion
+   follows it.
 
 The scan skips the visited rows, and reads and rewrites every other entry,
 one access a cycle on the single-ported directory. A close therefore lasts up
@@ -218,11 +220,18 @@ Throughput
 
 The slice must sustain one run per cycle when rows average two runs and as many
 prior segments. A row of two runs and two priors takes an engine at most 8
-cycles, and with the rows spread over four engines, four such rows (8 runs)
-finish every 8 cycles. Because the result port carries one word a cycle, the
-rate holds only while the enabled classes give at most one record per run. Runs
-[100,109] and [300,309] against priors [200,209] and [400,409], for instance,
-give four records for two runs and hold the slice at half a run per cycle.
+cycles, so four engines finish four such rows (8 runs) every 8 cycles. The
+rate holds while consecutive rows spread over the four engines, as rows in
+address order or in random order do. Rows that all fall on one engine get
+about 0.4 run a cycle. Rows that visit every engine but come grouped by engine
+get about 0.55, because one engine retires one boundary a cycle and its run
+buffer holds only 128 rows of two runs, so the input soon waits on the engine
+at work.
+
+Because the result port carries one word a cycle, the rate also holds only
+while the enabled classes give at most one record per run. Runs [100,109] and
+[300,309] against priors [200,209] and [400,409], for instance, give four
+records for two runs and hold the slice at half a run per cycle.
 
 The testbench's workload measures the rate over its second insertion of 1,024
 rows and 2,048 runs, from the first accepted run to the departure of the last
@@ -521,12 +530,25 @@ inside. ``res_valid`` and ``res_data`` come from the merger's registered skid
 buffer at the east edge. ``res_ready`` drives the enables of that buffer, about
 130 flip-flops, and has the 4.45 ns for its buffer tree.
 
-``rst_n`` is asynchronous and active low. ``rld_reset_sync`` asserts reset at
-once and releases it after two clock edges. The synchronized reset goes to the
-top registers and to the engines' ``rst_n`` pins, where it is timed as a
-synchronous input with recovery and removal checks. In test the synchronizer is
-bypassed by ``test_mode``. The behaviour around reset is in *Interface of the
-slice and the engine*, section Reset.
+``rst_n`` is asynchronous and active low. ``rld_reset_sync`` catches it in two
+stages that ``rst_n`` clears at once, so that a pulse with no clock edge in it
+is not missed, and passes it on through three flip-flops without a reset, so
+that the slice enters and leaves reset only on clock edges. The second stage
+can fall at any point of a cycle, so the third can go metastable, and only the
+fourth and fifth serve as resets. The fifth stage clears every register of the
+top but the three port registers, and drives the engines' ``rst_n`` pins,
+where it is timed as a synchronous input with recovery and removal checks. The
+port registers (``run_ready`` in the dispatcher, ``res_valid`` and
+``res_data`` in the merger) have a synchronous reset from the fourth stage,
+which takes effect at the edge at which the fifth stage clears the rest. Each
+port thus closes on the edge at which the logic behind it enters reset and
+opens on the edge at which that logic leaves it. Its outputs change only after
+a clock edge, so the port budgets hold at a reset too. Both reset nets are
+timed from the clock pins of their stages like any other register path, and
+``rst_n`` itself reaches only the two capture stages. In test, ``test_mode``
+bypasses the synchronizer for the asynchronous clears. The behaviour around
+reset, edge by edge, is in *Interface of the slice and the engine*, section
+Reset.
 
 Scan
 ----
@@ -683,11 +705,13 @@ Hazards at the mode changes and budgets
 Scan shift opens every gate through ``scan_en``, so each chain shifts through
 gated flops as through free ones. In capture, with ``scan_en`` low, each gate
 follows its functional enable, which comes from scanned registers, so a
-capture clocks the flops that the loaded state enables. Reset is
-asynchronous at every flop and needs no clock, so a closed gate cannot hold
-a register out of reset, and the first enables after reset come from reset
-state. ``test_mode`` touches only the reset bypass and the SRAM enables, and
-no gate.
+capture clocks the flops that the loaded state enables. Reset is asynchronous
+at every flop that has one, apart from the three port registers, so a closed
+gate cannot hold a register out of reset. ``res_data`` is the one port register
+behind a gate. The port reset opens that gate through its test enable, which
+keeps the reset off the path from ``res_ready`` to the gate's enable. The
+first enables after reset come from reset state. ``test_mode`` touches only the
+reset bypass and the SRAM enables, and no gate.
 
 A gate's enable must settle before the clock edge at the gate, which sits
 earlier than its flops by the gate's own delay. The enables come from
@@ -1142,8 +1166,9 @@ The clusters are placed in the hook after the first global placement, ahead
 of the scan stitch, and are then held. Four spare flip-flops in each engine
 strip keep the engine's four chains within one flop of each other (882 and
 883 flip-flops), and the top sizes its chain segments from the engine's new
-chain length. No spare flip-flop may stand ahead of the reset synchronizer's
-second stage, which must follow a functional flip-flop on the free clock.
+chain length. No spare flip-flop may stand ahead of a stage of the reset
+synchronizer from the second on, since each of them must follow a functional
+flip-flop on the free clock.
 
 The engine's clusters add 0.35 point to its utilization, from 52.15% routed
 to about 52.5% in the locked outline (52.2% in the derivative's). Utilization

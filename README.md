@@ -60,7 +60,7 @@ out. The tables of earlier releases are in their sections below.
 | Top's own cells | about 14,000 (ceiling 28,000) | 16,089 synthesized, 14,807 neither buffers nor ties; 28,526 placed (28,078) | 16,156, 14,866; 27,734 (27,286) | same |
 | Outlines | locked | engine 1,140 x 836 um, top 2,360 x 2,881 um | engine 1,140 x 923 um, top 3,225 x 2,798 um | sign-off `die_area_um2` |
 | Global route | no overflow | 5 gcell edges one track over the reserve, router clean | 6 edges, router clean | slice flow (pending) |
-| Sustained rate | 970 (released), 980 (derivative) runs per 1,000 cycles | 981 | 990 | bench, `+case=workload` |
+| Sustained rate, with consecutive rows spread over the four engines | 970 (released), 980 (derivative) runs per 1,000 cycles | 981 | 990 | bench, `+case=workload` |
 | Antenna, diodes counted where joined | no marker | 0 markers on the slice GDS | 0 markers | `make antenna-strict` after `signoff_21` (`runs/antenna_strict.rst`) |
 | Mutants, coverage | 85% and 70% caught, 90% lines and branches | engine 90%, 95%, 99.1%, 97.6%; slice 93.3%, 95%, 99.5%, 98.2% | engine the same; slice 100%, 90%, 99.5%, 98.2% | sign-off |
 
