@@ -108,8 +108,10 @@ if {$mode eq "shift"} {
   # shift period bounds it.
   set reset_bound 20.0
 } else {
-  # rst_n reaches only the two capture stages of the reset synchronizer, and
-  # the bound lets its assertion arrive within about half a cycle.
+  # In func rst_n reaches only the two capture stages of the reset
+  # synchronizer, and the bound lets its assertion arrive within about half a
+  # cycle. The flow leaves test_mode free, so there the same bound also holds
+  # the path through the bypass to every clear and to the engines' rst_n.
   set reset_bound [expr {$grade eq "143" ? 3.5 : 4.0}]
 }
 # rst_n is asynchronous to clk: the synchronizer retimes its fall and its

@@ -306,7 +306,7 @@ Ports                                     Dir   ``func``       ``shift``      Lo
 ``res_ready``                             in    3.8 ns         3.8 ns
 ``scan_in``                               in    2.125 ns       10 ns
 ``scan_out``                              out   2.125 ns       10 ns          20 fF
-``rst_n``                                 in    4.0 ns         20 ns
+``rst_n`` (bound from the pin)            in    4.0 ns         20 ns
 ``scan_en``, ``test_mode``                in    held at 0      held at 1
 ========================================= ===== ============== ============== ========
 
@@ -314,8 +314,9 @@ The functional budgets are the specification's. ``run_ready``, ``res_valid``
 and ``res_data`` come straight from registers, and ``run_ready`` does not
 depend on ``run_valid`` in the same cycle. These outputs change only right
 after a rising edge of ``clk``, at a reset as at any other time, so their
-budgets hold at a reset too. After ``rst_n`` falls the ports close on the third
-rising edge of ``clk``, so a reset needs ``clk`` running (see Reset).
+budgets hold at a reset too. After ``rst_n`` falls the ports close on the
+second to the fourth rising edge of ``clk`` at its pin, so a reset needs
+``clk`` running (see Reset).
 ``res_ready`` drives the clock gate enables of the result skid buffer. The scan
 ports get a quarter of the period in each mode, the tester's timing in
 ``shift``.
@@ -372,16 +373,19 @@ the port registers, and drives the ``rst_n`` pin of each engine. The port
 registers (``run_ready``, ``res_valid`` and ``res_data``) have a synchronous
 reset from the fourth stage, which takes effect at the same edge.
 
-A reset needs two things of the chip. ``clk`` must keep running, because the
-reset acts on its edges. The low pulse must last at least 0.2 ns, and then
+A reset needs three things of the chip. ``clk`` must keep running, because
+the reset acts on its edges. The low pulse must last 1 ns or more, and then
 resets the slice even when no rising edge of ``clk`` falls inside it. The slow
 Liberty view gives the two capture stages (``sg13g2_dfrbpq_1`` and
 ``sg13g2_sdfrbpq_1``) a least reset pulse of 0.166 and 0.176 ns at 18.6 ps of
-slew. The figure grows with the slew at the flip-flops, to 0.85 ns at 0.52 ns,
-so a slow edge needs a longer pulse.
+slew, growing with the slew to 0.85 ns at 0.52 ns, and the pulse also narrows
+on its way from the pin, so the 1 ns leaves room for both. At power-up the
+port outputs are unknown until the ports first close, so the neighbours must
+not take from them before ``clk`` has run for four cycles with ``rst_n`` low.
 
-In the table, e1 is the first rising edge of ``clk`` after ``rst_n`` falls and
-r1 the first after it rises.
+In the table, e1 is the first rising edge of ``clk`` at which the
+synchronizer has taken the fall of ``rst_n``, and r1 the first at which it
+has taken the rise.
 
 =============================== ============== ============= ==========================================
 Rising edge of ``clk``          ``run_ready``  ``res_valid`` State after the edge
@@ -394,9 +398,13 @@ r5                              1              0             Reset released ever
 =============================== ============== ============= ==========================================
 
 A transfer at e1, e2 or e3 takes place, and a word offered right after r5 is
-taken at r6 like any other. A fall within about 0.1 ns before e1 closes the
-ports on e4, and a rise within the recovery time of r1 opens them on r6. A
-pulse with no edge in it closes the ports on e3 and opens them on e5.
+taken at r6 like any other. For a short pulse the rows overlap: the rise can
+be taken at e1 or e2, so r1 is then e1 or e2, the ports still close on e3,
+and they open on r5 (e5 for a pulse that no edge takes before its rise).
+Counted at the slice's ``clk`` pin, the clock reaches the synchronizer later
+than the pin, and a change close to an edge of the synchronizer is taken there
+or at the next edge, so the ports close on the second to the fourth rising
+edge after ``rst_n`` falls and open on the fourth to the sixth after it rises.
 *Interface of the slice and the engine*, section Reset, gives the rules.
 
 After reset the slice has no insertion. The first word should be a tag word:
@@ -410,7 +418,10 @@ word is sent for the insertion open at the reset.
 In test, ``test_mode`` at 1 bypasses the synchronizer, and ``rst_n`` then
 clears every register but the port registers directly. The port registers keep
 their synchronous reset from the fourth stage. ``rst_n`` must be held high
-while the chains shift.
+while the chains shift. After a scan test the synchronizer and the port
+registers hold pattern values, and when ``test_mode`` falls the clears switch
+to the fifth stage at once, so a functional reset with ``clk`` running must
+follow before the ports are used.
 
 Scan
 ----

@@ -32,7 +32,8 @@ scan_out       out   20     Scan chain outputs, in the same order
 
 A transfer happens on a rising edge where valid and ready are both high. The
 slice never lowers ``res_valid`` or changes ``res_data`` while ``res_valid`` is
-high and ``res_ready`` is low. ``run_ready`` and ``res_valid`` come from
+high and ``res_ready`` is low, except at the closing edge of a reset (see
+Reset). ``run_ready`` and ``res_valid`` come from
 registers. ``run_ready`` may fall and rise in any cycle, and does not depend
 on ``run_valid`` in the same cycle.
 
@@ -287,10 +288,10 @@ Reset
 ``rst_n`` is asynchronous and active low, and may fall and rise at any time.
 The slice catches a fall at once, but enters and leaves reset only on rising
 edges of ``clk``, so ``clk`` must keep running through a reset. A low pulse of
-at least 0.2 ns resets the slice, even one with no rising edge of ``clk`` in
-it. Below, e1, e2 and so on are the rising edges of ``clk`` after ``rst_n``
-falls, and r1, r2 and so on those after it rises. The ports close on e3 and
-open on r5, apart from the cases given after the table.
+1 ns or more resets the slice, even one with no rising edge of ``clk`` in it.
+Below, e1, e2 and so on are the rising edges of ``clk`` from the first one at
+which the slice has taken the fall, and r1, r2 and so on those from the first
+one at which it has taken the rise. The ports close on e3 and open on r5.
 
 =================== ===========================================================
 Edges               Ports
@@ -298,20 +299,27 @@ Edges               Ports
 e1, e2, e3          Both ports work as usual, and a transfer at these edges
                     takes place. A run word taken then is lost, and a result
                     word given out was delivered.
-Right after e3      ``run_ready``, ``res_valid`` and ``res_data`` are 0, and
-                    every register of the slice and its engines is in reset.
+Right after e3      ``run_ready``, ``res_valid`` and ``res_data`` are 0, also
+                    when a result word was waiting on ``res_ready``, and every
+                    register of the slice and its engines is in reset.
 After e3 up to r5   The ports stay closed.
 Right after r5      ``run_ready`` is high, and a word offered then is taken
                     like any other.
 =================== ===========================================================
 
-When ``rst_n`` falls within about 0.1 ns before e1 (the setup time of a
-flip-flop), the closing edge is e4. When it rises within the recovery time of
-r1, the opening edge is r6. A pulse that has ended before e3 still closes the
-ports on e3, and r1 is then the first edge after its rise. For a pulse with no
-edge in it r1 is e1, so the ports close on e3 and open on e5. Every port
-output changes only right after a rising edge of ``clk``, at a reset as at any
-other time.
+Counted at the slice's ``clk`` pin, the closing edge is the second to the
+fourth rising edge after ``rst_n`` falls, and the opening edge the fourth to
+the sixth after it rises. Which one it is depends on where in the cycle
+``rst_n`` moves, because the clock reaches the synchronizer later than its
+pin, and a change close to an edge of the synchronizer is taken at that edge
+or the next. A pulse that has ended before e3 still closes the ports on e3.
+For a pulse that no edge takes before its rise, r1 is e1, so the ports close
+on e3 and open on e5. Every port output changes only right after a rising
+edge of ``clk``, at a reset as at any other time.
+
+At power-up the port outputs are unknown until the closing edge of the first
+reset, so the slice's neighbours must not take from its ports before ``clk``
+has run for four cycles with ``rst_n`` low.
 
 Words in flight at the reset are lost, and no end word is sent for the
 insertion open at the reset. The SRAM contents are not cleared. After reset the
