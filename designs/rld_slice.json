@@ -48,11 +48,11 @@
     "seconds": 40,
     "plusargs": [
       "+case=classes",
-      "+case=dense",
-      "+case=threshold",
+      "+case=dense +then=reset_reads",
+      "+case=threshold +then=reset_ports",
       "+case=threshold_reset",
       "+case=errors",
-      "+case=config",
+      "+case=config +then=heal_all",
       "+case=close +then=no_prior",
       "+case=reset",
       "+case=contention +stall=60 +seed=3",

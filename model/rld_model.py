@@ -32,6 +32,8 @@ STIM_RESET = 2
 STIM_DRAIN = 3
 STIM_MEASURE_START = 5
 STIM_MEASURE_STOP = 6
+STIM_PULSE = 7
+STIM_WAIT_END = 8
 STIM_END = 15
 
 # expected file operations
@@ -352,7 +354,7 @@ class SliceModel:
     def apply(self, op, data):
         if op == STIM_WORD:
             self.word(data)
-        elif op == STIM_RESET:
+        elif op in (STIM_RESET, STIM_PULSE):
             # The row in progress is closed as if it had ended, because any of its
             # records that left before the reset are a prefix of these.
             self.end_row()
@@ -364,7 +366,7 @@ class SliceModel:
             if self.visit is not None:
                 raise ValueError("stimulus ends inside a row, so its records are undefined")
             self.output.append((EXP_END, 0))
-        elif op not in (STIM_IDLE, STIM_DRAIN, STIM_MEASURE_STOP):
+        elif op not in (STIM_IDLE, STIM_DRAIN, STIM_MEASURE_STOP, STIM_WAIT_END):
             raise ValueError(f"unknown stimulus operation {op}")
 
 

@@ -543,6 +543,20 @@ def test_reset():
     check("config returns to its reset values", [r[0] for r in records_of(stream.take(), 3)], ["new"] * 8)
 
 
+def test_reset_pulse():
+    def output(op):
+        model = m.SliceModel()
+        stimulus = [(m.STIM_WORD, m.config_word(m.ITEM_TAG, 5)), (m.STIM_WORD, m.run_word(1, 0, 0)),
+                    (m.STIM_WORD, m.config_word(m.ITEM_TAG, 6)), (m.STIM_WAIT_END, 0),
+                    (m.STIM_WORD, m.run_word(1, 0, 3)), (op, 150 | 400 << 16),
+                    (m.STIM_WORD, m.config_word(m.ITEM_TAG, 6)), (m.STIM_WORD, m.run_word(1, 2, 2)),
+                    (m.STIM_WORD, m.config_word(m.ITEM_TAG, 7))]
+        for entry_op, data in stimulus:
+            model.apply(entry_op, data)
+        return model.output
+    check("a reset pulse is a reset", output(m.STIM_PULSE), output(m.STIM_RESET))
+
+
 # the no-prior flag of the end word
 
 def test_no_prior_word():

@@ -23,6 +23,8 @@ module rld_slice_tb;
   localparam logic [3:0] STIM_DRAIN = 4'd3;
   localparam logic [3:0] STIM_MEASURE_START = 4'd5;
   localparam logic [3:0] STIM_MEASURE_STOP = 4'd6;
+  localparam logic [3:0] STIM_PULSE = 4'd7;
+  localparam logic [3:0] STIM_WAIT_END = 4'd8;
   localparam logic [3:0] STIM_END = 4'd15;
 
   // expected entries
@@ -39,8 +41,8 @@ module rld_slice_tb;
 
   // bounds
   localparam int POWER_ON_RESET_CYCLES = 8;
-  localparam int SYNC_CYCLES = 2;
-  localparam int READY_AFTER_RESET = 4;
+  localparam int CLOSING_EDGE = 3;
+  localparam int OPENING_EDGE = 5;
   localparam int TAG_STOP_CYCLES = 2;
   localparam int STALL_BOUND = 256;
   localparam int PROGRESS_BOUND = 20000;
@@ -58,10 +60,19 @@ module rld_slice_tb;
     PHASE_OFFER,
     PHASE_IDLE,
     PHASE_RESET,
+    PHASE_RESET_WAIT,
+    PHASE_PULSE,
     PHASE_DRAIN,
+    PHASE_WAIT_END,
     PHASE_FINISH,
     PHASE_TAIL
   } phase_t;
+
+  typedef enum int {
+    RESET_NONE,
+    RESET_FALLEN,
+    RESET_CLOSED
+  } reset_state_t;
 
   logic clk;
   logic rst_n;
@@ -125,6 +136,7 @@ module rld_slice_tb;
   int stimulus_index;
   int phase_count;
   int quiet_cycles;
+  int end_words_before;
   int tail_count;
   bit power_on;
 
@@ -141,10 +153,26 @@ module rld_slice_tb;
   logic valid_seen;
   logic [63:0] data_seen;
 
-  // reset tracking
+  // reset tracking, counted in rising edges of clk
+  int edges;
   bit reset_acted;
-  int since_release;
-  bit ready_risen;
+  reset_state_t reset_state;
+  int closing_edge;
+  int opening_edge;
+  bit reset_risen;
+  realtime rise_time;
+  bit pulse_due;
+  bit pulse_busy;
+
+  // port outputs may move only with a rising edge of clk
+  realtime edge_time;
+  bit moved;
+  realtime moved_first;
+  realtime moved_last;
+  string moved_names;
+  logic ready_watched;
+  logic valid_watched;
+  logic [63:0] data_watched;
 
   // insertion tracking
   bit insertion_open;
@@ -175,6 +203,7 @@ module rld_slice_tb;
   int records_checked;
   int end_words_checked;
   int resets_applied;
+  int words_lost;
 
 
   function automatic logic [1:0] engine_of_row(logic [15:0] row);
@@ -205,8 +234,8 @@ module rld_slice_tb;
   endfunction
 
   task automatic print_summary();
-    $display("SUMMARY case %s: words offered %0d, accepted %0d, records checked %0d, end words checked %0d, resets %0d, cycles %0d",
-             case_name, words_offered, words_accepted, records_checked, end_words_checked, resets_applied, cycle);
+    $display("SUMMARY case %s: words offered %0d, accepted %0d (%0d lost to a reset), records checked %0d, end words checked %0d, resets %0d, cycles %0d",
+             case_name, words_offered, words_accepted, words_lost, records_checked, end_words_checked, resets_applied, cycle);
   endtask
 
   task automatic fail(string message);
@@ -239,6 +268,7 @@ module rld_slice_tb;
       case (stimulus[i][67:64])
         STIM_END: stimulus_length = i + 1;
         STIM_IDLE, STIM_RESET, STIM_DRAIN: wait_cycles += longint'(stimulus[i][31:0]);
+        STIM_PULSE: wait_cycles += longint'(stimulus[i][31:16]) / 1000 + OPENING_EDGE;
         OP_UNREAD: fail($sformatf("%s has no end entry (entry %0d was never read)", stimulus_file, i));
         default: ;
       endcase
@@ -410,13 +440,80 @@ module rld_slice_tb;
     load_segment();
   endtask
 
-  task automatic assert_reset();
+  // The slice catches the fall at once, but its ports work on until the
+  // third rising edge after it. A fall while the ports are still closed from
+  // a reset before, with rst_n risen at the same instant or not at all, only
+  // lengthens that reset.
+  task automatic reset_falls(bit busy);
+    if (busy && !(run_valid && run_ready === 1'b1 && res_valid === 1'b1 && res_ready)) begin
+      fail($sformatf("the reset pulse found a port idle: run_valid %b, run_ready %b, res_valid %b, res_ready %b",
+                     run_valid, run_ready, res_valid, res_ready));
+    end
+    if (reset_state == RESET_FALLEN || (reset_state == RESET_CLOSED && reset_risen && rise_time < $realtime)) begin
+      fail("the stimulus resets the slice again before its ports have opened");
+    end
     rst_n = 1'b0;
-    run_valid = 1'b0;
+    pulse_due = 1'b0;
+    reset_risen = 1'b0;
+    closing_edge = edges + CLOSING_EDGE;
     insertion_open = 1'b0;
     close_due = 1'b0;
-    ready_risen = 1'b0;
     stall_cycles = 0;
+    if (reset_state == RESET_CLOSED) begin
+      reset_closes();
+    end
+    else begin
+      reset_state = RESET_FALLEN;
+    end
+  endtask
+
+  task automatic reset_rises();
+    rst_n = 1'b1;
+    reset_risen = 1'b1;
+    rise_time = $realtime;
+    opening_edge = edges + OPENING_EDGE;
+  endtask
+
+  // Results that left up to the closing edge belong to the segment before the
+  // reset marker. A busy pulse stops offering its lost word here.
+  task automatic reset_closes();
+    if (power_on) begin
+      power_on = 1'b0;
+      load_segment();
+    end
+    else begin
+      apply_reset_marker();
+    end
+    if (pulse_busy) begin
+      pulse_busy = 1'b0;
+      run_valid = 1'b0;
+    end
+  endtask
+
+  task automatic assert_reset();
+    run_valid = 1'b0;
+    reset_falls(1'b0);
+  endtask
+
+  // A pulse is timed from the falling edge of clk at which its entry is read,
+  // in thousandths of a period.
+  task automatic start_pulse(int fall, int rise, bit busy);
+    if (fall <= 0 || rise <= fall || fall % 500 == 0 || rise % 500 == 0) begin
+      fail($sformatf("reset pulse from %0d to %0d thousandths of a period after a falling edge meets a clock edge or ends before it starts",
+                     fall, rise));
+    end
+    pulse_due = 1'b1;
+    pulse_busy = busy;
+    fork
+      begin
+        automatic real fall_ns = period_ns * real'(fall) / 1000.0;
+        automatic real rise_ns = period_ns * real'(rise) / 1000.0;
+        #(fall_ns * 1ns);
+        reset_falls(busy);
+        #((rise_ns - fall_ns) * 1ns);
+        reset_rises();
+      end
+    join_none
   endtask
 
   // stimulus
@@ -449,9 +546,22 @@ module rld_slice_tb;
         STIM_RESET: begin
           assert_reset();
           resets_applied++;
-          apply_reset_marker();
           phase = PHASE_RESET;
           phase_count = (data[31:0] == 0) ? 1 : int'(data[31:0]);
+          waiting = 1'b1;
+        end
+        // A busy pulse offers the last word again, every copy of it lost.
+        STIM_PULSE: begin
+          run_valid = data[32];
+          resets_applied++;
+          start_pulse(int'(data[15:0]), int'(data[31:16]), data[32]);
+          phase = PHASE_PULSE;
+          waiting = 1'b1;
+        end
+        STIM_WAIT_END: begin
+          run_valid = 1'b0;
+          end_words_before = end_words_checked;
+          phase = PHASE_WAIT_END;
           waiting = 1'b1;
         end
         STIM_DRAIN: begin
@@ -535,6 +645,7 @@ module rld_slice_tb;
     records_checked = 0;
     end_words_checked = 0;
     resets_applied = 0;
+    words_lost = 0;
     tag_cycle = -1;
     measure_requested = 1'b0;
     measure_armed = 1'b0;
@@ -547,8 +658,8 @@ module rld_slice_tb;
     expected_index = 0;
     read_cases();
 
-    assert_reset();
     power_on = 1'b1;
+    assert_reset();
     phase = PHASE_RESET;
     phase_count = POWER_ON_RESET_CYCLES;
   endtask
@@ -564,52 +675,72 @@ module rld_slice_tb;
     bit output_blocked;
 
     cycle++;
-    if (rst_n) begin
-      since_release++;
-    end
-    else begin
-      reset_acted = 1'b1;
-    end
 
     // transfers at the edge just passed
-    run_fire = reset_acted && rst_n && run_valid && ready_seen;
-    res_fire = reset_acted && rst_n && valid_seen && res_ready;
+    run_fire = reset_acted && run_valid && ready_seen;
+    res_fire = reset_acted && valid_seen && res_ready;
     output_blocked = valid_seen && !res_ready;
     if (res_fire) begin
       check_result(data_seen);
     end
     if (run_fire) begin
-      note_accepted(run_data);
+      if (pulse_due || reset_state == RESET_FALLEN) begin
+        words_accepted++;
+        words_lost++;
+      end
+      else begin
+        note_accepted(run_data);
+      end
     end
 
     ready_now = run_ready;
     valid_now = res_valid;
     data_now = res_data;
 
-    // port protocol
-    if (reset_acted) begin
-      if (!rst_n || since_release <= SYNC_CYCLES) begin
-        if (ready_now !== 1'b0 || valid_now !== 1'b0) begin
-          fail($sformatf("run_ready %b and res_valid %b must be 0 in reset and for %0d cycles after it",
-                         ready_now, valid_now, SYNC_CYCLES));
-        end
+    // outputs move only with a rising edge
+    if (moved) begin
+      if (moved_first != edge_time || moved_last != edge_time) begin
+        fail($sformatf("%s moved at %0.3f ns, not at a rising edge of clk (the latest edge was at %0.3f ns)",
+                       moved_names, moved_first != edge_time ? moved_first : moved_last, edge_time));
       end
-      else begin
-        if ($isunknown(ready_now) || $isunknown(valid_now) || (valid_now === 1'b1 && $isunknown(data_now))) begin
-          fail($sformatf("unknown bits: run_ready %b, res_valid %b, res_data %h", ready_now, valid_now, data_now));
+      moved = 1'b0;
+      moved_names = "";
+    end
+
+    // ports closed from the third rising edge after the fall to the fifth after the rise
+    if (reset_state == RESET_FALLEN && edges >= closing_edge) begin
+      if (ready_now !== 1'b0 || valid_now !== 1'b0 || data_now !== 64'd0) begin
+        fail($sformatf("run_ready %b, res_valid %b and res_data %h must be 0 right after the third rising edge after rst_n fell",
+                       ready_now, valid_now, data_now));
+      end
+      reset_state = RESET_CLOSED;
+      if (!reset_acted) begin
+        $asserton;
+      end
+      reset_acted = 1'b1;
+      reset_closes();
+    end
+    else if (reset_state == RESET_CLOSED) begin
+      if (reset_risen && edges >= opening_edge) begin
+        if (ready_now !== 1'b1) begin
+          fail($sformatf("run_ready %b right after the fifth rising edge after rst_n rose", ready_now));
         end
-        if (output_blocked && (valid_now !== 1'b1 || data_now !== data_seen)) begin
-          fail($sformatf("res_valid %b, res_data %h changed from %h while res_ready was low",
-                         valid_now, data_now, data_seen));
-        end
-        if (!ready_risen) begin
-          if (ready_now) begin
-            ready_risen = 1'b1;
-          end
-          else if (since_release >= READY_AFTER_RESET) begin
-            fail($sformatf("run_ready still low %0d cycles after reset", since_release));
-          end
-        end
+        reset_state = RESET_NONE;
+      end
+      else if (ready_now !== 1'b0 || valid_now !== 1'b0) begin
+        fail($sformatf("run_ready %b and res_valid %b must stay 0 until the fifth rising edge after rst_n rises",
+                       ready_now, valid_now));
+      end
+    end
+
+    // port protocol while the ports work
+    if (reset_acted && reset_state != RESET_CLOSED) begin
+      if ($isunknown(ready_now) || $isunknown(valid_now) || (valid_now === 1'b1 && $isunknown(data_now))) begin
+        fail($sformatf("unknown bits: run_ready %b, res_valid %b, res_data %h", ready_now, valid_now, data_now));
+      end
+      if (output_blocked && (valid_now !== 1'b1 || data_now !== data_seen)) begin
+        fail($sformatf("res_valid %b, res_data %h changed from %h while res_ready was low",
+                       valid_now, data_now, data_seen));
       end
     end
 
@@ -625,10 +756,10 @@ module rld_slice_tb;
         fail($sformatf("run_ready did not fall within %0d cycles of the tag word", TAG_STOP_CYCLES));
       end
     end
-    if (measure_armed && measure_started && rst_n && run_valid && !ready_seen) begin
+    if (measure_armed && measure_started && reset_state == RESET_NONE && run_valid && !ready_seen) begin
       measure_held_cycles++;
     end
-    if (rst_n && ready_risen && run_valid && !ready_seen && !close_due) begin
+    if (reset_acted && reset_state == RESET_NONE && run_valid && !ready_seen && !close_due) begin
       if (!output_blocked) begin
         stall_cycles++;
       end
@@ -660,15 +791,31 @@ module rld_slice_tb;
           next_stimulus();
         end
       end
+      // The next entry is read once rst_n is high and the ports have closed,
+      // so that no word of it can be lost to the reset.
       PHASE_RESET: begin
         phase_count--;
         if (phase_count == 0) begin
-          rst_n = 1'b1;
-          since_release = 0;
-          if (power_on) begin
-            power_on = 1'b0;
-            load_segment();
+          reset_rises();
+          phase = PHASE_RESET_WAIT;
+          if (reset_state == RESET_CLOSED) begin
+            next_stimulus();
           end
+        end
+      end
+      PHASE_RESET_WAIT: begin
+        if (reset_risen && reset_state == RESET_CLOSED) begin
+          next_stimulus();
+        end
+      end
+      // after a pulse, from the cycle in which run_ready rises
+      PHASE_PULSE: begin
+        if (!pulse_due && reset_state == RESET_NONE) begin
+          next_stimulus();
+        end
+      end
+      PHASE_WAIT_END: begin
+        if (end_words_checked > end_words_before) begin
           next_stimulus();
         end
       end
@@ -707,8 +854,8 @@ module rld_slice_tb;
     endcase
 
     // watchdog
-    if (run_fire || res_fire || phase == PHASE_IDLE || phase == PHASE_RESET || phase == PHASE_DRAIN
-        || phase == PHASE_TAIL) begin
+    if (run_fire || res_fire || phase == PHASE_IDLE || phase == PHASE_RESET || phase == PHASE_RESET_WAIT
+        || phase == PHASE_PULSE || phase == PHASE_DRAIN || phase == PHASE_TAIL) begin
       progress_idle = 0;
     end
     else begin
@@ -724,6 +871,33 @@ module rld_slice_tb;
     end
   endtask
 
+  always @(posedge clk) begin
+    edges++;
+    edge_time = $realtime;
+  end
+
+  always @(run_ready or res_valid or res_data) begin
+    if ($realtime > 0.0) begin
+      if (!moved) begin
+        moved_first = $realtime;
+      end
+      moved_last = $realtime;
+      moved = 1'b1;
+      if (run_ready !== ready_watched) begin
+        moved_names = {moved_names, moved_names == "" ? "" : ", ", "run_ready"};
+      end
+      if (res_valid !== valid_watched) begin
+        moved_names = {moved_names, moved_names == "" ? "" : ", ", "res_valid"};
+      end
+      if (res_data !== data_watched) begin
+        moved_names = {moved_names, moved_names == "" ? "" : ", ", "res_data"};
+      end
+    end
+    ready_watched = run_ready;
+    valid_watched = res_valid;
+    data_watched = res_data;
+  end
+
   initial begin
     rst_n = 1'b1;
     run_valid = 1'b0;
@@ -734,6 +908,12 @@ module rld_slice_tb;
     scan_in = '0;
 
     cycle = 0;
+    edges = 0;
+    edge_time = 0.0;
+    moved = 1'b0;
+    moved_first = 0.0;
+    moved_last = 0.0;
+    moved_names = "";
     progress_idle = 0;
     stall_cycles = 0;
     words_offered = 0;
@@ -741,10 +921,16 @@ module rld_slice_tb;
     records_checked = 0;
     end_words_checked = 0;
     resets_applied = 0;
+    words_lost = 0;
     tag_cycle = -1;
     reset_acted = 1'b0;
-    since_release = 0;
-    ready_risen = 1'b0;
+    reset_state = RESET_NONE;
+    closing_edge = 0;
+    opening_edge = 0;
+    reset_risen = 1'b0;
+    rise_time = 0.0;
+    pulse_due = 1'b0;
+    pulse_busy = 1'b0;
     insertion_open = 1'b0;
     current_tag = 11'd0;
     close_due = 1'b0;
@@ -768,6 +954,7 @@ module rld_slice_tb;
     valid_seen = 1'b0;
     data_seen = 64'd0;
     quiet_cycles = 0;
+    end_words_before = 0;
     tail_count = 0;
     stimulus_index = 0;
     expected_index = 0;
@@ -790,16 +977,17 @@ module rld_slice_tb;
     void'($urandom(seed));
     read_cases();
 
-    // Reset falls ahead of the first clock edge, so that every asynchronous reset
-    // sees an edge and no assertion gated by reset judges a random start state.
+    // The power-on reset falls ahead of the first clock edge and is matched by
+    // no marker in the expected results. Nothing is judged before it closes
+    // the ports, since the registers start at random. The slice's reset reaches
+    // them through synchronizer stages that start at random too, so the RTL's
+    // assertions, which that reset holds off, also wait for the closing edge.
+    $assertoff;
     #1ps;
-    rst_n = 1'b0;
-
-    // power-on reset, matched by no marker in the expected results
+    power_on = 1'b1;
+    assert_reset();
     @(negedge clk);
     cycle++;
-    assert_reset();
-    power_on = 1'b1;
     phase = PHASE_RESET;
     phase_count = POWER_ON_RESET_CYCLES;
 

@@ -55,6 +55,7 @@ module rld_bank_map_tb;
   rld_dispatch u_dispatch (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(rst_n),
     .scan_en(1'b0),
     .run_valid(run_valid),
     .run_data(run_data),

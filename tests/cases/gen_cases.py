@@ -76,6 +76,18 @@ class Stimulus:
         self.entries.append((m.STIM_DRAIN, cycles))
         return self
 
+    # Times are in thousandths of a period after the falling edge of clk at
+    # which the bench reads the entry. A busy pulse keeps the last word on the
+    # run input until the ports close. The next entry is read in the cycle in
+    # which run_ready rises again.
+    def pulse(self, fall, rise, busy=False):
+        self.entries.append((m.STIM_PULSE, int(busy) << 32 | rise << 16 | fall))
+        return self
+
+    def wait_end(self):
+        self.entries.append((m.STIM_WAIT_END, 0))
+        return self
+
     def measure_start(self):
         self.entries.append((m.STIM_MEASURE_START, 0))
         return self
@@ -599,6 +611,103 @@ def case_reset(segments_per_row, window):
     return stimulus.finish(8)
 
 
+# every directory entry healed by a close
+
+def case_heal_all(segments_per_row, window):
+    stimulus = Stimulus()
+    entries = window // 4
+    groups = entries // 16
+
+    # Directory marks come in groups of 16 entries. One half of each group is
+    # revisited and the other half heals at the close, and neighbouring groups
+    # revisit opposite halves, so every unvisited entry shares its place in the
+    # group with rows visited in the groups beside it. Insertion 3 revisits the
+    # half that healed at the close of insertion 2, so every entry of every
+    # engine heals once.
+    def columns(engine, index):
+        start = (index * 4 + engine) % 97 * 30
+        return [(start, start + index % 5)]
+
+    def half(group, second):
+        low = (group + second) % 2 * 8
+        return [group * 16 + low + bit for bit in range(8)]
+
+    stimulus.tag(1)
+    for index in range(entries):
+        for engine in range(4):
+            stimulus.runs(row_of(engine, index), columns(engine, index))
+    for tag, second in ((2, 0), (3, 1)):
+        stimulus.tag(tag)
+        for group in range(groups):
+            for index in half(group, second):
+                for engine in range(4):
+                    stimulus.runs(row_of(engine, index), columns(engine, index))
+
+    return stimulus.finish(4)
+
+
+# reset pulses while bank reads are in flight
+
+def case_reset_reads(segments_per_row, window):
+    stimulus = Stimulus()
+
+    # Ten rows spread over every engine and both halves of the banks. Over
+    # 2,048 rows o[10] and o[0] are flipped, which keeps each row's engine and
+    # banks and sets the top bank address bit.
+    offsets = list(range(5, 339, 37))
+    if window > 1024:
+        offsets = [offset ^ 0x401 for offset in offsets]
+
+    # Two pulses hold no rising edge of clk, one in the low half of a cycle and
+    # one from just after an edge to just before the next, and one holds one edge.
+    shapes = ((150, 400), (520, 1480), (300, 800))
+
+    # The burst of insertion 2 reads each row's prior, and the pulse comes up
+    # to four cycles after its last run, while those reads are in flight.
+    tag = 1
+    for fall, rise in shapes:
+        for delay in range(5):
+            stimulus.tag(tag)
+            for offset in offsets:
+                stimulus.run(offset, offset % 100, offset % 100 + 5)
+            stimulus.tag(tag + 1).wait_end()
+            for offset in offsets:
+                stimulus.runs(offset, [(offset % 100, offset % 100 + 5), (200, 201)])
+            stimulus.idle(delay)
+            stimulus.pulse(fall, rise)
+            tag += 2
+
+    return stimulus.finish(tag)
+
+
+# reset falling while both ports are busy
+
+def case_reset_ports(segments_per_row, window):
+    stimulus = Stimulus()
+    offsets = [m.offset_of(e, index) for index in range(30, 46) for e in range(4)]
+
+    # Falls a little before a rising edge, in the high half, early in the low
+    # half and late in the high half, with rises after the closing edge, before
+    # it, and 1.3 ns after the fall with no rising edge in the pulse.
+    shapes = ((480, 3750), (750, 4490), (100, 1200), (930, 1080))
+
+    # Each run against its prior gives a healed, a recurring and a new record,
+    # so once the first records leave the result port stays busy while the run
+    # input still takes a word every cycle.
+    tag = 1
+    for fall, rise in shapes:
+        stimulus.tag(tag)
+        for offset in offsets:
+            stimulus.run(offset, 100, 139)
+        stimulus.tag(tag + 1).wait_end()
+        for offset in offsets:
+            stimulus.run(offset, 120, 159)
+        stimulus.pulse(fall, rise, busy=True)
+        tag += 2
+
+    return stimulus.finish(tag)
+
+
 # the no-prior flag of the end word
 
 def case_no_prior(segments_per_row, window):
@@ -930,6 +1039,9 @@ CASES = [
     ("even_rows", case_even_rows),
     ("random", case_random),
     ("no_prior", case_no_prior),
+    ("heal_all", case_heal_all),
+    ("reset_reads", case_reset_reads),
+    ("reset_ports", case_reset_ports),
 ]
 
 

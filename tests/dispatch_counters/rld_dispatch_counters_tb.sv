@@ -69,6 +69,7 @@ module rld_dispatch_counters_tb;
   rld_dispatch dut (
     .clk(clk),
     .rst_n(rst_n),
+    .port_rst_n(rst_n),
     .scan_en(1'b0),
     .run_valid(run_valid),
     .run_data(run_data),

@@ -17,6 +17,7 @@ module rld_xstate_tb;
 
   // bounds
   localparam int POWER_ON_RESET_CYCLES = 8;
+  localparam int CLOSING_EDGE = 3;
   localparam int STALL_BOUND = 20000;
   localparam int TAIL_CYCLES = 3000;
   localparam longint CYCLE_LIMIT = 2000000;
@@ -73,6 +74,7 @@ module rld_xstate_tb;
   bit ready_seen;
   bit valid_seen;
   bit finished;
+  int edges;
   longint cycle;
   int stalled;
   int tail;
@@ -153,10 +155,11 @@ module rld_xstate_tb;
     bit run_fire;
     bit res_fire;
 
-    // transfers at the edge just passed, from the outputs seen before it
+    // Transfers at the edge just passed, from the outputs seen before it. The
+    // ports work on until the third rising edge after rst_n falls.
     cycle++;
-    run_fire = rst_n && run_valid && ready_seen;
-    res_fire = rst_n && valid_seen && res_ready;
+    run_fire = reset_seen && run_valid && ready_seen;
+    res_fire = reset_seen && valid_seen && res_ready;
     if (res_fire) begin
       results_taken++;
     end
@@ -164,8 +167,11 @@ module rld_xstate_tb;
       words_accepted++;
     end
 
-    if (!rst_n) begin
+    // Outputs are judged from the edge at which the power-on reset closes the
+    // ports, since the port registers have a synchronous reset.
+    if (!reset_seen && edges >= CLOSING_EDGE) begin
       reset_seen = 1'b1;
+      $asserton(0, dut);
     end
     if (reset_seen) begin
       check_outputs();
@@ -207,7 +213,12 @@ module rld_xstate_tb;
     end
   endtask
 
+  always @(posedge clk) begin
+    edges++;
+  end
+
   initial begin
+    edges = 0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
@@ -243,7 +254,11 @@ module rld_xstate_tb;
     end
     $readmemh({cases, "/", case_name, ".stim.hex"}, stimulus);
 
-    // power-on reset from the first instant, so every register starts unknown
+    // Power-on reset from the first instant, so every register starts unknown.
+    // The reset reaches the slice's registers through plain synchronizer
+    // stages that start unknown too, so the RTL's assertions, which their
+    // reset holds off, wait until it has closed the ports.
+    $assertoff(0, dut);
     rst_n = 1'b0;
     wait_cycles = POWER_ON_RESET_CYCLES;
 
