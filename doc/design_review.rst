@@ -798,3 +798,114 @@ were built, and the runs named are the fold's first build of the tops
      - Attempts are judged against a reference run at the same thread count.
        The overflow stays in the pending list with its cause.
      - ``runs/route_overflow_17.rst``
+
+Review of the reset on clock edges
+----------------------------------
+
+Release 1.8 takes the slice's reset on clock edges (*Ourinhos-RLD plan*,
+section Clock and reset). Rows 57 and 58 are the two faults of release 1.7's
+reset that led to it, found on the RTL. The plan, the interface and the
+integration notes of the new reset were then reviewed by a reader who had no
+part in the change, from those documents and the constraints alone, by working
+pulse widths and placements, metastability at each stage, transfers at the
+closing and opening edges, the gate in front of ``res_data``, scan, the
+engines' reset pins, power-up, a reset during a close and a reset right after
+another. No simulation or timing run was made for that reading. Rows 59 to 67
+are its findings, each fixed in the documents named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 57
+     - Ten rows of one run, a tag word, the same rows with two runs each, and
+       then a ``rst_n`` pulse with no clock edge in it, or one, while the bank
+       reads are in flight: the crossbar's read-bound assertion fired after
+       the release, since its five-edge history of ``$past`` values reached
+       back across the reset, which had lost the read.
+     - serious
+     - The assertion judges an attempt only when the reset was high at each
+       of its five edges of history (``rtl/rld_xbar.sv``).
+     - ``+case=reset_reads`` in both designs
+   * - 58
+     - ``rst_n`` falling in mid-cycle while both ports are busy cleared
+       ``run_ready``, ``res_valid`` and ``res_data`` through their
+       asynchronous clears at that instant, outside every port budget, and
+       the neighbours, which the slice's reset does not reset, could take a
+       word with ``res_valid`` still 1 and some data bits already 0.
+     - serious
+     - The reset enters and leaves the slice only on clock edges: two capture
+       stages, three plain flops, a synchronous reset of the port registers
+       from the fourth at the edge at which the fifth clears the rest.
+     - ``+case=reset_ports`` in both designs; sign-off's timing of the ports
+   * - 59
+     - Edges counted at the ``clk`` pin: the clock reaches the synchronizer
+       about 2 ns after the pin at the slow corner, so a fall in the first
+       nanosecond or so after a pin edge is taken by that edge, and the
+       ports close on the second pin edge, not the third.
+     - minor
+     - The edges are counted where the synchronizer takes the change, and the
+       documents give the range at the pin: closing on the second to the
+       fourth edge, opening on the fourth to the sixth.
+     - *Interface of the slice and the engine*, section Reset
+   * - 60
+     - A 0.2 ns pulse: the capture flops need 0.166 and 0.176 ns at 18.6 ps
+       of slew, growing with the slew, and the pulse narrows on its way from
+       the pin, so 0.2 ns holds only at a sharp edge.
+     - minor
+     - The least pulse is 1 ns.
+     - Integration notes, section Reset
+   * - 61
+     - Power-up with the pulse over before ``clk`` starts: stages 3 to 5 and
+       the port registers are unknown until the first closing edge, where
+       the old clears set them at once.
+     - minor
+     - The neighbours must not take from the ports before ``clk`` has run for
+       four cycles with ``rst_n`` low. The ports are not cleared
+       asynchronously, since that is the fault of row 58.
+     - Interface, section Reset; the four-state check
+   * - 62
+     - A result word waiting on ``res_ready`` low is withdrawn at the closing
+       edge, against the handshake rule that the slice never lowers
+       ``res_valid`` while ``res_ready`` is low.
+     - minor
+     - The rule names the closing edge of a reset as its one exception.
+     - Interface, section Ports
+   * - 63
+     - The scan chain lengths of the integration notes count the old
+       synchronizer, and the three new scan flops change them.
+     - minor
+     - The lengths are restated from the stitched layout of release 1.8.
+     - The floorplan check's chain walk in ``signoff_22``
+   * - 64
+     - The SDC's comment says that ``rst_n`` reaches only the capture stages,
+       but in the flow, with ``test_mode`` free, the same bound also holds the
+       path through the bypass to every clear.
+     - minor
+     - The comment says so.
+     - ``constraints/rld_slice.sdc``
+   * - 65
+     - A pulse that no edge takes before its rise: the integration notes'
+       table gives e1 and e2 as "as usual" and r1 to r4 as closed, which for
+       r1 equal to e1 name the same edges twice.
+     - minor
+     - A sentence under the table gives the short pulse.
+     - Integration notes, section Reset
+   * - 66
+     - After a scan test the synchronizer and the port registers hold pattern
+       values, and when ``test_mode`` falls the clears switch to the fifth
+       stage at once, not on a clock edge.
+     - minor
+     - A functional reset with ``clk`` running must follow a scan test.
+     - Integration notes, section Reset
+   * - 67
+     - The port timing table gives ``rst_n`` 4.0 ns under a heading of time
+       outside the slice, where the figure is a bound from the pin.
+     - minor
+     - The row says that it is a bound from the pin.
+     - Integration notes, section Port timing

@@ -25,7 +25,7 @@ res_valid      out   1      A word is on ``res_data``
 res_data       out   64     Result record or end-of-insertion word
 res_ready      in    1      The DMA block takes the word this cycle
 scan_en        in    1      Scan shift enable, also the clock gates' test enable
-test_mode      in    1      Bypasses the reset synchronizer and holds the SRAMs disabled
+test_mode      in    1      Bypasses the reset synchronizer for the clears and holds the SRAMs disabled
 scan_in        in    20     Scan chain inputs; bits 4e+3 to 4e go to engine e, 19 to 16 stay at the top
 scan_out       out   20     Scan chain outputs, in the same order
 ============== ===== ====== =====================================================
