@@ -168,7 +168,6 @@ module rld_slice_tb;
   realtime edge_time;
   bit moved;
   realtime moved_first;
-  realtime moved_last;
   string moved_names;
   logic ready_watched;
   logic valid_watched;
@@ -698,14 +697,7 @@ module rld_slice_tb;
     data_now = res_data;
 
     // outputs move only with a rising edge
-    if (moved) begin
-      if (moved_first != edge_time || moved_last != edge_time) begin
-        fail($sformatf("%s moved at %0.3f ns, not at a rising edge of clk (the latest edge was at %0.3f ns)",
-                       moved_names, moved_first != edge_time ? moved_first : moved_last, edge_time));
-      end
-      moved = 1'b0;
-      moved_names = "";
-    end
+    judge_moves();
 
     // ports closed from the third rising edge after the fall to the fifth after the rise
     if (reset_state == RESET_FALLEN && edges >= closing_edge) begin
@@ -871,17 +863,31 @@ module rld_slice_tb;
     end
   endtask
 
+  // A move is noted unless it comes at the latest rising edge. A move at an
+  // edge can be seen before that edge's own block has run, so a noted move
+  // passes only in its own time step, and one at a falling edge is left to
+  // fail at the next rising edge.
+  task automatic judge_moves();
+    if (moved && moved_first != $realtime) begin
+      fail($sformatf("%s moved at %0.3f ns, not at a rising edge of clk (the latest edge was at %0.3f ns)",
+                     moved_names, moved_first, edge_time));
+    end
+  endtask
+
+  // moves since the edge before, judged before edge_time moves on
   always @(posedge clk) begin
+    judge_moves();
+    moved = 1'b0;
+    moved_names = "";
     edges++;
     edge_time = $realtime;
   end
 
   always @(run_ready or res_valid or res_data) begin
-    if ($realtime > 0.0) begin
+    if ($realtime > 0.0 && $realtime != edge_time) begin
       if (!moved) begin
         moved_first = $realtime;
       end
-      moved_last = $realtime;
       moved = 1'b1;
       if (run_ready !== ready_watched) begin
         moved_names = {moved_names, moved_names == "" ? "" : ", ", "run_ready"};
@@ -912,7 +918,6 @@ module rld_slice_tb;
     edge_time = 0.0;
     moved = 1'b0;
     moved_first = 0.0;
-    moved_last = 0.0;
     moved_names = "";
     progress_idle = 0;
     stall_cycles = 0;
