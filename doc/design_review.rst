@@ -881,7 +881,7 @@ are its findings, each fixed in the documents named.
        synchronizer, and the three new scan flops change them.
      - minor
      - The lengths are restated from the stitched layout of release 1.8.
-     - The floorplan check's chain walk in ``signoff_22``
+     - The floorplan check's chain walk in ``signoff_23``
    * - 64
      - The SDC's comment says that ``rst_n`` reaches only the capture stages,
        but in the flow, with ``test_mode`` free, the same bound also holds the

@@ -429,8 +429,8 @@ Scan
 Scan is full, with mux-D scan flip-flops and clock gates whose test enable is
 ``scan_en``. Every flip-flop but the first stage of the reset synchronizer is
 on a chain.
-There are 20 chains, and every one holds 989 flip-flops, the spare
-flip-flops included (1,050 or 1,051 in the derivative). The top's own
+There are 20 chains of 989 or 990 flip-flops, the spare flip-flops included
+(1,050 or 1,051 in the derivative). The top's own
 flip-flops are shared out among them: each engine chain goes on through a
 segment of top flip-flops near the engine's scan output, and the four top
 chains take the rest.
@@ -441,13 +441,13 @@ Chain                     Path                                                  
 ``scan_in[4e+k]``,        ``u_engine<e>`` chain ``k`` (882 or 883 flip-flops, four of   989       
 e and k from 0 to 3       them spares), then 106 or 107 top flip-flops, then
                           ``scan_out[4e+k]``
-``scan_in[16]`` to        top flip-flops alone, to ``scan_out`` of the same bit         989
+``scan_in[16]`` to        top flip-flops alone, to ``scan_out`` of the same bit         989 or 990
 ``scan_in[19]``
 ========================= ============================================================= ==========
 
 In the derivative each engine chain holds 958 flip-flops and takes 92 or 93
 top flip-flops behind it, and the top chains hold 1,051. One load takes
-989 x 40 ns = 39.6 us at 25 MHz (1,051 x 40 ns = 42.0 us in the derivative). The chip's test controller can
+990 x 40 ns = 39.6 us at 25 MHz (1,051 x 40 ns = 42.0 us in the derivative). The chip's test controller can
 drive the 20 chains in parallel or join them outside the slice. The order of
 the flip-flops in each chain follows placement, and patterns must be made from
 the netlist of the same layout as the GDS.
