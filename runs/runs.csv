@@ -130,3 +130,11 @@ engine_2k_signoff_21,rld_engine_2k,adfa9ee,6 routed (release 1.7 base at 8.5 ns;
 slice_signoff_21,rld_slice,adfa9ee,6 routed (release 1.7 base at 8.5 ns; SIGNOFF PASS),1.288,0.00,0.108,5,0,28526,631948,85.7,signoff_21
 slice_143_signoff_21,rld_slice,adfa9ee,6 routed (same layout at 7.0 ns; SIGNOFF PASS),0.518,0.00,0.108,5,0,28526,631948,85.7,signoff_21
 slice_2k_signoff_21,rld_slice_2k,adfa9ee,6 routed (release 1.7 base at 8.5 ns; SIGNOFF PASS),1.084,0.00,0.097,6,0,27734,616031,79.0,signoff_21
+slice_signoff_22,rld_slice,47b5f17,6 routed (release 1.8 at 8.5 ns; SIGNOFF FAIL: gatesim on the bench's edge check; levels),0.995,0.00,0.084,4,0,28215,610226,85.4,signoff_23
+slice_2k_signoff_22,rld_slice_2k,47b5f17,6 routed (release 1.8 at 8.5 ns; SIGNOFF FAIL: gatesim on the bench's edge check; levels),1.149,0.00,0.089,15,0,28306,618190,79.1,signoff_23
+engine_signoff_23,rld_engine,47b5f17,6 routed (release 1.8 at 8.5 ns; SIGNOFF PASS; DEF the same file as signoff_22's),1.182,0.00,0.144,,0,14604,355561,52.4,signoff_23
+engine_143_signoff_23,rld_engine,47b5f17,6 routed (same layout at 7.0 ns; SIGNOFF PASS),0.682,0.00,0.144,,0,14604,355561,52.4,signoff_23
+engine_2k_signoff_23,rld_engine_2k,47b5f17,6 routed (release 1.8 at 8.5 ns; SIGNOFF PASS),1.105,0.00,0.146,,0,15932,386917,52.2,signoff_23
+slice_signoff_23,rld_slice,47b5f17,6 routed (release 1.8 at 8.5 ns; SIGNOFF PASS),0.995,0.00,0.084,4,0,28215,610226,85.4,signoff_23
+slice_143_signoff_23,rld_slice,47b5f17,6 routed (same layout at 7.0 ns; SIGNOFF PASS),0.382,0.00,0.084,4,0,28215,610226,85.4,signoff_23
+slice_2k_signoff_23,rld_slice_2k,47b5f17,6 routed (release 1.8 at 8.5 ns; SIGNOFF PASS),1.149,0.00,0.089,15,0,28306,618190,79.1,signoff_23
