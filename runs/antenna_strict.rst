@@ -99,3 +99,11 @@ found no marker in either::
 
    antenna strict: build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.gds (rld_slice): 0 markers
    antenna strict: build/rld_slice_2k/results/ihp-sg13g2/rld_slice_2k/eco/6_final.gds (rld_slice_2k): 0 markers
+
+On the layouts of release 1.8, ``make antenna-strict`` and ``make
+antenna-strict VARIANT=_2k`` read both slices' GDS of ``signoff_23``
+(``558110d``) after the run, side by side on four threads each, and found no
+marker in either::
+
+   antenna strict: build/rld_slice/results/ihp-sg13g2/rld_slice/eco/6_final.gds (rld_slice): 0 markers
+   antenna strict: build/rld_slice_2k/results/ihp-sg13g2/rld_slice_2k/eco/6_final.gds (rld_slice_2k): 0 markers

@@ -140,5 +140,6 @@ gives every spare as free (``runs/signoff_23/handoff_readback.txt``)::
    spares build/handoff/rld_engine_2k/rld_engine_2k_spares.csv: read, 16 clusters, 224 cells, 0 used, ...
    spares build/handoff/rld_slice_2k/rld_slice_2k_spares.csv: read, 32 clusters, 448 cells, 0 used, ...
 
-Not run in this release: ``make antenna-strict`` (23 minutes, not a step of
-``make signoff``) and the traces of the integration notes.
+``make antenna-strict`` of both slices' GDS after the run found no marker in
+either (``runs/antenna_strict.rst``). The traces of the integration notes
+were not run in this release.

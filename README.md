@@ -16,6 +16,9 @@ spare-cell clusters for a later change on the metal and via layers alone.
 Release 1.6 made the first such change, the end word's no-prior flag, on the
 spares of both slices, and release 1.7 folds that flag into the mainline
 sources, with a new base layout of all four levels whose spares are all free.
+Release 1.8 takes the slice's reset on clock edges, so that no port output
+moves between edges and no port takes a word while the logic behind it is in
+reset, with a new layout of all four levels.
 
 ![The routed slice: four engines in the corners, two columns of four banks, the routed spine between them](doc/images/slice_routed.png)
 
@@ -26,9 +29,9 @@ table. Run records are in `runs/`, with the table of runs in `runs/runs.csv`.
 
 ## Targets and results
 
-Every figure below is from `signoff_21`: `make signoff` at `c964b3b` from a
+Every figure below is from `signoff_23`: `make signoff` at `558110d` from a
 clean clone beside the lock and an empty build folder, which built both
-designs of release 1.7 side by side in 57 minutes (`runs/signoff_21.rst`),
+designs of release 1.8 side by side in 45 minutes (`runs/signoff_23.rst`),
 unless its run is named otherwise. It gave SIGNOFF PASS for all six
 configurations (the released levels at 8.5 and 7.0 ns, the derivative's at
 8.5 ns), with the lock check passing in each, and every own check of both
@@ -37,39 +40,41 @@ out. The tables of earlier releases are in their sections below.
 
 | Target | Specification or goal | Released design | Derivative | Run |
 |---|---|---|---|---|
-| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS at 8.5 and 7.0 ns, 29 checks | SIGNOFF PASS, 29 checks | `engine_signoff_21`, `engine_143_signoff_21`, `engine_2k_signoff_21` |
-| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS at 8.5 and 7.0 ns, 30 checks | SIGNOFF PASS, 30 checks | `slice_signoff_21`, `slice_143_signoff_21`, `slice_2k_signoff_21` |
-| Setup, slow with OCV | met | flat +1.416 ns at 8.5 ns, +0.518 ns at 7.0 ns (bank read stage 4); engine +1.182 and +0.682 ns | flat +1.084 ns (bank read stage 4); engine +1.105 ns | `make flat-timing`, sign-off |
-| Hold, fast | met, and at least +0.050 ns flat | flat +0.108 ns, slice +0.108 ns, engine +0.144 ns | flat +0.072 ns, slice +0.097 ns, engine +0.146 ns | same |
-| Scan shift at 25 MHz | met | flat +15.731 ns setup | flat +15.088 ns setup | `make flat-timing` |
-| Scan chains | balanced, every flop on a chain | 20 chains of 989 flops, 882 or 883 in each engine chain, all shift intact | 20 chains of 1,050 or 1,051, 958 in each engine chain, all shift intact | floorplan checks, `make scan-shift` |
-| Spare cells | 16 clusters in each engine, four in each strip; about 32 at the top; all free | 16 and 32 clusters, 224 and 448 cells, 3,222 and 6,445 um2, every input tied, every spare flop on a chain, every spare free | the same | floorplan checks, spare lists of `make handoff` after `signoff_21` |
-| Hand-off views of all four levels | built with manifests, read back | every view read back, no failure | the same | `make handoff` after `signoff_21` (`runs/signoff_21/handoff_readback.txt`) |
-| Equivalence, both levels, the slice at `test_mode` 0 and 1, control rule on | proved | engine and slice proved | engine and slice proved | `make engine-equivalence slice-equivalence` |
-| No-prior flag's paths (setup at slow, hold at fast) | met | from `cfg_prior_valid` to the flag +5.064 ns, on to the merge register +6.663 ns at 8.5 ns (+3.564 and +5.163 ns at 7.0 ns); hold +0.801 and +0.371 ns | +6.043 and +7.115 ns; hold +0.518 and +0.235 ns | `make flag-paths` |
-| Engine pins in the slice | none over, both corners | none over; +0.0263 ns and +53.59 fF least margins (slow) | none over; +0.0226 ns and +57.04 fF | `make engine-pin-check` |
-| GDS | every cell drawn once | 209 engine and 251 slice cells equal to their source | 221 and 252 | `make gds-check` |
-| Static IR drop | 3% per rail, 1.5% a level | 0.132% VDD, 0.149% VSS at 8.5 ns; 0.161% and 0.181% at 7.0 ns | 0.128% VDD, 0.102% VSS | `make ir-drop` |
-| Power, slice with its engines | at most 86.7 mW | 63.20 mW at 8.5 ns, 76.74 mW at 7.0 ns | 75.32 mW | goal `power_mw` |
+| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS at 8.5 and 7.0 ns, 29 checks | SIGNOFF PASS, 29 checks | `engine_signoff_23`, `engine_143_signoff_23`, `engine_2k_signoff_23` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS at 8.5 and 7.0 ns, 30 checks | SIGNOFF PASS, 30 checks | `slice_signoff_23`, `slice_143_signoff_23`, `slice_2k_signoff_23` |
+| Setup, slow with OCV | met | flat +0.868 ns at 8.5 ns, +0.318 ns at 7.0 ns (`run_ready`); engine +1.182 and +0.682 ns | flat +1.149 ns (bank read stage 4); engine +1.105 ns | `make flat-timing`, sign-off |
+| Hold, fast | met, and at least +0.050 ns flat | flat +0.094 ns, slice +0.084 ns, engine +0.144 ns | flat +0.091 ns, slice +0.089 ns, engine +0.146 ns | same |
+| Reset of the slice | no port output moves between clock edges; no transfer while the logic behind a port is in reset | ports close on the third edge that takes the fall and open on the fifth that takes the rise, pulses with no edge or one in them included, assertions on | the same | bench, `+case=reset_ports`, `+case=reset_reads`, gate-level runs |
+| Scan shift at 25 MHz | met | flat +15.609 ns setup | flat +15.475 ns setup | `make flat-timing` |
+| Scan chains | balanced, every flop on a chain | 20 chains of 989 or 990 flops, 882 or 883 in each engine chain, all shift intact | 20 chains of 1,050 or 1,051, 958 in each engine chain, all shift intact | floorplan checks, `make scan-shift` |
+| Spare cells | 16 clusters in each engine, four in each strip; about 32 at the top; all free | 16 and 32 clusters, 224 and 448 cells, 3,222 and 6,445 um2, every input tied, every spare flop on a chain, every spare free | the same | floorplan checks, spare lists of `make handoff` after `signoff_23` |
+| Hand-off views of all four levels | built with manifests, read back | every view read back, no failure | the same | `make handoff` after `signoff_23` (`runs/signoff_23/handoff_readback.txt`) |
+| Equivalence, both levels, the slice at `test_mode` 0 and 1, control rule on | proved | engine and slice proved, the slice from six ticks of reset | engine and slice proved | `make engine-equivalence slice-equivalence` |
+| No-prior flag's paths (setup at slow, hold at fast) | met | from `cfg_prior_valid` to the flag +6.209 ns, on to the merge register +6.684 ns at 8.5 ns (+4.709 and +5.184 ns at 7.0 ns); hold +0.522 and +0.365 ns | +5.978 and +7.071 ns; hold +0.524 and +0.263 ns | `make flag-paths` |
+| Engine pins in the slice | none over, both corners | none over; +0.0263 ns and +58.52 fF least margins (slow) | none over; +0.0251 ns and +77.43 fF | `make engine-pin-check` |
+| GDS | every cell drawn once | 209 engine and 248 slice cells equal to their source | 221 and 253 | `make gds-check` |
+| Static IR drop | 3% per rail, 1.5% a level | 0.131% VDD, 0.139% VSS at 8.5 ns; 0.159% and 0.168% at 7.0 ns | 0.152% VDD, 0.136% VSS | `make ir-drop` |
+| Power, slice with its engines | at most 86.7 mW | 65.89 mW at 8.5 ns, 80.00 mW at 7.0 ns | 74.47 mW | goal `power_mw` |
 | Engine clock insertion, slow | at most 1.40 ns, skew at most 0.15 ns | 1.099 ns, skew 0.128 ns | 1.156 ns, skew 0.130 ns | goals |
-| Top clock tree | at most 700 cells, runs of 2 at most | 521, runs of 2 | 672, runs of 2 | `make flat-timing` |
-| Mean clock arrival, all registers, slow | at most 2.60 ns | 1.919 ns over 19,781 registers, skew 0.408 ns | 2.070 ns over 21,011, skew 0.255 ns | same |
-| Clock pin slew, typical, 7.0 ns | at most 135 ps | slice 128.2 ps, engine 103.4 ps | (8.5 ns only) | sign-off `clock_slew_ps` |
+| Top clock tree | at most 700 cells, runs of 2 at most | 531, runs of 2 | 594, runs of 2 | `make flat-timing` |
+| Mean clock arrival, all registers, slow | at most 2.60 ns | 1.864 ns over 19,784 registers, skew 0.265 ns | 2.259 ns over 21,014, skew 0.499 ns | same |
+| Clock pin slew, typical, 7.0 ns | at most 135 ps | slice 128.9 ps, engine 103.4 ps | (8.5 ns only) | sign-off `clock_slew_ps` |
 | Engine utilization, routed | 52% in the locked outline | 52.4% (52.0%) | 52.2% (51.8%) | sign-off's cell area |
 | Engine cells | about 16,000 (ceiling 32,000) | 8,916 synthesized, 8,468 neither buffers nor ties; 14,604 placed (14,380) | 10,090, 9,593; 15,932 (15,708) | `synth_cells`, `logic_cells`, `placed_cells` |
-| Top's own cells | about 14,000 (ceiling 28,000) | 16,089 synthesized, 14,807 neither buffers nor ties; 28,526 placed (28,078) | 16,156, 14,866; 27,734 (27,286) | same |
+| Top's own cells | about 14,000 (ceiling 28,000) | 16,015 synthesized, 14,761 neither buffers nor ties; 28,215 placed (27,767) | 16,074, 14,950; 28,306 (27,858) | same |
 | Outlines | locked | engine 1,140 x 836 um, top 2,360 x 2,881 um | engine 1,140 x 923 um, top 3,225 x 2,798 um | sign-off `die_area_um2` |
-| Global route | no overflow | 5 gcell edges one track over the reserve, router clean | 6 edges, router clean | slice flow (pending) |
+| Global route | no overflow | 4 gcell edges one track over the reserve, router clean | 15 edges, router clean | slice flow (pending) |
 | Sustained rate, with consecutive rows spread over the four engines | 970 (released), 980 (derivative) runs per 1,000 cycles | 981 | 990 | bench, `+case=workload` |
-| Antenna, diodes counted where joined | no marker | 0 markers on the slice GDS | 0 markers | `make antenna-strict` after `signoff_21` (`runs/antenna_strict.rst`) |
-| Mutants, coverage | 85% and 70% caught, 90% lines and branches | engine 90%, 95%, 99.1%, 97.6%; slice 93.3%, 95%, 99.5%, 98.2% | engine the same; slice 100%, 90%, 99.5%, 98.2% | sign-off |
+| Antenna, diodes counted where joined | no marker | 0 markers on the slice GDS | 0 markers | `make antenna-strict` after `signoff_23` (`runs/antenna_strict.rst`) |
+| Mutants, coverage | 85% and 70% caught, 90% lines and branches | engine 90%, 95%, 99.1%, 97.6%; slice 96.7%, 95%, 99.5%, 98.2% | engine the same; slice 100%, 95%, 99.5%, 98.2% | sign-off |
 
 The cell figures are sign-off's own, in each level's `report.json`; the
 utilization counts the cells and SRAMs over the core. Figures that rest on
 the SRAM macros use the kit's Liberty views at each corner. Power is
 sign-off's, at its typical power corner on the bench's workload, run at the
 grade's period. The engines' layouts are those of release 1.5, byte for
-byte, so their rows are release 1.5's figures as well.
+byte, so their rows are release 1.5's figures as well, but for power, whose
+workload run is two cycles longer with the longer reset.
 
 ## Using it
 
@@ -97,7 +102,7 @@ the team's synthesis, place-and-route, simulation and equivalence tools, which
 | `make trace-output-setup` | Output setup at `run_ready` traced on the signed-off layout and on the hand-off views (integration notes) |
 | `python3 scripts/slack_classes.py build/signoff/rld_slice_143` | The worst setup and hold of each class of endpoint in a slice sign-off run (timing closure record) |
 | `make engine-timing-views` | The routed engine's timing views for the top, from its extracted parasitics (its hand-off views) |
-| `make signoff` | Both designs from a clean build, side by side, with the checks above (but the case check, the antenna check and the traces) and the sign-off command on all six base configurations (the released levels at 8.5 and at 7.0 ns, the derivative's at 8.5 ns), all with `--record`, and the flag's paths; fails at the end if any step failed (SIGNOFF_MINUTES minutes in `signoff_21`) |
+| `make signoff` | Both designs from a clean build, side by side, with the checks above (but the case check, the antenna check and the traces) and the sign-off command on all six base configurations (the released levels at 8.5 and at 7.0 ns, the derivative's at 8.5 ns), all with `--record`, and the flag's paths; fails at the end if any step failed (45 minutes in `signoff_23`) |
 | `VARIANT=_2k` | On any target above, the 2K-window derivative's levels instead of the released ones (`make slice-eco VARIANT=_2k`), in folders of their own |
 | `make slice-route-trial VARIANT=_2k` | The derivative top's global route with its bank, engine and pin nets alone, which decided its floorplan |
 | `make handoff` | The hand-off views of both levels from the signed-off databases, the spare lists among them (each spare free or used), with manifests, read back once |
@@ -127,6 +132,71 @@ constraints of `c964b3b`, from which `make signoff` built the layouts of
 `signoff_21`. Later commits of this release change only records, documents,
 pictures and `signoff/pending`.
 
+Release 1.8 is frozen at `558110d` for both designs: the RTL of `47b5f17`,
+which takes the reset on clock edges, and the flow scripts, settings and
+constraints of `a14a345` (the last change to them, comments of the SDC),
+from which `make signoff` built the layouts of `signoff_23`. Later commits of
+this release change only records, documents, pictures and `signoff/pending`.
+
+## Release 1.8: the reset taken on clock edges
+
+Release 1.7's reset had two faults in both slices (`runs/reset_edges.rst`).
+`rst_n` cleared the port registers at the instant it fell, so `run_ready`,
+`res_valid` and `res_data` moved anywhere in the cycle, outside their port
+budgets, at neighbours that the slice's reset does not reset. And the
+crossbar's read-bound assertion fired after a reset pulse with no clock edge
+in it, or one, while bank reads were in flight, since its history reached
+back across the reset. Release 1.8 mends both, lays out all four levels
+again, and signs off in all six configurations (`signoff_23`, table above).
+
+- RTL (`47b5f17`): `rld_reset_sync` catches `rst_n` in its two clearing
+  stages and passes it through three plain flops, so the reset moves only on
+  clock edges. `run_ready`, `res_valid` and `res_data` take a synchronous
+  reset from the fourth stage, at the edge at which the fifth clears the rest
+  of the slice and the engines. The read-bound assertion judges an attempt
+  only when no reset lies in its five edges of history. The engines' RTL did
+  not change.
+- Behaviour (*Interface of the slice and the engine*, section Reset): the
+  ports work on until the third edge that takes the fall and open on the
+  fifth that takes the rise, which at the `clk` pin are the second to fourth
+  and the fourth to sixth edges. A pulse of 1 ns or more resets, one with no
+  clock edge in it included, and `clk` must run. At power-up the ports are
+  unknown until they first close.
+- Tests: the bench checks the new port rules and that no port output moves
+  between edges, with a reset pulse op timed within a cycle and the cases
+  `reset_reads` and `reset_ports` in both designs, each seen to fail on
+  release 1.7's RTL, and `heal_all` for four mutants that survived. Each
+  bench keeps twelve runs. The first whole run, `signoff_22`, failed every
+  gate-level run on a fault of the bench's new edge check, which judged a
+  legal move at the first edge from a random start against the second; the
+  check was mended (`558110d`) and `signoff_23` passed.
+- Flow: the scan stitch keeps every synchronizer stage from the second on
+  behind a free-clock functional flop, and the slice's own equivalence proof
+  starts from six ticks of reset (`EQUIVALENCE_RESET_CYCLES`).
+- Documents: besides the reset, seven statements of the interface and the
+  plan were corrected where the design was right (bit 59, when input resumes
+  after a tag word, dropped words before the first tag word, the zero bits of
+  result words, the stop at a tag word, the row order that the sustained rate
+  needs), and the design review has rows 57 to 67.
+- No ECO or metal change was made, so no script of one was retired.
+
+The top's own figures against release 1.7:
+
+| Top | Released, 1.7 | Released, 1.8 | Derivative, 1.7 | Derivative, 1.8 |
+|---|---|---|---|---|
+| Cells synthesized, registers | 16,089, 5,629 | 16,015, 5,632 | 16,156, 5,651 | 16,074, 5,654 |
+| Cells placed, with the spares | 28,526 | 28,215 | 27,734 | 28,306 |
+| Cell area | 631,948 um2 | 610,226 um2 | 616,031 um2 | 618,190 um2 |
+| Flat setup, 8.5 ns; flat hold | +1.416 ns; +0.108 ns | +0.868 ns; +0.094 ns | +1.084 ns; +0.072 ns | +1.149 ns; +0.091 ns |
+| Top tree cells | 521 | 531 | 672 | 594 |
+| Power, 8.5 ns | 63.20 mW | 65.89 mW | 75.32 mW | 74.47 mW |
+| Global route, edges over the reserve | 5 | 4 | 6 | 15 |
+
+The released top's worst flat path is now `run_ready`, whose flop drives five
+loads with a slow edge ahead of the output buffer (+0.318 ns at 7.0 ns). Its
+power rose by 2.69 mW with a tree of 466 buffers and 65 inverters against
+216 and 305, which was not traced further (`runs/signoff_23.rst`).
+
 ## Release 1.7: the no-prior flag in the mainline
 
 Release 1.7 takes release 1.6's no-prior flag into the mainline sources and
@@ -134,8 +204,8 @@ builds a new base of all four levels from them (*Ourinhos-RLD plan*, section
 Folding the flag into the mainline; `runs/fold_no_prior.rst`). The function
 is release 1.6's: bit 59 of the end-of-insertion word is 1 when the closed
 insertion had no prior (*Interface of the slice and the engine*, section
-Result words). It signs off in all six configurations (`signoff_21`, table
-above).
+Result words). It signs off in all six configurations (`signoff_21`,
+Figures of release 1.7 below).
 
 - Sources (`adfa9ee`): release 1.6's patches of the RTL, model and self-test,
   case generator, bench and design lists, applied without fuzz. The folded
@@ -186,6 +256,44 @@ The top's own figures against release 1.5:
 | Top tree cells | 623 | 521 | 571 | 672 |
 | Power, 8.5 ns | 63.53 mW | 63.20 mW | 76.54 mW | 75.32 mW |
 | Global route, edges over the reserve | 4 | 5 | 13 | 6 |
+
+### Figures of release 1.7
+
+Every figure below is from `signoff_21`: `make signoff` at `c964b3b` from a
+clean clone beside the lock and an empty build folder, which built both
+designs of release 1.7 side by side in 57 minutes (`runs/signoff_21.rst`),
+unless its run is named otherwise. It gave SIGNOFF PASS for all six
+configurations, and every own check of both designs passed in the same run.
+Figures in parentheses leave the spare cells out.
+
+| Target | Specification or goal | Released design | Derivative | Run |
+|---|---|---|---|---|
+| Sign-off, engine | SIGNOFF PASS | SIGNOFF PASS at 8.5 and 7.0 ns, 29 checks | SIGNOFF PASS, 29 checks | `engine_signoff_21`, `engine_143_signoff_21`, `engine_2k_signoff_21` |
+| Sign-off, slice | SIGNOFF PASS | SIGNOFF PASS at 8.5 and 7.0 ns, 30 checks | SIGNOFF PASS, 30 checks | `slice_signoff_21`, `slice_143_signoff_21`, `slice_2k_signoff_21` |
+| Setup, slow with OCV | met | flat +1.416 ns at 8.5 ns, +0.518 ns at 7.0 ns (bank read stage 4); engine +1.182 and +0.682 ns | flat +1.084 ns (bank read stage 4); engine +1.105 ns | `make flat-timing`, sign-off |
+| Hold, fast | met, and at least +0.050 ns flat | flat +0.108 ns, slice +0.108 ns, engine +0.144 ns | flat +0.072 ns, slice +0.097 ns, engine +0.146 ns | same |
+| Scan shift at 25 MHz | met | flat +15.731 ns setup | flat +15.088 ns setup | `make flat-timing` |
+| Scan chains | balanced, every flop on a chain | 20 chains of 989 flops, 882 or 883 in each engine chain, all shift intact | 20 chains of 1,050 or 1,051, 958 in each engine chain, all shift intact | floorplan checks, `make scan-shift` |
+| Spare cells | 16 clusters in each engine, four in each strip; about 32 at the top; all free | 16 and 32 clusters, 224 and 448 cells, 3,222 and 6,445 um2, every input tied, every spare flop on a chain, every spare free | the same | floorplan checks, spare lists of `make handoff` after `signoff_21` |
+| Hand-off views of all four levels | built with manifests, read back | every view read back, no failure | the same | `make handoff` after `signoff_21` (`runs/signoff_21/handoff_readback.txt`) |
+| Equivalence, both levels, the slice at `test_mode` 0 and 1, control rule on | proved | engine and slice proved | engine and slice proved | `make engine-equivalence slice-equivalence` |
+| No-prior flag's paths (setup at slow, hold at fast) | met | from `cfg_prior_valid` to the flag +5.064 ns, on to the merge register +6.663 ns at 8.5 ns (+3.564 and +5.163 ns at 7.0 ns); hold +0.801 and +0.371 ns | +6.043 and +7.115 ns; hold +0.518 and +0.235 ns | `make flag-paths` |
+| Engine pins in the slice | none over, both corners | none over; +0.0263 ns and +53.59 fF least margins (slow) | none over; +0.0226 ns and +57.04 fF | `make engine-pin-check` |
+| GDS | every cell drawn once | 209 engine and 251 slice cells equal to their source | 221 and 252 | `make gds-check` |
+| Static IR drop | 3% per rail, 1.5% a level | 0.132% VDD, 0.149% VSS at 8.5 ns; 0.161% and 0.181% at 7.0 ns | 0.128% VDD, 0.102% VSS | `make ir-drop` |
+| Power, slice with its engines | at most 86.7 mW | 63.20 mW at 8.5 ns, 76.74 mW at 7.0 ns | 75.32 mW | goal `power_mw` |
+| Engine clock insertion, slow | at most 1.40 ns, skew at most 0.15 ns | 1.099 ns, skew 0.128 ns | 1.156 ns, skew 0.130 ns | goals |
+| Top clock tree | at most 700 cells, runs of 2 at most | 521, runs of 2 | 672, runs of 2 | `make flat-timing` |
+| Mean clock arrival, all registers, slow | at most 2.60 ns | 1.919 ns over 19,781 registers, skew 0.408 ns | 2.070 ns over 21,011, skew 0.255 ns | same |
+| Clock pin slew, typical, 7.0 ns | at most 135 ps | slice 128.2 ps, engine 103.4 ps | (8.5 ns only) | sign-off `clock_slew_ps` |
+| Engine utilization, routed | 52% in the locked outline | 52.4% (52.0%) | 52.2% (51.8%) | sign-off's cell area |
+| Engine cells | about 16,000 (ceiling 32,000) | 8,916 synthesized, 8,468 neither buffers nor ties; 14,604 placed (14,380) | 10,090, 9,593; 15,932 (15,708) | `synth_cells`, `logic_cells`, `placed_cells` |
+| Top's own cells | about 14,000 (ceiling 28,000) | 16,089 synthesized, 14,807 neither buffers nor ties; 28,526 placed (28,078) | 16,156, 14,866; 27,734 (27,286) | same |
+| Outlines | locked | engine 1,140 x 836 um, top 2,360 x 2,881 um | engine 1,140 x 923 um, top 3,225 x 2,798 um | sign-off `die_area_um2` |
+| Global route | no overflow | 5 gcell edges one track over the reserve, router clean | 6 edges, router clean | slice flow (pending) |
+| Sustained rate, with consecutive rows spread over the four engines | 970 (released), 980 (derivative) runs per 1,000 cycles | 981 | 990 | bench, `+case=workload` |
+| Antenna, diodes counted where joined | no marker | 0 markers on the slice GDS | 0 markers | `make antenna-strict` after `signoff_21` (`runs/antenna_strict.rst`) |
+| Mutants, coverage | 85% and 70% caught, 90% lines and branches | engine 90%, 95%, 99.1%, 97.6%; slice 93.3%, 95%, 99.5%, 98.2% | engine the same; slice 100%, 90%, 99.5%, 98.2% | sign-off |
 
 ## Release 1.6: the no-prior flag, by ECO
 
@@ -675,28 +783,36 @@ recorded in `runs/`.
 
 ## Open items and known weaknesses
 
-All six configurations pass in one `make signoff` (`signoff_21`), with every
+All six configurations pass in one `make signoff` (`signoff_23`), with every
 own check of both designs. `signoff/pending` holds one row of the project's
 own, the global route overflow below. Still open or noticed:
 
 - The slices' global route ends with gcell edges one track over the reserve:
-  5 in the released top and 6 in the derivative's (4 and 13 on the release
-  1.5 base), each with free tracks; detailed routing and sign-off's DRC leave
-  no violation. The count follows the thread count. Its cause is the
-  crossbar's selects crossing the central band of the released top and the
-  spine centre of the derivative, with the grid's via stacks taking part of
-  the tracks there; two attempts at that cause in release 1.7 did not lower
-  it (`runs/route_overflow_17.rst`).
-- Thin margins of release 1.7: the derivative's flat hold of +0.072 ns at the
-  run input against the bar of 0.050 ns (+0.106 ns on the release 1.5 base),
-  its top tree of 672 cells against 700 (571), its least engine input margin
-  of +0.0226 ns, under the post-route ECO's aim, where the ECO's own reroute
-  slowed an edge after its rule had judged it, and the released slice's clock
-  pin slew of 128.2 ps against 135 ps at 7.0 ns (118.4 ps)
-  (`runs/signoff_21.rst`).
+  4 in the released top and 15 in the derivative's (5 and 6 in release 1.7,
+  4 and 13 on the release 1.5 base), each with free tracks; detailed routing
+  and sign-off's DRC leave no violation. The count follows the thread count.
+  Its cause is the crossbar's selects crossing the central band of the
+  released top and the spine centre of the derivative, with the grid's via
+  stacks taking part of the tracks there; two attempts at that cause in
+  release 1.7 did not lower it (`runs/route_overflow_17.rst`).
+- Thin margins of release 1.8: the released slice's flat setup of +0.318 ns
+  at 7.0 ns at `run_ready` (+0.518 ns in release 1.7), its sign-off hold of
+  +0.084 ns, and the clock pin slews at the typical corner of 128.9 ps
+  (released) and 130.1 ps (derivative, at 8.5 ns only) against the 7.0 ns
+  grade's 135 ps (`runs/signoff_23.rst`). The derivative's mean clock
+  arrival rose to 2.259 ns against 2.60 ns.
+- The released top's power rose from 63.20 to 65.89 mW at 8.5 ns with the new
+  layout, whose tree holds 466 buffers and 65 inverters against 216 and 305;
+  it was not traced further.
+- The reset's silicon cases (the closing edge moving to the fourth, the
+  opening edge to the sixth, the edge counts at the pin) rest on the timing
+  figures, since the simulations are zero-delay, and no timing check covers
+  the least reset pulse at the capture stages (`runs/reset_edges.rst`).
+  At power-up the port outputs are unknown until the ports first close.
 - The released top's repair took 514 `sg13g2_buf_16` cells in release 1.7
   against 82 on the release 1.5 base, which raised its cell area by 4.3%; it
-  moves with the placement and was not traced further.
+  moves with the placement and was not traced further (the release 1.8 top's
+  cell area is 610,226 um2 against 631,948).
 - The no-prior flag's own bench case was not run against planted faults on
   the folded RTL again (release 1.6 ran four on the same RTL).
 - Release 1.6 (history): the ECO's proofs with `test_mode` at 1 ran with the
@@ -709,7 +825,8 @@ own, the global route overflow below. Still open or noticed:
   cells on the spare base with the leaves aimed at 84 ps, and the
   derivative's leaves turned from inverters into large buffers with the sense
   of the clock above them, which added about 3.4 mW. In release 1.7 the
-  released top's tree took 521 cells and the derivative's 672.
+  released top's tree took 521 cells and the derivative's 672, in release
+  1.8 531 and 594.
 - The derivative top's own equivalence proof concludes on the spare base, but
   the limit that made it end undecided in release 1.4 remains: with every
   register paired by name, the proof's guard can stop on a sound register
